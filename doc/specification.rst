@@ -1,0 +1,317 @@
+==========================
+Lavalier-HCL specification
+==========================
+
+Lavalier-HCL is the hit clusterer at the periphery of a 512 x 512 monolithic
+pixel sensor. It takes the hit stream of the end-of-column strip on eight
+region ports, groups the hits of each frame into 8-connected clusters, and
+sends the clusters off chip as records on a 16-bit link. It is one flat block
+in sky130hd (level ``lavalier_hcl``) with eight SRAM macros, clocked at
+83.3 MHz (``clk_core``) and 100 MHz (``clk_link``).
+
+This document is the specification. The ports and registers are specified in
+:doc:`interface`, the units in :doc:`builder`, :doc:`boundary` and
+:doc:`output`, clocks, resets and test modes in :doc:`clocking`, and the
+floorplan and budgets in :doc:`floorplan`. The review findings are in
+:doc:`design_review`.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   builder
+   boundary
+   output
+   clocking
+   floorplan
+   verification
+   design_review
+
+Data flow
+=========
+
+Each region port covers 64 columns of the sensor. Region ``k`` holds the
+global columns ``64k`` to ``64k+63``. The strip delivers a region's hits
+column by column from local column 0 to 63, and within a column in increasing
+row order. A transfer with ``frame_end`` set carries no hit and ends that
+region's frame. Every region delivers every frame, empty or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock
+     - Function
+   * - ``hcl_builder``
+     - 8 (``g_region[k].u_builder``)
+     - clk_core
+     - Input skid buffer, open-cluster table, ghost list, record and run output
+   * - ``hcl_queue``
+     - 7 (``g_boundary[k].u_queue``)
+     - clk_core
+     - One 256x32 SRAM holding two run sides, write arbiter, walk state
+   * - ``hcl_stitch``
+     - 1 (``u_stitch``)
+     - clk_core
+     - Visits the boundaries in turn and emits link records for runs that touch
+   * - ``hcl_packer``
+     - 1 (``u_packer``)
+     - clk_core
+     - Merges nine record sources into the output buffer, end-of-frame records,
+       FIFO write side
+   * - ``hcl_framer``
+     - 1 (``u_framer``)
+     - clk_link
+     - FIFO read side, link frames with header, trailer and CRC-16
+   * - ``hcl_frame_control``
+     - 1 (``u_frame_control``)
+     - clk_core
+     - Start and stop at a strobe, frame lead limit
+   * - ``hcl_apb_regs``
+     - 1 (``u_apb``)
+     - pclk
+     - APB3 registers, counter snapshots, handshakes into clk_core and clk_link
+   * - ``hcl_occ``
+     - 2 (``u_occ_core``, ``u_occ_link``)
+     - clk_core, clk_link
+     - On-chip clock controllers at the clock roots
+
+Every cell-level or macro instance sits behind a wrapper: ``hcl_sram_256x32``
+(sky130_sram_1kbyte_1rw1r_32x256_8), ``hcl_sram_512x32``
+(sky130_sram_2kbyte_1rw1r_32x512_8), ``hcl_clock_gate``
+(sky130_fd_sc_hd__sdlclkp), ``hcl_clock_mux``, ``hcl_sync`` (two flip-flops)
+and ``hcl_reset_sync``.
+
+Frames and tags
+===============
+
+Start and stop
+--------------
+
+``frame_strobe`` marks the start of a frame's readout for every region. The
+strip may leave ``valid`` low for at most ``IDLE_CYCLES`` = 32 consecutive
+core cycles while it still owes transfers of a strobed frame, before its first
+transfer or within the readout. A region port is idle when its last accepted
+transfer since the end of the core reset was a frame end and ``valid`` has
+been low for at least 32 consecutive cycles since. A port that has accepted no
+transfer since the core reset is not idle, because the reset may have come in
+the middle of a frame.
+
+The block is stopped after a core reset and while ``CTRL.ENABLE`` is 0. While
+stopped, every unmasked and masked port accepts and discards its transfers and
+counts them in its ``DISCARDS`` counter. With ``ENABLE`` set, the block starts
+at the first ``frame_strobe`` at which every port is idle. From that strobe
+on, the ``n``-th frame that region ``k`` delivers (``n`` from 0) carries the
+tag ``(FRAME_TAG + n) mod 16``, where ``FRAME_TAG`` is the register value at
+the start.
+
+Clearing ``ENABLE`` stops the block at the first ``frame_strobe`` at which
+every port is idle. The frames that every region has completed by then leave
+in full, with their end-of-frame records, and later transfers are discarded.
+
+Frame lead limit
+----------------
+
+A frame is retired when its end-of-frame record is in the output buffer
+(see :doc:`output`). ``R`` is the number of frames retired since the start. A
+region may accept the first transfer of its frame ``n`` only while
+``n < R + 8``; otherwise its port stalls at the frame boundary. Every frame
+that still has a hit in a builder, a run in a queue, an unfinished boundary or
+a record outside the output buffer therefore lies in ``R`` to ``R + 7``, so
+the 4-bit tag never aliases anywhere in the block. The limit counts from the
+oldest unretired frame, not from the slowest region, so a stalled stitch
+engine or a full output buffer also holds the leading regions.
+
+Masked regions
+--------------
+
+A masked region's port accepts and discards hits, but its frame ends still
+count as frames, advance its tag and complete its boundary sides with empty
+frames. ``REGION_MASK`` is sampled by each region at its frame ends and at the
+start, so a change takes effect at that region's next frame.
+
+Records
+=======
+
+A cluster leaves the block as one or more 64-bit records. A cluster is the
+union of the pattern records joined, directly or through other records, by
+link records. Link records may repeat a join that is already known. Records of
+one frame leave in any order, but every record of frame ``f`` is in the
+output buffer before the end-of-frame record of ``f``, and that record before
+any record of frame ``f + 1``.
+
+A record is two 32-bit buffer words (bits 63 to 32 at the even address) and
+four 16-bit link words (bits 63 to 48 first). The kind field is the top two
+bits of the first link word.
+
+.. list-table:: Kind codes
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 00
+     - Pattern record
+   * - 01
+     - Link record
+   * - 10
+     - End-of-frame record
+   * - 11
+     - Reserved for the link frame's header and trailer words
+
+Pattern record
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - kind
+     - 00
+   * - 61:58
+     - tag
+     - Frame tag
+   * - 57:49
+     - anchor_column
+     - Global column of the anchor, 0 to 511
+   * - 48:40
+     - anchor_row
+     - Row of the anchor, 0 to 511
+   * - 39:38
+     - width
+     - Number of columns minus 1 (1 to 4 columns)
+   * - 37:35
+     - row_offset
+     - ``anchor_row - base_row``, 0 to 7
+   * - 34:32
+     - spare
+     - 0
+   * - 31:24
+     - bitmap 0
+     - Column ``anchor_column``
+   * - 23:16
+     - bitmap 1
+     - Column ``anchor_column + 1``
+   * - 15:8
+     - bitmap 2
+     - Column ``anchor_column + 2``
+   * - 7:0
+     - bitmap 3
+     - Column ``anchor_column + 3``
+
+The anchor is the record's first pixel in scan order (lowest column, then
+lowest row). Bit ``i`` of a bitmap is the pixel at row ``base_row + i``, where
+``base_row = anchor_row - row_offset`` is the lowest row of the record. A
+record therefore covers at most four columns and eight rows, and its rows may
+lie above and below the anchor row. Bitmaps beyond ``width`` are 0, and the
+bitmap of the last column is never 0.
+
+Link record
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - kind
+     - 01
+   * - 61:58
+     - tag
+     - Frame tag
+   * - 57:49
+     - first_column
+     - Anchor column of one record
+   * - 48:40
+     - first_row
+     - Anchor row of that record
+   * - 39:31
+     - second_column
+     - Anchor column of the other record
+   * - 30:22
+     - second_row
+     - Anchor row of the other record
+   * - 21:0
+     - spare
+     - 0
+
+An anchor names a record uniquely within a frame, because every pixel belongs
+to one record.
+
+End-of-frame record
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - kind
+     - 10
+   * - 61:58
+     - tag
+     - Frame tag of the frame that ends
+   * - 57:0
+     - spare
+     - 0
+
+Exactly one end-of-frame record is written for every frame between the start
+and the stop, empty frames included. A reader assigns every record to the
+frame that the next end-of-frame record names, so frames with equal tags are
+told apart even when many empty frames lie between them.
+
+Link frames
+-----------
+
+The framer sends records in link frames: a header word, the records as four
+words each, a trailer word and a CRC word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - Header
+     - 15:13 = 111, 12:8 = 0, 7:0
+     - Link frame sequence number, counting from 0 after a link reset
+   * - Record words
+     - 15:0
+     - Four words a record
+   * - Trailer
+     - 15:13 = 110, 12:7 = 0, 6:0
+     - Number of records in the frame, 1 to 64
+   * - CRC
+     - 15:0
+     - CRC-16 of the header, the record words and the trailer
+
+The CRC uses the polynomial 0x1021, initial value 0xFFFF, words fed most
+significant bit first, no reflection and no final inversion (CRC-16/CCITT-FALSE,
+check value 0x29B1 over the ASCII string ``123456789``).
+
+A frame opens when the output FIFO holds a record and no frame is open. It
+closes after its 64th record, or after 32 consecutive link cycles in which the
+FIFO was empty. ``link_valid`` is high for every word sent and low otherwise.
+Words of one frame may be separated by idle cycles, and the next frame's header
+may follow the CRC word directly.
+
+Hit rate and throughput
+=======================
+
+Each port takes one transfer per core cycle while its builder, its boundary
+queues and the output buffer have room. The link carries 16 bits per link
+cycle: 1,000 core cycles are 1,200 link words, and a full 64-record frame is
+259 words, so the link carries at most 296 records per 1,000 core cycles. The
+sustained workload reaches 250 clusters per 1,000 core cycles when at most 46
+of those records are link or end-of-frame records.
+
+The latency from the cycle in which a cluster's record closes in a builder to
+the write of its second buffer word is at most 7 core cycles when no other
+record competes for the builder's output or the packer.
