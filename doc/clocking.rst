@@ -34,11 +34,48 @@ Clocks
      - 1.0 / 0.05 ns
      - Reaches the three root muxes
 
+Each functional clock enters the block through its own root. In a clock
+controller the pin drives the clock input of a latch-based clock gate
+(``hcl_clock_gate``, sky130_fd_sc_hd__sdlclkp_4), whose output drives input 0
+of a clock mux (``hcl_clock_mux``, sky130_fd_sc_hd__mux2_2) with ``scan_clk`` on
+input 1. The mux output is the root of the domain's tree. The controllers
+therefore add two cells to the insertion delay, which leaves the rest of the
+3.5 ns (clk_core) and 3.0 ns (clk_link) budgets to the tree. ``u_pclk_mux`` is
+a clock mux alone, which selects ``scan_clk`` while ``test_mode`` is high.
+
 The three functional clocks are asynchronous to each other. Every crossing
 goes through ``hcl_sync`` or is held data qualified by a synchronized
 handshake, and is bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold``. No generated clock is
 created at the controllers.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Scheme
+   * - Control request, snapshot request
+     - pclk to clk_core and clk_link
+     - ``hcl_sync``
+   * - Control transfer register (enable, mask, tag)
+     - pclk to clk_core
+     - Held while the request is high, taken on the synchronized request
+   * - Control acknowledge and repeat request, snapshot acknowledges
+     - clk_core and clk_link to pclk
+     - ``hcl_sync``
+   * - Counter snapshots
+     - clk_core and clk_link to pclk
+     - Held between snapshots, read only while ``SNAPSHOT_BUSY`` is low
+   * - RUNNING, SPLIT
+     - clk_core to pclk
+     - ``hcl_sync``, quasi-static
+   * - FIFO pointers and reset notices
+     - Between clk_core and clk_link
+     - ``hcl_sync`` (see :doc:`output`)
+   * - ``scan_en``
+     - Pin to clk_core and clk_link in the controllers
+     - ``hcl_sync``
 
 Resets
 ======
@@ -48,9 +85,9 @@ pin with two flip-flops on the domain's clock, so the domain enters reset at
 the second rising edge after the pin falls and leaves it at the second rising
 edge after the pin rises. Assertion is synchronized as well as release, so no
 register that feeds the output buffer or a FIFO pointer changes between clock
-edges. The clock of a domain must run while its reset is applied. In test
-mode the synchronizer is bypassed and the pin drives the domain's reset
-directly.
+edges. The synchronizer flip-flops have no reset, so the clock of a domain
+must run while its reset pin is low. In test mode the synchronizer is bypassed
+and the pin drives the domain's reset directly.
 
 .. list-table::
    :header-rows: 1
@@ -60,34 +97,76 @@ directly.
      - Keeps
      - Minimum length
    * - ``rst_core_n``
-     - Builders, queues, stitch engine, packer, frame control, core counters
-       and snapshots, core side of the handshakes; every port's ``ready`` is low
+     - Builders, queues, stitch engine, packer, frame control, core copies of
+       the control registers, region counters and their snapshots, SPLIT
      - Output buffer contents, write pointer and its synchronizer
      - 16 clk_core cycles
    * - ``rst_link_n``
-     - Framer (its open frame is dropped), link counters and snapshots
+     - Framer (its open frame is dropped), link counters and their snapshots
      - Output buffer contents, read pointer and its synchronizer
      - 16 clk_link cycles
    * - ``presetn``
-     - APB registers, APB side of the handshakes
-     - The core's control values
+     - APB copies of the control registers, APB side of the handshakes
+     - Core copies of the control registers, every counter
      - 4 pclk cycles
    * - ``rst_core_n`` and ``rst_link_n`` together
      - All of the above and both FIFO pointers
      -
      - Both low together for 16 cycles of each clock
 
-The minimum lengths cover the two synchronizer stages, the pipelines that
-each reset clears, and the handshake that an APB reset can interrupt: the core
-side sees the request fall within three core cycles and the acknowledge falls
-within three more APB cycles, both inside the APB reset.
+Each reset alone
+----------------
 
-After power-up all three resets must first be applied together, with all
-clocks running, for the longest of the minimum lengths, because the FIFO
-pointers hold no defined value until both the core and the link domain have
-been in reset together. They may then be released in any order. A core reset
-and a link reset that overlap must either overlap for the minimum joint length
-or not at all.
+A core reset stops the block. Every port's ``ready`` is low from the second
+``clk_core`` edge after the pin falls until the second edge after it rises.
+After the reset every port accepts and discards transfers, and the block
+starts again at the first ``frame_strobe`` at which every port is idle and
+``ENABLE`` is set. The core copies of the control registers are 0 until the
+APB side has repeated the control handshake, which it does without software
+action (see :doc:`interface`). Records that the packer had written in full
+stay in the output buffer and are sent.
+
+A link reset drops the framer's open frame and holds ``link_valid`` low. The
+read pointer is kept, so the records that were not yet sent in full go out
+after the reset (see :doc:`output`).
+
+An APB reset returns the APB registers to their reset values and holds
+``pready`` low. The core keeps its control values and the counters keep
+counting, so the block runs on unchanged.
+
+Minimum lengths
+---------------
+
+A reset must last long enough for every synchronizer that it depends on to
+see it, while it is still applied.
+
+- A joint core and link reset clears each FIFO pointer only after the other
+  domain's reset has crossed a two-flip-flop synchronizer, which takes at
+  most 3 cycles of the receiving clock after that domain has entered reset.
+  At 16 cycles of each clock, each pointer's clear condition holds for at
+  least 12 cycles. A core or link reset alone has the same minimum, so that
+  a reset applied without knowledge of the other domain is always long
+  enough.
+- An APB reset drops the control and snapshot requests. Before the APB side
+  can start a new handshake, the core and link sides must have dropped their
+  acknowledges (within 3 cycles of their own clock) and the APB side's
+  synchronizers must show it (within 3 more ``pclk`` cycles). That is
+  36 ns + 150 ns, which fits in 4 ``pclk`` cycles (200 ns). Otherwise a stale
+  acknowledge could be taken for the next request, while the core might still
+  be taking the transfer register. At other clock rates the APB reset must
+  last 3 ``pclk`` cycles plus 3 cycles of the slower of clk_core and clk_link.
+
+Power-up
+--------
+
+After power-up all three reset pins must be low together, with all clocks
+running, for at least 16 clk_core cycles, 16 clk_link cycles and 4 pclk
+cycles (200 ns at the rates above). Until then the reset synchronizers, the
+FIFO pointers and the handshake acknowledges hold no defined value. The
+pointers are defined only once the core and link domains have been in reset
+together. The resets may then be released in any order. A core reset and a
+link reset that overlap later must either overlap for the minimum joint
+length or not at all.
 
 Modes
 =====
@@ -101,7 +180,7 @@ Modes
      - Clocks timed
    * - func
      - 0
-     - 0
+     - ignored
      - clk_core, clk_link, pclk
    * - shift
      - 1
@@ -114,24 +193,73 @@ Modes
      - clk_core and clk_link through their controllers; scan_clk for the pclk
        domain
 
+In func mode each controller's gate is held open and its mux selects the
+functional clock. In shift mode (``test_mode`` and ``scan_en`` both high) the
+muxes select ``scan_clk``. In capture mode the muxes select the gated
+functional clocks again, and the pclk domain stays on ``scan_clk``, which the
+tester pulses for a pclk-domain capture.
+
 Clock controllers
 =================
 
-Each ``hcl_occ`` passes its functional clock in func mode and ``scan_clk`` in
-shift mode. In capture mode, after ``scan_en`` falls and has passed a
-two-flip-flop synchronizer on the functional clock, a controller whose domain
-``capture_domain`` selects opens a latch-based clock gate for exactly two
-cycles of its functional clock: a launch pulse and a capture pulse, both of
-full width. The gate stays closed until ``scan_en`` rises and falls again. The
-controller's own flip-flops run on the free functional clock and are not on a
-scan chain.
+Each ``hcl_occ`` has five flip-flops of its own on the free functional clock,
+outside the scan chains: the two stages of the ``scan_en`` synchronizer, the
+previous synchronized value, and a two-bit window. A falling synchronized
+``scan_en`` while ``capture_select`` is high (``~capture_domain`` for
+``u_occ_core``, ``capture_domain`` for ``u_occ_link``) loads the window, which
+opens the gate for exactly two cycles. The gate's latch is transparent while
+the clock is low, so an enable that changes after a rising edge reaches the
+output only at the next rising edge, and every pulse has the full high time of
+the functional clock.
+
+.. list-table:: Capture, counted in rising edges of the functional clock after
+               ``scan_en`` falls
+   :header-rows: 1
+
+   * - Edge
+     - Synchronizer output
+     - Window
+     - Gate output
+   * - 1
+     - 1
+     - 00
+     - Low
+   * - 2
+     - 0
+     - 00
+     - Low
+   * - 3
+     - 0
+     - 01
+     - Low, the latch opens in the low phase
+   * - 4
+     - 0
+     - 10
+     - Launch pulse
+   * - 5
+     - 0
+     - 00
+     - Capture pulse, the latch closes in the low phase
+   * - 6 and later
+     - 0
+     - 00
+     - Low until ``scan_en`` rises and falls again
+
+A ``scan_en`` fall that misses the setup time of edge 1 moves the sequence one
+edge later, so the capture pulse comes at edge 5 or 6. The gate's test enable
+is tied low. Tied to ``scan_en``, it would open the gate during shift, and the
+mux would then switch onto a free-running clock when ``scan_en`` falls.
 
 Tester rules
 ------------
 
-- ``test_mode`` and ``capture_domain`` are static during a test.
-- ``scan_en`` changes only while ``scan_clk`` is low. Because the controllers'
-  gates are closed whenever ``scan_en`` changes, the root muxes never switch
-  on a high input.
+- ``test_mode`` and ``capture_domain`` are static during a test, and the
+  functional clocks run throughout, because the controllers' synchronizers
+  need them.
+- ``scan_en`` changes only while ``scan_clk`` is low and no capture is in
+  progress. The controllers' gates are then closed, so the root muxes never
+  switch on a high input.
 - ``scan_clk`` stays low while a capture is in progress, from the fall of
   ``scan_en`` until 8 cycles of the slower functional clock later.
+- In test mode the reset pins drive the domain resets directly, so they change
+  only while ``scan_clk`` is low and no capture is in progress.

@@ -196,11 +196,22 @@ in reset.
 Registers
 =========
 
-APB3, 32-bit data, byte address ``paddr[11:0]``, word aligned. Accesses take
-no wait state except where stated below. An access to an address that is not
-listed completes with ``pslverr`` high, reads 0 and writes nothing. A write to
-a read-only register completes with ``pslverr`` high and changes nothing.
-``pready`` is low while the APB domain is in reset.
+The registers sit on an APB3 slave clocked by ``pclk``, with 32-bit data and
+the byte address ``paddr[11:0]``. All 12 address bits are decoded, so an
+address that is not a multiple of 4 is an unlisted address. ``pready``,
+``pslverr`` and ``prdata`` are driven from registers that are loaded in the
+setup phase, so an access completes in its first access cycle unless a wait
+condition below holds, in which case ``pready`` stays low until it clears.
+
+- An access to an unlisted address completes with ``pslverr`` high, reads 0
+  and writes nothing.
+- A write to a read-only register completes with ``pslverr`` high and changes
+  nothing. A read of ``SNAPSHOT`` completes with ``pslverr`` high and reads 0.
+- Write data bits outside a register's fields are ignored, and such bits read
+  as 0.
+- ``pready`` and ``pslverr`` are low while the APB domain is in reset. An access
+  that is in progress when an APB reset begins is lost, so the master must be
+  reset with the block.
 
 .. list-table::
    :header-rows: 1
@@ -214,12 +225,13 @@ a read-only register completes with ``pslverr`` high and changes nothing.
      - CTRL
      - RW
      - 0
-     - [0] ENABLE
+     - [0] ENABLE: start at the next strobe at which every port is idle, or
+       stop there when cleared
    * - 0x004
      - REGION_MASK
      - RW
      - 0
-     - [7:0] 1 discards the region's hits
+     - [7:0] bit ``k`` set discards region ``k``'s hits
    * - 0x008
      - FRAME_TAG
      - RW
@@ -229,14 +241,12 @@ a read-only register completes with ``pslverr`` high and changes nothing.
      - STATUS
      - RO
      - 0
-     - [0] RUNNING (the block has started and not stopped),
-       [1] CONTROL_BUSY, [2] SNAPSHOT_BUSY, [15:8] SPLIT (region ``k`` has split
-       a cluster since its last core reset)
+     - [0] RUNNING, [1] CONTROL_BUSY, [2] SNAPSHOT_BUSY, [15:8] SPLIT
    * - 0x010
      - SNAPSHOT
      - WO
      -
-     - Writing any value copies every counter into its snapshot
+     - Any write copies every counter into its snapshot
    * - 0x100 + 0x20k
      - REGION_HITS (k = 0 to 7)
      - RO
@@ -261,7 +271,8 @@ a read-only register completes with ``pslverr`` high and changes nothing.
      - REGION_SPLITS
      - RO
      - 0
-     - Clusters split because the ghost list was full, saturating at 0xFFFF
+     - [15:0] clusters split because the ghost list was full, saturating at
+       0xFFFF
    * - 0x200
      - LINK_FRAMES
      - RO
@@ -278,34 +289,137 @@ a read-only register completes with ``pslverr`` high and changes nothing.
      - 0
      - Link records sent
 
-Counters are 32 bits and wrap, except ``REGION_SPLITS``. The counter
-registers read the snapshot taken by the last completed ``SNAPSHOT`` write,
-not the live counters. The snapshot registers sit in the counters' own clock
-domain and stay stable between snapshots, so the APB reads them directly. Core
-counters and their snapshots are cleared by a core reset, link counters and
-their snapshots by a link reset.
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - RUNNING
+     - The block has started and not stopped (frame control's state)
+   * - 1
+     - CONTROL_BUSY
+     - A control handshake is in progress, or the core does not yet hold the
+       control values because it is in reset or has just left it
+   * - 2
+     - SNAPSHOT_BUSY
+     - A snapshot handshake is in progress
+   * - 15:8
+     - SPLIT
+     - Bit ``k``: region ``k`` has split a cluster since the last core reset
+
+RUNNING and SPLIT come from the core through two-flip-flop synchronizers and
+follow the core 2 to 3 ``pclk`` cycles late. A core reset clears both.
+
+Counters
+--------
+
+Every counter counts one-cycle events of its unit in the unit's clock domain
+(``clk_core`` for the region counters, ``clk_link`` for the link counters).
+Counters are 32 bits and wrap, except ``REGION_SPLITS``, which is 16 bits and
+saturates. The counter registers read the snapshot taken by the last completed
+``SNAPSHOT`` write, not the live counters. The snapshot registers sit in the
+counters' own clock domain and do not change between snapshots, so the APB
+reads them directly. A core reset clears the region counters and their
+snapshots, and a link reset clears the link counters and their snapshots.
+Because the APB reads them across clock domains, a counter read that
+coincides with the first cycle of its domain's reset can return a mix of old
+and cleared bits.
 
 Control handshake
 -----------------
 
-``CTRL``, ``REGION_MASK`` and ``FRAME_TAG`` reach clk_core through a request
-and acknowledge handshake that carries all three values. A write to one of
-them starts a handshake. A write to any of the three, or to ``SNAPSHOT``, while
-a handshake of the same kind is in progress takes wait states (``pready``
-low) until that handshake has completed. Reads never wait, and read the values
-last written.
+``CTRL``, ``REGION_MASK`` and ``FRAME_TAG`` have an APB copy, which the APB
+reads and writes, and a core copy, which frame control and the builders use.
+A write to one of them updates its APB copy and starts a handshake that
+carries all three APB copies to the core. The APB side raises a request and
+holds the three values in a transfer register, which has no reset. The core
+synchronizes the request, takes all three values in one ``clk_core`` cycle
+and returns an acknowledge, and the request and acknowledge then return low.
+At the rates in :doc:`clocking`, the core takes the values within 2 ``pclk``
+cycles of the write and ``CONTROL_BUSY`` falls 7 ``pclk`` cycles after it.
 
-The core keeps its last control values until a handshake completes. An APB
-reset returns the registers to their reset values but does not send them to
-the core: a handshake caught by an APB reset delivers either the old or the
-new values, never the reset values. After a core reset the APB side repeats
-the control handshake with the values of its registers.
+A write to any of the three while a handshake is in progress takes wait
+states until that handshake has completed, and then starts a new one. Reads
+never wait and return the APB copies.
+
+A core reset clears the core copies to 0, which stops the block. From the
+start of the core reset until the core has taken the values again, the APB
+side repeats the handshake with its current APB copies. The core acknowledges
+every request, in reset or not, but takes the values only outside reset, so
+the repeat ends with the first handshake after the reset. ``CONTROL_BUSY``
+stays high throughout. A write during a core reset waits at most for the
+handshake in progress, never for the end of the reset.
+
+An APB reset clears the APB copies to 0 but does not send them. The transfer
+register keeps its value, so a handshake caught by an APB reset leaves the
+core with either the old or the new values, never the reset values. The core
+copies then differ from the APB copies until the next control write or core
+reset.
 
 Snapshot handshake
 ------------------
 
-A ``SNAPSHOT`` write requests both the core and the link domain to copy their
-live counters into their snapshot registers in one cycle of their own clock.
-``SNAPSHOT_BUSY`` stays high until both have acknowledged. A counter read
-while the snapshot is busy returns either the old or the new snapshot value of
-that counter. A domain in reset acknowledges after its reset ends.
+A ``SNAPSHOT`` write raises one request to both the core and the link domain.
+Each domain synchronizes it and copies all of its live counters into their
+snapshot registers in one cycle of its own clock, then acknowledges.
+``SNAPSHOT_BUSY`` is high from the write until both acknowledges have
+returned low, 6 ``pclk`` cycles at the rates in :doc:`clocking`.
+
+A ``SNAPSHOT`` write while ``SNAPSHOT_BUSY`` is high takes wait states until
+it falls. A counter read while ``SNAPSHOT_BUSY`` is high also waits, and then
+returns the new snapshot value, so no read can sample a snapshot register
+while it changes.
+
+A domain in reset acknowledges the request at once, without a copy, and its
+snapshot registers keep their reset value 0. A snapshot therefore never
+waits for a reset to end.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Control write while a control handshake is in progress
+     - Wait states until it completes, then a new handshake with all three
+       APB copies
+   * - Control write while a snapshot is in progress, or ``SNAPSHOT`` write
+       while a control handshake is in progress
+     - No wait, the two handshakes are independent
+   * - ``SNAPSHOT`` write while a snapshot is in progress
+     - Wait states until it completes, then a new snapshot
+   * - Counter read while a snapshot is in progress
+     - Wait states until it completes, then the new snapshot value
+   * - Read of ``CTRL``, ``REGION_MASK``, ``FRAME_TAG`` or ``STATUS`` during
+       any handshake
+     - No wait, the APB copies and the current status
+   * - Control write in the cycle in which a repeat after a core reset would
+       start
+     - The write completes without wait, and the next handshake carries its
+       value
+   * - APB reset during a control handshake
+     - The core keeps the old or takes the new values, the APB copies read 0,
+       and nothing is resent
+   * - APB reset during a snapshot
+     - The snapshot is taken or not, and ``SNAPSHOT_BUSY`` is low when the
+       reset ends
+   * - Core reset during a control handshake
+     - The core copies are 0 during the reset, and the first handshake after
+       it delivers the APB copies
+   * - Core reset during a snapshot, or a snapshot during a core reset
+     - The snapshot completes, and the region counters read the new value or 0
+   * - Link reset during a snapshot, or a snapshot during a link reset
+     - The snapshot completes, and the link counters read the new value or 0
+   * - Access that starts in the first cycle after ``presetn`` rises
+     - ``pready`` stays low until the APB domain leaves reset two ``pclk``
+       edges later, and the access then completes normally
+   * - Access to any register during a core or link reset
+     - Completes normally, and that domain's counters read 0 once its reset
+       has begun

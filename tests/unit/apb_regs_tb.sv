@@ -1,0 +1,606 @@
+`timescale 1ns/1ps
+
+module apb_regs_tb;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] REGION_MASK = 12'h004;
+  localparam logic [11:0] FRAME_TAG = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] SNAPSHOT = 12'h010;
+
+  logic        pclk = 1'b0;
+  logic        clk_core = 1'b0;
+  logic        clk_link = 1'b0;
+  logic        presetn_pin = 1'b0;
+  logic        core_reset_pin = 1'b0;
+  logic        link_reset_pin = 1'b0;
+  logic        presetn;
+  logic        presetn_synced;
+  bit          direct_reset = 1'b0;
+  logic        core_rst_n;
+  logic        link_rst_n;
+
+  logic [11:0] paddr = '0;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+
+  logic        running = 1'b0;
+  logic [7:0]  count_hit = '0;
+  logic [7:0]  count_cluster = '0;
+  logic [7:0]  count_stall = '0;
+  logic [7:0]  count_discard = '0;
+  logic [7:0]  count_split = '0;
+  logic        count_frame = 1'b0;
+  logic        count_record = 1'b0;
+  logic        count_join = 1'b0;
+  logic        enable;
+  logic [7:0]  region_mask;
+  logic [3:0]  frame_tag;
+
+  real         core_half = 6.035;
+  real         link_half = 4.965;
+  int          failures = 0;
+  int          checks = 0;
+
+  always #25 pclk = ~pclk;
+  always #(core_half) clk_core = ~clk_core;
+  always #(link_half) clk_link = ~clk_link;
+
+  hcl_reset_sync u_apb_reset (.clk(pclk), .reset_pin_n(presetn_pin), .test_mode(1'b0), .reset_n(presetn_synced));
+
+  // a reset that bypasses the synchronizer, as in test mode, can cut a
+  // request at any point of a cycle
+  assign presetn = direct_reset ? presetn_pin : presetn_synced;
+  hcl_reset_sync u_core_reset (.clk(clk_core), .reset_pin_n(core_reset_pin), .test_mode(1'b0), .reset_n(core_rst_n));
+  hcl_reset_sync u_link_reset (.clk(clk_link), .reset_pin_n(link_reset_pin), .test_mode(1'b0), .reset_n(link_rst_n));
+
+  hcl_apb_regs dut (.*);
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  // apb master
+  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output logic error, output int waits);
+    @(posedge pclk);
+    #1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready === 1'b1)
+        break;
+      check(pready === 1'b0, "pready unknown");
+      waits++;
+      if (waits > 2000) begin
+        check(0, $sformatf("access to %h never completes", address));
+        break;
+      end
+    end
+    read_data = prdata;
+    error = pslverr;
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, input logic expect_error);
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    access(1'b1, address, data, unused, error, waits);
+    check(error === expect_error, $sformatf("write %h: pslverr %b", address, error));
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    int waits;
+    access(1'b0, address, '0, value, error, waits);
+    check(error === 1'b0, $sformatf("read %h: pslverr %b", address, error));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    read(address, value);
+    check(value === expected, $sformatf("read %h: %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic pclk_cycles(input int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      read(STATUS, value);
+      polls++;
+    end while ((value[1] || value[2]) && polls < 200);
+    check(polls < 200, "handshakes never go idle");
+  endtask
+
+  task automatic wait_snapshot_idle();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      read(STATUS, value);
+      polls++;
+    end while (value[2] && polls < 200);
+    check(polls < 200, "snapshot never goes idle");
+  endtask
+
+  // control values seen by the core must be one that the bench allows
+  bit          monitor_on = 1'b0;
+  logic [12:0] allowed [3];
+  logic [12:0] core_value;
+  logic [12:0] last_core_value = '0;
+
+  assign core_value = {enable, region_mask, frame_tag};
+
+  always @(negedge clk_core) begin
+    if (monitor_on && core_rst_n === 1'b1 && core_value !== last_core_value) begin
+      check(core_value === allowed[0] || core_value === allowed[1] || core_value === allowed[2],
+            $sformatf("core took control value %h, allowed %h, %h or %h", core_value, allowed[0], allowed[1], allowed[2]));
+    end
+    if (core_rst_n === 1'b0)
+      check(core_value === '0, "core control values not cleared in reset");
+    last_core_value <= core_value;
+  end
+
+  task automatic allow(input logic [12:0] first, input logic [12:0] second, input logic [12:0] third);
+    allowed[0] = first;
+    allowed[1] = second;
+    allowed[2] = third;
+    monitor_on = 1'b1;
+  endtask
+
+  function automatic logic [12:0] apb_value();
+    return {dut.ctrl_enable, dut.ctrl_mask, dut.ctrl_tag};
+  endfunction
+
+  // counter events and their expected counts
+  bit          core_events_on = 1'b0;
+  bit          link_events_on = 1'b0;
+  int unsigned expected_core [8][5];
+  int unsigned expected_link [3];
+  bit [7:0]    expected_split_seen;
+
+  task automatic clear_core_expected();
+    for (int k = 0; k < 8; k++)
+      for (int f = 0; f < 5; f++)
+        expected_core[k][f] = 0;
+    expected_split_seen = '0;
+  endtask
+
+  always @(negedge clk_core) begin
+    if (core_events_on && core_rst_n === 1'b1) begin
+      count_hit = 8'($urandom);
+      count_cluster = 8'($urandom);
+      count_stall = 8'($urandom);
+      count_discard = 8'($urandom);
+      count_split = 8'($urandom) & 8'($urandom);
+      for (int k = 0; k < 8; k++) begin
+        expected_core[k][0] += count_hit[k];
+        expected_core[k][1] += count_cluster[k];
+        expected_core[k][2] += count_stall[k];
+        expected_core[k][3] += count_discard[k];
+        if (expected_core[k][4] < 65535)
+          expected_core[k][4] += count_split[k];
+        if (count_split[k])
+          expected_split_seen[k] = 1'b1;
+      end
+    end else begin
+      count_hit = '0;
+      count_cluster = '0;
+      count_stall = '0;
+      count_discard = '0;
+      count_split = '0;
+    end
+  end
+
+  always @(negedge clk_link) begin
+    if (link_events_on && link_rst_n === 1'b1) begin
+      count_frame = 1'($urandom);
+      count_record = 1'($urandom);
+      count_join = 1'($urandom);
+      expected_link[0] += count_frame;
+      expected_link[1] += count_record;
+      expected_link[2] += count_join;
+    end else begin
+      count_frame = 1'b0;
+      count_record = 1'b0;
+      count_join = 1'b0;
+    end
+  end
+
+  task automatic run_events(input int core_cycles);
+    core_events_on = 1'b1;
+    link_events_on = 1'b1;
+    repeat (core_cycles) @(posedge clk_core);
+    core_events_on = 1'b0;
+    link_events_on = 1'b0;
+    repeat (4) @(posedge clk_core);
+    repeat (4) @(posedge clk_link);
+  endtask
+
+  task automatic check_counters();
+    for (int k = 0; k < 8; k++) begin
+      expect_read(12'h100 + 12'(32 * k), expected_core[k][0]);
+      expect_read(12'h104 + 12'(32 * k), expected_core[k][1]);
+      expect_read(12'h108 + 12'(32 * k), expected_core[k][2]);
+      expect_read(12'h10C + 12'(32 * k), expected_core[k][3]);
+      expect_read(12'h110 + 12'(32 * k), expected_core[k][4]);
+    end
+    expect_read(12'h200, expected_link[0]);
+    expect_read(12'h204, expected_link[1]);
+    expect_read(12'h208, expected_link[2]);
+  endtask
+
+  // pins held low for the minimum lengths of the clocking specification
+  task automatic apb_reset();
+    @(posedge pclk);
+    #3;
+    presetn_pin = 1'b0;
+    pclk_cycles(4);
+    #3;
+    presetn_pin = 1'b1;
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(posedge clk_core);
+    #1;
+    core_reset_pin = 1'b0;
+    repeat (cycles) @(posedge clk_core);
+    #1;
+    core_reset_pin = 1'b1;
+  endtask
+
+  task automatic link_reset(input int cycles);
+    @(posedge clk_link);
+    #1;
+    link_reset_pin = 1'b0;
+    repeat (cycles) @(posedge clk_link);
+    #1;
+    link_reset_pin = 1'b1;
+  endtask
+
+  task automatic set_control(input logic [12:0] value);
+    write(CTRL, {31'd0, value[12]}, 1'b0);
+    write(REGION_MASK, {24'd0, value[11:4]}, 1'b0);
+    write(FRAME_TAG, {28'd0, value[3:0]}, 1'b0);
+  endtask
+
+  // one write, so one handshake, changing a single register
+  task automatic write_one(input int which, input logic [12:0] value);
+    case (which % 3)
+      0: write(CTRL, {31'd0, value[12]}, 1'b0);
+      1: write(REGION_MASK, {24'd0, value[11:4]}, 1'b0);
+      default: write(FRAME_TAG, {28'd0, value[3:0]}, 1'b0);
+    endcase
+  endtask
+
+  function automatic logic [12:0] changed(input int which, input logic [12:0] old_value);
+    case (which % 3)
+      0: return old_value ^ 13'h1000;
+      1: return old_value ^ 13'h0FF0;
+      default: return old_value ^ 13'h000F;
+    endcase
+  endfunction
+
+  logic [31:0] value;
+  logic        error;
+  int          waits;
+  logic [31:0] held_hits;
+  logic [12:0] old_value;
+  logic [12:0] new_value;
+  logic [11:0] unlisted [11];
+
+  initial begin
+    clear_core_expected();
+    expected_link = '{0, 0, 0};
+
+    // power-up: every reset together for the longest minimum length
+    #200;
+    presetn_pin = 1'b1;
+    core_reset_pin = 1'b1;
+    link_reset_pin = 1'b1;
+    check(pready === 1'b0, "pready high in reset");
+
+    // an access in the first cycle after the apb reset ends
+    expect_read(CTRL, 0);
+    wait_idle();
+
+    // reset values and decode
+    expect_read(REGION_MASK, 0);
+    expect_read(FRAME_TAG, 0);
+    expect_read(STATUS, 0);
+    for (int a = 12'h100; a < 12'h20C; a += 4)
+      if (a >= 12'h200 || (a % 32) < 20)
+        expect_read(12'(a), 0);
+    unlisted = '{12'h014, 12'h0FC, 12'h114, 12'h118, 12'h1FC, 12'h20C, 12'h300, 12'hFFC, 12'h002, 12'h101, 12'h203};
+    for (int i = 0; i < 11; i++) begin
+      access(1'b0, unlisted[i], '0, value, error, waits);
+      check(error === 1'b1 && value === 0 && waits == 0, $sformatf("read of unlisted %h", unlisted[i]));
+      access(1'b1, unlisted[i], '1, value, error, waits);
+      check(error === 1'b1, $sformatf("write of unlisted %h", unlisted[i]));
+    end
+    access(1'b0, SNAPSHOT, '0, value, error, waits);
+    check(error === 1'b1 && value === 0, "read of SNAPSHOT");
+    write(STATUS, '1, 1'b1);
+    write(12'h100, '1, 1'b1);
+    write(12'h208, '1, 1'b1);
+    expect_read(STATUS, 0);
+    expect_read(12'h100, 0);
+    expect_read(CTRL, 0);
+
+    // control handshake, with writes during the busy handshake
+    allow('0, {1'b0, 8'hA5, 4'h0}, {1'b0, 8'hA5, 4'h9});
+    write(REGION_MASK, 32'hFFFF_FFA5, 1'b0);
+    access(1'b1, FRAME_TAG, 32'h0000_0019, value, error, waits);
+    check(waits > 0, "write during a busy control handshake took no wait state");
+    access(1'b0, STATUS, '0, value, error, waits);
+    check(value[1] === 1'b1 && waits == 0, "CONTROL_BUSY not seen, or a status read waited");
+    allow({1'b0, 8'hA5, 4'h0}, {1'b0, 8'hA5, 4'h9}, {1'b1, 8'hA5, 4'h9});
+    access(1'b1, CTRL, 32'h0000_0003, value, error, waits);
+    check(waits > 0, "second write during a busy control handshake took no wait state");
+    expect_read(CTRL, 1);
+    expect_read(REGION_MASK, 32'hA5);
+    expect_read(FRAME_TAG, 32'h9);
+    wait_idle();
+    check(core_value === 13'h1A59, $sformatf("core control %h after handshakes", core_value));
+
+    // running status
+    running = 1'b1;
+    pclk_cycles(4);
+    expect_read(STATUS, 1);
+    running = 1'b0;
+    pclk_cycles(4);
+
+    // counters and snapshots
+    run_events(3000);
+    expect_read(12'h100, 0);
+    write(SNAPSHOT, 0, 1'b0);
+    access(1'b0, 12'h1A4, '0, value, error, waits);
+    check(waits > 0 && value === expected_core[5][1], $sformatf("counter read during a snapshot: %0d waits, %h", waits, value));
+    access(1'b1, SNAPSHOT, '0, value, error, waits);
+    check(waits == 0, "snapshot write when idle waited");
+    access(1'b1, SNAPSHOT, '0, value, error, waits);
+    check(waits > 0, "snapshot write during a busy snapshot took no wait state");
+    wait_idle();
+    check_counters();
+    access(1'b0, STATUS, '0, value, error, waits);
+    check(value[15:8] === expected_split_seen, $sformatf("SPLIT %h, expected %h", value[15:8], expected_split_seen));
+
+    // live counters go on, snapshots stay until the next snapshot
+    held_hits = expected_core[0][0];
+    run_events(500);
+    expect_read(12'h100, held_hits);
+    write(SNAPSHOT, 0, 1'b0);
+    wait_idle();
+    check_counters();
+
+    // apb reset in every cycle of a control handshake
+    for (int delay = 0; delay < 15; delay++) begin
+      monitor_on = 1'b0;
+      old_value = 13'(13'h0A3 + delay * 13'h111) | 13'h010;
+      set_control(old_value);
+      wait_idle();
+      check(core_value === old_value, "core control before the apb reset");
+      new_value = changed(delay, old_value);
+      allow(old_value, new_value, new_value);
+      // the master is reset with the block, so its access ends there
+      fork
+        begin : control_writer
+          write_one(delay, new_value);
+        end
+        begin
+          pclk_cycles(2 + delay);
+          disable control_writer;
+          psel = 1'b0;
+          penable = 1'b0;
+          apb_reset();
+        end
+      join
+      expect_read(CTRL, 0);
+      pclk_cycles(20);
+      check(core_value === old_value || core_value === new_value,
+            $sformatf("apb reset %0d cycles into a handshake left core control %h", delay, core_value));
+      expect_read(REGION_MASK, 0);
+      expect_read(FRAME_TAG, 0);
+      wait_idle();
+    end
+
+    // asynchronous apb reset at every point of a control handshake
+    for (int step = 0; step < 60; step++) begin
+      monitor_on = 1'b0;
+      old_value = 13'(13'h0B7 + step * 13'h0D3) | 13'h040;
+      set_control(old_value);
+      wait_idle();
+      new_value = changed(step, old_value);
+      allow(old_value, new_value, new_value);
+      fork
+        begin : async_writer
+          write_one(step, new_value);
+        end
+        begin
+          @(posedge dut.control_pending);
+          #(2.5 * step);
+          disable async_writer;
+          psel = 1'b0;
+          penable = 1'b0;
+          direct_reset = 1'b1;
+          presetn_pin = 1'b0;
+          #200;
+          presetn_pin = 1'b1;
+          pclk_cycles(3);
+          direct_reset = 1'b0;
+        end
+      join
+      pclk_cycles(20);
+      check(core_value === old_value || core_value === new_value,
+            $sformatf("asynchronous apb reset %0.1f ns into a handshake left core control %h", 2.5 * step, core_value));
+      wait_idle();
+    end
+
+    // core reset in every cycle of a control handshake; the apb side repeats
+    for (int delay = 0; delay < 48; delay++) begin
+      monitor_on = 1'b0;
+      old_value = 13'(13'h055 + delay * 13'h097) | 13'h100;
+      set_control(old_value);
+      wait_idle();
+      new_value = changed(delay, old_value);
+      allow('0, old_value, new_value);
+      fork
+        write_one(delay, new_value);
+        begin
+          repeat (delay) @(posedge clk_core);
+          core_reset(16);
+        end
+      join
+      wait_idle();
+      check(core_value === new_value,
+            $sformatf("core reset %0d cycles into a handshake: core control %h, expected %h", delay, core_value, new_value));
+    end
+
+    // snapshot during a long core reset completes and reads 0
+    allow('0, apb_value(), apb_value());
+    clear_core_expected();
+    expected_link = '{0, 0, 0};
+    link_reset(16);
+    run_events(800);
+    fork
+      core_reset(400);
+      begin
+        repeat (40) @(posedge clk_core);
+        write(SNAPSHOT, 0, 1'b0);
+        wait_snapshot_idle();
+        check(core_rst_n === 1'b0, "snapshot did not finish inside the core reset");
+        access(1'b0, STATUS, '0, value, error, waits);
+        check(value[15:8] === 8'h00 && value[2:1] === 2'b01, $sformatf("status %h during the core reset", value));
+        for (int i = 0; i < 4; i++) begin
+          access(1'b1, FRAME_TAG, 32'(i + 5), value, error, waits);
+          check(waits < 20, $sformatf("control write during a core reset waited %0d cycles", waits));
+        end
+        allow('0, apb_value(), apb_value());
+        check(core_rst_n === 1'b0, "control writes did not finish inside the core reset");
+      end
+    join
+    clear_core_expected();
+    check_counters();
+    wait_idle();
+    check(core_value === apb_value(), "core control after the long core reset");
+
+    // core and link resets in every cycle of a snapshot handshake
+    for (int delay = 0; delay < 40; delay++) begin
+      clear_core_expected();
+      expected_link = '{0, 0, 0};
+      fork
+        core_reset(16);
+        link_reset(16);
+      join
+      run_events(100 + delay);
+      write(SNAPSHOT, 0, 1'b0);
+      wait_idle();
+      check_counters();
+      run_events(60);
+      fork
+        write(SNAPSHOT, 0, 1'b0);
+        begin
+          repeat (delay) @(posedge clk_core);
+          if (delay % 2)
+            core_reset(16);
+          else
+            link_reset(16);
+        end
+      join
+      wait_idle();
+      for (int k = 0; k < 8; k++) begin
+        read(12'h100 + 12'(32 * k), value);
+        check(value === 0 || value === expected_core[k][0], $sformatf("hits %0d after a reset in a snapshot: %h", k, value));
+      end
+      read(12'h204, value);
+      check(value === 0 || value === expected_link[1], $sformatf("records after a reset in a snapshot: %h", value));
+      check(core_value === apb_value(), "core control after a reset in a snapshot");
+    end
+
+    // apb reset in every cycle of a snapshot handshake
+    for (int delay = 0; delay < 12; delay++) begin
+      allow('0, apb_value(), apb_value());
+      clear_core_expected();
+      expected_link = '{0, 0, 0};
+      fork
+        core_reset(16);
+        link_reset(16);
+      join
+      wait_idle();
+      run_events(50);
+      fork
+        begin : snapshot_writer
+          write(SNAPSHOT, 0, 1'b0);
+        end
+        begin
+          pclk_cycles(1 + delay);
+          disable snapshot_writer;
+          psel = 1'b0;
+          penable = 1'b0;
+          apb_reset();
+        end
+      join
+      expect_read(CTRL, 0);
+      wait_idle();
+      read(12'h208, value);
+      check(value === 0 || value === expected_link[2], $sformatf("joins after an apb reset in a snapshot: %h", value));
+      write(SNAPSHOT, 0, 1'b0);
+      wait_idle();
+      check_counters();
+    end
+
+    // split counters saturate
+    core_reset(16);
+    wait_idle();
+    @(negedge clk_core);
+    force count_split = 8'h81;
+    repeat (65540) @(posedge clk_core);
+    release count_split;
+    repeat (4) @(posedge clk_core);
+    write(SNAPSHOT, 0, 1'b0);
+    wait_idle();
+    expect_read(12'h110, 32'hFFFF);
+    expect_read(12'h1F0, 32'hFFFF);
+    expect_read(12'h130, 0);
+    expect_read(STATUS, 32'h8100);
+
+    $display("%0d passed, %0d failed", checks - failures, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
