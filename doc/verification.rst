@@ -2,6 +2,218 @@
 Verification
 ============
 
-The self-checking top-level testbench drives the region ports, the frame
-strobe and the APB from the specification, rebuilds clusters from the link,
-and compares them with the reference model.
+The block is verified at its top level by one self-checking testbench,
+``tb/lavalier_hcl_tb.sv``, against a reference model of the clustering,
+``model/hcl_reference.py``. Both were written from this specification and the
+requirements, not from the RTL. The testbench drives the region ports, the
+frame strobe, the APB and the three resets, reads the link word by word,
+rebuilds every frame's clusters from the pattern and link records, and
+compares them with the clusters that the model gives for the hits that were
+delivered.
+
+Reference model and cases
+=========================
+
+The model takes the hits of each region and frame, drops the hits of masked
+regions, and returns the 8-connected clusters of the frame. A cluster is named
+by its smallest pixel in scan order (global column, then row). The model also
+marks the clusters that must leave as a single pattern record: a cluster in
+one region within four columns and eight rows, in which every hit after the
+first touches an earlier hit of the cluster among its four earlier
+neighbours, while no forced close can occur around it.
+
+``model/gen_cases.py`` draws the hit streams from fixed seeds and writes each
+case into ``tests/cases/`` as two files that the testbench reads with
+``$readmemh``. The files are committed and carry a header line naming the
+script. ``python3 model/hcl_reference.py tests/cases/NAME.hits`` recomputes
+a case and fails if its expected file differs.
+
+.. list-table:: Case files
+   :header-rows: 1
+
+   * - File
+     - Word
+     - Contents
+   * - ``NAME.hits``
+     - 32 bits
+     - Words 0 to 8: start of each region's stream and its end. Word 9: the
+       number of frames. Then one word per transfer: bit 31 frame end, bits
+       30:20 idle cycles before the transfer is offered, bits 14:6 row, bits
+       5:0 column.
+   * - ``NAME.expect``
+     - 64 bits
+     - Word 0: the number of frames. Then one descriptor per frame: bits
+       63:60 = 0xF, bit 48 split allowed, bits 47:40 region mask, bits 39:20
+       offset, bits 19:0 pixel count. Then one word per pixel: bit 56 single
+       record, bits 35:18 pixel, bits 17:0 cluster name. Pixels and names
+       are ``column * 512 + row``.
+
+Testbench
+=========
+
+The testbench drives its inputs and samples the outputs at the falling edge
+of each clock, so no result depends on the order of events at a rising edge.
+
+Region ports
+   A strip model per region delivers the case's frames in scan order with
+   the idle cycles that the case gives, or a frame of random hits that the
+   block must discard. It holds a transfer while ``ready`` is low, starts a
+   frame only after that frame's strobe, and never leaves ``valid`` low for
+   more than 32 cycles while it owes a strobed frame. A strobe is issued when
+   the fastest region asks for its next frame, so regions drift apart as
+   their frames differ in length. The model logs the cycle of every first
+   transfer and frame end.
+
+Start and epochs
+   After a core reset, the testbench has every port end a discarded frame,
+   waits until every port has been idle for 40 cycles, and issues the start
+   strobe. From there on the ``n``-th frame must carry tag
+   ``(FRAME_TAG + n) mod 16``. A core reset ends the epoch. The frames of a
+   dead epoch whose end-of-frame records were already in the buffer must
+   still arrive whole. The other records of a dead epoch are orphans, and
+   each must be a whole record of its own frame. The tag of the next epoch is
+   chosen to differ from every unretired tag.
+
+Link reader
+   Every word is parsed. The header sequence number counts from 0 after each
+   link reset, the kind of every record's first word is checked, and the
+   trailer's count and the CRC-16 (checked against the value 0x29B1 over
+   ``123456789`` at time 0) must match. A frame of fewer than 64 records must
+   close 31 to 40 link cycles after its last record, and a frame of 64
+   records within 4. A frame cut by a link reset is dropped, its whole
+   records are kept, and the first record of the next frame is dropped if it
+   repeats the last one.
+
+Frame check
+   At each end-of-frame record the records of the frame are decoded. A
+   pattern record's anchor must be the first pixel of its first column,
+   bitmaps beyond the width must be 0, the last must not be, the rows must
+   lie within 0 to 511 and the record within its region. No pixel and no
+   anchor may appear twice, and every link record must name two records of
+   the frame. The union of records and links must give exactly the model's
+   pixels and clusters, and a marked cluster must arrive as one record. In a
+   frame where the case allows splits, each rebuilt cluster must lie within
+   one model cluster, and the excess is counted.
+
+Counters
+   Hits, discards and stall cycles are counted by the strip model, pattern
+   records per region, link frames, records and link records by the link
+   reader. After the traffic has drained, a ``SNAPSHOT`` write must give
+   exactly these counts.
+
+Every run ends with ``BENCH PASS`` or stops at its first ``BENCH FAIL``, and
+a watchdog on simulated time stops a run that hangs.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Eight frames, every port offered one hit per cycle, 48 small clusters
+       per region and frame and one cluster across every boundary
+     - All clusters and records, counters, ``FIGURE clusters_per_kcycle``
+       over frames 2 to 7, link records under 18% of the records
+     - Throughput, power activity, R10
+   * - ``dense``
+     - Nine clusters in one column joined by a run in the next, twelve
+       clusters open at once, tracks of 45 and 70 rows, twenty pairs in two
+       columns, nine pairs in two columns, the same on a boundary
+     - Exact clusters while the ghost list suffices and ``REGION_SPLITS`` 0
+       there; in the overflow frame a split, counted in ``REGION_SPLITS``
+       and ``STATUS.SPLIT``, with every piece inside one cluster
+     - R1
+   * - ``shapes``
+     - V, U and cap shapes, diagonals, three-way joins, stars and random
+       blobs inside regions and across boundaries, region 4 masked,
+       ``FRAME_TAG`` 0 with a record at column 0; vertical runs of 1 to 8
+       rows at every row modulo 8, on boundary columns too
+     - Exact clusters, runs as single records with the right ``row_offset``,
+       masked halves absent, counters
+     - R2, R4, case 4
+   * - ``start``
+     - ``ENABLE`` set while regions are in different frames; strobes while
+       a port is busy and 20 cycles after a frame end; region 6 slow in frame
+       0; core reset with region 3 in mid-frame; stop by ``ENABLE`` and
+       restart with a new ``FRAME_TAG``
+     - No start until every port is idle, ``STATUS.RUNNING``, tags and joins
+       of every epoch, no region begins frame 8 before frame 0 is retired and
+       the others reach frame 7
+     - R3, case 1, frame lead limit
+   * - ``frames``
+     - Link reset held until frame 0 (over 256 records) fills the buffer,
+       15 empty frames and a frame with frame 0's tag; a frame of 160
+       clusters; sparse frames 400 cycles apart; 15 empty frames and a frame
+       with the tag of the last sparse one
+     - No region begins frame 8 while frame 0 is not retired, exact frames
+       16 and 36, link frames closed by count and by idle time, counters
+     - R4, case 2, case 5
+   * - ``slow``
+     - Region 2 delivers 3,072 hits in frame 0, the others 12 clusters and
+       two joins per boundary
+     - Joins of boundaries 0 and 3 to 6 arrive before region 2 ends frame 0
+     - R5
+   * - ``full``
+     - 140 runs in region 3's column 0 while region 2 is slow, and the same
+       in region 6 with region 5 slow
+     - Regions 3 and 6 stall for at least 100 cycles and recover without
+       loss, ``REGION_STALLS`` exact
+     - R12
+   * - ``fifo_reset``
+     - Core reset 0 to 9 cycles after a cluster closes; link reset 0 to 11
+       link cycles after it; core reset 0 to 7 cycles after a record's last
+       link word; link reset 0 to 5 link cycles after it; core and link
+       reset together 0 to 3 cycles after a close; resets at a clock edge
+       and between edges
+     - Whole records only, orphans inside their own frame, no record lost or
+       repeated beyond the rules for a cut link frame, exact frames after
+       every restart
+     - R6, R13, case 3
+   * - ``apb``
+     - Every address read after reset, unlisted, unaligned and read-only
+       accesses, back to back writes; region 5 masked; a mask write followed
+       by a pclk reset at each half pclk cycle from 0 to 15, with the next
+       access starting as ``presetn`` rises; counters from snapshot to
+       snapshot
+     - Reset values, ``pslverr`` (also on a ``SNAPSHOT`` read), wait states,
+       busy flags, bits outside the fields reading 0, the next frame masked
+       by the old or new mask and never by the default, registers at their
+       defaults after the reset, counter deltas, snapshot stability
+     - R15, registers
+   * - ``resets +seed=1`` and ``+seed=2``
+     - Random inputs with the resets released, then all three resets at the
+       minimum length; in random order: a core reset while a port offers a
+       transfer, a link reset in mid-frame, a pclk reset, core and link
+       together, all three together, a core reset in each of 8 cycles of a
+       control and a snapshot handshake, a link reset in each of 8 cycles of
+       a snapshot handshake, a pclk reset in each of 4 half cycles of one
+     - ``ready`` low in reset and high within 3 cycles after, ``link_valid``
+       and ``pready`` low in reset, the first access after each reset,
+       handshakes that complete, the repeated control handshake carrying
+       ``FRAME_TAG`` to the next start, exact frames throughout
+     - Resets, minimum lengths
+
+The workload is the run whose activity gives power. Every run also applies
+the checks of the link reader and the frame check.
+
+Not covered
+===========
+
+- The latency of at most 7 core cycles from a cluster's close to its buffer
+  write cannot be seen at the ports, and is asserted inside the RTL.
+- The testbench cannot see which record a reset cuts in the packer or in the
+  output buffer, so the reset sweeps step through cycles around an event
+  that the ports show (a closing hit, a record's last link word) rather than
+  through named pipeline states.
+- A left boundary side cannot be filled within the frame lead limit without
+  the record queues stalling first, so R12 is tested on the right side only.
+- Scan shift and capture modes and the clock controllers are left to the
+  scan and pulse-test simulations.
+- The testbench keeps its strobes at least 2 cycles apart and offers a
+  frame's first transfer no earlier than the cycle after its strobe.

@@ -245,15 +245,24 @@ module hcl_packer (
 
   // a record offered alone in cycle 0 has its second word written at the end
   // of cycle 3
+  logic [2:0]  alone_history;
+  logic [2:0]  reset_history;
+  logic [31:0] alone_low [3];
+
   always @(posedge clk) begin
+    alone_history <= {alone_history[1:0], |alone_offer};
+    reset_history <= {reset_history[1:0], rst_n};
+    alone_low[0] <= alone_data[31:0];
+    alone_low[1] <= alone_low[0];
+    alone_low[2] <= alone_low[1];
     if (!rst_n) begin
       reset_applied <= 1'b1;
     end
     if (rst_n && reset_applied) begin
       ready_needs_valid: assert ((source_ready & ~source_valid) == 9'd0);
       token_within_lead: assert ((token_take & pending_full & ~{9{retire}}) == 9'd0);
-      if ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(|alone_offer, 3)) begin
-        record_latency: assert (write_valid && write_second && buffer_write_data == $past(alone_data[31:0], 3));
+      if (&reset_history && alone_history[2]) begin
+        record_latency: assert (write_valid && write_second && buffer_write_data == alone_low[2]);
       end
     end
   end
