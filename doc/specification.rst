@@ -67,7 +67,7 @@ region's frame. Every region delivers every frame, empty or not.
    * - ``hcl_frame_control``
      - 1 (``u_frame_control``)
      - clk_core
-     - Start and stop at a strobe, frame lead limit
+     - Start and stop at a strobe
    * - ``hcl_apb_regs``
      - 1 (``u_apb``)
      - pclk
@@ -114,9 +114,12 @@ Frame lead limit
 ----------------
 
 A frame is retired when its end-of-frame record is in the output buffer
-(see :doc:`output`). ``R`` is the number of frames retired since the start. A
-region may accept the first transfer of its frame ``n`` only while
-``n < R + 8``; otherwise its port stalls at the frame boundary. Every frame
+(see :doc:`output`). ``R`` is the number of frames retired since the core
+reset, and ``n`` the number of frames that a region has delivered while
+running since the core reset, so both counts carry on across a stop and a
+restart. A region may accept the first transfer of a frame only while
+``n < R + 8``; otherwise its port stalls at the frame boundary. The builders
+compare the two counts modulo 16. Every frame
 that still has a hit in a builder, a run in a queue, an unfinished boundary or
 a record outside the output buffer therefore lies in ``R`` to ``R + 7``, so
 the 4-bit tag never aliases anywhere in the block. The limit counts from the
