@@ -102,7 +102,8 @@ Counters
    exactly these counts.
 
 Every run ends with ``BENCH PASS`` or stops at its first ``BENCH FAIL``, and
-a watchdog on simulated time stops a run that hangs.
+a watchdog on simulated time stops a run that hangs and names the ports that
+were stalled. The plusarg ``+trace`` prints every record as it is delivered.
 
 Runs
 ====

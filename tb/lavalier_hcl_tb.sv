@@ -1,0 +1,2295 @@
+module lavalier_hcl_tb;
+
+  localparam int REGIONS = 8;
+  localparam int HIT_WORDS = 32768;
+  localparam int EXPECT_WORDS = 32768;
+  localparam int MAX_FRAMES = 256;
+  localparam int MAX_STROBES = 2048;
+  localparam int MAX_EPOCHS = 64;
+  localparam int IDLE_CYCLES = 32;
+  localparam real LINK_HALF = 5.0;
+  localparam real APB_HALF = 25.0;
+
+  localparam logic [11:0] ADDRESS_CTRL = 12'h000;
+  localparam logic [11:0] ADDRESS_MASK = 12'h004;
+  localparam logic [11:0] ADDRESS_TAG = 12'h008;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [11:0] ADDRESS_SNAPSHOT = 12'h010;
+  localparam logic [11:0] ADDRESS_REGIONS = 12'h100;
+  localparam logic [11:0] ADDRESS_LINK_FRAMES = 12'h200;
+  localparam logic [11:0] ADDRESS_LINK_RECORDS = 12'h204;
+  localparam logic [11:0] ADDRESS_LINK_JOINS = 12'h208;
+
+  string       test_name;
+  int unsigned random_state;
+  real         core_half;
+  real         deadline_ns;
+
+  // clocks
+  logic clk_core = 1'b0;
+  logic clk_link = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    real period;
+    period = 12.0;
+    void'($value$plusargs("period_ns=%f", period));
+    core_half = period / 2.0;
+    #3.0;
+    forever begin
+      clk_core = 1'b1;
+      #(core_half);
+      clk_core = 1'b0;
+      #(core_half);
+    end
+  end
+
+  initial begin
+    #1.1;
+    forever begin
+      clk_link = 1'b1;
+      #(LINK_HALF);
+      clk_link = 1'b0;
+      #(LINK_HALF);
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever begin
+      pclk = 1'b1;
+      #(APB_HALF);
+      pclk = 1'b0;
+      #(APB_HALF);
+    end
+  end
+
+  // scan_clk runs at its own period; it reaches no flip-flop in func mode
+  initial begin
+    #4.7;
+    forever begin
+      scan_clk = 1'b1;
+      #(APB_HALF);
+      scan_clk = 1'b0;
+      #(APB_HALF);
+    end
+  end
+
+  // design
+  logic [8:0]  region_row [REGIONS];
+  logic [5:0]  region_column [REGIONS];
+  logic        region_frame_end [REGIONS];
+  logic        region_valid [REGIONS];
+  logic        region_ready [REGIONS];
+  logic        frame_strobe;
+  logic [15:0] link_data;
+  logic        link_valid;
+  logic        rst_link_n;
+  logic        presetn;
+  logic [11:0] paddr;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        rst_core_n;
+  logic        scan_en;
+  logic        test_mode;
+  logic        capture_domain;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  lavalier_hcl dut (
+    .region0_row       (region_row[0]),
+    .region0_column    (region_column[0]),
+    .region0_frame_end (region_frame_end[0]),
+    .region0_valid     (region_valid[0]),
+    .region0_ready     (region_ready[0]),
+    .region1_row       (region_row[1]),
+    .region1_column    (region_column[1]),
+    .region1_frame_end (region_frame_end[1]),
+    .region1_valid     (region_valid[1]),
+    .region1_ready     (region_ready[1]),
+    .region2_row       (region_row[2]),
+    .region2_column    (region_column[2]),
+    .region2_frame_end (region_frame_end[2]),
+    .region2_valid     (region_valid[2]),
+    .region2_ready     (region_ready[2]),
+    .region3_row       (region_row[3]),
+    .region3_column    (region_column[3]),
+    .region3_frame_end (region_frame_end[3]),
+    .region3_valid     (region_valid[3]),
+    .region3_ready     (region_ready[3]),
+    .region4_row       (region_row[4]),
+    .region4_column    (region_column[4]),
+    .region4_frame_end (region_frame_end[4]),
+    .region4_valid     (region_valid[4]),
+    .region4_ready     (region_ready[4]),
+    .region5_row       (region_row[5]),
+    .region5_column    (region_column[5]),
+    .region5_frame_end (region_frame_end[5]),
+    .region5_valid     (region_valid[5]),
+    .region5_ready     (region_ready[5]),
+    .region6_row       (region_row[6]),
+    .region6_column    (region_column[6]),
+    .region6_frame_end (region_frame_end[6]),
+    .region6_valid     (region_valid[6]),
+    .region6_ready     (region_ready[6]),
+    .region7_row       (region_row[7]),
+    .region7_column    (region_column[7]),
+    .region7_frame_end (region_frame_end[7]),
+    .region7_valid     (region_valid[7]),
+    .region7_ready     (region_ready[7]),
+    .frame_strobe      (frame_strobe),
+    .clk_core          (clk_core),
+    .link_data         (link_data),
+    .link_valid        (link_valid),
+    .clk_link          (clk_link),
+    .rst_link_n        (rst_link_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .paddr             (paddr),
+    .psel              (psel),
+    .penable           (penable),
+    .pwrite            (pwrite),
+    .pwdata            (pwdata),
+    .prdata            (prdata),
+    .pready            (pready),
+    .pslverr           (pslverr),
+    .rst_core_n        (rst_core_n),
+    .scan_clk          (scan_clk),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .capture_domain    (capture_domain),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // failure and watchdog
+  bit failed;
+  bit trace;
+
+  function automatic void fail(input string message);
+    if (!failed) begin
+      $display("BENCH FAIL %s: %s at %t", test_name, message, $realtime);
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    deadline_ns = 1.0e6;
+    forever begin
+      #1000;
+      if ($realtime > deadline_ns) begin
+        logic [7:0] stalled;
+        for (int k = 0; k < REGIONS; k++) begin
+          stalled[k] = offer[k] && !ready_seen[k];
+        end
+        fail($sformatf("watchdog: %0d strobes, next file frame %0d, %0d frames checked, ports %02h stalled", strobes,
+                       next_file_frame, frames_checked, stalled));
+      end
+    end
+  end
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_next() % limit);
+  endfunction
+
+  // domain resets as the two-stage synchronizers see them
+  logic [1:0] core_sync;
+  logic [1:0] link_sync;
+  logic [1:0] apb_sync;
+  int         core_reset_cycles;
+  int         link_reset_cycles;
+  int         apb_reset_cycles;
+  logic       core_in_reset;
+  logic       link_in_reset;
+  logic       apb_in_reset;
+
+  always @(posedge clk_core) core_sync <= {core_sync[0], rst_core_n};
+  always @(posedge clk_link) link_sync <= {link_sync[0], rst_link_n};
+  always @(posedge pclk) apb_sync <= {apb_sync[0], presetn};
+
+  assign core_in_reset = !core_sync[1];
+  assign link_in_reset = !link_sync[1];
+  assign apb_in_reset = !apb_sync[1];
+
+  // case data
+  logic [31:0] hit_memory [HIT_WORDS];
+  logic [63:0] expect_memory [EXPECT_WORDS];
+  int          file_frames;
+  int          region_frame_start [REGIONS][MAX_FRAMES];
+
+  task automatic load_case(input string name);
+    int position;
+    string hit_path;
+    string expect_path;
+    hit_path = {"tests/cases/", name, ".hits"};
+    expect_path = {"tests/cases/", name, ".expect"};
+    for (int i = 0; i < HIT_WORDS; i++) begin
+      hit_memory[i] = 32'hFFFF_FFFF;
+    end
+    for (int i = 0; i < EXPECT_WORDS; i++) begin
+      expect_memory[i] = 64'd0;
+    end
+    $readmemh(hit_path, hit_memory);
+    $readmemh(expect_path, expect_memory);
+    file_frames = int'(hit_memory[REGIONS + 1]);
+    if (file_frames <= 0 || file_frames > MAX_FRAMES || expect_memory[0] != 64'(file_frames)) begin
+      fail({"case files ", name, " missing or inconsistent"});
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      int frame;
+      frame = 0;
+      position = int'(hit_memory[k]);
+      region_frame_start[k][0] = position;
+      while (position < int'(hit_memory[k + 1])) begin
+        if (hit_memory[position][31]) begin
+          frame++;
+          if (frame < MAX_FRAMES) begin
+            region_frame_start[k][frame] = position + 1;
+          end
+        end
+        position++;
+      end
+      if (frame != file_frames) begin
+        fail($sformatf("region %0d of case %s has %0d frames", k, name, frame));
+      end
+    end
+  endtask
+
+  function automatic logic [7:0] file_mask(input int frame);
+    return expect_memory[1 + frame][47:40];
+  endfunction
+
+  // strip model: region ports and frame strobe
+  int   core_cycle;
+  int   strobes;
+  int   strobe_source [MAX_STROBES];
+  int   strobe_cycle [MAX_STROBES];
+  bit   auto_file;
+  int   next_file_frame;
+  int   last_file_frame;
+  bit   auto_junk;
+  bit   strip_random;
+  bit   strobe_together;
+  int   strobe_spacing;
+  int   strobe_request;
+  int   junk_length [REGIONS];
+  int   frames_started [REGIONS];
+  bit   in_frame [REGIONS];
+  int   frame_source [REGIONS];
+  int   word_pointer [REGIONS];
+  bit   has_pending [REGIONS];
+  logic [31:0] pending_word [REGIONS];
+  int   junk_left [REGIONS];
+  int   junk_column [REGIONS];
+  int   gap_left [REGIONS];
+  bit   offer [REGIONS];
+  logic [31:0] offer_word [REGIONS];
+  bit   ready_seen [REGIONS];
+  bit   accepted_since_reset [REGIONS];
+  bit   last_was_end [REGIONS];
+  int   low_cycles [REGIONS];
+  int   first_accept [REGIONS][MAX_STROBES];
+  int   end_accept [REGIONS][MAX_STROBES];
+  int   accepted_in_frame [REGIONS];
+  bit   strobe_dead [MAX_STROBES];
+  logic [7:0] strobe_mask [MAX_STROBES];
+  logic [7:0] bench_mask;
+  int   count_hits [REGIONS];
+  int   count_discards [REGIONS];
+  int   count_masked_ends [REGIONS];
+  int   count_stalls [REGIONS];
+  logic [31:0] close_word;
+  int   close_events;
+
+  function automatic bit region_idle(input int k, input int low);
+    return accepted_since_reset[k] && last_was_end[k] && !offer[k] && !in_frame[k] && low_cycles[k] >= low;
+  endfunction
+
+  function automatic bit all_idle(input int low);
+    for (int k = 0; k < REGIONS; k++) begin
+      if (!region_idle(k, low)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit region_wants_frame(input int k);
+    return !in_frame[k] && frames_started[k] == strobes;
+  endfunction
+
+  task automatic issue_strobe(input int source);
+    strobe_source[strobes] = source;
+    strobe_cycle[strobes] = core_cycle;
+    strobe_dead[strobes] = 1'b0;
+    strobe_mask[strobes] = bench_mask;
+    strobes++;
+    frame_strobe = 1'b1;
+  endtask
+
+  task automatic load_next_word(input int k);
+    if (frame_source[k] >= 0) begin
+      pending_word[k] = hit_memory[word_pointer[k]];
+      word_pointer[k]++;
+      gap_left[k] = int'(pending_word[k][30:20]);
+    end else if (junk_left[k] > 0 && junk_column[k] < 63) begin
+      // one hit per column keeps the scan order of the strip
+      junk_column[k] = junk_column[k] + 1 + random_below(4);
+      if (junk_column[k] > 63) begin
+        junk_column[k] = 63;
+      end
+      pending_word[k] = {1'b0, 11'd0, 5'd0, 9'(random_below(512)), 6'(junk_column[k])};
+      junk_left[k]--;
+      gap_left[k] = random_below(4);
+    end else begin
+      pending_word[k] = {1'b1, 11'd0, 20'd0};
+      gap_left[k] = random_below(4);
+    end
+    has_pending[k] = 1'b1;
+  endtask
+
+  task automatic accept_transfer(input int k);
+    int strobe;
+    bit hit;
+    strobe = frames_started[k] - 1;
+    hit = !offer_word[k][31];
+    accepted_since_reset[k] = 1'b1;
+    last_was_end[k] = !hit;
+    if (accepted_in_frame[k] == 0) begin
+      first_accept[k][strobe] = core_cycle;
+    end
+    accepted_in_frame[k]++;
+    if (k == 0 && offer_word[k] == close_word && frame_source[k] >= 0 && !strobe_dead[strobe]) begin
+      close_events++;
+    end
+    if (frame_source[k] < 0 || strobe_dead[strobe]) begin
+      count_discards[k]++;
+    end else if (!strobe_mask[strobe][k]) begin
+      if (hit) begin
+        count_hits[k]++;
+      end
+    end else if (hit) begin
+      count_discards[k]++;
+    end else begin
+      count_masked_ends[k]++;
+    end
+    offer[k] = 1'b0;
+    if (hit) begin
+      load_next_word(k);
+    end else begin
+      in_frame[k] = 1'b0;
+      end_accept[k][strobe] = core_cycle;
+    end
+  endtask
+
+  // the bench drives and samples at the falling edge, away from the design's
+  // rising edge and its derived clocks
+  always @(negedge clk_core) begin
+    bit wanted;
+    core_cycle++;
+    frame_strobe = 1'b0;
+    if (strip_random) begin
+      frame_strobe = random_next() % 8 == 0;
+      for (int k = 0; k < REGIONS; k++) begin
+        region_valid[k] = random_next() % 2 == 0;
+        region_frame_end[k] = random_next() % 4 == 0;
+        region_row[k] = 9'(random_next());
+        region_column[k] = 6'(random_next());
+        offer[k] = 1'b0;
+        ready_seen[k] = 1'b0;
+      end
+    end else begin
+
+    if (core_in_reset) begin
+      core_reset_cycles++;
+    end else begin
+      core_reset_cycles = 0;
+    end
+
+    for (int k = 0; k < REGIONS; k++) begin
+      if (offer[k] && ready_seen[k]) begin
+        accept_transfer(k);
+      end else if (offer[k] && !core_in_reset) begin
+        count_stalls[k]++;
+      end
+      ready_seen[k] = region_ready[k];
+      if (core_reset_cycles >= 2 && region_ready[k]) begin
+        fail($sformatf("region %0d ready while the core is in reset", k));
+      end
+    end
+
+    // strobes
+    wanted = strobe_together;
+    for (int k = 0; k < REGIONS; k++) begin
+      if (strobe_together) begin
+        wanted &= region_wants_frame(k);
+      end else begin
+        wanted |= region_wants_frame(k);
+      end
+    end
+    if (strobes == 0 || core_cycle - strobe_cycle[strobes - 1] >= strobe_spacing) begin
+      if (strobe_request != -2) begin
+        issue_strobe(strobe_request);
+        strobe_request = -2;
+      end else if (auto_file && wanted && next_file_frame <= last_file_frame) begin
+        issue_strobe(next_file_frame);
+        next_file_frame++;
+      end else if (auto_junk && wanted) begin
+        issue_strobe(-1);
+      end
+    end
+
+    // offers
+    for (int k = 0; k < REGIONS; k++) begin
+      if (!in_frame[k] && frames_started[k] < strobes && core_cycle > strobe_cycle[frames_started[k]]) begin
+        frame_source[k] = strobe_source[frames_started[k]];
+        frames_started[k]++;
+        in_frame[k] = 1'b1;
+        accepted_in_frame[k] = 0;
+        if (frame_source[k] >= 0) begin
+          word_pointer[k] = region_frame_start[k][frame_source[k]];
+        end else begin
+          junk_left[k] = junk_length[k] >= 0 ? junk_length[k] : random_below(6);
+          junk_column[k] = -1;
+        end
+        load_next_word(k);
+      end
+      if (has_pending[k] && !offer[k]) begin
+        if (gap_left[k] > 0) begin
+          gap_left[k]--;
+        end else begin
+          offer[k] = 1'b1;
+          offer_word[k] = pending_word[k];
+          has_pending[k] = 1'b0;
+        end
+      end
+      if (offer[k]) begin
+        low_cycles[k] = 0;
+      end else begin
+        low_cycles[k]++;
+      end
+      region_valid[k] = offer[k];
+      region_frame_end[k] = offer[k] ? offer_word[k][31] : 1'b0;
+      region_row[k] = offer[k] ? offer_word[k][14:6] : 9'd0;
+      region_column[k] = offer[k] ? offer_word[k][5:0] : 6'd0;
+    end
+    end
+  end
+
+  task automatic strip_reset_notice();
+    for (int k = 0; k < REGIONS; k++) begin
+      accepted_since_reset[k] = 1'b0;
+      count_hits[k] = 0;
+      count_discards[k] = 0;
+      count_masked_ends[k] = 0;
+      count_stalls[k] = 0;
+    end
+    for (int s = 0; s < strobes; s++) begin
+      strobe_dead[s] = 1'b1;
+    end
+  endtask
+
+  // apb master, driven at the falling edge
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output int waits);
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      #(APB_HALF - 1.0);
+      if (pready) begin
+        break;
+      end
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("apb access to %03h never completed", address));
+      end
+      @(negedge pclk);
+    end
+    read_data = prdata;
+    error = pslverr;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int unused_waits;
+    apb_access(1'b1, address, data, unused, error, unused_waits);
+    if (error) begin
+      fail($sformatf("write to %03h gave pslverr", address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    apb_access(1'b0, address, 32'd0, data, error, waits);
+    if (error) begin
+      fail($sformatf("read of %03h gave pslverr", address));
+    end
+    if (waits != 0 && address < ADDRESS_REGIONS) begin
+      fail($sformatf("read of %03h took %0d wait states", address, waits));
+    end
+  endtask
+
+  // an access that starts as presetn rises waits for the domain to leave reset
+  task automatic first_access_after_reset(output logic [31:0] value);
+    bit error;
+    int waits;
+    apb_access(1'b0, ADDRESS_CTRL, 32'd0, value, error, waits);
+    if (error || waits > 3) begin
+      fail($sformatf("first access after a pclk reset: pslverr %0d, %0d wait states", error, waits));
+    end
+  endtask
+
+  task automatic wait_control_idle();
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      apb_read(ADDRESS_STATUS, status);
+      if (!status[1]) begin
+        return;
+      end
+    end
+    fail("CONTROL_BUSY stays high");
+  endtask
+
+  task automatic wait_snapshot_idle();
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      apb_read(ADDRESS_STATUS, status);
+      if (!status[2]) begin
+        return;
+      end
+    end
+    fail("SNAPSHOT_BUSY stays high");
+  endtask
+
+  task automatic configure(input logic [7:0] mask, input logic [3:0] tag, input bit enable);
+    apb_write(ADDRESS_MASK, {24'd0, mask});
+    apb_write(ADDRESS_TAG, {28'd0, tag});
+    apb_write(ADDRESS_CTRL, {31'd0, enable});
+    wait_control_idle();
+    bench_mask = mask;
+  endtask
+
+  // records from the link, epochs and frame checks
+  logic        reader_record;
+  logic [63:0] reader_data;
+  logic        reader_commit;
+  logic        reader_drop;
+  int          frames_full;
+  int          frames_idle;
+  int          frames_dropped;
+
+  hcl_tb_link_reader u_reader (
+    .clk              (clk_link),
+    .link_in_reset    (link_in_reset),
+    .link_data        (link_data),
+    .link_valid       (link_valid),
+    .record_strobe    (reader_record),
+    .record_data      (reader_data),
+    .frame_commit     (reader_commit),
+    .frame_drop       (reader_drop),
+    .frames_full      (frames_full),
+    .frames_idle      (frames_idle),
+    .frames_dropped   (frames_dropped)
+  );
+
+  int          epoch_count;
+  int          epoch_head;
+  int          epoch_tag [MAX_EPOCHS];
+  int          epoch_base [MAX_EPOCHS];
+  int          epoch_strobe [MAX_EPOCHS];
+  int          epoch_frames [MAX_EPOCHS];
+  int          epoch_next [MAX_EPOCHS];
+  bit          epoch_dead [MAX_EPOCHS];
+  logic [63:0] staged [$];
+  int          staged_cycle [$];
+  bit          first_of_frame;
+  bit          dedup_armed;
+  logic [63:0] dedup_record;
+  logic [63:0] pending [$];
+  int          pending_cycle [$];
+  int          frames_checked;
+  int          records_received;
+  int          patterns_by_region [REGIONS];
+  int          frame_clusters [MAX_FRAMES];
+  int          frame_patterns [MAX_FRAMES];
+  int          frame_links [MAX_FRAMES];
+  int          frame_arrival [MAX_FRAMES];
+  int          frame_extra [MAX_FRAMES];
+  bit          frame_mask_free [MAX_FRAMES];
+  logic [7:0]  frame_mask_a [MAX_FRAMES];
+  logic [7:0]  frame_mask_b [MAX_FRAMES];
+  int          stitch_count [REGIONS];
+  int          stitch_last [REGIONS];
+  int          orphans;
+  int          uf_parent [$];
+
+  function automatic int open_epoch(input int tag, input int base, input int strobe);
+    epoch_tag[epoch_count] = tag;
+    epoch_base[epoch_count] = base;
+    epoch_strobe[epoch_count] = strobe;
+    epoch_frames[epoch_count] = -1;
+    epoch_next[epoch_count] = 0;
+    epoch_dead[epoch_count] = 1'b0;
+    epoch_count++;
+    return epoch_count - 1;
+  endfunction
+
+  function automatic int epoch_strobed(input int e);
+    int count;
+    count = 0;
+    for (int s = epoch_strobe[e]; s < strobes; s++) begin
+      if (strobe_source[s] == epoch_base[e] + count) begin
+        count++;
+      end else begin
+        break;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int epoch_limit(input int e);
+    return epoch_frames[e] >= 0 ? epoch_frames[e] : epoch_strobed(e);
+  endfunction
+
+  function automatic int uf_find(input int i);
+    int node;
+    node = i;
+    while (uf_parent[node] != node && !failed) begin
+      uf_parent[node] = uf_parent[uf_parent[node]];
+      node = uf_parent[node];
+    end
+    return node;
+  endfunction
+
+  function automatic int pixel_of(input int column, input int row);
+    return column * 512 + row;
+  endfunction
+
+  // decodes a pattern record into pixel keys, or returns an error text
+  function automatic string decode_pattern(input logic [63:0] record, output int pixels [$]);
+    int column;
+    int row;
+    int width;
+    int offset;
+    int base;
+    logic [7:0] bitmap;
+    pixels.delete();
+    column = int'(record[57:49]);
+    row = int'(record[48:40]);
+    width = int'(record[39:38]) + 1;
+    offset = int'(record[37:35]);
+    base = row - offset;
+    if (record[34:32] != 3'd0) begin
+      return "spare bits set";
+    end
+    if (base < 0) begin
+      return "row offset above row 0";
+    end
+    if (column % 64 + width > 64) begin
+      return "record crosses its region";
+    end
+    bitmap = record[31:24];
+    if (!bitmap[offset] || (bitmap & ((8'd1 << offset) - 8'd1)) != 8'd0) begin
+      return "anchor is not the first pixel of its column";
+    end
+    for (int j = 0; j < 4; j++) begin
+      bitmap = record[31 - 8 * j -: 8];
+      if (j >= width && bitmap != 8'd0) begin
+        return "bitmap beyond the width";
+      end
+      if (j == width - 1 && bitmap == 8'd0) begin
+        return "empty last bitmap";
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (bitmap[i]) begin
+          if (base + i > 511) begin
+            return "pixel beyond row 511";
+          end
+          pixels.push_back(pixel_of(column + j, base + i));
+        end
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic string describe(input logic [63:0] record);
+    return $sformatf("%016h", record);
+  endfunction
+
+  // a record of a frame that never ends: whole, and part of its own frame
+  function automatic void check_orphan(input logic [63:0] record);
+    int tag;
+    int frame;
+    int pixels [$];
+    string problem;
+    tag = int'(record[61:58]);
+    frame = -1;
+    for (int e = 0; e < epoch_count; e++) begin
+      if (epoch_dead[e]) begin
+        for (int n = epoch_next[e]; n < epoch_limit(e); n++) begin
+          if ((epoch_tag[e] + n) % 16 == tag) begin
+            frame = epoch_base[e] + n;
+          end
+        end
+      end
+    end
+    if (frame < 0) begin
+      fail($sformatf("record %s belongs to no frame", describe(record)));
+    end
+    orphans++;
+    if (record[63:62] == 2'b00) begin
+      problem = decode_pattern(record, pixels);
+      if (problem != "") begin
+        fail($sformatf("orphan record %s: %s", describe(record), problem));
+      end
+      foreach (pixels[i]) begin
+        if (expected_key(frame, pixels[i]) < 0) begin
+          fail($sformatf("orphan record %s holds a pixel that frame %0d lacks", describe(record), frame));
+        end
+      end
+    end else if (record[63:62] == 2'b01) begin
+      int first;
+      int second;
+      first = int'({record[57:49], record[48:40]});
+      second = int'({record[39:31], record[30:22]});
+      if (expected_key(frame, first) < 0 || expected_key(frame, first) != expected_key(frame, second)) begin
+        fail($sformatf("orphan link record %s joins pixels of different clusters", describe(record)));
+      end
+    end
+  endfunction
+
+  function automatic int expected_key(input int frame, input int pixel);
+    logic [63:0] descriptor;
+    int low;
+    int high;
+    descriptor = expect_memory[1 + frame];
+    low = int'(descriptor[39:20]);
+    high = low + int'(descriptor[19:0]) - 1;
+    while (low <= high) begin
+      int middle;
+      int key;
+      middle = (low + high) / 2;
+      key = int'(expect_memory[middle][35:18]);
+      if (key == pixel) begin
+        return int'(expect_memory[middle][17:0]);
+      end else if (key < pixel) begin
+        low = middle + 1;
+      end else begin
+        high = middle - 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_frame(input int e, input int n, input int arrival);
+    int frame;
+    int tag;
+    logic [63:0] descriptor;
+    int owner [int];
+    int anchors [int];
+    int root_min [int];
+    int root_key [int];
+    int key_owner [int];
+    int roots [int];
+    int keys [int];
+    int patterns;
+    int links;
+    int expected_pixels;
+    logic [7:0] mask;
+    logic [7:0] present;
+    bit split_allowed;
+    logic [63:0] own [$];
+    int own_cycle [$];
+    int pixels [$];
+    string problem;
+
+    frame = epoch_base[e] + n;
+    tag = (epoch_tag[e] + n) % 16;
+    descriptor = expect_memory[1 + frame];
+    split_allowed = descriptor[48];
+    mask = descriptor[47:40];
+
+    foreach (pending[i]) begin
+      if (int'(pending[i][61:58]) == tag) begin
+        own.push_back(pending[i]);
+        own_cycle.push_back(pending_cycle[i]);
+      end else begin
+        check_orphan(pending[i]);
+      end
+    end
+    pending.delete();
+    pending_cycle.delete();
+
+    // pattern records
+    uf_parent.delete();
+    patterns = 0;
+    present = 8'd0;
+    foreach (own[i]) begin
+      if (own[i][63:62] == 2'b00) begin
+        int anchor;
+        problem = decode_pattern(own[i], pixels);
+        if (problem != "") begin
+          fail($sformatf("frame %0d: pattern record %s: %s", frame, describe(own[i]), problem));
+        end
+        anchor = int'(own[i][57:40]);
+        if (anchors.exists(anchor)) begin
+          fail($sformatf("frame %0d: two records with anchor %0d,%0d", frame, anchor / 512, anchor % 512));
+        end
+        anchors[anchor] = patterns;
+        uf_parent.push_back(patterns);
+        foreach (pixels[j]) begin
+          if (owner.exists(pixels[j])) begin
+            fail($sformatf("frame %0d: pixel %0d,%0d in two records", frame, pixels[j] / 512, pixels[j] % 512));
+          end
+          owner[pixels[j]] = patterns;
+        end
+        present[own[i][57:55]] = 1'b1;
+        patterns_by_region[own[i][57:55]]++;
+        patterns++;
+      end
+    end
+
+    // link records
+    links = 0;
+    foreach (own[i]) begin
+      if (own[i][63:62] == 2'b01) begin
+        int first;
+        int second;
+        int region_first;
+        int region_second;
+        if (own[i][21:0] != 22'd0) begin
+          fail($sformatf("frame %0d: link record %s has spare bits set", frame, describe(own[i])));
+        end
+        first = int'(own[i][57:40]);
+        second = int'(own[i][39:22]);
+        if (!anchors.exists(first) || !anchors.exists(second)) begin
+          fail($sformatf("frame %0d: link record %s names a record that the frame lacks", frame, describe(own[i])));
+        end
+        uf_parent[uf_find(anchors[first])] = uf_find(anchors[second]);
+        region_first = first / (512 * 64);
+        region_second = second / (512 * 64);
+        if (region_first != region_second && frame == 0) begin
+          int boundary;
+          boundary = region_first < region_second ? region_first : region_second;
+          stitch_count[boundary]++;
+          if (own_cycle[i] > stitch_last[boundary]) begin
+            stitch_last[boundary] = own_cycle[i];
+          end
+        end
+        links++;
+      end
+    end
+
+    // the mask that the block applied, where the bench allows a choice
+    if (frame_mask_free[frame]) begin
+      mask = ~present;
+      if (mask != frame_mask_a[frame] && mask != frame_mask_b[frame]) begin
+        fail($sformatf("frame %0d: regions %02h were masked, expected %02h or %02h", frame, mask,
+                       frame_mask_a[frame], frame_mask_b[frame]));
+      end
+    end
+
+    // every expected pixel, in its cluster
+    expected_pixels = 0;
+    for (int i = int'(descriptor[39:20]); i < int'(descriptor[39:20]) + int'(descriptor[19:0]); i++) begin
+      int pixel;
+      int key;
+      int root;
+      pixel = int'(expect_memory[i][35:18]);
+      key = int'(expect_memory[i][17:0]);
+      if (frame_mask_free[frame] && mask[pixel / (512 * 64)]) begin
+        continue;
+      end
+      expected_pixels++;
+      if (!owner.exists(pixel)) begin
+        fail($sformatf("frame %0d: pixel %0d,%0d missing", frame, pixel / 512, pixel % 512));
+      end
+      root = uf_find(owner[pixel]);
+      if (!root_min.exists(root) || pixel < root_min[root]) begin
+        root_min[root] = pixel;
+      end
+      if (!root_key.exists(root)) begin
+        root_key[root] = key;
+      end else if (root_key[root] != key) begin
+        fail($sformatf("frame %0d: pixel %0d,%0d joined to a cluster it does not touch", frame,
+                       pixel / 512, pixel % 512));
+      end
+      keys[key] = 1;
+      if (expect_memory[i][56]) begin
+        if (!key_owner.exists(key)) begin
+          key_owner[key] = owner[pixel];
+        end else if (key_owner[key] != owner[pixel]) begin
+          fail($sformatf("frame %0d: cluster at %0d,%0d left as more than one record", frame, key / 512, key % 512));
+        end
+      end
+    end
+    if (owner.num() != expected_pixels) begin
+      fail($sformatf("frame %0d: %0d pixels received, %0d expected", frame, owner.num(), expected_pixels));
+    end
+    foreach (root_min[root]) begin
+      roots[root] = 1;
+      if (!split_allowed && root_min[root] != root_key[root]) begin
+        fail($sformatf("frame %0d: cluster at %0d,%0d split", frame, root_key[root] / 512, root_key[root] % 512));
+      end
+    end
+
+    frame_clusters[n] = roots.num();
+    frame_patterns[n] = patterns;
+    frame_links[n] = links;
+    frame_arrival[n] = arrival;
+    frame_extra[frame] = roots.num() - keys.num();
+    frames_checked++;
+  endfunction
+
+  function automatic void end_of_frame(input logic [63:0] record, input int arrival);
+    int tag;
+    tag = int'(record[61:58]);
+    if (record[57:0] != 58'd0) begin
+      fail($sformatf("end-of-frame record %s has spare bits set", describe(record)));
+    end
+    forever begin
+      int e;
+      int n;
+      if (epoch_head >= epoch_count) begin
+        fail($sformatf("end-of-frame record with tag %0d and no frame outstanding", tag));
+        return;
+      end
+      e = epoch_head;
+      n = epoch_next[e];
+      if (n < epoch_limit(e) && tag == (epoch_tag[e] + n) % 16) begin
+        check_frame(e, n, arrival);
+        epoch_next[e]++;
+        // the frames of the epochs passed over can send no more records
+        for (int passed = 0; passed < e; passed++) begin
+          if (epoch_dead[passed]) begin
+            epoch_next[passed] = epoch_limit(passed);
+          end
+        end
+        return;
+      end
+      if (epoch_dead[e] || (epoch_frames[e] >= 0 && n >= epoch_frames[e])) begin
+        epoch_head++;
+      end else begin
+        fail($sformatf("end-of-frame tag %0d, expected %0d", tag, (epoch_tag[e] + n) % 16));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void deliver(input logic [63:0] record, input int arrival);
+    if (trace) begin
+      $display("record %016h kind %0d tag %0d %0d,%0d at cycle %0d", record, record[63:62], record[61:58],
+               record[57:49], record[48:40], arrival);
+    end
+    records_received++;
+    case (record[63:62])
+      2'b00, 2'b01: begin
+        pending.push_back(record);
+        pending_cycle.push_back(arrival);
+      end
+      2'b10: end_of_frame(record, arrival);
+      default: fail($sformatf("record %s of the reserved kind", describe(record)));
+    endcase
+  endfunction
+
+  int link_committed_frames;
+  int link_committed_records;
+  int link_committed_joins;
+
+  always @(posedge clk_link) begin
+    if (link_in_reset) begin
+      link_committed_frames = 0;
+      link_committed_records = 0;
+      link_committed_joins = 0;
+    end
+    if (reader_record) begin
+      if (first_of_frame && dedup_armed && reader_data == dedup_record) begin
+        dedup_armed = 1'b0;
+      end else begin
+        staged.push_back(reader_data);
+        staged_cycle.push_back(core_cycle);
+      end
+      dedup_armed = 1'b0;
+      first_of_frame = 1'b0;
+    end
+    if (reader_commit) begin
+      link_committed_frames++;
+      foreach (staged[i]) begin
+        link_committed_records++;
+        if (staged[i][63:62] == 2'b01) begin
+          link_committed_joins++;
+        end
+        deliver(staged[i], staged_cycle[i]);
+      end
+      staged.delete();
+      staged_cycle.delete();
+      first_of_frame = 1'b1;
+    end
+    if (reader_drop) begin
+      // records that the reset cut off leave again in the next frame
+      foreach (staged[i]) begin
+        deliver(staged[i], staged_cycle[i]);
+      end
+      if (staged.size() > 0) begin
+        dedup_armed = 1'b1;
+        dedup_record = staged[staged.size() - 1];
+      end
+      staged.delete();
+      staged_cycle.delete();
+      first_of_frame = 1'b1;
+    end
+  end
+
+  always @(negedge clk_link) begin
+    if (link_in_reset) begin
+      link_reset_cycles++;
+    end else begin
+      link_reset_cycles = 0;
+    end
+    if (link_reset_cycles >= 2 && link_valid) begin
+      fail("link_valid high while the link is in reset");
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (apb_in_reset) begin
+      apb_reset_cycles++;
+    end else begin
+      apb_reset_cycles = 0;
+    end
+    if (apb_reset_cycles >= 2 && pready) begin
+      fail("pready high while the apb domain is in reset");
+    end
+  end
+
+  // sequences shared by the runs
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_idle(input int low);
+    while (!all_idle(low)) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic request_strobe(input int source);
+    while (strobe_request != -2) begin
+      @(negedge clk_core);
+    end
+    strobe_request = source;
+    while (strobe_request != -2) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // every port must end a frame after a core reset before the block can start
+  task automatic start_epoch(input int tag, input int first_frame, output int e);
+    bit fresh;
+    auto_junk = 1'b0;
+    auto_file = 1'b0;
+    if (first_frame >= file_frames) begin
+      fail("the case has too few frames for this run");
+    end
+    forever begin
+      while (!all_done()) begin
+        @(negedge clk_core);
+      end
+      fresh = 1'b0;
+      for (int k = 0; k < REGIONS; k++) begin
+        fresh |= !accepted_since_reset[k];
+      end
+      if (!fresh) begin
+        break;
+      end
+      request_strobe(-1);
+    end
+    wait_idle(IDLE_CYCLES + 8);
+    e = open_epoch(tag, first_frame, strobes);
+    request_strobe(first_frame);
+    next_file_frame = first_frame + 1;
+    auto_file = 1'b1;
+  endtask
+
+  function automatic bit all_done();
+    for (int k = 0; k < REGIONS; k++) begin
+      if (in_frame[k] || frames_started[k] < strobes) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_checked(input int e, input int frames);
+    while (epoch_next[e] < frames) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // the link has sent everything: no frame open and nothing for a while
+  task automatic wait_link_quiet();
+    int quiet;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(negedge clk_link);
+      if (link_valid || staged.size() != 0) begin
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  // frames that no end-of-frame record has closed are lost at a core reset
+  function automatic void kill_epochs();
+    for (int e = 0; e < epoch_count; e++) begin
+      if (epoch_frames[e] < 0) begin
+        epoch_frames[e] = epoch_strobed(e);
+      end
+      if (epoch_next[e] < epoch_frames[e]) begin
+        epoch_dead[e] = 1'b1;
+      end
+    end
+    auto_file = 1'b0;
+  endfunction
+
+  task automatic core_reset(input int cycles, input bit at_edge);
+    if (at_edge) begin
+      @(posedge clk_core);
+    end
+    rst_core_n = 1'b0;
+    kill_epochs();
+    #(cycles * 2.0 * core_half);
+    rst_core_n = 1'b1;
+    strip_reset_notice();
+  endtask
+
+  task automatic link_reset(input int cycles, input bit at_edge);
+    if (at_edge) begin
+      @(posedge clk_link);
+    end
+    rst_link_n = 1'b0;
+    #(cycles * 2.0 * LINK_HALF);
+    rst_link_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int cycles);
+    presetn = 1'b0;
+    #(cycles * 2.0 * APB_HALF);
+    presetn = 1'b1;
+  endtask
+
+  // core and link together clear both fifo pointers, so the buffer is lost
+  task automatic joint_reset(input bit with_apb, input bit at_edge);
+    real length;
+    length = 16 * 2.0 * core_half;
+    if (with_apb && 4 * 2.0 * APB_HALF > length) begin
+      length = 4 * 2.0 * APB_HALF;
+    end
+    if (at_edge) begin
+      @(posedge clk_core);
+    end
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    if (with_apb) begin
+      presetn = 1'b0;
+    end
+    kill_epochs();
+    dedup_armed = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    presetn = 1'b1;
+    strip_reset_notice();
+    link_committed_frames = 0;
+    link_committed_records = 0;
+    link_committed_joins = 0;
+  endtask
+
+  // the tag of frame 0 after a restart differs from every unretired tag
+  function automatic int next_tag(input int e);
+    return (epoch_tag[e] + epoch_limit(e)) % 16;
+  endfunction
+
+  // all three resets together first, with every clock running
+  task automatic power_up(input int extra, input bit keep_link);
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    presetn = 1'b0;
+    #205;
+    repeat (extra) @(posedge clk_core);
+    rst_core_n = 1'b1;
+    rst_link_n = !keep_link;
+    presetn = 1'b1;
+    strip_reset_notice();
+    wait_core(4);
+    while (apb_in_reset) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  // counters against the bench's own counts since the last resets
+  task automatic check_counters(input bit masked_ends_ambiguous);
+    logic [31:0] value;
+    apb_write(ADDRESS_SNAPSHOT, 32'd1);
+    wait_snapshot_idle();
+    for (int k = 0; k < REGIONS; k++) begin
+      logic [11:0] base;
+      base = ADDRESS_REGIONS + 12'(32 * k);
+      apb_read(base, value);
+      if (value != 32'(count_hits[k])) begin
+        fail($sformatf("REGION_HITS %0d reads %0d, expected %0d", k, value, count_hits[k]));
+      end
+      apb_read(base + 12'h4, value);
+      if (value != 32'(patterns_by_region[k])) begin
+        fail($sformatf("REGION_CLUSTERS %0d reads %0d, expected %0d", k, value, patterns_by_region[k]));
+      end
+      apb_read(base + 12'h8, value);
+      if (value != 32'(count_stalls[k])) begin
+        fail($sformatf("REGION_STALLS %0d reads %0d, expected %0d", k, value, count_stalls[k]));
+      end
+      apb_read(base + 12'hC, value);
+      if (value != 32'(count_discards[k]) && !(masked_ends_ambiguous && value == 32'(count_discards[k] + count_masked_ends[k]))) begin
+        fail($sformatf("REGION_DISCARDS %0d reads %0d, expected %0d", k, value, count_discards[k]));
+      end
+    end
+    apb_read(ADDRESS_LINK_FRAMES, value);
+    if (value != 32'(link_committed_frames)) begin
+      fail($sformatf("LINK_FRAMES reads %0d, expected %0d", value, link_committed_frames));
+    end
+    apb_read(ADDRESS_LINK_RECORDS, value);
+    if (value != 32'(link_committed_records)) begin
+      fail($sformatf("LINK_RECORDS reads %0d, expected %0d", value, link_committed_records));
+    end
+    apb_read(ADDRESS_LINK_JOINS, value);
+    if (value != 32'(link_committed_joins)) begin
+      fail($sformatf("LINK_JOINS reads %0d, expected %0d", value, link_committed_joins));
+    end
+  endtask
+
+  task automatic finish_run();
+    auto_file = 1'b0;
+    auto_junk = 1'b0;
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    wait_link_quiet();
+    if (pending.size() != 0) begin
+      foreach (pending[i]) begin
+        check_orphan(pending[i]);
+      end
+    end
+    for (int e = 0; e < epoch_count; e++) begin
+      if (!epoch_dead[e] && epoch_next[e] < epoch_limit(e)) begin
+        fail($sformatf("epoch %0d: %0d of %0d frames arrived", e, epoch_next[e], epoch_limit(e)));
+      end
+    end
+    $display("%s: %0d frames checked, %0d records, %0d link frames (%0d full, %0d closed on idle, %0d dropped), %0d orphan records",
+             test_name, frames_checked, records_received, link_committed_frames, frames_full, frames_idle,
+             frames_dropped, orphans);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // sustained workload: every port offered one hit per cycle
+  task automatic run_workload();
+    int e;
+    int clusters;
+    int links;
+    int records;
+    int span;
+    deadline_ns = 500000;
+    load_case("workload");
+    power_up(2, 1'b0);
+    configure(file_mask(0), 4'd5, 1'b1);
+    last_file_frame = file_frames - 1;
+    start_epoch(5, 0, e);
+    wait_checked(e, file_frames);
+
+    // steady window from the end of frame 1 to the end of the last frame
+    clusters = 0;
+    links = 0;
+    records = 0;
+    for (int n = 2; n < file_frames; n++) begin
+      clusters += frame_clusters[n];
+      links += frame_links[n];
+      records += frame_patterns[n] + frame_links[n] + 1;
+    end
+    span = frame_arrival[file_frames - 1] - frame_arrival[1];
+    $display("FIGURE clusters_per_kcycle %.1f", 1000.0 * clusters / span);
+    $display("workload: %0d clusters in %0d core cycles, link records %.1f%% of %0d records", clusters, span,
+             100.0 * links / records, records);
+    if (100 * links >= 18 * records) begin
+      fail("link records are 18% or more of the records");
+    end
+    wait_link_quiet();
+    check_counters(1'b0);
+  endtask
+
+  // more open clusters than entries, the ghost list and its overflow
+  task automatic run_dense();
+    int e;
+    logic [31:0] status;
+    logic [31:0] splits [REGIONS];
+    deadline_ns = 200000;
+    load_case("dense");
+    power_up(2, 1'b0);
+    configure(8'd0, 4'd3, 1'b1);
+    last_file_frame = file_frames - 1;
+    start_epoch(3, 0, e);
+    wait_checked(e, file_frames);
+    wait_link_quiet();
+
+    apb_write(ADDRESS_SNAPSHOT, 32'd1);
+    wait_snapshot_idle();
+    apb_read(ADDRESS_STATUS, status);
+    for (int k = 0; k < REGIONS; k++) begin
+      apb_read(ADDRESS_REGIONS + 12'(32 * k) + 12'h10, splits[k]);
+      if (status[8 + k] != (splits[k] != 0)) begin
+        fail($sformatf("STATUS.SPLIT bit %0d disagrees with REGION_SPLITS %0d", k, splits[k]));
+      end
+    end
+    $display("dense: overflow frame left %0d extra clusters, REGION_SPLITS %0d %0d %0d %0d %0d %0d %0d %0d",
+             frame_extra[1], splits[0], splits[1], splits[2], splits[3], splits[4], splits[5], splits[6], splits[7]);
+    if (frame_extra[1] <= 0 || splits[5] == 0) begin
+      fail("the ghost list overflow left no split cluster or no count");
+    end
+    foreach (splits[k]) begin
+      if (k != 5 && k != 6 && splits[k] != 0) begin
+        fail($sformatf("region %0d counts splits while its ghost list sufficed", k));
+      end
+    end
+    check_counters(1'b0);
+  endtask
+
+  // joins of every shape, one-record vertical clusters, a masked region
+  task automatic run_shapes();
+    int e;
+    deadline_ns = 300000;
+    load_case("shapes");
+    power_up(2, 1'b0);
+    configure(file_mask(0), 4'd0, 1'b1);
+    last_file_frame = file_frames - 1;
+    start_epoch(0, 0, e);
+    wait_checked(e, file_frames);
+    wait_link_quiet();
+    check_counters(1'b1);
+  endtask
+
+  // start at the first strobe with every port idle, lead limit, restarts
+  task automatic run_start();
+    int e;
+    int first;
+    int reached;
+    int tag;
+    logic [31:0] status;
+    deadline_ns = 500000;
+    load_case("start");
+    power_up(2, 1'b0);
+    apb_write(ADDRESS_TAG, 32'd9);
+    wait_control_idle();
+
+    // regions drift into different frames while the block is stopped
+    auto_junk = 1'b1;
+    wait_core(300);
+    apb_write(ADDRESS_CTRL, 32'd1);
+    wait_control_idle();
+    wait_core(300);
+    auto_junk = 1'b0;
+    apb_read(ADDRESS_STATUS, status);
+    if (status[0]) begin
+      fail("started at a strobe while some port was busy");
+    end
+
+    // a strobe 20 cycles after one port's frame end is no start
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    if (all_idle(IDLE_CYCLES - 4)) begin
+      fail("test timing: every port idle at the end of the discarded frames");
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      junk_length[k] = k == 2 ? 40 : 0;
+    end
+    request_strobe(-1);
+    while (!all_started(strobes - 1)) begin
+      @(negedge clk_core);
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      junk_length[k] = -1;
+    end
+    while (!(region_wants_frame(2) && low_cycles[2] >= 20)) begin
+      @(negedge clk_core);
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      if (k != 2 && !region_idle(k, IDLE_CYCLES + 4)) begin
+        fail("test timing: a port was still busy");
+      end
+    end
+    request_strobe(-1);
+    wait_core(24);
+    apb_read(ADDRESS_STATUS, status);
+    if (status[0]) begin
+      fail("started while a port had been low for only 20 cycles");
+    end
+
+    // frame 0: region 6 is slow and the others stop at the lead limit
+    last_file_frame = 12;
+    start_epoch(9, 0, e);
+    first = epoch_strobe[e];
+    wait_core(24);
+    apb_read(ADDRESS_STATUS, status);
+    if (!status[0]) begin
+      fail("STATUS.RUNNING low after the start");
+    end
+    while (end_accept[6][first] < 0) begin
+      @(negedge clk_core);
+    end
+    reached = 0;
+    for (int k = 0; k < REGIONS; k++) begin
+      for (int n = 1; n <= 8; n++) begin
+        if (k != 6 && first_accept[k][first + n] >= 0 && n > reached) begin
+          reached = n;
+        end
+      end
+      if (k != 6 && first_accept[k][first + 8] >= 0) begin
+        fail($sformatf("region %0d began frame 8 before frame 0 was retired", k));
+      end
+    end
+    $display("start: the other regions reached frame %0d while region 6 was in frame 0", reached);
+    if (reached != 7) begin
+      fail("the lead limit held the regions before frame 7");
+    end
+
+    // a core reset while region 3 is in mid-frame and the others are between frames
+    while (!(end_accept[0][first + 12] >= 0 && end_accept[1][first + 12] >= 0 && end_accept[2][first + 12] >= 0
+             && end_accept[4][first + 12] >= 0 && end_accept[5][first + 12] >= 0 && end_accept[6][first + 12] >= 0
+             && end_accept[7][first + 12] >= 0)) begin
+      @(negedge clk_core);
+    end
+    if (end_accept[3][first + 12] >= 0 || accepted_in_frame[3] == 0) begin
+      fail($sformatf("test timing: region 3 was not in mid-frame (%0d frames begun, %0d transfers)",
+                     frames_started[3] - first, accepted_in_frame[3]));
+    end
+    tag = next_tag(e);
+    apb_write(ADDRESS_TAG, 32'(tag));
+    wait_control_idle();
+    if (end_accept[3][first + 12] >= 0) begin
+      fail("test timing: region 3 ended its frame too early");
+    end
+    core_reset(16, 1'b1);
+    request_strobe(-1);
+    for (int k = 0; k < REGIONS; k++) begin
+      while (k != 3 && !region_idle(k, IDLE_CYCLES + 8)) begin
+        @(negedge clk_core);
+      end
+    end
+    if (frames_started[3] != strobes - 1 || !in_frame[3]) begin
+      fail("test timing: region 3 left its frame before the others were idle");
+    end
+    request_strobe(-1);
+    wait_core(24);
+    apb_read(ADDRESS_STATUS, status);
+    if (status[0]) begin
+      fail("started while region 3 was still in the frame that the reset cut");
+    end
+    last_file_frame = 16;
+    start_epoch(tag, 13, e);
+    wait_checked(e, 4);
+
+    // clearing ENABLE stops the block at an idle strobe
+    apb_write(ADDRESS_CTRL, 32'd0);
+    wait_control_idle();
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    wait_idle(IDLE_CYCLES + 8);
+    epoch_frames[e] = epoch_strobed(e);
+    request_strobe(-1);
+    wait_core(24);
+    apb_read(ADDRESS_STATUS, status);
+    if (status[0]) begin
+      fail("STATUS.RUNNING high after the stop");
+    end
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    request_strobe(-1);
+    apb_write(ADDRESS_TAG, 32'd2);
+    apb_write(ADDRESS_CTRL, 32'd1);
+    wait_control_idle();
+    last_file_frame = 20;
+    start_epoch(2, 17, e);
+    wait_checked(e, 4);
+  endtask
+
+  // output buffer full under a held link reset, link frames by count and idle time
+  task automatic run_frames();
+    int e;
+    int first;
+    deadline_ns = 400000;
+    load_case("frames");
+    power_up(2, 1'b1);
+    configure(8'd0, 4'd4, 1'b1);
+    last_file_frame = 17;
+    start_epoch(4, 0, e);
+    first = epoch_strobe[e];
+
+    // frame 0 alone overfills the buffer, so no frame retires and R stays 0
+    wait_core(4000);
+    for (int k = 0; k < REGIONS; k++) begin
+      if (first_accept[k][first + 8] >= 0) begin
+        fail($sformatf("region %0d began frame 8 while frame 0 was not retired", k));
+      end
+    end
+    $display("frames: with the link in reset the regions reached frame %0d", epoch_strobed(e) - 1);
+    rst_link_n = 1'b1;
+    wait_checked(e, 17);
+    while (next_file_frame <= 17) begin
+      @(negedge clk_core);
+    end
+    strobe_spacing = 400;
+    last_file_frame = 20;
+    wait_checked(e, 21);
+    strobe_spacing = 2;
+    last_file_frame = file_frames - 1;
+    wait_checked(e, file_frames);
+    wait_link_quiet();
+    if (frames_full == 0 || frames_idle == 0) begin
+      fail($sformatf("link frames: %0d closed by count, %0d on idle time", frames_full, frames_idle));
+    end
+    check_counters(1'b0);
+  endtask
+
+  // one slow region: the other boundaries' joins leave before it finishes
+  task automatic run_slow();
+    int e;
+    int first;
+    int finish;
+    deadline_ns = 300000;
+    load_case("slow");
+    power_up(2, 1'b0);
+    configure(8'd0, 4'd6, 1'b1);
+    last_file_frame = file_frames - 1;
+    start_epoch(6, 0, e);
+    first = epoch_strobe[e];
+    wait_checked(e, file_frames);
+    finish = end_accept[2][first];
+    for (int b = 0; b < REGIONS - 1; b++) begin
+      $display("slow: boundary %0d: %0d joins in frame 0, the last at cycle %0d; region 2 ended at cycle %0d",
+               b, stitch_count[b], stitch_last[b], finish);
+      if (b != 1 && b != 2 && (stitch_count[b] == 0 || stitch_last[b] >= finish)) begin
+        fail($sformatf("boundary %0d joins waited for the slow region", b));
+      end
+    end
+    wait_link_quiet();
+    check_counters(1'b0);
+  endtask
+
+  // a boundary column with more runs than its side holds
+  task automatic run_full();
+    int e;
+    deadline_ns = 300000;
+    load_case("full");
+    power_up(2, 1'b0);
+    configure(8'd0, 4'd7, 1'b1);
+    last_file_frame = file_frames - 1;
+    start_epoch(7, 0, e);
+    wait_checked(e, file_frames);
+    $display("full: stall cycles of region 3 %0d, region 6 %0d", count_stalls[3], count_stalls[6]);
+    if (count_stalls[3] < 100 || count_stalls[6] < 100) begin
+      fail("the full side did not stall its region");
+    end
+    wait_link_quiet();
+    check_counters(1'b0);
+  endtask
+
+  task automatic restart(inout int e);
+    int tag;
+    tag = next_tag(e);
+    apb_write(ADDRESS_TAG, 32'(tag));
+    apb_write(ADDRESS_CTRL, 32'd1);
+    wait_control_idle();
+    start_epoch(tag, next_file_frame, e);
+    wait_checked(e, 1);
+  endtask
+
+  task automatic wait_close();
+    int events;
+    events = close_events;
+    while (close_events == events) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_record_word();
+    @(posedge clk_link);
+    while (!reader_record) begin
+      @(posedge clk_link);
+    end
+  endtask
+
+  // resets in each cycle of a record's write, its pointer crossing and its send
+  task automatic run_fifo_reset();
+    int e;
+    deadline_ns = 900000;
+    load_case("fifo_reset");
+    close_word = {1'b0, 11'd0, 5'd0, 9'd200, 6'd7};
+    strobe_spacing = 150;
+    power_up(2, 1'b0);
+    configure(8'd0, 4'd1, 1'b1);
+    last_file_frame = file_frames - 1;
+    start_epoch(1, 0, e);
+    wait_checked(e, 1);
+
+    for (int i = 0; i < 10; i++) begin
+      wait_close();
+      wait_core(i);
+      core_reset(16, i % 2 == 1);
+      restart(e);
+    end
+    for (int i = 0; i < 12; i++) begin
+      wait_close();
+      repeat (i) @(negedge clk_link);
+      link_reset(16, i % 2 == 1);
+      wait_checked(e, epoch_next[e] + 1);
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_record_word();
+      wait_core(i);
+      core_reset(16, i % 2 == 1);
+      restart(e);
+    end
+    for (int i = 0; i < 6; i++) begin
+      wait_record_word();
+      repeat (i) @(negedge clk_link);
+      link_reset(16, i % 2 == 1);
+      wait_checked(e, epoch_next[e] + 1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_close();
+      wait_core(i);
+      joint_reset(1'b0, i % 2 == 1);
+      restart(e);
+    end
+    wait_checked(e, epoch_next[e] + 2);
+  endtask
+
+  // register map, wait states, pclk reset in each cycle of a control handshake
+  task automatic run_apb();
+    int e;
+    int first;
+    logic [31:0] value;
+    logic [31:0] base_values [REGIONS][4];
+    int base_hits [REGIONS];
+    int base_discards [REGIONS];
+    int base_ends [REGIONS];
+    int base_stalls [REGIONS];
+    int base_patterns [REGIONS];
+    logic [31:0] base_link [3];
+    int base_frames;
+    int base_records;
+    int base_joins;
+    bit error;
+    int waits;
+    logic [7:0] current;
+    logic [7:0] next;
+    logic [11:0] unlisted [6];
+    deadline_ns = 900000;
+    load_case("apb");
+    power_up(2, 1'b0);
+
+    // reset values
+    wait_control_idle();
+    foreach (unlisted[i]) begin
+      unlisted[i] = 12'h000;
+    end
+    for (int address = 0; address < 'h20C; address += 4) begin
+      bit listed;
+      listed = address <= 'h010 || (address >= 'h100 && address < 'h200 && address % 32 <= 'h10)
+               || address >= 'h200;
+      if (address == 'h010) begin
+        listed = 1'b0;
+      end
+      apb_access(1'b0, 12'(address), 32'd0, value, error, waits);
+      if (waits != 0) begin
+        fail($sformatf("read of %03h waited", address));
+      end
+      if (error == listed || value != 32'd0) begin
+        fail($sformatf("address %03h after reset reads %08h, pslverr %0d", address, value, error));
+      end
+    end
+    unlisted[0] = 12'h014;
+    unlisted[1] = 12'h006;
+    unlisted[2] = 12'h114;
+    unlisted[3] = 12'h1FC;
+    unlisted[4] = 12'h20C;
+    unlisted[5] = 12'hFFC;
+    foreach (unlisted[i]) begin
+      apb_access(1'b1, unlisted[i], 32'hFFFF_FFFF, value, error, waits);
+      if (!error) begin
+        fail($sformatf("write to unlisted %03h completed without pslverr", unlisted[i]));
+      end
+      apb_access(1'b0, unlisted[i], 32'd0, value, error, waits);
+      if (!error || value != 32'd0) begin
+        fail($sformatf("read of unlisted %03h gave %08h, pslverr %0d", unlisted[i], value, error));
+      end
+    end
+    apb_read(ADDRESS_CTRL, value);
+    apb_read(ADDRESS_MASK, value);
+    if (value != 32'd0) begin
+      fail("a write to an unlisted address changed REGION_MASK");
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address;
+      address = i == 0 ? ADDRESS_STATUS : i == 1 ? ADDRESS_REGIONS : i == 2 ? ADDRESS_REGIONS + 12'hF0 : ADDRESS_LINK_JOINS;
+      apb_access(1'b1, address, 32'hFFFF_FFFF, value, error, waits);
+      if (!error) begin
+        fail($sformatf("write to read-only %03h completed without pslverr", address));
+      end
+      apb_read(address, value);
+      if (value != 32'd0) begin
+        fail($sformatf("write to read-only %03h changed it", address));
+      end
+    end
+
+    // read back, busy flags and wait states
+    apb_write(ADDRESS_MASK, 32'hFFFF_FF5A);
+    apb_access(1'b1, ADDRESS_TAG, 32'hFFFF_FFF3, value, error, waits);
+    if (waits == 0 || error) begin
+      fail("control write during a control handshake took no wait state");
+    end
+    apb_read(ADDRESS_STATUS, value);
+    if (!value[1]) begin
+      fail("CONTROL_BUSY low during a handshake");
+    end
+    apb_access(1'b1, ADDRESS_SNAPSHOT, 32'd0, value, error, waits);
+    if (waits != 0 || error) begin
+      fail("SNAPSHOT write waited for a control handshake");
+    end
+    apb_access(1'b1, ADDRESS_SNAPSHOT, 32'd0, value, error, waits);
+    if (waits == 0 || error) begin
+      fail("SNAPSHOT write during a snapshot took no wait state");
+    end
+    apb_read(ADDRESS_STATUS, value);
+    if (!value[2]) begin
+      fail("SNAPSHOT_BUSY low during a snapshot");
+    end
+    apb_read(ADDRESS_MASK, value);
+    if (value != 32'h0000_005A) begin
+      fail($sformatf("REGION_MASK reads %08h", value));
+    end
+    apb_read(ADDRESS_TAG, value);
+    if (value != 32'h0000_0003) begin
+      fail($sformatf("FRAME_TAG reads %08h", value));
+    end
+    wait_control_idle();
+    wait_snapshot_idle();
+
+    // running with region 5 masked
+    current = 8'h20;
+    for (int g = 0; g < MAX_FRAMES; g++) begin
+      frame_mask_free[g] = 1'b1;
+      frame_mask_a[g] = current;
+      frame_mask_b[g] = current;
+    end
+    configure(current, 4'd7, 1'b1);
+    last_file_frame = file_frames - 1;
+    strobe_together = 1'b1;
+    start_epoch(7, 0, e);
+
+    // pclk reset at each half cycle after a mask write
+    for (int i = 0; i < 16; i++) begin
+      int s;
+      int frame;
+      next = current == 8'h20 ? 8'h04 : 8'h20;
+
+      // act at the start of a new frame, which every region begins together
+      s = strobes;
+      while (strobes == s) begin
+        @(negedge clk_core);
+      end
+      while (!all_started(s)) begin
+        @(negedge clk_core);
+      end
+      if (strobe_source[s] < 0 || strobe_source[s] + 2 >= file_frames) begin
+        fail("test timing: no file frame for the pclk reset");
+      end
+      frame = strobe_source[s];
+      frame_mask_a[frame + 1] = current;
+      frame_mask_b[frame + 1] = next;
+      for (int g = frame + 2; g < MAX_FRAMES; g++) begin
+        frame_mask_a[g] = next;
+        frame_mask_b[g] = next;
+      end
+      apb_write(ADDRESS_MASK, {24'd0, next});
+      #(i * APB_HALF);
+      apb_reset(4);
+      first_access_after_reset(value);
+      if (value != 32'd0) begin
+        fail("CTRL not at its reset value after a pclk reset");
+      end
+      apb_read(ADDRESS_MASK, value);
+      if (value != 32'd0) begin
+        fail("REGION_MASK not at its reset value after a pclk reset");
+      end
+      apb_read(ADDRESS_STATUS, value);
+      if (!value[0]) begin
+        fail("STATUS.RUNNING low after a pclk reset");
+      end
+      if (!none_ended(s)) begin
+        fail("test timing: a region ended its frame during the pclk reset");
+      end
+
+      // restore the registers between this frame's ends and the next frame's
+      while (!all_ended(s)) begin
+        @(negedge clk_core);
+      end
+      // the mask goes first: ENABLE 0 meanwhile is harmless, as no strobe finds every port idle
+      apb_write(ADDRESS_MASK, {24'd0, next});
+      wait_control_idle();
+      if (!none_ended(s + 1)) begin
+        fail("test timing: a region ended the next frame during the restore");
+      end
+      apb_write(ADDRESS_CTRL, 32'd1);
+      apb_write(ADDRESS_TAG, 32'd7);
+      current = next;
+      bench_mask = current;
+    end
+
+    // counters over frames with a known mask, from snapshot to snapshot
+    auto_file = 1'b0;
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    wait_checked(e, next_file_frame - epoch_base[e]);
+    wait_link_quiet();
+    apb_write(ADDRESS_SNAPSHOT, 32'd1);
+    wait_snapshot_idle();
+    for (int k = 0; k < REGIONS; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        apb_read(ADDRESS_REGIONS + 12'(32 * k + 4 * j), base_values[k][j]);
+      end
+      base_hits[k] = count_hits[k];
+      base_discards[k] = count_discards[k] + count_masked_ends[k];
+      base_ends[k] = count_masked_ends[k];
+      base_stalls[k] = count_stalls[k];
+      base_patterns[k] = patterns_by_region[k];
+    end
+    apb_read(ADDRESS_LINK_FRAMES, base_link[0]);
+    apb_read(ADDRESS_LINK_RECORDS, base_link[1]);
+    apb_read(ADDRESS_LINK_JOINS, base_link[2]);
+    base_frames = link_committed_frames;
+    base_records = link_committed_records;
+    base_joins = link_committed_joins;
+
+    first = next_file_frame;
+    last_file_frame = first + 3;
+    auto_file = 1'b1;
+    while (next_file_frame <= last_file_frame) begin
+      @(negedge clk_core);
+    end
+    wait_checked(e, last_file_frame + 1 - epoch_base[e]);
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    wait_link_quiet();
+    apb_write(ADDRESS_SNAPSHOT, 32'd1);
+    wait_snapshot_idle();
+    for (int k = 0; k < REGIONS; k++) begin
+      int change [4];
+      int discards;
+      for (int j = 0; j < 4; j++) begin
+        apb_read(ADDRESS_REGIONS + 12'(32 * k + 4 * j), value);
+        change[j] = int'(value - base_values[k][j]);
+      end
+      discards = count_discards[k] + count_masked_ends[k] - base_discards[k];
+      if (change[0] != count_hits[k] - base_hits[k] || change[1] != patterns_by_region[k] - base_patterns[k]
+          || change[2] != count_stalls[k] - base_stalls[k]
+          || (change[3] != discards && change[3] != discards - (count_masked_ends[k] - base_ends[k]))) begin
+        fail($sformatf("region %0d counters moved by %0d %0d %0d %0d, expected %0d %0d %0d %0d", k, change[0],
+                       change[1], change[2], change[3], count_hits[k] - base_hits[k],
+                       patterns_by_region[k] - base_patterns[k], count_stalls[k] - base_stalls[k], discards));
+      end
+    end
+    apb_read(ADDRESS_LINK_FRAMES, value);
+    if (int'(value - base_link[0]) != link_committed_frames - base_frames) begin
+      fail("LINK_FRAMES moved by the wrong count");
+    end
+    apb_read(ADDRESS_LINK_RECORDS, value);
+    if (int'(value - base_link[1]) != link_committed_records - base_records) begin
+      fail("LINK_RECORDS moved by the wrong count");
+    end
+    apb_read(ADDRESS_LINK_JOINS, value);
+    if (int'(value - base_link[2]) != link_committed_joins - base_joins) begin
+      fail("LINK_JOINS moved by the wrong count");
+    end
+    apb_read(ADDRESS_LINK_RECORDS, base_link[1]);
+    wait_core(200);
+    apb_read(ADDRESS_LINK_RECORDS, value);
+    if (value != base_link[1]) begin
+      fail("a snapshot register changed between snapshots");
+    end
+  endtask
+
+  function automatic bit all_started(input int s);
+    for (int k = 0; k < REGIONS; k++) begin
+      if (frames_started[k] < s + 1 || (frames_started[k] == s + 1 && accepted_in_frame[k] == 0)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit none_ended(input int s);
+    for (int k = 0; k < REGIONS; k++) begin
+      if (end_accept[k][s] >= 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit all_ended(input int s);
+    for (int k = 0; k < REGIONS; k++) begin
+      if (end_accept[k][s] < 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // inputs toggle at random with every reset released
+  task automatic random_start();
+    strip_random = 1'b1;
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    presetn = 1'b1;
+    repeat (150) begin
+      @(negedge clk_core);
+      psel = random_next() % 2 == 0;
+      penable = random_next() % 2 == 0;
+      pwrite = random_next() % 2 == 0;
+      paddr = 12'(random_next());
+      pwdata = random_next();
+    end
+    strip_random = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  // each reset alone in mid-traffic, and at its minimum length
+  task automatic run_resets();
+    int e;
+    int order [7];
+    int first_tag;
+    logic [31:0] value;
+    deadline_ns = 900000;
+    load_case("resets");
+    strobe_spacing = 300;
+    random_start();
+
+    // power-up: all three together for the longest minimum length
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    presetn = 1'b0;
+    #(4 * 2.0 * APB_HALF);
+    for (int i = 0; i < 3; i++) begin
+      int which;
+      which = random_below(3);
+      #(random_below(40));
+      if (which == 0) rst_core_n = 1'b1;
+      if (which == 1) rst_link_n = 1'b1;
+      if (which == 2) presetn = 1'b1;
+    end
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    presetn = 1'b1;
+    strip_reset_notice();
+    while (apb_in_reset) begin
+      @(negedge pclk);
+    end
+    first_tag = random_below(16);
+    configure(8'd0, 4'(first_tag), 1'b1);
+    last_file_frame = file_frames - 1;
+    start_epoch(first_tag, 0, e);
+    wait_checked(e, 2);
+
+    for (int i = 0; i < 7; i++) begin
+      order[i] = i;
+    end
+    for (int i = 6; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_below(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+
+    foreach (order[step]) begin
+      $display("resets: step %0d at %t", order[step], $realtime);
+      case (order[step])
+        0: begin
+          // core reset alone while region 0 offers a transfer
+          while (!offer[0]) begin
+            @(negedge clk_core);
+          end
+          core_reset(16, random_below(2) == 1);
+          while (core_in_reset) begin
+            @(negedge clk_core);
+          end
+          repeat (3) @(negedge clk_core);
+          if (!region_ready[0]) begin
+            fail("region 0 not ready three cycles after the core reset ended");
+          end
+          restart(e);
+        end
+        1: begin
+          // link reset alone in mid-frame; the framer sends again at once
+          while (!link_valid) begin
+            @(negedge clk_link);
+          end
+          repeat (random_below(20)) @(negedge clk_link);
+          link_reset(16, random_below(2) == 1);
+          while (link_in_reset) begin
+            @(negedge clk_link);
+          end
+          wait_checked(e, epoch_next[e] + 2);
+        end
+        2: begin
+          // pclk reset alone; the first access starts as presetn rises
+          apb_reset(4);
+          first_access_after_reset(value);
+          if (value != 32'd0) begin
+            fail("CTRL not at its reset value after a pclk reset");
+          end
+          apb_read(ADDRESS_STATUS, value);
+          if (!value[0]) begin
+            fail("the block stopped at a pclk reset");
+          end
+          apb_write(ADDRESS_CTRL, 32'd1);
+          wait_control_idle();
+          wait_checked(e, epoch_next[e] + 2);
+        end
+        3: begin
+          joint_reset(1'b0, random_below(2) == 1);
+          restart(e);
+        end
+        4: begin
+          joint_reset(1'b1, random_below(2) == 1);
+          restart(e);
+        end
+        5: begin
+          // core reset in each cycle of a control and a snapshot handshake
+          for (int i = 0; i < 8; i++) begin
+            int tag;
+            tag = next_tag(e);
+            apb_write(ADDRESS_TAG, 32'(tag));
+            apb_write(ADDRESS_SNAPSHOT, 32'd1);
+            wait_core(i);
+            #(random_below(12));
+            core_reset(16, random_below(2) == 1);
+            wait_snapshot_idle();
+            wait_control_idle();
+            start_epoch(tag, next_file_frame, e);
+            wait_checked(e, 1);
+          end
+        end
+        6: begin
+          // link reset in each cycle of a snapshot handshake, pclk reset in one
+          for (int i = 0; i < 8; i++) begin
+            apb_write(ADDRESS_SNAPSHOT, 32'd1);
+            repeat (i) @(negedge clk_link);
+            link_reset(16, random_below(2) == 1);
+            wait_snapshot_idle();
+          end
+          for (int i = 0; i < 4; i++) begin
+            apb_write(ADDRESS_SNAPSHOT, 32'd1);
+            #(i * APB_HALF);
+            apb_reset(4);
+            while (apb_in_reset) begin
+              @(negedge pclk);
+            end
+            wait_snapshot_idle();
+          end
+          apb_write(ADDRESS_SNAPSHOT, 32'd1);
+          wait_snapshot_idle();
+          apb_write(ADDRESS_CTRL, 32'd1);
+          wait_control_idle();
+          wait_checked(e, epoch_next[e] + 1);
+        end
+        default: begin
+        end
+      endcase
+    end
+    wait_checked(e, epoch_next[e] + 2);
+  endtask
+
+
+  // every variable of the bench is set here, because gate-level runs fill
+  // uninitialised ones at random
+  function automatic void bench_clear();
+    core_cycle = 0;
+    strobes = 0;
+    auto_file = 1'b0;
+    auto_junk = 1'b0;
+    strip_random = 1'b0;
+    strobe_together = 1'b0;
+    next_file_frame = 0;
+    close_events = 0;
+    core_reset_cycles = 0;
+    link_reset_cycles = 0;
+    apb_reset_cycles = 0;
+    epoch_count = 0;
+    epoch_head = 0;
+    first_of_frame = 1'b1;
+    dedup_armed = 1'b0;
+    dedup_record = 64'd0;
+    pending.delete();
+    pending_cycle.delete();
+    staged.delete();
+    staged_cycle.delete();
+    frames_checked = 0;
+    records_received = 0;
+    orphans = 0;
+    link_committed_frames = 0;
+    link_committed_records = 0;
+    link_committed_joins = 0;
+    for (int k = 0; k < REGIONS; k++) begin
+      frames_started[k] = 0;
+      in_frame[k] = 1'b0;
+      frame_source[k] = -1;
+      word_pointer[k] = 0;
+      has_pending[k] = 1'b0;
+      pending_word[k] = 32'd0;
+      junk_left[k] = 0;
+      junk_column[k] = 0;
+      gap_left[k] = 0;
+      offer[k] = 1'b0;
+      offer_word[k] = 32'd0;
+      ready_seen[k] = 1'b0;
+      accepted_since_reset[k] = 1'b0;
+      last_was_end[k] = 1'b0;
+      low_cycles[k] = 0;
+      accepted_in_frame[k] = 0;
+      count_hits[k] = 0;
+      count_discards[k] = 0;
+      count_masked_ends[k] = 0;
+      count_stalls[k] = 0;
+      patterns_by_region[k] = 0;
+      stitch_count[k] = 0;
+      stitch_last[k] = 0;
+      junk_length[k] = -1;
+      region_valid[k] = 1'b0;
+      region_frame_end[k] = 1'b0;
+      region_row[k] = 9'd0;
+      region_column[k] = 6'd0;
+      for (int n = 0; n < MAX_STROBES; n++) begin
+        first_accept[k][n] = -1;
+        end_accept[k][n] = -1;
+      end
+    end
+    for (int n = 0; n < MAX_STROBES; n++) begin
+      strobe_source[n] = -1;
+      strobe_cycle[n] = 0;
+      strobe_dead[n] = 1'b0;
+      strobe_mask[n] = 8'd0;
+    end
+    for (int n = 0; n < MAX_FRAMES; n++) begin
+      frame_clusters[n] = 0;
+      frame_patterns[n] = 0;
+      frame_links[n] = 0;
+      frame_arrival[n] = 0;
+      frame_extra[n] = 0;
+      frame_mask_free[n] = 1'b0;
+      frame_mask_a[n] = 8'd0;
+      frame_mask_b[n] = 8'd0;
+    end
+    for (int e = 0; e < MAX_EPOCHS; e++) begin
+      epoch_tag[e] = 0;
+      epoch_base[e] = 0;
+      epoch_strobe[e] = 0;
+      epoch_frames[e] = 0;
+      epoch_next[e] = 0;
+      epoch_dead[e] = 1'b0;
+    end
+  endfunction
+
+  initial begin
+    int unsigned seed;
+    bench_clear();
+    failed = 1'b0;
+    trace = $test$plusargs("trace");
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'd0;
+    pwdata = 32'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    capture_domain = 1'b0;
+    scan_in = 8'd0;
+    frame_strobe = 1'b0;
+    strobe_request = -2;
+    strobe_spacing = 2;
+    last_file_frame = -1;
+    bench_mask = 8'd0;
+    close_word = 32'hFFFF_FFFF;
+
+    case (test_name)
+      "workload": run_workload();
+      "dense": run_dense();
+      "shapes": run_shapes();
+      "start": run_start();
+      "frames": run_frames();
+      "slow": run_slow();
+      "full": run_full();
+      "fifo_reset": run_fifo_reset();
+      "apb": run_apb();
+      "resets": run_resets();
+      default: fail("unknown test");
+    endcase
+    finish_run();
+  end
+
+endmodule
