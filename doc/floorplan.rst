@@ -2,32 +2,276 @@
 Floorplan and budgets
 =====================
 
+The block is a strip 2.5 times as wide as tall under the end-of-column strip.
+The builders sit in a band along the top edge, each under the pins of its own
+region. Below them lie two rows of SRAMs with the stitch channel between
+them, and the link logic runs along the bottom edge. The APB registers take a
+column at the left edge. All coordinates below are in micrometres from the
+lower left corner of the die.
+
 Outline
 =======
 
-The core is sized at 45% utilization, counting standard cells and macros over
-the core as the floorplan tool does, in a strip 2.5 times as wide as tall.
-The macros are seven 479.78 x 397.5 um queue SRAMs and one 683.1 x 416.54 um
-output buffer, 1.62 mm2 together. With the planned 0.46 mm2 of cells the core
-is about 3,400 x 1,360 um. The outline is fixed at RTL freeze from the
-scan-inserted netlist.
+The core is sized for 45% utilization, counting standard cells and macros over
+the core, from the netlist as it will be after the scan swap. Each flip-flop
+is counted with the area of its scan twin.
 
-.. list-table:: Bands
+.. list-table::
    :header-rows: 1
 
-   * - Band (y, um)
+   * - Item
+     - Value
+   * - Cells after the scan swap
+     - 993,419 um2 (75,840 cells at synthesis, 16,512 of them flip-flops)
+   * - Macros
+     - 1,619,526 um2 (seven 479.78 x 397.5 queue SRAMs, one 683.1 x 416.54
+       output buffer)
+   * - Core at 45%
+     - 5,806,544 um2
+   * - Core height
+     - sqrt(5,806,544 / 2.5) = 1,524.0, rounded up to 561 rows of 2.72: 1,525.92
+   * - Core width
+     - 2.5 x 1,525.92, rounded up to 8,294 sites of 0.46: 3,815.24
+   * - Die
+     - 3,835.48 x 1,547.68, with 10.12 (22 sites) left and right and 10.88
+       (4 rows) below and above the core
+
+The plan's 0.46 mm2 of cells has grown to 0.99 mm2, so the core is 12% wider
+and taller than the plan's 3,400 x 1,360. The outline is computed afresh from
+every netlist until RTL freeze.
+
+Bands
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (y)
      - Contents
-   * - 1,060 to 1,360
-     - Builders 0 to 7, each under its own port pins, about 425 um wide;
-       ``u_occ_core`` at the centre under ``clk_core``
-   * - 620 to 1,060
-     - Row U: queue SRAMs 0, 2, 4, 6 with their halos, each centred under its
-       boundary
-   * - 540 to 620
+   * - 10.88 to 95.88
+     - Framer, FIFO read side, ``u_occ_link`` and the link pins (80 of logic and
+       the 15 halo of row L)
+   * - 107.0 to 525.2
+     - Row L: queue SRAMs 1, 3 and 5 and the output buffer
+   * - 540.2 to 623.3
      - Stitch channel: stitch engine, ``dout1`` capture registers, packer
-   * - 80 to 540
-     - Row L: queue SRAMs 1, 3, 5 and the output buffer with their halos
-   * - 0 to 80
-     - Framer, FIFO read side, ``u_occ_link``, link pins
-   * - x below 165, y below 1,060
-     - APB registers, counters and test logic, beside their pins
+   * - 638.3 to 1,035.8
+     - Row U: queue SRAMs 0, 2, 4 and 6
+   * - 1,050.8 to 1,536.8
+     - Builders 0 to 7, each under its own pins, ``u_occ_core`` under
+       ``clk_core``
+   * - x 10.12 to 175.12, y below 1,035.8
+     - APB registers and link counters beside their pins
+
+The band edges follow from the macros. The lowest macro bottom is 80 + 15 above
+the core, each row's top edges are snapped as below, row U starts 15 + 80 + 15
+above the highest top of row L, and the builder band starts 15 above row U.
+
+Macros
+======
+
+Each macro is found by its master and instance path, placed and fixed by
+the floorplan script. In the LEF's own orientation (R0) the read port's
+``dout1[31:0]`` and ``clk1`` lie on the top edge and ``addr1`` and ``csb1`` on
+the top and right edges. The write port's ``din0``, ``clk0``, ``wmask0`` and
+most of ``addr0`` lie on the bottom and left edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left
+     - Reason
+   * - ``g_boundary[0].u_queue/u_sram/u_macro``
+     - MX
+     - 247.02, 638.30
+     - Row U, centred under boundary 0 (x 487.0), ``dout1`` down to the channel,
+       ``din0`` up to the builders
+   * - ``g_boundary[2]...``
+     - MX
+     - 1,201.06, 638.30
+     - As above, under boundary 2 (x 1,440.8)
+   * - ``g_boundary[4]...``
+     - MX
+     - 2,154.64, 638.30
+     - As above, under boundary 4 (x 2,394.6)
+   * - ``g_boundary[6]...``
+     - MX
+     - 3,108.68, 638.30
+     - As above, under boundary 6 (x 3,348.4)
+   * - ``g_boundary[1]...``
+     - R0
+     - 480.70, 107.00
+     - Row L, ``dout1`` up to the channel
+   * - ``g_boundary[3]...``
+     - R0
+     - 1,265.92, 107.00
+     - Row L
+   * - ``u_output_buffer/u_macro``
+     - MX
+     - 2,051.14, 108.66
+     - Row L right of centre, port 0 up to the packer, port 1 down to the
+       framer
+   * - ``g_boundary[5]...``
+     - R0
+     - 3,040.14, 107.00
+     - Row L
+
+Row L is spaced evenly from the APB column to the right edge of the core:
+five gaps of (3,815.24 - 165 - 3 x 479.78 - 683.1) / 5 = 305.56. The region
+width is 3,815.24 / 8 = 476.9, and boundary k lies at x = 10.12 + 476.9 (k + 1).
+
+Every macro's top edge lies 0.8 above a multiple of 6.9, where its pins meet
+the routing tracks: 504.5 = 73 x 6.9 + 0.8 for the queue SRAMs of row L, 525.2
+= 76 x 6.9 + 0.8 for the output buffer and 1,035.8 = 150 x 6.9 + 0.8 for row U.
+The closest two macros are 113.1 apart, across the stitch channel, against
+the required 60.
+
+Keep-outs
+=========
+
+Each macro has a halo of 15: the rows under the macro and 15 around it are
+cut, so no cell and no tap can be placed there. Soft blockages cover the six
+channels between neighbouring macros of one row, over the height of the
+shorter macro, so the placer keeps logic out of them and leaves them to the
+wires between the builder band and the stitch channel. Legalization and
+repair buffers may still use them.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins in order
+     - Placement
+   * - Top, met2
+     - For each region k from 0 to 7: ``region<k>_row[0:8]``,
+       ``region<k>_column[0:5]``, ``region<k>_frame_end``, ``region<k>_valid``,
+       ``region<k>_ready``
+     - Spread evenly over the middle 80% of region k's 476.9, a pitch of about
+       21
+   * - Top, met2
+     - ``frame_strobe``, ``clk_core``
+     - 4.6 either side of the centre, between regions 3 and 4
+   * - Bottom, met2
+     - ``link_data[0:15]``, ``link_valid``, ``clk_link``, ``rst_link_n``
+     - Spread over 180 centred under the output buffer, x 2,302 to 2,482
+   * - Left, met3
+     - From the top: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+       ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
+       ``rst_core_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
+       ``capture_domain``, ``scan_in``, ``scan_out``
+     - Spread evenly from y 20.9 to 1,035.8, a pitch of about 9.8
+
+Pins sit on the routing tracks, 0.28 x 2.0 on met2 and 2.0 x 0.3 on met3.
+
+Clock roots and guides
+======================
+
+The cells of ``u_occ_core`` are placed by the floorplan script in the top row
+under ``clk_core``, those of ``u_occ_link`` in the bottom row under
+``clk_link``, and ``u_pclk_mux`` in the row at the height of ``pclk``. They
+are fixed, because the placer cannot serve a region of a few cells.
+
+Region guides hold each builder to the columns under its pins and the top
+band, x from 10.12 + 476.9 k over 476.9 and y from 1,050.8 to 1,536.8, and
+``u_apb`` without its core counters to the APB column. The core counters
+count events from every builder and are left free. The global placer miscounts
+the free area of a region (GPL-0302, with a negative target density, and then
+GPL-0304 or GPL-0307), so global placement runs without the groups and the
+detailed placer legalizes every member into its region.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Extent
+   * - met1
+     - 0.48
+     - Every row
+     - Rails along the rows
+   * - met4
+     - 1.6
+     - 27.14, first at 13.57
+     - Vertical straps over the logic, stopped at the macros
+   * - met5
+     - 1.6
+     - 27.2, first at 13.6
+     - Horizontal straps across the whole die, over the SRAMs too
+
+The met5 straps that cross an SRAM land on its vccd1 and vssd1 rings on met4,
+at both of its vertical edges. The block's supply pins are the ends of the
+met5 straps on the left and right edges, so every strap is fed from both
+ends. Signals use met1 to met4, clocks met3 and met4.
+
+With the plan's 30 mW the block draws about 17 mA. A met5 strap of 3,835 at
+0.0121 ohm/um has 46 ohm, and each of the 56 straps of a net carries about
+0.3 mA, so the drop at its middle is 0.3 mA x 46 ohm / 8 = 1.7 mV, 0.1% of
+1.8 V. The met4 straps and met1 rails add a few millivolts more, well within
+the 3% per rail.
+
+Scan
+====
+
+After the power grid every flip-flop becomes its scan twin (``dfrtp`` to
+``sdfrtp``, ``dfxtp`` to ``sdfxtp``, ``edfxtp`` to ``sedfxtp`` and so on),
+except the ten flip-flops of the two clock controllers. ``SCE`` is on
+``scan_en``. Until the chains are stitched after global placement, ``SCD`` is on
+``scan_in[k]`` for the flip-flops of region k's builder and boundary k's
+queue, and on ``scan_in[7]`` for the rest. The enable, the scan inputs and the
+three domain resets are split into trees of 24 loads a buffer, in the order of
+the instance names, so each buffer serves the flip-flops of one unit.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Synthesis
+   * - Cells
+     - 36,000
+     - 75,840 (8 builders of about 8,000, core counters 9,000)
+   * - Flip-flops
+     - 10,000 to 12,000
+     - 16,512
+   * - Cell area
+     - 0.46 mm2
+     - 0.89 mm2, 0.99 mm2 after the scan swap
+
+Synthesis maps against the slow corner (ss_100C_1v60) with a target of 8.5 ns
+for the logic between two registers: the 12.0 ns period less 0.36
+uncertainty, 5% derate, about 0.5 clock to output and 0.3 setup, 0.18 for the
+scan mux and about 1 ns of wire.
+
+Until the tree and routing exist, the flow estimates wires per corner from
+sky130A's calibre extraction rules. Each layer takes a minimum-width wire over
+substrate with neighbours on both sides at twice the minimum spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ss_100C_1v60 (max RC)
+     - ff_n40C_1v95 (min RC)
+   * - met1, met2
+     - 0.20 fF/um, 0.83 ohm/um
+     - 0.17 fF/um, 0.47 ohm/um
+   * - met3, met4
+     - 0.19 fF/um, 0.116 ohm/um
+     - 0.17 fF/um, 0.064 ohm/um
+   * - met5
+     - 0.13 fF/um, 0.012 ohm/um
+     - 0.11 fF/um, 0.007 ohm/um
+
+Signal wires are estimated on met2 and met3, clock wires on met3 and met4.

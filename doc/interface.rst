@@ -181,9 +181,9 @@ are discarded. A transfer with ``frame_end`` set carries no hit, and its
 ``row`` and ``column`` are ignored.
 
 Within a frame the strip delivers hits in increasing column order and, within
-a column, in increasing row order, each pixel at most once. A region never
-delivers the first transfer of a frame before that frame's ``frame_strobe``,
-and never leaves ``valid`` low for more than 32 consecutive cycles while it
+a column, in increasing row order, each pixel at most once. A region
+delivers the first transfer of a frame in the cycle after that frame's
+``frame_strobe`` at the earliest, and never leaves ``valid`` low for more than 32 consecutive cycles while it
 owes transfers of a strobed frame.
 
 Link port
@@ -282,7 +282,7 @@ condition below holds, in which case ``pready`` stays low until it clears.
      - LINK_RECORDS
      - RO
      - 0
-     - Records sent
+     - Records sent, of every kind
    * - 0x208
      - LINK_JOINS
      - RO

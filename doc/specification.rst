@@ -92,9 +92,10 @@ Start and stop
 ``frame_strobe`` marks the start of a frame's readout for every region. The
 strip may leave ``valid`` low for at most ``IDLE_CYCLES`` = 32 consecutive
 core cycles while it still owes transfers of a strobed frame, before its first
-transfer or within the readout. A region port is idle when its last accepted
-transfer since the end of the core reset was a frame end and ``valid`` has
-been low for at least 32 consecutive cycles since. A port that has accepted no
+transfer or within the readout. It delivers a frame's first transfer in the
+cycle after that frame's strobe at the earliest. A region port is idle when
+its last accepted transfer since the end of the core reset was a frame end and
+``valid`` has been low for at least 32 consecutive cycles since. A port that has accepted no
 transfer since the core reset is not idle, because the reset may have come in
 the middle of a frame.
 
@@ -131,8 +132,10 @@ Masked regions
 
 A masked region's port accepts and discards hits, but its frame ends still
 count as frames, advance its tag and complete its boundary sides with empty
-frames. ``REGION_MASK`` is sampled by each region at its frame ends and at the
-start, so a change takes effect at that region's next frame.
+frames. Frame ends are never counted as discards. ``REGION_MASK`` is sampled
+by each region at the start and when it accepts a frame end, for the frame
+that follows. A change that reaches the core after a region's frame end
+therefore applies from that region's second frame after it.
 
 Records
 =======
@@ -260,8 +263,11 @@ End-of-frame record
      - 10
    * - 61:58
      - tag
-     - Frame tag of the frame that ends
-   * - 57:0
+     - Frame tag of the frame that ends; 0 in a restart record
+   * - 57
+     - restart
+     - 1 in the restart record, 0 otherwise
+   * - 56:0
      - spare
      - 0
 
@@ -269,6 +275,12 @@ Exactly one end-of-frame record is written for every frame between the start
 and the stop, empty frames included. A reader assigns every record to the
 frame that the next end-of-frame record names, so frames with equal tags are
 told apart even when many empty frames lie between them.
+
+A core reset cuts the frames in flight, whose records already in the output
+buffer have no end-of-frame record. The packer therefore writes a restart
+record (kind 10 with ``restart`` set) as its first record after every core
+reset. A reader discards every record that it has not assigned to a frame
+when it reads a restart record.
 
 Link frames
 -----------
@@ -301,7 +313,7 @@ check value 0x29B1 over the ASCII string ``123456789``).
 
 A frame opens when the output FIFO holds a record and no frame is open. It
 closes after its 64th record, or after 32 consecutive link cycles in which the
-FIFO was empty. ``link_valid`` is high for every word sent and low otherwise.
+FIFO was empty, and the trailer follows within two link cycles. ``link_valid`` is high for every word sent and low otherwise.
 Words of one frame may be separated by idle cycles, and the next frame's header
 may follow the CRC word directly.
 

@@ -43,9 +43,12 @@ module hcl_packer (
   // pipeline state
   logic [8:0]  grant;
   logic        grant_eof;
+  logic        grant_restart;
+  logic        restart_pending;
   logic        write_valid;
   logic        write_second;
   logic        write_eof;
+  logic        write_restart;
   logic [31:0] low_word;
   logic [8:0]  write_pointer;
   logic        room;
@@ -78,17 +81,19 @@ module hcl_packer (
   logic retire;
 
   assign advance = write_valid && write_second;
-  assign retire = advance && write_eof;
+  assign retire = advance && write_eof && !write_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_second <= 1'b0;
       write_eof <= 1'b0;
+      write_restart <= 1'b0;
     end else if (record_take || grant_eof) begin
       write_valid <= 1'b1;
       write_second <= 1'b0;
       write_eof <= grant_eof;
+      write_restart <= grant_restart;
     end else if (write_valid && !write_second) begin
       write_second <= 1'b1;
     end else begin
@@ -101,6 +106,9 @@ module hcl_packer (
     if (record_take) begin
       buffer_write_data <= taken_data[63:32];
       low_word <= taken_data[31:0];
+    end else if (grant_restart) begin
+      buffer_write_data <= {2'b10, 4'd0, 1'b1, 25'd0};
+      low_word <= '0;
     end else if (grant_eof) begin
       buffer_write_data <= {2'b10, frame_tag[retired_frames[2:0]], 26'd0};
       low_word <= '0;
@@ -209,15 +217,23 @@ module hcl_packer (
     if (!rst_n) begin
       grant <= '0;
       grant_eof <= 1'b0;
+      grant_restart <= 1'b0;
+      restart_pending <= 1'b1;
       priority_mask <= '0;
+    end else if (decide && restart_pending) begin
+      grant_eof <= room;
+      grant_restart <= room;
+      restart_pending <= !room;
     end else if (decide && eof_request) begin
       grant_eof <= 1'b1;
+      grant_restart <= 1'b0;
     end else if (decide && |request) begin
       grant <= pick;
       priority_mask <= pick_mask;
     end else begin
       grant <= '0;
       grant_eof <= 1'b0;
+      grant_restart <= 1'b0;
     end
   end
 
@@ -236,8 +252,8 @@ module hcl_packer (
   always_comb begin
     alone_data = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      alone_offer[s] = source_valid[s] && !source_ready[s] && !source_frame_done[s]
-                       && pending[s] == 4'd0 && room && (source_valid & ~(9'd1 << s)) == 9'd0;
+      alone_offer[s] = source_valid[s] && !source_ready[s] && !source_frame_done[s] && decide && !eof_request
+                       && !restart_pending && pending[s] == 4'd0 && room && (source_valid & ~(9'd1 << s)) == 9'd0;
       alone_data = alone_data | (alone_offer[s] ? source_data[s] : 64'd0);
       pending_full[s] = pending[s] == 4'd8;
     end

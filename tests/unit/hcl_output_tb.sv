@@ -215,6 +215,10 @@ module hcl_output_tb;
     int serial;
     committed_data.push_back(data);
     committed_time.push_back($realtime);
+    // the restart record that follows every core reset
+    if (data == {2'b10, 4'd0, 1'b1, 57'd0}) begin
+      return;
+    end
     if (data[63:62] == 2'b10) begin
       eof_committed++;
       if (data[57:0] != 58'd0) begin
