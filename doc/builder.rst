@@ -2,97 +2,303 @@
 Builder
 =======
 
-One builder serves each region. It registers the port's transfers, joins each
-hit to the open clusters of its region, closes clusters as the scan moves on,
-and sends pattern and link records to the packer and the runs of its
-boundary columns to its boundary queues.
+One builder (``hcl_builder``) serves each region. It takes the port's
+transfers, joins each hit to the open clusters of its region, closes clusters
+as the scan moves on, and sends pattern records, link records and a frame-done
+token per frame to the packer. The hits of its local columns 0 and 63 leave as
+runs to its two boundary queues. The builder of region ``k`` has the parameter
+``REGION`` = ``k`` and the table size ``OPEN_ENTRIES`` (6 to 12, set to 8).
+
+Pipeline
+========
+
+A transfer passes four register stages. The table is updated in the loop
+stage, and everything that can be compared without the result of the hit
+ahead is compared one stage earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Holds
+     - Work
+   * - Port
+     - ``in_ready``, frame count, tag, mask
+     - Accepts or discards the transfer and assigns its frame tag
+   * - Head (skid buffer)
+     - The oldest waiting transfer, with its row block above and below, its
+       column before and its column mod 4 decoded
+     - Compares the transfer with every entry and ghost (the view)
+   * - Loop
+     - The hit, the views, the bypass for the previous hit
+     - Chooses the entry, updates it, closes entries, finds link records
+   * - Post
+     - The hit's entry and the linked slots
+     - Forms link records and cuts boundary runs
+
+A separate drain path moves one closed entry a cycle into the record
+register, which feeds ``record_data``.
 
 Input stage
 ===========
 
-``ready`` comes from a register, so the input stage holds a two-entry skid
-buffer. A transfer is taken from the skid buffer into the hit register when
-the table can take it in the next cycle.
+``in_ready`` comes from a register. The skid buffer has two entries, the head
+and a tail, and ``in_ready`` is high in the next cycle when the tail will be
+empty and the frame lead limit allows the transfer. Each accepted transfer
+carries the tag of its frame from the port on, so records drained after a new
+start still carry the tag of the frame that made them.
+
+``running`` and ``start`` are taken one cycle late, together with the
+``in_ready`` that they decide. While ``running`` is 0 the port is ready and
+every accepted transfer is discarded. A hit of a masked frame is discarded
+too, while its frame end passes on and completes the frame. ``region_mask`` is
+sampled when a frame end is accepted, for the next frame, and at the start
+pulse.
+
+At the start pulse the frame count is cleared and the tag is loaded from
+``frame_tag_base``. The ``n``-th frame after the start carries the tag
+``frame_tag_base + n`` (mod 16). The first transfer of frame ``n`` is not
+accepted unless ``(n - retired_frames) mod 16`` is below 8, so the port stalls
+at that frame boundary. ``retired_frames`` must count the frames retired since
+the same start.
+
+``port_idle`` is high when the last transfer accepted since the core reset was
+a frame end and ``in_valid`` has been low for 32 consecutive cycles since.
+It is low after a reset until a frame end has been accepted.
 
 Open-cluster table
 ==================
 
-The table has ``OPEN_ENTRIES`` entries in flip-flops (6 to 12, set to 8). An
-entry holds its anchor (local column and row), its last column, its lowest and
-highest rows, and four 8-bit column bitmaps. The bitmap of column
-``anchor_column + j`` is stored by ``row mod 8``, so a hit is written without a
-shift. Because an entry spans at most eight rows, its lowest and highest rows
-name every stored pixel's row uniquely.
+An entry holds one record under construction. Pixels are stored by column
+mod 4 and row mod 8, so a pixel is found without any offset from the anchor.
+An entry spans at most four columns and eight rows, which makes the stored
+position unique.
 
-An entry holds a pixel ``(c, r)`` when ``anchor_column <= c <= anchor_column + 3``
-and the rows of the entry together with ``r`` span at most eight rows.
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - ``live``, ``closed``
+     - 2
+     - Free, open, or closed and waiting to drain
+   * - ``anchor_column``, ``anchor_row``
+     - 6, 9
+     - First pixel in scan order, local column
+   * - ``last_column``, ``width``
+     - 6, 2
+     - Last column with a pixel, and its distance from the anchor column
+   * - ``low_row``, ``span``
+     - 9, 3
+     - Lowest row, and the highest row less ``low_row``
+   * - ``bitmap``
+     - 4 x 8
+     - Pixels, by column mod 4 and row mod 8
+   * - View
+     - 6
+     - The next hit's four neighbour bits, row fit, join
+
+An entry holds a hit ``(c, r)`` when ``c`` equals ``last_column``, or equals
+``last_column + 1`` while ``width`` is below 3, and the entry's rows together
+with ``r`` span at most eight rows. A stored row counts only within
+``low_row`` to ``low_row + 7``. Because that range lies in at most two blocks
+of eight rows, every row test is an equality of row blocks (``r / 8`` against
+``low_row / 8`` and its neighbours) and a 3-bit difference.
 
 Matching
---------
+========
 
-Hits arrive in scan order, so a hit ``(c, r)`` can only touch its earlier
-neighbours ``(c-1, r-1)``, ``(c-1, r)``, ``(c-1, r+1)`` and ``(c, r-1)``. These
-can lie in up to four different entries or ghosts. In one cycle the hit is
-compared with every entry and ghost, and the table is updated so that the
-next hit sees the result.
+Hits arrive in scan order, so a hit can only touch its four earlier
+neighbours.
 
-- The hit joins the lowest-numbered touched entry that holds it.
-- If no touched entry holds it, it opens a free entry with itself as anchor.
-- A link record joins the hit's entry to every other touched entry or ghost.
-  Joins that are already known through earlier neighbours may be left out;
-  the union of records and links must equal the cluster.
-- The link queue takes every link record of one hit in one cycle, so a join
-  costs the port no cycle.
+::
 
-Closing
--------
+             c-1    c
+     r-1     UL     U
+     r       L      hit
+     r+1     DL
 
-An entry closes when a hit arrives in a column two or more past its last
-column, and at frame end. Closed entries drain one per cycle into the record
-queue, are formatted as pattern records (the bitmaps rotated so that bit 0 is
-the lowest row) and are freed as they drain.
+The head compares the next hit with every entry and ghost and stores, per
+entry, which neighbours the entry holds, whether the rows fit and whether the
+hit would join. In the loop these views are exact for every entry except the
+one that the hit ahead went into. For that entry the view is corrected from
+the relation of the two hits (the previous hit's neighbour position, whether
+the two rows lie within seven of each other, same or next column) and the
+entry's current width. The correction registers hold while the hit waits, so
+a view is never written back.
+
+The hit joins, in this order of preference:
+
+#. the entry of the previous hit, when it touches and holds the hit;
+#. the lowest-numbered other entry that touches and holds it;
+#. else it opens the lowest-numbered free entry as its anchor.
+
+Entries that are two or more columns behind the hit close while the hit is in
+the loop, whether it moves on or waits.
+
+Links
+=====
+
+Two neighbours next to each other are already joined, because the later one
+was joined to the earlier one when it arrived. The pairs UL and L, L and DL,
+UL and U, and L and U are next to each other. If L is a hit, all present
+neighbours form one group. If not, at most two groups remain: UL with U, and
+DL. A hit therefore needs at most two link records, one from its own record
+to a record of each group that does not already hold the hit.
+
+A link goes to the lowest-numbered entry or ghost of the group. Where a record
+belongs to both groups, the second link repeats a known join, which the
+records allow. The link buffer holds two link records and takes both in one
+cycle. The loop stage holds any hit while the buffer or the post stage holds a
+link, so a buffer that is written is always empty.
+
+Closing and drain
+=================
+
+An entry closes when the hit in the loop is two or more columns past its last
+column, at frame end, and in a forced close. Closed entries drain one at a
+time into the record register. The entry to drain is picked a cycle ahead from
+the set that will be closed, and the record is formed on the way in: bitmap 0
+is the anchor column, bit 0 the lowest row, ``row_offset`` is
+``anchor_row - low_row``, and the anchor column is ``64 * REGION`` plus the
+local column. The entry is free from the next cycle.
+
+The record register takes a new record only when it is empty, so a builder
+sends at most one record every two cycles, which matches the two buffer words
+that the packer writes per record. From the cycle an entry closes to
+``record_valid`` takes two cycles when no other entry waits to drain and the
+record register is empty. The RTL asserts at most three (``a_close_latency``).
 
 Forced close and ghosts
------------------------
+=======================
 
-When a hit must open an entry and none is free, the entry with the earliest
-last column closes at once, and its anchor, its last two column bitmaps and
-its row range stay in a ghost list of four. A ghost is matched like an entry
-but never holds a hit. A hit that touches a ghost joins or opens a live entry,
-and a link record joins it to the ghost's record. A ghost expires when a hit
-arrives two columns past its last column, and at frame end. When the ghost
-list is full too, the oldest ghost is dropped, the cluster can leave split,
-and the region's ``REGION_SPLITS`` counter and ``STATUS.SPLIT`` bit count it.
-The port stalls for the cycle of each forced close.
+A hit that must open an entry while every entry is open, none waits to drain
+and none closes, would wait forever, because only later hits close entries.
+The builder then forces a close. The victim is the lowest-numbered entry whose
+last column is the hit's column less one, else the lowest-numbered open
+entry, which is the entry with the earliest last column. The close is made in
+the cycle after it is found, from the registered pick, which is safe because
+nothing in the table can change while the hit waits. The hit opens the freed
+entry after the drain, at least three cycles later.
+
+The victim's anchor, last column, lowest row and last two column bitmaps
+become a ghost in a list of four. A ghost is matched like an entry but never
+takes a hit. A hit that touches a ghost joins or opens an entry and links to
+the ghost's record, which left as a pattern. The ghost takes over the
+victim's view, so the waiting hit sees it at once. A ghost expires when a hit
+is two or more columns past its last column, and at frame end.
+
+Ghosts are written in a ring. Forced closes come in order of last column, so
+ghosts also expire in that order and the slot at the ring pointer is always
+the oldest. When that slot still holds a valid ghost, the ghost is dropped, a
+cluster may leave split, and ``count_split`` is pulsed.
+
+A full table is a limit of the design. Tracks that cross a four-column or
+eight-row record boundary in the same column each need a second entry, so
+more than ``OPEN_ENTRIES`` open clusters, or eight-row windows, in two
+neighbouring columns force closes, and more than four pending forced closes
+can split a cluster.
 
 Boundary runs
 =============
 
-The builder cuts the hits of its local column 0 and column 63 into runs. A
-run is a vertical sequence of adjacent hits in one record, at most eight long.
-Each run leaves with the anchor of the record that holds it: column 0 runs go
-to the right side of queue ``k-1``, column 63 runs to the left side of queue
-``k``. Runs of a side leave in row order. At the end of each frame the builder
-writes a frame marker to each of its sides, after the frame's runs: the right
-side of queue ``k-1`` once the region has passed column 0 (at the first hit in
-a later column, or at frame end), the left side of queue ``k`` at frame end.
-Builder 0 has no left queue and builder 7 no right queue.
+Hits of local column 0 (left side, to the right side of queue ``k - 1``) and
+column 63 (right side, to the left side of queue ``k``) are cut into runs in
+row order. A run is a vertical sequence of adjacent hits of one record and
+carries that record's anchor (local column, row). A run ends at a gap and
+where the record changes. A record spans at most eight rows, so no run is
+longer.
+
+Each side sends exactly one frame marker per frame, after its runs of that
+frame. The left side sends its marker when the first hit of a column after 0
+leaves the loop, or at frame end if there is none. The right side sends its
+marker at frame end. Markers are sent for empty and masked frames. Builder 0
+has no left side and builder 7 no right side, and their outputs are tied low.
+
+Each side keeps the run being cut and a queue of two words. The loop reserves
+room before a hit moves on: one word for a hit in the boundary column, two for
+the first hit past column 0 and for a frame end (the last run and the
+marker). ``run_data`` holds still while ``run_valid`` is high and
+``run_ready`` low.
 
 Frame end
 =========
 
-At a frame end every entry closes and every ghost expires. The builder sends
-a frame-done token to the packer after the frame's last record, and never
-sends a record of the next frame before that token. The frame's markers and
-token are sent for empty and masked frames too.
+A frame end in the loop first waits for room on both sides, then closes every
+entry, expires every ghost and flushes both sides' runs and markers. It then
+stays in the loop until every entry has drained, no link is in the post stage
+or the link buffer, and the record register is empty. The frame-done token
+then enters the record register and the frame end leaves. A frame end costs
+about two cycles per entry that was open plus three.
+
+Record output
+=============
+
+The record register goes ahead of the link buffer, so a frame-done token
+never passes a link record of its frame, and no record of the next frame can
+be sent before the token. ``record_valid`` is high while either holds a
+record, and does not depend on ``record_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Content
+   * - Pattern record
+     - Kind 00, see the specification, Records
+   * - Link record
+     - Kind 01, first anchor the hit's record, second the linked record
+   * - Frame-done token
+     - ``record_frame_done`` high with ``record_valid``; ``record_data`` is
+       not defined
+
+Every frame accepted while running gets one token, empty and masked frames
+included. A frame accepted before a start is still finished and sent with its
+own tag.
 
 Stalls
 ======
 
-The port stalls (``ready`` low) while the skid buffer is full, which happens
-when the hit register cannot advance: a forced close, a full record queue or
-link queue, a full run write buffer, or the frame lead limit at a frame
-boundary.
+The port stalls when the skid buffer is full, which happens while the hit in
+the loop cannot move on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - The hit waits
+   * - No free entry for a hit that needs one
+     - Until an entry drains; a forced close takes at least three cycles
+   * - Link record pending in the post stage or link buffer
+     - Until the link buffer is empty
+   * - No room on a run side
+     - Until the boundary queue takes a word
+   * - Frame end
+     - Until the frame's records and token are out
+   * - Frame lead limit
+     - At the frame boundary, until ``retired_frames`` advances
+
+Events
+======
+
+Each event is a one-cycle pulse, one cycle after the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Event
+   * - ``count_hit``
+     - A hit accepted while running and not masked
+   * - ``count_cluster``
+     - A pattern record taken by the packer
+   * - ``count_stall``
+     - ``in_valid`` high and ``in_ready`` low
+   * - ``count_discard``
+     - A transfer discarded while stopped, or a hit of a masked frame
+   * - ``count_split``
+     - A valid ghost dropped at a forced close
 
 Interfaces
 ==========
@@ -104,6 +310,10 @@ Interfaces
      - Dir
      - Width
      - Function
+   * - ``in_row``, ``in_column``, ``in_frame_end``, ``in_valid``, ``in_ready``
+     - in, in, in, in, out
+     - 9, 6, 1, 1, 1
+     - Region port; ``in_ready`` is registered and low in reset
    * - ``record_valid``, ``record_ready``
      - out, in
      - 1
@@ -115,7 +325,7 @@ Interfaces
    * - ``record_frame_done``
      - out
      - 1
-     - With ``record_valid``: a frame-done token, ``record_data`` ignored
+     - With ``record_valid``: a frame-done token
    * - ``left_run_valid``, ``left_run_ready``, ``left_run_data``
      - out, in, out
      - 1, 1, 32
@@ -131,21 +341,64 @@ Interfaces
    * - ``start``
      - in
      - 1
-     - From frame control: one-cycle pulse at the start strobe; frame count and
-       tag base are loaded
+     - From frame control: one-cycle pulse at the start strobe
    * - ``frame_tag_base``, ``region_mask``
      - in
      - 4, 1
-     - Control values
+     - Control values, sampled as described above
    * - ``retired_frames``
      - in
      - 4
-     - ``R mod 16`` from the packer
+     - ``R mod 16`` from the packer, counted from the start
    * - ``port_idle``
      - out
      - 1
-     - The port is idle (see the specification)
+     - The port is idle
    * - ``count_hit``, ``count_cluster``, ``count_stall``, ``count_discard``, ``count_split``
      - out
      - 1 each
-     - One-cycle events for the region's counters
+     - Event pulses
+
+Timing of the loop
+==================
+
+The loop path starts at the views and the bypass registers, forms the join of
+each entry, the choice of entry and ``any_join``, and from them the decision
+that the hit moves on. That decision loads the views for the next hit (about
+150 flip-flops at ``OPEN_ENTRIES`` = 12) and enables the write of the chosen
+entry (about 60 flip-flops). Every other stall term comes from registers. The
+head stage's compare path (row block equality, window, neighbour bits, join)
+is the second longest.
+
+The figures below are for region 3, synthesized alone with Yosys (slang
+reader, ``synth -flatten``, ``dfflibmap`` and ABC with the flow's speed script
+to sky130_fd_sc_hd ss_100C_1v60), placed at 45% utilization with the fanout
+and slew repair of the flow, and timed with OpenSTA at 12.0 ns, 0.36 ns
+setup uncertainty and 5% derate. The second slack is after timing repair to a
+1.0 ns margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OPEN_ENTRIES``
+     - Cells
+     - Flip-flops
+     - Worst register path, placed (ns)
+     - After timing repair (ns)
+   * - 6
+     - FIG6C
+     - FIG6F
+     - FIG6S
+     - FIG6R
+   * - 8
+     - FIG8C
+     - FIG8F
+     - FIG8S
+     - FIG8R
+   * - 12
+     - FIG12C
+     - FIG12F
+     - FIG12S
+     - FIG12R
+
+The flow adds about 0.2 ns of scan multiplexer to every register path.

@@ -241,7 +241,7 @@ Budgets
      - Synthesis
    * - Cells
      - 36,000
-     - 75,840 (8 builders of about 8,000, core counters 9,000)
+     - 75,840 (builders about 7,300 each, core counters 7,000)
    * - Flip-flops
      - 10,000 to 12,000
      - 16,512

@@ -54,7 +54,8 @@ region's frame. Every region delivers every frame, empty or not.
    * - ``hcl_stitch``
      - 1 (``u_stitch``)
      - clk_core
-     - Visits the boundaries in turn and emits link records for runs that touch
+     - Steps the walk of every boundary that can move and emits link records
+       for runs that touch
    * - ``hcl_packer``
      - 1 (``u_packer``)
      - clk_core

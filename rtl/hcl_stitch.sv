@@ -53,6 +53,7 @@ module hcl_stitch (
   logic [6:0]       candidates;
   logic [6:0]       drain;
   logic             token;
+  logic [3:0]       finished_tag;
   link_t            chosen;
   logic [2:0]       chosen_boundary;
 
@@ -131,7 +132,7 @@ module hcl_stitch (
       end
     end
     incoming.frame_done = token;
-    incoming.tag = chosen.tag;
+    incoming.tag = token ? finished_tag : chosen.tag;
     incoming.first_column = {chosen_boundary, chosen.left_column};
     incoming.first_row = chosen.left_row;
     incoming.second_column = {chosen_boundary + 3'd1, chosen.right_column};
@@ -159,6 +160,14 @@ module hcl_stitch (
         finished <= finished | (can_move & finish);
       end
       count <= count + {1'b0, push} - {1'b0, take};
+    end
+  end
+
+  // the token carries the tag of the frame it ends, taken from boundary 0's
+  // markers because every boundary walks the same frame
+  always_ff @(posedge clk) begin
+    if (can_move[0] && finish[0]) begin
+      finished_tag <= head_left[0][30:27];
     end
   end
 
