@@ -364,11 +364,12 @@ Timing of the loop
 
 The loop path starts at the views and the bypass registers, forms the join of
 each entry, the choice of entry and ``any_join``, and from them the decision
-that the hit moves on. That decision loads the views for the next hit (about
-150 flip-flops at ``OPEN_ENTRIES`` = 12) and enables the write of the chosen
-entry (about 60 flip-flops). Every other stall term comes from registers. The
-head stage's compare path (row block equality, window, neighbour bits, join)
-is the second longest.
+that the hit moves on. That decision loads the head, the loop registers and
+the views for the next hit (about 190 flip-flops at ``OPEN_ENTRIES`` = 12) and
+enables the write of the chosen entry (about 70 flip-flops). Every other stall
+term comes from registers, and the choice between opening and joining inside
+an entry comes from the entry's own state. The head stage's compare path (row
+block equality, window, neighbour bits, join) is the second longest.
 
 The figures below are for region 3, synthesized alone with Yosys (slang
 reader, ``synth -flatten``, ``dfflibmap`` and ABC with the flow's speed script
@@ -386,19 +387,21 @@ setup uncertainty and 5% derate. The second slack is after timing repair to a
      - Worst register path, placed (ns)
      - After timing repair (ns)
    * - 6
-     - FIG6C
-     - FIG6F
-     - FIG6S
-     - FIG6R
+     - 6,464
+     - 1,166
+     - +1.30
+     - +1.30
    * - 8
-     - FIG8C
-     - FIG8F
-     - FIG8S
-     - FIG8R
+     - 7,658
+     - 1,326
+     - +1.46
+     - +1.46
    * - 12
-     - FIG12C
-     - FIG12F
-     - FIG12S
-     - FIG12R
+     - 10,062
+     - 1,646
+     - +0.48
+     - +1.00
 
-The flow adds about 0.2 ns of scan multiplexer to every register path.
+The cell counts include the buffers that the speed script inserts; ABC's
+default mapping gives 5,609, 6,706 and 8,738 cells. The flow adds about 0.2 ns
+of scan multiplexer to every register path.
