@@ -22,21 +22,21 @@ is counted with the area of its scan twin.
    * - Item
      - Value
    * - Cells after the scan swap
-     - 993,419 um2 (75,840 cells at synthesis, 16,512 of them flip-flops)
+     - 1,014,240 um2 (82,586 cells at synthesis, 16,499 of them flip-flops)
    * - Macros
      - 1,619,526 um2 (seven 479.78 x 397.5 queue SRAMs, one 683.1 x 416.54
        output buffer)
    * - Core at 45%
-     - 5,806,544 um2
+     - 5,852,813 um2
    * - Core height
-     - sqrt(5,806,544 / 2.5) = 1,524.0, rounded up to 561 rows of 2.72: 1,525.92
+     - sqrt(5,852,813 / 2.5) = 1,530.1, rounded up to 563 rows of 2.72: 1,531.36
    * - Core width
-     - 2.5 x 1,525.92, rounded up to 8,294 sites of 0.46: 3,815.24
+     - 2.5 x 1,531.36, rounded up to 8,323 sites of 0.46: 3,828.58
    * - Die
-     - 3,835.48 x 1,547.68, with 10.12 (22 sites) left and right and 10.88
+     - 3,848.82 x 1,553.12, with 10.12 (22 sites) left and right and 10.88
        (4 rows) below and above the core
 
-The plan's 0.46 mm2 of cells has grown to 0.99 mm2, so the core is 12% wider
+The plan's 0.46 mm2 of cells has grown to 1.01 mm2, so the core is 13% wider
 and taller than the plan's 3,400 x 1,360. The outline is computed afresh from
 every netlist until RTL freeze.
 
@@ -57,7 +57,7 @@ Bands
      - Stitch channel: stitch engine, ``dout1`` capture registers, packer
    * - 638.3 to 1,035.8
      - Row U: queue SRAMs 0, 2, 4 and 6
-   * - 1,050.8 to 1,536.8
+   * - 1,050.8 to 1,542.2
      - Builders 0 to 7, each under its own pins, ``u_occ_core`` under
        ``clk_core``
    * - x 10.12 to 175.12, y below 1,035.8
@@ -85,42 +85,42 @@ most of ``addr0`` lie on the bottom and left edges.
      - Reason
    * - ``g_boundary[0].u_queue/u_sram/u_macro``
      - MX
-     - 247.02, 638.30
-     - Row U, centred under boundary 0 (x 487.0), ``dout1`` down to the channel,
+     - 248.86, 638.30
+     - Row U, centred under boundary 0 (x 488.7), ``dout1`` down to the channel,
        ``din0`` up to the builders
    * - ``g_boundary[2]...``
      - MX
-     - 1,201.06, 638.30
-     - As above, under boundary 2 (x 1,440.8)
+     - 1,206.12, 638.30
+     - As above, under boundary 2 (x 1,445.8)
    * - ``g_boundary[4]...``
      - MX
-     - 2,154.64, 638.30
-     - As above, under boundary 4 (x 2,394.6)
+     - 2,162.92, 638.30
+     - As above, under boundary 4 (x 2,403.0)
    * - ``g_boundary[6]...``
      - MX
-     - 3,108.68, 638.30
-     - As above, under boundary 6 (x 3,348.4)
+     - 3,120.18, 638.30
+     - As above, under boundary 6 (x 3,360.1)
    * - ``g_boundary[1]...``
      - R0
-     - 480.70, 107.00
+     - 483.46, 107.00
      - Row L, ``dout1`` up to the channel
    * - ``g_boundary[3]...``
      - R0
-     - 1,265.92, 107.00
+     - 1,271.44, 107.00
      - Row L
    * - ``u_output_buffer/u_macro``
      - MX
-     - 2,051.14, 108.66
+     - 2,059.42, 108.66
      - Row L right of centre, port 0 up to the packer, port 1 down to the
        framer
    * - ``g_boundary[5]...``
      - R0
-     - 3,040.14, 107.00
+     - 3,050.72, 107.00
      - Row L
 
 Row L is spaced evenly from the APB column to the right edge of the core:
-five gaps of (3,815.24 - 165 - 3 x 479.78 - 683.1) / 5 = 305.56. The region
-width is 3,815.24 / 8 = 476.9, and boundary k lies at x = 10.12 + 476.9 (k + 1).
+five gaps of (3,828.58 - 165 - 3 x 479.78 - 683.1) / 5 = 308.23. The region
+width is 3,828.58 / 8 = 478.6, and boundary k lies at x = 10.12 + 478.6 (k + 1).
 
 Every macro's top edge lies 0.8 above a multiple of 6.9, where its pins meet
 the routing tracks: 504.5 = 73 x 6.9 + 0.8 for the queue SRAMs of row L, 525.2
@@ -151,14 +151,14 @@ Pins
      - For each region k from 0 to 7: ``region<k>_row[0:8]``,
        ``region<k>_column[0:5]``, ``region<k>_frame_end``, ``region<k>_valid``,
        ``region<k>_ready``
-     - Spread evenly over the middle 80% of region k's 476.9, a pitch of about
+     - Spread evenly over the middle 80% of region k's 478.6, a pitch of about
        21
    * - Top, met2
      - ``frame_strobe``, ``clk_core``
      - 4.6 either side of the centre, between regions 3 and 4
    * - Bottom, met2
      - ``link_data[0:15]``, ``link_valid``, ``clk_link``, ``rst_link_n``
-     - Spread over 180 centred under the output buffer, x 2,302 to 2,482
+     - Spread over 180 centred under the output buffer, x 2,311 to 2,491
    * - Left, met3
      - From the top: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
@@ -177,7 +177,7 @@ under ``clk_core``, those of ``u_occ_link`` in the bottom row under
 are fixed, because the placer cannot serve a region of a few cells.
 
 Region guides hold each builder to the columns under its pins and the top
-band, x from 10.12 + 476.9 k over 476.9 and y from 1,050.8 to 1,536.8, and
+band, x from 10.12 + 478.6 k over 478.6 and y from 1,050.8 to 1,542.2, and
 ``u_apb`` without its core counters to the APB column. The core counters
 count events from every builder and are left free. The global placer miscounts
 the free area of a region (GPL-0302, with a negative target density, and then
@@ -212,9 +212,9 @@ at both of its vertical edges. The block's supply pins are the ends of the
 met5 straps on the left and right edges, so every strap is fed from both
 ends. Signals use met1 to met4, clocks met3 and met4.
 
-With the plan's 30 mW the block draws about 17 mA. A met5 strap of 3,835 at
-0.0121 ohm/um has 46 ohm, and each of the 56 straps of a net carries about
-0.3 mA, so the drop at its middle is 0.3 mA x 46 ohm / 8 = 1.7 mV, 0.1% of
+With the plan's 30 mW the block draws about 17 mA. A met5 strap of 3,849 at
+0.0121 ohm/um has 47 ohm, and each of the 56 straps of a net carries about
+0.3 mA, so the drop at its middle is 0.3 mA x 47 ohm / 8 = 1.8 mV, 0.1% of
 1.8 V. The met4 straps and met1 rails add a few millivolts more, well within
 the 3% per rail.
 
@@ -241,13 +241,13 @@ Budgets
      - Synthesis
    * - Cells
      - 36,000
-     - 75,840 (builders about 7,300 each, core counters 7,000)
+     - 82,586
    * - Flip-flops
      - 10,000 to 12,000
-     - 16,512
+     - 16,499
    * - Cell area
      - 0.46 mm2
-     - 0.89 mm2, 0.99 mm2 after the scan swap
+     - 0.91 mm2, 1.01 mm2 after the scan swap
 
 Synthesis maps against the slow corner (ss_100C_1v60) with a target of 8.5 ns
 for the logic between two registers: the 12.0 ns period less 0.36

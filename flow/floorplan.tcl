@@ -1,0 +1,320 @@
+source $::env(FLOW_ROOT)/flow/load.tcl
+
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+foreach name $sram_names {
+  read_lef $sram_dir/lef/$name.lef
+}
+read_libraries
+read_verilog $flow_build/1_synth.v
+link_design lavalier_hcl
+read_constraints
+eliminate_dead_logic
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+# cell area as it will be after the scan swap
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set twin [scan_twin $inst]
+  if {$twin ne ""} {
+    set twin_master [$db findMaster $twin]
+    set area [expr {[$twin_master getWidth] * [$twin_master getHeight] / double($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# outline: 45% utilization in a strip 2.5 times as wide as tall
+set row_height 2.72
+set site_width 0.46
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
+set core_x [expr {22 * $site_width}]
+set core_y [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+source $platform_dir/make_tracks.tcl
+set_layers
+
+# macros by master and instance path
+set queues {}
+set buffer ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [plain_name $inst]
+  if {$master eq "sky130_sram_1kbyte_1rw1r_32x256_8" && [regexp {g_boundary\[(\d)\]} $name -> boundary]} {
+    dict set queues $boundary $inst
+  }
+  if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [string match "u_output_buffer*" $name]} {
+    set buffer $inst
+  }
+}
+if {[dict size $queues] != 7 || $buffer eq ""} {
+  error "expected seven queue srams and the output buffer, found [dict size $queues] and '$buffer'"
+}
+
+# a macro's top edge lies 0.8 um above a multiple of 6.9 um, where its pins
+# meet the routing tracks; the bottom is the lowest that still clears low
+proc snap_top {low height} {
+  set top [expr {ceil(($low + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+  return [expr {$top - $height}]
+}
+
+proc snap_site {x} {
+  global core_x site_width
+  return [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+}
+
+proc place_sram {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+}
+
+proc size_of {inst} {
+  global dbu
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# bands from the bottom: link logic, row L, stitch channel, row U, builders
+set halo 15.0
+set link_band 80.0
+set channel 80.0
+set apb_width 165.0
+
+set row_low_bottom [expr {$core_y + $link_band + $halo}]
+set row_low_top 0.0
+set lower [list [dict get $queues 1] [dict get $queues 3] $buffer [dict get $queues 5]]
+set lower_width 0.0
+foreach inst $lower {
+  set lower_width [expr {$lower_width + [lindex [size_of $inst] 0]}]
+}
+set gap [expr {($core_width - $apb_width - $lower_width) / 5.0}]
+set x [expr {$core_x + $apb_width + $gap}]
+foreach inst $lower {
+  lassign [size_of $inst] width height
+  set y [snap_top $row_low_bottom $height]
+  if {$inst eq $buffer} {
+    set orient MX
+  } else {
+    set orient R0
+  }
+  place_sram $inst [snap_site $x] $y $orient
+  set row_low_top [expr {max($row_low_top, $y + $height)}]
+  set x [expr {$x + $width + $gap}]
+}
+
+set row_up_bottom [expr {$row_low_top + 2 * $halo + $channel}]
+set row_up_top 0.0
+foreach boundary {0 2 4 6} {
+  set inst [dict get $queues $boundary]
+  lassign [size_of $inst] width height
+  set centre [expr {$core_x + $core_width * ($boundary + 1) / 8.0}]
+  set y [snap_top $row_up_bottom $height]
+  place_sram $inst [snap_site [expr {$centre - $width / 2.0}]] $y MX
+  set row_up_top [expr {max($row_up_top, $y + $height)}]
+}
+set builder_bottom [expr {$row_up_top + $halo}]
+set core_top [expr {$core_y + $core_height}]
+puts [format "floorplan: row L top %.2f, row U %.2f to %.2f, builder band %.2f to %.2f" \
+  $row_low_top $row_up_bottom $row_up_top $builder_bottom $core_top]
+if {$core_top - $builder_bottom < 200.0} {
+  error "builder band is only [expr {$core_top - $builder_bottom}] um tall"
+}
+
+# keep-outs: no rows under a macro and its halo
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# soft blockages over the channels between the macros of a row, which carry
+# the wires from the builders to the stitch channel
+proc macro_box {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+foreach row [list $lower [list [dict get $queues 0] [dict get $queues 2] [dict get $queues 4] [dict get $queues 6]]] {
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    lassign [macro_box $left] left_x0 left_y0 left_x1 left_y1
+    lassign [macro_box $right] right_x0 right_y0 right_x1 right_y1
+    set blockage [odb::dbBlockage_create $block [um [expr {$left_x1 + $halo}]] \
+      [um [expr {max($left_y0, $right_y0)}]] [um [expr {$right_x0 - $halo}]] \
+      [um [expr {min($left_y1, $right_y1)}]]]
+    $blockage setSoft
+  }
+}
+
+# region guides, each for the instances under one path
+proc guide {name prefix x0 y0 x1 y1 {exclude ""}} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set path [plain_name $inst]
+    if {$exclude ne "" && [string first $exclude $path] == 0} continue
+    if {[string first $prefix $path] == 0 && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "guide $name matches no instance"
+  }
+  puts "floorplan: guide $name holds $count instances"
+}
+
+set region_width [expr {$core_width / 8.0}]
+for {set k 0} {$k < 8} {incr k} {
+  set x0 [expr {$core_x + $k * $region_width}]
+  guide builder_$k "g_region\[$k\].u_builder/" $x0 $builder_bottom [expr {$x0 + $region_width}] $core_top
+}
+set centre [expr {$core_x + $core_width / 2.0}]
+# the core counters count events from every builder and stay free
+guide apb "u_apb/" $core_x $core_y [expr {$core_x + $apb_width}] [expr {$builder_bottom - $halo}] "u_apb/u_core_counters/"
+
+# clock roots
+# The few cells of a clock controller or root mux are placed by hand in the
+# row under their clock pin and kept there, because the placer does not serve
+# a region that small.
+proc place_root {prefix x y} {
+  global block dbu
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] <= [um $y] && [um $y] < [$box yMax] && [$box xMin] <= [um $x] && [um $x] < [$box xMax]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "no row at $x $y for $prefix"
+  }
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set other [$inst getBBox]
+    if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      lappend taken [list [$other xMin] [$other xMax]]
+    }
+  }
+  set cursor [expr {[$box xMin] + ([um $x] - [$box xMin]) / $site * $site}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [plain_name $inst]] != 0} continue
+    set width [[$inst getMaster] getWidth]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span $taken {
+        lassign $span low high
+        if {$cursor < $high && $cursor + $width > $low} {
+          set cursor [expr {[$box xMin] + ($high - [$box xMin] + $site - 1) / $site * $site}]
+          set moved 1
+        }
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $cursor [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend taken [list $cursor [expr {$cursor + $width}]]
+    incr count
+  }
+  if {$count == 0} {
+    error "no instance under $prefix"
+  }
+  puts "floorplan: $count cells of $prefix placed at $x $y"
+}
+
+# pins
+proc pin_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+    if {![llength $found]} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}$found
+  }
+  return $names
+}
+
+# one pin on the boundary at a track near the position along its edge
+proc put_pin {name edge position} {
+  global die_width die_height
+  if {$edge in {top bottom}} {
+    set x [expr {0.23 + round(($position - 0.23) / 0.46) * 0.46}]
+    set y [expr {$edge eq "top" ? $die_height - 1.0 : 1.0}]
+    place_pin -pin_name $name -layer met2 -location [list $x $y] -pin_size {0.28 2.0} -force_to_die_boundary
+  } else {
+    set y [expr {0.34 + round(($position - 0.34) / 0.68) * 0.68}]
+    place_pin -pin_name $name -layer met3 -location [list 1.0 $y] -pin_size {2.0 0.3} -force_to_die_boundary
+  }
+}
+
+# pins spread evenly from start to end in the order given
+proc spread_pins {names edge start end} {
+  set count [llength $names]
+  set step [expr {($end - $start) / double($count)}]
+  set position [expr {$start + $step / 2.0}]
+  foreach name $names {
+    put_pin $name $edge $position
+    set position [expr {$position + $step}]
+  }
+}
+
+for {set k 0} {$k < 8} {incr k} {
+  set x0 [expr {$core_x + $k * $region_width}]
+  set names [pin_names [list region${k}_row region${k}_column region${k}_frame_end region${k}_valid region${k}_ready]]
+  spread_pins $names top [expr {$x0 + 0.1 * $region_width}] [expr {$x0 + 0.9 * $region_width}]
+}
+put_pin frame_strobe top [expr {$centre - 4.6}]
+put_pin clk_core top [expr {$centre + 4.6}]
+place_root u_occ_core. $centre [expr {$core_top - 5.0}]
+
+set buffer_centre [expr {([lindex [macro_box $buffer] 0] + [lindex [macro_box $buffer] 2]) / 2.0}]
+set names [pin_names {link_data link_valid clk_link rst_link_n}]
+spread_pins $names bottom [expr {$buffer_centre - 90.0}] [expr {$buffer_centre + 90.0}]
+set link_pin_x [expr {$buffer_centre + 90.0 - 180.0 / [llength $names] * 1.5}]
+place_root u_occ_link. $link_pin_x [expr {$core_y + 5.0}]
+
+set names [pin_names {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr
+  rst_core_n scan_clk scan_en test_mode capture_domain scan_in scan_out}]
+spread_pins [lreverse $names] left [expr {$core_y + 10.0}] [expr {$builder_bottom - $halo}]
+set pclk_y [expr {$builder_bottom - $halo - ($builder_bottom - $halo - $core_y - 10.0) / [llength $names] / 2.0}]
+place_root u_pclk_mux. [expr {$core_x + 5.0}] $pclk_y
+
+# every port must have a pin
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no pin"
+  }
+}
+
+report_design_area
+save_stage 2_1_floorplan

@@ -1,0 +1,166 @@
+set flow_root $::env(FLOW_ROOT)
+set flow_build $::env(FLOW_BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_names {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set_thread_count $::env(FLOW_THREADS)
+
+# floorplan targets
+set utilization 0.45
+set aspect_ratio 2.5
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# instance name without the escapes of its brackets
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# The scan twin of a flip-flop, or nothing. The clock controllers' own
+# flip-flops stay off the chains.
+proc scan_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master -> flop]} {
+    return ""
+  }
+  if {[string match "u_occ_*" [plain_name $inst]]} {
+    return ""
+  }
+  return sky130_fd_sc_hd__s$flop
+}
+
+# slow and fast corners
+# The srams have a typical view only, which serves both corners with its
+# derate from the constraints. The fast corner reads a copy under another
+# library name.
+proc read_libraries {} {
+  global cell_dir sram_names flow_build
+  define_corners ss ff
+  read_liberty -corner ss $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+  read_liberty -corner ff $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+  foreach name $sram_names {
+    read_liberty -corner ss $flow_build/macros/${name}_TT_1p8V_25C.lib
+    read_liberty -corner ff $flow_build/macros/${name}_TT_1p8V_25C_ff.lib
+  }
+}
+
+# a name in the constraints that matches nothing stops the flow
+proc read_constraints {} {
+  global flow_root
+  utl::teeStringBegin
+  read_sdc $flow_root/constraints/lavalier_hcl.sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^.*not found.*$} $messages line]} {
+    error "constraints: $line"
+  }
+  source $flow_root/flow/rc.tcl
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+}
+
+# a stage starts from the database of the stage before
+proc load_stage {name} {
+  global flow_build
+  read_libraries
+  read_db $flow_build/db/$name.odb
+  read_constraints
+  set_layers
+}
+
+proc set_layers {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {name} {
+  global flow_build
+  write_db $flow_build/db/$name.odb
+}
+
+# an endpoint that no constraint reaches stops the flow
+proc require_constrained {} {
+  utl::redirectStringBegin
+  check_setup -unconstrained_endpoints -verbose
+  set report [utl::redirectStringEnd]
+  if {[regexp {There are (\d+) unconstrained endpoints} $report -> count]} {
+    puts $report
+    error "$count unconstrained endpoints"
+  }
+}
+
+# region guides as {name box members}, taken out of the database and put back
+proc detach_guides {} {
+  set block [ord::get_db_block]
+  set guides {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set members {}
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        lappend members [$inst getName]
+      }
+    }
+    lappend guides [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  return $guides
+}
+
+proc attach_guides {guides} {
+  set block [ord::get_db_block]
+  foreach guide $guides {
+    lassign $guide name box members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+      $group addInst [$block findInst $member]
+    }
+  }
+}
+
+# slack of each clock's paths: setup at ss, hold at ff
+proc clock_summary {} {
+  set lines {}
+  foreach clock [sta::all_clocks] {
+    set name [sta::get_name $clock]
+    set row [list $name]
+    foreach {delay corner} {max ss min ff} {
+      set worst ""
+      set total 0.0
+      set paths [find_timing_paths -path_group $name -path_delay $delay -corner $corner \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+      foreach path $paths {
+        set slack [sta::time_sta_ui [$path slack]]
+        set total [expr {$total + $slack}]
+      }
+      set first [find_timing_paths -path_group $name -path_delay $delay -corner $corner]
+      if {[llength $first]} {
+        set worst [format %.3f [sta::time_sta_ui [[lindex $first 0] slack]]]
+      }
+      lappend row $worst [format %.3f $total] [llength $paths]
+    }
+    lappend lines $row
+  }
+  return $lines
+}
+
+proc report_stage {name} {
+  global flow_build
+  set path $flow_build/reports/$name.rpt
+  set channel [open $path w]
+  puts $channel "clock setup_wns_ss setup_tns_ss setup_failing hold_wns_ff hold_tns_ff hold_failing"
+  foreach row [clock_summary] {
+    puts $channel $row
+    puts "summary $name $row"
+  }
+  close $channel
+  report_checks -path_delay max -corner ss -group_path_count 3 -fields {slew cap fanout} >> $path
+  report_checks -path_delay min -corner ff -group_path_count 3 >> $path
+  report_design_area >> $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+}

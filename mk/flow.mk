@@ -1,0 +1,82 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 8
+FLOW_MODE ?= flow
+FLOW_TIMING_DRIVEN ?= 0
+FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+
+SRAM_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# each stage is named by a hash of its inputs and of the stage before it
+hash_of = $(firstword $(shell cat $(1) | sha256sum))
+stamp_of = $(FLOW_BUILD)/stamps/$(1)-$(shell printf '%s' '$(2)' | sha256sum | cut -c1-16)
+
+synth_hash := $(call hash_of,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk) $(FLOW_VERILOG)
+synth_stamp := $(call stamp_of,synth,$(synth_hash))
+floorplan_hash := $(call hash_of,$(addprefix $(FLOW_ROOT)/flow/,load.tcl rc.tcl floorplan.tcl) $(FLOW_ROOT)/constraints/lavalier_hcl.sdc) $(FLOW_MODE) $(synth_stamp)
+floorplan_stamp := $(call stamp_of,floorplan,$(floorplan_hash))
+pdn_stamp := $(call stamp_of,pdn,$(call hash_of,$(FLOW_ROOT)/flow/pdn.tcl) $(floorplan_stamp))
+scan_stamp := $(call stamp_of,scan,$(call hash_of,$(FLOW_ROOT)/flow/scan.tcl) $(pdn_stamp))
+global_place_stamp := $(call stamp_of,global_place,$(call hash_of,$(FLOW_ROOT)/flow/global_place.tcl) $(FLOW_TIMING_DRIVEN) $(scan_stamp))
+detail_place_stamp := $(call stamp_of,detail_place,$(call hash_of,$(FLOW_ROOT)/flow/detail_place.tcl) $(global_place_stamp))
+
+FLOW_ENV = FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) HCL_MODE=$(FLOW_MODE) \
+  FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN)
+
+# run one openroad stage: name, script
+define run_stage
+	rm -f $(FLOW_BUILD)/stamps/$(1)-*
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/db $(FLOW_BUILD)/stamps
+	$(FLOW_ENV) /usr/bin/time -v -o $(FLOW_BUILD)/logs/$(1).time \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	  -log $(FLOW_BUILD)/logs/$(1).log $(FLOW_ROOT)/flow/$(2)
+	touch $@
+endef
+
+.PHONY: synth floorplan place flow-ci check-floorplan
+
+synth: $(synth_stamp)
+floorplan: $(scan_stamp)
+place: $(detail_place_stamp)
+	$(FLOW_ENV) $(FLOW_ROOT)/scripts/check_floorplan.sh $(FLOW_BUILD)/db/3_2_detail_place.odb legal
+flow-ci: check-floorplan
+check-floorplan: $(global_place_stamp)
+	$(FLOW_ENV) $(FLOW_ROOT)/scripts/check_floorplan.sh $(FLOW_BUILD)/db/3_1_global_place.odb
+
+# the sram views lose their 0.04 ns pin slew limit, which no cell meets
+$(synth_stamp):
+	rm -f $(FLOW_BUILD)/stamps/synth-*
+	rm -rf $(FLOW_BUILD)/synth
+	mkdir -p $(FLOW_BUILD)/macros $(FLOW_BUILD)/synth $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/stamps
+	for name in $(SRAM_NAMES); do \
+	  sed '/max_transition *: *0.04 *;/d' $(SRAM_LIB_DIR)/$${name}_TT_1p8V_25C.lib \
+	    > $(FLOW_BUILD)/macros/$${name}_TT_1p8V_25C.lib || exit 1; \
+	  sed 's/^\( *library *(.*\)_lib)/\1_ff_lib)/' $(FLOW_BUILD)/macros/$${name}_TT_1p8V_25C.lib \
+	    > $(FLOW_BUILD)/macros/$${name}_TT_1p8V_25C_ff.lib || exit 1; \
+	done
+	cd $(FLOW_BUILD)/synth && /usr/bin/time -v -o $(FLOW_BUILD)/logs/1_synth.time \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD)/synth MACRO_DIR=$(FLOW_BUILD)/macros NUM_CORES=$(FLOW_THREADS) \
+	  HCL_VERILOG_FILES="$(FLOW_VERILOG)" \
+	  LIB_FILES="$(SLOW_LIB) $(foreach name,$(SRAM_NAMES),$(FLOW_BUILD)/macros/$(name)_TT_1p8V_25C.lib)" \
+	  $(FLOW_BUILD)/synth/results/sky130hd/lavalier_hcl/base/1_2_yosys.v
+	cp $(FLOW_BUILD)/synth/results/sky130hd/lavalier_hcl/base/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(FLOW_BUILD)/synth/reports/sky130hd/lavalier_hcl/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	touch $@
+
+$(floorplan_stamp): $(synth_stamp)
+	$(call run_stage,floorplan,floorplan.tcl)
+
+$(pdn_stamp): $(floorplan_stamp)
+	$(call run_stage,pdn,pdn.tcl)
+
+$(scan_stamp): $(pdn_stamp)
+	$(call run_stage,scan,scan.tcl)
+
+$(global_place_stamp): $(scan_stamp)
+	$(call run_stage,global_place,global_place.tcl)
+
+$(detail_place_stamp): $(global_place_stamp)
+	$(call run_stage,detail_place,detail_place.tcl)
