@@ -70,21 +70,19 @@ module hcl_stitch (
   // subtraction d = a2 - a1, to keep a single adder in the loop: they touch
   // when -l2 <= d <= l1, and the left run ends first or with the right one
   // when l1 - l2 <= d.
-  always_comb begin
-    for (int k = 0; k < BOUNDARIES; k++) begin
-      left_marker[k] = head_left[k][31];
-      right_marker[k] = head_right[k][31];
-      difference[k] = {1'b0, head_right[k][26:18]} - {1'b0, head_left[k][26:18]};
-      left_length[k] = {2'b00, head_left[k][17:15]} + 5'd1;
-      right_length[k] = {2'b00, head_right[k][17:15]} + 5'd1;
-      balance[k] = {5'd0, left_length[k]} - {5'd0, right_length[k]};
-      touch[k] = $signed(difference[k]) <= $signed({5'd0, left_length[k]})
-                 && $signed(difference[k]) >= -$signed({5'd0, right_length[k]});
-      gives_link[k] = !left_marker[k] && !right_marker[k] && touch[k];
-      finish[k] = left_marker[k] && right_marker[k];
-      advance_left[k] = right_marker[k] || (!left_marker[k] && $signed(balance[k]) <= $signed(difference[k]));
-      advance_right[k] = left_marker[k] || (!right_marker[k] && $signed(difference[k]) <= $signed(balance[k]));
-    end
+  for (genvar k = 0; k < BOUNDARIES; k++) begin : g_step
+    assign left_marker[k] = head_left[k][31];
+    assign right_marker[k] = head_right[k][31];
+    assign difference[k] = {1'b0, head_right[k][26:18]} - {1'b0, head_left[k][26:18]};
+    assign left_length[k] = {2'b00, head_left[k][17:15]} + 5'd1;
+    assign right_length[k] = {2'b00, head_right[k][17:15]} + 5'd1;
+    assign balance[k] = {5'd0, left_length[k]} - {5'd0, right_length[k]};
+    assign touch[k] = $signed(difference[k]) <= $signed({5'd0, left_length[k]})
+                    && $signed(difference[k]) >= -$signed({5'd0, right_length[k]});
+    assign gives_link[k] = !left_marker[k] && !right_marker[k] && touch[k];
+    assign finish[k] = left_marker[k] && right_marker[k];
+    assign advance_left[k] = right_marker[k] || (!left_marker[k] && $signed(balance[k]) <= $signed(difference[k]));
+    assign advance_right[k] = left_marker[k] || (!right_marker[k] && $signed(difference[k]) <= $signed(balance[k]));
   end
 
   // every boundary whose walk can move steps in the same cycle. A step that
@@ -94,8 +92,8 @@ module hcl_stitch (
   assign pop_left = can_move & advance_left;
   assign pop_right = can_move & advance_right;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < BOUNDARIES; k++) begin
+  for (genvar k = 0; k < BOUNDARIES; k++) begin : g_link
+    always_ff @(posedge clk) begin
       if (can_move[k] && gives_link[k]) begin
         link[k] <= {head_left[k][30:27], head_left[k][14:9], head_left[k][8:0],
                     head_right[k][14:9], head_right[k][8:0]};
