@@ -48,19 +48,23 @@ empty and the frame lead limit allows the transfer. Each accepted transfer
 carries the tag of its frame from the port on, so records drained after a new
 start still carry the tag of the frame that made them.
 
-``running`` and ``start`` are taken one cycle late, together with the
-``in_ready`` that they decide. While ``running`` is 0 the port is ready and
-every accepted transfer is discarded. A hit of a masked frame is discarded
-too, while its frame end passes on and completes the frame. ``region_mask`` is
-sampled when a frame end is accepted, for the next frame, and at the start
-pulse.
+``running`` and ``start`` come from frame control's registers and act in the
+cycle in which they are high, which is the cycle after the strobe and the
+earliest cycle of the frame's first transfer. ``in_ready`` is formed from
+``running`` a cycle earlier, so while the block is stopped the port is ready
+in every cycle. A transfer accepted while ``running`` is 0 is discarded. A
+hit of a masked frame is discarded too, while its frame end passes on and
+completes the frame. Frame ends are never counted as discards.
+``region_mask`` is sampled at the start pulse and when a frame end is
+accepted, for the frame that follows.
 
-At the start pulse the frame count is cleared and the tag is loaded from
-``frame_tag_base``. The ``n``-th frame after the start carries the tag
-``frame_tag_base + n`` (mod 16). The first transfer of frame ``n`` is not
-accepted unless ``(n - retired_frames) mod 16`` is below 8, so the port stalls
-at that frame boundary. ``retired_frames`` must count the frames retired since
-the same start.
+At the start pulse the tag is loaded from ``frame_tag_base``, and the
+``n``-th frame after the start carries the tag ``frame_tag_base + n``
+(mod 16). The frame count for the lead limit counts the frames accepted while
+running since the core reset and carries on across a stop and a restart, as
+``retired_frames`` does. The first transfer of a frame is not accepted unless
+``(count - retired_frames) mod 16`` is below 8, so the port stalls at that
+frame boundary.
 
 ``port_idle`` is high when the last transfer accepted since the core reset was
 a frame end and ``in_valid`` has been low for 32 consecutive cycles since.
@@ -167,8 +171,9 @@ local column. The entry is free from the next cycle.
 The record register takes a new record only when it is empty, so a builder
 sends at most one record every two cycles, which matches the two buffer words
 that the packer writes per record. From the cycle an entry closes to
-``record_valid`` takes two cycles when no other entry waits to drain and the
-record register is empty. The RTL asserts at most three (``a_close_latency``).
+``record_valid`` takes two cycles when no other entry waits to drain and no
+pattern or link record is ahead of it. The RTL asserts at most three
+(``a_close_latency``).
 
 Forced close and ghosts
 =======================
@@ -237,8 +242,10 @@ Record output
 
 The record register goes ahead of the link buffer, so a frame-done token
 never passes a link record of its frame, and no record of the next frame can
-be sent before the token. ``record_valid`` is high while either holds a
-record, and does not depend on ``record_ready``.
+be sent before the token. A link record that is offered stays offered until
+it is taken, and a pattern drained meanwhile waits behind it, so
+``record_valid``, ``record_data`` and ``record_frame_done`` hold still until
+``record_ready``. ``record_valid`` does not depend on ``record_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +257,8 @@ record, and does not depend on ``record_ready``.
    * - Link record
      - Kind 01, first anchor the hit's record, second the linked record
    * - Frame-done token
-     - ``record_frame_done`` high with ``record_valid``; ``record_data`` is
-       not defined
+     - ``record_frame_done`` high with ``record_valid``; ``record_data[61:58]``
+       holds the frame's tag and the other bits are 0
 
 Every frame accepted while running gets one token, empty and masked frames
 included. A frame accepted before a start is still finished and sent with its
@@ -296,7 +303,7 @@ Each event is a one-cycle pulse, one cycle after the event.
    * - ``count_stall``
      - ``in_valid`` high and ``in_ready`` low
    * - ``count_discard``
-     - A transfer discarded while stopped, or a hit of a masked frame
+     - A hit discarded while stopped or in a masked frame
    * - ``count_split``
      - A valid ghost dropped at a forced close
 
@@ -349,7 +356,7 @@ Interfaces
    * - ``retired_frames``
      - in
      - 4
-     - ``R mod 16`` from the packer, counted from the start
+     - ``R mod 16`` from the packer, counted from the core reset
    * - ``port_idle``
      - out
      - 1

@@ -62,7 +62,10 @@ Region ports
    more than 32 cycles while it owes a strobed frame. A strobe is issued when
    the fastest region asks for its next frame, so regions drift apart as
    their frames differ in length. The model logs the cycle of every first
-   transfer and frame end.
+   transfer and frame end. When a region accepts the first transfer of its
+   ``n``-th frame since the core reset, ``n`` must be below 8 plus the
+   number of frames that every region has ended, which bounds ``R`` from
+   above.
 
 Start and epochs
    After a core reset, the testbench has every port end a discarded frame,
@@ -70,23 +73,35 @@ Start and epochs
    strobe. From there on the ``n``-th frame must carry tag
    ``(FRAME_TAG + n) mod 16``. A core reset ends the epoch. The frames of a
    dead epoch whose end-of-frame records were already in the buffer must
-   still arrive whole. The other records of a dead epoch are orphans, and
-   each must be a whole record of its own frame. The tag of the next epoch is
+   still arrive whole. Every core reset must be followed by a restart
+   record before any record of a later epoch, and the records that no
+   end-of-frame record has claimed when it arrives are discarded, after a
+   check that each is a whole record of a frame that the reset cut. A joint
+   core and link reset empties the buffer, so the restart records of earlier
+   resets that it still held are not expected. The tag of the next epoch is
    chosen to differ from every unretired tag.
 
 Link reader
    Every word is parsed. The header sequence number counts from 0 after each
    link reset, the kind of every record's first word is checked, and the
    trailer's count and the CRC-16 (checked against the value 0x29B1 over
-   ``123456789`` at time 0) must match. A frame of fewer than 64 records must
-   close 31 to 40 link cycles after its last record, and a frame of 64
-   records within 4. A frame cut by a link reset is dropped, its whole
-   records are kept, and the first record of the next frame is dropped if it
-   repeats the last one.
+   ``123456789`` at time 0) must match. The trailer of a frame of fewer
+   than 64 records must come 33 or 34 link cycles after the last word of its
+   last record, and that of a frame of 64 records 1 or 2 cycles after it. A
+   frame may stay open longer than that only while the FIFO holds a record,
+   and a record that enters the buffer at the end of the idle time reaches
+   the link after the pointer crossing and the fetch, so the next record
+   must begin within 40 link cycles of the last. A frame cut by a link reset
+   is dropped, its whole records are kept, and the first record of the next
+   frame is dropped if it repeats the last one. The reader listens from the
+   first reset at power-up on, because the link carries no defined value
+   before it.
 
 Frame check
-   At each end-of-frame record the records of the frame are decoded. A
-   pattern record's anchor must be the first pixel of its first column,
+   An end-of-frame record must name the next frame of the oldest epoch that
+   has frames outstanding, and every record that arrived since the last
+   end-of-frame or restart record must carry its tag. At each end-of-frame
+   record the records of the frame are decoded. A pattern record's anchor must be the first pixel of its first column,
    bitmaps beyond the width must be 0, the last must not be, the rows must
    lie within 0 to 511 and the record within its region. No pixel and no
    anchor may appear twice, and every link record must name two records of
@@ -96,10 +111,12 @@ Frame check
    one model cluster, and the excess is counted.
 
 Counters
-   Hits, discards and stall cycles are counted by the strip model, pattern
-   records per region, link frames, records and link records by the link
-   reader. After the traffic has drained, a ``SNAPSHOT`` write must give
-   exactly these counts.
+   Hits, discarded hits and stall cycles are counted by the strip model,
+   pattern records per region of the frames after the last core reset, link
+   frames, records of every kind and link records by the link reader. Frame
+   ends are never discards, and a stall counts only in a cycle that the core
+   spent out of reset. After the traffic has drained, a ``SNAPSHOT`` write
+   must give exactly these counts.
 
 Every run ends with ``BENCH PASS`` or stops at its first ``BENCH FAIL``, and
 a watchdog on simulated time stops a run that hangs and names the ports that
@@ -134,10 +151,13 @@ Runs
      - V, U and cap shapes, diagonals, three-way joins, stars and random
        blobs inside regions and across boundaries, region 4 masked,
        ``FRAME_TAG`` 0 with a record at column 0; vertical runs of 1 to 8
-       rows at every row modulo 8, on boundary columns too
+       rows at every row modulo 8, on boundary columns too; on five
+       boundaries a nine-row track in one boundary column against eight rows
+       in the other, so the walk meets two records of one side against a run
+       that ends on the same row
      - Exact clusters, runs as single records with the right ``row_offset``,
        masked halves absent, counters
-     - R2, R4, case 4
+     - R2, R4, case 4, queue model's tie
    * - ``start``
      - ``ENABLE`` set while regions are in different frames; strobes while
        a port is busy and 20 cycles after a frame end; region 6 slow in frame
@@ -145,7 +165,7 @@ Runs
        restart with a new ``FRAME_TAG``
      - No start until every port is idle, ``STATUS.RUNNING``, tags and joins
        of every epoch, no region begins frame 8 before frame 0 is retired and
-       the others reach frame 7
+       the others reach frame 7, counters after the restarts
      - R3, case 1, frame lead limit
    * - ``frames``
      - Link reset held until frame 0 (over 256 records) fills the buffer,
@@ -157,24 +177,31 @@ Runs
      - R4, case 2, case 5
    * - ``slow``
      - Region 2 delivers 3,072 hits in frame 0, the others 12 clusters and
-       two joins per boundary
-     - Joins of boundaries 0 and 3 to 6 arrive before region 2 ends frame 0
-     - R5
+       two joins per boundary; boundary 5 is empty in frame 0 and has three
+       joins in frame 1, which regions 5 and 6 end before region 2 ends
+       frame 0
+     - Joins of boundaries 0, 3, 4 and 6 arrive before region 2 ends frame
+       0, and the joins of boundary 5 in frame 1 after frame 0's
+       end-of-frame record
+     - R5, queue model's walk in step
    * - ``full``
-     - 140 runs in region 3's column 0 while region 2 is slow, and the same
-       in region 6 with region 5 slow
+     - 200 runs in region 3's column 0 while region 2, at one hit every four
+       cycles, holds its column 63; 140 runs in region 6's column 0 with
+       region 5 slow; two joins on each of boundaries 0, 1 and 4
      - Regions 3 and 6 stall for at least 100 cycles and recover without
-       loss, ``REGION_STALLS`` exact
-     - R12
+       loss, the joins of boundaries 0, 1 and 4 arrive before region 2
+       reaches its column 63, ``REGION_STALLS`` exact
+     - R12, queue model's full side
    * - ``fifo_reset``
      - Core reset 0 to 9 cycles after a cluster closes; link reset 0 to 11
        link cycles after it; core reset 0 to 7 cycles after a record's last
        link word; link reset 0 to 5 link cycles after it; core and link
        reset together 0 to 3 cycles after a close; resets at a clock edge
        and between edges
-     - Whole records only, orphans inside their own frame, no record lost or
-       repeated beyond the rules for a cut link frame, exact frames after
-       every restart
+     - Whole records only, a restart record after every reset of the core,
+       discarded records inside their own frame, no record lost or repeated
+       beyond the rules for a cut link frame, exact frames after every
+       restart, counters at the end
      - R6, R13, case 3
    * - ``apb``
      - Every address read after reset, unlisted, unaligned and read-only
@@ -184,8 +211,10 @@ Runs
        snapshot
      - Reset values, ``pslverr`` (also on a ``SNAPSHOT`` read), wait states,
        busy flags, bits outside the fields reading 0, the next frame masked
-       by the old or new mask and never by the default, registers at their
-       defaults after the reset, counter deltas, snapshot stability
+       by the old or new mask and never by the default, and by the new one
+       when the pclk reset comes 2 or more pclk cycles after the write, the
+       frame in progress never by the new one, registers at their defaults
+       after the reset, counter deltas, snapshot stability
      - R15, registers
    * - ``resets +seed=1`` and ``+seed=2``
      - Random inputs with the resets released, then all three resets at the
@@ -197,7 +226,8 @@ Runs
      - ``ready`` low in reset and high within 3 cycles after, ``link_valid``
        and ``pready`` low in reset, the first access after each reset,
        handshakes that complete, the repeated control handshake carrying
-       ``FRAME_TAG`` to the next start, exact frames throughout
+       ``FRAME_TAG`` to the next start, exact frames throughout, counters at
+       the end
      - Resets, minimum lengths
 
 The workload is the run whose activity gives power. Every run also applies

@@ -376,6 +376,14 @@ def shapes():
             for _ in range(4):
                 shape = [(i, -i) for i in range(offset + 1)]
                 frame.place(case.rng, shape, (2, REGIONS * WIDTH - 4), (8, ROWS - 8))
+        # a nine-row track in one boundary column is cut into two records
+        # after eight rows, against eight rows on the other side
+        for boundary in (0, 1, 2, 5, 6):
+            edge = WIDTH * (boundary + 1)
+            left = [(-1, i) for i in range(9)] + [(0, i) for i in range(8)]
+            right = [(-1, i) for i in range(8)] + [(0, i) for i in range(9)]
+            for shape in (left, right):
+                frame.place(case.rng, [(edge + dc, dr) for dc, dr in shape], (0, 1), (0, ROWS - 9))
     return case, "random"
 
 
@@ -471,22 +479,29 @@ def slow():
     for region in range(REGIONS):
         if region != 2:
             fill_small(case, frame, region, 12)
+    # boundary 5 is empty in frame 0 and has joins in frame 1
     for boundary in range(REGIONS - 1):
-        boundary_pair(case, frame, boundary, 2)
-    for _ in range(3):
+        if boundary != 5:
+            boundary_pair(case, frame, boundary, 2)
+    for index in range(3):
         frame = case.frame()
         for region in range(REGIONS):
             fill_small(case, frame, region, 4)
         for boundary in range(REGIONS - 1):
-            boundary_pair(case, frame, boundary, 1)
+            boundary_pair(case, frame, boundary, 3 if index == 0 and boundary == 5 else 1)
     return case, "none"
+
+
+def slow_region_two(rng, region, count):
+    return [3 if region == 2 else 0 for _ in range(count)]
 
 
 def full():
     case = Case("full", 7)
     frame = case.frame()
-    # region 3 column 0: 140 runs of one hit, every one a cluster of its own
-    frame.add([(3 * WIDTH, row) for row in range(0, 280, 2)])
+    frame.gaps = slow_region_two
+    # region 3 column 0: 200 runs of one hit, every one a cluster of its own
+    frame.add([(3 * WIDTH, row) for row in range(0, 400, 2)])
     # region 2 is slow to reach its column 63
     for column in range(2, 63):
         for block in range(2):
@@ -504,6 +519,9 @@ def full():
         frame.add([(6 * WIDTH - 1, row)], join=True)
     for region in (0, 1, 4, 7):
         fill_small(case, frame, region, 6)
+    # joins on the boundaries that neither slow region holds
+    for boundary in (0, 1, 4):
+        boundary_pair(case, frame, boundary, 2)
     for _ in range(3):
         frame = case.frame()
         for region in range(REGIONS):

@@ -1,5 +1,6 @@
 module hcl_tb_link_reader (
   input  logic        clk,
+  input  logic        listen,
   input  logic        link_in_reset,
   input  logic [15:0] link_data,
   input  logic        link_valid,
@@ -13,6 +14,8 @@ module hcl_tb_link_reader (
 );
 
   localparam int IDLE_CYCLES = 32;
+  localparam int TRAILER_CYCLES = 2;
+  localparam int FETCH_CYCLES = 8;
   localparam int FRAME_RECORDS = 64;
 
   typedef enum int {
@@ -88,7 +91,15 @@ module hcl_tb_link_reader (
     frame_drop <= 1'b0;
     cycle++;
 
-    if (link_valid) begin
+    // a frame left open past the idle close; a record that enters the buffer
+    // late in the idle time can still reach the link after the pointer crossing
+    // and the fetch
+    if (listen && state == IN_FRAME && word_count == 0 && cycle - last_record_cycle > IDLE_CYCLES + FETCH_CYCLES) begin
+      fail($sformatf("frame of %0d records still open %0d link cycles after its last record", record_count,
+                     cycle - last_record_cycle));
+    end
+
+    if (listen && link_valid) begin
       case (state)
         WAIT_HEADER: begin
           if (link_data[15:13] != 3'b111 || link_data[12:8] != 5'd0) begin
@@ -114,13 +125,13 @@ module hcl_tb_link_reader (
             end
             if (record_count < FRAME_RECORDS) begin
               // closed on idle time: 32 link cycles with the fifo empty
-              if (cycle - last_record_cycle < IDLE_CYCLES - 1 || cycle - last_record_cycle > IDLE_CYCLES + 8) begin
+              if (cycle - last_record_cycle <= IDLE_CYCLES || cycle - last_record_cycle > IDLE_CYCLES + TRAILER_CYCLES) begin
                 fail($sformatf("frame of %0d records closed %0d link cycles after its last record",
                                record_count, cycle - last_record_cycle));
               end
               frames_idle++;
             end else begin
-              if (cycle - last_record_cycle > 4) begin
+              if (cycle - last_record_cycle > TRAILER_CYCLES) begin
                 fail($sformatf("trailer %0d link cycles after the 64th record", cycle - last_record_cycle));
               end
               frames_full++;
@@ -157,7 +168,10 @@ module hcl_tb_link_reader (
     end
 
     // a link reset drops the open frame and restarts the sequence numbers
-    if (link_in_reset && !was_in_reset) begin
+    if (!listen) begin
+      state = WAIT_HEADER;
+      sequence_expected = 0;
+    end else if (link_in_reset && !was_in_reset) begin
       if (state != WAIT_HEADER) begin
         frame_drop <= 1'b1;
         frames_dropped++;

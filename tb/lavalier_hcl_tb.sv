@@ -300,6 +300,7 @@ module lavalier_hcl_tb;
   bit   offer [REGIONS];
   logic [31:0] offer_word [REGIONS];
   bit   ready_seen [REGIONS];
+  bit   reset_seen;
   bit   accepted_since_reset [REGIONS];
   bit   last_was_end [REGIONS];
   int   low_cycles [REGIONS];
@@ -311,7 +312,9 @@ module lavalier_hcl_tb;
   logic [7:0] bench_mask;
   int   count_hits [REGIONS];
   int   count_discards [REGIONS];
-  int   count_masked_ends [REGIONS];
+  int   running_begun [REGIONS];
+  int   column_last_accept [REGIONS];
+  int   running_ended [REGIONS];
   int   count_stalls [REGIONS];
   logic [31:0] close_word;
   int   close_events;
@@ -374,19 +377,44 @@ module lavalier_hcl_tb;
       first_accept[k][strobe] = core_cycle;
     end
     accepted_in_frame[k]++;
+    if (hit && offer_word[k][5:0] == 6'd63 && column_last_accept[k] < 0) begin
+      column_last_accept[k] = core_cycle;
+    end
     if (k == 0 && offer_word[k] == close_word && frame_source[k] >= 0 && !strobe_dead[strobe]) begin
       close_events++;
     end
+    // frame ends are never discards
     if (frame_source[k] < 0 || strobe_dead[strobe]) begin
-      count_discards[k]++;
+      if (hit) begin
+        count_discards[k]++;
+      end
     end else if (!strobe_mask[strobe][k]) begin
       if (hit) begin
         count_hits[k]++;
       end
     end else if (hit) begin
       count_discards[k]++;
-    end else begin
-      count_masked_ends[k]++;
+    end
+
+    // frame lead limit: R can be no more than the frames that every region has ended
+    if (frame_source[k] >= 0 && !strobe_dead[strobe]) begin
+      if (accepted_in_frame[k] == 1) begin
+        int retired_bound;
+        retired_bound = running_ended[0];
+        for (int j = 1; j < REGIONS; j++) begin
+          if (running_ended[j] < retired_bound) begin
+            retired_bound = running_ended[j];
+          end
+        end
+        if (running_begun[k] >= retired_bound + 8) begin
+          fail($sformatf("region %0d began its frame %0d while at most %0d frames were retired", k, running_begun[k],
+                         retired_bound));
+        end
+        running_begun[k]++;
+      end
+      if (!hit) begin
+        running_ended[k]++;
+      end
     end
     offer[k] = 1'b0;
     if (hit) begin
@@ -421,10 +449,11 @@ module lavalier_hcl_tb;
       core_reset_cycles = 0;
     end
 
+    // a stall counts only in a cycle that the core spent out of reset
     for (int k = 0; k < REGIONS; k++) begin
       if (offer[k] && ready_seen[k]) begin
         accept_transfer(k);
-      end else if (offer[k] && !core_in_reset) begin
+      end else if (offer[k] && !reset_seen) begin
         count_stalls[k]++;
       end
       ready_seen[k] = region_ready[k];
@@ -432,6 +461,7 @@ module lavalier_hcl_tb;
         fail($sformatf("region %0d ready while the core is in reset", k));
       end
     end
+    reset_seen = core_in_reset;
 
     // strobes
     wanted = strobe_together;
@@ -496,8 +526,9 @@ module lavalier_hcl_tb;
       accepted_since_reset[k] = 1'b0;
       count_hits[k] = 0;
       count_discards[k] = 0;
-      count_masked_ends[k] = 0;
       count_stalls[k] = 0;
+      running_begun[k] = 0;
+      running_ended[k] = 0;
     end
     for (int s = 0; s < strobes; s++) begin
       strobe_dead[s] = 1'b1;
@@ -598,6 +629,7 @@ module lavalier_hcl_tb;
   endtask
 
   // records from the link, epochs and frame checks
+  logic        reader_listen;
   logic        reader_record;
   logic [63:0] reader_data;
   logic        reader_commit;
@@ -608,6 +640,7 @@ module lavalier_hcl_tb;
 
   hcl_tb_link_reader u_reader (
     .clk              (clk_link),
+    .listen           (reader_listen),
     .link_in_reset    (link_in_reset),
     .link_data        (link_data),
     .link_valid       (link_valid),
@@ -646,9 +679,13 @@ module lavalier_hcl_tb;
   bit          frame_mask_free [MAX_FRAMES];
   logic [7:0]  frame_mask_a [MAX_FRAMES];
   logic [7:0]  frame_mask_b [MAX_FRAMES];
-  int          stitch_count [REGIONS];
-  int          stitch_last [REGIONS];
+  int          stitch_count [2][REGIONS];
+  int          stitch_first [2][REGIONS];
+  int          stitch_last [2][REGIONS];
   int          orphans;
+  int          reset_epoch [$];
+  int          restarts_seen;
+  int          restart_floor;
   int          uf_parent [$];
 
   function automatic int open_epoch(input int tag, input int base, input int strobe);
@@ -838,12 +875,11 @@ module lavalier_hcl_tb;
     mask = descriptor[47:40];
 
     foreach (pending[i]) begin
-      if (int'(pending[i][61:58]) == tag) begin
-        own.push_back(pending[i]);
-        own_cycle.push_back(pending_cycle[i]);
-      end else begin
-        check_orphan(pending[i]);
+      if (int'(pending[i][61:58]) != tag) begin
+        fail($sformatf("record %s ahead of the end of frame %0d (tag %0d)", describe(pending[i]), frame, tag));
       end
+      own.push_back(pending[i]);
+      own_cycle.push_back(pending_cycle[i]);
     end
     pending.delete();
     pending_cycle.delete();
@@ -872,7 +908,9 @@ module lavalier_hcl_tb;
           owner[pixels[j]] = patterns;
         end
         present[own[i][57:55]] = 1'b1;
-        patterns_by_region[own[i][57:55]]++;
+        if (e >= reset_epoch[reset_epoch.size() - 1]) begin
+          patterns_by_region[own[i][57:55]]++;
+        end
         patterns++;
       end
     end
@@ -896,12 +934,15 @@ module lavalier_hcl_tb;
         uf_parent[uf_find(anchors[first])] = uf_find(anchors[second]);
         region_first = first / (512 * 64);
         region_second = second / (512 * 64);
-        if (region_first != region_second && frame == 0) begin
+        if (region_first != region_second && frame < 2) begin
           int boundary;
           boundary = region_first < region_second ? region_first : region_second;
-          stitch_count[boundary]++;
-          if (own_cycle[i] > stitch_last[boundary]) begin
-            stitch_last[boundary] = own_cycle[i];
+          stitch_count[frame][boundary]++;
+          if (stitch_first[frame][boundary] < 0 || own_cycle[i] < stitch_first[frame][boundary]) begin
+            stitch_first[frame][boundary] = own_cycle[i];
+          end
+          if (own_cycle[i] > stitch_last[frame][boundary]) begin
+            stitch_last[frame][boundary] = own_cycle[i];
           end
         end
         links++;
@@ -969,6 +1010,7 @@ module lavalier_hcl_tb;
     frames_checked++;
   endfunction
 
+  // the end-of-frame record names the next frame of the oldest open epoch
   function automatic void end_of_frame(input logic [63:0] record, input int arrival);
     int tag;
     tag = int'(record[61:58]);
@@ -984,23 +1026,50 @@ module lavalier_hcl_tb;
       end
       e = epoch_head;
       n = epoch_next[e];
-      if (n < epoch_limit(e) && tag == (epoch_tag[e] + n) % 16) begin
-        check_frame(e, n, arrival);
-        epoch_next[e]++;
-        // the frames of the epochs passed over can send no more records
-        for (int passed = 0; passed < e; passed++) begin
-          if (epoch_dead[passed]) begin
-            epoch_next[passed] = epoch_limit(passed);
-          end
-        end
+      if (n >= epoch_limit(e) && epoch_frames[e] >= 0) begin
+        epoch_head++;
+        continue;
+      end
+      if (restarts_seen < reset_epoch.size() && e >= reset_epoch[restarts_seen]) begin
+        fail($sformatf("end-of-frame record with tag %0d ahead of the restart record of a core reset", tag));
         return;
       end
-      if (epoch_dead[e] || (epoch_frames[e] >= 0 && n >= epoch_frames[e])) begin
-        epoch_head++;
-      end else begin
+      if (n >= epoch_limit(e) || tag != (epoch_tag[e] + n) % 16) begin
         fail($sformatf("end-of-frame tag %0d, expected %0d", tag, (epoch_tag[e] + n) % 16));
         return;
       end
+      check_frame(e, n, arrival);
+      epoch_next[e]++;
+      return;
+    end
+  endfunction
+
+  // the records that no end-of-frame record has claimed belong to frames that
+  // the core reset cut, and are discarded
+  function automatic void restart_record(input logic [63:0] record);
+    int boundary;
+    if (record != {2'b10, 4'd0, 1'b1, 57'd0}) begin
+      fail($sformatf("restart record %s has other bits set", describe(record)));
+    end
+    if (restarts_seen < restart_floor) begin
+      restarts_seen = restart_floor;
+    end
+    if (restarts_seen >= reset_epoch.size()) begin
+      fail("restart record without a core reset");
+      return;
+    end
+    boundary = reset_epoch[restarts_seen];
+    restarts_seen++;
+    foreach (pending[i]) begin
+      check_orphan(pending[i]);
+    end
+    pending.delete();
+    pending_cycle.delete();
+    for (int e = epoch_head; e < boundary; e++) begin
+      epoch_next[e] = epoch_limit(e);
+    end
+    if (epoch_head < boundary) begin
+      epoch_head = boundary;
     end
   endfunction
 
@@ -1015,7 +1084,13 @@ module lavalier_hcl_tb;
         pending.push_back(record);
         pending_cycle.push_back(arrival);
       end
-      2'b10: end_of_frame(record, arrival);
+      2'b10: begin
+        if (record[57]) begin
+          restart_record(record);
+        end else begin
+          end_of_frame(record, arrival);
+        end
+      end
       default: fail($sformatf("record %s of the reserved kind", describe(record)));
     endcase
   endfunction
@@ -1181,12 +1256,21 @@ module lavalier_hcl_tb;
     auto_file = 1'b0;
   endfunction
 
+  // every core reset owes a restart record, which ends the epochs before it
+  function automatic void note_core_reset();
+    kill_epochs();
+    reset_epoch.push_back(epoch_count);
+    for (int k = 0; k < REGIONS; k++) begin
+      patterns_by_region[k] = 0;
+    end
+  endfunction
+
   task automatic core_reset(input int cycles, input bit at_edge);
     if (at_edge) begin
       @(posedge clk_core);
     end
     rst_core_n = 1'b0;
-    kill_epochs();
+    note_core_reset();
     #(cycles * 2.0 * core_half);
     rst_core_n = 1'b1;
     strip_reset_notice();
@@ -1222,9 +1306,12 @@ module lavalier_hcl_tb;
     if (with_apb) begin
       presetn = 1'b0;
     end
-    kill_epochs();
-    dedup_armed = 1'b0;
+    note_core_reset();
     #(length);
+
+    // the cleared fifo lost the restart records of earlier resets that it still held
+    restart_floor = reset_epoch.size() - 1;
+    dedup_armed = 1'b0;
     rst_core_n = 1'b1;
     rst_link_n = 1'b1;
     presetn = 1'b1;
@@ -1244,7 +1331,10 @@ module lavalier_hcl_tb;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     presetn = 1'b0;
+    note_core_reset();
     #205;
+    reader_listen = 1'b1;
+    restart_floor = reset_epoch.size() - 1;
     repeat (extra) @(posedge clk_core);
     rst_core_n = 1'b1;
     rst_link_n = !keep_link;
@@ -1257,7 +1347,7 @@ module lavalier_hcl_tb;
   endtask
 
   // counters against the bench's own counts since the last resets
-  task automatic check_counters(input bit masked_ends_ambiguous);
+  task automatic check_counters();
     logic [31:0] value;
     apb_write(ADDRESS_SNAPSHOT, 32'd1);
     wait_snapshot_idle();
@@ -1277,7 +1367,7 @@ module lavalier_hcl_tb;
         fail($sformatf("REGION_STALLS %0d reads %0d, expected %0d", k, value, count_stalls[k]));
       end
       apb_read(base + 12'hC, value);
-      if (value != 32'(count_discards[k]) && !(masked_ends_ambiguous && value == 32'(count_discards[k] + count_masked_ends[k]))) begin
+      if (value != 32'(count_discards[k])) begin
         fail($sformatf("REGION_DISCARDS %0d reads %0d, expected %0d", k, value, count_discards[k]));
       end
     end
@@ -1295,6 +1385,18 @@ module lavalier_hcl_tb;
     end
   endtask
 
+  // no more strobes; every frame sent, then the counters
+  task automatic drain_and_check_counters(input int e);
+    auto_file = 1'b0;
+    auto_junk = 1'b0;
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    wait_checked(e, epoch_limit(e));
+    wait_link_quiet();
+    check_counters();
+  endtask
+
   task automatic finish_run();
     auto_file = 1'b0;
     auto_junk = 1'b0;
@@ -1303,16 +1405,21 @@ module lavalier_hcl_tb;
     end
     wait_link_quiet();
     if (pending.size() != 0) begin
-      foreach (pending[i]) begin
-        check_orphan(pending[i]);
-      end
+      fail($sformatf("%0d records after the last end-of-frame record, the first %s", pending.size(),
+                     describe(pending[0])));
+    end
+    if (restarts_seen < restart_floor) begin
+      restarts_seen = restart_floor;
+    end
+    if (restarts_seen != reset_epoch.size()) begin
+      fail($sformatf("%0d core resets and %0d restart records", reset_epoch.size(), restarts_seen));
     end
     for (int e = 0; e < epoch_count; e++) begin
       if (!epoch_dead[e] && epoch_next[e] < epoch_limit(e)) begin
         fail($sformatf("epoch %0d: %0d of %0d frames arrived", e, epoch_next[e], epoch_limit(e)));
       end
     end
-    $display("%s: %0d frames checked, %0d records, %0d link frames (%0d full, %0d closed on idle, %0d dropped), %0d orphan records",
+    $display("%s: %0d frames checked, %0d records, %0d link frames (%0d full, %0d closed on idle, %0d dropped), %0d records discarded at restarts",
              test_name, frames_checked, records_received, link_committed_frames, frames_full, frames_idle,
              frames_dropped, orphans);
     $display("BENCH PASS");
@@ -1351,7 +1458,7 @@ module lavalier_hcl_tb;
       fail("link records are 18% or more of the records");
     end
     wait_link_quiet();
-    check_counters(1'b0);
+    check_counters();
   endtask
 
   // more open clusters than entries, the ghost list and its overflow
@@ -1387,7 +1494,7 @@ module lavalier_hcl_tb;
         fail($sformatf("region %0d counts splits while its ghost list sufficed", k));
       end
     end
-    check_counters(1'b0);
+    check_counters();
   endtask
 
   // joins of every shape, one-record vertical clusters, a masked region
@@ -1401,7 +1508,7 @@ module lavalier_hcl_tb;
     start_epoch(0, 0, e);
     wait_checked(e, file_frames);
     wait_link_quiet();
-    check_counters(1'b1);
+    check_counters();
   endtask
 
   // start at the first strobe with every port idle, lead limit, restarts
@@ -1549,6 +1656,7 @@ module lavalier_hcl_tb;
     last_file_frame = 20;
     start_epoch(2, 17, e);
     wait_checked(e, 4);
+    drain_and_check_counters(e);
   endtask
 
   // output buffer full under a held link reset, link frames by count and idle time
@@ -1586,7 +1694,7 @@ module lavalier_hcl_tb;
     if (frames_full == 0 || frames_idle == 0) begin
       fail($sformatf("link frames: %0d closed by count, %0d on idle time", frames_full, frames_idle));
     end
-    check_counters(1'b0);
+    check_counters();
   endtask
 
   // one slow region: the other boundaries' joins leave before it finishes
@@ -1605,13 +1713,24 @@ module lavalier_hcl_tb;
     finish = end_accept[2][first];
     for (int b = 0; b < REGIONS - 1; b++) begin
       $display("slow: boundary %0d: %0d joins in frame 0, the last at cycle %0d; region 2 ended at cycle %0d",
-               b, stitch_count[b], stitch_last[b], finish);
-      if (b != 1 && b != 2 && (stitch_count[b] == 0 || stitch_last[b] >= finish)) begin
+               b, stitch_count[0][b], stitch_last[0][b], finish);
+      if (b != 1 && b != 2 && b != 5 && (stitch_count[0][b] == 0 || stitch_last[0][b] >= finish)) begin
         fail($sformatf("boundary %0d joins waited for the slow region", b));
       end
     end
+
+    // boundary 5 ends an empty frame 0 and has joins in frame 1 while boundary 2
+    // waits; the frame check holds them behind frame 0's end-of-frame record
+    $display("slow: boundary 5: %0d joins in frame 1 from cycle %0d; regions 5 and 6 ended frame 1 at cycles %0d, %0d",
+             stitch_count[1][5], stitch_first[1][5], end_accept[5][first + 1], end_accept[6][first + 1]);
+    if (stitch_count[0][5] != 0 || stitch_count[1][5] == 0) begin
+      fail("test timing: boundary 5 was not empty in frame 0 and busy in frame 1");
+    end
+    if (end_accept[5][first + 1] >= finish || end_accept[6][first + 1] >= finish) begin
+      fail("test timing: regions 5 and 6 did not finish frame 1 while region 2 was in frame 0");
+    end
     wait_link_quiet();
-    check_counters(1'b0);
+    check_counters();
   endtask
 
   // a boundary column with more runs than its side holds
@@ -1628,8 +1747,17 @@ module lavalier_hcl_tb;
     if (count_stalls[3] < 100 || count_stalls[6] < 100) begin
       fail("the full side did not stall its region");
     end
+
+    // the boundaries that no slow region holds send their joins meanwhile
+    for (int b = 0; b < REGIONS - 1; b++) begin
+      $display("full: boundary %0d: %0d joins in frame 0, the last at cycle %0d; region 2 reached column 63 at cycle %0d",
+               b, stitch_count[0][b], stitch_last[0][b], column_last_accept[2]);
+      if ((b == 0 || b == 1 || b == 4) && (stitch_count[0][b] == 0 || stitch_last[0][b] >= column_last_accept[2])) begin
+        fail($sformatf("boundary %0d joins waited for region 2's column 63", b));
+      end
+    end
     wait_link_quiet();
-    check_counters(1'b0);
+    check_counters();
   endtask
 
   task automatic restart(inout int e);
@@ -1701,6 +1829,7 @@ module lavalier_hcl_tb;
       restart(e);
     end
     wait_checked(e, epoch_next[e] + 2);
+    drain_and_check_counters(e);
   endtask
 
   // register map, wait states, pclk reset in each cycle of a control handshake
@@ -1711,7 +1840,6 @@ module lavalier_hcl_tb;
     logic [31:0] base_values [REGIONS][4];
     int base_hits [REGIONS];
     int base_discards [REGIONS];
-    int base_ends [REGIONS];
     int base_stalls [REGIONS];
     int base_patterns [REGIONS];
     logic [31:0] base_link [3];
@@ -1843,8 +1971,10 @@ module lavalier_hcl_tb;
       if (strobe_source[s] < 0 || strobe_source[s] + 2 >= file_frames) begin
         fail("test timing: no file frame for the pclk reset");
       end
+      // the core takes the values within 2 pclk cycles of the write, so a
+      // later pclk reset cannot keep the old mask
       frame = strobe_source[s];
-      frame_mask_a[frame + 1] = current;
+      frame_mask_a[frame + 1] = i >= 4 ? next : current;
       frame_mask_b[frame + 1] = next;
       for (int g = frame + 2; g < MAX_FRAMES; g++) begin
         frame_mask_a[g] = next;
@@ -1899,8 +2029,7 @@ module lavalier_hcl_tb;
         apb_read(ADDRESS_REGIONS + 12'(32 * k + 4 * j), base_values[k][j]);
       end
       base_hits[k] = count_hits[k];
-      base_discards[k] = count_discards[k] + count_masked_ends[k];
-      base_ends[k] = count_masked_ends[k];
+      base_discards[k] = count_discards[k];
       base_stalls[k] = count_stalls[k];
       base_patterns[k] = patterns_by_region[k];
     end
@@ -1931,10 +2060,10 @@ module lavalier_hcl_tb;
         apb_read(ADDRESS_REGIONS + 12'(32 * k + 4 * j), value);
         change[j] = int'(value - base_values[k][j]);
       end
-      discards = count_discards[k] + count_masked_ends[k] - base_discards[k];
+      discards = count_discards[k] - base_discards[k];
       if (change[0] != count_hits[k] - base_hits[k] || change[1] != patterns_by_region[k] - base_patterns[k]
           || change[2] != count_stalls[k] - base_stalls[k]
-          || (change[3] != discards && change[3] != discards - (count_masked_ends[k] - base_ends[k]))) begin
+          || change[3] != discards) begin
         fail($sformatf("region %0d counters moved by %0d %0d %0d %0d, expected %0d %0d %0d %0d", k, change[0],
                        change[1], change[2], change[3], count_hits[k] - base_hits[k],
                        patterns_by_region[k] - base_patterns[k], count_stalls[k] - base_stalls[k], discards));
@@ -2022,7 +2151,10 @@ module lavalier_hcl_tb;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     presetn = 1'b0;
+    note_core_reset();
     #(4 * 2.0 * APB_HALF);
+    reader_listen = 1'b1;
+    restart_floor = reset_epoch.size() - 1;
     for (int i = 0; i < 3; i++) begin
       int which;
       which = random_below(3);
@@ -2153,6 +2285,7 @@ module lavalier_hcl_tb;
       endcase
     end
     wait_checked(e, epoch_next[e] + 2);
+    drain_and_check_counters(e);
   endtask
 
 
@@ -2168,6 +2301,7 @@ module lavalier_hcl_tb;
     next_file_frame = 0;
     close_events = 0;
     core_reset_cycles = 0;
+    reset_seen = 1'b1;
     link_reset_cycles = 0;
     apb_reset_cycles = 0;
     epoch_count = 0;
@@ -2182,6 +2316,10 @@ module lavalier_hcl_tb;
     frames_checked = 0;
     records_received = 0;
     orphans = 0;
+    reset_epoch.delete();
+    restarts_seen = 0;
+    restart_floor = 0;
+    reader_listen = 1'b0;
     link_committed_frames = 0;
     link_committed_records = 0;
     link_committed_joins = 0;
@@ -2204,11 +2342,16 @@ module lavalier_hcl_tb;
       accepted_in_frame[k] = 0;
       count_hits[k] = 0;
       count_discards[k] = 0;
-      count_masked_ends[k] = 0;
       count_stalls[k] = 0;
+      running_begun[k] = 0;
+      running_ended[k] = 0;
       patterns_by_region[k] = 0;
-      stitch_count[k] = 0;
-      stitch_last[k] = 0;
+      for (int f = 0; f < 2; f++) begin
+        stitch_count[f][k] = 0;
+        stitch_first[f][k] = -1;
+        stitch_last[f][k] = 0;
+      end
+      column_last_accept[k] = -1;
       junk_length[k] = -1;
       region_valid[k] = 1'b0;
       region_frame_end[k] = 1'b0;
