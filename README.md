@@ -1,0 +1,73 @@
+# Lavalier-HCL
+
+Lavalier-HCL is the hit clusterer at the periphery of a 512 x 512 monolithic
+pixel sensor. Eight region ports take the end-of-column strip's hits, eight
+builders join them into 8-connected clusters, seven boundary queues and a
+stitch engine join clusters across region boundaries, and a packer and framer
+send the clusters as 64-bit records over a 16-bit link with CRC-16. It is one
+flat sky130hd block (level `lavalier_hcl`) with eight OpenRAM SRAM macros,
+clocked at 83.3 MHz (`clk_core`), 100 MHz (`clk_link`) and 20 MHz (`pclk`,
+`scan_clk`).
+
+![placed layout](runs/placed.png)
+
+The specification is in `doc/` (reStructuredText, starting at
+`doc/specification.rst`); ports and registers are in `doc/interface.rst` and the
+review table in `doc/design_review.rst`.
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench and the flow through
+global placement run at full size; placed timing misses its bound, and no
+clock tree, routing or GDS exists yet.
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, signoff run `--only design,bench`, commit 986ac23 |
+| Close-to-write latency | 7 core cycles | asserted in the RTL (builder 3, packer 4), no failure in any bench run | same |
+| Bench runs | all pass | 11 of 11 (17 items with instance, clocks, reset) | same |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | signoff `--only design,bench,mutants`, commit 986ac23 |
+| Cells | about 36,000 | 75,840 at synthesis (builders about 7,000 each), see below | runs/synthesis.rst |
+| clk_core setup at ss_100C_1v60, placed | WNS no worse than -0.6 ns | -4.565 ns, TNS -294 ns, 165 endpoints | global placement, runs/runs.rst |
+| clk_link setup at ss_100C_1v60, placed | WNS no worse than -0.5 ns | +1.213 ns | same |
+| Hold at ff_n40C_1v95, placed | 0 or more | +0.130 ns (clk_core, clk_link) | same |
+| Skew, insertion delay, IR drop, DRC, LVS | see the specification | not run: no clock tree or routing yet | |
+| Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` |
+| Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
+
+The cell count stays far over the requirements' 36,000 with `OPEN_ENTRIES` at
+any legal value (6 to 12): the builders alone are about 56,000 cells at 8
+entries. Function was neither padded nor cut to reach the figure. The locked
+limits give 72,000 as the planned size, twice the requirements' figure.
+
+## Open items
+
+- clk_core misses the placed timing bound by about 4 ns (builder loop and the
+  register read path); see runs/.
+- 25 of 30 general mutants are caught against 26 required; the survivors are
+  listed in the mutant run and need better tests.
+- Scan chains are not stitched; flip-flops are swapped to their scan twins.
+- No clock tree, routing, GDS, parasitics, power or IR drop yet, so most
+  sign-off checks have not run.
+
+## Tools
+
+- `signoff` (the machine's sign-off command) is required: the project's
+  sign-off is `signoff run signoff/lavalier_hcl.toml`, and only SIGNOFF PASS
+  is signed off.
+- OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with read_slang,
+  Verilator, Icarus Verilog and the sky130A PDK with its SRAM macros
+  (`$PDK_ROOT`).
+- Rumur (Debian package `rumur`) for `make model`, outside CI.
+
+## Use
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | The test command: lock, design, bench and mutants by signoff, the four-state reset check, synthesis through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make bench` | The testbench runs alone (about a minute) |
+| `make model` | The Murphi models of the boundary queue protocol (about seven minutes) |
+| `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow`; a stage is redone when the content of its inputs changes |
+
+`build/` may be a link to a folder outside the checkout; every result is
+rebuilt from the committed files.
