@@ -26,8 +26,8 @@ ahead is compared one stage earlier.
      - ``in_ready``, frame count, tag, mask
      - Accepts or discards the transfer and assigns its frame tag
    * - Head (skid buffer)
-     - The oldest waiting transfer, with its row block above and below, its
-       column before and its column mod 4 decoded
+     - The oldest waiting transfer, with its row blocks above and below, its
+       column before, and its row mod 8 and column mod 4 decoded
      - Compares the transfer with every entry and ghost (the view)
    * - Loop
      - The hit, the views, the bypass for the previous hit
@@ -380,35 +380,41 @@ block equality, window, neighbour bits, join) is the second longest.
 
 The figures below are for region 3, synthesized alone with Yosys (slang
 reader, ``synth -flatten``, ``dfflibmap`` and ABC with the flow's speed script
-to sky130_fd_sc_hd ss_100C_1v60), placed at 45% utilization with the fanout
-and slew repair of the flow, and timed with OpenSTA at 12.0 ns, 0.36 ns
-setup uncertainty and 5% derate. The second slack is after timing repair to a
-1.0 ns margin.
+to sky130_fd_sc_hd ss_100C_1v60) and timed with OpenSTA at 12.0 ns, 0.36 ns
+setup uncertainty and 5% derate. The synthesized netlist is timed without
+wires. It is then placed at 45% utilization and timed with estimated wires,
+first after the flow's slew and fanout repair alone, whose buffer chains make
+this figure vary by about a nanosecond between runs, and then after timing
+repair to a 2.0 ns margin, which adds 0.3% of area.
 
-.. list-table::
+.. list-table:: Size and worst register-to-register slack (ns)
    :header-rows: 1
 
    * - ``OPEN_ENTRIES``
      - Cells
      - Flip-flops
-     - Worst register path, placed (ns)
-     - After timing repair (ns)
+     - Synthesized
+     - Placed, fanout repair
+     - Placed, timing repair
    * - 6
-     - 6,464
-     - 1,166
-     - +1.30
-     - +1.30
+     - 6,430
+     - 1,174
+     - +1.88
+     - +0.11
+     - +1.89
    * - 8
-     - 7,658
-     - 1,326
-     - +1.46
-     - +1.46
+     - 7,543
+     - 1,334
+     - +1.75
+     - +0.73
+     - +1.88
    * - 12
-     - 10,062
-     - 1,646
-     - +0.48
-     - +1.00
+     - 10,172
+     - 1,654
+     - +2.97
+     - -0.39
+     - +1.97
 
 The cell counts include the buffers that the speed script inserts; ABC's
-default mapping gives 5,609, 6,706 and 8,738 cells. The flow adds about 0.2 ns
+default mapping gives 5,757, 6,711 and 8,870 cells. The flow adds about 0.2 ns
 of scan multiplexer to every register path.

@@ -143,6 +143,7 @@ module hcl_builder #(
   logic [8:0] a_row;
   logic [5:0] a_column;
   logic [3:0] a_tag;
+  logic [7:0] a_row_select;
   logic [3:0] a_same_select;
   logic [3:0] a_left_select;
   logic [5:0] a_block_below;
@@ -186,7 +187,7 @@ module hcl_builder #(
   end
 
   // what every entry and ghost compares with is kept ready in the head:
-  // the neighbouring row blocks and column, and the column mod 4 selects
+  // the neighbouring row blocks and column, row mod 8 and column mod 4 decoded
   logic [8:0] a_row_next;
   logic [5:0] a_column_next;
 
@@ -196,6 +197,7 @@ module hcl_builder #(
   always_ff @(posedge clk) begin
     if (a_pop || !a_valid) begin
       a_row <= a_row_next;
+      a_row_select <= 8'd1 << a_row_next[2:0];
       a_block_below <= a_row_next[8:3] - 6'd1;
       a_block_above <= a_row_next[8:3] + 6'd1;
       a_block_below_valid <= a_row_next[8:3] != 6'd0;
@@ -233,8 +235,8 @@ module hcl_builder #(
 
   assign b_hit = b_valid & ~b_end;
 
-  // rows as one-hot of row mod 8, and the hit's column mod 4, row block above
-  // and column before, shared by every entry and ghost
+  // the next hit's rows r-1, r and r+1 as one-hot of row mod 8, and the
+  // hit's row and column decoded, shared by every entry and ghost
   logic [7:0] next_up;
   logic [7:0] next_same;
   logic [7:0] next_down;
@@ -244,9 +246,9 @@ module hcl_builder #(
   logic [5:0] hit_column_before;
   logic       hit_column_before_valid;
 
-  assign next_same = 8'd1 << a_row[2:0];
-  assign next_up = 8'd1 << (a_row[2:0] - 3'd1);
-  assign next_down = 8'd1 << (a_row[2:0] + 3'd1);
+  assign next_same = a_row_select;
+  assign next_up = {a_row_select[0], a_row_select[7:1]};
+  assign next_down = {a_row_select[6:0], a_row_select[7]};
   assign hit_same = 8'd1 << b_row[2:0];
   assign hit_column_select = 4'd1 << b_column[1:0];
   assign hit_block_below = b_row[8:3] - 6'd1;

@@ -1081,7 +1081,7 @@ module hcl_builder_tb;
     right_percent = 100;
 
     // frame lead limit: hold the retired count and send empty frames
-    $display("phase lead");
+    $display("phase frame lead limit");
     hold_retired = 1'b1;
     held_serial = next_serial;
     repeat (12) transfers.push_back(1 << 15);
@@ -1091,7 +1091,7 @@ module hcl_builder_tb;
     end
     if (in_ready) fail("ready high at the frame lead limit");
     hold_retired = 1'b0;
-    wait_quiet("lead");
+    wait_quiet("frame lead limit");
 
     // stop, discard, start again with another base
     $display("phase restart");
