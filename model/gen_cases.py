@@ -303,8 +303,15 @@ def dense():
     # tracks of 45 and 70 rows in one column
     frame.add([(192 + 10, row) for row in range(50, 95)])
     frame.add([(192 + 40, row) for row in range(300, 370)])
+    # every region: three clusters take entries 0 to 2, then twelve clusters
+    # in one column fill the entries and the ghost list exactly
+    for region in range(REGIONS):
+        first, twelve = {2: (20, 30), 3: (50, 55)}.get(region, (25, 40))
+        frame.add([(WIDTH * region + first, row) for row in (10, 250, 480)])
+        if region != 2:
+            frame.add([(WIDTH * region + twelve, 300 + 2 * i) for i in range(12)])
     for region in (0, 4, 6, 7):
-        fill_small(case, frame, region, 6)
+        fill_small(case, frame, region, 6, columns=(45, 60))
 
     frame = case.frame()
     # twenty pairs in columns 20 and 21 overflow the ghost list
@@ -332,6 +339,20 @@ def dense():
     frame.add([(192, row) for row in range(30, 75)], join=True)
     for region in (0, 1, 5, 7):
         fill_small(case, frame, region, 6)
+
+    frame = case.frame()
+    # every region: nine clusters in a column force a close, and a hit in the
+    # next column that touches the ghost forces another; the groups lie six
+    # columns apart, so each ghost expires before its slot comes round again.
+    # Two touching groups, one without, two touching: every ghost slot is
+    # touched once, wherever the ring starts.
+    for region in range(REGIONS):
+        for group, touch in enumerate((True, True, False, True, True)):
+            column = WIDTH * region + 4 + 6 * group
+            base = 40 + 5 * region + 3 * group
+            frame.add([(column, base + 2 * i) for i in range(9)])
+            if touch:
+                frame.add([(column + 1, base)], join=True)
     return case, "random"
 
 
@@ -507,15 +528,16 @@ def full():
         for block in range(2):
             row = 300 + 100 * block + (column % 9) * 8
             frame.add([(2 * WIDTH + column, row + i) for i in range(6)])
-    # runs on region 2 column 63 that touch region 3 column 0
-    for row in range(1, 280, 40):
+    # runs on region 2 column 63 that touch region 3 column 0, also beyond
+    # the runs that fit the side before it stalls
+    for row in range(1, 400, 40):
         frame.add([(3 * WIDTH - 1, row)], join=True)
     # the same on boundary 5 with region 5 slow
     frame.add([(6 * WIDTH, row) for row in range(0, 280, 2)])
     for column in range(2, 63):
         row = 320 + (column % 9) * 16
         frame.add([(5 * WIDTH + column, row + i) for i in range(6)])
-    for row in range(11, 280, 48):
+    for row in list(range(11, 280, 48)) + [275]:
         frame.add([(6 * WIDTH - 1, row)], join=True)
     for region in (0, 1, 4, 7):
         fill_small(case, frame, region, 6)

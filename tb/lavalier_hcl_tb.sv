@@ -1419,9 +1419,8 @@ module lavalier_hcl_tb;
         fail($sformatf("epoch %0d: %0d of %0d frames arrived", e, epoch_next[e], epoch_limit(e)));
       end
     end
-    $display("%s: %0d frames checked, %0d records, %0d link frames (%0d full, %0d closed on idle, %0d dropped), %0d records discarded at restarts",
-             test_name, frames_checked, records_received, link_committed_frames, frames_full, frames_idle,
-             frames_dropped, orphans);
+    $display("%s: %0d frames checked, %0d records, %0d link frames closed by count, %0d on idle time, %0d dropped, %0d records discarded at restarts",
+             test_name, frames_checked, records_received, frames_full, frames_idle, frames_dropped, orphans);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1470,8 +1469,20 @@ module lavalier_hcl_tb;
     load_case("dense");
     power_up(2, 1'b0);
     configure(8'd0, 4'd3, 1'b1);
-    last_file_frame = file_frames - 1;
+
+    // frame 0 fills every region's entries and ghost list exactly: no split
+    last_file_frame = 0;
     start_epoch(3, 0, e);
+    wait_checked(e, 1);
+    apb_write(ADDRESS_SNAPSHOT, 32'd1);
+    wait_snapshot_idle();
+    for (int k = 0; k < REGIONS; k++) begin
+      apb_read(ADDRESS_REGIONS + 12'(32 * k) + 12'h10, splits[k]);
+      if (splits[k] != 0) begin
+        fail($sformatf("region %0d counts %0d splits with twelve clusters open", k, splits[k]));
+      end
+    end
+    last_file_frame = file_frames - 1;
     wait_checked(e, file_frames);
     wait_link_quiet();
 
@@ -2136,6 +2147,39 @@ module lavalier_hcl_tb;
     pwrite = 1'b0;
   endtask
 
+  // In test mode the reset pin acts directly and the core's clock passes its
+  // controller only for a capture, so a core that leaves reset there without
+  // one must keep every register, ready included, as the reset left it.
+  task automatic test_mode_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    note_core_reset();
+    wait_core(16);
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    wait_core(4);
+    @(negedge scan_clk);
+    rst_core_n = 1'b1;
+    strip_reset_notice();
+    repeat (12) begin
+      @(negedge clk_core);
+      for (int k = 0; k < REGIONS; k++) begin
+        if (region_ready[k]) begin
+          fail($sformatf("region %0d ready after a core reset in test mode without a capture", k));
+        end
+      end
+    end
+
+    // back to func mode through a reset of the usual length
+    @(negedge scan_clk);
+    rst_core_n = 1'b0;
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    wait_core(16);
+    rst_core_n = 1'b1;
+    strip_reset_notice();
+  endtask
+
   // each reset alone in mid-traffic, and at its minimum length
   task automatic run_resets();
     int e;
@@ -2192,11 +2236,16 @@ module lavalier_hcl_tb;
       $display("resets: step %0d at %t", order[step], $realtime);
       case (order[step])
         0: begin
-          // core reset alone while region 0 offers a transfer
-          while (!offer[0]) begin
+          // core reset alone, entering reset at the edge after regions 0 and 6
+          // accept a hit, so their counters' event registers are caught full
+          forever begin
             @(negedge clk_core);
+            #1;
+            if (offer[0] && region_ready[0] && !offer_word[0][31] && offer[6] && region_ready[6] && !offer_word[6][31]) begin
+              break;
+            end
           end
-          core_reset(16, random_below(2) == 1);
+          core_reset(16, 1'b0);
           while (core_in_reset) begin
             @(negedge clk_core);
           end
@@ -2286,6 +2335,7 @@ module lavalier_hcl_tb;
     end
     wait_checked(e, epoch_next[e] + 2);
     drain_and_check_counters(e);
+    test_mode_reset();
   endtask
 
 
