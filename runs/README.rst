@@ -1,0 +1,81 @@
+====
+Runs
+====
+
+Each row is one run of the implementation flow. Timing is at ss_100C_1v60
+with max RC for setup and at ff_n40C_1v95 with min RC for hold, with ideal
+clocks, 5% derate and the clock uncertainty, and with wires estimated from
+the placement. Every figure rests in part on the typical-only SRAM model and
+is an estimate. Area is the standard-cell area without taps, and utilization
+counts cells, taps and macros over the core. No run has been routed, so there
+is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - clk_core WNS / TNS (ns)
+     - clk_link WNS / TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+   * - dev-1
+     - Interim RTL with stand-ins for queue and stitch, ABC area script, 105,024 cells
+     - Floorplan, global placement failed (GPL-0304), see :doc:`regions`
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - dev-2
+     - Interim RTL, ABC speed script, 71,745 cells
+     - Global placement, repair stopped by hand after a stall, see :doc:`fanout`
+     - -
+     - -
+     - -
+     - 0.10
+     - -
+     - -
+   * - dev-3
+     - As dev-2, fan-out trees, slew limit 0.75 ns
+     - Global placement and repair (41 min), not legalized
+     - -3.60 / -249.9
+     - +0.60 / 0
+     - +0.11
+     - 0.10
+     - -
+     - -
+   * - full-1
+     - Full RTL, ABC area script, 111,116 cells
+     - Stopped in global placement to free the machine, see :doc:`synthesis`
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - full-2
+     - Full RTL, ABC speed script, 75,840 cells
+     - Global placement and repair (50 min), lost to an error in the stage
+       report
+     - -
+     - -
+     - -
+     - 0.10
+     - -
+     - -
+   * - full-3
+     - RTL of commit 4a3a677 (builder at its first full version), ABC speed
+       script, 82,586 cells at synthesis
+     - Global placement and repair (48 min); builders 5 and 6 outside their
+       columns, see the floorplan check
+     - -2.40 / -97.8 (133 endpoints)
+     - +1.67 / 0
+     - +0.13
+     - 0.10
+     - -
+     - 2,957,597 with macros, 50%

@@ -27,23 +27,31 @@ clock tree, routing or GDS exists yet.
 | Close-to-write latency | 7 core cycles | asserted in the RTL (builder 3, packer 4), no failure in any bench run | same |
 | Bench runs | all pass | 11 of 11 (17 items with instance, clocks, reset) | same |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | signoff `--only design,bench,mutants`, commit 986ac23 |
-| Cells | about 36,000 | 75,840 at synthesis (builders about 7,000 each), see below | runs/synthesis.rst |
-| clk_core setup at ss_100C_1v60, placed | WNS no worse than -0.6 ns | -4.565 ns, TNS -294 ns, 165 endpoints | global placement, runs/runs.rst |
-| clk_link setup at ss_100C_1v60, placed | WNS no worse than -0.5 ns | +1.213 ns | same |
-| Hold at ff_n40C_1v95, placed | 0 or more | +0.130 ns (clk_core, clk_link) | same |
+| Cells | about 36,000 | 82,586 at synthesis (builders about 7,500 each), see below | run full-3 in runs/README.rst, commit 4a3a677 |
+| clk_core setup at ss_100C_1v60, placed | WNS no worse than -0.6 ns | -2.40 ns, TNS -97.8 ns, 133 endpoints (global placement) | run full-3, commit 4a3a677 |
+| clk_link setup at ss_100C_1v60, placed | WNS no worse than -0.5 ns | +1.67 ns | same |
+| Hold at ff_n40C_1v95, placed | 0 or more | +0.13 ns (clk_core, clk_link) | same |
+| Utilization, placed | 45% at the start | 50% with macros, overflow 0.10 | same |
+| Builders under their pins | each in its column | builders 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on run full-3 |
 | Skew, insertion delay, IR drop, DRC, LVS | see the specification | not run: no clock tree or routing yet | |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
 The cell count stays far over the requirements' 36,000 with `OPEN_ENTRIES` at
-any legal value (6 to 12): the builders alone are about 56,000 cells at 8
+any legal value (6 to 12): the builders alone are about 60,000 cells at 8
 entries. Function was neither padded nor cut to reach the figure. The locked
 limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- clk_core misses the placed timing bound by about 4 ns (builder loop and the
-  register read path); see runs/.
+- clk_core misses the placed timing bound by 1.8 ns after global placement
+  (run full-3); the worst endpoints are recovery checks of the framer's
+  flip-flops and paths in the builder loop. Detailed placement has not been
+  timed at full size.
+- Global placement leaves builders 5 and 6 outside their columns.
+- The picture above is global placement (run full-3), drawn by
+  `scripts/layout_png.py`: builders blue, queues green, stitch engine orange,
+  packer red, framer purple, registers yellow, SRAMs grey.
 - 25 of 30 general mutants are caught against 26 required; the survivors are
   listed in the mutant run and need better tests.
 - Scan chains are not stitched; flip-flops are swapped to their scan twins.
