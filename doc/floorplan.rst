@@ -179,10 +179,14 @@ are fixed, because the placer cannot serve a region of a few cells.
 Region guides hold each builder to the columns under its pins and the top
 band, x from 10.12 + 478.6 k over 478.6 and y from 1,050.8 to 1,542.2, and
 ``u_apb`` without its core counters to the APB column. The core counters
-count events from every builder and are left free. The global placer miscounts
-the free area of a region (GPL-0302, with a negative target density, and then
-GPL-0304 or GPL-0307), so global placement runs without the groups and the
-detailed placer legalizes every member into its region.
+count events from every builder and are left free. The guides are INCLUSIVE
+regions of the floorplan database. The global placer miscounts the free area
+of a region (GPL-0302, with a negative target density, and then GPL-0304 or
+GPL-0307), so global placement runs without them. Its builders then follow
+their runs and records down toward the queues and the stitch channel, and
+the detailed placer cannot move them back into their regions (DPL-0017), so
+it runs without the guides too. Until that is solved the guides are a target
+that ``scripts/check_floorplan.tcl`` measures and does not find met.
 
 Power grid
 ==========

@@ -140,12 +140,17 @@ Runs
        over frames 2 to 7, link records under 18% of the records
      - Throughput, power activity, R10
    * - ``dense``
-     - Nine clusters in one column joined by a run in the next, twelve
-       clusters open at once, tracks of 45 and 70 rows, twenty pairs in two
-       columns, nine pairs in two columns, the same on a boundary
-     - Exact clusters while the ghost list suffices and ``REGION_SPLITS`` 0
-       there; in the overflow frame a split, counted in ``REGION_SPLITS``
-       and ``STATUS.SPLIT``, with every piece inside one cluster
+     - Nine clusters in one column joined by a run in the next, in every
+       region three clusters and then twelve open at once in one column,
+       tracks of 45 and 70 rows, twenty pairs in two columns, nine pairs in
+       two columns, the same on a boundary; in every region five groups of
+       nine clusters in a column, four of them with a hit in the next column
+       that touches the ghost, six columns apart
+     - Exact clusters while the ghost list suffices, ``REGION_SPLITS`` 0 in
+       every region after frame 0 and outside regions 5 and 6 at the end; in
+       the overflow frame a split, counted in ``REGION_SPLITS`` and
+       ``STATUS.SPLIT``, with every piece inside one cluster; every ghost
+       slot of every region matched once
      - R1
    * - ``shapes``
      - V, U and cap shapes, diagonals, three-way joins, stars and random
@@ -187,7 +192,8 @@ Runs
    * - ``full``
      - 200 runs in region 3's column 0 while region 2, at one hit every four
        cycles, holds its column 63; 140 runs in region 6's column 0 with
-       region 5 slow; two joins on each of boundaries 0, 1 and 4
+       region 5 slow; in both, column 63 touches runs beyond those that fit
+       the side before it stalls; two joins on each of boundaries 0, 1 and 4
      - Regions 3 and 6 stall for at least 100 cycles and recover without
        loss, the joins of boundaries 0, 1 and 4 arrive before region 2
        reaches its column 63, ``REGION_STALLS`` exact
@@ -218,16 +224,19 @@ Runs
      - R15, registers
    * - ``resets +seed=1`` and ``+seed=2``
      - Random inputs with the resets released, then all three resets at the
-       minimum length; in random order: a core reset while a port offers a
-       transfer, a link reset in mid-frame, a pclk reset, core and link
-       together, all three together, a core reset in each of 8 cycles of a
-       control and a snapshot handshake, a link reset in each of 8 cycles of
-       a snapshot handshake, a pclk reset in each of 4 half cycles of one
+       minimum length; in random order: a core reset that takes effect at
+       the edge after regions 0 and 6 accept a hit, a link reset in
+       mid-frame, a pclk reset, core and link together, all three together,
+       a core reset in each of 8 cycles of a control and a snapshot
+       handshake, a link reset in each of 8 cycles of
+       a snapshot handshake, a pclk reset in each of 4 half cycles of one;
+       at the end a core reset released in test mode without a capture
      - ``ready`` low in reset and high within 3 cycles after, ``link_valid``
        and ``pready`` low in reset, the first access after each reset,
        handshakes that complete, the repeated control handshake carrying
        ``FRAME_TAG`` to the next start, exact frames throughout, counters at
-       the end
+       the end, every ``ready`` still low 12 cycles after the test-mode
+       release
      - Resets, minimum lengths
 
 The workload is the run whose activity gives power. Every run also applies
@@ -245,6 +254,7 @@ Not covered
 - A left boundary side cannot be filled within the frame lead limit without
   the record queues stalling first, so R12 is tested on the right side only.
 - Scan shift and capture modes and the clock controllers are left to the
-  scan and pulse-test simulations.
+  scan and pulse-test simulations. The testbench only checks that the core
+  sees no clock edge in test mode without a capture.
 - The testbench keeps its strobes at least 2 cycles apart and offers a
   frame's first transfer no earlier than the cycle after its strobe.

@@ -88,7 +88,8 @@ proc require_constrained {} {
   }
 }
 
-# region guides as {name box members}, taken out of the database and put back
+# region guides as {name box members}, taken out of the database and put
+# back; members that repair has removed since are left out
 proc detach_guides {} {
   set block [ord::get_db_block]
   set guides {}
@@ -118,7 +119,10 @@ proc attach_guides {guides} {
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region $name]
     foreach member $members {
-      $group addInst [$block findInst $member]
+      set inst [$block findInst $member]
+      if {$inst ne "NULL"} {
+        $group addInst $inst
+      }
     }
   }
 }

@@ -40,5 +40,23 @@ so the detailed placer legalizes each member into its region.
      - Global placement converged (overflow 0.10 after 483 iterations)
 
 The builders then have to lie under their pins after global placement by
-their connections alone. ``scripts/check_floorplan.tcl`` measures the share of
-each builder's cells inside its guide.
+their connections alone, and they do not. On the full RTL the runs and
+records pull them down toward the queues and the stitch channel, and the two
+outer pairs swap places. ``scripts/check_floorplan.tcl`` on the global
+placement of the netlist of 75,840 cells:
+
+::
+
+   FAIL  builder 0: centre at 765, 1333 in its guide, 1.5% of 8059 cells inside
+   FAIL  builder 1: centre at 284, 1257 in its guide, 8.1% of 8416 cells inside
+   PASS  builder 2: centre at 1252, 1317 in its guide, 85.2% of 8321 cells inside
+   FAIL  builder 6: centre at 3649, 997 in its guide, 0.1% of 8841 cells inside
+   FAIL  builder 7: centre at 3325, 1376 in its guide, 44.1% of 7895 cells inside
+
+Two further attempts failed. Seeding every builder cell at the centre of its
+guide and starting the global placer from there (``-skip_initial_place``)
+left builder 6 at x 3,678, y 765, in region 7 and row U. Legalizing with the
+groups in their regions stopped with DPL-0017 (cannot place instance) in
+builders 4 and 6, even with a displacement limit of 2,000 by 400 um. The
+detailed placement of record therefore runs without the guides, and the
+builder guides are an open target of the floorplan.

@@ -23,10 +23,10 @@ clock tree, routing or GDS exists yet.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, signoff run `--only design,bench`, commit 986ac23 |
+| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, signoff run `--only lock,design,bench,mutants`, commit a951c06 |
 | Close-to-write latency | 7 core cycles | asserted in the RTL (builder 3, packer 4), no failure in any bench run | same |
 | Bench runs | all pass | 11 of 11 (17 items with instance, clocks, reset) | same |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | signoff `--only design,bench,mutants`, commit 986ac23 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff `--only lock,design,bench,mutants`, commit a951c06 |
 | Cells | about 36,000 | 82,586 at synthesis (builders about 7,500 each), see below | run full-3 in runs/README.rst, commit 4a3a677 |
 | clk_core setup at ss_100C_1v60, placed | WNS no worse than -0.6 ns | -2.40 ns, TNS -97.8 ns, 133 endpoints (global placement) | run full-3, commit 4a3a677 |
 | clk_link setup at ss_100C_1v60, placed | WNS no worse than -0.5 ns | +1.67 ns | same |
@@ -34,7 +34,7 @@ clock tree, routing or GDS exists yet.
 | Utilization, placed | 45% at the start | 50% with macros, overflow 0.10 | same |
 | Builders under their pins | each in its column | builders 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on run full-3 |
 | Skew, insertion delay, IR drop, DRC, LVS | see the specification | not run: no clock tree or routing yet | |
-| Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` |
+| Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh`, commit a951c06 |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
 The cell count stays far over the requirements' 36,000 with `OPEN_ENTRIES` at
@@ -52,8 +52,6 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 - The picture above is global placement (run full-3), drawn by
   `scripts/layout_png.py`: builders blue, queues green, stitch engine orange,
   packer red, framer purple, registers yellow, SRAMs grey.
-- 25 of 30 general mutants are caught against 26 required; the survivors are
-  listed in the mutant run and need better tests.
 - Scan chains are not stitched; flip-flops are swapped to their scan twins.
 - No clock tree, routing, GDS, parasitics, power or IR drop yet, so most
   sign-off checks have not run.
