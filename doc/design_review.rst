@@ -41,7 +41,7 @@ that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
      - Serious
      - Start at the first strobe at which every port is idle; tags counted per
        region from the start; frame lead limit.
-     - ``test=start``, ``test=lead``
+     - ``test=start``
    * - R4
      - A frame closed by idle time has a trailer that can be read as the first
        word of a record, so the reader loses the frame.
@@ -49,34 +49,34 @@ that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
      - Two-bit kind at the top of every record's first link word, with code 11
        reserved for header and trailer.
      - Every run parses the link word by word and checks the CRC;
-       ``test=link_frames`` closes frames by count and by idle time
+       ``test=frames`` closes frames by count and by idle time
    * - R5
      - One slow region makes the stitch engine wait at its boundary while the
        other boundaries' queues fill and stall their ports.
      - Serious
      - Walk state in each queue; the engine leaves a boundary whose walk cannot
        move.
-     - ``test=slow_region``; Murphi model of the queue protocol
+     - ``test=slow``; Murphi models of the queue protocol and walk pipeline (``make model``)
    * - R6
      - A link reset between the two words of a record shifts every later
        record by one word while the CRC still passes.
      - Serious
      - The FIFO's unit is the record; pointers advance only after a whole
        record.
-     - ``test=fifo_resets``
+     - ``test=fifo_reset``
    * - R7
      - clk_core insertion delay of about 4.5 ns at ss from a plain tree,
        against a cap of 3.5 ns.
      - Serious
      - clk_core root and controller at the top centre, designed trunk, stage
        budget in :doc:`floorplan`.
-     - Own insertion and skew script on the routed layout (not run yet)
+     - Own insertion and skew script on the routed layout (not written yet)
    * - R8
      - Row bands equal the macro heights, with no room for halos or the
        6.9 um grid.
      - Minor
      - Bands re-cut with halos; APB column stops below the builder band.
-     - Floorplan check in CI
+     - ``scripts/check_floorplan.sh`` in CI
    * - R9
      - Named storage alone is 8,292 flip-flops against a plan of 8,500.
      - Minor
@@ -94,33 +94,33 @@ that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
        electrical check.
      - Minor
      - Capture registers in one row along each SRAM's ``dout1`` edge.
-     - Placement report; electrical check at sign-off
+     - Electrical check at sign-off (not run yet)
    * - R12
      - A column with 140 runs fills its side and stalls the port while the
        output buffer is empty.
      - Minor
      - Stated as a limit of the queue size.
-     - ``test=full_side``
+     - ``test=full``
    * - R13
      - A one-sided reset clears a Gray pointer and the other side reads a
        mixed code.
      - Minor
      - Pointers and their synchronizers are retained across one-sided resets
        and cleared only when both domains are in reset.
-     - ``test=fifo_resets``
+     - ``test=fifo_reset``
    * - R14
      - ``scan_en`` rising while ``scan_clk`` is high switches the root mux on a
        high clock.
      - Minor
      - Tester rule: ``scan_en`` changes only while ``scan_clk`` is low.
-     - Scan shift simulation (not run yet)
+     - Scan shift simulation (not written yet)
    * - R15
      - An APB reset 10 ns after a mask write lets the core capture the reset
        values.
      - Minor
      - The handshake's transfer register is not cleared by the APB reset; the
        core captures the old or the new value.
-     - ``test=apb_resets``
+     - ``test=apb``
    * - C1
      - A core reset ends while region 3 is part-way through frame n; strobe
        n+1 arrives in a gap with valid low; the block starts and region 3
@@ -136,14 +136,14 @@ that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
      - Serious
      - The frame lead limit counts from the oldest unretired frame, so no two
        frames in the block share a tag.
-     - ``test=lead``
+     - ``test=frames``
    * - C3
      - An asynchronous reset assertion at a clock edge while the packer writes
        can corrupt stored records and the retained pointers.
      - Serious
      - Reset assertion is synchronized as well as release in the core and
        link domains.
-     - ``test=fifo_resets``
+     - ``test=fifo_reset``
    * - C4
      - A fixed window around the anchor row splits a six-row vertical
        cluster into two records and a link, which misses the sustained rate.
@@ -156,4 +156,31 @@ that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
        on the link.
      - Serious
      - End-of-frame record (kind 10) for every frame, empty frames included.
-     - ``test=lead``
+     - ``test=frames``
+   * - M1
+     - In the queue protocol model, a boundary that counted finished frames
+       on its own sent a frame-1 link before the stitch engine's frame-0
+       frame-done token.
+     - Serious
+     - Boundaries walk frames in step; the token waits for every link
+       register to empty.
+     - ``make model``; bench ``test=slow``
+   * - M2
+     - In the model, the engine waiting at one boundary deadlocked with a
+       builder stalled on a full side of another.
+     - Serious
+     - The engine never waits at a boundary; each boundary steps on its own.
+     - ``make model``; bench ``test=full``
+   * - M3
+     - In the pipeline model, a side read the slot being written in the same
+       cycle, one address on both SRAM ports.
+     - Serious
+     - A side reads only below its registered write pointer.
+     - ``make model``; queue unit bench
+   * - M4
+     - After a core reset, records of the cut frames reach the reader with no
+       end-of-frame record and are taken as part of the next frame.
+     - Serious
+     - Restart record (end-of-frame kind with bit 57 set) after every core
+       reset; the reader drops unassigned records.
+     - ``test=fifo_reset``, ``test=resets``
