@@ -258,3 +258,38 @@ Not covered
   sees no clock edge in test mode without a capture.
 - The testbench keeps its strobes at least 2 cycles apart and offers a
   frame's first transfer no earlier than the cycle after its strobe.
+
+Results
+=======
+
+The figures below come from ``signoff run`` with ``--only
+design,bench,mutants`` and ``--only design,bench,coverage`` on Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Testbench runs
+     - 11 of 11 pass, 6.9 s of simulation together; the longest is
+       ``workload`` (144 us simulated, 1.0 s)
+   * - ``clusters_per_kcycle``
+     - 285.6 (2,346 clusters in 8,215 core cycles, frames 2 to 7); link
+       records are 1.7% of 2,436 records
+   * - Mutants
+     - 28 of 30 over all modules and 19 of 20 in control logic caught
+   * - Coverage
+     - Lines 872 of 872, branches 368 of 368
+   * - Broken copies of the RTL
+     - 12 of 12 rejected, one for each check that the restart record, the
+       mask timing, the discard rule, the trailer timing, the lead limit,
+       the ghost list, the walk in step and the test-mode reset brought in
+
+The three surviving mutants change no output. A lost reset of the event
+register of region 6's hit counter is harmless, because the hit event is
+cleared by the same reset and the register holds 0 one cycle later. Port 0
+of queue 6's SRAM enabled in every cycle writes the waiting left entry into
+the left side's next free slot, which no read reaches before the entry is
+written there. ``b_end`` stuck at 1 in ``end_done`` of region 1 changes
+nothing, because ``b_closing_done`` is set only while the loop holds a frame
+end.

@@ -53,6 +53,11 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   `scripts/layout_png.py`: builders blue, queues green, stitch engine orange,
   packer red, framer purple, registers yellow, SRAMs grey.
 - Scan chains are not stitched; flip-flops are swapped to their scan twins.
+- Coverage of lines and branches has not been measured.
+- The builder loop was reworked after run full-3 (commit 22d22de); its
+  placed timing is not measured yet.
+- `make ci` takes about 80 minutes, most of it global placement, against
+  the 20 minutes that CI aims at.
 - No clock tree, routing, GDS, parasitics, power or IR drop yet, so most
   sign-off checks have not run.
 
