@@ -62,6 +62,19 @@ module hcl_builder #(
     end
   endfunction
 
+  // checks are armed by the first reset, because the state is random before it
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // port: start, stop, mask, frame count
   logic       masked;
   logic [3:0] frame_count;
@@ -851,7 +864,7 @@ module hcl_builder #(
       .occupancy     (count)
     );
 
-    a_left_room: assert property (@(posedge clk) disable iff (!rst_n) 3'(count) + 3'(reserved) <= 3'd2);
+    a_left_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(count) + 3'(reserved) <= 3'd2);
   end else begin : g_no_left
     assign left_hit_ok = 1'b1;
     assign left_end_ok = 1'b1;
@@ -909,7 +922,7 @@ module hcl_builder #(
       .occupancy     (count)
     );
 
-    a_right_room: assert property (@(posedge clk) disable iff (!rst_n) 3'(count) + 3'(reserved) <= 3'd2);
+    a_right_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(count) + 3'(reserved) <= 3'd2);
   end else begin : g_no_right
     assign right_hit_ok = 1'b1;
     assign right_end_ok = 1'b1;
@@ -961,13 +974,13 @@ module hcl_builder #(
   // alone: no entry waits to drain and no record, pattern or link, is ahead
   assign close_alone = (|entry_close) & ~(|entry_closed) & ~record_full & ~link_pending & ~post_links;
 
-  a_close_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  a_close_latency: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(close_alone, 3) |-> (pattern_offered || $past(pattern_offered) || $past(pattern_offered, 2)));
 
-  a_link_buffer_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  a_link_buffer_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     post_links |-> !link_pending);
 
-  a_skid_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_skid_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     push |-> !(a_valid && t_valid && !a_pop));
 
 endmodule

@@ -112,6 +112,19 @@ module hcl_builder_runs (
   assign run_data = slot[0];
   assign occupancy = count;
 
-  a_room: assert property (@(posedge clk) disable iff (!rst_n) 3'(kept) + 3'(push_count) <= 3'd2);
+  // checks are armed by the first reset, because the state is random before it
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(kept) + 3'(push_count) <= 3'd2);
 
 endmodule

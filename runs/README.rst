@@ -79,3 +79,13 @@ is no DRC count yet.
      - 0.10
      - -
      - 2,957,597 with macros, 50%
+   * - full-3
+     - As above
+     - Detailed placement with setup repair (5 min), see :doc:`placement`;
+       builder guides not met
+     - -0.246 / -3.71 (33 endpoints)
+     - +1.49 / 0
+     - +0.13
+     - 0.10
+     - -
+     - 1,271,826 in 96,255 cells, 2,959,085 with macros and taps, 50.5%

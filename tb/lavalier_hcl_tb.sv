@@ -396,7 +396,7 @@ module lavalier_hcl_tb;
       count_discards[k]++;
     end
 
-    // frame lead limit: R can be no more than the frames that every region has ended
+    // frame lead limit, with R bounded by the frames that every region has ended
     if (frame_source[k] >= 0 && !strobe_dead[strobe]) begin
       if (accepted_in_frame[k] == 1) begin
         int retired_bound;
@@ -2147,7 +2147,7 @@ module lavalier_hcl_tb;
     pwrite = 1'b0;
   endtask
 
-  // In test mode the reset pin acts directly and the core's clock passes its
+  // in test mode the reset pin acts directly and the core's clock passes its
   // controller only for a capture, so a core that leaves reset there without
   // one must keep every register, ready included, as the reset left it.
   task automatic test_mode_reset();
