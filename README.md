@@ -18,8 +18,9 @@ review table in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and the flow through
-global placement run at full size; placed timing misses its bound, and no
-clock tree, routing or GDS exists yet.
+detailed placement run at full size, and placed timing is within its bound at
+ss_100C_1v60; the builders do not yet lie under their pins, and no clock tree,
+routing or GDS exists yet.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -28,10 +29,10 @@ clock tree, routing or GDS exists yet.
 | Bench runs | all pass | 11 of 11 (17 items with instance, clocks, reset) | same |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff `--only lock,design,bench,mutants`, commit a951c06 |
 | Cells | about 36,000 | 82,586 at synthesis (builders about 7,500 each), see below | run full-3 in runs/README.rst, commit 4a3a677 |
-| clk_core setup at ss_100C_1v60, placed | WNS no worse than -0.6 ns | -2.40 ns, TNS -97.8 ns, 133 endpoints (global placement) | run full-3, commit 4a3a677 |
-| clk_link setup at ss_100C_1v60, placed | WNS no worse than -0.5 ns | +1.67 ns | same |
+| clk_core setup at ss_100C_1v60, placed | WNS no worse than -0.6 ns | -0.246 ns, TNS -3.71 ns, 33 endpoints (detailed placement; -2.40 ns after global placement) | run full-3, commit 4a3a677 |
+| clk_link setup at ss_100C_1v60, placed | WNS no worse than -0.5 ns | +1.49 ns | same |
 | Hold at ff_n40C_1v95, placed | 0 or more | +0.13 ns (clk_core, clk_link) | same |
-| Utilization, placed | 45% at the start | 50% with macros, overflow 0.10 | same |
+| Utilization, placed | 45% at the start | 50.5% with macros and taps, 96,255 cells placed, global-placement overflow 0.10 | same |
 | Builders under their pins | each in its column | builders 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on run full-3 |
 | Skew, insertion delay, IR drop, DRC, LVS | see the specification | not run: no clock tree or routing yet | |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh`, commit a951c06 |
@@ -44,12 +45,17 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- clk_core misses the placed timing bound by 1.8 ns after global placement
-  (run full-3); the worst endpoints are recovery checks of the framer's
-  flip-flops and paths in the builder loop. Detailed placement has not been
-  timed at full size.
-- Global placement leaves builders 5 and 6 outside their columns.
-- The picture above is global placement (run full-3), drawn by
+- clk_core is at -0.246 ns after detailed placement (run full-3): frame
+  control's start loop through the eight `port_idle` inputs, the builder
+  loop through the enable scan flip-flops, and the queue read enable, which is
+  not registered.
+- Neither placer holds the builders in their region guides (runs/regions.rst,
+  runs/placement.rst): global placement leaves builders 5 and 6 outside their
+  columns (listed in signoff/pending), and detailed placement runs without
+  the guides, so `make place` fails its floorplan check.
+- Global placement is not timing-driven, because each timing-driven pass
+  repaired for over an hour.
+- The picture above is detailed placement (run full-3), drawn by
   `scripts/layout_png.py`: builders blue, queues green, stitch engine orange,
   packer red, framer purple, registers yellow, SRAMs grey.
 - Scan chains are not stitched; flip-flops are swapped to their scan twins.
