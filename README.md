@@ -35,6 +35,7 @@ routing or GDS exists yet.
 | Utilization, placed | 45% at the start | 50.5% with macros and taps, 96,255 cells placed, global-placement overflow 0.10 | same |
 | Builders under their pins | each in its column | builders 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on run full-3 |
 | Skew, insertion delay, IR drop, DRC, LVS | see the specification | not run: no clock tree or routing yet | |
+| Coverage | 90% of lines and branches | 100% (882 lines, 372 branches) | signoff `--only design,bench,coverage`, commit ecd1962 |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh`, commit a951c06 |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
@@ -59,7 +60,6 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   `scripts/layout_png.py`: builders blue, queues green, stitch engine orange,
   packer red, framer purple, registers yellow, SRAMs grey.
 - Scan chains are not stitched; flip-flops are swapped to their scan twins.
-- Coverage of lines and branches has not been measured.
 - The builder loop was reworked after run full-3 (commit 22d22de); its
   placed timing is not measured yet.
 - `make ci` takes about 80 minutes, most of it global placement, against
