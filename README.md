@@ -33,7 +33,7 @@ routing or GDS exists yet.
 | clk_link setup at ss_100C_1v60, placed | WNS no worse than -0.5 ns | +1.49 ns | same |
 | Hold at ff_n40C_1v95, placed | 0 or more | +0.13 ns (clk_core, clk_link) | same |
 | Utilization, placed | 45% at the start | 50.5% with macros and taps, 96,255 cells placed, global-placement overflow 0.10 | same |
-| Builders under their pins | each in its column | builders 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on run full-3 |
+| Builders under their pins | each in its column | builders 5 and 6 outside in run full-3; builders 0, 1, 4, 5 and 6 with the builder of commit 22d22de (all listed in signoff/pending) | `scripts/check_floorplan.sh` on global placement |
 | Skew, insertion delay, IR drop, DRC, LVS | see the specification | not run: no clock tree or routing yet | |
 | Coverage | 90% of lines and branches | 100% (882 lines, 372 branches) | signoff `--only design,bench,coverage`, commit ecd1962 |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh`, commit a951c06 |
@@ -51,8 +51,8 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   loop through the enable scan flip-flops, and the queue read enable, which is
   not registered.
 - Neither placer holds the builders in their region guides (runs/regions.rst,
-  runs/placement.rst): global placement leaves builders 5 and 6 outside their
-  columns (listed in signoff/pending), and detailed placement runs without
+  runs/placement.rst): global placement leaves builders 0, 1, 4, 5 and 6 outside
+  their columns with the current RTL (listed in signoff/pending), and detailed placement runs without
   the guides, so `make place` fails its floorplan check.
 - Global placement is not timing-driven, because each timing-driven pass
   repaired for over an hour.
