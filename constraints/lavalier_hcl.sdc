@@ -102,14 +102,13 @@ set_output_delay {*}$outside -min 0.0 $apb_outputs
 
 # test port
 # In shift every register runs on scan_clk, so the tester also drives the
-# region and link ports on it with its own 20 ns budget.
+# region and link ports on it with its own 20 ns budget. The scan inputs and
+# outputs, which the flow stitches, are constrained in lavalier_hcl_scan.sdc.
 if {$mode in {shift capture}} {
   set outside [at_mean_arrival scan_clk]
-  set test_inputs [get_ports {scan_in* scan_en test_mode capture_domain}]
+  set test_inputs [get_ports {scan_en test_mode capture_domain}]
   set_input_delay {*}$outside -max 20.0 $test_inputs
   set_input_delay {*}$outside -min 0.0 $test_inputs
-  set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
-  set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 }
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 20.0 $region_inputs
@@ -127,7 +126,7 @@ if {$mode eq "shift"} {
 # bounded like asynchronous inputs, and take an arrival at the mean clock of
 # their domain so that the timer follows them.
 if {$mode eq "flow"} {
-  set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports {scan_en test_mode scan_in* rst_core_n}]
+  set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports {scan_en test_mode rst_core_n}]
   set_input_delay {*}[at_mean_arrival clk_link] 0.0 [get_ports rst_link_n]
   set_input_delay {*}[at_mean_arrival pclk] 0.0 [get_ports presetn]
   set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
@@ -135,19 +134,9 @@ if {$mode eq "flow"} {
 }
 
 # test inputs into the fast domains
-# capture_domain is static during a test, and scan_in reaches the fast
-# domains only at SCD pins, which take no data while scan_en is 0. Both are
-# bounded like asynchronous inputs: 10 ns of wire and logic, after the
-# tester's 20 ns where the mode gives them an input delay.
-if {$mode in {func flow}} {
-  set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
-  set_false_path -hold -from [get_ports scan_in*]
-}
-if {$mode eq "capture"} {
-  set_max_delay 30.0 -ignore_clock_latency -from [get_ports {scan_in* capture_domain}]
-  set_false_path -hold -from [get_ports {scan_in* capture_domain}]
-}
-if {$mode eq "shift"} {
+# capture_domain is static during a test. It is bounded like an asynchronous
+# input: 10 ns of wire and logic, after the tester's 20 ns.
+if {$mode in {shift capture}} {
   set_max_delay 30.0 -ignore_clock_latency -from [get_ports capture_domain]
   set_false_path -hold -from [get_ports capture_domain]
 }

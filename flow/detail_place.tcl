@@ -1,5 +1,5 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
-load_stage 3_1_global_place
+load_stage 3_2_scan_stitch
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -22,5 +22,5 @@ check_placement -verbose
 attach_guides $guides
 
 estimate_parasitics -placement
-report_stage 3_2_detail_place
-save_stage 3_2_detail_place
+report_stage 3_3_detail_place
+save_stage 3_3_detail_place

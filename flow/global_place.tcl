@@ -17,14 +17,6 @@ if {!$::env(FLOW_TIMING_DRIVEN)} {
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven {*}$timing_driven
 attach_guides $guides
 
-# one tie cell beside each constant pin
-repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/LO]
-repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
-
-# port buffers and electrical repair
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
-repair_design -slew_margin 10 -cap_margin 10
-
 report_stage 3_1_global_place
 save_stage 3_1_global_place

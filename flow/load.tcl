@@ -50,6 +50,7 @@ proc read_constraints {} {
   global flow_root
   utl::teeStringBegin
   read_sdc $flow_root/constraints/lavalier_hcl.sdc
+  read_sdc $flow_root/constraints/lavalier_hcl_scan.sdc
   set messages [utl::teeStringEnd]
   if {[regexp -line {^.*not found.*$} $messages line]} {
     error "constraints: $line"

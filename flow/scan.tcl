@@ -84,7 +84,7 @@ proc fanout_tree {name chunk master_name} {
     for {set first 0} {$first < [llength $loads]} {incr first $chunk} {
       set label ${base}_fanout_${level}_[incr count]
       set buffer [odb::dbInst_create $block $master $label]
-      set branch [odb::dbNet_create $block $label]
+      set branch [odb::dbNet_create $block ${label}_net]
       foreach iterm [lrange $loads $first [expr {$first + $chunk - 1}]] {
         $iterm disconnect
         $iterm connect $branch

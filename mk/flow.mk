@@ -15,12 +15,18 @@ stamp_of = $(FLOW_BUILD)/stamps/$(1)-$(shell printf '%s' '$(2)' | sha256sum | cu
 
 synth_hash := $(call hash_of,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk) $(FLOW_VERILOG)
 synth_stamp := $(call stamp_of,synth,$(synth_hash))
-floorplan_hash := $(call hash_of,$(addprefix $(FLOW_ROOT)/flow/,load.tcl rc.tcl floorplan.tcl) $(FLOW_ROOT)/constraints/lavalier_hcl.sdc) $(FLOW_MODE) $(synth_stamp)
+floorplan_hash := $(call hash_of,$(addprefix $(FLOW_ROOT)/flow/,load.tcl rc.tcl floorplan.tcl) $(FLOW_ROOT)/constraints/lavalier_hcl.sdc $(FLOW_ROOT)/constraints/lavalier_hcl_scan.sdc) $(FLOW_MODE) $(synth_stamp)
 floorplan_stamp := $(call stamp_of,floorplan,$(floorplan_hash))
 pdn_stamp := $(call stamp_of,pdn,$(call hash_of,$(FLOW_ROOT)/flow/pdn.tcl) $(floorplan_stamp))
 scan_stamp := $(call stamp_of,scan,$(call hash_of,$(FLOW_ROOT)/flow/scan.tcl) $(pdn_stamp))
 global_place_stamp := $(call stamp_of,global_place,$(call hash_of,$(FLOW_ROOT)/flow/global_place.tcl) $(FLOW_TIMING_DRIVEN) $(scan_stamp))
-detail_place_stamp := $(call stamp_of,detail_place,$(call hash_of,$(FLOW_ROOT)/flow/detail_place.tcl) $(global_place_stamp))
+scan_stitch_stamp := $(call stamp_of,scan_stitch,$(call hash_of,$(FLOW_ROOT)/flow/scan_stitch.tcl) $(global_place_stamp))
+detail_place_stamp := $(call stamp_of,detail_place,$(call hash_of,$(FLOW_ROOT)/flow/detail_place.tcl) $(scan_stitch_stamp))
+cts_stamp := $(call stamp_of,cts,$(call hash_of,$(FLOW_ROOT)/flow/cts.tcl) $(detail_place_stamp))
+global_route_stamp := $(call stamp_of,global_route,$(call hash_of,$(FLOW_ROOT)/flow/global_route.tcl) $(cts_stamp))
+detail_route_stamp := $(call stamp_of,detail_route,$(call hash_of,$(FLOW_ROOT)/flow/detail_route.tcl) $(global_route_stamp))
+eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl) $(detail_route_stamp))
+final_stamp := $(call stamp_of,final,$(call hash_of,$(FLOW_ROOT)/flow/final.tcl) $(eco_stamp))
 
 FLOW_ENV = FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) HCL_MODE=$(FLOW_MODE) \
   FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN)
@@ -35,12 +41,15 @@ define run_stage
 	touch $@
 endef
 
-.PHONY: synth floorplan place flow-ci check-floorplan
+.PHONY: synth floorplan place cts route final flow-ci check-floorplan
 
 synth: $(synth_stamp)
 floorplan: $(scan_stamp)
 place: $(detail_place_stamp)
-	$(FLOW_ENV) $(FLOW_ROOT)/scripts/check_floorplan.sh $(FLOW_BUILD)/db/3_2_detail_place.odb legal
+	$(FLOW_ENV) $(FLOW_ROOT)/scripts/check_floorplan.sh $(FLOW_BUILD)/db/3_3_detail_place.odb legal
+cts: $(cts_stamp)
+route: $(detail_route_stamp)
+final: $(final_stamp)
 flow-ci: check-floorplan
 check-floorplan: $(global_place_stamp)
 	$(FLOW_ENV) $(FLOW_ROOT)/scripts/check_floorplan.sh $(FLOW_BUILD)/db/3_1_global_place.odb
@@ -78,5 +87,37 @@ $(scan_stamp): $(pdn_stamp)
 $(global_place_stamp): $(scan_stamp)
 	$(call run_stage,global_place,global_place.tcl)
 
-$(detail_place_stamp): $(global_place_stamp)
+$(scan_stitch_stamp): $(global_place_stamp)
+	$(call run_stage,scan_stitch,scan_stitch.tcl)
+
+$(detail_place_stamp): $(scan_stitch_stamp)
 	$(call run_stage,detail_place,detail_place.tcl)
+
+$(cts_stamp): $(detail_place_stamp)
+	$(call run_stage,cts,cts.tcl)
+
+$(global_route_stamp): $(cts_stamp)
+	$(call run_stage,global_route,global_route.tcl)
+
+$(detail_route_stamp): $(global_route_stamp)
+	$(call run_stage,detail_route,detail_route.tcl)
+
+$(eco_stamp): $(detail_route_stamp)
+	$(call run_stage,eco,eco.tcl)
+
+# The layout is streamed from the final DEF with the kit's cell and sram
+# layouts. The tech file is made beside the DEF, because KLayout finds the
+# LEFs that it names relative to the DEF's folder.
+$(final_stamp): $(eco_stamp)
+	$(call run_stage,final,final.tcl)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(FLOW_BUILD)/klayout.lyt \
+	  --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(name).lef) \
+	  --reference-dir $(FLOW_BUILD)
+	cd $(FLOW_BUILD) && klayout -zz -rd design_name=lavalier_hcl -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)" \
+	  -rd seal_file="" -rd out_file=$(FLOW_BUILD)/6_final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/stream.log 2>&1 || { tail $(FLOW_BUILD)/logs/stream.log; exit 1; }
+	grep -i "error" $(FLOW_BUILD)/logs/stream.log && exit 1 || true
+	touch $@

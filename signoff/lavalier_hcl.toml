@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/db/3_2_detail_place.odb"
+odb = "build/flow/db/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -13,15 +14,15 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lavalier_hcl.sdc"]
+sdc = ["constraints/lavalier_hcl.sdc", "constraints/lavalier_hcl_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lavalier_hcl.sdc"]
+sdc = ["constraints/lavalier_hcl.sdc", "constraints/lavalier_hcl_scan.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/lavalier_hcl.sdc"]
+sdc = ["constraints/lavalier_hcl.sdc", "constraints/lavalier_hcl_scan.sdc"]
 
 # in shift every register runs on scan_clk, and the tester drives the region
 # and link ports with its own budget
@@ -41,3 +42,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become their scan twins after the floorplan, and the chains are stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.control_request", "u_apb.snapshot_request", "u_apb.u_core_control.acknowledge", "u_apb.u_core_control.wanted",
+        "u_apb.u_core_counters.snapshot_acknowledge", "u_apb.u_core_counters.split_seen", "u_apb.u_link_counters.snapshot_acknowledge",
+        "u_frame_control.running", "u_framer.read_pointer_gray", "u_packer.write_pointer_gray"]
+reason = "request and acknowledge levels of the control and snapshot handshakes, status bits and the output buffer's Gray pointers, each through an hcl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.control_mask", "u_apb.control_tag", "u_apb.control_enable"]
+to = ["u_apb.u_core_control.region_mask", "u_apb.u_core_control.frame_tag", "u_apb.u_core_control.enable"]
+reason = "control values held in the APB domain while the synchronized request lets the core domain take them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_core_counters.g_region[*].u_clusters.snapshot_value", "u_apb.u_core_counters.g_region[*].u_discards.snapshot_value",
+        "u_apb.u_core_counters.g_region[*].u_hits.snapshot_value", "u_apb.u_core_counters.g_region[*].u_splits.snapshot_value",
+        "u_apb.u_core_counters.g_region[*].u_stalls.snapshot_value", "u_apb.u_link_counters.u_frames.snapshot_value",
+        "u_apb.u_link_counters.u_joins.snapshot_value", "u_apb.u_link_counters.u_records.snapshot_value"]
+to = ["u_apb.prdata"]
+reason = "counter snapshots held in the fast domains while the synchronized acknowledge lets the APB domain read them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_link_n", "presetn"]
+to = ["u_core_reset.stage1", "u_link_reset.stage1", "u_apb_reset.stage1"]
+reason = "reset pins, asserted and released through hcl_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage2", "u_link_reset.stage2"]
+reason = "the other fast domain's reset, taken as a notice through the receiving domain's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_link_n", "presetn"]
+reason = "in test mode hcl_reset_sync passes the reset pin straight to the domain's reset pins, and the tester holds it for the whole pattern"
+
+[[crossing]]
+scheme = "static"
+modes = ["capture"]
+from = ["capture_domain"]
+reason = "selects the domain of a capture pattern and is held for the whole test"

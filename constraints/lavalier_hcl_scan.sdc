@@ -1,0 +1,44 @@
+# Constraints of the scan ports that the flow stitches: scan_in[7:0] and
+# scan_out[7:0]. Read after lavalier_hcl.sdc, in the same mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(HCL_MODE)]} {
+  set mode $::env(HCL_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func shift capture flow}} {
+  error "unknown mode $mode"
+}
+source /opt/signoff/sdc.tcl
+
+# In shift the tester drives scan_in and reads scan_out on scan_clk with its
+# own 20 ns budget.
+if {$mode eq "shift"} {
+  set outside [at_mean_arrival scan_clk]
+  set_input_delay {*}$outside -max 20.0 [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+}
+
+# Outside shift, scan_in reaches the fast domains only at SCD pins, which take
+# no data while scan_en is 0, and scan_out is not read. scan_in is bounded
+# like an asynchronous input: 10 ns of wire and logic, after the tester's
+# 20 ns where the mode gives it an input delay.
+if {$mode eq "capture"} {
+  set outside [at_mean_arrival scan_clk]
+  set_input_delay {*}$outside -max 20.0 [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+  set_max_delay 30.0 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+}
+if {$mode in {func flow}} {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+}
+if {$mode eq "flow"} {
+  set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports scan_in*]
+}

@@ -1,0 +1,34 @@
+source $::env(FLOW_ROOT)/flow/load.tcl
+set ::clock_tree_built 1
+load_stage 5_2_detail_route
+
+# extracted parasitics at both corners
+proc extract {name} {
+  global flow_build
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  write_spef $flow_build/$name.spef
+  read_spef -corner ss $flow_build/$name.spef
+  read_spef -corner ff $flow_build/$name.spef
+}
+extract 6_0_eco
+report_stage 6_0_eco
+
+# a round of repair only where the routed design misses setup or hold
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts "eco: worst setup [sta::time_sta_ui $setup] ns, worst hold [sta::time_sta_ui $hold] ns"
+if {$setup < 0.0 || $hold < 0.0} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+  repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $flow_build/reports/eco_drc.rpt -verbose 1
+  check_antennas -report_file $flow_build/reports/eco_antenna.rpt
+  extract 6_1_eco
+}
+
+report_stage 6_1_eco
+save_stage 6_1_eco
