@@ -123,14 +123,19 @@ if {$mode eq "shift"} {
 # The flow times the functional clocks with scan_en and test_mode free, so that
 # the paths from Q to SCD get setup and hold repair and the nets of the mode
 # pins get buffered. The mode pins, the scan inputs and the reset pins are
-# bounded like asynchronous inputs, and take an arrival at the mean clock of
-# their domain so that the timer follows them.
+# bounded like asynchronous inputs. Each takes the edge of its domain's clock
+# at the pin, because its bound ignores the clock latency at the far end.
 if {$mode eq "flow"} {
-  set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports {scan_en test_mode rst_core_n}]
-  set_input_delay {*}[at_mean_arrival clk_link] 0.0 [get_ports rst_link_n]
-  set_input_delay {*}[at_mean_arrival pclk] 0.0 [get_ports presetn]
+  set_input_delay -clock clk_core 0.0 [get_ports {scan_en test_mode rst_core_n}]
+  set_input_delay -clock clk_link 0.0 [get_ports rst_link_n]
+  set_input_delay -clock pclk 0.0 [get_ports presetn]
   set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+  # Through the root muxes' selects the mode pins would reach every clock
+  # pin as data once the trees are built.
+  set_false_path -from [get_ports {scan_en test_mode}] \
+    -through [get_pins {u_occ_core.u_mux.u_mux/S u_occ_link.u_mux.u_mux/S u_pclk_mux.u_mux/S}]
 }
 
 # test inputs into the fast domains

@@ -40,5 +40,5 @@ if {$mode in {func flow}} {
   set_false_path -hold -from [get_ports scan_in*]
 }
 if {$mode eq "flow"} {
-  set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports scan_in*]
+  set_input_delay -clock clk_core 0.0 [get_ports scan_in*]
 }

@@ -263,3 +263,48 @@ Tester rules
   ``scan_en`` until 8 cycles of the slower functional clock later.
 - In test mode the reset pins drive the domain resets directly, so they change
   only while ``scan_clk`` is low and no capture is in progress.
+
+Clock trees
+===========
+
+The insertion delay from the block pin through the controller to every
+register is held to 3.5 ns for clk_core and 3.0 ns for clk_link at
+ss_100C_1v60, and the skew to 0.6 ns and 0.5 ns in func and capture modes. A
+tree built by the tool alone from the top centre needs 4.1 to 4.6 ns for
+clk_core, so its upper levels are built by ``flow/cts.tcl`` before the tool
+builds the rest.
+
+- Each root mux (``u_occ_core``, ``u_occ_link`` and ``u_pclk_mux``) is sized
+  up to ``mux2_8`` in the flow and drives its trunk or the first buffer of its
+  tree directly.
+- The clk_core mux drives a vertical trunk from the top centre down to the
+  mean height of the clk_core sinks. Two ``clkbuf_16`` there drive a
+  horizontal spine to the left and one to the right, and each spine feeds
+  four tap buffers (``clk_core_tap_0`` to ``clk_core_tap_7``), one in the
+  middle of each builder column. The trunk and spine are routed on met3 and
+  met4 at twice the width and spacing.
+- Every clk_core sink is moved to the tap of its column, and the tool builds a
+  tree below each tap, and below the clk_link and APB muxes. The first buffer
+  that the tool puts under each tap is removed, so the tap drives the next
+  level itself.
+- The SRAM clock pins are left out while the trees are built and are then
+  connected to the nearest leaf buffer of their own tree, so they are clocked
+  at the depth of the flip-flops.
+
+.. list-table:: Stage budget of clk_core at ss_100C_1v60
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ns)
+   * - Pin, input wire and ``sdlclkp_4``
+     - 0.45
+   * - ``mux2_8`` and vertical trunk
+     - 0.40
+   * - Spine buffer and spine
+     - 0.65
+   * - Tap buffer
+     - 0.45
+   * - Two tree levels and the leaf buffer
+     - 1.35
+   * - Total
+     - 3.30

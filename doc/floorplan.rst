@@ -234,6 +234,22 @@ queue, and on ``scan_in[7]`` for the rest. The enable, the scan inputs and the
 three domain resets are split into trees of 24 loads a buffer, in the order of
 the instance names, so each buffer serves the flip-flops of one unit.
 
+After global placement ``flow/scan_stitch.tcl`` removes the scan input trees
+and stitches eight chains by location. The flip-flops of each clock tree (the
+nets driven by the three root muxes) are walked in horizontal stripes of
+20 um, left to right in one stripe and back in the next. The clk_core
+flip-flops come first, then clk_link, then the APB domain, so the clock
+changes only twice in the whole order. The order is cut into eight chains
+whose lengths differ by at most one flip-flop, and chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. Where a chain changes clock, a
+``sky130_fd_sc_hd__dlxtn_1`` lockup latch is placed between the two
+flip-flops, with ``GATE_N`` on the launching clock, so the bit is held
+through the launching clock's low phase. A chain whose last flip-flop would
+be the first stage of a synchronizer ends on the flip-flop before it
+instead. The port buffers that held ``scan_out`` low in the RTL then drive
+the chains' last bits. ``build/flow/reports/scan_chains.tsv`` lists every
+chain in order.
+
 Budgets
 =======
 

@@ -1,6 +1,10 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
 load_stage 3_3_detail_place
 
+# the region guides served placement only, and the detailed placer cannot
+# hold the builders that global placement left outside them (DPL-0017)
+detach_guides
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,10 +14,14 @@ set core_width [expr {[$core xMax] - [$core xMin]}]
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 
+# Each root mux becomes a mux2_8, which drives the trunk or the first buffer of
+# its tree without a buffer stage of its own. Its output net is the root.
 proc root_net {prefix} {
-  global block
+  global block db
   foreach inst [$block getInsts] {
     if {[string match "${prefix}*" [plain_name $inst]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__mux2_2"} {
+      $inst setPlacementStatus PLACED
+      $inst swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
       return [[$inst findITerm X] getNet]
     }
   }
@@ -45,10 +53,10 @@ proc detach_macro_pins {net} {
 }
 
 # clk_core trunk
-# The controller's mux drives one buffer at the top centre, which drives a
-# vertical trunk to the middle of the sinks. Two buffers there drive a
-# horizontal spine each, with one tap in the middle of every builder column.
-# The trunk is routed on met3 and met4 at twice the width and spacing.
+# The controller's mux drives a vertical trunk from the top centre to the
+# middle of the sinks. Two buffers there drive a horizontal spine each, with
+# one tap in the middle of every builder column. The trunk is routed on met3
+# and met4 at twice the width and spacing.
 set core_root [root_net u_occ_core.]
 set macro_pins [detach_macro_pins $core_root]
 set sinks {}
@@ -60,10 +68,8 @@ foreach iterm [$core_root getITerms] {
   incr heights $y
 }
 set spine_y [expr {$heights / [llength $sinks]}]
-set top_y [expr {[$core yMax] - 20 * $dbu}]
-set vertical [trunk_buffer clk_core_trunk_root $centre $top_y $core_root]
-set left [trunk_buffer clk_core_trunk_left [expr {$centre - 10 * $dbu}] $spine_y $vertical]
-set right [trunk_buffer clk_core_trunk_right [expr {$centre + 5 * $dbu}] $spine_y $vertical]
+set left [trunk_buffer clk_core_trunk_left [expr {$centre - 10 * $dbu}] $spine_y $core_root]
+set right [trunk_buffer clk_core_trunk_right [expr {$centre + 5 * $dbu}] $spine_y $core_root]
 set column_width [expr {$core_width / 8}]
 set taps {}
 for {set k 0} {$k < 8} {incr k} {
@@ -79,20 +85,20 @@ foreach sink $sinks {
 puts "cts: [llength $sinks] clk_core sinks on 8 taps, spine at [expr {$spine_y / $dbu}] um"
 
 create_ndr -name clock_trunk -spacing {met3 *2 met4 *2} -width {met3 *2 met4 *2}
-foreach net [list $core_root $vertical $left $right] {
+foreach net [list $core_root $left $right] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # link and apb roots
 set link_root [root_net u_occ_link.]
-set apb_root [root_net u_pclk_mux.]
 lappend macro_pins {*}[detach_macro_pins $link_root]
+set apb_root [root_net u_pclk_mux.]
 
 # legal places for the trunk, which then stays
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clk_core_t* [$inst getName]]} {
+  if {[string match clk_core_t* [$inst getName]] || [regexp {^u_(occ_core|occ_link|pclk_mux)\.} [plain_name $inst]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -102,6 +108,46 @@ set tree_nets [lmap net [concat $taps [list $link_root $apb_root]] {$net getName
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -clk_nets $tree_nets -sink_clustering_enable -balance_levels -apply_ndr none
+
+# The tree builder starts each tree with one buffer near its root and splits
+# it in two at the next level. A tap drives the loads of its single buffer
+# itself, and the clk_link mux those of the first two levels, which saves a
+# stage of 0.4 to 0.5 ns at the slow corner each time.
+proc collapse {net limit} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] > $limit} {
+      return
+    }
+    foreach iterm $loads {
+      if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+        return
+      }
+    }
+    foreach iterm $loads {
+      set buffer [$iterm getInst]
+      set output [[$buffer findITerm X] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      puts "cts: [$buffer getName] taken out under [$net getName]"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+}
+foreach net $taps {
+  collapse $net 1
+}
+collapse $link_root 2
 
 # each sram clock pin joins the nearest leaf buffer of its own tree
 proc leaf_nets {root} {
@@ -161,6 +207,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_0_cts_tree
+save_stage 4_0_cts_tree
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 50 -skip_last_gasp

@@ -56,7 +56,7 @@ foreach entry [lsort -integer -decreasing -index 1 $sizes] {
 
 # a chain must not end on a synchronizer's first stage
 proc first_stage {inst} {
-  return [regexp {sync\.stage1} [$inst getName]]
+  return [regexp {(sync|reset)\.stage1} [$inst getName]]
 }
 
 # eight chains of equal length

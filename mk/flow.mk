@@ -24,7 +24,7 @@ scan_stitch_stamp := $(call stamp_of,scan_stitch,$(call hash_of,$(FLOW_ROOT)/flo
 detail_place_stamp := $(call stamp_of,detail_place,$(call hash_of,$(FLOW_ROOT)/flow/detail_place.tcl) $(scan_stitch_stamp))
 cts_stamp := $(call stamp_of,cts,$(call hash_of,$(FLOW_ROOT)/flow/cts.tcl) $(detail_place_stamp))
 global_route_stamp := $(call stamp_of,global_route,$(call hash_of,$(FLOW_ROOT)/flow/global_route.tcl) $(cts_stamp))
-detail_route_stamp := $(call stamp_of,detail_route,$(call hash_of,$(FLOW_ROOT)/flow/detail_route.tcl) $(global_route_stamp))
+detail_route_stamp := $(call stamp_of,detail_route,$(call hash_of,$(FLOW_ROOT)/flow/detail_route.tcl $(FLOW_ROOT)/flow/chain_end.tcl) $(global_route_stamp))
 eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl) $(detail_route_stamp))
 final_stamp := $(call stamp_of,final,$(call hash_of,$(FLOW_ROOT)/flow/final.tcl) $(eco_stamp))
 
