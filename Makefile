@@ -11,7 +11,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 early: check-floorplan
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/db/3_1_global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -42,7 +42,8 @@ own-checks:
 	scripts/utilization.sh $(FLOW_BUILD)/db/6_final.odb > $(OWN_OUT)/utilization.txt 2>&1 || status=1; \
 	scripts/clock_tree.sh $(FLOW_BUILD)/db/6_final.odb $(SIGNOFF_OUT)/parasitics $(OWN_OUT)/clock_tree > $(OWN_OUT)/clock_tree.txt 2>&1 || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.v $(OWN_OUT)/scan_shift > $(OWN_OUT)/scan_shift.txt 2>&1 || status=1; \
-	scripts/pulse_test.sh $(FLOW_BUILD)/6_final.v $(OWN_OUT)/sdf $(OWN_OUT)/pulse_test > $(OWN_OUT)/pulse_test.txt 2>&1 || status=1; \
+	{ scripts/pulse_sdf.sh $(FLOW_BUILD)/db/6_final.odb $(SIGNOFF_OUT)/parasitics $(OWN_OUT)/sdf && \
+	  scripts/pulse_test.sh $(FLOW_BUILD)/6_final.v $(OWN_OUT)/sdf $(OWN_OUT)/pulse_test; } > $(OWN_OUT)/pulse_test.txt 2>&1 || status=1; \
 	tail -n 1 $(OWN_OUT)/*.txt; \
 	exit $$status
 
