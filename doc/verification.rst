@@ -242,6 +242,57 @@ Runs
 The workload is the run whose activity gives power. Every run also applies
 the checks of the link reader and the frame check.
 
+Layout checks
+=============
+
+Four scripts of the project measure what the sign-off command does not, and
+``make own-checks`` runs them after ``signoff run`` on the final database and
+netlist. Each fails when a file, tool, annotation or clock sink is missing,
+and each was seen to fail on a damaged copy of a database or netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+   * - ``scripts/scan_chains.sh``
+     - Traces the chains in the database from each ``scan_out`` port back
+       through buffers and inverters to its ``scan_in`` port. There must be
+       eight chains, the longest within 10% of the shortest, every scan
+       flip-flop on exactly one chain, a ``dlxtn`` lockup latch opened by the
+       launching tree wherever the clock tree changes, no chain ending on a
+       synchronizer's first stage, and the controllers' flip-flops on none.
+   * - ``scripts/clock_tree.sh``
+     - One OpenROAD session per corner and mode on the final database with the
+       sign-off parasitics. Insertion delay and skew of clk_core and clk_link
+       in func and capture (the late latency with the 5% derate), and the
+       slew at every pin of the clock trees against the constraints' limit.
+       Limits: insertion at ss_100C_1v60 3.5 ns (clk_core) and 3.0 ns
+       (clk_link), skew at every corner 0.6 ns and 0.5 ns.
+   * - ``scripts/utilization.sh``
+     - Areas of cells, taps and macros, utilization, and the outline that
+       45% utilization gives in a 2.5 to 1 strip.
+   * - ``scripts/scan_shift_sim.sh``
+     - Traces the chains in the final netlist, then simulates in Icarus, at
+       unit delay with the kit's models, the cells that can reach a chain in
+       shift mode. A 0011 flush and a pseudo-random sequence longer than the
+       longest chain are shifted into all chains, and each ``scan_out[k]``
+       must repeat ``scan_in[k]`` delayed by exactly the traced length, with
+       no X.
+   * - ``scripts/pulse_sdf.sh``, ``scripts/pulse_test.sh``
+     - SDF in capture mode from the sign-off parasitics at ss_100C_1v60 and
+       ff_n40C_1v95, then 20 falls of ``scan_en`` at 10 phases for each
+       domain. Every trigger must give exactly two pulses at the selected
+       controller's mux output, gate output and three flip-flop clock pins,
+       and none at the other controller, each within 0.05 ns of the
+       free-running width at that pin, and no runt pulse or gap. The result,
+       ``pulse_test.txt``, is part of the hand-off.
+
+The scan shift simulation keeps the data pins of the scan flip-flops at X and
+runs no timing checks. The pulse test simulates only the fan-in of the probed
+pins, with the delays of the whole block from its SDF, because Icarus did not
+finish annotating the whole netlist in 30 minutes.
+
 Not covered
 ===========
 

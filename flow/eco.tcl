@@ -17,13 +17,40 @@ report_stage 6_0_eco
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts "eco: worst setup [sta::time_sta_ui $setup] ns, worst hold [sta::time_sta_ui $hold] ns"
+# the pins and places of every signal net, to find what the repair touched
+proc net_signatures {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
 if {$setup < 0.0 || $hold < 0.0} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set before [net_signatures]
   global_route -start_incremental
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp
   detailed_placement
-  global_route -end_incremental
+  set block [ord::get_db_block]
+  set rerouted 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental -allow_congestion
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $flow_build/reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $flow_build/reports/eco_antenna.rpt

@@ -1,0 +1,60 @@
+=======================
+Global routing of full-4
+=======================
+
+The first global route of run full-4 (commit cab2fa5) used layer adjustments
+of 0.45, 0.35, 0.15 and 0.15 on met1 to met4 and up to 50 rounds against
+overflow. After 49 rounds, about 40 minutes, the router gave up the trunk's
+non-default rule and started again::
+
+    [INFO GRT-0102] Start extra iteration 49/50
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_core_trunk_right_out
+    [INFO GRT-0102] Start extra iteration 1/50
+
+The run was stopped there. A probe on the same database, with two rounds
+and ``-allow_congestion``, wrote the congestion report in 70 seconds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            630852        293958           46.60%             4 /  1 / 2593
+    met2            714173        343392           48.08%             1 /  4 / 1664
+    met3            678868        284782           41.95%             5 /  1 / 1153
+    met4            442178        116347           26.31%             1 /  3 / 273
+    Total          2466071       1038479           42.11%            11 /  9 / 5683
+
+Of the 5,683 overflows, 3,439 lie in cells of zero capacity, at the pins of
+the queue SRAMs and the output buffer, and the rest in the channels beside
+the SRAMs between x = 1,200 and 1,600 um, 2,200 and 2,600 um and 3,000 and
+3,800 um, at heights of 600 to 1,200 um. The usage of 42% leaves room on every
+layer, so the overflow is local and no further round removes it.
+
+The stage now stops after 10 rounds with ``-allow_congestion`` and takes
+0.10 on met3 and met4, and the detailed router resolves the rest through the
+pins' own access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Adjustments met1 to met4
+     - Rounds
+     - Overflow
+     - Time
+   * - full-4, first
+     - 0.45, 0.35, 0.15, 0.15
+     - 50, then 50 again
+     - not reported, stopped by hand
+     - over 40 min
+   * - probe
+     - 0.45, 0.35, 0.15, 0.15
+     - 2
+     - 5,683
+     - 1 min 10 s
+   * - full-4
+     - 0.45, 0.35, 0.10, 0.10
+     - 10, three times
+     - 229 (met1 18, met2 113, met3 66, met4 32)
+     - 9 min 13 s
+
+In the last run the router again gave up the non-default rule of both spine
+nets (GRT-0273), so the spines are routed at the default width, and only the
+vertical trunk from the clk_core mux keeps twice the width and spacing.
