@@ -331,3 +331,34 @@ of those records are link or end-of-frame records.
 The latency from the cycle in which a cluster's record closes in a builder to
 the write of its second buffer word is at most 7 core cycles when no other
 record competes for the builder's output or the packer.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d52c141. Any later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and that reason is given
+with the change. The outline follows from the frozen RTL with 45% of the core
+taken by cells and macros, in a strip 2.5 times as wide as tall. The figures
+come from the floorplan stage of run full-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells at synthesis
+     - 80,941, with the 8 SRAMs
+   * - Standard-cell area with the scan flip-flops
+     - 1,005,583 um2
+   * - Macro area (seven ``sky130_sram_1kbyte_1rw1r_32x256_8``, one
+       ``sky130_sram_2kbyte_1rw1r_32x512_8``)
+     - 1,619,526 um2
+   * - Core at 45%
+     - 3,821.68 x 1,528.64 um (5,841,973 um2, 562 rows)
+   * - Die
+     - 3,841.92 x 1,550.40 um, with 10.12 um left and right and 10.88 um at
+       the top and bottom
+
+The core is rounded up to whole rows and sites. After the scan stage, whose
+fan-out trees add 12,064 um2, and with the taps, cells and macros take 46.3%
+of the core.

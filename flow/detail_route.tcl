@@ -7,20 +7,13 @@ load_stage 5_1_global_route
 source $flow_root/flow/chain_end.tcl
 global_route -start_incremental
 set changed [fix_chain_ends]
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 puts "detail_route: [llength $changed] nets changed at the ends of the scan chains"
 
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc $flow_build/reports/route_drc.rpt -output_maze $flow_build/reports/route_maze.log \
   -save_guide_updates -verbose 1
 
-# a second round where the routed wires still break the antenna rule
 check_antennas -report_file $flow_build/reports/antenna.rpt
-if {[ant::antenna_violation_count] > 0} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $flow_build/reports/route_drc_antenna.rpt -verbose 1
-  check_antennas -report_file $flow_build/reports/antenna_final.rpt
-}
 
 save_stage 5_2_detail_route

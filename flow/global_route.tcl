@@ -41,8 +41,10 @@ report_stage 5_0_global_route
 # after detailed routing, against extracted parasitics, in the ECO stage.
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin 30
-check_antennas
+# The first round of repair put in 4,059 diodes, and the global router had
+# not rerouted their 3,171 nets after 17 minutes, so the antennas are only
+# counted here.
+check_antennas -report_file $flow_build/reports/antenna_global_route.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_global_route

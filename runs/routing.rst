@@ -58,3 +58,25 @@ pins' own access.
 In the last run the router again gave up the non-default rule of both spine
 nets (GRT-0273), so the spines are routed at the default width, and only the
 vertical trunk from the clk_core mux keeps twice the width and spacing.
+
+Repair and antennas after global routing
+========================================
+
+Two steps that followed the global route of full-4 did not finish in a
+useful time, and both were stopped by hand:
+
+- ``repair_design`` under incremental global routing showed no progress
+  after 17 minutes (its first line, 100,066 nets remaining, never changed).
+  Repair after the clock tree had taken under four minutes for the whole
+  stage, and the repair after scan stitching 62 minutes, so the routed design
+  is now repaired in the ECO stage against extracted parasitics.
+- ``repair_antennas`` inserted 4,059 diodes in its first round and then
+  rerouted their 3,171 nets for 17 minutes without finishing::
+
+      [INFO GRT-0015] Inserted 4059 diodes.
+      [INFO GRT-0009] rerouting 3171 nets.
+
+The global-route and detailed-route stages of full-4 therefore only count
+the antenna violations, and antenna repair stays open. The likely cause of
+both stalls is the incremental router's rounds against the overflow at the
+SRAM pins that no round removes. It was not confirmed.
