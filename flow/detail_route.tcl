@@ -10,8 +10,14 @@ set changed [fix_chain_ends]
 global_route -end_incremental -allow_congestion
 puts "detail_route: [llength $changed] nets changed at the ends of the scan chains"
 
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $flow_build/reports/route_drc.rpt -output_maze $flow_build/reports/route_maze.log \
+# FLOW_DRT_END_ITER caps the router's rounds, for a run that must reach the
+# GDS and sign-off in a given time; the tool's default is 64
+set rounds {}
+if {[info exists ::env(FLOW_DRT_END_ITER)]} {
+  set rounds [list -droute_end_iter $::env(FLOW_DRT_END_ITER)]
+}
+detailed_route {*}$rounds \
+  -output_drc $flow_build/reports/route_drc.rpt \
   -save_guide_updates -verbose 1
 
 check_antennas -report_file $flow_build/reports/antenna.rpt

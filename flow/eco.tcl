@@ -32,7 +32,10 @@ proc net_signatures {} {
   return $found
 }
 
-if {$setup < 0.0 || $hold < 0.0} {
+# FLOW_ECO_REPAIR=0 keeps the routed database as it is, for a run that goes
+# to sign-off first
+set repair [expr {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)}]
+if {$repair && ($setup < 0.0 || $hold < 0.0)} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set before [net_signatures]
   global_route -start_incremental
@@ -51,7 +54,7 @@ if {$setup < 0.0 || $hold < 0.0} {
   }
   puts "eco: $rerouted nets to route again"
   global_route -end_incremental -allow_congestion
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  detailed_route \
     -output_drc $flow_build/reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $flow_build/reports/eco_antenna.rpt
   extract 6_1_eco

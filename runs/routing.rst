@@ -80,3 +80,19 @@ The global-route and detailed-route stages of full-4 therefore only count
 the antenna violations, and antenna repair stays open. The likely cause of
 both stalls is the incremental router's rounds against the overflow at the
 SRAM pins that no round removes. It was not confirmed.
+
+Detailed routing of full-4
+==========================
+
+The first detailed route of full-4 ran at 10 threads. Pin access took
+7 min 31 s and the first round 18 min 7 s::
+
+    Completing 100% with 57889 violations.
+    [INFO DRT-0267] cpu time = 02:48:45, elapsed time = 00:18:07, memory = 7841.07 (MB), peak = 8128.87 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 20% with 69135 violations.
+
+At that rate the router's 64 rounds would not have ended within the
+session, so it was stopped in its second round and started again at
+14 threads with ``FLOW_DRT_END_ITER=4``. That run reaches the GDS and sign-off
+with the violations that four rounds leave, and the full route stays open.
