@@ -269,10 +269,9 @@ Clock trees
 
 The insertion delay from the block pin through the controller to every
 register is held to 3.5 ns for clk_core and 3.0 ns for clk_link at
-ss_100C_1v60, and the skew to 0.6 ns and 0.5 ns in func and capture modes. A
-tree built by the tool alone from the top centre needs 4.1 to 4.6 ns for
-clk_core, so its upper levels are built by ``flow/cts.tcl`` before the tool
-builds the rest.
+ss_100C_1v60, and the skew to 0.6 ns and 0.5 ns in func and capture modes.
+The upper levels of the clk_core tree are built by ``flow/cts.tcl``, and the
+tool builds the rest.
 
 - Each root mux (``u_occ_core``, ``u_occ_link`` and ``u_pclk_mux``) is sized
   up to ``mux2_8`` in the flow and drives its trunk or the first buffer of its
@@ -291,20 +290,34 @@ builds the rest.
   connected to the nearest leaf buffer of their own tree, so they are clocked
   at the depth of the flip-flops.
 
-.. list-table:: Stage budget of clk_core at ss_100C_1v60
+.. list-table:: Stages of a late clk_core path at ss_100C_1v60 in run full-4
+               (wires estimated from the placement, early arrival)
    :header-rows: 1
 
    * - Stage
-     - Budget (ns)
-   * - Pin, input wire and ``sdlclkp_4``
-     - 0.45
+     - Delay (ns)
+     - Arrival (ns)
+   * - Pin and input wire
+     - 0.09
+     - 0.09
+   * - ``sdlclkp_4``
+     - 0.30
+     - 0.39
    * - ``mux2_8`` and vertical trunk
-     - 0.40
+     - 0.49
+     - 0.88
    * - Spine buffer and spine
      - 0.65
+     - 1.54
    * - Tap buffer
-     - 0.45
-   * - Two tree levels and the leaf buffer
-     - 1.35
-   * - Total
-     - 3.30
+     - 0.58
+     - 2.12
+   * - Four levels of the tool's tree, leaf included
+     - 1.73
+     - 3.84
+
+The tree misses the insertion limit. With estimated wires the latest sinks
+see 4.05 ns and the median 3.58 ns, against 3.5 ns, and the spread of about
+1 ns misses the skew limit. The tool's trees below the taps are four or five
+levels deep, and the latest sinks, the core counters of ``u_apb``, lie at the
+left edge far from their tap's centre.

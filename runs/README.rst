@@ -7,8 +7,9 @@ with max RC for setup and at ff_n40C_1v95 with min RC for hold, with ideal
 clocks, 5% derate and the clock uncertainty, and with wires estimated from
 the placement. Every figure rests in part on the typical-only SRAM model and
 is an estimate. Area is the standard-cell area without taps, and utilization
-counts cells, taps and macros over the core. No run has been routed, so there
-is no DRC count yet.
+counts cells, taps and macros over the core. From the clock tree on, clocks
+are propagated through the built trees, and from global routing on, wires
+are estimated from the global routes.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,25 @@ is no DRC count yet.
      - 0.10
      - -
      - 1,271,826 in 96,255 cells, 2,959,085 with macros and taps, 50.5%
+   * - cts-dev-1 to cts-dev-4
+     - Scan-stitched copy of full-3's detailed placement
+     - Clock tree and repair, in a build folder of their own, see
+       :doc:`clock_tree`
+     - -0.12 to -0.23 after repair
+     - +0.61 to +1.37
+     - +0.06 to +0.10
+     - -
+     - -
+     - -
+   * - full-4
+     - RTL of commit d52c141 (frozen), 80,941 cells at synthesis
+     - Global placement (7 min), scan stitching and repair (62 min), detailed
+       placement (3.5 min), clock tree and repair (3.5 min), global routing
+       (9 min, see :doc:`routing`), detailed routing capped at four rounds
+     - -0.141 / -1.31 (22) placed; -0.050 / -0.07 (4) after the tree;
+       -1.228 / -133.7 (268) at global routing
+     - +1.05 placed; +0.94 after the tree; +0.31 at global routing
+     - +0.06 after the tree
+     - 229 at global routing
+     - -
+     - 2,982,059 with macros and taps, 51% after the tree
