@@ -1,9 +1,6 @@
 include = "signoff/lavalier_hcl.limits.toml"
 design = "design.json"
 
-# about 100,000 cells in one flat block
-patience = 3
-
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/db/6_final.odb"
