@@ -104,11 +104,14 @@ are estimated from the global routes.
      - RTL of commit d52c141 (frozen), 80,941 cells at synthesis
      - Global placement (7 min), scan stitching and repair (62 min), detailed
        placement (3.5 min), clock tree and repair (3.5 min), global routing
-       (9 min, see :doc:`routing`), detailed routing capped at four rounds
+       (9 min, see :doc:`routing`), detailed routing capped at rounds 0 to 4
+       (54 min), ECO stage without repair, fill and GDS
      - -0.141 / -1.31 (22) placed; -0.050 / -0.07 (4) after the tree;
-       -1.228 / -133.7 (268) at global routing
-     - +1.05 placed; +0.94 after the tree; +0.31 at global routing
-     - +0.06 after the tree
+       -1.228 / -133.7 (268) at global routing; -0.313 / -3.03 (29)
+       routed and extracted
+     - +1.05 placed; +0.94 after the tree; +0.31 at global routing; +1.05
+       routed
+     - +0.06 after the tree; -0.003 (1 endpoint) routed
      - 229 at global routing
-     - -
+     - 553 router violations
      - 2,982,059 with macros and taps, 51% after the tree

@@ -96,3 +96,51 @@ At that rate the router's 64 rounds would not have ended within the
 session, so it was stopped in its second round and started again at
 14 threads with ``FLOW_DRT_END_ITER=4``. That run reaches the GDS and sign-off
 with the violations that four rounds leave, and the full route stays open.
+
+With the cap, the router ran rounds 0 to 4 in 44 min 34 s at 14 threads
+(the stage took 53 min 39 s with pin access and the antenna count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations
+   * - 0
+     - 57,889
+   * - 1
+     - 30,925
+   * - 2
+     - 28,395
+   * - 3
+     - 4,157
+   * - 4
+     - 553
+
+The last round took 2 min 16 s, so a few more rounds would probably have
+cleared the rest. Of the 553, 289 are met1 shorts and 239 met1 spacing
+errors, nearly all in the builders' band at the top of the die. The routed
+wire is 7.46 m long with 954,187 vias. After routing, 1,034 nets (1,298
+pins) break the antenna rule.
+
+Timing of the routed design, with parasitics extracted by OpenRCX from the
+platform's rules in the ECO stage and no repair after the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup at ss_100C_1v60 (ns)
+     - Hold at ff_n40C_1v95 (ns)
+   * - clk_core
+     - -0.313, TNS -3.03, 29 endpoints
+     - -0.003, 1 endpoint
+   * - clk_link
+     - +1.048
+     - +0.133
+   * - pclk
+     - +20.91
+     - +0.132
+
+The routed setup is 0.9 ns better than the global router's estimate of
+-1.228 ns. ``runs/routed.png`` shows met1 to met4 of the final GDS, drawn by
+``scripts/layout_picture.py``.

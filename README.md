@@ -9,7 +9,7 @@ flat sky130hd block (level `lavalier_hcl`) with eight OpenRAM SRAM macros,
 clocked at 83.3 MHz (`clk_core`), 100 MHz (`clk_link`) and 20 MHz (`pclk`,
 `scan_clk`).
 
-![layout of run full-4](runs/placed.png)
+![routed layout of run full-4, met1 to met4](runs/routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/specification.rst`); ports and registers are in `doc/interface.rst` and the
@@ -19,9 +19,10 @@ review table in `doc/design_review.rst`.
 
 The design is **not signed off**. The RTL is frozen at commit d52c141, with
 its outline in the specification (RTL freeze). Run full-4 took it from
-synthesis through scan stitching, clock trees and global routing; its
-detailed routing is capped at four rounds so that the run reaches the GDS and
-a whole sign-off run, and the open items below list what that leaves.
+synthesis through scan stitching, clock trees and routing to the GDS. Its
+detailed routing was capped at rounds 0 to 4, which left 553 violations, so
+that the run reached the GDS and a whole sign-off run in the session; the
+open items below list what that leaves.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -38,6 +39,10 @@ a whole sign-off run, and the open items below list what that leaves.
 | clk_core setup at ss_100C_1v60 | 0 or more | -0.05 ns after the tree (estimated wires), -1.23 ns at global routing | run full-4 |
 | Hold at ff_n40C_1v95 | 0 or more | +0.06 ns after the tree | run full-4 |
 | Global-route overflow | 0 | 229 | run full-4, runs/routing.rst |
+| Router violations | 0 | 553 (289 met1 shorts, 239 met1 spacing) after 5 capped rounds | run full-4, runs/routing.rst |
+| clk_core setup, routed | 0 or more | -0.313 ns, TNS -3.03 ns, 29 endpoints (OpenRCX, no repair after the tree) | run full-4 ECO stage |
+| Hold, routed | 0 or more | -0.003 ns, 1 endpoint | same |
+| Antenna | no violation | 1,034 nets | run full-4 detailed route |
 | Builders under their pins | each in its column | builders 0, 1, 4, 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on global placement of full-4 |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh`, commit a951c06 |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
