@@ -90,3 +90,14 @@ scheme = "static"
 modes = ["capture"]
 from = ["capture_domain"]
 reason = "selects the domain of a capture pattern and is held for the whole test"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "dlxtn lockup latches where a scan chain changes clock, inserted by the stitch stage"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the writable registers hold at most eight bits (CTRL, REGION_MASK, FRAME_TAG in the interface document), so the upper write data bits are ignored"
