@@ -32,10 +32,12 @@ open items below list what that leaves.
 | Coverage | 90% of lines and branches | 100% (882 lines, 372 branches) | signoff `--only design,bench,coverage`, commit ecd1962 |
 | Cells | about 36,000 | 80,941 at synthesis with the 8 SRAMs | run full-4, RTL d52c141 |
 | Utilization | 45% at the start | 46.3% after scan insertion, 51% after the clock tree | run full-4 |
-| Scan chains | 8, within 10%, lockups at clock changes | 8 chains of 2,070 and 2,071 flip-flops, 2 lockup latches; chain 7 ended on a reset synchronizer's first stage and is mended at detailed routing | `scripts/scan_chains.sh` on the clock-tree database of full-4 |
-| Scan shift | every chain shifts | pass, 8 chains, 0 mismatches | `scripts/scan_shift_sim.sh` on the clock-tree netlist of full-4 |
-| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 20 triggers a domain (SDF from estimated wires) | `scripts/pulse_test.sh` on the clock-tree netlist of full-4 |
-| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 4.05 ns, clk_link 2.88 ns (estimated wires, mean of early and late latency) | run full-4 after the tree, runs/clock_tree.rst |
+| Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071 flip-flops, 2 lockup latches (chain 7 ended on a reset synchronizer's first stage and was mended at detailed routing) | `scripts/scan_chains.sh` on the final database of full-4 |
+| Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-4 |
+| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, high times 5.98 to 6.06 ns (clk_core) and 4.96 to 5.01 ns (clk_link) at the mux | `scripts/pulse_test.sh` on the final netlist of full-4 with SDF from the sign-off parasitics, runs/pulse_test.txt |
+| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 4.568 ns, clk_link 3.126 ns (late, with the 5% derate) | `scripts/clock_tree.sh` on the final database of full-4 with the sign-off parasitics |
+| Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 1.020 ns and 0.588 ns; at tt 0.577 and 0.302; at ff 0.371 and 0.175 | same |
+| Clock-tree slew | 0.75 ns (the constraints' limit) | 7 pins over at ss, worst 0.980 ns; none over at tt and ff | same |
 | clk_core setup at ss_100C_1v60 | 0 or more | -0.05 ns after the tree (estimated wires), -1.23 ns at global routing | run full-4 |
 | Hold at ff_n40C_1v95 | 0 or more | +0.06 ns after the tree | run full-4 |
 | Global-route overflow | 0 | 229 | run full-4, runs/routing.rst |
@@ -54,9 +56,10 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- clk_core misses its insertion delay (4.05 ns against 3.5 ns) and its skew
-  (about 1 ns against 0.6 ns) with estimated wires. The latest sinks are the
-  core counters in `u_apb` at the left edge (runs/clock_tree.rst).
+- The clock trees miss their insertion delay, skew and slew limits at
+  ss_100C_1v60 (rows above, listed in signoff/pending). The tool's trees
+  below the taps are four or five levels deep, and the counters in `u_apb`
+  sit at the left edge far from their roots (runs/clock_tree.rst).
 - Detailed routing is capped at four rounds in run full-4; the first
   uncapped attempt left 57,889 violations after its first round
   (runs/routing.rst). The global router leaves 229 overflows, most beside
