@@ -21,8 +21,9 @@ The design is **not signed off**. The RTL is frozen at commit d52c141, with
 its outline in the specification (RTL freeze). Run full-4 took it from
 synthesis through scan stitching, clock trees and routing to the GDS. Its
 detailed routing was capped at rounds 0 to 4, which left 553 violations, so
-that the run reached the GDS and a whole sign-off run in the session; the
-open items below list what that leaves.
+that the run reached the GDS within the session; the open items below list
+what that leaves. The whole sign-off run on that GDS is in
+runs/signoff.rst where it has finished.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
