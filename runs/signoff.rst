@@ -23,6 +23,32 @@ this record was written; the lines are the command's own.
     PASS  grid         7 of 7 items passed, 896 s
     PASS  placement    4 of 4 items passed, 948 s
     PASS  power        6 of 6 items passed, 1175 s
+    FAIL  electrical   9 of 28 items passed, 2024 s
+            fail slew/func/ss_100C_1v60: 1234 pins over; worst g_boundary[3].u_queue/_527_/A0 2.607 ns (at most 0.75), g_region[6].u_builder/a_column[0]$_DFFE_PP_/SCE 2.561 ns (at most 0.75)
+            fail capacitance/func/ss_100C_1v60: 11 pins over; worst g_boundary[3].u_queue/_387_/X 312.6 fF (at most 187.7), g_boundary[3].u_queue/_525_/X 309 fF (at most 187.7)
+    FAIL  slack        55 of 66 items passed, 2036 s
+            fail setup/func/ss_100C_1v60: -0.56803 ns (at least 0), u_frame_control.running$_DFF_PN0_/Q to u_frame_control.running$_DFF_PN0_/D; 62 of 44922 endpoints miss, by 10.02 ns in all
+            fail hold/shift/ss_100C_1v60: -2.5626 ns (at least 0), u_apb/snapshot_request$_DFFE_PN0P_/Q to u_apb/u_core_counters/u_request_sync.stage1$_DFF_P_/D; 49 of 44918 endpoints miss, by 45.78 ns in all
+            fail output_hold/shift/ss_100C_1v60: -2.0237 ns (at least 0), u_apb/prdata[21]$_DFFE_PN0P_/Q to prdata[21]; 35 of 67 endpoints miss, by 63.67 ns in all
+            fail output_setup/capture/ss_100C_1v60: -13.635 ns (at least 0), g_region[7].u_builder/g_ghost[2].u_ghost.prior_bits[5]$_DFFE_PP_/Q to scan_out[5]; 7 of 67 endpoints miss, by 85.35 ns in all
+            fail setup/capture/ss_100C_1v60: -0.56803 ns (at least 0), u_frame_control.running$_DFF_PN0_/Q to u_frame_control.running$_DFF_PN0_/D; 62 of 44923 endpoints miss, by 10.02 ns in all
+    PASS  corners      15 of 15 items passed, 2047 s
+    FAIL  crossings    10 of 11 items passed, 2138 s
+            fail unlisted/capture: 7 crossings with no [[crossing]] entry: g_boundary[0].u_queue.buffer[0][105] (clk_core) to scan_out[2] (scan_clk), ...
+    FAIL  antenna      0 of 1 items passed, 2322 s
+            fail nets: 1034 nets break an antenna rule: buffer_read_data[10] on met3 at u_framer/read_word[10]$_DFF_P_/D (ratio 685.23, at most 400.00), ...
+
+Hold in shift at tt and ff, and output hold in shift and output setup in
+capture at tt and ff, fail the same way as at ss (the full lists are in the
+command's report). The setup miss is the loop that the placed runs already
+showed (frame control's start decision through the eight ``port_idle``
+inputs), with no timing repair after the clock tree. The shift-mode hold
+misses come from paths between clock domains that shift on one
+``scan_clk``, and the capture-mode ``scan_out`` misses from an output delay
+that the constraints give ``scan_out`` in capture, where the tester does not
+read it. The slew misses sit on the ``scan_en`` fan-out trees, which were
+built at the scan stage and not repaired after routing. Each is listed in
+``signoff/pending``.
 
 The two structure items lacked entries in the configuration: the lockup
 latches of the scan chains and the upper write-data bits, which no register
