@@ -43,9 +43,11 @@ runs/signoff.rst where it has finished.
 | Hold at ff_n40C_1v95 | 0 or more | +0.06 ns after the tree | run full-4 |
 | Global-route overflow | 0 | 229 | run full-4, runs/routing.rst |
 | Router violations | 0 | 553 (289 met1 shorts, 239 met1 spacing) after 5 capped rounds | run full-4, runs/routing.rst |
-| clk_core setup, routed | 0 or more | -0.313 ns, TNS -3.03 ns, 29 endpoints (OpenRCX, no repair after the tree) | run full-4 ECO stage |
-| Hold, routed | 0 or more | -0.003 ns, 1 endpoint | same |
-| Antenna | no violation | 1,034 nets | run full-4 detailed route |
+| Setup at ss_100C_1v60, routed | 0 or more in every mode | func and capture -0.568 ns, 62 endpoints (frame control's start loop), no repair after the tree; capture `scan_out` -13.6 ns | `signoff run` on run full-4, runs/signoff.rst |
+| Hold at ss and ff, routed | 0 or more | func and capture pass; shift -2.56 ns (ss) to -1.03 ns (ff) between clock domains on `scan_clk`, and `prdata` output hold | same |
+| Slew, capacitance | Liberty's and 0.75 ns | 1,234 pins over slew at ss (scan_en fan-out), 11 over capacitance | same |
+| Antenna | no violation | 1,034 nets | same |
+| Equivalence, gate simulation, power, grid, placement, corners | pass | pass | same |
 | Builders under their pins | each in its column | builders 0, 1, 4, 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on global placement of full-4 |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh`, commit a951c06 |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
@@ -70,7 +72,15 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   break the antenna rule at global routing.
 - Repair after global routing stalled and was taken out; the ECO stage
   (`flow/eco.tcl`) repairs against extracted parasitics, and run full-4 ran
-  it without repair (`FLOW_ECO_REPAIR=0`).
+  it without repair (`FLOW_ECO_REPAIR=0`), so setup, slew and capacitance
+  are unrepaired after the tree.
+- The shift and capture constraints need work: paths between clock domains
+  are timed for hold on the one `scan_clk` in shift, `prdata` is held to the
+  mean arrival of all `scan_clk` registers, and `scan_out` has an output
+  delay in capture that no chain can meet (signoff/pending).
+- The frame control start loop (`u_frame_control.running` through the eight
+  `port_idle` inputs across the die) misses setup by 0.568 ns routed; it is
+  the report line that calls for the first change after the RTL freeze.
 - Run full-4 ran its stages from global routing on by hand with the flow's
   own stage scripts, after fixes to them, not from one `make` from a clean
   checkout; its stitch stage ran before the reset synchronizers were kept
