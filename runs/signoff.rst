@@ -38,6 +38,24 @@ this record was written; the lines are the command's own.
     FAIL  antenna      0 of 1 items passed, 2322 s
             fail nets: 1034 nets break an antenna rule: buffer_read_data[10] on met3 at u_framer/read_word[10]$_DFF_P_/D (ratio 685.23, at most 400.00), ...
 
+Later in the same run:
+
+.. code-block:: text
+
+    PASS  parasitics   3 of 3 items passed, 2023 s
+    PASS  ir           2 of 2 items passed, 3070 s
+    PASS  macros       11 of 11 items passed, 3070 s
+    PASS  exceptions   3 of 3 items passed, 3257 s
+    FAIL  clocks       19 of 27 items passed, 3259 s
+            fail tree/func: clk_core, clk_link: drives 5 registers with no tree between
+            fail slew/func/tt_025C_1v80: 505.25 ps (at most 150), u_apb/u_link_counters.u_records.snapshot_value[25]$_DFFE_PN0P_/CLK; 49 of 16575 pins over
+            fail port_skew/shift/ss_100C_1v60/scan_clk: 3.0471 ns (at most 1.5), u_apb/control_tag[3]$_DFFE_PP_/CLK at 2.247, mean 5.294; 64 of 858 port registers over
+    FAIL  constrained  25 of 26 items passed, 3260 s
+            fail output_delay/func: 8 outputs have no set_output_delay: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  sdc          32 of 32 items passed, 3263 s
+    FAIL  lvs          10 of 11 items passed, 3307 s
+            fail shorts: 41 shorts: VDD [_15_/VPB (22.54, 858.16)] with g_region[4].u_builder/net6277 ...
+
 Hold in shift at tt and ff, and output hold in shift and output setup in
 capture at tt and ff, fail the same way as at ss (the full lists are in the
 command's report). The setup miss is the loop that the placed runs already
