@@ -56,6 +56,19 @@ Later in the same run:
     FAIL  lvs          10 of 11 items passed, 3307 s
             fail shorts: 41 shorts: VDD [_15_/VPB (22.54, 858.16)] with g_region[4].u_builder/net6277 ...
 
+.. code-block:: text
+
+    FAIL  routing      4 of 13 items passed, 4506 s
+            fail rules/Metal_Spacing/met1: 236 in .../routing/violations.txt
+            fail rules/Min_Area/met3: 3715 in .../routing/violations.txt: _05_ at 27.038 220.660 um, _05_ at 27.242 669.460 um, apb_reset_n at 28.878 426.020 um and 3712 more
+            fail rules/Short/met1: 272 in .../routing/violations.txt
+            fail shorts: 65 shorts: g_region[1].u_builder/entry_bitmap[196] to scan_en_fanout_1_179_net on met1 at 125.390 1415.570 um, ...
+
+The router's own count after its fifth round was 553. The checker of the
+sign-off command also finds 3,715 met3 minimum-area markers, which the
+router's report did not list; the first ones lie at the left edge, near the
+APB and reset pins. Their cause was not looked into.
+
 Hold in shift at tt and ff, and output hold in shift and output setup in
 capture at tt and ff, fail the same way as at ss (the full lists are in the
 command's report). The setup miss is the loop that the placed runs already
