@@ -64,10 +64,22 @@ Later in the same run:
             fail rules/Short/met1: 272 in .../routing/violations.txt
             fail shorts: 65 shorts: g_region[1].u_builder/entry_bitmap[196] to scan_en_fanout_1_179_net on met1 at 125.390 1415.570 um, ...
 
+.. code-block:: text
+
+    FAIL  drc          3 of 13 items passed, 5957 s
+            fail rule/m1.2: 168 of 'm1.2 : min. m1 spacing : 0.14um' ...
+            fail rule/m3.6: 3715 of 'm3.6 : min. m3 area : 0.240um²' at (3747.72, 783.70) in lavalier_hcl, (2875.36, 1320.22) in lavalier_hcl, ...
+            fail rule/m4.1: 7 of 'm4.1 : min. m4 width : 0.3um' at (723.55, 106.97) in lavalier_hcl, ...
+            fail rule/m4.2: 7 of 'm4.2 : min. m4 spacing : 0.3um' at (3333.81, 106.97) in lavalier_hcl, ...
+            fail rule/npc.2: 2 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (392.92, 322.45) in lavalier_hcl, ...
+            (and ct.2 5, m1.1 8, m1.7 4, m2.2 8, m3.2 2)
+
 The router's own count after its fifth round was 553. The checker of the
 sign-off command also finds 3,715 met3 minimum-area markers, which the
-router's report did not list; the first ones lie at the left edge, near the
-APB and reset pins. Their cause was not looked into.
+router's report did not list, and the KLayout deck finds the same number
+(m3.6) across the die. Their cause was not looked into. The m4 width and
+spacing markers lie in one row at a height of 107 um, along the top edges of
+the lower SRAM row.
 
 Hold in shift at tt and ff, and output hold in shift and output setup in
 capture at tt and ff, fail the same way as at ss (the full lists are in the
