@@ -77,9 +77,8 @@ Later in the same run:
 The router's own count after its fifth round was 553. The checker of the
 sign-off command also finds 3,715 met3 minimum-area markers, which the
 router's report did not list, and the KLayout deck finds the same number
-(m3.6) across the die. Their cause was not looked into. The m4 width and
-spacing markers lie in one row at a height of 107 um, along the top edges of
-the lower SRAM row.
+(m3.6) across the die. The m4 width and spacing markers lie in one row at
+a height of 107 um. The cause of neither group was looked into.
 
 Hold in shift at tt and ff, and output hold in shift and output setup in
 capture at tt and ff, fail the same way as at ss (the full lists are in the
