@@ -113,5 +113,5 @@ are estimated from the global routes.
        routed
      - +0.06 after the tree; -0.003 (1 endpoint) routed
      - 229 at global routing
-     - 553 router violations
+     - 553 router violations; 3,926 KLayout markers at sign-off
      - 2,982,059 with macros and taps, 51% after the tree

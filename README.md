@@ -47,7 +47,8 @@ runs/signoff.rst where it has finished.
 | Hold at ss and ff, routed | 0 or more | func and capture pass; shift -2.56 ns (ss) to -1.03 ns (ff) between clock domains on `scan_clk`, and `prdata` output hold | same |
 | Slew, capacitance | Liberty's and 0.75 ns | 1,234 pins over slew at ss (scan_en fan-out), 11 over capacitance | same |
 | Antenna | no violation | 1,034 nets | same |
-| Equivalence, gate simulation, power, grid, placement, corners | pass | pass | same |
+| DRC (KLayout deck), LVS | no marker, clean | 3,926 markers (3,715 of them m3.6 minimum area); LVS 41 shorts, from the capped route | same |
+| Equivalence, gate simulation, power, IR drop, grid, placement, corners, SDC, exceptions, macros | pass | pass | same |
 | Builders under their pins | each in its column | builders 0, 1, 4, 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on global placement of full-4 |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh`, commit a951c06 |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
