@@ -5,7 +5,7 @@ Sign-off of run full-4
 ``signoff run signoff/lavalier_hcl.toml --record`` on the final database and
 GDS of run full-4 (RTL of commit d52c141, flow of commit fbb62af), in all
 three modes and at the three corners. The checks below had finished when
-this record was written; the lines are the command's own.
+each part of this record was written; the lines are the command's own.
 
 .. code-block:: text
 
@@ -91,6 +91,26 @@ that the constraints give ``scan_out`` in capture, where the tester does not
 read it. The slew misses sit on the ``scan_en`` fan-out trees, which were
 built at the scan stage and not repaired after routing. Each is listed in
 ``signoff/pending``.
+
+The run ended at 08:23, after 6,623 s for its longest check:
+
+.. code-block:: text
+
+    FAIL  rtl          5 of 6 items passed, 6623 s
+            fail registers: 7662 of 16986 registers' next states differ from the RTL: g_region[0].u_builder.a_block_above[1], ... and 7657 more
+            note: 79 registers of the RTL have no partner: g_region[7].u_builder.a_block_above[0], ...
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lavalier_hcl (not signed off): 18 passed; failed: rtl, structure, crossings, routing, antenna, drc, lvs, slack, clocks, electrical, constrained; not applicable: frozen, rebuilt, levels, faults, record
+
+The ``rtl`` miss stands against ``equiv``, which proved the final netlist
+equal to the synthesized one, and ``gatesim``, which ran the whole bench on
+the final netlist. Its cause is not found yet. The power of the workload is
+173.5 mW, nearly six times the plan's 30 mW, and the static IR drop passes
+at that power. ``runs/signoff.csv`` holds the figures that this run
+recorded (written by ``signoff run --record``).
 
 The two structure items lacked entries in the configuration: the lockup
 latches of the scan chains and the upper write-data bits, which no register
