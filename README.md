@@ -22,8 +22,9 @@ its outline in the specification (RTL freeze). Run full-4 took it from
 synthesis through scan stitching, clock trees and routing to the GDS. Its
 detailed routing was capped at rounds 0 to 4, which left 553 violations, so
 that the run reached the GDS within the session; the open items below list
-what that leaves. The whole sign-off run on that GDS is in
-runs/signoff.rst where it has finished.
+what that leaves. The whole sign-off run on that GDS, in all three modes at
+the three corners, gave SIGNOFF FAIL with 18 checks passed; runs/signoff.rst
+has its lines, and every failed item is listed in signoff/pending.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -47,6 +48,8 @@ runs/signoff.rst where it has finished.
 | Hold at ss and ff, routed | 0 or more | func and capture pass; shift -2.56 ns (ss) to -1.03 ns (ff) between clock domains on `scan_clk`, and `prdata` output hold | same |
 | Slew, capacitance | Liberty's and 0.75 ns | 1,234 pins over slew at ss (scan_en fan-out), 11 over capacitance | same |
 | Antenna | no violation | 1,034 nets | same |
+| Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers differ in the command's random runs, while `equiv` and the gate-level bench pass; cause not found | same |
+| Power of the workload | about 30 mW in the plan | 173.5 mW (SRAMs at 2 mW each); IR drop passes | same |
 | DRC (KLayout deck), LVS | no marker, clean | 3,926 markers (3,715 of them m3.6 minimum area); LVS 41 shorts, from the capped route | same |
 | Equivalence, gate simulation, power, IR drop, grid, placement, corners, SDC, exceptions, macros | pass | pass | same |
 | Builders under their pins | each in its column | builders 0, 1, 4, 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on global placement of full-4 |
