@@ -94,6 +94,44 @@ set link_root [root_net u_occ_link.]
 lappend macro_pins {*}[detach_macro_pins $link_root]
 set apb_root [root_net u_pclk_mux.]
 
+# The clock controllers' own flip-flops sit before the gate, on the pin's net.
+# A buffer of their own stands between the pin and them, so that no register
+# hangs on the bare input.
+proc buffer_controller_flops {port} {
+  global block db
+  set net [[$block findBTerm $port] getNet]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[$inst findITerm Q] eq "NULL"} continue
+    lappend loads $iterm
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {![llength $loads]} {
+    error "cts: no flip-flop on the $port pin"
+  }
+  set name ${port}_controller_buffer
+  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_4] $name]
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  puts "cts: $name drives [llength $loads] controller flip-flops"
+}
+buffer_controller_flops clk_core
+buffer_controller_flops clk_link
+
 # legal places for the trunk, which then stays
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -208,13 +246,3 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_0_cts_tree
 save_stage 4_0_cts_tree
-
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 50 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage 4_1_cts
-save_stage 4_1_cts

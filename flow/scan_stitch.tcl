@@ -143,6 +143,156 @@ if {[llength [$tie_net getITerms]] == 1} {
 }
 global_connect
 
+# the start and stop register's own logic
+# u_frame_control.running feeds its own D pin through the comparison with the
+# enable and the all-idle term. Its output also runs to the APB domain's
+# synchronizer at the left edge, so the wire-length placer put the comparison
+# there and the loop crossed half the die twice (-0.568 ns at ss in the
+# sign-off of run full-4). The gates that feed the D pin and nothing else,
+# four levels deep, move to the register, and detailed placement legalizes
+# them there.
+proc pull_cone {name depth} {
+  global block
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    error "no register $name"
+  }
+  lassign [$register getLocation] x y
+  set cone [list $register]
+  set frontier [list [$register findITerm D]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach pin $frontier {
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {$inst in $cone || [$inst findITerm CLK] ne "NULL" || [$inst isFixed]} continue
+      set private 1
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ni $cone} {
+            set private 0
+          }
+        }
+      }
+      if {!$private} continue
+      lappend cone $inst
+      $inst setLocation $x $y
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next $input
+        }
+      }
+    }
+    set frontier $next
+  }
+  puts "scan_stitch: [expr {[llength $cone] - 1}] gates moved to $name"
+}
+pull_cone {u_frame_control.running$_DFF_PN0_} 4
+
+# fan-out trees by location
+# The trees that the scan stage built before placement group the loads by
+# name, so that once placed a buffer may serve loads across the die. Each
+# tree is taken out and built again from the placed loads: the loads are cut
+# in two across the longer side of their box until a group has at most 24,
+# each group gets a buffer at its centre, and the buffers are grouped in the
+# same way, 12 at most, up to the root net.
+proc split_by_location {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc rebuild_fanout {name} {
+  global block db
+  set base [regsub -all {[^A-Za-z0-9_]} $name _]
+  set root [$block findNet $name]
+  if {$root eq "NULL"} {
+    error "no net $name"
+  }
+  # the old tree's buffers, and the loads below them
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match "${base}_fanout_*" [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {![llength $buffers]} {
+    error "no fan-out tree on $name"
+  }
+  set loads {}
+  foreach net [concat [list $root] [lmap buffer $buffers {[$buffer findITerm X] getNet}]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match "${base}_fanout_*" [[$iterm getInst] getName]]} continue
+      lappend loads $iterm
+    }
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  set items {}
+  foreach iterm $loads {
+    $iterm disconnect
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $iterm $x $y]
+  }
+  set leaf_master [$db findMaster sky130_fd_sc_hd__buf_4]
+  set upper_master [$db findMaster sky130_fd_sc_hd__buf_8]
+  set level 0
+  set count 0
+  set limit 24
+  set master $leaf_master
+  while {[llength $items] > $limit} {
+    incr level
+    set next {}
+    foreach group [split_by_location $items $limit] {
+      set label ${base}_fanout_${level}_[incr count]
+      set buffer [odb::dbInst_create $block $master $label]
+      set branch [odb::dbNet_create $block ${label}_net]
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item iterm x y
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $branch
+      lappend next [list [$buffer findITerm A] $x $y]
+    }
+    set items $next
+    set limit 12
+    set master $upper_master
+  }
+  foreach item $items {
+    [lindex $item 0] connect $root
+  }
+  puts "scan_stitch: $name fans out by location through $count buffers in $level levels to [llength $loads] loads"
+}
+
+foreach name {scan_en core_reset_n link_reset_n apb_reset_n} {
+  rebuild_fanout $name
+}
+
 # one tie cell beside each constant pin
 repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]

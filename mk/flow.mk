@@ -22,7 +22,9 @@ scan_stamp := $(call stamp_of,scan,$(call hash_of,$(FLOW_ROOT)/flow/scan.tcl) $(
 global_place_stamp := $(call stamp_of,global_place,$(call hash_of,$(FLOW_ROOT)/flow/global_place.tcl) $(FLOW_TIMING_DRIVEN) $(scan_stamp))
 scan_stitch_stamp := $(call stamp_of,scan_stitch,$(call hash_of,$(FLOW_ROOT)/flow/scan_stitch.tcl) $(global_place_stamp))
 detail_place_stamp := $(call stamp_of,detail_place,$(call hash_of,$(FLOW_ROOT)/flow/detail_place.tcl) $(scan_stitch_stamp))
-cts_stamp := $(call stamp_of,cts,$(call hash_of,$(FLOW_ROOT)/flow/cts.tcl) $(detail_place_stamp))
+cts_tree_stamp := $(call stamp_of,cts_tree,$(call hash_of,$(FLOW_ROOT)/flow/cts.tcl) $(detail_place_stamp))
+test_balance_stamp := $(call stamp_of,test_balance,$(call hash_of,$(FLOW_ROOT)/flow/test_balance.tcl) $(cts_tree_stamp))
+cts_stamp := $(call stamp_of,cts,$(call hash_of,$(FLOW_ROOT)/flow/cts_repair.tcl) $(test_balance_stamp))
 global_route_stamp := $(call stamp_of,global_route,$(call hash_of,$(FLOW_ROOT)/flow/global_route.tcl) $(cts_stamp))
 detail_route_stamp := $(call stamp_of,detail_route,$(call hash_of,$(FLOW_ROOT)/flow/detail_route.tcl $(FLOW_ROOT)/flow/chain_end.tcl) $(global_route_stamp))
 eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl) $(detail_route_stamp))
@@ -31,11 +33,12 @@ final_stamp := $(call stamp_of,final,$(call hash_of,$(FLOW_ROOT)/flow/final.tcl)
 FLOW_ENV = FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) HCL_MODE=$(FLOW_MODE) \
   FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN)
 
-# run one openroad stage: name, script
+# run one openroad stage: name, script, and optionally the mode of its
+# constraints
 define run_stage
 	rm -f $(FLOW_BUILD)/stamps/$(1)-*
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/db $(FLOW_BUILD)/stamps
-	$(FLOW_ENV) /usr/bin/time -v -o $(FLOW_BUILD)/logs/$(1).time \
+	$(FLOW_ENV) $(if $(3),HCL_MODE=$(3)) /usr/bin/time -v -o $(FLOW_BUILD)/logs/$(1).time \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/logs/$(1).log $(FLOW_ROOT)/flow/$(2)
 	touch $@
@@ -93,8 +96,16 @@ $(scan_stitch_stamp): $(global_place_stamp)
 $(detail_place_stamp): $(scan_stitch_stamp)
 	$(call run_stage,detail_place,detail_place.tcl)
 
-$(cts_stamp): $(detail_place_stamp)
-	$(call run_stage,cts,cts.tcl)
+$(cts_tree_stamp): $(detail_place_stamp)
+	$(call run_stage,cts_tree,cts.tcl)
+
+# the delays that balance the trees in test mode are set with the shift
+# mode's constraints
+$(test_balance_stamp): $(cts_tree_stamp)
+	$(call run_stage,test_balance,test_balance.tcl,shift)
+
+$(cts_stamp): $(test_balance_stamp)
+	$(call run_stage,cts,cts_repair.tcl)
 
 $(global_route_stamp): $(cts_stamp)
 	$(call run_stage,global_route,global_route.tcl)

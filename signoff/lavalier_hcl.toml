@@ -91,6 +91,13 @@ modes = ["capture"]
 from = ["capture_domain"]
 reason = "selects the domain of a capture pattern and is held for the whole test"
 
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["*"]
+to = ["scan_out"]
+reason = "outside shift scan_out shows the last register of its chain, which the tester strobes only in shift; the pin is bounded like an asynchronous output"
+
 # structure
 [[allow]]
 what = "latch"
