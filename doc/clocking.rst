@@ -289,6 +289,20 @@ tool builds the rest.
 - The SRAM clock pins are left out while the trees are built and are then
   connected to the nearest leaf buffer of their own tree, so they are clocked
   at the depth of the flip-flops.
+- The five flip-flops of each controller, which take the free functional
+  clock before the gate, hang on a ``clkbuf_4`` of their own
+  (``clk_core_controller_buffer``, ``clk_link_controller_buffer``) rather
+  than on the bare input net.
+- In shift, ``scan_clk`` reaches all three trees through the muxes' test
+  inputs, and the trees differ in depth: in run full-4 the APB registers took
+  the edge about 3.7 ns before the clk_core registers at ss_100C_1v60, which
+  broke hold between the two domains and the APB port budgets in shift. The
+  stage ``flow/test_balance.tcl`` runs with the shift mode's constraints
+  after the trees are built. It measures the mean ``scan_clk`` arrival of
+  each tree's registers and puts ``clkdlybuf4s50_2`` delay cells on the
+  ``scan_clk`` branch of each tree that is more than 0.3 ns early, until its
+  mean meets that of the latest tree. The functional clocks take the other
+  mux inputs and do not pass these cells.
 
 .. list-table:: Stages of a late clk_core path at ss_100C_1v60 in run full-4
                (wires estimated from the placement, early arrival)

@@ -250,6 +250,23 @@ instead. The port buffers that held ``scan_out`` low in the RTL then drive
 the chains' last bits. ``build/flow/reports/scan_chains.tsv`` lists every
 chain in order.
 
+The scan stage builds fan-out trees of ``buf_4`` for ``scan_en`` and the
+three domain resets before placement, with loads grouped by name. Once the
+cells are placed such a group can spread across the die, so the stitching
+stage takes each tree out and builds it again by location: the loads are
+cut in two across the longer side of their bounding box until a group holds
+at most 24, each group gets a ``buf_4`` at its centre, and the buffers are
+grouped the same way, at most 12 to a ``buf_8``, up to the root net.
+
+The frame control's start and stop register (``u_frame_control.running``)
+feeds its own D pin through the comparison with ``ENABLE`` and the all-idle
+term. Its output also runs to the APB domain's synchronizer at the left edge,
+so global placement, which minimises wire length, put the comparison there,
+and the loop crossed half the die twice (-0.568 ns at ss_100C_1v60 in the
+sign-off of run full-4). The stitching stage moves the gates that feed only
+that D pin, up to four levels back, onto the register, and detailed placement
+legalizes them there.
+
 Budgets
 =======
 

@@ -167,7 +167,10 @@ registers.
      - 8
      - scan_clk
      - left
-     - Scan chain outputs; 0 until the chains are stitched
+     - Scan chain outputs; 0 until the chains are stitched. Read by the
+       tester in shift only; outside shift they show the last register of
+       each chain and are bounded like asynchronous outputs (10 ns from the
+       register's clock pin, no hold check)
 
 Region port protocol
 ====================

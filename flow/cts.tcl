@@ -149,8 +149,12 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 
 # The tree builder starts each tree with one buffer near its root and splits
 # it in two at the next level. A tap drives the loads of its single buffer
-# itself, and the clk_link mux those of the first two levels, which saves a
-# stage of 0.4 to 0.5 ns at the slow corner each time.
+# itself, and the clk_link root those of the first two levels, which saves a
+# stage of 0.4 to 0.5 ns at the slow corner each time. The tool's first
+# buffer stands at the middle of the sinks, far from the mux at the bottom
+# edge, so with or without it the mux drove a long wire, with a slew of 0.76
+# to 1.05 ns at ss_100C_1v60. A clkbuf_16 beside the mux now drives the
+# level that remains.
 proc collapse {net limit} {
   while {1} {
     set loads {}
@@ -186,6 +190,19 @@ foreach net $taps {
   collapse $net 1
 }
 collapse $link_root 2
+set mux_output [[[$link_root getFirstOutput] getInst] findITerm X]
+lassign [$mux_output getAvgXY] found x y
+set link_loads {}
+foreach iterm [$link_root getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend link_loads $iterm
+    $iterm disconnect
+  }
+}
+set link_driven [trunk_buffer clk_link_root_buffer $x $y $link_root]
+foreach iterm $link_loads {
+  $iterm connect $link_driven
+}
 
 # each sram clock pin joins the nearest leaf buffer of its own tree
 proc leaf_nets {root} {

@@ -24,7 +24,7 @@ set delay_master [$db findMaster sky130_fd_sc_hd__clkdlybuf4s50_2]
 proc mux_inst {prefix} {
   global block
   foreach inst [$block getInsts] {
-    if {[string match "${prefix}*" [plain_name $inst]] && [string match "sky130_fd_sc_hd__mux2_*" [[$inst getMaster] getName]]} {
+    if {[string match "${prefix}*u_mux" [plain_name $inst]] && [string match "sky130_fd_sc_hd__mux2_*" [[$inst getMaster] getName]]} {
       return $inst
     }
   }
@@ -45,8 +45,13 @@ proc tree_pins {net} {
       foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-          lappend next [[$inst findITerm X] getNet]
+        set output_pin [$inst findITerm X]
+        if {[is_buffer $inst] && $output_pin ne "NULL"} {
+          # the tool's dummy loads drive nothing
+          set output [$output_pin getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
         } else {
           lappend pins "[plain_name $inst]/[[$iterm getMTerm] getName]"
         }
