@@ -1,6 +1,6 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
-load_stage 5_2_detail_route
+load_stage 5_3_antenna
 
 # extracted parasitics at both corners
 proc extract {name} {
@@ -38,21 +38,39 @@ set repair [expr {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAI
 if {$repair && ($setup < 0.0 || $hold < 0.0)} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set before [net_signatures]
-  global_route -start_incremental
+  # The global routes loaded with the database no longer reach every pin
+  # after detailed routing, and a repair under incremental global routing
+  # stopped at them (RSZ-0074). The repair therefore estimates the wires that
+  # it changes from the placement, while the extracted parasitics stay on
+  # every other net, and the global router takes the changed nets after it.
+  estimate_parasitics -placement
+  read_spef -corner ss $flow_build/6_0_eco.spef
+  read_spef -corner ff $flow_build/6_0_eco.spef
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp
   detailed_placement
   set block [ord::get_db_block]
-  set rerouted 0
+  set changed {}
   dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
+    lappend changed [$block findNet $name]
+  }
+  puts "eco: [llength $changed] nets to route again"
+  # each changed net loses its wires and is touched once the incremental
+  # router listens, so that it routes them
+  global_route -start_incremental
+  foreach net $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
   }
-  puts "eco: $rerouted nets to route again"
   global_route -end_incremental -allow_congestion
   detailed_route \
     -output_drc $flow_build/reports/eco_drc.rpt -verbose 1

@@ -42,8 +42,9 @@ report_stage 5_0_global_route
 
 # antennas
 # The first round of repair put in 4,059 diodes, and the global router had
-# not rerouted their 3,171 nets after 17 minutes, so the antennas are only
-# counted here.
+# not rerouted their 3,171 nets after 17 minutes (and after 20 minutes with
+# a single congestion round), so the antennas are only counted here and are
+# repaired after detailed routing (flow/antenna.tcl).
 check_antennas -report_file $flow_build/reports/antenna_global_route.rpt
 
 estimate_parasitics -global_routing

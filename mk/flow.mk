@@ -27,7 +27,8 @@ test_balance_stamp := $(call stamp_of,test_balance,$(call hash_of,$(FLOW_ROOT)/f
 cts_stamp := $(call stamp_of,cts,$(call hash_of,$(FLOW_ROOT)/flow/cts_repair.tcl) $(test_balance_stamp))
 global_route_stamp := $(call stamp_of,global_route,$(call hash_of,$(FLOW_ROOT)/flow/global_route.tcl) $(cts_stamp))
 detail_route_stamp := $(call stamp_of,detail_route,$(call hash_of,$(FLOW_ROOT)/flow/detail_route.tcl $(FLOW_ROOT)/flow/chain_end.tcl) $(global_route_stamp))
-eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl) $(detail_route_stamp))
+antenna_stamp := $(call stamp_of,antenna,$(call hash_of,$(FLOW_ROOT)/flow/antenna.tcl) $(detail_route_stamp))
+eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl) $(antenna_stamp))
 final_stamp := $(call stamp_of,final,$(call hash_of,$(FLOW_ROOT)/flow/final.tcl) $(eco_stamp))
 
 FLOW_ENV = FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) HCL_MODE=$(FLOW_MODE) \
@@ -113,7 +114,10 @@ $(global_route_stamp): $(cts_stamp)
 $(detail_route_stamp): $(global_route_stamp)
 	$(call run_stage,detail_route,detail_route.tcl)
 
-$(eco_stamp): $(detail_route_stamp)
+$(antenna_stamp): $(detail_route_stamp)
+	$(call run_stage,antenna,antenna.tcl)
+
+$(eco_stamp): $(antenna_stamp)
 	$(call run_stage,eco,eco.tcl)
 
 # The layout is streamed from the final DEF with the kit's cell and sram

@@ -1,0 +1,22 @@
+source $::env(FLOW_ROOT)/flow/load.tcl
+set ::clock_tree_built 1
+load_stage 5_2_detail_route
+
+# antenna repair on the routed nets
+# Repair after global routing inserted 4,059 diodes on this block and then
+# spent over 20 minutes rerouting their nets against the overflow at the
+# srams' pins without finishing. Here the routed nets that break a rule get
+# diodes beside their gates, with a ratio margin of 10%, and the detailed
+# router takes the changed nets.
+set before [check_antennas -report_file $flow_build/reports/antenna_before_repair.rpt]
+puts "antenna: $before nets break a rule after detailed routing"
+if {$before} {
+  repair_antennas -ratio_margin 10
+  detailed_route \
+    -output_drc $flow_build/reports/route_drc_antenna.rpt \
+    -save_guide_updates -verbose 1
+}
+set after [check_antennas -report_file $flow_build/reports/antenna.rpt]
+puts "antenna: $after nets break a rule after repair"
+
+save_stage 5_3_antenna
