@@ -39,15 +39,17 @@ if {$repair && ($setup < 0.0 || $hold < 0.0)} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set before [net_signatures]
   # The global routes loaded with the database no longer reach every pin
-  # after detailed routing, and a repair under incremental global routing
-  # stopped at them (RSZ-0074). The repair therefore estimates the wires that
-  # it changes from the placement, while the extracted parasitics stay on
-  # every other net, and the global router takes the changed nets after it.
+  # after detailed routing, and setup repair stopped at them when it tried
+  # to buffer a net (RSZ-0074), with and without incremental global routing.
+  # The repair therefore estimates the wires that it changes from the
+  # placement, while the extracted parasitics stay on every other net; setup
+  # repair only sizes gates and swaps pins, and the global router takes the
+  # changed nets after it.
   estimate_parasitics -placement
   read_spef -corner ss $flow_build/6_0_eco.spef
   read_spef -corner ff $flow_build/6_0_eco.spef
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
-  repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+  repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning
   detailed_placement
   set block [ord::get_db_block]
   set changed {}
