@@ -7,10 +7,19 @@ load_stage 5_2_detail_route
 # spent over 20 minutes rerouting their nets against the overflow at the
 # srams' pins without finishing. Here the routed nets that break a rule get
 # diodes beside their gates, with a ratio margin of 10%, and the detailed
-# router takes the changed nets.
+# router takes the changed nets. On the routed database of run full-4 the
+# diodes (2,709 for 1,217 violations) moved 639 cells in legalization, and the
+# detailed router stopped with DRT-1231 (a moved flip-flop's reset pin
+# without an access point) after 6 minutes of its first round. The repair
+# therefore runs only with FLOW_ANTENNA_REPAIR=1, and otherwise the stage
+# counts the violations.
 set before [check_antennas -report_file $flow_build/reports/antenna_before_repair.rpt]
 puts "antenna: $before nets break a rule after detailed routing"
-if {$before} {
+set enabled [expr {[info exists ::env(FLOW_ANTENNA_REPAIR)] && $::env(FLOW_ANTENNA_REPAIR)}]
+if {$before && !$enabled} {
+  puts "antenna: repair not run (FLOW_ANTENNA_REPAIR is not 1)"
+}
+if {$before && $enabled} {
   repair_antennas -ratio_margin 10
   detailed_route \
     -output_drc $flow_build/reports/route_drc_antenna.rpt \
