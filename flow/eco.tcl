@@ -17,7 +17,8 @@ report_stage 6_0_eco
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts "eco: worst setup [sta::time_sta_ui $setup] ns, worst hold [sta::time_sta_ui $hold] ns"
-# the pins and places of every signal net, to find what the repair touched
+# the pins, places and cell masters of every signal net, to find what the
+# repair touched: a resized cell has its pins elsewhere (DRT-1010 otherwise)
 proc net_signatures {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -25,7 +26,7 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient][[$inst getMaster] getName]"
     }
     dict set found [$net getName] [lsort $pins]
   }
