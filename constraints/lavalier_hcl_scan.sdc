@@ -47,8 +47,18 @@ if {$mode in {func capture flow}} {
   }
   set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
-  set_max_delay 30.0 -ignore_clock_latency -to [get_ports scan_out*]
-  set_false_path -hold -to [get_ports scan_out*]
+  # Until the flow stitches the chains a tie drives scan_out, and no path
+  # reaches it, so the bound is set only once a register does.
+  set chain_ends 0
+  foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+      incr chain_ends
+    }
+  }
+  if {$chain_ends} {
+    set_max_delay 30.0 -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -to [get_ports scan_out*]
+  }
 }
 if {$mode in {func flow}} {
   set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
