@@ -33,9 +33,12 @@ proc net_signatures {} {
   return $found
 }
 
-# FLOW_ECO_REPAIR=0 keeps the routed database as it is, for a run that goes
-# to sign-off first
-set repair [expr {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)}]
+# The repair runs only with FLOW_ECO_REPAIR=1. On the routed databases of
+# runs full-4 and full-5 the detailed router stopped in its first round at
+# stored wires of nets that the repair had not touched (DRT-1010, an
+# unsupported non-orthogonal wire, 142 nets in full-5), so by default the
+# stage extracts and reports, and the routed database goes on unchanged.
+set repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR)}]
 if {$repair && ($setup < 0.0 || $hold < 0.0)} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set before [net_signatures]

@@ -142,5 +142,5 @@ platform's rules in the ECO stage and no repair after the clock tree:
      - +0.132
 
 The routed setup is 0.9 ns better than the global router's estimate of
--1.228 ns. ``runs/routed.png`` shows met1 to met4 of the final GDS, drawn by
-``scripts/layout_picture.py``.
+-1.228 ns. ``runs/routed.png`` showed met1 to met4 of this run's final GDS, drawn by
+``scripts/layout_picture.py``; it now shows run full-5 (see :doc:`full5`).

@@ -1,0 +1,173 @@
+==========================================
+Run full-5: one make from a clean checkout
+==========================================
+
+Run full-5 is the first run that took the frozen RTL (commit d52c141) from
+an empty build folder to the GDS and the whole sign-off with ``make``, in a
+fresh clone of the repository. ``make place`` ran at commit 65a19ba with
+8 threads; ``make signoff`` went on at 12 threads from commit 08f08cf, which
+changes only stages after detailed placement, and from the ECO stage on at
+commit 5b02384, which changes only ``flow/eco.tcl``. Each stage's stamp is
+named by the content of its inputs, so the stages that had run stood for the
+later commits. The constraints of commit 5e4bb35, which set the bound on
+``scan_out`` only once a register reaches it, came after the run; at the
+final netlist they give the same constraints.
+
+What changed against run full-4
+===============================
+
+- Scan stitching rebuilds the fan-out trees of ``scan_en`` and the three
+  domain resets by location (see the floorplan document, Scan chains). In
+  full-4 the trees grouped their loads by name, so a buffer could serve
+  flip-flops across the die, and sign-off found 1,234 pins over the slew
+  limit on the ``scan_en`` fan-out.
+- The stitching stage moves the gates that feed only the D pin of
+  ``u_frame_control.running``, up to four levels back, onto the register.
+  In this run it moved one gate (an inverter): the half adder behind it also
+  feeds the ``start`` register, so the walk stopped there, and the
+  comparison with ``ENABLE`` stayed at the left edge, where placement put it
+  beside the APB synchronizer of ``running``.
+- The clock controllers' flip-flops hang on a ``clkbuf_4`` of their own.
+- The clk_link tree is driven from a ``clkbuf_16`` beside its mux (see
+  below).
+- A stage between the clock tree and its repair, ``flow/test_balance.tcl``,
+  balances the three trees in shift (see below).
+- ``scan_out`` has an output delay and a bound outside shift, with a
+  ``[[crossing]]`` entry.
+- Detailed routing runs to the end; a stage of its own counts the antenna
+  violations; the ECO stage repairs setup and hold on the extracted
+  parasitics.
+
+Scan stitching
+==============
+
+The stage took 69 min 24 s at 8 threads (62 min in full-4); the electrical
+repair is most of it::
+
+    scan_stitch: scan_en fans out by location through 1170 buffers in 4 levels to 16566 loads
+    scan_stitch: core_reset_n fans out by location through 292 buffers in 3 levels to 3427 loads
+    [INFO RSZ-0034] Found 14266 slew violations.
+    [INFO RSZ-0038] Inserted 11058 buffers in 12008 nets.
+
+The repair found 14,266 slew violations against 14,826 in full-4, so most
+of them lie elsewhere than in the rebuilt trees, on nets that synthesis
+drives with small cells across the placed die.
+
+Clock trees
+===========
+
+The clk_link tree was tried on the detailed placement of full-4 in a build
+folder of its own, with latencies from the placement at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_link root
+     - Largest latency (ns)
+     - Slew at the mux output (ns)
+   * - The mux drives the tree's third level (full-4)
+     - 2.83
+     - 1.05
+   * - The mux drives the tool's first buffer
+     - 3.28
+     - 0.76
+   * - A ``clkbuf_16`` beside the mux drives the third level (kept)
+     - 2.61
+     - under 0.75
+
+The tool puts its first buffer at the middle of the sinks, far from the mux
+at the bottom edge, so the mux drove a long wire either way.
+
+In shift, ``scan_clk`` reached the registers of the three trees at these
+mean times (run full-5, estimated wires)::
+
+    test_balance: before, mean scan_clk arrival at ss: core 4.924 ns link 3.816 ns apb 2.444 ns
+    test_balance: link tree 1.107 ns early, 1 delay cells of 0.889 ns
+    test_balance: apb tree 2.479 ns early, 3 delay cells of 0.893 ns
+    test_balance: after, mean scan_clk arrival at ss: core 4.921 ns link 4.705 ns apb 5.047 ns
+    test_balance: after, mean scan_clk arrival at ff: core 1.836 ns link 1.738 ns apb 1.874 ns
+
+Setup after the tree and its repair, with estimated wires: clk_core -0.058 ns
+(4 endpoints), clk_link +0.90 ns; hold +0.057 ns.
+
+Global and detailed routing
+===========================
+
+Global routing took 5 min 11 s and left 149 overflows (met1 3, met2 86,
+met3 34, met4 26), against 229 in full-4, with 9.29 m of wire. clk_core
+setup read -1.244 ns there (250 endpoints), with the global routes'
+estimates.
+
+Detailed routing ran to the end at 12 threads in 57 min 36 s (65 min 38 s
+for the stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Violations
+     - 66,496
+     - 29,613
+     - 26,788
+     - 3,633
+     - 603
+     - 163
+     - 67
+     - 26
+     - 9
+     - 6
+     - 0
+
+Wire: met1 2.15 m, met2 2.39 m, met3 1.88 m, met4 0.70 m; 935,973 vias.
+
+Antennas
+========
+
+1,035 nets break an antenna rule after detailed routing (1,141 at global
+routing). The antenna stage only counts them: on the capped route of
+full-4, repair after detailed routing inserted 2,709 diodes, moved 639
+cells in legalization, and the router then reported DRT-1231 and 10,436
+violations in its first round. A repair on the routed database of this run,
+in a build folder of its own, is described below.
+
+ECO
+===
+
+With OpenRCX parasitics the routed design had clk_core setup -0.290 ns
+(23 endpoints, -1.93 ns in all) and hold +0.020 ns::
+
+    summary 6_0_eco clk_core -0.290 -1.929 23 0.020 0.000 0
+    [INFO RSZ-0051] Resized 16 instances: 16 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0043] Swapped pins on 3 instances.
+    eco: 64 nets to route again
+
+The hold repair added one buffer and the setup repair, which only sizes
+gates and swaps pins, reached +0.001 ns on the placement's estimates of the
+changed wires. The detailed router then stopped when its first round read
+the stored wires of 142 nets that the repair had not touched::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3691.73, 773.33) end=(3704.61, 772.99), layer met1 on net core_reset_n_fanout_1_248_net
+    (145 such lines, spread over the whole width of the die)
+
+The same error had stopped the ECO rehearsals on the capped route of
+full-4, so it does not come from an unfinished route. In the database the
+net above holds a met1 path from (3691.73, 773.33) to (3704.61, 773.33) and
+a separate 0.34 um vertical path from (3704.61, 772.99) to
+(3704.61, 773.33); the router reads the start of the one and the start of
+the other as one segment. The cause in the database's wire encoding was not
+found. The run therefore went on with ``FLOW_ECO_REPAIR=0``: the ECO stage
+extracted and reported, and the final database is the routed one without
+the repair, at clk_core -0.290 ns (23 endpoints) and hold +0.020 ns with
+OpenRCX parasitics.

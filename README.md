@@ -9,7 +9,7 @@ flat sky130hd block (level `lavalier_hcl`) with eight OpenRAM SRAM macros,
 clocked at 83.3 MHz (`clk_core`), 100 MHz (`clk_link`) and 20 MHz (`pclk`,
 `scan_clk`).
 
-![routed layout of run full-4, met1 to met4](runs/routed.png)
+![routed layout of run full-5, met1 to met4](runs/routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/specification.rst`); ports and registers are in `doc/interface.rst` and the
