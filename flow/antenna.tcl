@@ -3,9 +3,8 @@ set ::clock_tree_built 1
 load_stage 5_2_detail_route
 
 # antenna repair on the routed nets
-# Repair after global routing inserted 4,059 diodes on this block and then
-# spent over 20 minutes rerouting their nets against the overflow at the
-# srams' pins without finishing. Here the routed nets that break a rule get
+# The global-route stage repairs antennas first (flow/global_route.tcl).
+# Here the routed nets that still break a rule get
 # diodes beside their gates, with a ratio margin of 10%, and the detailed
 # router takes the changed nets. On the routed database of run full-4 the
 # diodes (2,709 for 1,217 violations) moved 639 cells in legalization, and the

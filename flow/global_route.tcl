@@ -41,10 +41,14 @@ report_stage 5_0_global_route
 # after detailed routing, against extracted parasitics, in the ECO stage.
 
 # antennas
-# The first round of repair put in 4,059 diodes, and the global router had
-# not rerouted their 3,171 nets after 17 minutes (and after 20 minutes with
-# a single congestion round), so the antennas are only counted here and are
-# repaired after detailed routing (flow/antenna.tcl).
+# Without -allow_congestion the repair put in 4,059 diodes, and the global
+# router had not rerouted their 3,171 nets after 17 minutes (nor after 20
+# with a single congestion round): it kept ripping up nets near the overflow
+# at the srams' pins. With it, on the clock-tree database of run full-5, the
+# repair found 1,935 violations, put in 426 jumpers and 4,354 diodes and
+# finished in 3 minutes, with 100 nets left over the rule at global routing
+# and clk_core setup unchanged (-1.228 ns against -1.244 ns).
+repair_antennas -ratio_margin 30 -allow_congestion
 check_antennas -report_file $flow_build/reports/antenna_global_route.rpt
 
 estimate_parasitics -global_routing

@@ -138,8 +138,22 @@ Antennas
 routing). The antenna stage only counts them: on the capped route of
 full-4, repair after detailed routing inserted 2,709 diodes, moved 639
 cells in legalization, and the router then reported DRT-1231 and 10,436
-violations in its first round. A repair on the routed database of this run,
-in a build folder of its own, is described below.
+violations in its first round.
+
+After the run, the global-route stage was tried on this run's clock-tree
+database in a build folder of its own, with ``repair_antennas -ratio_margin
+30 -allow_congestion``. Without ``-allow_congestion`` the repair had kept
+ripping up nets near the overflow at the SRAM pins for over 20 minutes; with
+it the stage finished in 3 minutes::
+
+    [INFO GRT-0012] Found 1935 antenna violations.
+    [INFO GRT-0302] Inserted 426 jumpers for 390 nets.
+    [INFO GRT-0015] Inserted 4354 diodes.
+    [INFO ANT-0002] Found 100 net violations.
+    summary 5_1_global_route clk_core -1.228 -113.570 251 0.076 0.000 0
+
+The global-route stage now runs that repair (commit after this run); it has
+not yet been through detailed routing.
 
 ECO
 ===
