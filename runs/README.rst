@@ -115,3 +115,20 @@ are estimated from the global routes.
      - 229 at global routing
      - 553 router violations; 3,926 KLayout markers at sign-off
      - 2,982,059 with macros and taps, 51% after the tree
+   * - full-5
+     - RTL of commit d52c141 (frozen), 80,941 cells at synthesis; one make
+       from an empty build folder in a fresh clone, see :doc:`full5`
+     - Synthesis (9.7 min), global placement (5.8 min), scan stitching and
+       repair (69 min), detailed placement (4.4 min), clock tree, test-mode
+       balance and repair (9.7 min), global routing (7.9 min), detailed
+       routing to 0 violations (65.6 min), ECO stage without repair, fill
+       and GDS; sign-off, see :doc:`signoff`
+     - -0.197 / -1.14 (15) placed; -0.058 / -0.09 (4) after the tree;
+       -1.244 / -114.7 (250) at global routing; -0.290 / -1.93 (23)
+       routed and extracted
+     - +1.05 placed; +0.90 after the tree; +0.26 at global routing; +0.96
+       routed
+     - +0.057 after the tree; +0.020 routed
+     - 149 at global routing
+     - 0 router violations; 3,517 KLayout markers at sign-off
+     - 2,972,911 with macros and taps, 50.9% final

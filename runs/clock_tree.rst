@@ -121,3 +121,14 @@ far from the spine's centre. The clk_link tree serves the link counters at the
 left edge too, from a root at the bottom right of centre. These figures rest
 on estimated wires. The routed and extracted figures come from
 ``scripts/clock_tree.sh``.
+
+full-5
+======
+
+Run full-5 added a ``clkbuf_16`` beside the clk_link mux, a buffer for the
+controllers' own flip-flops and the test-mode balance of the three trees
+(see :doc:`full5`). Routed and extracted, at ss_100C_1v60: clk_core
+insertion 4.446 ns and skew 0.946 ns (limits 3.5 and 0.6), clk_link 2.754 ns
+and 0.527 ns (limits 3.0 and 0.5), and no clock-tree pin over 0.75 ns. The
+latest clk_core sinks are still the core counters in ``u_apb`` at the left
+edge.

@@ -185,3 +185,107 @@ found. The run therefore went on with ``FLOW_ECO_REPAIR=0``: the ECO stage
 extracted and reported, and the final database is the routed one without
 the repair, at clk_core -0.290 ns (23 endpoints) and hold +0.020 ns with
 OpenRCX parasitics.
+
+Sign-off
+========
+
+``make signoff`` ran ``signoff run`` from 12:35 to about 14:01 (5,203 s for
+the rtl check); :doc:`signoff` has its lines. SIGNOFF FAIL, 18 checks
+passed. Against full-4, structure, crossings, constrained, LVS, the clock
+tree's structure and the shift-mode port skew now pass, and the router's own
+count is 0. What fails is listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - full-4
+     - full-5
+   * - Setup, func and capture, ss
+     - -0.568 ns, 62 endpoints
+     - -0.687 ns, 45 endpoints (builder 6 to the packer); no repair after
+       routing
+   * - Hold, shift
+     - -2.56 ns at ss
+     - -0.125 ns at ss, -0.127 at tt, -0.114 at ff
+   * - Hold, capture
+     - pass
+     - -0.006 ns at ff, one APB input
+   * - Output hold in shift, output setup in capture
+     - -2.02 ns, -13.6 ns
+     - pass
+   * - Slew, capacitance at ss
+     - 1,234 and 11 pins
+     - 1,071 and 13 pins
+   * - Antenna
+     - 1,034 nets
+     - 1,034 nets
+   * - Clock slew at tt (limit 150 ps)
+     - 505 ps, 49 pins
+     - 363 ps, 42 pins
+   * - LVS
+     - 41 shorts
+     - clean
+   * - Routing check
+     - 272 met1 shorts, 3,715 met3 minimum area
+     - 3,489 met3 minimum area, 3 NS_Metal
+   * - KLayout DRC
+     - 3,926 markers
+     - 3,517 markers (3,489 m3.6)
+   * - rtl
+     - 7,662 registers differ
+     - 7,662 registers differ
+
+The power of the workload is 173.4 mW.
+
+Own checks
+==========
+
+``make own-checks`` ran on the final database with the sign-off's
+parasitics:
+
+- ``scripts/scan_chains.sh``: PASS, 8 chains of 2,070 and 2,071 flip-flops,
+  2 lockup latches, no chain ending on a synchronizer.
+- ``scripts/scan_shift_sim.sh``: PASS, 0 mismatches in every chain.
+- ``scripts/pulse_sdf.sh`` and ``scripts/pulse_test.sh``: PASS at ss and ff,
+  2 full-width pulses per trigger at every probe for 10 phases of each
+  domain; ``runs/pulse_test.txt`` is its result.
+- ``scripts/utilization.sh``: 50.89% (cells, taps and macros over the core);
+  repair and the trees added 14,179 cells.
+- ``scripts/clock_tree.sh``: FAIL, as listed:
+
+.. list-table:: Insertion delay and skew, late with derate, func and capture
+   :header-rows: 1
+
+   * - Corner
+     - clk_core insertion (ns)
+     - clk_core skew (ns)
+     - clk_link insertion (ns)
+     - clk_link skew (ns)
+     - Worst clock-tree slew (ns)
+   * - ss_100C_1v60
+     - 4.446 (limit 3.5)
+     - 0.946 (limit 0.6)
+     - 2.754 (limit 3.0)
+     - 0.527 (limit 0.5)
+     - 0.653 (limit 0.75)
+   * - tt_025C_1v80
+     - 2.460
+     - 0.542
+     - 1.528
+     - 0.276
+     - 0.426
+   * - ff_n40C_1v95
+     - 1.605
+     - 0.347
+     - 1.000
+     - 0.169
+     - 0.302
+
+In full-4 clk_link took 3.126 ns at ss and seven clock-tree pins were over
+0.75 ns; the driver beside the clk_link mux brought both under their limits.
+In shift, ``scan_clk`` reaches its 16,565 registers between 4.597 and
+5.929 ns at ss after the test-mode balance.
+
+``runs/routed.png`` shows met1 to met4 of this run's GDS, drawn by
+``scripts/layout_picture.py``.

@@ -1,6 +1,104 @@
-=========================
-Sign-off of run full-4
-=========================
+==============================
+Sign-off of runs full-4 and 5
+==============================
+
+Run full-5
+==========
+
+``signoff run signoff/lavalier_hcl.toml`` on the final database and GDS of
+run full-5 (RTL of commit d52c141; flow of commits 65a19ba, 08f08cf and
+5b02384, see :doc:`full5`), started by ``make signoff`` in a fresh clone, in
+all three modes and at the three corners. It ran from 12:35 to about 14:01
+(5,203 s for its longest check, rtl). In the clone the lock has no locked
+folder beside it to compare with (N/A); in this repository the lock check
+passes. The rows that say "nothing fails under the pending row" name items
+of full-4 that full-5 passes; signoff/pending has since been rewritten. The
+electrical lines are cut to func mode; shift and capture give the same
+figures. The lines are the command's own, with the pending text cut:
+
+.. code-block:: text
+
+    signoff 1.6d: lavalier_hcl (block, sky130hd); logs in /var/cache/lavalier_hcl_run5/signoff/full
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  bench        17 of 17 items passed, 54 s
+    PASS  coverage     3 of 3 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 86 s
+    PASS  equiv        6 of 6 items passed, 324 s
+    PASS  gatesim      22 of 22 items passed, 507 s
+    OPEN  antenna      0 of 1 items passed, 523 s
+            fail nets: 1034 nets break an antenna rule: buffer_read_data[10] on met3 at u_framer/read_word[10]$_DFF_P_/D (ratio 694.49, at most 400.00), buffer_read_data[11] on met3 at u_framer/read_word[11]$_DFF_P_/D (ratio 412.13...
+    PASS  mutants      2 of 2 items passed, 523 s
+    PASS  grid         7 of 7 items passed, 925 s
+    FAIL  crossings    12 of 13 items passed, 1330 s
+            fail pending/unlisted/capture: nothing fails under the pending row lavalier_hcl:crossings:unlisted/capture: remove the row
+    PASS  parasitics   3 of 3 items passed, 1786 s
+    OPEN  electrical   10 of 28 items passed, 1787 s
+            fail slew/func/ss_100C_1v60: 1071 pins over; worst g_boundary[3].u_queue/_386_/A0 2.583 ns (at most 0.75), g_boundary[3].u_queue/_508_/A0 2.53 ns (at most 0.75)
+            fail capacitance/func/ss_100C_1v60: 13 pins over; worst g_boundary[3].u_queue/_384_/X 301.7 fF (at most 187.7), g_boundary[3].u_queue/_506_/X 296.9 fF (at most 187.7)
+            fail slew/func/tt_025C_1v80: 44 pins over; worst g_boundary[3].u_queue/_386_/A0 1.558 ns (at most 0.75), g_boundary[3].u_queue/_508_/A0 1.533 ns (at most 0.75)
+            fail capacitance/func/tt_025C_1v80: 8 pins over; worst g_boundary[1].u_queue/u_sram/u_macro/dout1[27] 68.62 fF (at most 27.56), g_boundary[1].u_queue/u_sram/u_macro/dout1[28] 57.09 fF (at most 27.56)
+            fail slew/func/ff_n40C_1v95: 8 pins over; worst g_boundary[3].u_queue/_386_/A0 1.054 ns (at most 0.75), g_boundary[3].u_queue/_508_/A0 1.043 ns (at most 0.75)
+            fail capacitance/func/ff_n40C_1v95: 4 pins over; worst g_boundary[1].u_queue/u_sram/u_macro/dout1[27] 60.6 fF (at most 27.56), g_boundary[1].u_queue/u_sram/u_macro/dout1[28] 50.06 fF (at most 27.56)
+    PASS  macros       11 of 11 items passed, 1791 s
+    FAIL  slack        60 of 68 items passed, 1798 s
+            fail hold/capture/ff_n40C_1v95: -0.005721 ns (at least 0), pwdata[5] to u_apb/ctrl_mask[5]$_DFFE_PN0P_/D; 1 of 44874 endpoints miss, by 0.005721 ns in all
+            fail pending/output_hold/shift/*: nothing fails under the pending row lavalier_hcl:slack:output_hold/shift/*: remove the row
+            fail pending/output_setup/capture/*: nothing fails under the pending row lavalier_hcl:slack:output_setup/capture/*: remove the row
+            fail setup/func/ss_100C_1v60: -0.6871 ns (at least 0), g_region[6].u_builder/link_count[0]$_DFFE_PN0P_/Q to u_packer/buffer_write_data[27]$_DFFE_PP_/D; 45 of 44922 endpoints miss, by 5.192 ns in all
+            fail hold/shift/ss_100C_1v60: -0.12454 ns (at least 0), u_framer/read_pointer_gray[0]$_SDFFE_PP0P_/Q to u_packer/u_read_pointer_sync.stage1[0]$_DFF_P_/D; 9 of 44918 endpoints miss, by 0.462 ns in all
+            fail hold/shift/tt_025C_1v80: -0.12729 ns (at least 0), scan_in[0] to u_apb/u_core_counters/g_region[7].u_stalls.value[9]$_DFFE_PN0P_/SCD; 43 of 44918 endpoints miss, by 2.34 ns in all
+            fail hold/shift/ff_n40C_1v95: -0.11441 ns (at least 0), scan_in[0] to u_apb/u_core_counters/g_region[7].u_stalls.value[9]$_DFFE_PN0P_/SCD; 75 of 44918 endpoints miss, by 3.394 ns in all
+            fail setup/capture/ss_100C_1v60: -0.6871 ns (at least 0), g_region[6].u_builder/link_count[0]$_DFFE_PN0P_/Q to u_packer/buffer_write_data[27]$_DFFE_PP_/D; 45 of 44923 endpoints miss, by 5.192 ns in all
+    PASS  corners      15 of 15 items passed, 1804 s
+    PASS  placement    4 of 4 items passed, 1830 s
+    PASS  power        6 of 6 items passed, 2518 s
+    PASS  ir           2 of 2 items passed, 2664 s
+    FAIL  lvs          11 of 12 items passed, 2742 s
+            fail pending/shorts: nothing fails under the pending row lavalier_hcl:lvs:shorts: remove the row
+    PASS  exceptions   3 of 3 items passed, 2795 s
+    FAIL  clocks       24 of 29 items passed, 2796 s
+            fail pending/tree/*: nothing fails under the pending row lavalier_hcl:clocks:tree/*: remove the row
+            fail pending/port_skew/*: nothing fails under the pending row lavalier_hcl:clocks:port_skew/*: remove the row
+            fail slew/func/tt_025C_1v80: 363.38 ps (at most 150), u_apb/u_link_counters.u_records.snapshot_value[25]$_DFFE_PN0P_/CLK; 42 of 16575 pins over
+            fail slew/shift/tt_025C_1v80: 363.38 ps (at most 150), u_apb/u_link_counters.u_records.snapshot_value[25]$_DFFE_PN0P_/CLK; 42 of 16575 pins over
+            fail slew/capture/tt_025C_1v80: 363.38 ps (at most 150), u_apb/u_link_counters.u_records.snapshot_value[25]$_DFFE_PN0P_/CLK; 42 of 16575 pins over
+    FAIL  constrained  26 of 27 items passed, 2796 s
+            fail pending/output_delay/func: nothing fails under the pending row lavalier_hcl:constrained:output_delay/func: remove the row
+    PASS  sdc          32 of 32 items passed, 2796 s
+    OPEN  routing      5 of 7 items passed, 3608 s
+            fail rules/Min_Area/met3: 3489 in /var/cache/lavalier_hcl_run5/signoff/full/routing/violations.txt: _05_ at 27.038 219.980 um, _05_ at 27.242 670.140 um, apb_reset_n at 35.317 607.580 um and 3486 more
+            fail rules/NS_Metal/met1: 3 in /var/cache/lavalier_hcl_run5/signoff/full/routing/violations.txt: core_reset_n_fanout_1_18_net at 289.835 64.125 um, core_reset_n_fanout_1_244_net at 3201.565 599.215 um, g_boundary[4].u_q...
+    OPEN  drc          3 of 9 items passed, 4825 s
+            fail rule/m1.1: 12 of 'm1.1 : min. m1 width : 0.14um' at (3521.08, 1372.13) in lavalier_hcl, (3521.12, 1372.11) in lavalier_hcl, (2283.93, 1078.68) in lavalier_hcl and 9 more
+            fail rule/m1.2: 4 of 'm1.2 : min. m1 spacing : 0.14um' at (215.56, 300.29) in lavalier_hcl, (215.56, 300.42) in lavalier_hcl, (49.96, 118.59) in lavalier_hcl and 1 more
+            fail rule/m3.6: 3489 of 'm3.6 : min. m3 area : 0.240um²' at (3010.60, 1158.38) in lavalier_hcl, (3692.32, 1444.66) in lavalier_hcl, (3696.92, 1481.38) in lavalier_hcl and 3486 more
+            fail rule/m4.1: 5 of 'm4.1 : min. m4 width : 0.3um' at (752.09, 106.97) in lavalier_hcl, (723.55, 106.97) in lavalier_hcl, (1510.15, 106.97) in lavalier_hcl and 2 more
+            fail rule/m4.2: 5 of 'm4.2 : min. m4 spacing : 0.3um' at (3333.81, 106.97) in lavalier_hcl, (1538.92, 106.97) in lavalier_hcl, (1510.37, 106.97) in lavalier_hcl and 2 more
+            fail rule/npc.2: 2 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (392.92, 322.45) in lavalier_hcl, (817.50, 632.66) in lavalier_hcl
+    OPEN  rtl          5 of 6 items passed, 5203 s
+            fail registers: 7662 of 16986 registers' next states differ from the RTL: g_region[0].u_builder.a_block_above[1], g_region[0].u_builder.a_block_above[2], g_region[0].u_builder.a_block_above[3], g_region[0].u_builder.a_b...
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       11 of 16 items passed, 0 s
+            fail excepted_endpoints: 15736, recorded as 15690 (within 0.02)
+            fail exceptions: 32, recorded as 30 (within 0.02)
+            fail hold_slack_ns: -0.12729, recorded as -2.5626 (within 0.24)
+            fail setup_slack_ns: -0.6871, recorded as -13.635 (within 0.24)
+            fail wire_length_um: 7.1239e+06, recorded as 7.4626e+06 (within 1.49e+05)
+    figures: bench_clusters_per_kcycle=285.6 synth_cells=80933 die_area_um2=5.9565e+06 core_area_um2=5.842e+06 cell_area_um2=1.286e+06 wire_length_um=7.1239e+06 power_mw=173.36 period_ns=12 setup_slack_ns=-0.6871 hold_slack_ns=-0.12729 timed_endpoints=1.4615e+05 exceptions=32 excepted_endpoints=15736 max_delays_ns=102
+    SIGNOFF FAIL lavalier_hcl (not signed off): 18 passed; failed: crossings, lvs, slack, clocks, constrained, record; open: rtl, routing, antenna, drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Against full-4, structure, crossings, constrained, LVS, the clock tree's
+structure and the shift port skew now pass; the shift hold miss fell from
+-2.56 ns to -0.125 ns at ss; the router's own count is 0; the DRC markers
+other than m3.6 fell from 211 to 28.
+
+Run full-4
+==========
 
 ``signoff run signoff/lavalier_hcl.toml --record`` on the final database and
 GDS of run full-4 (RTL of commit d52c141, flow of commit fbb62af), in all

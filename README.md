@@ -18,41 +18,49 @@ review table in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit d52c141, with
-its outline in the specification (RTL freeze). Run full-4 took it from
-synthesis through scan stitching, clock trees and routing to the GDS. Its
-detailed routing was capped at rounds 0 to 4, which left 553 violations, so
-that the run reached the GDS within the session; the open items below list
-what that leaves. The whole sign-off run on that GDS, in all three modes at
-the three corners, gave SIGNOFF FAIL with 18 checks passed; runs/signoff.rst
-has its lines, and every failed item is listed in signoff/pending.
+its outline in the specification (RTL freeze). Run full-5 took that RTL from
+an empty build folder to the GDS and the whole sign-off with `make` in a
+fresh clone (`make place` at commit 65a19ba, `make signoff` from commit
+08f08cf and, from the ECO stage on, 5b02384; each stage's stamp is named by
+the content of its inputs, so the stages that had run stood for the later
+commits). Detailed routing ended with 0 violations. The ECO repair stopped
+at stored wires that the router could not read back (DRT-1010), so the run
+finished with `FLOW_ECO_REPAIR=0`, which is now the default. The sign-off
+run in all three modes at the three corners gave SIGNOFF FAIL with 18 checks
+passed; runs/full5.rst has the run and runs/signoff.rst the sign-off lines.
+Every failed item is listed in signoff/pending. Later commits set the
+`scan_out` bound only once a register reaches the port (for the check before
+stitching; the final netlist gets the same constraints), make the ECO repair
+opt-in, and add antenna repair at global routing, which no full run has used
+yet.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, signoff `--only lock,design,bench,mutants`, commit a951c06 |
-| Bench runs | all pass | 11 of 11 (17 items) | same |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | same |
-| Coverage | 90% of lines and branches | 100% (882 lines, 372 branches) | signoff `--only design,bench,coverage`, commit ecd1962 |
-| Cells | about 36,000 | 80,941 at synthesis with the 8 SRAMs | run full-4, RTL d52c141 |
-| Utilization | 45% at the start | 46.3% after scan insertion, 51% after the clock tree | run full-4 |
-| Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071 flip-flops, 2 lockup latches (chain 7 ended on a reset synchronizer's first stage and was mended at detailed routing) | `scripts/scan_chains.sh` on the final database of full-4 |
-| Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-4 |
-| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, high times 5.98 to 6.06 ns (clk_core) and 4.96 to 5.01 ns (clk_link) at the mux | `scripts/pulse_test.sh` on the final netlist of full-4 with SDF from the sign-off parasitics, runs/pulse_test.txt |
-| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 4.568 ns, clk_link 3.126 ns (late, with the 5% derate) | `scripts/clock_tree.sh` on the final database of full-4 with the sign-off parasitics |
-| Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 1.020 ns and 0.588 ns; at tt 0.577 and 0.302; at ff 0.371 and 0.175 | same |
-| Clock-tree slew | 0.75 ns (the constraints' limit) | 7 pins over at ss, worst 0.980 ns; none over at tt and ff | same |
-| clk_core setup at ss_100C_1v60 | 0 or more | -0.05 ns after the tree (estimated wires), -1.23 ns at global routing | run full-4 |
-| Hold at ff_n40C_1v95 | 0 or more | +0.06 ns after the tree | run full-4 |
-| Global-route overflow | 0 | 229 | run full-4, runs/routing.rst |
-| Router violations | 0 | 553 (289 met1 shorts, 239 met1 spacing) after 5 capped rounds | run full-4, runs/routing.rst |
-| Setup at ss_100C_1v60, routed | 0 or more in every mode | func and capture -0.568 ns, 62 endpoints (frame control's start loop), no repair after the tree; capture `scan_out` -13.6 ns | `signoff run` on run full-4, runs/signoff.rst |
-| Hold at ss and ff, routed | 0 or more | func and capture pass; shift -2.56 ns (ss) to -1.03 ns (ff) between clock domains on `scan_clk`, and `prdata` output hold | same |
-| Slew, capacitance | Liberty's and 0.75 ns | 1,234 pins over slew at ss (scan_en fan-out), 11 over capacitance | same |
+| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload` in the sign-off of full-5 |
+| Bench runs, gate-level runs | all pass | 17 of 17 items; gatesim 22 of 22 | sign-off of full-5 |
+| Mutants | 26 of 30, 14 of 20 | pass | sign-off of full-5 |
+| Coverage | 90% of lines and branches | 100% (882 lines, 372 branches) | signoff `--only design,bench,coverage`, commit ecd1962; coverage passes in full-5 |
+| Cells | about 36,000 | 80,933 at synthesis with the 8 SRAMs (the command's count) | full-5, RTL d52c141 |
+| Utilization | 45% at the start | 44% at the floorplan, 50.9% final (cells, taps, macros over the core) | `scripts/utilization.sh` on the final database of full-5 |
+| Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071, 2 lockup latches, no chain end on a synchronizer | `scripts/scan_chains.sh`, full-5 |
+| Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-5 |
+| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, 2 pulses per trigger at every probe; high times at ss 5.89 to 6.23 ns (clk_core) and 4.98 to 5.27 ns (clk_link), each within 0.05 ns of the free-running clock at its probe | `scripts/pulse_test.sh` on the final netlist of full-5 with SDF from the sign-off parasitics, runs/pulse_test.txt |
+| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 4.446 ns (miss), clk_link 2.754 ns (pass), late with the 5% derate | `scripts/clock_tree.sh` on the final database of full-5 with the sign-off parasitics |
+| Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 0.946 ns and 0.527 ns (both miss); at tt 0.542 and 0.276; at ff 0.347 and 0.169 | same |
+| Clock-tree slew | 0.75 ns (the constraints' limit) | pass: worst 0.653 ns at ss (`clk_core_tap_0/A`), 0.426 at tt, 0.302 at ff | same |
+| Clock slew (the command's limit at tt) | 150 ps | 363 ps at 42 link-counter clock pins in `u_apb` | sign-off of full-5 |
+| Setup at ss_100C_1v60, routed | 0 or more in every mode | func and capture -0.687 ns, 45 endpoints (builder 6 to the packer across the die), no repair after routing | sign-off of full-5 |
+| Hold, routed | 0 or more | shift -0.125 ns (ss), -0.127 (tt), -0.114 (ff); capture -0.006 ns at ff on one APB input; func passes | same |
+| Port budgets, crossings, constraints, exceptions, SDC | pass | pass (scan_out bounded outside shift, trees balanced in shift) | same |
+| Global-route overflow | 0 | 149 | full-5 |
+| Router violations | 0 | 0 after 11 rounds (57.6 min at 12 threads) | full-5 |
+| Slew, capacitance | Liberty's and 0.75 ns | 1,071 pins over slew at ss (worst in the boundary queues), 13 over capacitance | sign-off of full-5 |
 | Antenna | no violation | 1,034 nets | same |
+| DRC (KLayout deck), LVS | no marker, clean | 3,517 markers, 3,489 of them m3.6 minimum area; LVS clean | same |
 | Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers differ in the command's random runs, while `equiv` and the gate-level bench pass; cause not found | same |
-| Power of the workload | about 30 mW in the plan | 173.5 mW (SRAMs at 2 mW each); IR drop passes | same |
-| DRC (KLayout deck), LVS | no marker, clean | 3,926 markers (3,715 of them m3.6 minimum area); LVS 41 shorts, from the capped route | same |
-| Equivalence, gate simulation, power, IR drop, grid, placement, corners, SDC, exceptions, macros | pass | pass | same |
-| Builders under their pins | each in its column | builders 0, 1, 4, 5 and 6 outside (listed in signoff/pending) | `scripts/check_floorplan.sh` on global placement of full-4 |
+| Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | same |
+| Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
+| Builders under their pins | each in its column | 0, 1, 4, 5, 6 outside after global placement; 2, 3 and 7 partly outside after detailed placement | `scripts/check_floorplan.sh`, full-5 |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh`, commit a951c06 |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
@@ -63,35 +71,39 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- The clock trees miss their insertion delay, skew and slew limits at
-  ss_100C_1v60 (rows above, listed in signoff/pending). The tool's trees
-  below the taps are four or five levels deep, and the counters in `u_apb`
-  sit at the left edge far from their roots (runs/clock_tree.rst).
-- Detailed routing is capped at four rounds in run full-4; the first
-  uncapped attempt left 57,889 violations after its first round
-  (runs/routing.rst). The global router leaves 229 overflows, most beside
-  the SRAMs, and gives up the spines' non-default rule.
-- Antenna repair is not run: its first round inserted 4,059 diodes and the
-  global router did not finish rerouting them in 17 minutes. 1,144 nets
-  break the antenna rule at global routing.
-- Repair after global routing stalled and was taken out; the ECO stage
-  (`flow/eco.tcl`) repairs against extracted parasitics, and run full-4 ran
-  it without repair (`FLOW_ECO_REPAIR=0`), so setup, slew and capacitance
-  are unrepaired after the tree.
-- The shift and capture constraints need work: paths between clock domains
-  are timed for hold on the one `scan_clk` in shift, `prdata` is held to the
-  mean arrival of all `scan_clk` registers, and `scan_out` has an output
-  delay in capture that no chain can meet (signoff/pending).
-- The frame control start loop (`u_frame_control.running` through the eight
-  `port_idle` inputs across the die) misses setup by 0.568 ns routed; it is
-  the report line that calls for the first change after the RTL freeze.
-- Run full-4 ran its stages from global routing on by hand with the flow's
-  own stage scripts, after fixes to them, not from one `make` from a clean
-  checkout; its stitch stage ran before the reset synchronizers were kept
-  off the chain ends.
-- Neither placer holds the builders in their region guides, and global
-  placement leaves five builders outside their columns (signoff/pending).
-- `make ci` takes about 45 minutes against the 20 that CI aims at.
+- Timing repair after routing: the ECO stage's sizing reached +0.001 ns on
+  estimated wires, but its detailed router stopped in its first round at
+  stored wires of 142 untouched nets (DRT-1010, a non-orthogonal wire), on
+  the routes of full-4 and full-5 alike. Reading the design from DEF gave
+  the router no guides (DRT-0626). The repair runs only with
+  `FLOW_ECO_REPAIR=1`; setup misses by 0.687 ns and slew and capacitance are
+  unrepaired after routing.
+- Antennas: the global-route stage now repairs with `-allow_congestion`
+  (1,935 violations to 100 at global routing on full-5's tree, in
+  3 minutes); no full run has taken it through detailed routing yet.
+- The router reports 0 violations, but the sign-off finds 3,489 met3
+  minimum-area markers at via stacks with a short met4 jog, and a row of
+  m4 width and spacing markers along the bottom edge of the lower queue
+  SRAMs (y = 106.97 um).
+- Clock trees: clk_core misses its insertion delay (4.446 ns against 3.5)
+  and skew (0.946 ns against 0.6) at ss, clk_link its skew by 27 ps, and 42
+  link-counter clock pins at the left edge miss the command's 150 ps slew
+  at tt (runs/clock_tree.rst, runs/full5.rst).
+- Hold in shift misses by up to 0.127 ns after the test-mode balance; the
+  flow repairs hold only in its own mode, which has no `scan_clk`.
+- The frame control's start decision still sits at the left edge, beside
+  the APB synchronizer of `running`: moving its gates at stitching moved
+  one inverter. Registering the enable and the status bit inside the frame
+  control would keep the loop local; it is the candidate first RTL change
+  after the freeze.
+- The `rtl` check's random runs differ from the RTL in 7,662 registers
+  while `equiv` and the gate-level bench pass; 14 registers of the packer
+  and framer go unmatched.
+- `runs/signoff.csv` held the figures that full-4's sign-off recorded, so
+  the `record` check of full-5 failed on the moved figures (setup and hold
+  slack, wire length, exceptions).
+- Neither placer holds the builders in their region guides.
+- `make ci` takes about 30 minutes against the 20 that CI aims at.
 
 ## Tools
 
