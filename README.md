@@ -126,5 +126,10 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run` and the project's own checks (`make own-checks`); hours, outside CI |
 | `make handoff` | GDS, abstract LEF, Liberty at the three corners, netlist, SPEF, the constraints and the pulse-test result into `build/handoff`, after `make signoff` |
 
+The ECO stage repairs timing only with `FLOW_ECO_REPAIR=1`, and the stage
+after detailed routing repairs antennas only with `FLOW_ANTENNA_REPAIR=1`;
+on this block the router stopped in both (DRT-1010 in the ECO stage,
+DRT-1231 after the antenna repair; Open items).
+
 `build/` may be a link to a folder outside the checkout; every result is
 rebuilt from the committed files.
