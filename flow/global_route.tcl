@@ -47,7 +47,8 @@ report_stage 5_0_global_route
 # at the srams' pins. With it, on the clock-tree database of run full-5, the
 # repair found 1,935 violations, put in 426 jumpers and 4,354 diodes and
 # finished in 3 minutes, with 100 nets left over the rule at global routing
-# and clk_core setup unchanged (-1.228 ns against -1.244 ns).
+# and clk_core setup unchanged (-1.228 ns against -1.244 ns); detailed
+# routing then reached 0 violations with 217 nets left over the rule.
 repair_antennas -ratio_margin 30 -allow_congestion
 check_antennas -report_file $flow_build/reports/antenna_global_route.rpt
 

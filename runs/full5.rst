@@ -152,8 +152,16 @@ it the stage finished in 3 minutes::
     [INFO ANT-0002] Found 100 net violations.
     summary 5_1_global_route clk_core -1.228 -113.570 251 0.076 0.000 0
 
-The global-route stage now runs that repair (commit after this run); it has
-not yet been through detailed routing.
+The detailed router then took that database, at 10 threads in a build
+folder of its own, to 0 violations in 12 rounds (65.9 min; 67,737, 30,983,
+28,012, 4,219, 578, 163, 131, 67, 21, 10, 2, 0), and 217 nets broke an
+antenna rule after it, against 1,035 without the repair::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 217 net violations.
+
+The global-route stage now runs that repair (commit after this run); no
+whole run with sign-off has used it yet.
 
 ECO
 ===

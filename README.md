@@ -78,9 +78,11 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   the router no guides (DRT-0626). The repair runs only with
   `FLOW_ECO_REPAIR=1`; setup misses by 0.687 ns and slew and capacitance are
   unrepaired after routing.
-- Antennas: the global-route stage now repairs with `-allow_congestion`
-  (1,935 violations to 100 at global routing on full-5's tree, in
-  3 minutes); no full run has taken it through detailed routing yet.
+- Antennas: the global-route stage now repairs with `-allow_congestion`.
+  On full-5's clock-tree database, in a build folder of its own, it took
+  1,935 violations to 100 at global routing in 3 minutes, and the detailed
+  router then reached 0 violations with 217 antenna nets left (1,034 in
+  full-5); no whole run with sign-off has used it yet.
 - The router reports 0 violations, but the sign-off finds 3,489 met3
   minimum-area markers at via stacks with a short met4 jog, and a row of
   m4 width and spacing markers along the bottom edge of the lower queue
