@@ -102,8 +102,10 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   while `equiv` and the gate-level bench pass; 14 registers of the packer
   and framer go unmatched.
 - `runs/signoff.csv` held the figures that full-4's sign-off recorded, so
-  the `record` check of full-5 failed on the moved figures (setup and hold
-  slack, wire length, exceptions).
+  the `record` check of full-5 failed on the moved figures. A run of
+  `signoff run --only slack,exceptions,routing,record --record` on full-5's
+  layout renewed those seven figures (same slack and routing results); the
+  other figures in the file are still full-4's.
 - Neither placer holds the builders in their region guides.
 - `make ci` takes about 30 minutes against the 20 that CI aims at.
 
