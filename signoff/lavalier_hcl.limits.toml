@@ -87,3 +87,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_clusters_per_kcycle"
 min = 250
+
+# outline at RTL freeze: 45% of the core taken by cells and macros in a 2.5:1 strip
+# (die 3,841.92 x 1,550.40 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5956513
