@@ -103,7 +103,7 @@ most of ``addr0`` lie on the bottom and left edges.
    * - ``g_boundary[1]...``
      - R0
      - 483.46, 107.00
-     - Row L, ``dout1`` up to the channel
+     - Row L, centred under boundary 1, ``dout1`` up to the channel
    * - ``g_boundary[3]...``
      - R0
      - 1,271.44, 107.00
@@ -111,16 +111,26 @@ most of ``addr0`` lie on the bottom and left edges.
    * - ``u_output_buffer/u_macro``
      - MX
      - 2,059.42, 108.66
-     - Row L right of centre, port 0 up to the packer, port 1 down to the
-       framer
+     - Row L, centred between queues 3 and 5, port 0 up to the packer,
+       port 1 down to the framer
    * - ``g_boundary[5]...``
      - R0
      - 3,050.72, 107.00
      - Row L
 
-Row L is spaced evenly from the APB column to the right edge of the core:
-five gaps of (3,828.58 - 165 - 3 x 479.78 - 683.1) / 5 = 308.23. The region
-width is 3,828.58 / 8 = 478.6, and boundary k lies at x = 10.12 + 478.6 (k + 1).
+Row L follows the data flow. Queue SRAM k serves boundary k, so queue 1 is
+centred under boundary 1, and queues 3 and 5 are centred under boundaries 3
+and 5 as far as the output buffer allows. Boundaries 3 and 5 lie two region
+widths apart, which leaves about 476 between queues centred under them, less
+than the output buffer's 683.1 with a channel of 60 on each side. Queues 3
+and 5 are therefore moved apart by the least that fits, each by
+(683.1 + 2 x 60 - 476) / 2, about 164, and the output buffer is centred
+between them. The floorplan script computes the move from the macro widths
+and the core width, and ``scripts/check_floorplan.tcl`` holds queue 1 to its
+boundary, the pair 3 and 5 to the midpoint of their boundaries and both
+channels beside the output buffer to between 60 and 61. The region width is
+the core width over 8, and boundary k lies at x = 10.12 + (k + 1) times the
+region width.
 
 Every macro's top edge lies 0.8 above a multiple of 6.9, where its pins meet
 the routing tracks: 504.5 = 73 x 6.9 + 0.8 for the queue SRAMs of row L, 525.2

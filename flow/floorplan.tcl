@@ -106,13 +106,23 @@ set apb_width 165.0
 set row_low_bottom [expr {$core_y + $link_band + $halo}]
 set row_low_top 0.0
 set lower [list [dict get $queues 1] [dict get $queues 3] $buffer [dict get $queues 5]]
-set lower_width 0.0
-foreach inst $lower {
-  set lower_width [expr {$lower_width + [lindex [size_of $inst] 0]}]
+
+# row L: each queue centred under its boundary, and queues 3 and 5 moved
+# apart by the least that leaves the output buffer a 60 um channel each side
+set min_channel 60.0
+set queue_width [lindex [size_of [dict get $queues 1]] 0]
+set buffer_width [lindex [size_of $buffer] 0]
+foreach boundary {1 3 5} {
+  dict set lower_centre $boundary [expr {$core_x + $core_width * ($boundary + 1) / 8.0}]
 }
-set gap [expr {($core_width - $apb_width - $lower_width) / 5.0}]
-set x [expr {$core_x + $apb_width + $gap}]
-foreach inst $lower {
+set opening [expr {[dict get $lower_centre 5] - [dict get $lower_centre 3] - $queue_width}]
+set spread [expr {max(0.0, ($buffer_width + 2 * $min_channel - $opening) / 2.0)}]
+dict set lower_centre 3 [expr {[dict get $lower_centre 3] - $spread}]
+dict set lower_centre 5 [expr {[dict get $lower_centre 5] + $spread}]
+set buffer_centre [expr {([dict get $lower_centre 3] + [dict get $lower_centre 5]) / 2.0}]
+puts [format "floorplan: row L queues 3 and 5 moved apart by %.2f um each" $spread]
+
+foreach inst $lower centre [list [dict get $lower_centre 1] [dict get $lower_centre 3] $buffer_centre [dict get $lower_centre 5]] {
   lassign [size_of $inst] width height
   set y [snap_top $row_low_bottom $height]
   if {$inst eq $buffer} {
@@ -120,9 +130,8 @@ foreach inst $lower {
   } else {
     set orient R0
   }
-  place_sram $inst [snap_site $x] $y $orient
+  place_sram $inst [snap_site [expr {$centre - $width / 2.0}]] $y $orient
   set row_low_top [expr {max($row_low_top, $y + $height)}]
-  set x [expr {$x + $width + $gap}]
 }
 
 set row_up_bottom [expr {$row_low_top + 2 * $halo + $channel}]

@@ -129,6 +129,23 @@ dict for {boundary inst} $queues {
       [format "queue sram %d centred at x %.1f under its boundary at %.1f" $boundary [expr {($x0 + $x1) / 2.0}] $centre]
   }
 }
+# row L: queue 1 under its boundary, queues 3 and 5 apart by the least that
+# leaves the output buffer 60 um each side
+set centre_1 [expr {$core_x0 + $core_width * 2 / 8.0}]
+lassign [box_of [dict get $queues 1]] x0 y0 x1 y1
+result [expr {abs(($x0 + $x1) / 2.0 - $centre_1) < 0.5}] \
+  [format "queue sram 1 centred at x %.1f under its boundary at %.1f" [expr {($x0 + $x1) / 2.0}] $centre_1]
+lassign [box_of [dict get $queues 3]] left_x0 y0 left_x1 y1
+lassign [box_of [dict get $queues 5]] right_x0 y0 right_x1 y1
+lassign [box_of $buffer] buffer_x0 y0 buffer_x1 y1
+set boundary_middle [expr {$core_x0 + $core_width * 5 / 8.0}]
+set queue_middle [expr {($left_x0 + $right_x1) / 2.0}]
+set gap_left [expr {$buffer_x0 - $left_x1}]
+set gap_right [expr {$right_x0 - $buffer_x1}]
+result [expr {abs($queue_middle - $boundary_middle) < 0.5 && $gap_left >= 60.0 && $gap_right >= 60.0 && $gap_left < 61.0 && $gap_right < 61.0}] \
+  [format "queue srams 3 and 5 centred on %.1f about %.1f, output buffer %.1f and %.1f um from them" \
+    $queue_middle $boundary_middle $gap_left $gap_right]
+
 set side_write [pin_side $buffer "din0*"]
 set side_read [pin_side $buffer "dout1*"]
 result [expr {$side_write eq "top" && $side_read eq "bottom"}] \
