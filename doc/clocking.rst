@@ -57,25 +57,63 @@ created at the controllers.
      - Scheme
    * - Control request, snapshot request
      - pclk to clk_core and clk_link
-     - ``hcl_sync``
+     - ``hcl_sync``, the core side of both handshakes in
+       ``u_core_control`` and the link side in ``u_link_counters``
    * - Control transfer register (enable, mask, tag)
      - pclk to clk_core
      - Held while the request is high, taken on the synchronized request
    * - Control acknowledge and repeat request, snapshot acknowledges
      - clk_core and clk_link to pclk
-     - ``hcl_sync``
+     - ``hcl_sync`` in ``u_apb``
    * - Counter snapshots
      - clk_core and clk_link to pclk
-     - Held between snapshots, read only while ``SNAPSHOT_BUSY`` is low
+     - Held between snapshots, taken into ``prdata`` only while the domain's
+       synchronized acknowledge shows no pending snapshot
    * - RUNNING, SPLIT
      - clk_core to pclk
-     - ``hcl_sync``, quasi-static
+     - ``hcl_sync`` in ``u_apb``, quasi-static
    * - FIFO pointers and reset notices
      - Between clk_core and clk_link
      - ``hcl_sync`` (see :doc:`output`)
    * - ``scan_en``
      - Pin to clk_core and clk_link in the controllers
      - ``hcl_sync``
+
+Snapshot crossing
+-----------------
+
+The snapshot request leaves a ``pclk`` register in ``u_apb`` and reaches one
+``hcl_sync`` in each fast domain. In the core domain the synchronizer and the
+acknowledge register are in ``u_core_control``. The copy pulse is the
+synchronized request while the acknowledge is still low, and it enables the
+snapshot registers of all eight regions at the edge at which the acknowledge
+rises. The pulse is a one-cycle ``clk_core`` path across the die and is
+timed like any other, so every region copies at the same edge. A
+synchronizer in each region was not used, because the regions could then
+resolve one request at different edges.
+
+The snapshot registers are the held data of the crossing. Each counter block
+drives its selected word onto the read chain, which ends at the ``prdata``
+register in ``u_apb``. That register takes a region word only while the core
+acknowledge, through its synchronizer in ``u_apb``, shows that no core
+snapshot is pending, and a link word only while the link acknowledge shows
+the same for the link. Between a copy and the first read that may take it,
+the acknowledge passes two ``pclk`` edges, so the word has settled long
+before.
+
+Two kinds of path end at the ``prdata`` register.
+
+- From ``paddr`` through the decode in ``u_apb``, the counter address, a
+  counter block's select and the chain. This is a ``pclk`` path with the
+  APB port's input delay of 20 ns, timed against the 50 ns period like every
+  other APB path.
+- From a snapshot register through the chain. This is a crossing, bounded by
+  the constraints' limits from clk_core to pclk (12.0 ns) and from clk_link
+  to pclk (10.0 ns) with ``set_max_delay -ignore_clock_latency`` and no hold
+  check. In the test modes the same limits apply to ``scan_clk``.
+
+The read chain adds no exception to the constraints. Its route and timing
+budget are in :doc:`floorplan`.
 
 Resets
 ======
@@ -151,7 +189,11 @@ see it, while it is still applied.
   can start a new handshake, the core and link sides must have dropped their
   acknowledges (within 3 cycles of their own clock) and the APB side's
   synchronizers must show it (within 3 more ``pclk`` cycles). That is
-  36 ns + 150 ns, which fits in 4 ``pclk`` cycles (200 ns). Otherwise a stale
+  36 ns + 150 ns, and a few nanoseconds more for the request and acknowledge
+  wires between the APB column and ``u_core_control`` or
+  ``u_link_counters``, which fits in 4 ``pclk`` cycles (200 ns). The same
+  length lets a snapshot copy that the dropped request had started finish
+  before the APB side can read the counters again. Otherwise a stale
   acknowledge could be taken for the next request, while the core might still
   be taking the transfer register. At other clock rates the APB reset must
   last 3 ``pclk`` cycles plus 3 cycles of the slower of clk_core and clk_link.
@@ -334,4 +376,6 @@ The tree misses the insertion limit. With estimated wires the latest sinks
 see 4.05 ns and the median 3.58 ns, against 3.5 ns, and the spread of about
 1 ns misses the skew limit. The tool's trees below the taps are four or five
 levels deep, and the latest sinks, the core counters of ``u_apb``, lie at the
-left edge far from their tap's centre.
+left edge far from their tap's centre. The counters were then moved beside
+their builders and the framer, so that the left edge holds only ``pclk``
+registers (see :doc:`floorplan`).

@@ -6,8 +6,8 @@ The block is a strip 2.5 times as wide as tall under the end-of-column strip.
 The builders sit in a band along the top edge, each under the pins of its own
 region. Below them lie two rows of SRAMs with the stitch channel between
 them, and the link logic runs along the bottom edge. The APB registers take a
-column at the left edge. All coordinates below are in micrometres from the
-lower left corner of the die.
+column at the left edge, which holds only ``pclk`` logic. All coordinates
+below are in micrometres from the lower left corner of the die.
 
 Outline
 =======
@@ -49,8 +49,8 @@ Bands
    * - Band (y)
      - Contents
    * - 10.88 to 95.88
-     - Framer, FIFO read side, ``u_occ_link`` and the link pins (80 of logic and
-       the 15 halo of row L)
+     - Framer, FIFO read side, link counters, ``u_occ_link`` and the link pins
+       (80 of logic and the 15 halo of row L)
    * - 107.0 to 525.2
      - Row L: queue SRAMs 1, 3 and 5 and the output buffer
    * - 540.2 to 623.3
@@ -58,10 +58,11 @@ Bands
    * - 638.3 to 1,035.8
      - Row U: queue SRAMs 0, 2, 4 and 6
    * - 1,050.8 to 1,542.2
-     - Builders 0 to 7, each under its own pins, ``u_occ_core`` under
-       ``clk_core``
+     - Builders 0 to 7, each under its own pins with its counters,
+       ``u_occ_core`` under ``clk_core``
    * - x 10.12 to 175.12, y below 1,035.8
-     - APB registers and link counters beside their pins
+     - APB registers (``u_apb``), ``u_apb_reset`` and ``u_pclk_mux`` beside
+       their pins
 
 The band edges follow from the macros. The lowest macro bottom is 80 + 15 above
 the core, each row's top edges are snapped as below, row U starts 15 + 80 + 15
@@ -176,17 +177,52 @@ under ``clk_core``, those of ``u_occ_link`` in the bottom row under
 ``clk_link``, and ``u_pclk_mux`` in the row at the height of ``pclk``. They
 are fixed, because the placer cannot serve a region of a few cells.
 
-Region guides hold each builder to the columns under its pins and the top
-band, x from 10.12 + 478.6 k over 478.6 and y from 1,050.8 to 1,542.2, and
-``u_apb`` without its core counters to the APB column. The core counters
-count events from every builder and are left free. The guides are INCLUSIVE
-regions of the floorplan database. The global placer miscounts the free area
+Region guides hold each builder and its counters (every instance under
+``g_region[k].``) to the columns under its pins and the top band, x from
+10.12 + 478.6 k over 478.6 and y from 1,050.8 to 1,542.2. The link counters
+(``u_link_counters``) are held to the bottom band under the output buffer,
+x from 2,059.42 to 2,742.52 and y from 10.88 up to the buffer's halo at
+93.66, and ``u_apb`` to the APB column. The guides are INCLUSIVE regions of the
+floorplan database. The global placer miscounts the free area
 of a region (GPL-0302, with a negative target density, and then GPL-0304 or
 GPL-0307), so global placement runs without them. Its builders then follow
 their runs and records down toward the queues and the stitch channel, and
 the detailed placer cannot move them back into their regions (DPL-0017), so
 it runs without the guides too. Until that is solved the guides are a target
 that ``scripts/check_floorplan.tcl`` measures and does not find met.
+
+Counters and read chain
+=======================
+
+Each region's counters sit in its builder's guide and the link counters under
+the output buffer, beside the framer, so that their registers lie close to
+the taps and leaves of their own clock trees. No ``clk_core`` or ``clk_link``
+register of the counters or the handshakes is placed in the APB column.
+
+The counter address leaves ``u_apb``, rises past the left edge of queue
+SRAM 0 into the builder band and runs along the band to region 7. The read
+chain runs back along the band from region 7 to region 0, each region's
+counters adding their word, and down the same way to the ``prdata``
+registers. The link word runs along the bottom band from under the output
+buffer to the APB column. These wires use met2 and met3.
+
+The 32 wires of the chain pull a region's counters toward their neighbours on
+the chain, and those of region 0 toward the APB column, far harder than the
+five event wires pull them toward their builder. With the guides out of
+global placement, the counters would be drawn to the left end of the band,
+and the link counters along their word toward the APB column. After global
+placement, before the chains are stitched, every counter block is therefore
+shifted as a whole, keeping the relative positions of its cells, so that its
+centre lies at the centre of its guide, and detailed placement legalizes its
+cells there. ``u_core_control`` has no guide. Its synchronizers and
+acknowledge registers are drawn to ``u_apb`` as well, so it is shifted in the
+same way to the middle of the builder band at the centre of the die, from
+where it reaches every builder and every region's counters.
+
+``scripts/check_floorplan.tcl`` measures the centre of each counter block
+against its guide and fails if a register of the counters or of
+``u_core_control`` lies in the APB column. It lists every other ``clk_core``
+and ``clk_link`` register there.
 
 Power grid
 ==========
@@ -312,3 +348,45 @@ substrate with neighbours on both sides at twice the minimum spacing.
      - 0.11 fF/um, 0.007 ohm/um
 
 Signal wires are estimated on met2 and met3, clock wires on met3 and met4.
+
+Read chain
+----------
+
+A counter read must complete in its first access cycle, so the ``prdata``
+register takes the chain's word at the end of the setup phase, in the same
+``pclk`` cycle in which ``paddr`` arrives. The longest such path runs from
+``paddr`` to region 7's counters and back along the whole chain. Its budget
+at ss_100C_1v60 is the 50 ns period less the 20 ns input delay, 1.0 ns of
+uncertainty and about 0.3 ns of setup, 28.7 ns. The estimate below takes
+buffered wires at 0.65 ns per millimetre, which puts the width of the die at
+2.5 ns, and the distances between the guide centres and the APB pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Estimate (ns)
+   * - Input buffer and address decode in ``u_apb``
+     - 1.2
+   * - Counter address to region 7's counters, 4.1 mm
+     - 2.7
+   * - Region compare and word select
+     - 1.0
+   * - Chain from region 7 to the ``prdata`` registers, 4.4 mm
+     - 2.9
+   * - Seven OR stages of the chain
+     - 1.4
+   * - Final select in ``u_apb``
+     - 0.8
+   * - Total with the 5% derate
+     - 10.5
+
+The path from a snapshot register of region 7 through the chain, 7.0 ns with
+the derate, and that from the link counters, 2.7 mm from the ``prdata``
+registers, 4.1 ns, lie well within the crossing bounds of 12.0 ns and
+10.0 ns. The request, transfer and acknowledge wires between ``u_apb`` and
+``u_core_control``, about 2.2 mm, take about 1.5 ns of the 12.0 ns bound, and
+the copy pulse from ``u_core_control`` to the snapshot enables of the
+farthest region, about 3.3 ns, fits one ``clk_core`` cycle easily. Even with
+the counters at the far edges of their guides, these paths keep more than
+10 ns of margin on ``pclk`` and more than 4 ns on the crossing bounds.

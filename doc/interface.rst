@@ -310,7 +310,7 @@ Status
        control values because it is in reset or has just left it
    * - 2
      - SNAPSHOT_BUSY
-     - A snapshot handshake is in progress
+     - A snapshot handshake is in progress in either fast domain
    * - 15:8
      - SPLIT
      - Bit ``k``: region ``k`` has split a cluster since the last core reset
@@ -326,12 +326,19 @@ Every counter counts one-cycle events of its unit in the unit's clock domain
 Counters are 32 bits and wrap, except ``REGION_SPLITS``, which is 16 bits and
 saturates. The counter registers read the snapshot taken by the last completed
 ``SNAPSHOT`` write, not the live counters. The snapshot registers sit in the
-counters' own clock domain and do not change between snapshots, so the APB
-reads them directly. A core reset clears the region counters and their
-snapshots, and a link reset clears the link counters and their snapshots.
-Because the APB reads them across clock domains, a counter read that
-coincides with the first cycle of its domain's reset can return a mix of old
-and cleared bits.
+counters' own clock domain, beside the unit whose events they count, and do
+not change between snapshots, so the APB reads them directly. A counter read
+takes wait states only while a snapshot is in progress.
+
+A core reset clears the region counters and their snapshots, and a link reset
+clears the link counters and their snapshots. A counter read while its
+domain is in reset therefore returns 0, and so does every read of it after the
+reset until the next snapshot. Because the APB reads them across clock
+domains, a counter read that coincides with the first cycle of its domain's
+reset can return a mix of old and cleared bits.
+
+If the clock of a fast domain stops outside reset, that domain's counters and
+snapshots keep their values, and a read returns the held snapshot.
 
 Control handshake
 -----------------
@@ -368,10 +375,11 @@ Snapshot handshake
 ------------------
 
 A ``SNAPSHOT`` write raises one request to both the core and the link domain.
-Each domain synchronizes it and copies all of its live counters into their
-snapshot registers in one cycle of its own clock, then acknowledges.
-``SNAPSHOT_BUSY`` is high from the write until both acknowledges have
-returned low, 6 ``pclk`` cycles at the rates in :doc:`clocking`.
+Each domain synchronizes it and copies all of its live counters, those of
+all eight regions in the core, into their snapshot registers in one cycle of
+its own clock, then acknowledges. ``SNAPSHOT_BUSY`` is high from the write
+until both acknowledges have returned low, 6 ``pclk`` cycles at the rates in
+:doc:`clocking`.
 
 A ``SNAPSHOT`` write while ``SNAPSHOT_BUSY`` is high takes wait states until
 it falls. A counter read while ``SNAPSHOT_BUSY`` is high also waits, and then
@@ -381,6 +389,12 @@ while it changes.
 A domain in reset acknowledges the request at once, without a copy, and its
 snapshot registers keep their reset value 0. A snapshot therefore never
 waits for a reset to end.
+
+A snapshot requested while the clock of a fast domain is stopped outside
+reset stays pending until the clock runs again, and the copy is made then.
+Until then ``SNAPSHOT_BUSY`` stays high, and a counter read or a further
+``SNAPSHOT`` write waits, because APB3 has no timeout. Software that stops a
+fast clock must therefore not request a snapshot while it is stopped.
 
 Concurrent requests
 -------------------
@@ -426,3 +440,10 @@ Concurrent requests
    * - Access to any register during a core or link reset
      - Completes normally, and that domain's counters read 0 once its reset
        has begun
+   * - Counter read that starts in the first ``pclk`` cycle after a core or
+       link reset ends
+     - Completes in its first access cycle and reads 0, as does every read of
+       that domain's counters until the next snapshot
+   * - Counter read while the clock of its domain is stopped
+     - Completes in its first access cycle with the held snapshot, unless a
+       snapshot is in progress

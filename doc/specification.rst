@@ -72,7 +72,23 @@ region's frame. Every region delivers every frame, empty or not.
    * - ``hcl_apb_regs``
      - 1 (``u_apb``)
      - pclk
-     - APB3 registers, counter snapshots, handshakes into clk_core and clk_link
+     - APB3 slave, APB copies of the control registers, APB side of the
+       control and snapshot handshakes, end of the read chain
+   * - ``hcl_core_control``
+     - 1 (``u_core_control``)
+     - clk_core
+     - Core copies of the control registers, core side of the control and
+       snapshot handshakes
+   * - ``hcl_region_counters``
+     - 8 (``g_region[k].u_counters``)
+     - clk_core
+     - The five counters of region ``k`` with their snapshots, the region's
+       SPLIT bit, one stage of the read chain
+   * - ``hcl_link_counters``
+     - 1 (``u_link_counters``)
+     - clk_link
+     - The three link counters with their snapshots, link side of the
+       snapshot handshake, the link word of the read chain
    * - ``hcl_occ``
      - 2 (``u_occ_core``, ``u_occ_link``)
      - clk_core, clk_link
@@ -83,6 +99,34 @@ Every cell-level or macro instance sits behind a wrapper: ``hcl_sram_256x32``
 (sky130_sram_2kbyte_1rw1r_32x512_8), ``hcl_clock_gate``
 (sky130_fd_sc_hd__sdlclkp), ``hcl_clock_mux``, ``hcl_sync`` (two flip-flops)
 and ``hcl_reset_sync``.
+
+Counters and the read chain
+===========================
+
+The counters sit with the logic whose events they count. The counters of
+region ``k`` and their snapshot registers are in ``g_region[k].u_counters``,
+beside that region's builder, and the link counters in ``u_link_counters``,
+beside the framer. ``u_apb`` holds only ``pclk`` logic.
+
+The core side of the snapshot handshake is in ``u_core_control``, beside the
+core copies of the control registers, and sends one copy pulse to the
+counters of all eight regions. The link side is in ``u_link_counters``.
+
+The register that ``paddr`` selects reaches ``prdata`` along a 32-bit read
+chain. ``u_apb`` decodes ``paddr`` and sends the counter address to every
+counter block. Each region's block puts its selected snapshot word, or 0, on
+the chain, ORed with the chain from the region to its right, and passes it
+left, from region 7 to region 0 and on to ``u_apb``. The link block sends its
+selected word, or 0, to ``u_apb`` directly. The chain is combinational
+``pclk`` logic, so the ``prdata`` register takes the word in the setup phase
+and a counter read completes in its first access cycle, like a read of any
+other register. The snapshot registers are held while the chain reads them, which
+:doc:`clocking` describes as a crossing, and :doc:`floorplan` gives the route
+and the timing budget.
+
+A handshake that fetched one counter word per read was rejected. Such a read
+would wait without end while the counter's domain is in reset or its clock is
+stopped, and the counters of a domain would no longer show one instant.
 
 Frames and tags
 ===============
@@ -362,3 +406,11 @@ come from the floorplan stage of run full-4.
 The core is rounded up to whole rows and sites. After the scan stage, whose
 fan-out trees add 12,064 um2, and with the taps, cells and macros take 46.3%
 of the core.
+
+The counters moved out of ``u_apb`` after the freeze. In run full-5 the core
+counters, placed with ``u_apb`` at the left edge, were the latest ``clk_core``
+sinks (4.446 ns of insertion delay against 3.5 ns), and a ``clk_link`` leaf
+ran about 950 um to the link counters there. The move changes where the
+counters and the core side of the handshakes sit and adds the read chain.
+The register map, the snapshot protocol and the access timing stay as they
+were (see :doc:`interface`).

@@ -214,14 +214,25 @@ Runs
        accesses, back to back writes; region 5 masked; a mask write followed
        by a pclk reset at each half pclk cycle from 0 to 15, with the next
        access starting as ``presetn`` rises; counters from snapshot to
-       snapshot
+       snapshot; every counter read while a long core reset and then a long
+       link reset is applied, and again from the first ``pclk`` cycle after
+       each ends; a counter of each domain read in every ``pclk`` cycle
+       after a ``SNAPSHOT`` write; with the block quiet, ``clk_link`` and
+       then ``clk_core`` stopped for 100 ``pclk`` cycles with a ``SNAPSHOT``
+       write while stopped
      - Reset values, ``pslverr`` (also on a ``SNAPSHOT`` read), wait states,
        busy flags, bits outside the fields reading 0, the next frame masked
        by the old or new mask and never by the default, and by the new one
        when the pclk reset comes 2 or more pclk cycles after the write, the
        frame in progress never by the new one, registers at their defaults
-       after the reset, counter deltas, snapshot stability
-     - R15, registers
+       after the reset, counter deltas, snapshot stability; a counter read
+       outside a snapshot completes in its first access cycle; the domain's
+       counters read 0 in and after its reset and the other domain's keep
+       their snapshot; a read right after a ``SNAPSHOT`` write waits and
+       returns the new value; while a clock is stopped, the held values
+       without a wait, and with a ``SNAPSHOT`` write, ``SNAPSHOT_BUSY`` high
+       until the clock runs and the copy then
+     - R15, registers, counter reads at resets and stopped clocks
    * - ``resets +seed=1`` and ``+seed=2``
      - Random inputs with the resets released, then all three resets at the
        minimum length; in random order: a core reset that takes effect at
@@ -230,9 +241,14 @@ Runs
        a core reset in each of 8 cycles of a control and a snapshot
        handshake, a link reset in each of 8 cycles of
        a snapshot handshake, a pclk reset in each of 4 half cycles of one;
-       at the end a core reset released in test mode without a capture
+       in the core reset alone and the link reset alone, a read of one
+       counter of that domain while it is in reset and a counter read as the
+       first access after it; at the end a core reset
+       released in test mode without a capture
      - ``ready`` low in reset and high within 3 cycles after, ``link_valid``
-       and ``pready`` low in reset, the first access after each reset,
+       and ``pready`` low in reset, the first access after each reset, the
+       counter read in reset and after it completing without wait and
+       reading 0,
        handshakes that complete, the repeated control handshake carrying
        ``FRAME_TAG`` to the next start, exact frames throughout, counters at
        the end, every ``ready`` still low 12 cycles after the test-mode
