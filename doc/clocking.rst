@@ -379,3 +379,37 @@ levels deep, and the latest sinks, the core counters of ``u_apb``, lie at the
 left edge far from their tap's centre. The counters were then moved beside
 their builders and the framer, so that the left edge holds only ``pclk``
 registers (see :doc:`floorplan`).
+
+Timing correlation
+==================
+
+The flow times the routed design as the sign-off does. Its ECO stage extracts
+the routed database with OpenRCX, from sky130A's calibre rules at their
+maximum for ss_100C_1v60 and their minimum for ff_n40C_1v95, with the cut
+resistances of the sign-off's extraction (mcon 9.3, via 4.5, via2 and via3
+3.41, via4 0.38 ohm), and reads one SPEF for each corner. The earlier flow
+read one SPEF from the platform's typical rules at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing of run full-5's routed database, clk_core setup at ss
+     - Worst slack (ns)
+     - Endpoints
+   * - Sign-off
+     - -0.687
+     - 45
+   * - Flow, platform rules at both corners
+     - -0.290
+     - 23
+   * - Flow, calibre rules for each corner
+     - -0.701
+     - 47
+
+The stages before routing estimate their wires, and each repairs setup with
+a margin equal to the gap that run full-5 measured between its estimate and
+the routed design. After the clock tree the estimate read -0.058 ns and the
+routed design -0.701 ns, so the repair after the tree (``flow/cts_repair.tcl``)
+takes a setup margin of 0.65 ns. Global routing read -1.244 ns, 0.54 ns below
+the routed figure, so the flow does not repair setup at global routing, where
+a repair would chase paths that routing improves.

@@ -2,13 +2,21 @@ source $::env(FLOW_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
 load_stage 5_3_antenna
 
-# extracted parasitics at both corners
+# extracted parasitics as the sign-off extracts them: the calibre rules at
+# their maximum for ss and minimum for ff, and its cut resistances
 proc extract {name} {
   global flow_build
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-  write_spef $flow_build/$name.spef
-  read_spef -corner ss $flow_build/$name.spef
-  read_spef -corner ff $flow_build/$name.spef
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {corner rc} {ss max ff min} {
+    extract_parasitics -ext_model_file $rules.$rc.calibre
+    write_spef $flow_build/${name}_$corner.spef
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $flow_build/${name}_$corner.spef
+  }
 }
 extract 6_0_eco
 report_stage 6_0_eco
@@ -50,8 +58,8 @@ if {$repair && ($setup < 0.0 || $hold < 0.0)} {
   # repair only sizes gates and swaps pins, and the global router takes the
   # changed nets after it.
   estimate_parasitics -placement
-  read_spef -corner ss $flow_build/6_0_eco.spef
-  read_spef -corner ff $flow_build/6_0_eco.spef
+  read_spef -corner ss $flow_build/6_0_eco_ss.spef
+  read_spef -corner ff $flow_build/6_0_eco_ff.spef
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning
   detailed_placement
