@@ -298,8 +298,13 @@ repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
 
 # port buffers and electrical repair
+# Gain-based buffering goes first. On run full-5's placement the plain
+# repair took 69 minutes (11,058 buffers, 7.8% of area); the gain pass and
+# the plain repair after it took 13 minutes (17,009 buffers, 14.1%), with
+# clk_core at -1.56 ns against -1.86 ns.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design -buffer_gain 4.0 -slew_margin 10 -cap_margin 10
 repair_design -slew_margin 10 -cap_margin 10
 
 report_stage 3_2_scan_stitch
