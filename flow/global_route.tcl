@@ -1,6 +1,6 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
-load_stage 4_1_cts
+load_stage 4_3_hold_capture
 set block [ord::get_db_block]
 
 # The sram views state no antenna values, so the nets into them would pass

@@ -25,7 +25,9 @@ detail_place_stamp := $(call stamp_of,detail_place,$(call hash_of,$(FLOW_ROOT)/f
 cts_tree_stamp := $(call stamp_of,cts_tree,$(call hash_of,$(FLOW_ROOT)/flow/cts.tcl) $(detail_place_stamp))
 test_balance_stamp := $(call stamp_of,test_balance,$(call hash_of,$(FLOW_ROOT)/flow/test_balance.tcl) $(cts_tree_stamp))
 cts_stamp := $(call stamp_of,cts,$(call hash_of,$(FLOW_ROOT)/flow/cts_repair.tcl) $(test_balance_stamp))
-global_route_stamp := $(call stamp_of,global_route,$(call hash_of,$(FLOW_ROOT)/flow/global_route.tcl) $(cts_stamp))
+hold_shift_stamp := $(call stamp_of,hold_shift,$(call hash_of,$(FLOW_ROOT)/flow/hold_mode.tcl) $(cts_stamp))
+hold_capture_stamp := $(call stamp_of,hold_capture,$(call hash_of,$(FLOW_ROOT)/flow/hold_mode.tcl) $(hold_shift_stamp))
+global_route_stamp := $(call stamp_of,global_route,$(call hash_of,$(FLOW_ROOT)/flow/global_route.tcl) $(hold_capture_stamp))
 detail_route_stamp := $(call stamp_of,detail_route,$(call hash_of,$(FLOW_ROOT)/flow/detail_route.tcl $(FLOW_ROOT)/flow/chain_end.tcl) $(global_route_stamp))
 antenna_stamp := $(call stamp_of,antenna,$(call hash_of,$(FLOW_ROOT)/flow/antenna.tcl) $(detail_route_stamp))
 eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl) $(antenna_stamp))
@@ -51,7 +53,7 @@ synth: $(synth_stamp)
 floorplan: $(scan_stamp)
 place: $(detail_place_stamp)
 	$(FLOW_ENV) $(FLOW_ROOT)/scripts/check_floorplan.sh $(FLOW_BUILD)/db/3_3_detail_place.odb legal
-cts: $(cts_stamp)
+cts: $(hold_capture_stamp)
 route: $(detail_route_stamp)
 final: $(final_stamp)
 flow-ci: check-floorplan
@@ -108,7 +110,14 @@ $(test_balance_stamp): $(cts_tree_stamp)
 $(cts_stamp): $(test_balance_stamp)
 	$(call run_stage,cts,cts_repair.tcl)
 
-$(global_route_stamp): $(cts_stamp)
+# hold repaired under each test mode's constraints in turn
+$(hold_shift_stamp): $(cts_stamp)
+	$(call run_stage,hold_shift,hold_mode.tcl,shift)
+
+$(hold_capture_stamp): $(hold_shift_stamp)
+	$(call run_stage,hold_capture,hold_mode.tcl,capture)
+
+$(global_route_stamp): $(hold_capture_stamp)
 	$(call run_stage,global_route,global_route.tcl)
 
 $(detail_route_stamp): $(global_route_stamp)
