@@ -193,13 +193,28 @@ Region guides hold each builder and its counters (every instance under
 (``u_link_counters``) are held to the bottom band under the output buffer,
 x from 2,059.42 to 2,742.52 and y from 10.88 up to the buffer's halo at
 93.66, and ``u_apb`` to the APB column. The guides are INCLUSIVE regions of the
-floorplan database. The global placer miscounts the free area
-of a region (GPL-0302, with a negative target density, and then GPL-0304 or
-GPL-0307), so global placement runs without them. Its builders then follow
-their runs and records down toward the queues and the stitch channel, and
-the detailed placer cannot move them back into their regions (DPL-0017), so
-it runs without the guides too. Until that is solved the guides are a target
-that ``scripts/check_floorplan.tcl`` measures and does not find met.
+floorplan database.
+
+The global placer cannot place with the guides: inside each region it counts
+the cells of every other group as fixed area, so the free area comes out
+negative (GPL-0302, a target density of -0.17). Global placement therefore
+runs without them, and each group is then mapped into its box. The span from
+the 2nd to the 98th percentile of the group's cells in x and in y is scaled
+onto the box, keeping their order, and the few cells beyond it are clamped
+to the box's edge. The groups are then held while the rest of the design is
+placed again around them (``global_placement -incremental``), and the guides
+go back into the database. Before each detailed placement, every cell in a
+guide box that belongs to no group joins that box's group, because the
+detailed placer keeps a region's rows for the region's own members. Repair
+and scan buffers in a builder's column are such cells.
+
+Without the mapping, global placement pulled whole builders out of their
+columns. On the netlist of run full-5 with row L as above, builders 0 and 1
+traded columns, builder 6 slid down the free strip at the right edge of
+row U to a centre at y 861, and only builders 2, 3, 4 and 7 kept their
+centres in their columns (50 to 84% of their cells inside). The queues and
+the packer pull every builder toward the stitch channel, and the soft
+blockages over the row U channels are no obstacle to the global placer.
 
 Counters and read chain
 =======================

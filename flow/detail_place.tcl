@@ -4,10 +4,45 @@ load_stage 3_2_scan_stitch
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# sram read ports
+# Each dout1 pin drives one buffer just outside the macro's halo, because the
+# read port's Liberty limit of 27.56 fF is less than a wire across the channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set read_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set read_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {![string match "dout1*" [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    set label sram_read_[incr read_buffers]
+    set buffer [odb::dbInst_create $block $read_master $label]
+    set branch [odb::dbNet_create $block ${label}_net]
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {[$pin yMin] > $middle ? [$box yMax] + round(17.0 * $dbu) : [$box yMin] - round(20.0 * $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "detail_place: $read_buffers sram read pins buffered at the macro edge"
+
 # legal placement
-# Global placement ran without the guides, and a builder can lie a few hundred
-# micrometres from its region. The detailed placer then cannot fit the groups
-# into their regions (DPL-0017), so the guides stay out of it too.
+# Global placement has mapped each group into its guide, so the detailed
+# placer runs without the guides and moves cells by a few micrometres. With
+# them, it packed some groups from a corner of their region (a mean move of
+# 86 um, 47% more wire) and crashed in its padding check.
 set guides [detach_guides]
 detailed_placement
 
@@ -18,6 +53,15 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 20 -skip_last_gasp
 
 detailed_placement
 optimize_mirroring
+
+# members that legalization pushed out of their guide go back inside, and
+# the detailed placer runs again, three rounds at most
+for {set round 1} {$round <= 3} {incr round} {
+  set moved [pull_back_into_guides $guides]
+  puts "detail_place: round $round, $moved members pulled back into their guides"
+  if {!$moved} break
+  detailed_placement
+}
 check_placement -verbose
 attach_guides $guides
 

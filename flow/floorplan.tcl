@@ -116,13 +116,15 @@ foreach boundary {1 3 5} {
   dict set lower_centre $boundary [expr {$core_x + $core_width * ($boundary + 1) / 8.0}]
 }
 set opening [expr {[dict get $lower_centre 5] - [dict get $lower_centre 3] - $queue_width}]
-set spread [expr {max(0.0, ($buffer_width + 2 * $min_channel - $opening) / 2.0)}]
+set spread [expr {max(0.0, ($buffer_width + 2 * $min_channel - $opening) / 2.0) + $site_width / 2.0}]
 dict set lower_centre 3 [expr {[dict get $lower_centre 3] - $spread}]
 dict set lower_centre 5 [expr {[dict get $lower_centre 5] + $spread}]
 set buffer_centre [expr {([dict get $lower_centre 3] + [dict get $lower_centre 5]) / 2.0}]
 puts [format "floorplan: row L queues 3 and 5 moved apart by %.2f um each" $spread]
 
-foreach inst $lower centre [list [dict get $lower_centre 1] [dict get $lower_centre 3] $buffer_centre [dict get $lower_centre 5]] {
+# queues 3 and 5 snap outward, so that neither channel falls under 60 um
+foreach inst $lower centre [list [dict get $lower_centre 1] [dict get $lower_centre 3] $buffer_centre [dict get $lower_centre 5]] \
+  rounding {round floor round ceil} {
   lassign [size_of $inst] width height
   set y [snap_top $row_low_bottom $height]
   if {$inst eq $buffer} {
@@ -130,7 +132,10 @@ foreach inst $lower centre [list [dict get $lower_centre 1] [dict get $lower_cen
   } else {
     set orient R0
   }
-  place_sram $inst [snap_site [expr {$centre - $width / 2.0}]] $y $orient
+  set sites [expr {($centre - $width / 2.0 - $core_x) / $site_width}]
+  set sites [expr {$rounding eq "floor" ? floor($sites) : $rounding eq "ceil" ? ceil($sites) : round($sites)}]
+  set x [expr {$core_x + $sites * $site_width}]
+  place_sram $inst $x $y $orient
   set row_low_top [expr {max($row_low_top, $y + $height)}]
 }
 
@@ -305,12 +310,16 @@ for {set k 0} {$k < 8} {incr k} {
 put_pin frame_strobe top [expr {$centre - 4.6}]
 put_pin clk_core top [expr {$centre + 4.6}]
 place_root u_occ_core. $centre [expr {$core_top - 5.0}]
+# The reset synchronizers are clk_core and clk_link sinks and sit by their
+# clock roots. Their pins' wires are asynchronous and only bounded.
+place_root u_core_reset. $centre [expr {$core_top - 5.0 - $row_height}]
 
 set buffer_centre [expr {([lindex [macro_box $buffer] 0] + [lindex [macro_box $buffer] 2]) / 2.0}]
 set names [pin_names {link_data link_valid clk_link rst_link_n}]
 spread_pins $names bottom [expr {$buffer_centre - 90.0}] [expr {$buffer_centre + 90.0}]
 set link_pin_x [expr {$buffer_centre + 90.0 - 180.0 / [llength $names] * 1.5}]
 place_root u_occ_link. $link_pin_x [expr {$core_y + 5.0}]
+place_root u_link_reset. $link_pin_x [expr {$core_y + 5.0 + $row_height}]
 
 set names [pin_names {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr
   rst_core_n scan_clk scan_en test_mode capture_domain scan_in scan_out}]

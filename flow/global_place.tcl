@@ -3,9 +3,9 @@ load_stage 2_3_scan
 require_constrained
 
 # global placement
-# The placer miscounts the free area of a region (GPL-0302 with a negative
-# target density), so it runs without the guides, and the detailed placer
-# holds each group to its region.
+# With the guides, the placer counts every other group's cells as fixed area
+# inside a region (GPL-0302, a negative target density), so it runs without
+# them.
 set guides [detach_guides]
 
 # Each timing-driven pass repairs the whole design, which takes most of an
@@ -15,6 +15,28 @@ if {!$::env(FLOW_TIMING_DRIVEN)} {
   set timing_driven {}
 }
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven {*}$timing_driven
+attach_guides $guides
+
+# groups into their guides
+# Each group is mapped into its box and held there while the rest of the
+# design is placed again around it.
+map_into_guides
+set held {}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+}
+set guides [detach_guides]
+global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 attach_guides $guides
 
 estimate_parasitics -placement

@@ -128,6 +128,94 @@ proc attach_guides {guides} {
   }
 }
 
+# Global placement runs without the guides, so each group's cloud of cells
+# is mapped into its guide box, keeping the cells' order in x and in y. The
+# span from the 2nd to the 98th percentile goes onto the box less an inset,
+# and the tails onto the 8 um beyond, so that no cell lands on the box's
+# edge where legalization could push it out. The inset is 25 um at the
+# sides, where the boundary queues' logic sits between two columns, 20 um at
+# the bottom, where the stitch channel's logic rises between the row U
+# queues, and 10 um at the top.
+proc map_axis {value low high start span} {
+  lassign $low minimum inner_low
+  lassign $high inner_high maximum
+  if {$value < $inner_low} {
+    set part [expr {double($value - $minimum) / max(1, $inner_low - $minimum)}]
+    return [expr {$start - 8000 + round($part * 8000)}]
+  }
+  if {$value > $inner_high} {
+    set part [expr {double($value - $inner_high) / max(1, $maximum - $inner_high)}]
+    return [expr {$start + $span + round($part * 8000)}]
+  }
+  set part [expr {double($value - $inner_low) / max(1, $inner_high - $inner_low)}]
+  return [expr {$start + round($part * $span)}]
+}
+
+proc map_into_guides {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set members {}
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {![$inst isFixed] && [$inst isPlaced]} {
+          lappend members $inst
+        }
+      }
+    }
+    if {![llength $members]} continue
+    set xs [lsort -integer [lmap inst $members {lindex [$inst getLocation] 0}]]
+    set ys [lsort -integer [lmap inst $members {lindex [$inst getLocation] 1}]]
+    set count [llength $members]
+    set low [expr {int(0.02 * $count)}]
+    set high [expr {int(0.98 * $count)}]
+    set x_low [list [lindex $xs 0] [lindex $xs $low]]
+    set x_high [list [lindex $xs $high] [lindex $xs end]]
+    set y_low [list [lindex $ys 0] [lindex $ys $low]]
+    set y_high [list [lindex $ys $high] [lindex $ys end]]
+    set x_start [expr {[$box xMin] + 25000}]
+    set y_start [expr {[$box yMin] + 20000}]
+    set x_span [expr {[$box xMax] - [$box xMin] - 50000}]
+    set y_span [expr {[$box yMax] - [$box yMin] - 30000}]
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set master [$inst getMaster]
+      set new_x [map_axis $x $x_low $x_high $x_start $x_span]
+      set new_y [map_axis $y $y_low $y_high $y_start $y_span]
+      set new_x [expr {min($new_x, [$box xMax] - 2000 - [$master getWidth])}]
+      set new_y [expr {min($new_y, [$box yMax] - 2000 - [$master getHeight])}]
+      $inst setLocation $new_x $new_y
+    }
+    incr moved $count
+    puts [format "guides: %s, %d members mapped into the box" [$region getName] $count]
+  }
+  return $moved
+}
+
+# members that legalization pushed out of their guide box go back just
+# inside its edge; returns how many moved
+proc pull_back_into_guides {guides} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach guide $guides {
+    lassign $guide name box members
+    lassign $box x0 y0 x1 y1
+    foreach member $members {
+      set inst [$block findInst $member]
+      if {$inst eq "NULL" || [$inst isFixed]} continue
+      set bbox [$inst getBBox]
+      if {[$bbox xMin] >= $x0 && [$bbox xMax] <= $x1 && [$bbox yMin] >= $y0 && [$bbox yMax] <= $y1} continue
+      set master [$inst getMaster]
+      set x [expr {min(max([$bbox xMin], $x0 + 3000), $x1 - 3000 - [$master getWidth])}]
+      set y [expr {min(max([$bbox yMin], $y0 + 3000), $y1 - 3000 - [$master getHeight])}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # slack of each clock's paths: setup at ss, hold at ff
 proc clock_summary {} {
   set lines {}

@@ -415,6 +415,24 @@ foreach {prefix pin} {u_occ_core. clk_core u_occ_link. clk_link u_pclk_mux. pclk
   result [expr {$far < 80.0}] [format "%s within 80 um of %s (%.1f um)" [string trimright $prefix .] $pin $far]
 }
 
+# only pclk registers in the APB column, which reaches up to row U
+set apb_x1 [expr {$core_x0 + 165.0}]
+set apb_y1 $core_y1
+foreach boundary {0 2 4 6} {
+  set apb_y1 [expr {min($apb_y1, [lindex [box_of [dict get $queues $boundary]] 1] + 15.0)}]
+}
+set strays {}
+foreach inst $cells {
+  if {![$inst isPlaced] || [$inst findITerm CLK] eq "NULL"} continue
+  lassign [box_of $inst] x0 y0 x1 y1
+  if {$x1 > $apb_x1 || $y0 > $apb_y1} continue
+  set name [plain_name $inst]
+  if {[regexp {^(u_apb[/.]|u_apb_reset\.|u_pclk_mux)} $name] && ![regexp {u_core_counters|u_link_counters|u_core_control} $name]} continue
+  lappend strays $name
+}
+result [expr {[llength $strays] == 0}] \
+  [format "no clk_core or clk_link register in the APB column (%d, first %s)" [llength $strays] [lindex $strays 0]] apb_column
+
 # builders under their pins
 # Global placement runs without the guides, so its result is held to the
 # centre of each builder only. A legal placement keeps every member in its
