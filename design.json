@@ -54,7 +54,8 @@
       "+test=fifo_reset",
       "+test=apb",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=table"
     ]
   },
   "spec": "doc/specification.rst",

@@ -139,8 +139,11 @@ A step that gives a link loads the boundary's own link register, and may
 take place only while that register is free. The seven link registers are
 emptied one a cycle in round-robin order into a two-entry record queue,
 which drives ``record_valid``, ``record_data`` and ``record_frame_done``
-toward the packer. A stalled packer fills the record queue and then the link
-registers, and stops only those walks that have a link to give.
+toward the packer from its head register. The packer's ``source_ready`` is
+registered in the stitch engine, and the head leaves the queue in the cycle
+in which that register is high (see :doc:`output`). A stalled packer fills
+the record queue and then the link registers, and stops only those walks
+that have a link to give.
 
 The link record of a pair at boundary ``k`` names the left run's record
 (``first_column = 64k + anchor column``, ``first_row`` its anchor row) and the

@@ -7,7 +7,8 @@ transfers, joins each hit to the open clusters of its region, closes clusters
 as the scan moves on, and sends pattern records, link records and a frame-done
 token per frame to the packer. The hits of its local columns 0 and 63 leave as
 runs to its two boundary queues. The builder of region ``k`` has the parameter
-``REGION`` = ``k`` and the table size ``OPEN_ENTRIES`` (6 to 12, set to 8).
+``REGION`` = ``k`` and the table size ``OPEN_ENTRIES`` (6 to 12, set to 8; see
+Table size below for the reason).
 
 Pipeline
 ========
@@ -36,8 +37,8 @@ ahead is compared one stage earlier.
      - The hit's entry and the linked slots
      - Forms link records and cuts boundary runs
 
-A separate drain path moves one closed entry a cycle into the record
-register, which feeds ``record_data``.
+A separate drain path moves one closed entry at a time into the output
+register, which drives ``record_data``.
 
 Input stage
 ===========
@@ -50,7 +51,12 @@ start still carry the tag of the frame that made them.
 
 ``running`` and ``start`` come from frame control's registers and act in the
 cycle in which they are high, which is the cycle after the strobe and the
-earliest cycle of the frame's first transfer. ``in_ready`` is formed from
+earliest cycle of the frame's first transfer. ``frame_tag_base``,
+``region_mask`` and ``retired_frames`` come from registers at the APB column
+and in the packer, across the die, and each is registered in the builder
+first, so the builder uses their values of one cycle earlier. Frame control
+registers ``ENABLE`` in the same way, so at a start the builders see the
+control values that came with the enable. ``in_ready`` is formed from
 ``running`` a cycle earlier, so while the block is stopped the port is ready
 in every cycle. A transfer accepted while ``running`` is 0 is discarded. A
 hit of a masked frame is discarded too, while its frame end passes on and
@@ -63,8 +69,10 @@ At the start pulse the tag is loaded from ``frame_tag_base``, and the
 (mod 16). The frame count for the lead limit counts the frames accepted while
 running since the core reset and carries on across a stop and a restart, as
 ``retired_frames`` does. The first transfer of a frame is not accepted unless
-``(count - retired_frames) mod 16`` is below 8, so the port stalls at that
-frame boundary.
+``(count - R') mod 16`` is below 8, where ``R'`` is the builder's registered
+copy of ``retired_frames``, so the port stalls at that frame boundary. ``R'``
+lags ``R`` by one cycle, which only holds the port a cycle longer, and
+``count - R'`` stays below 16.
 
 ``port_idle`` is high when the last transfer accepted since the core reset was
 a frame end and ``in_valid`` has been low for 32 consecutive cycles since.
@@ -162,18 +170,18 @@ Closing and drain
 
 An entry closes when the hit in the loop is two or more columns past its last
 column, at frame end, and in a forced close. Closed entries drain one at a
-time into the record register. The entry to drain is picked a cycle ahead from
+time into the output register. The entry to drain is picked a cycle ahead from
 the set that will be closed, and the record is formed on the way in: bitmap 0
 is the anchor column, bit 0 the lowest row, ``row_offset`` is
 ``anchor_row - low_row``, and the anchor column is ``64 * REGION`` plus the
 local column. The entry is free from the next cycle.
 
-The record register takes a new record only when it is empty, so a builder
-sends at most one record every two cycles, which matches the two buffer words
-that the packer writes per record. From the cycle an entry closes to
-``record_valid`` takes two cycles when no other entry waits to drain and no
-pattern or link record is ahead of it. The RTL asserts at most three
-(``a_close_latency``).
+Drained records go straight into the output register (Record output below),
+which holds a record until the builder has seen the packer take it, so a
+builder sends at most one record every four cycles. From the cycle an entry
+closes to ``record_valid`` takes two cycles when no other entry waits to
+drain and no pattern or link record is ahead of it. The RTL asserts at most
+three (``a_close_latency``).
 
 Forced close and ghosts
 =======================
@@ -233,19 +241,30 @@ Frame end
 A frame end in the loop first waits for room on both sides, then closes every
 entry, expires every ghost and flushes both sides' runs and markers. It then
 stays in the loop until every entry has drained, no link is in the post stage
-or the link buffer, and the record register is empty. The frame-done token
-then enters the record register and the frame end leaves. A frame end costs
-about two cycles per entry that was open plus three.
+or the link buffer, and the output register is free. The frame-done token
+then enters the output register and the frame end leaves. A frame end costs
+about four cycles per entry that was open plus three, since the output
+register passes one record every four cycles.
 
 Record output
 =============
 
-The record register goes ahead of the link buffer, so a frame-done token
-never passes a link record of its frame, and no record of the next frame can
-be sent before the token. A link record that is offered stays offered until
-it is taken, and a pattern drained meanwhile waits behind it, so
-``record_valid``, ``record_data`` and ``record_frame_done`` hold still until
-``record_ready``. ``record_valid`` does not depend on ``record_ready``.
+The packer sits in the middle of the stitch channel, up to about 2,300 um
+from a builder, so ``record_valid``, ``record_data`` and
+``record_frame_done`` come straight from one output register with no logic
+behind it, and ``record_ready``, a one-cycle pulse from a packer register,
+is registered in the builder (``taken``) before it is used. The output
+register is loaded when it is empty or in the cycle in which ``taken`` is
+high: first with the oldest link record of the link buffer, else with a
+drained pattern, else with the frame-done token. The token waits until the
+frame's entries have drained and the link buffer and the post stage are
+empty, so it never passes a record of its frame, and no record of the next
+frame can be sent before it. A record stays in the register, unchanged,
+until ``taken`` is high, which is the cycle after ``record_ready``.
+``record_valid`` does not depend on ``record_ready``. One record every four
+cycles can leave: offered in cycle 0, in the packer's input register in
+cycle 1, taken there, ``record_ready`` in cycle 2, ``taken`` in cycle 3, and
+the next record in the output register in cycle 4.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +318,7 @@ Each event is a one-cycle pulse, one cycle after the event.
    * - ``count_hit``
      - A hit accepted while running and not masked
    * - ``count_cluster``
-     - A pattern record taken by the packer
+     - A pattern record taken by the packer, one cycle after ``taken``
    * - ``count_stall``
      - ``in_valid`` high and ``in_ready`` low
    * - ``count_discard``
@@ -324,11 +343,12 @@ Interfaces
    * - ``record_valid``, ``record_ready``
      - out, in
      - 1
-     - Record handshake to the packer
+     - Record handshake to the packer: valid from the output register, ready
+       a one-cycle pulse that the builder registers
    * - ``record_data``
      - out
      - 64
-     - Pattern or link record
+     - Pattern or link record, from the output register
    * - ``record_frame_done``
      - out
      - 1
@@ -356,7 +376,8 @@ Interfaces
    * - ``retired_frames``
      - in
      - 4
-     - ``R mod 16`` from the packer, counted from the core reset
+     - ``R mod 16`` from the packer, counted from the core reset, registered
+       in the builder
    * - ``port_idle``
      - out
      - 1
@@ -365,6 +386,56 @@ Interfaces
      - out
      - 1 each
      - Event pulses
+
+Table size
+==========
+
+The requirements accept 6 to 12 entries and plan 8. After the RTL freeze a
+review set the parameter to 6, the value nearest the planned size of 36,000
+cells, since the table below gives 6,430 cells per builder at 6 against
+7,543 at 8. The rule was to keep 6 unless the sustained workload fell under
+250 clusters per 1,000 core cycles or a test showed the table as the limit,
+and then to take the smallest value that meets both. The whole bench was run
+at 6, 7 and 8 on the RTL with the register stages of :doc:`output`; the
+``table`` run opens 1 to 16 clusters at once in one column of region 3
+(single hits with a last run of five hits that backs up to the port) and 1
+to 16 two-column clusters, and counts the stall cycles of the hits from
+column 20 on.
+
+.. list-table:: Bench at each table size
+   :header-rows: 1
+
+   * - ``OPEN_ENTRIES``
+     - ``workload``
+     - ``table``: the port stalls from, two-column clusters split from
+     - ``dense``
+     - ``slow``
+   * - 6
+     - 283.7
+     - 7 open, 10 open
+     - Fails: 2 splits counted with twelve clusters open in one column
+     - Fails: the cluster at 190,400 (a boundary pair beside region 2's six
+       tracks per column, 13 clusters open in columns 62 and 63) leaves in
+       two pieces
+   * - 7
+     - 285.6
+     - 8 open, 11 open
+     - Fails: 1 split counted with twelve clusters open in one column
+     - Passes
+   * - 8
+     - 285.6
+     - 9 open, 12 open
+     - Passes
+     - Passes
+
+At 6 the table cuts a cluster of the ``slow`` case, and at 7 the ``dense``
+case's twelve clusters in one column no longer fit the entries and the four
+ghosts. The throughput is met at every size, so the table is the limit, and
+8 is the smallest size at which every run passes. It stays at 8. With 8
+entries the whole block synthesizes to 80,309 cells (the sign-off command's
+count; 80,317 with the eight SRAMs). Six entries would save about 8,900 of
+them (8 x 1,113 from the table below), so the block stays about twice the
+requirements' 36,000 at any legal size.
 
 Timing of the loop
 ==================

@@ -5,8 +5,10 @@ Design review
 The plan was reviewed against the requirements before design work, and again
 in a second pass that worked concrete cases through it. Each finding below
 gives the failing case, its severity, the change made and the test or run
-that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
-``test=NAME`` are runs of the top-level testbench (see :doc:`verification`).
+that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. F1 to F3
+come from reviews of the landed tree after the RTL freeze, and changed the
+RTL (specification, RTL freeze). Runs named ``test=NAME`` are runs of the
+top-level testbench (see :doc:`verification`).
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,48 @@ that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
      - Restart record (end-of-frame kind with bit 57 set) after every core
        reset; the reader drops unassigned records.
      - ``test=fifo_reset``, ``test=resets``
+   * - F1
+     - ``OPEN_ENTRIES`` set to 6, nearest the planned 36,000 cells: the
+       ``slow`` case's boundary pair beside six tracks per column in region 2
+       (13 clusters open in columns 62 and 63) leaves in two pieces, and the
+       twelve clusters in one column of ``dense`` overflow the entries and
+       the ghost list; at 7 ``dense`` still counts a split. No run measured
+       where the port stalls for the table.
+     - Minor
+     - Kept at 8, the smallest size at which every run passes, with the
+       workload at 285.6 (283.7 at 6). New run ``table``: 1 to 16 clusters
+       open at once in one column and in two columns, no stall up to
+       ``OPEN_ENTRIES``, stalls beyond, splits counted; bench figures at 6, 7
+       and 8 in :doc:`builder` (Table size).
+     - ``test=table``, ``test=dense``, ``test=slow``, ``test=workload`` at 6, 7
+       and 8
+   * - F2
+     - The loop from the synchronized ``ENABLE`` through the start decision
+       back to ``running`` was placed at the left edge beside the APB
+       synchronizer of ``running`` (run full-5) and missed setup by 0.246 ns
+       (run full-3).
+     - Serious
+     - Frame control registers ``ENABLE`` and a status copy of ``running``
+       for the synchronizer, so the loop stays within frame control. Starts
+       and stops come one core cycle after a new ``ENABLE``, and RUNNING one
+       core cycle later.
+     - ``test=start`` (no start while a port is busy, ``STATUS.RUNNING``
+       after start and stop), ``test=apb``, ``test=resets``; the ``crossings``
+       check with ``u_frame_control.running_status``; setup at the next
+       layout run
+   * - F3
+     - Builder 6's ``link_count`` to the packer's ``buffer_write_data`` in one
+       core cycle across the die: -0.687 ns at ss_100C_1v60 in run full-5.
+       With each builder in its own column, the paths from regions 0, 1, 2, 6
+       and 7 to the packer run about 1,300 to 2,850 um.
+     - Serious
+     - Every record source drives an output register with no logic behind
+       it, the packer registers every offer before arbitration and takes the
+       record in the decision cycle, and ``source_ready``,
+       ``retired_frames``, ``FRAME_TAG`` and ``REGION_MASK`` are registered
+       where they are used. The close-to-write latency stays 6 cycles,
+       bounded by 7 by ``a_close_latency`` and ``record_latency``
+       (:doc:`output`, Latency budget and Paths across the die).
+     - Every bench run, also built with Verilator's assertions on
+       (``record_latency`` checked in every run); builder and boundary unit
+       benches; setup at the next layout run

@@ -260,12 +260,15 @@ grouped the same way, at most 12 to a ``buf_8``, up to the root net.
 
 The frame control's start and stop register (``u_frame_control.running``)
 feeds its own D pin through the comparison with ``ENABLE`` and the all-idle
-term. Its output also runs to the APB domain's synchronizer at the left edge,
-so global placement, which minimises wire length, put the comparison there,
-and the loop crossed half the die twice (-0.568 ns at ss_100C_1v60 in the
-sign-off of run full-4). The stitching stage moves the gates that feed only
-that D pin, up to four levels back, onto the register, and detailed placement
-legalizes them there.
+term. Up to the frozen RTL its output also ran to the APB domain's
+synchronizer at the left edge, so global placement, which minimises wire
+length, put the comparison there, and the loop crossed half the die twice
+(-0.568 ns at ss_100C_1v60 in the sign-off of run full-4). The stitching
+stage moves the gates that feed only that D pin, up to four levels back, onto
+the register, and detailed placement legalizes them there. Since the change
+after the freeze, frame control registers ``ENABLE`` and gives the
+synchronizer a registered copy of the state (``running_status``), so the
+loop's inputs and outputs are all within frame control.
 
 Budgets
 =======

@@ -303,7 +303,8 @@ Status
      - Meaning
    * - 0
      - RUNNING
-     - The block has started and not stopped (frame control's state)
+     - The block has started and not stopped (frame control's state, through
+       its status register)
    * - 1
      - CONTROL_BUSY
      - A control handshake is in progress, or the core does not yet hold the
@@ -316,7 +317,10 @@ Status
      - Bit ``k``: region ``k`` has split a cluster since the last core reset
 
 RUNNING and SPLIT come from the core through two-flip-flop synchronizers and
-follow the core 2 to 3 ``pclk`` cycles late. A core reset clears both.
+follow the core 2 to 3 ``pclk`` cycles late. RUNNING comes from a copy of
+frame control's state that frame control registers for the synchronizer, so
+it follows a start or stop one ``clk_core`` cycle and then 2 to 3 ``pclk``
+cycles late. A core reset clears both.
 
 Counters
 --------
@@ -345,6 +349,9 @@ synchronizes the request, takes all three values in one ``clk_core`` cycle
 and returns an acknowledge, and the request and acknowledge then return low.
 At the rates in :doc:`clocking`, the core takes the values within 2 ``pclk``
 cycles of the write and ``CONTROL_BUSY`` falls 7 ``pclk`` cycles after it.
+Frame control and the builders register the core copies once more, since
+they lie across the die from them, and use them one ``clk_core`` cycle after
+the core takes them.
 
 A write to any of the three while a handshake is in progress takes wait
 states until that handshake has completed, and then starts a new one. Reads

@@ -14,22 +14,30 @@ Packer
 ======
 
 Sources 0 to 7 are the builders and source 8 is the stitch engine. Each
-source offers a record or a frame-done token with ``source_valid``. The
-packer grants one source at a time with ``source_ready``, which comes from a
-register and is high for exactly one cycle per transfer. A source must hold
-``source_valid`` and its data stable until the cycle in which
-``source_ready`` is high, and the transfer takes place in that cycle.
+source offers a record or a frame-done token with ``source_valid``,
+``source_data`` and ``source_frame_done``, all from one register of the
+source. The packer copies every source's offer into an input register of its
+own in every cycle and decides only on these copies. It takes an item in the
+cycle in which it decides, and raises ``source_ready``, from a register,
+for exactly one cycle in the next cycle. The source registers
+``source_ready`` and holds its offer unchanged until the end of the cycle in
+which that register is high, the cycle after ``source_ready``; it loads its
+next offer at the end of that cycle. The input register therefore shows the
+taken item for three more cycles, and the packer ignores that source while
+``source_ready`` or either of the two registers behind it is high. A source
+can send one item every four cycles.
 
 Arbitration and write pipeline
 ------------------------------
 
 Arbitration is round robin. The source after the one last granted has the
 highest priority, and a pending end-of-frame record goes ahead of every
-source. A decision is made in every cycle that is not itself a transfer
-cycle, so a record or a token is taken at most every second cycle. A record
-takes two cycles of the write port, which therefore stays busy when records
-are offered continuously: the packer writes up to 500 records per 1,000 core
-cycles.
+source. A decision is made in every cycle except the one in which a record's
+first word is written, so a record is taken at most every second cycle,
+while a token, which writes nothing, may be followed by a decision in the
+next cycle. A record takes two cycles of the write port, which therefore
+stays busy when records are offered continuously: the packer writes up to
+500 records per 1,000 core cycles.
 
 .. list-table:: Write pipeline of one record
    :header-rows: 1
@@ -37,21 +45,122 @@ cycles.
    * - Cycle
      - Action
    * - 0
-     - ``source_valid`` is seen and the source wins arbitration
+     - ``source_valid`` and the record leave the source's output register
    * - 1
-     - ``source_ready`` is high and the record is taken
+     - The record is in the packer's input register, wins arbitration and is
+       taken into the write register (bits 63 to 32) and ``low_word``
    * - 2
-     - Bits 63 to 32 are written at address ``{write_pointer[7:0], 0}``
+     - Bits 63 to 32 are written at address ``{write_pointer[7:0], 0}``;
+       ``source_ready`` is high
    * - 3
      - Bits 31 to 0 are written at ``{write_pointer[7:0], 1}``, and the write
        pointer and its Gray code advance at the end of the cycle
 
-A record that is offered while no other source is valid, whose source has no
+A record that is offered while no other source requests, whose source has no
 token outstanding and for which the FIFO has room, therefore has its second
-word written at the end of its fourth cycle. The assertion
-``record_latency`` in the packer checks this. Of the 7 core cycles that the
-specification allows from the close of a cluster to that write, 3 remain for
-the builder's record queue.
+word written at the end of its fourth cycle, as before the register stages.
+The assertion ``record_latency`` in the packer checks this from the input
+register: a record that requests alone in cycle 1 has its second word
+written at the end of cycle 3.
+
+Latency budget
+--------------
+
+The specification allows 7 core cycles from the cycle in which a cluster's
+record closes in a builder to the write of its second buffer word, when no
+other record competes for the builder's output or the packer. The register
+stages across the die use the cycles below.
+
+.. list-table:: From the close to the write, no record competing
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Action
+   * - c
+     - Builder loop
+     - The entry closes; the drain pick is registered
+   * - c + 1
+     - Builder
+     - The entry drains into the output register
+   * - c + 2
+     - Builder output register, then the wire
+     - ``record_valid`` and the record cross the die (source stage)
+   * - c + 3
+     - Packer input register
+     - Sink stage; arbitration, record into the write register
+   * - c + 4
+     - Packer, output buffer
+     - Bits 63 to 32 written
+   * - c + 5
+     - Packer, output buffer
+     - Bits 31 to 0 written, write pointer advances at the end
+
+That is 6 cycles. The builder asserts at most 3 cycles from the close to
+``record_valid`` (``a_close_latency``), one more than the 2 above, and the
+packer asserts the 4 cycles from ``record_valid`` to the write
+(``record_latency``), so the two assertions together bound the latency by 7.
+Both hold in every bench run with Verilator's assertions on.
+
+Paths across the die
+--------------------
+
+Once every builder stays in its own column (region ``k`` from x = 10 +
+478.6 k over 478.6 um, in the band from y 1,050 to 1,542), a builder lies
+about 430 to 1,000 um above the packer (x 1,900 to 2,300, y 540 to 620) and
+0 (regions 3 and 4) to about 1,850 um (region 0) beside it, so the paths of
+regions 0, 1, 2, 6 and 7 run about 1,300 to 2,850 um. Every single-cycle path
+between a unit under one region and the centre logic is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Length
+     - Stages
+   * - Builder record, valid and token to the packer
+     - Up to about 2,850 um
+     - The builder's output register (source) and the packer's input
+       register (sink), with no logic between them; for every builder and
+       the stitch engine alike, so arbitration and latency are the same for
+       every source
+   * - ``source_ready`` to a builder or the stitch engine
+     - The same
+     - The packer's grant register (source) and ``taken`` in the builder or
+       the stitch engine (sink)
+   * - ``retired_frames`` to the builders
+     - The same
+     - The packer's register (source) and ``R'`` in the builder (sink); a
+       late ``R`` only holds a port longer
+   * - ``FRAME_TAG``, ``REGION_MASK`` and ``ENABLE`` of the core control
+       (APB column, x below 175) to the builders and frame control
+     - Up to about 3,700 um
+     - The core control's registers (source) and a register in each builder
+       and in frame control (sink), one cycle later for all three
+   * - Builder events to the core counters
+     - Up to the die's width
+     - The builder's event registers (source) and the event register of
+       each counter (sink), already in the frozen RTL
+   * - ``port_idle`` to frame control, ``running`` and ``start`` to the
+       builders
+     - About 1,700 um from regions 0 and 7 to a frame control at the top
+       centre under ``frame_strobe``
+     - Registers at both ends with up to three gates after the wire;
+       no stage can be added, because ``running`` and ``start`` must act in
+       the cycle after the strobe, the earliest cycle of a frame's first
+       transfer, and a late ``port_idle`` could start the block while a
+       port has just begun a frame
+   * - Queue heads to the stitch engine's walk and back to the queue's read
+       address
+     - Local to each boundary
+     - The walk of boundary ``k`` reads only queue ``k``'s heads; it stays
+       single-cycle
+   * - Stitch engine's link registers, ``link_full`` and ``finished`` to its
+       shared drain, token and record queue
+     - At most about 1,440 um (boundaries 0 and 6 to the channel's centre)
+     - Under 1,500 um, flip-flop to flip-flop through the drain multiplexer;
+       no stage added, since the queue protocol's pipeline model covers
+       this loop as it is
 
 A record is granted only when the FIFO has room for it. The room flag is
 registered and counts the records that are granted or half written, so it
@@ -97,9 +206,12 @@ Source rules
 - One token per frame from every source, after the frame's last record, for
   empty and masked frames too.
 - No record of a frame before the token of the previous frame.
-- ``source_valid`` and ``source_data`` stay stable until ``source_ready``.
-  The packer never raises ``source_ready`` for a source that was not valid
-  in the cycle before (assertion ``ready_needs_valid``).
+- ``source_valid``, ``source_data`` and ``source_frame_done`` come from
+  registers and stay stable until the end of the cycle after
+  ``source_ready``, in which the source's own register of ``source_ready``
+  is high. The packer raises ``source_ready`` only for a source whose offer
+  it took from its input register, which is still valid then (assertion
+  ``ready_needs_valid``).
 - At most eight tokens outstanding, which the lead limit guarantees.
 
 .. list-table:: Packer ports
@@ -117,7 +229,8 @@ Source rules
    * - ``source_valid``, ``source_ready``
      - in, out
      - 9
-     - Handshake of each source
+     - Handshake of each source; both from registers, and registered again
+       at the other end
    * - ``source_data``
      - in
      - 9 x 64
@@ -205,7 +318,10 @@ pipeline above:
    * - 3 or later
      - In the buffer
 
-A frame whose end-of-frame record was not written before the reset has none.
+A record taken at the end of cycle 1 has its ``source_ready`` in cycle 2, so
+after a reset at the end of cycle 1 its source never sees it taken; the
+source is reset by the same reset. A frame whose end-of-frame record was not
+written before the reset has none.
 
 Link reset alone
 ----------------
@@ -334,14 +450,17 @@ other pairs from 8.0 to 30.0 ns.
    * - Check
      - Result
    * - Testbench runs (six clock pairs)
-     - 43 of 43 pass
+     - 43 of 43 pass, also after the register stages (the core reset sweep
+       expects ``source_ready`` a cycle later)
    * - Records per 1,000 core cycles from a full FIFO, 12.0 and 10.0 ns
      - 296.5, no idle link cycle
    * - Broken copies of the RTL that the testbench must reject
      - 13 of 13 fail
    * - Packer at ss_100C_1v60, 12.0 ns
      - 900 cells, 204 flip-flops, reg-to-reg slack 1.2 ns as mapped and
-       5.2 ns after resizing
+       5.2 ns after resizing, before the input registers; with them the
+       whole block's synthesis gives the packer 1,886 cells and 817
+       flip-flops
    * - Framer at ss_100C_1v60, 10.0 ns
      - 788 cells, 299 flip-flops, reg-to-reg slack 2.9 ns as mapped and
        3.8 ns after resizing

@@ -135,8 +135,10 @@ A masked region's port accepts and discards hits, but its frame ends still
 count as frames, advance its tag and complete its boundary sides with empty
 frames. Frame ends are never counted as discards. ``REGION_MASK`` is sampled
 by each region at the start and when it accepts a frame end, for the frame
-that follows. A change that reaches the core after a region's frame end
-therefore applies from that region's second frame after it.
+that follows. Each region takes the value one core cycle after the core's
+control registers, and frame control takes ``ENABLE`` in the same cycle. A
+change that reaches a region after its frame end therefore applies from that
+region's second frame after it.
 
 Records
 =======
@@ -330,7 +332,8 @@ of those records are link or end-of-frame records.
 
 The latency from the cycle in which a cluster's record closes in a builder to
 the write of its second buffer word is at most 7 core cycles when no other
-record competes for the builder's output or the packer.
+record competes for the builder's output or the packer. The budget, cycle by
+cycle with the register stages across the die, is in :doc:`output`.
 
 RTL freeze
 ==========
@@ -362,3 +365,55 @@ come from the floorplan stage of run full-4.
 The core is rounded up to whole rows and sites. After the scan stage, whose
 fan-out trees add 12,064 um2, and with the taps, cells and macros take 46.3%
 of the core.
+
+Changes after the freeze
+------------------------
+
+The RTL changed after the freeze for three reasons from reviews of the
+landed tree and of run full-5. The outline above is still that of the
+frozen RTL; the new freeze and its outline follow from the synthesis below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``OPEN_ENTRIES`` reviewed and kept at 8
+     - A review set it to 6, nearest the planned 36,000 cells. At 6 the
+       ``slow`` run leaves a cluster in two pieces and ``dense`` counts splits
+       with twelve clusters open, and at 7 ``dense`` still does, while the
+       workload reaches 283.7 and 285.6; 8 is the smallest size at which the
+       table is not the limit (:doc:`builder`, Table size). The new ``table``
+       run measures where the port stalls and clusters split.
+   * - ``ENABLE`` and the status bit ``RUNNING`` registered inside frame
+       control
+     - In run full-5 the start decision was placed at the left edge beside
+       the APB synchronizer of ``running``, and in run full-3 the loop from
+       the enable through the decision back to ``running`` missed setup by
+       0.246 ns. The loop is now local to frame control. The start acts one
+       core cycle after a new ``ENABLE`` reaches the core, and ``RUNNING``
+       reaches the synchronizer one core cycle later (:doc:`interface`).
+   * - Register stages across the die
+     - In run full-5 the worst setup path at ss_100C_1v60 (-0.687 ns) ran
+       from builder 6's ``link_count`` to the packer's ``buffer_write_data``
+       in one core cycle. Each builder and the stitch engine now drive their
+       records from an output register, the packer registers every offer and
+       ``source_ready`` is registered where it is used; ``retired_frames``,
+       ``FRAME_TAG`` and ``REGION_MASK`` are registered in each builder. The
+       latency from a close to the buffer write stays at most 7 cycles
+       (:doc:`output`, Latency budget).
+
+.. list-table:: Synthesis of the changed RTL (flow synth stage, ``OPEN_ENTRIES`` = 8)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells at synthesis (the planned size)
+     - 80,309 (the sign-off command's count), 80,317 with the 8 SRAMs
+   * - Flip-flops
+     - 17,326
+   * - Standard-cell area
+     - 920,684 um2 as mapped, 1,029,097 um2 with every flip-flop taken as
+       its scan twin
+   * - Macro area
+     - 1,619,526 um2, unchanged

@@ -238,6 +238,19 @@ Runs
        the end, every ``ready`` still low 12 cycles after the test-mode
        release
      - Resets, minimum lengths
+   * - ``table``
+     - Region 3, in 32 frames: three spacer hits 32 cycles apart, so the
+       previous frame's end has left the loop, then 1 to 16 clusters in
+       column 20 open at once (single hits, the last a run of five hits that
+       backs up to the port), then 1 to 16 two-column clusters in columns 20
+       and 21
+     - Exact clusters in the first 16 frames; in the others each piece within
+       one cluster and none split while ``n`` is at most ``OPEN_ENTRIES``
+       (8, from :doc:`builder`; ``+open_entries=N`` for another size); no
+       stall cycle of the hits from column 20 on while ``n`` is at most
+       ``OPEN_ENTRIES`` and at least one beyond; the stall cycles and split
+       pieces of every frame are printed; counters at the end
+     - Table size (F1)
 
 The workload is the run whose activity gives power. Every run also applies
 the checks of the link reader and the frame check.
@@ -297,7 +310,12 @@ Not covered
 ===========
 
 - The latency of at most 7 core cycles from a cluster's close to its buffer
-  write cannot be seen at the ports, and is asserted inside the RTL.
+  write cannot be seen at the ports, and is asserted inside the RTL
+  (``a_close_latency`` in each builder, ``record_latency`` in the packer).
+  The sign-off command builds the bench without Verilator's ``--assert``.
+  For the changes after the RTL freeze the assertions were checked in a
+  second build of the same bench with ``--assert`` added, over every run of
+  ``design.json``: all pass, and ``record_latency`` is checked in every run.
 - The testbench cannot see which record a reset cuts in the packer or in the
   output buffer, so the reset sweeps step through cycles around an event
   that the ports show (a closing hit, a record's last link word) rather than
@@ -314,7 +332,8 @@ Results
 =======
 
 The figures below come from ``signoff run`` with ``--only
-design,bench,mutants`` and ``--only design,bench,coverage`` on Verilator.
+lock,design,bench,coverage,mutants`` on Verilator (``make mutants``), on the
+RTL with the changes after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -322,19 +341,25 @@ design,bench,mutants`` and ``--only design,bench,coverage`` on Verilator.
    * - Check
      - Result
    * - Testbench runs
-     - 11 of 11 pass, 6.9 s of simulation together; the longest is
-       ``workload`` (144 us simulated, 1.0 s)
+     - 12 of 12 pass, 6.3 s of simulation together; the same 12 pass in a
+       build with ``--assert``
+   * - ``table``
+     - The port stalls from 9 clusters open at once in one column (3 stall
+       cycles, 3 more for each further cluster) and not below; two-column
+       clusters split from 12 open at once
    * - ``clusters_per_kcycle``
      - 285.6 (2,346 clusters in 8,215 core cycles, frames 2 to 7); link
        records are 1.7% of 2,436 records
    * - Mutants
-     - 28 of 30 over all modules and 19 of 20 in control logic caught
+     - 28 of 30 over all modules (1 set aside) and 19 of 20 in control logic
+       caught
    * - Coverage
-     - Lines 872 of 872, branches 368 of 368
+     - Lines 914 of 914, branches 382 of 382
    * - Broken copies of the RTL
      - 12 of 12 rejected, one for each check that the restart record, the
        mask timing, the discard rule, the trailer timing, the lead limit,
        the ghost list, the walk in step and the test-mode reset brought in
+       (on the frozen RTL; not repeated after the freeze)
 
 The three surviving mutants change no output. A lost reset of the event
 register of region 6's hit counter is harmless, because the hit event is

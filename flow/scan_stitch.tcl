@@ -145,10 +145,11 @@ global_connect
 
 # the start and stop register's own logic
 # u_frame_control.running feeds its own D pin through the comparison with the
-# enable and the all-idle term. Its output also runs to the APB domain's
-# synchronizer at the left edge, so the wire-length placer put the comparison
-# there and the loop crossed half the die twice (-0.568 ns at ss in the
-# sign-off of run full-4). The gates that feed the D pin and nothing else,
+# enable and the all-idle term. In the frozen RTL its output also ran to the
+# APB domain's synchronizer at the left edge, so the wire-length placer put
+# the comparison there and the loop crossed half the die twice (-0.568 ns at
+# ss in the sign-off of run full-4); frame control now registers the enable
+# and the status copy itself. The gates that feed the D pin and nothing else,
 # four levels deep, move to the register, and detailed placement legalizes
 # them there.
 proc pull_cone {name depth} {

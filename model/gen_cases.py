@@ -592,7 +592,48 @@ def resets():
     return case, "random"
 
 
-CASES = [workload, dense, shapes, start, frames, slow, full, fifo_reset, apb, resets]
+def table_gaps(rng, region, count):
+    # the three spacer hits come 32 cycles apart and the first hit of column
+    # 20 another 32 later, so the previous frame's end has left the loop
+    if region != 3:
+        return [0] * count
+    return [0, 32, 32, 32] + [0] * (count - 4)
+
+
+def table():
+    # region 7 is masked, and its small clusters must not arrive
+    case = Case("table", 11, mask=0x80)
+    spacers = [(3 * WIDTH + column, 500) for column in (2, 6, 10)]
+    # frames 0 to 15: 1 to 16 clusters in column 20 of region 3, open at once
+    # until the frame end, single hits but for the last, a run of five hits
+    # that backs up to the port while a hit waits; they never touch, so a
+    # forced close cannot split one of them
+    for count in range(1, 17):
+        frame = case.frame()
+        frame.gaps = table_gaps
+        for pixel in spacers:
+            frame.add([pixel])
+        for i in range(count):
+            length = 5 if i == count - 1 else 1
+            frame.add([(3 * WIDTH + 20, 3 + 16 * i + j) for j in range(length)])
+        fill_small(case, frame, 7, 2)
+    # frames 16 to 31: 1 to 16 two-column clusters in columns 20 and 21 of
+    # region 3; after a forced close the second hit touches a ghost, and
+    # where the ghost list overflows a cluster may split
+    for count in range(1, 17):
+        frame = case.frame()
+        frame.gaps = table_gaps
+        frame.split_allowed = True
+        frame.flag_single = False
+        for pixel in spacers:
+            frame.add([pixel])
+        for i in range(count):
+            frame.add([(3 * WIDTH + 20, 3 + 16 * i), (3 * WIDTH + 21, 3 + 16 * i)])
+        fill_small(case, frame, 7, 2)
+    return case, "none"
+
+
+CASES = [workload, dense, shapes, start, frames, slow, full, fifo_reset, apb, resets, table]
 
 
 def main(arguments):

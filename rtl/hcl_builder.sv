@@ -97,12 +97,33 @@ module hcl_builder #(
   logic       masked_next;
   logic       lead_block;
 
+  // The control values come from the APB column and the retired count from
+  // the packer in the middle of the die, so each is registered here first.
+  // A late retired count only holds the port longer, and the control values
+  // reach this register in the cycle in which frame control's enable reaches
+  // its own.
+  logic [3:0] frame_tag_seen;
+  logic       region_mask_seen;
+  logic [3:0] retired_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_tag_seen <= 4'd0;
+      region_mask_seen <= 1'b0;
+      retired_seen <= 4'd0;
+    end else begin
+      frame_tag_seen <= frame_tag_base;
+      region_mask_seen <= region_mask;
+      retired_seen <= retired_frames;
+    end
+  end
+
   // running and start come from frame control's registers a cycle after the
   // strobe, which is the earliest cycle of the frame's first transfer. The
   // frame count carries on across a restart, as the retired count does.
-  assign masked_now = start ? region_mask : masked;
+  assign masked_now = start ? region_mask_seen : masked;
   assign frame_count_now = frame_count;
-  assign frame_tag_now = start ? frame_tag_base : frame_tag;
+  assign frame_tag_now = start ? frame_tag_seen : frame_tag;
   assign at_boundary_now = start | at_boundary;
 
   assign accept = in_valid & in_ready;
@@ -113,15 +134,15 @@ module hcl_builder #(
   assign frame_count_next = frame_count_now + 4'(frame_step);
   assign frame_tag_next = frame_tag_now + 4'(frame_step);
   assign at_boundary_next = (accept & running) ? in_frame_end : at_boundary_now;
-  assign masked_next = frame_step ? region_mask : masked_now;
+  assign masked_next = frame_step ? region_mask_seen : masked_now;
 
   // frame n may start only while n - R mod 16 is below 8; both outcomes are
   // formed before the port's frame_end arrives
   logic lead_hold;
   logic lead_step;
 
-  assign lead_hold = 4'(frame_count_now - retired_frames) >= 4'd8;
-  assign lead_step = 4'(frame_count_now + 4'd1 - retired_frames) >= 4'd8;
+  assign lead_hold = 4'(frame_count_now - retired_seen) >= 4'd8;
+  assign lead_step = 4'(frame_count_now + 4'd1 - retired_seen) >= 4'd8;
   assign lead_block = at_boundary_next & (frame_step ? lead_step : lead_hold);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -513,7 +534,7 @@ module hcl_builder #(
   logic force_pending;
   logic end_close;
   logic end_done;
-  logic record_full;
+  logic out_free;
   logic table_empty;
   logic [ENTRIES-1:0] pick;
   logic [ENTRIES-1:0] victim_next;
@@ -537,7 +558,7 @@ module hcl_builder #(
   assign end_close = b_valid & b_end & ~b_closing_done & left_end_ok & right_end_ok;
   assign table_empty = ~(|entry_live) & ~(|entry_closed);
   assign end_done = b_valid & b_end & b_closing_done & table_empty
-                  & ~link_pending & ~post_links & ~record_full;
+                  & ~link_pending & ~post_links & out_free;
 
   assign b_go = hit_go | end_done;
   assign b_load = ~b_valid | b_go;
@@ -606,7 +627,7 @@ module hcl_builder #(
   logic [ENTRIES-1:0] closed_next;
   logic               drain_go;
 
-  assign drain_go = (|entry_closed) & ~record_full;
+  assign drain_go = (|entry_closed) & out_free & ~link_pending;
   assign entry_drain = drain_go ? pick : '0;
   assign closed_next = (entry_closed & ~entry_drain) | entry_close;
 
@@ -657,35 +678,6 @@ module hcl_builder #(
   assign pattern_word = {2'b00, b_tag, REGION_BITS, pick_anchor_column, pick_anchor_row,
                          pick_width, row_offset, 3'd0,
                          turned[0], turned[1], turned[2], turned[3]};
-
-  // record register: patterns and frame-done tokens
-  logic        record_token;
-  logic [63:0] record_word;
-  logic        record_pop;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      record_full <= 1'b0;
-      record_token <= 1'b0;
-    end else if (drain_go) begin
-      record_full <= 1'b1;
-      record_token <= 1'b0;
-    end else if (end_done) begin
-      record_full <= 1'b1;
-      record_token <= 1'b1;
-    end else if (record_pop) begin
-      record_full <= 1'b0;
-    end
-  end
-
-  // a token carries the tag of the frame that it ends
-  always_ff @(posedge clk) begin
-    if (drain_go) begin
-      record_word <= pattern_word;
-    end else if (end_done) begin
-      record_word <= {2'b00, b_tag, 58'd0};
-    end
-  end
 
   // post stage: links and runs of the hit, a cycle after the loop
   logic               post_hit;
@@ -773,14 +765,13 @@ module hcl_builder #(
   logic [1:0][63:0] link_slot;
   logic [1:0]  link_count;
   logic        link_pop;
-  logic        offer_link;
 
   assign link_one_word = {2'b01, post_tag, REGION_BITS, hit_anchor_column, hit_anchor_row,
                           REGION_BITS, one_anchor_column, one_anchor_row, 22'd0};
   assign link_two_word = {2'b01, post_tag, REGION_BITS, hit_anchor_column, hit_anchor_row,
                           REGION_BITS, two_anchor_column, two_anchor_row, 22'd0};
   assign link_pending = link_count != 2'd0;
-  assign link_pop = offer_link & record_ready;
+  assign link_pop = out_free & link_pending;
 
   always_ff @(posedge clk) begin
     if (post_links) begin
@@ -930,22 +921,54 @@ module hcl_builder #(
     assign right_run_data = 32'd0;
   end
 
-  // record output: the record register ahead of the link buffer, so a
-  // token never passes a link of its own frame. A link once offered stays
-  // offered until it is taken, and a pattern drained meanwhile waits.
-  logic link_held;
+  // record output: one register drives record_valid, record_data and
+  // record_frame_done, with no logic behind it, because the packer lies
+  // across the die. It takes a link from the link buffer first, else a
+  // drained pattern, else the frame-done token, which waits until the
+  // frame's links and patterns have gone through. A record stays offered
+  // until the packer's ready, registered here in taken, has been seen, and
+  // the next one is loaded in that cycle.
+  logic taken;
+  logic out_pattern;
 
-  assign offer_link = link_held | (~record_full & link_pending);
-  assign record_pop = ~offer_link & record_full & record_ready;
-  assign record_valid = record_full | link_pending;
-  assign record_data = offer_link ? link_slot[0] : record_word;
-  assign record_frame_done = ~offer_link & record_full & record_token;
+  assign out_free = ~record_valid | taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_held <= 1'b0;
+      taken <= 1'b0;
+      record_valid <= 1'b0;
+      record_frame_done <= 1'b0;
+      out_pattern <= 1'b0;
     end else begin
-      link_held <= offer_link & ~record_ready;
+      taken <= record_ready;
+      if (link_pop) begin
+        record_valid <= 1'b1;
+        record_frame_done <= 1'b0;
+        out_pattern <= 1'b0;
+      end else if (drain_go) begin
+        record_valid <= 1'b1;
+        record_frame_done <= 1'b0;
+        out_pattern <= 1'b1;
+      end else if (end_done) begin
+        record_valid <= 1'b1;
+        record_frame_done <= 1'b1;
+        out_pattern <= 1'b0;
+      end else if (taken) begin
+        record_valid <= 1'b0;
+        record_frame_done <= 1'b0;
+        out_pattern <= 1'b0;
+      end
+    end
+  end
+
+  // a token carries the tag of the frame that it ends
+  always_ff @(posedge clk) begin
+    if (link_pop) begin
+      record_data <= link_slot[0];
+    end else if (drain_go) begin
+      record_data <= pattern_word;
+    end else if (end_done) begin
+      record_data <= {2'b00, b_tag, 58'd0};
     end
   end
 
@@ -959,7 +982,7 @@ module hcl_builder #(
       count_split <= 1'b0;
     end else begin
       count_hit <= accept & running & ~masked_now & ~in_frame_end;
-      count_cluster <= record_pop & ~record_token;
+      count_cluster <= taken & out_pattern;
       count_stall <= in_valid & ~in_ready;
       count_discard <= discard;
       count_split <= force_close & ghost_valid[ghost_pointer];
@@ -972,7 +995,7 @@ module hcl_builder #(
 
   assign pattern_offered = record_valid & ~record_frame_done & (record_data[63:62] == 2'b00);
   // alone: no entry waits to drain and no record, pattern or link, is ahead
-  assign close_alone = (|entry_close) & ~(|entry_closed) & ~record_full & ~link_pending & ~post_links;
+  assign close_alone = (|entry_close) & ~(|entry_closed) & ~record_valid & ~link_pending & ~post_links;
 
   a_close_latency: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(close_alone, 3) |-> (pattern_offered || $past(pattern_offered) || $past(pattern_offered, 2)));

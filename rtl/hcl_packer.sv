@@ -40,10 +40,31 @@ module hcl_packer (
     end
   end
 
+  // input registers: every source lies across the die from the packer, so
+  // its offer is registered here before any logic reads it, and the packer
+  // works one cycle behind the source's own registers
+  logic [8:0]       offer_valid;
+  logic [8:0][63:0] offer_data;
+  logic [8:0]       offer_frame_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid <= '0;
+      offer_frame_done <= '0;
+    end else begin
+      offer_valid <= source_valid;
+      offer_frame_done <= source_frame_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_data <= source_data;
+  end
+
   // pipeline state
   logic [8:0]  grant;
-  logic        grant_eof;
-  logic        grant_restart;
+  logic [8:0]  granted_one;
+  logic [8:0]  granted_two;
   logic        restart_pending;
   logic        write_valid;
   logic        write_second;
@@ -56,7 +77,12 @@ module hcl_packer (
   logic [3:0]  frame_tag [8];
   logic [8:0]  priority_mask;
 
-  // transfer cycle
+  // decisions: a record, a token, or an end-of-frame or restart record is
+  // taken in the cycle in which it is decided, from the input registers
+  logic        decide;
+  logic [8:0]  take;
+  logic        take_eof;
+  logic        take_restart;
   logic [63:0] taken_data;
   logic [2:0]  taken_pending;
   logic        taken_token;
@@ -67,14 +93,14 @@ module hcl_packer (
     taken_data = '0;
     taken_pending = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      taken_data = taken_data | (grant[s] ? source_data[s] : 64'd0);
-      taken_pending = taken_pending | (grant[s] ? pending[s][2:0] : 3'd0);
+      taken_data = taken_data | (take[s] ? offer_data[s] : 64'd0);
+      taken_pending = taken_pending | (take[s] ? pending[s][2:0] : 3'd0);
     end
   end
 
-  assign token_take = grant & source_frame_done;
+  assign token_take = take & offer_frame_done;
   assign taken_token = |token_take;
-  assign record_take = |grant && !taken_token;
+  assign record_take = |take && !taken_token;
 
   // word writes
   logic advance;
@@ -89,11 +115,11 @@ module hcl_packer (
       write_second <= 1'b0;
       write_eof <= 1'b0;
       write_restart <= 1'b0;
-    end else if (record_take || grant_eof) begin
+    end else if (record_take || take_eof) begin
       write_valid <= 1'b1;
       write_second <= 1'b0;
-      write_eof <= grant_eof;
-      write_restart <= grant_restart;
+      write_eof <= take_eof;
+      write_restart <= take_restart;
     end else if (write_valid && !write_second) begin
       write_second <= 1'b1;
     end else begin
@@ -106,10 +132,10 @@ module hcl_packer (
     if (record_take) begin
       buffer_write_data <= taken_data[63:32];
       low_word <= taken_data[31:0];
-    end else if (grant_restart) begin
+    end else if (take_restart) begin
       buffer_write_data <= {2'b10, 4'd0, 1'b1, 25'd0};
       low_word <= '0;
-    end else if (grant_eof) begin
+    end else if (take_eof) begin
       buffer_write_data <= {2'b10, frame_tag[retired_frames[2:0]], 26'd0};
       low_word <= '0;
     end else if (write_valid && !write_second) begin
@@ -132,12 +158,12 @@ module hcl_packer (
     end
   end
 
-  // room, counting records granted or half written
+  // room, counting the records taken this cycle or half written
   logic [8:0] fill;
   logic [1:0] in_flight;
 
   assign fill = write_pointer - read_pointer;
-  assign in_flight = {1'b0, |grant || grant_eof} + {1'b0, write_valid};
+  assign in_flight = {1'b0, record_take || take_eof} + {1'b0, write_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,7 +184,7 @@ module hcl_packer (
     end
   end
 
-  assign eof_busy = grant_eof || (write_valid && write_eof);
+  assign eof_busy = write_valid && write_eof;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,22 +208,27 @@ module hcl_packer (
     end
   end
 
-  // arbitration, at most every other cycle
+  // arbitration, at most every other cycle for records. A source sees its
+  // ready through a register of its own and changes its offer at the end of
+  // that cycle, so the input register shows the taken offer for three more
+  // cycles, while source_ready and the two registers after it are high.
+  logic [8:0] blocked;
   logic [8:0] request;
   logic [8:0] masked_request;
   logic [8:0] candidates;
   logic [8:0] pick;
   logic [8:0] pick_mask;
-  logic       decide;
   logic       eof_request;
+
+  assign blocked = grant | granted_one | granted_two;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      request[s] = source_valid[s] && (source_frame_done[s] || (pending[s] == 4'd0 && room));
+      request[s] = offer_valid[s] && !blocked[s] && (offer_frame_done[s] || (pending[s] == 4'd0 && room));
     end
   end
 
-  assign decide = !(|grant) && !grant_eof;
+  assign decide = !(write_valid && !write_second);
   assign eof_request = frame_complete && !eof_busy && room;
   assign masked_request = request & priority_mask;
   assign candidates = |masked_request ? masked_request : request;
@@ -213,27 +244,27 @@ module hcl_packer (
     end
   end
 
+  assign take_restart = decide && restart_pending && room;
+  assign take_eof = take_restart || (decide && !restart_pending && eof_request);
+  assign take = (decide && !restart_pending && !eof_request) ? pick : 9'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant <= '0;
-      grant_eof <= 1'b0;
-      grant_restart <= 1'b0;
+      granted_one <= '0;
+      granted_two <= '0;
       restart_pending <= 1'b1;
       priority_mask <= '0;
-    end else if (decide && restart_pending) begin
-      grant_eof <= room;
-      grant_restart <= room;
-      restart_pending <= !room;
-    end else if (decide && eof_request) begin
-      grant_eof <= 1'b1;
-      grant_restart <= 1'b0;
-    end else if (decide && |request) begin
-      grant <= pick;
-      priority_mask <= pick_mask;
     end else begin
-      grant <= '0;
-      grant_eof <= 1'b0;
-      grant_restart <= 1'b0;
+      grant <= take;
+      granted_one <= grant;
+      granted_two <= granted_one;
+      if (take_restart) begin
+        restart_pending <= 1'b0;
+      end
+      if (|take) begin
+        priority_mask <= pick_mask;
+      end
     end
   end
 
@@ -252,33 +283,32 @@ module hcl_packer (
   always_comb begin
     alone_data = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      alone_offer[s] = source_valid[s] && !source_ready[s] && !source_frame_done[s] && decide && !eof_request
-                       && !restart_pending && pending[s] == 4'd0 && room && (source_valid & ~(9'd1 << s)) == 9'd0;
-      alone_data = alone_data | (alone_offer[s] ? source_data[s] : 64'd0);
+      alone_offer[s] = request[s] && !offer_frame_done[s] && decide && !eof_request && !restart_pending
+                       && (request & ~(9'd1 << s)) == 9'd0;
+      alone_data = alone_data | (alone_offer[s] ? offer_data[s] : 64'd0);
       pending_full[s] = pending[s] == 4'd8;
     end
   end
 
-  // a record offered alone in cycle 0 has its second word written at the end
-  // of cycle 3
-  logic [2:0]  alone_history;
+  // a record offered alone at a source in cycle 0 is in the input register
+  // in cycle 1 and has its second word written at the end of cycle 3
+  logic [1:0]  alone_history;
   logic [2:0]  reset_history;
-  logic [31:0] alone_low [3];
+  logic [31:0] alone_low [2];
 
   always @(posedge clk) begin
-    alone_history <= {alone_history[1:0], |alone_offer};
+    alone_history <= {alone_history[0], |alone_offer};
     reset_history <= {reset_history[1:0], rst_n};
     alone_low[0] <= alone_data[31:0];
     alone_low[1] <= alone_low[0];
-    alone_low[2] <= alone_low[1];
     if (!rst_n) begin
       reset_applied <= 1'b1;
     end
     if (rst_n && reset_applied) begin
       ready_needs_valid: assert ((source_ready & ~source_valid) == 9'd0);
       token_within_lead: assert ((token_take & pending_full & ~{9{retire}}) == 9'd0);
-      if (&reset_history && alone_history[2]) begin
-        record_latency: assert (write_valid && write_second && buffer_write_data == alone_low[2]);
+      if (&reset_history && alone_history[1]) begin
+        record_latency: assert (write_valid && write_second && buffer_write_data == alone_low[1]);
       end
     end
   end

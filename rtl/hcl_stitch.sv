@@ -139,7 +139,16 @@ module hcl_stitch (
   end
 
   assign room = count != 2'd2;
-  assign take = record_valid && record_ready;
+
+  // the packer lies across the channel and its ready is registered here;
+  // the head stays offered until this register shows that it was taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take <= 1'b0;
+    end else begin
+      take <= record_ready;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

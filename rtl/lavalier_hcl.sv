@@ -84,6 +84,7 @@ module lavalier_hcl #(
   logic [3:0]       control_tag;
   logic             running;
   logic             start;
+  logic             running_status;
   logic [7:0]       port_idle;
   logic [3:0]       retired_frames;
 
@@ -301,13 +302,14 @@ module lavalier_hcl #(
 
   // control
   hcl_frame_control u_frame_control (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .enable       (control_enable),
-    .frame_strobe (frame_strobe),
-    .port_idle    (port_idle),
-    .running      (running),
-    .start        (start)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .enable         (control_enable),
+    .frame_strobe   (frame_strobe),
+    .port_idle      (port_idle),
+    .running        (running),
+    .start          (start),
+    .running_status (running_status)
   );
 
   hcl_apb_regs u_apb (
@@ -323,7 +325,7 @@ module lavalier_hcl #(
     .pslverr       (pslverr),
     .clk_core      (core_clk),
     .core_rst_n    (core_reset_n),
-    .running       (running),
+    .running       (running_status),
     .count_hit     (count_hit),
     .count_cluster (count_cluster),
     .count_stall   (count_stall),

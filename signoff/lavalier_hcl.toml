@@ -48,7 +48,7 @@ reason = "flip-flops become their scan twins after the floorplan, and the chains
 scheme = "synchroniser"
 from = ["u_apb.control_request", "u_apb.snapshot_request", "u_apb.u_core_control.acknowledge", "u_apb.u_core_control.wanted",
         "u_apb.u_core_counters.snapshot_acknowledge", "u_apb.u_core_counters.split_seen", "u_apb.u_link_counters.snapshot_acknowledge",
-        "u_frame_control.running", "u_framer.read_pointer_gray", "u_packer.write_pointer_gray"]
+        "u_frame_control.running_status", "u_framer.read_pointer_gray", "u_packer.write_pointer_gray"]
 reason = "request and acknowledge levels of the control and snapshot handshakes, status bits and the output buffer's Gray pointers, each through an hcl_sync"
 
 [[crossing]]

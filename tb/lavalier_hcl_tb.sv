@@ -316,6 +316,7 @@ module lavalier_hcl_tb;
   int   column_last_accept [REGIONS];
   int   running_ended [REGIONS];
   int   count_stalls [REGIONS];
+  int   hit_stalls [REGIONS][MAX_STROBES];   // of hits in local columns 20 to 63
   logic [31:0] close_word;
   int   close_events;
 
@@ -455,6 +456,9 @@ module lavalier_hcl_tb;
         accept_transfer(k);
       end else if (offer[k] && !reset_seen) begin
         count_stalls[k]++;
+        if (!offer_word[k][31] && offer_word[k][5:0] >= 6'd20) begin
+          hit_stalls[k][frames_started[k] - 1]++;
+        end
       end
       ready_seen[k] = region_ready[k];
       if (core_reset_cycles >= 2 && region_ready[k]) begin
@@ -1508,6 +1512,65 @@ module lavalier_hcl_tb;
     check_counters();
   endtask
 
+  // The open-cluster table as the limit of a port: with n clusters open at
+  // once in one region the port takes a hit every cycle while n is at most
+  // OPEN_ENTRIES, and stalls for the forced closes beyond that. Clusters in
+  // column 20 of frames 0 to 15 (n = 1 to 16), single hits but for a last run
+  // of five hits that backs up to the port, must arrive exactly; two-column clusters in frames 16 to 31 (n = 1 to 16) may split
+  // once the ghost list overflows, and each piece must lie within one
+  // cluster. Three spacer hits in columns 2 to 10 come first, 32 cycles
+  // apart, so the previous frame's end has left the loop, and only the stalls
+  // of hits from column 20 on are counted.
+  task automatic run_table();
+    int e;
+    int open_entries;
+    int n;
+    int stalls;
+    int first_split;
+    string line;
+    deadline_ns = 300000;
+    open_entries = 8;
+    void'($value$plusargs("open_entries=%d", open_entries));
+    load_case("table");
+    power_up(2, 1'b0);
+    configure(file_mask(0), 4'd6, 1'b1);
+    last_file_frame = file_frames - 1;
+    start_epoch(6, 0, e);
+    wait_checked(e, file_frames);
+    first_split = -1;
+    for (int f = 0; f < file_frames; f++) begin
+      n = f < 16 ? f + 1 : f - 15;
+      stalls = hit_stalls[3][epoch_strobe[e] + f];
+      if (f == 0 || f == 16) begin
+        line = f == 0 ? "table: clusters in one column open at once, region 3 stall cycles:"
+                      : "table: two-column clusters open at once, region 3 stall cycles (extra pieces):";
+      end
+      line = {line, $sformatf(" %0d:%0d", n, stalls)};
+      if (f >= 16) begin
+        line = {line, $sformatf("(%0d)", frame_extra[f])};
+        if (frame_extra[f] != 0 && first_split < 0) begin
+          first_split = n;
+        end
+      end
+      if (f == 15 || f == file_frames - 1) begin
+        $display("%s", line);
+      end
+      if (n <= open_entries && stalls != 0) begin
+        fail($sformatf("frame %0d: region 3 stalled %0d cycles with %0d clusters open and %0d entries", f, stalls,
+                       n, open_entries));
+      end
+      if (n > open_entries && stalls == 0) begin
+        fail($sformatf("frame %0d: no stall with %0d clusters open and %0d entries", f, n, open_entries));
+      end
+      if (n <= open_entries && frame_extra[f] != 0) begin
+        fail($sformatf("frame %0d: a cluster split with %0d clusters open and %0d entries", f, n, open_entries));
+      end
+    end
+    $display("table: the port stalls from %0d clusters open at once; two-column clusters split from %0d",
+             open_entries + 1, first_split);
+    drain_and_check_counters(e);
+  endtask
+
   // joins of every shape, one-record vertical clusters, a masked region
   task automatic run_shapes();
     int e;
@@ -2410,6 +2473,7 @@ module lavalier_hcl_tb;
       for (int n = 0; n < MAX_STROBES; n++) begin
         first_accept[k][n] = -1;
         end_accept[k][n] = -1;
+        hit_stalls[k][n] = 0;
       end
     end
     for (int n = 0; n < MAX_STROBES; n++) begin
@@ -2480,6 +2544,7 @@ module lavalier_hcl_tb;
       "fifo_reset": run_fifo_reset();
       "apb": run_apb();
       "resets": run_resets();
+      "table": run_table();
       default: fail("unknown test");
     endcase
     finish_run();

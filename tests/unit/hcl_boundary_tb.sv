@@ -300,8 +300,11 @@ module hcl_boundary_tb;
   always @(negedge clk) begin
     if (rst_n) begin
       cycle++;
-      record_ready = $urandom_range(0, 99) < ready_percent;
-      if (record_valid && record_ready) begin
+      // as the packer: ready only for a record on offer, never in the cycle
+      // after a take, in which the stitch engine, which registers ready,
+      // still shows the record taken
+      record_ready = record_valid && !record_ready && $urandom_range(0, 99) < ready_percent;
+      if (record_ready) begin
         take_record();
       end
       for (int k = 0; k < BOUNDARIES; k++) begin

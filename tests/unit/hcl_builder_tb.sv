@@ -276,6 +276,7 @@ module hcl_builder_tb;
   int       was_retired;
   bit       was_record_valid;
   bit       was_record_ready;
+  bit       record_stale;
   logic [63:0] was_record_data;
   bit       was_record_done;
   bit       was_side_valid[2];
@@ -334,13 +335,28 @@ module hcl_builder_tb;
     end
   end
 
-  // control inputs as the dut samples them
-  always @(posedge clk) begin
-    was_running = running;
-    was_start = start;
-    was_mask = region_mask;
-    was_base = frame_tag_base;
-    was_retired = retired_frames;
+  // control inputs as the dut samples them: running and start as they are,
+  // the mask, the tag base and the retired count through the dut's own
+  // register, a cycle late
+  bit mask_seen;
+  int base_seen;
+  int retired_seen;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_seen = 1'b0;
+      base_seen = 0;
+      retired_seen = 0;
+    end else begin
+      was_running = running;
+      was_start = start;
+      was_mask = mask_seen;
+      was_base = base_seen;
+      was_retired = retired_seen;
+      mask_seen = region_mask;
+      base_seen = frame_tag_base;
+      retired_seen = retired_frames;
+    end
   end
 
   task automatic handle_port();
@@ -540,9 +556,12 @@ module hcl_builder_tb;
       end
     end
 
-    was_record_ready = chance(record_percent);
+    // as the packer: ready only for a record on offer, and the builder,
+    // which registers ready, still shows the taken record in the next cycle
+    record_stale = was_record_valid && was_record_ready;
+    was_record_ready = record_valid && !record_stale && chance(record_percent);
     record_ready <= was_record_ready;
-    was_record_valid = record_valid;
+    was_record_valid = record_valid && !record_stale;
     was_record_data = record_data;
     was_record_done = record_frame_done;
 
@@ -836,6 +855,7 @@ module hcl_builder_tb;
       @(negedge clk);
     end
     frame_tag_base <= 4'(base);
+    @(negedge clk);
     running <= 1'b1;
     start <= 1'b1;
     @(negedge clk);
@@ -879,6 +899,8 @@ module hcl_builder_tb;
     model_quiet = 0;
     was_valid = 1'b0;
     was_record_valid = 1'b0;
+    was_record_ready = 1'b0;
+    record_stale = 1'b0;
     was_side_valid[0] = 1'b0;
     was_side_valid[1] = 1'b0;
     expected_hits = 0;

@@ -839,8 +839,9 @@ module hcl_output_tb;
           core_cycles(4);
           $display("core reset %0d cycles after the offer: accepted %0d, written %0d", offset,
                    records_accepted - accepted_before, records_committed - written_before);
-          // taken at the end of cycle 1, words sampled at the ends of cycles 2 and 3
-          if (records_accepted - accepted_before != int'(offset >= 2)
+          // in the input register in cycle 1 and taken at its end, source_ready
+          // in cycle 2, words sampled at the ends of cycles 2 and 3
+          if (records_accepted - accepted_before != int'(offset >= 3)
               || records_committed - written_before != int'(offset >= 4)) begin
             fail($sformatf("core reset %0d cycles after the offer", offset));
           end
