@@ -19,7 +19,9 @@ early: check-floorplan
 reset-check:
 	scripts/reset_x_check.sh
 
-ci: mutants reset-check early
+# the bench and the flow through global placement run side by side
+ci:
+	$(MAKE) -j3 mutants reset-check early
 
 # sign-off of the whole block, from a clean checkout to GDS: the command
 # first, then the project's own checks, each of which runs even when an

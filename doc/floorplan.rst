@@ -198,15 +198,20 @@ floorplan database.
 The global placer cannot place with the guides: inside each region it counts
 the cells of every other group as fixed area, so the free area comes out
 negative (GPL-0302, a target density of -0.17). Global placement therefore
-runs without them, and each group is then mapped into its box. The span from
-the 2nd to the 98th percentile of the group's cells in x and in y is scaled
-onto the box, keeping their order, and the few cells beyond it are clamped
-to the box's edge. The groups are then held while the rest of the design is
-placed again around them (``global_placement -incremental``), and the guides
-go back into the database. Before each detailed placement, every cell in a
-guide box that belongs to no group joins that box's group, because the
-detailed placer keeps a region's rows for the region's own members. Repair
-and scan buffers in a builder's column are such cells.
+runs without them, and each group is then mapped into its box, keeping the
+order of its cells in x and in y. The span from the 2nd to the 98th
+percentile goes onto the box less an inset, and the tails onto the 8 um
+beyond it, so that no cell lands on the box's edge. The inset is 35 at the
+sides, where the boundary queues' logic sits between two columns, 20 at the
+bottom, where the stitch channel's logic rises between the row U queues, and
+10 at the top. The groups are then held while the rest of the design is
+placed again around them (``global_placement -incremental``).
+
+The detailed placer runs without the guides as well. With them it packed
+some groups from a corner of their region (a mean move of 86 um and 47% more
+wire) and crashed in its padding check. Members that legalization pushes out
+of their box are moved back just inside its edge, and the detailed placer
+runs again, three rounds at most.
 
 Without the mapping, global placement pulled whole builders out of their
 columns. On the netlist of run full-5 with row L as above, builders 0 and 1
@@ -215,6 +220,8 @@ row U to a centre at y 861, and only builders 2, 3, 4 and 7 kept their
 centres in their columns (50 to 84% of their cells inside). The queues and
 the packer pull every builder toward the stitch channel, and the soft
 blockages over the row U channels are no obstacle to the global placer.
+With the mapping, 99.8 to 100% of each builder's cells lay in its column
+after legalization (runs/columns.rst).
 
 Counters and read chain
 =======================

@@ -37,18 +37,26 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline: 45% utilization in a strip 2.5 times as wide as tall
+# outline
+# The outline was frozen with the RTL: 45% utilization of that netlist in a
+# strip 2.5 times as wide as tall. Changes after the freeze keep it, and the
+# stage reports what the current netlist fills and what a fresh outline at
+# 45% would be.
 set row_height 2.72
 set site_width 0.46
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
+set core_width 3821.68
+set core_height 1528.64
 set core_x [expr {22 * $site_width}]
 set core_y [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set fresh_height [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio) / $row_height) * $row_height}]
+set fresh_width [expr {ceil($aspect_ratio * $fresh_height / $site_width) * $site_width}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%, die %.0f um2" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$die_width * $die_height}]]
+puts [format "floorplan: a fresh outline at %.0f%% would have a core of %.2f x %.2f um" \
+  [expr {100 * $utilization}] $fresh_width $fresh_height]
 
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \

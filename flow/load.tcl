@@ -132,7 +132,7 @@ proc attach_guides {guides} {
 # is mapped into its guide box, keeping the cells' order in x and in y. The
 # span from the 2nd to the 98th percentile goes onto the box less an inset,
 # and the tails onto the 8 um beyond, so that no cell lands on the box's
-# edge where legalization could push it out. The inset is 25 um at the
+# edge where legalization could push it out. The inset is 35 um at the
 # sides, where the boundary queues' logic sits between two columns, 20 um at
 # the bottom, where the stitch channel's logic rises between the row U
 # queues, and 10 um at the top.
@@ -174,9 +174,9 @@ proc map_into_guides {} {
     set x_high [list [lindex $xs $high] [lindex $xs end]]
     set y_low [list [lindex $ys 0] [lindex $ys $low]]
     set y_high [list [lindex $ys $high] [lindex $ys end]]
-    set x_start [expr {[$box xMin] + 25000}]
+    set x_start [expr {[$box xMin] + 35000}]
     set y_start [expr {[$box yMin] + 20000}]
-    set x_span [expr {[$box xMax] - [$box xMin] - 50000}]
+    set x_span [expr {[$box xMax] - [$box xMin] - 70000}]
     set y_span [expr {[$box yMax] - [$box yMin] - 30000}]
     foreach inst $members {
       lassign [$inst getLocation] x y
