@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 12
 include mk/model.mk
 include mk/flow.mk
 
-.PHONY: bench mutants early reset-check unit ci signoff own-checks handoff
+.PHONY: bench mutants early reset-check unit ci signoff own-checks handoff check-views
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -47,21 +47,40 @@ own-checks:
 	tail -n 1 $(OWN_OUT)/*.txt; \
 	exit $$status
 
-# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, the
-# constraints of all three modes and the pulse test's result
+# hand-off views, from the final database and the sign-off's parasitics
 HANDOFF = build/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+PARASITICS = $(SIGNOFF_OUT)/parasitics
 CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES = func shift capture
+VIEW_ENV = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+  HANDOFF_DIR=$(abspath $(HANDOFF)) VIEW_WORK=$(abspath $(HANDOFF_WORK))
 
+# one openroad run for each mode and corner
 handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
 	for corner in $(CORNERS); do \
-	  test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef || exit 1; \
-	  FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) VIEW_CORNER=$$corner \
-	    HANDOFF_DIR=$(CURDIR)/$(HANDOFF) SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics \
-	    openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(HANDOFF)/views_$$corner.log flow/views.tcl || exit 1; \
-	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/lavalier_hcl_$$corner.spef; \
+	  test -s $(PARASITICS)/$$corner.spef || { echo "handoff: no $(PARASITICS)/$$corner.spef"; exit 1; }; \
+	done
+	for mode in $(MODES); do \
+	  for corner in $(CORNERS); do \
+	    log=$(HANDOFF_WORK)/views_$${mode}_$$corner.log; \
+	    $(VIEW_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(abspath $(PARASITICS))/$$corner.spef \
+	      openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/views.tcl > $$log 2>&1 \
+	      || { tail -n 5 $$log; exit 1; }; \
+	  done; \
+	  $(VIEW_ENV) VIEW_MODE=$$mode openroad -no_init -no_splash -exit $(CURDIR)/flow/view_sdc.tcl \
+	    > $(HANDOFF_WORK)/view_sdc_$$mode.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/view_sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in $(CORNERS); do \
+	  cp $(PARASITICS)/$$corner.spef $(HANDOFF)/lavalier_hcl_$$corner.spef || exit 1; \
 	done
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/lavalier_hcl.gds
 	cp $(FLOW_BUILD)/6_final.v $(HANDOFF)/lavalier_hcl.v
-	cp constraints/lavalier_hcl.sdc constraints/lavalier_hcl_scan.sdc $(HANDOFF)/
-	cp $(OWN_OUT)/pulse_test/pulse_test.txt $(HANDOFF)/
+	FLOW_BUILD=$(FLOW_BUILD) scripts/pulse_sdf.sh $(FLOW_BUILD)/db/6_final.odb $(PARASITICS) $(HANDOFF_WORK)/sdf
+	scripts/pulse_test.sh $(HANDOFF)/lavalier_hcl.v $(HANDOFF_WORK)/sdf $(HANDOFF_WORK)/pulse_test
+	cp $(HANDOFF_WORK)/pulse_test/pulse_test.txt $(HANDOFF)/lavalier_hcl_pulse_test.txt
+	$(MAKE) check-views
+
+check-views:
+	scripts/check_views.sh $(HANDOFF) $(SIGNOFF_OUT) $(HANDOFF_WORK)/check

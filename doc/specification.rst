@@ -13,7 +13,8 @@ This document is the specification. The ports and registers are specified in
 :doc:`interface`, the units in :doc:`builder`, :doc:`boundary` and
 :doc:`output`, clocks, resets and test modes in :doc:`clocking`, and the
 floorplan and budgets in :doc:`floorplan`. The review findings are in
-:doc:`design_review`.
+:doc:`design_review`, and the block's hand-off to the chip is described in
+:doc:`integration`.
 
 .. toctree::
    :maxdepth: 1
@@ -26,6 +27,7 @@ floorplan and budgets in :doc:`floorplan`. The review findings are in
    floorplan
    verification
    design_review
+   integration
 
 Data flow
 =========

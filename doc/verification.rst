@@ -288,6 +288,13 @@ and each was seen to fail on a damaged copy of a database or netlist.
        free-running width at that pin, and no runt pulse or gap. The result,
        ``pulse_test.txt``, is part of the hand-off.
 
+``scripts/check_views.sh`` checks the hand-off views that ``make handoff``
+builds against one another and against the sign-off's slack at the ports,
+and fails when a view is missing or cannot be read (:doc:`integration`,
+Views). It was seen to fail on a missing SDC, a LEF without one pin, a
+Liberty and an SDC with a port renamed, and the fast model in place of the
+slow one (run record Hand-off views of run full-5).
+
 The scan shift simulation keeps the data pins of the scan flip-flops at X and
 runs no timing checks. The pulse test simulates only the fan-in of the probed
 pins, with the delays of the whole block from its SDF, because Icarus did not

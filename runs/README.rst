@@ -122,7 +122,8 @@ are estimated from the global routes.
        repair (69 min), detailed placement (4.4 min), clock tree, test-mode
        balance and repair (9.7 min), global routing (7.9 min), detailed
        routing to 0 violations (65.6 min), ECO stage without repair, fill
-       and GDS; sign-off, see :doc:`signoff`
+       and GDS; sign-off, see :doc:`signoff`; hand-off views, see
+       :doc:`handoff`
      - -0.197 / -1.14 (15) placed; -0.058 / -0.09 (4) after the tree;
        -1.244 / -114.7 (250) at global routing; -0.290 / -1.93 (23)
        routed and extracted

@@ -12,8 +12,9 @@ clocked at 83.3 MHz (`clk_core`), 100 MHz (`clk_link`) and 20 MHz (`pclk`,
 ![routed layout of run full-5, met1 to met4](runs/routed.png)
 
 The specification is in `doc/` (reStructuredText, starting at
-`doc/specification.rst`); ports and registers are in `doc/interface.rst` and the
-review table in `doc/design_review.rst`.
+`doc/specification.rst`); ports and registers are in `doc/interface.rst`, the
+review table in `doc/design_review.rst`, and the notes for chip integration in
+`doc/integration.rst`.
 
 ## Status
 
@@ -45,6 +46,7 @@ yet.
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071, 2 lockup latches, no chain end on a synchronizer | `scripts/scan_chains.sh`, full-5 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-5 |
 | Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, 2 pulses per trigger at every probe; high times at ss 5.89 to 6.23 ns (clk_core) and 4.98 to 5.27 ns (clk_link), each within 0.05 ns of the free-running clock at its probe | `scripts/pulse_test.sh` on the final netlist of full-5 with SDF from the sign-off parasitics, runs/pulse_test.txt |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-5, `make check-views` passes; the models carry no derate, so inputs show up to 0.49 ns more slack at ss than in the sign-off | `make handoff` on full-5, runs/handoff.rst |
 | Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 4.446 ns (miss), clk_link 2.754 ns (pass), late with the 5% derate | `scripts/clock_tree.sh` on the final database of full-5 with the sign-off parasitics |
 | Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 0.946 ns and 0.527 ns (both miss); at tt 0.542 and 0.276; at ff 0.347 and 0.169 | same |
 | Clock-tree slew | 0.75 ns (the constraints' limit) | pass: worst 0.653 ns at ss (`clk_core_tap_0/A`), 0.426 at tt, 0.302 at ff | same |
@@ -128,7 +130,8 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 | `make model` | The Murphi models of the boundary queue protocol (about seven minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow`; a stage is redone when the content of its inputs changes |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run` and the project's own checks (`make own-checks`); hours, outside CI |
-| `make handoff` | GDS, abstract LEF, Liberty at the three corners, netlist, SPEF, the constraints and the pulse-test result into `build/handoff`, after `make signoff` |
+| `make handoff` | GDS, abstract LEF, Liberty at the three corners, the final netlist with and without fillers, SPEF, a stand-alone SDC for each mode and the pulse-test result into `build/handoff`, from the final database (`FLOW_BUILD`) and the sign-off's parasitics (`SIGNOFF_OUT`), then `make check-views`. About 25 minutes at 2 threads |
+| `make check-views` | The hand-off views against one another and against the sign-off's port figures (`doc/integration.rst`) |
 
 The ECO stage repairs timing only with `FLOW_ECO_REPAIR=1`, and the stage
 after detailed routing repairs antennas only with `FLOW_ANTENNA_REPAIR=1`;
