@@ -13,9 +13,10 @@ The block is not signed off. Figures marked full-5 come from run full-5 (RTL
 of commit d52c141, flow of commits 65a19ba, 08f08cf and 5b02384) and its
 sign-off. Figures marked views come from the hand-off views that were built
 from that run's final database (run record Hand-off views of run full-5).
-The release run will renew all of them. The RTL is being revised after its
-freeze, and the placement of the counters and the size of the open-cluster
-table may change with it.
+The release run will renew all of them. The RTL changed after its freeze
+(specification, Changes after the freeze): the counters moved beside their
+own domains' logic and register stages were added across the die, so the
+figures of run full-5 describe the frozen RTL.
 
 Views
 =====
