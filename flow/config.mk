@@ -24,6 +24,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/canonicalize.tcl
 
 # ABC's speed script maps this RTL to 72,000 cells where its area script,
 # which also maps for delay, gives 105,000, near the size limit of 108,000.

@@ -57,7 +57,7 @@ yet.
 | Slew, capacitance | Liberty's and 0.75 ns | 1,071 pins over slew at ss (worst in the boundary queues), 13 over capacitance | sign-off of full-5 |
 | Antenna | no violation | 1,034 nets | same |
 | DRC (KLayout deck), LVS | no marker, clean | 3,517 markers, 3,489 of them m3.6 minimum area; LVS clean | same |
-| Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers differ in the command's random runs, while `equiv` and the gate-level bench pass; cause not found | same |
+| Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers not proved in full-5, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst); with each register kept its own flip-flop, all 16,604 of the synthesized netlist are proved | sign-off of full-5 and run synth-keep |
 | Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | same |
 | Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
 | Builders under their pins | each in its column | 0, 1, 4, 5, 6 outside after global placement; 2, 3 and 7 partly outside after detailed placement | `scripts/check_floorplan.sh`, full-5 |
@@ -98,9 +98,12 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   one inverter. Registering the enable and the status bit inside the frame
   control would keep the loop local; it is the candidate first RTL change
   after the freeze.
-- The `rtl` check's random runs differ from the RTL in 7,662 registers
-  while `equiv` and the gate-level bench pass; 14 registers of the packer
-  and framer go unmatched.
+- The `rtl` check of full-5 does not prove 7,662 registers. Synthesis had
+  merged registers that load the same value, and the command then took a
+  few builder vectors for recoded state machines and reported differences
+  that ABC proves absent in builder 0. Synthesis now keeps each register
+  its own flip-flop, and the check proves the new synthesized netlist
+  whole. A layout from it has not been built yet (runs/rtl_check.rst).
 - `runs/signoff.csv` held the figures that full-4's sign-off recorded, so
   the `record` check of full-5 failed on the moved figures. A run of
   `signoff run --only slack,exceptions,routing,record --record` on full-5's
