@@ -9,7 +9,7 @@
     "rtl/hcl_sram_512x32.sv",
     "rtl/hcl_event_counter.sv",
     "rtl/hcl_core_control.sv",
-    "rtl/hcl_core_counters.sv",
+    "rtl/hcl_region_counters.sv",
     "rtl/hcl_link_counters.sv",
     "rtl/hcl_apb_regs.sv",
     "rtl/hcl_occ.sv",

@@ -67,8 +67,8 @@ created at the controllers.
      - ``hcl_sync`` in ``u_apb``
    * - Counter snapshots
      - clk_core and clk_link to pclk
-     - Held between snapshots, taken into ``prdata`` only while the domain's
-       synchronized acknowledge shows no pending snapshot
+     - Held between snapshots, taken into ``prdata`` only while no snapshot
+       is in progress (see below)
    * - RUNNING, SPLIT
      - clk_core to pclk
      - ``hcl_sync`` in ``u_apb``, quasi-static
@@ -94,11 +94,19 @@ resolve one request at different edges.
 
 The snapshot registers are the held data of the crossing. Each counter block
 drives its selected word onto the read chain, which ends at the ``prdata``
-register in ``u_apb``. That register takes a region word only while the core
-acknowledge, through its synchronizer in ``u_apb``, shows that no core
-snapshot is pending, and a link word only while the link acknowledge shows
-the same for the link. Between a copy and the first read that may take it,
-the acknowledge passes two ``pclk`` edges, so the word has settled long
+register in ``u_apb``. The qualifier of the crossing is ``SNAPSHOT_BUSY``,
+which ``u_apb`` forms as
+
+``snapshot_busy = snapshot_request | core_acknowledge_sync | link_acknowledge_sync``
+
+from its own request and the two acknowledges through their synchronizers in
+``u_apb``. It is low only when no snapshot is in progress and both domains'
+acknowledges have returned. A counter read holds off its response while it is
+high, so ``snapshot_busy`` low is the load enable of ``prdata`` and
+``pready`` for a counter word. A read that meets a snapshot therefore waits
+until both domains have made their copy and dropped their acknowledges (see
+:doc:`interface`). Between a copy and the first read that may take it, the
+acknowledge passes at least two ``pclk`` edges, so the word has settled long
 before.
 
 Two kinds of path end at the ``prdata`` register.
@@ -137,11 +145,15 @@ and the pin drives the domain's reset directly.
    * - ``rst_core_n``
      - Builders, queues, stitch engine, packer, frame control, core copies of
        the control registers, region counters and their snapshots, SPLIT
-     - Output buffer contents, write pointer and its synchronizer
+     - Output buffer contents, write pointer and its synchronizer, the
+       request synchronizers and acknowledge registers of both handshakes in
+       ``u_core_control``
      - 16 clk_core cycles
    * - ``rst_link_n``
      - Framer (its open frame is dropped), link counters and their snapshots
-     - Output buffer contents, read pointer and its synchronizer
+     - Output buffer contents, read pointer and its synchronizer, the
+       snapshot request synchronizer and acknowledge register in
+       ``u_link_counters``
      - 16 clk_link cycles
    * - ``presetn``
      - APB copies of the control registers, APB side of the handshakes
@@ -151,6 +163,12 @@ and the pin drives the domain's reset directly.
      - All of the above and both FIFO pointers
      -
      - Both low together for 16 cycles of each clock
+
+The handshake registers that a fast domain's reset keeps go on following the
+requests, so a domain in reset acknowledges every request at once. The copy
+pulse of a snapshot still fires in reset, but it has no effect, because the
+reset holds the snapshot registers at 0. The core copies of the control
+registers likewise take a control request only outside reset.
 
 Each reset alone
 ----------------

@@ -3,9 +3,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and again
-in a second pass that worked concrete cases through it. Each finding below
-gives the failing case, its severity, the change made and the test or run
-that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
+in a second pass that worked concrete cases through it. The move of the
+counters out of the APB column after the RTL freeze was reviewed in the same
+way (R16 to R22). Each finding below gives the failing case, its severity, the
+change made and the test or run that covers it. R1 to R7, R16 to R18, C1 to C5
+and M1 to M4 are serious, R8 to R15 and R19 to R22 minor. Runs named
 ``test=NAME`` are runs of the top-level testbench (see :doc:`verification`).
 
 .. list-table::
@@ -184,3 +186,86 @@ that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
      - Restart record (end-of-frame kind with bit 57 set) after every core
        reset; the reader drops unassigned records.
      - ``test=fifo_reset``, ``test=resets``
+   * - R16
+     - In run full-5 the core counters, placed with ``u_apb`` at the left
+       edge, were the latest ``clk_core`` sinks, with 4.446 ns of insertion
+       delay at ss against 3.5 ns, and a ``clk_link`` leaf ran about 950 um to
+       the link counters there.
+     - Serious
+     - The counters and snapshots of each region beside its builder
+       (``g_region[k].u_counters``), the link counters beside the framer
+       (``u_link_counters``) and the core side of both handshakes in
+       ``u_core_control``; a 32-bit read chain to ``u_apb``, which keeps only
+       ``pclk`` logic.
+     - ``test=apb``, ``test=resets``, APB unit bench; the clock tree of a
+       run with the new RTL is not made yet
+   * - R17
+     - The move's first plan refused a counter read with ``pslverr`` while a
+       snapshot was pending, so software reading a counter right after a
+       ``SNAPSHOT`` write, as the interface allows, got an error and 0. The
+       qualifier of the crossing was also stated per domain in one document
+       and as ``SNAPSHOT_BUSY`` in another.
+     - Serious
+     - The APB protocol is unchanged: a counter read waits while
+       ``SNAPSHOT_BUSY`` is high and then returns the new snapshot. The
+       qualifier is stated once, as the expression that loads ``prdata`` and
+       ``pready`` (:doc:`clocking`, Snapshot crossing).
+     - ``test=apb``: a counter of each domain read 0 to 7 ``pclk`` cycles
+       after a ``SNAPSHOT`` write waits and returns the new value; APB unit
+       bench
+   * - R18
+     - With a synchronizer in each region, the eight regions could resolve
+       one snapshot request at different ``clk_core`` edges, and a snapshot
+       would not show one instant.
+     - Serious
+     - One synchronizer and acknowledge in ``u_core_control`` and one copy
+       pulse to all eight regions, timed as an ordinary ``clk_core`` path;
+       the assertion ``a_snapshot_together`` holds the eight enables equal.
+     - ``test=apb``: eight ``SNAPSHOT`` writes under traffic, each region's
+       counts equal to the bench's at one ``clk_core`` edge and the link's at
+       one ``clk_link`` edge; a copy of the RTL with region 3's enable one
+       cycle late fails the assertion and, with assertions off, that check
+   * - R19
+     - The reset table did not say what a core reset does to the handshake
+       registers in ``u_core_control``, or a link reset to those in
+       ``u_link_counters``, so a snapshot requested in reset could be taken
+       to wait for the reset or to copy in it.
+     - Minor
+     - The table lists them as kept: a domain in reset acknowledges at once,
+       and the copy pulse has no effect there (:doc:`clocking`, Resets).
+     - ``test=resets`` (core and link resets in each cycle of a snapshot
+       handshake), APB unit bench (a snapshot in a long core reset)
+   * - R20
+     - ``SNAPSHOT_BUSY`` was given as 6 ``pclk`` cycles and ``CONTROL_BUSY``
+       as 7, but with ``u_core_control`` at the centre the request and
+       acknowledge wires may take more than 14 ns together within the
+       crossing bounds, and each round trip then takes a cycle more.
+     - Minor
+     - Given as 6 to 8 and 7 to 9 cycles from the start of the write's access
+       phase (:doc:`interface`, Snapshot handshake); the benches accept the
+       range.
+     - ``test=apb`` (wait states of a control write, a ``SNAPSHOT`` write
+       and the reads after a ``SNAPSHOT`` write), APB unit bench
+   * - R21
+     - The concurrency table had a counter read in the first ``pclk`` cycle
+       after a reset ends complete at once and read 0. With a snapshot in
+       progress it waits and returns the new snapshot, and "ends" could mean
+       the pin rising or the domain leaving reset two edges later.
+     - Minor
+     - The row names the pin rising and adds the case of a snapshot in
+       progress.
+     - ``test=apb`` and ``test=resets`` (first access after each reset), APB
+       unit bench (a snapshot in progress as the reset pin rises)
+   * - R22
+     - No test read the counters while their domain was in reset, as the
+       first access after it, or with the reset entering during a read's
+       setup phase, where the chain reads registers that the reset clears.
+     - Minor
+     - Reads in and after each reset, and a sweep of the reset's start over
+       the read.
+     - ``test=apb``: every counter in a long core and a long link reset and
+       from the first ``pclk`` cycle after each; a core reset entering in each
+       ``clk_core`` cycle around a read's setup phase and a link reset in each
+       ``clk_link`` cycle, every bit reading its old value or 0 without a
+       wait. ``test=resets``: a read in the minimum-length reset and as the
+       first access after it. APB unit bench in 2 ns steps

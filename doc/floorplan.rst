@@ -362,9 +362,9 @@ Signal wires are estimated on met2 and met3, clock wires on met3 and met4.
 Read chain
 ----------
 
-A counter read must complete in its first access cycle, so the ``prdata``
-register takes the chain's word at the end of the setup phase, in the same
-``pclk`` cycle in which ``paddr`` arrives. The longest such path runs from
+Outside a snapshot a counter read must complete in its first access cycle,
+so the ``prdata`` register takes the chain's word at the end of the setup
+phase, in the same ``pclk`` cycle in which ``paddr`` arrives. The longest such path runs from
 ``paddr`` to region 7's counters and back along the whole chain. Its budget
 at ss_100C_1v60 is the 50 ns period less the 20 ns input delay, 1.0 ns of
 uncertainty and about 0.3 ns of setup, 28.7 ns. The estimate below takes

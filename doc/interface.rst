@@ -351,7 +351,9 @@ holds the three values in a transfer register, which has no reset. The core
 synchronizes the request, takes all three values in one ``clk_core`` cycle
 and returns an acknowledge, and the request and acknowledge then return low.
 At the rates in :doc:`clocking`, the core takes the values within 2 ``pclk``
-cycles of the write and ``CONTROL_BUSY`` falls 7 ``pclk`` cycles after it.
+cycles of the write. ``CONTROL_BUSY`` falls 7 to 9 ``pclk`` cycles after the
+start of the write's access phase, for the reason given for ``SNAPSHOT_BUSY``
+below.
 
 A write to any of the three while a handshake is in progress takes wait
 states until that handshake has completed, and then starts a new one. Reads
@@ -378,8 +380,15 @@ A ``SNAPSHOT`` write raises one request to both the core and the link domain.
 Each domain synchronizes it and copies all of its live counters, those of
 all eight regions in the core, into their snapshot registers in one cycle of
 its own clock, then acknowledges. ``SNAPSHOT_BUSY`` is high from the write
-until both acknowledges have returned low, 6 ``pclk`` cycles at the rates in
-:doc:`clocking`.
+until both acknowledges have returned low, and falls 6 to 8 ``pclk`` cycles
+after the start of the write's access phase at the rates in :doc:`clocking`.
+The handshake makes two round trips to each fast domain, one that raises the
+request and acknowledge and one that drops them. A round trip takes one
+``pclk`` cycle more when the acknowledge reaches the APB side's synchronizer
+after the first ``pclk`` edge that follows the request's. With the core that
+needs more than 14 ns on the request and acknowledge wires together, and with
+the link more than 20 ns. The constraints' crossing bounds allow both, so each
+round trip can add a cycle to the 6.
 
 A ``SNAPSHOT`` write while ``SNAPSHOT_BUSY`` is high takes wait states until
 it falls. A counter read while ``SNAPSHOT_BUSY`` is high also waits, and then
@@ -440,10 +449,12 @@ Concurrent requests
    * - Access to any register during a core or link reset
      - Completes normally, and that domain's counters read 0 once its reset
        has begun
-   * - Counter read that starts in the first ``pclk`` cycle after a core or
-       link reset ends
+   * - Counter read that starts in the first ``pclk`` cycle after the pin of
+       a core or link reset rises
      - Completes in its first access cycle and reads 0, as does every read of
-       that domain's counters until the next snapshot
+       that domain's counters until the next snapshot, unless a snapshot is
+       in progress. Then it waits until ``SNAPSHOT_BUSY`` falls and returns
+       the new snapshot
    * - Counter read while the clock of its domain is stopped
      - Completes in its first access cycle with the held snapshot, unless a
        snapshot is in progress

@@ -119,10 +119,15 @@ the chain, ORed with the chain from the region to its right, and passes it
 left, from region 7 to region 0 and on to ``u_apb``. The link block sends its
 selected word, or 0, to ``u_apb`` directly. The chain is combinational
 ``pclk`` logic, so the ``prdata`` register takes the word in the setup phase
-and a counter read completes in its first access cycle, like a read of any
-other register. The snapshot registers are held while the chain reads them, which
+and a counter read outside a snapshot completes in its first access cycle,
+like a read of any other register. A counter read during a snapshot waits for
+it. The snapshot registers are held while the chain reads them, which
 :doc:`clocking` describes as a crossing, and :doc:`floorplan` gives the route
 and the timing budget.
+
+Every region's snapshot enable is the one copy pulse of ``u_core_control``.
+An assertion in ``lavalier_hcl`` (``a_snapshot_together``) checks that the
+eight enables are equal in every cycle.
 
 A handshake that fetched one counter word per read was rejected. Such a read
 would wait without end while the counter's domain is in reset or its clock is

@@ -116,7 +116,10 @@ Counters
    frames, records of every kind and link records by the link reader. Frame
    ends are never discards, and a stall counts only in a cycle that the core
    spent out of reset. After the traffic has drained, a ``SNAPSHOT`` write
-   must give exactly these counts.
+   must give exactly these counts. For snapshots under traffic the testbench
+   also keeps each region's counts for every ``clk_core`` cycle, and the link
+   frames and records, counted as they are sent, for every ``clk_link``
+   cycle.
 
 Every run ends with ``BENCH PASS`` or stops at its first ``BENCH FAIL``, and
 a watchdog on simulated time stops a run that hangs and names the ports that
@@ -216,10 +219,13 @@ Runs
        access starting as ``presetn`` rises; counters from snapshot to
        snapshot; every counter read while a long core reset and then a long
        link reset is applied, and again from the first ``pclk`` cycle after
-       each ends; a counter of each domain read in every ``pclk`` cycle
-       after a ``SNAPSHOT`` write; with the block quiet, ``clk_link`` and
+       each ends; eight ``SNAPSHOT`` writes while every port is offered a
+       hit in each cycle, with a counter of each domain read 0 to 7 ``pclk``
+       cycles after the write; with the block quiet, ``clk_link`` and
        then ``clk_core`` stopped for 100 ``pclk`` cycles with a ``SNAPSHOT``
-       write while stopped
+       write while stopped; a core reset whose domain enters reset in each
+       ``clk_core`` cycle from before a counter read's setup phase to after
+       its ``prdata`` edge, and a link reset in each ``clk_link`` cycle
      - Reset values, ``pslverr`` (also on a ``SNAPSHOT`` read), wait states,
        busy flags, bits outside the fields reading 0, the next frame masked
        by the old or new mask and never by the default, and by the new one
@@ -229,10 +235,17 @@ Runs
        outside a snapshot completes in its first access cycle; the domain's
        counters read 0 in and after its reset and the other domain's keep
        their snapshot; a read right after a ``SNAPSHOT`` write waits and
-       returns the new value; while a clock is stopped, the held values
-       without a wait, and with a ``SNAPSHOT`` write, ``SNAPSHOT_BUSY`` high
-       until the clock runs and the copy then
-     - R15, registers, counter reads at resets and stopped clocks
+       returns the new value; every region's hits plus discards and its
+       stalls equal to the testbench's counts at one ``clk_core`` edge of the
+       handshake, and the link counters at one ``clk_link`` edge;
+       ``SNAPSHOT_BUSY`` and ``CONTROL_BUSY`` within their ranges; while a
+       clock is stopped, the held values without a wait, and with a
+       ``SNAPSHOT`` write, ``SNAPSHOT_BUSY`` high until the clock runs and
+       the copy then; in the reset sweep every bit its old value or 0, 0 when
+       the domain was in reset for the whole setup phase, the old value when
+       it entered reset after the ``prdata`` edge, and no wait
+     - R15, R16 to R18, R20 to R22, registers, counter reads at resets and
+       stopped clocks
    * - ``resets +seed=1`` and ``+seed=2``
      - Random inputs with the resets released, then all three resets at the
        minimum length; in random order: a core reset that takes effect at
@@ -253,7 +266,7 @@ Runs
        ``FRAME_TAG`` to the next start, exact frames throughout, counters at
        the end, every ``ready`` still low 12 cycles after the test-mode
        release
-     - Resets, minimum lengths
+     - Resets, minimum lengths, R19, R21, R22
 
 The workload is the run whose activity gives power. Every run also applies
 the checks of the link reader and the frame check.
@@ -325,12 +338,21 @@ Not covered
   sees no clock edge in test mode without a capture.
 - The testbench keeps its strobes at least 2 cycles apart and offers a
   frame's first transfer no earlier than the cycle after its strobe.
+- The longer ``SNAPSHOT_BUSY`` and ``CONTROL_BUSY`` lengths need wire delays
+  on the handshake, so RTL simulation gives only the shortest, 6 and 7
+  cycles. The benches accept the whole range. A reset that enters a domain
+  during a counter read can leave a mix of old and cleared bits only with
+  delays on the read chain, so in simulation every bit is old or every bit
+  is 0.
 
 Results
 =======
 
-The figures below come from ``signoff run`` with ``--only
-design,bench,mutants`` and ``--only design,bench,coverage`` on Verilator.
+The figures below come from the sign-off run named ``counters``
+(``signoff run signoff/lavalier_hcl.toml --only
+lock,design,bench,coverage,mutants``) on Verilator, with the counters beside
+the logic of their own domains, and from the project's own scripts on the
+same sources.
 
 .. list-table::
    :header-rows: 1
@@ -338,25 +360,31 @@ design,bench,mutants`` and ``--only design,bench,coverage`` on Verilator.
    * - Check
      - Result
    * - Testbench runs
-     - 11 of 11 pass, 6.9 s of simulation together; the longest is
-       ``workload`` (144 us simulated, 1.0 s)
+     - 11 of 11 pass, 6.5 s of simulation together; the longest is ``apb``
+       (420 us simulated, 1.6 s)
    * - ``clusters_per_kcycle``
      - 285.6 (2,346 clusters in 8,215 core cycles, frames 2 to 7); link
        records are 1.7% of 2,436 records
    * - Mutants
-     - 28 of 30 over all modules and 19 of 20 in control logic caught
+     - 29 of 30 over all modules and 19 of 20 in control logic caught, one
+       more proved equivalent and 21 set aside by the command's rule for RAM
+       pins
    * - Coverage
-     - Lines 872 of 872, branches 368 of 368
+     - Lines 890 of 890, branches 376 of 376
+   * - APB unit bench (``tests/unit/run_apb_regs.sh``, Icarus)
+     - 15,613 checks pass, none fails
+   * - Four-state reset check (``scripts/reset_x_check.sh``)
+     - Pass, 844 core cycles
    * - Broken copies of the RTL
-     - 12 of 12 rejected, one for each check that the restart record, the
-       mask timing, the discard rule, the trailer timing, the lead limit,
-       the ghost list, the walk in step and the test-mode reset brought in
+     - 12 of 12 rejected in earlier runs, one for each check that the
+       restart record, the mask timing, the discard rule, the trailer timing,
+       the lead limit, the ghost list, the walk in step and the test-mode
+       reset brought in. A copy that gives region 3 its snapshot enable one
+       cycle late fails ``a_snapshot_together`` in ``test=apb``, and with
+       assertions off fails that run's check of one instant.
 
-The three surviving mutants change no output. A lost reset of the event
-register of region 6's hit counter is harmless, because the hit event is
-cleared by the same reset and the register holds 0 one cycle later. Port 0
-of queue 6's SRAM enabled in every cycle writes the waiting left entry into
-the left side's next free slot, which no read reaches before the entry is
-written there. ``b_end`` stuck at 1 in ``end_done`` of region 1 changes
-nothing, because ``b_closing_done`` is set only while the loop holds a frame
-end.
+The two surviving mutants change no output. Port 0 of queue 6's SRAM enabled
+in every cycle writes the waiting left entry into the left side's next free
+slot, which no read reaches before the entry is written there. ``b_end``
+stuck at 1 in ``end_done`` of region 1 changes nothing, because
+``b_closing_done`` is set only while the loop holds a frame end.

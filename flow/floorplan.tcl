@@ -176,7 +176,7 @@ foreach row [list $lower [list [dict get $queues 0] [dict get $queues 2] [dict g
 }
 
 # region guides, each for the instances under one path
-proc guide {name prefix x0 y0 x1 y1 {exclude ""}} {
+proc guide {name prefix x0 y0 x1 y1} {
   global block
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -185,7 +185,6 @@ proc guide {name prefix x0 y0 x1 y1 {exclude ""}} {
   set count 0
   foreach inst [$block getInsts] {
     set path [plain_name $inst]
-    if {$exclude ne "" && [string first $exclude $path] == 0} continue
     if {[string first $prefix $path] == 0 && ![[$inst getMaster] isBlock]} {
       $group addInst $inst
       incr count
@@ -200,11 +199,12 @@ proc guide {name prefix x0 y0 x1 y1 {exclude ""}} {
 set region_width [expr {$core_width / 8.0}]
 for {set k 0} {$k < 8} {incr k} {
   set x0 [expr {$core_x + $k * $region_width}]
-  guide builder_$k "g_region\[$k\].u_builder/" $x0 $builder_bottom [expr {$x0 + $region_width}] $core_top
+  guide builder_$k "g_region\[$k\]." $x0 $builder_bottom [expr {$x0 + $region_width}] $core_top
 }
 set centre [expr {$core_x + $core_width / 2.0}]
-# the core counters count events from every builder and stay free
-guide apb "u_apb/" $core_x $core_y [expr {$core_x + $apb_width}] [expr {$builder_bottom - $halo}] "u_apb/u_core_counters/"
+guide apb "u_apb." $core_x $core_y [expr {$core_x + $apb_width}] [expr {$builder_bottom - $halo}]
+lassign [macro_box $buffer] buffer_x0 buffer_y0 buffer_x1 buffer_y1
+guide link "u_link_counters." $buffer_x0 $core_y $buffer_x1 [expr {$buffer_y0 - $halo}]
 
 # clock roots
 # The few cells of a clock controller or root mux are placed by hand in the

@@ -571,6 +571,10 @@ def paced(rng, region, count):
     return [rng.randrange(10, 21) for _ in range(count)]
 
 
+def unpaced(rng, region, count):
+    return [0] * count
+
+
 def apb():
     case = Case("apb", 9)
     for _ in range(40):
@@ -578,6 +582,15 @@ def apb():
         frame.gaps = paced
         for region in range(REGIONS):
             fill_small(case, frame, region, case.rng.randrange(5, 9), columns=(2, WIDTH - 6))
+
+    # a hit offered in every cycle, drawn from a seed of their own so that
+    # the paced frames stay as they were
+    busy = Case("apb", 19)
+    for _ in range(10):
+        frame = case.frame()
+        frame.gaps = unpaced
+        for region in range(REGIONS):
+            fill_small(busy, frame, region, 32, columns=(2, WIDTH - 6))
     return case, "random"
 
 

@@ -9,22 +9,22 @@ module hcl_apb_regs (
   output logic [31:0] prdata,
   output logic        pready,
   output logic        pslverr,
-  input  logic        clk_core,
-  input  logic        core_rst_n,
+  output logic        control_request,
+  output logic        control_enable,
+  output logic [7:0]  control_mask,
+  output logic [3:0]  control_tag,
+  input  logic        control_acknowledge,
+  input  logic        control_wanted,
+  output logic        snapshot_request,
+  input  logic        core_acknowledge,
+  input  logic        link_acknowledge,
   input  logic        running,
-  input  logic [7:0]  count_hit,
-  input  logic [7:0]  count_cluster,
-  input  logic [7:0]  count_stall,
-  input  logic [7:0]  count_discard,
-  input  logic [7:0]  count_split,
-  output logic        enable,
-  output logic [7:0]  region_mask,
-  output logic [3:0]  frame_tag,
-  input  logic        clk_link,
-  input  logic        link_rst_n,
-  input  logic        count_frame,
-  input  logic        count_record,
-  input  logic        count_join
+  input  logic [7:0]  split_seen,
+  output logic [5:0]  counter_address,
+  output logic        region_select,
+  output logic        link_select,
+  input  logic [31:0] region_read_data,
+  input  logic [31:0] link_read_data
 );
 
   localparam logic [11:0] ADDRESS_CTRL = 12'h000;
@@ -38,50 +38,30 @@ module hcl_apb_regs (
   logic [3:0]  ctrl_tag;
 
   logic        control_pending;
-  logic        control_request;
-  logic        control_enable;
-  logic [7:0]  control_mask;
-  logic [3:0]  control_tag;
-  logic        control_acknowledge;
-  logic        control_wanted;
   logic        control_acknowledge_sync;
   logic        control_wanted_sync;
   logic        control_active;
   logic        control_busy;
   logic        control_start;
 
-  logic        snapshot_request;
-  logic        core_acknowledge;
-  logic        link_acknowledge;
   logic        core_acknowledge_sync;
   logic        link_acknowledge_sync;
   logic        snapshot_busy;
 
   logic        running_sync;
-  logic [7:0]  split_seen;
   logic [7:0]  split_sync;
-
-  logic [7:0][31:0] hits;
-  logic [7:0][31:0] clusters;
-  logic [7:0][31:0] stalls;
-  logic [7:0][31:0] discards;
-  logic [7:0][15:0] splits;
-  logic [31:0] frames;
-  logic [31:0] records;
-  logic [31:0] joins;
 
   logic        control_address;
   logic        status_address;
   logic        snapshot_address;
   logic        region_address;
   logic        link_address;
-  logic        counter_address;
+  logic        counter_selected;
   logic        error;
   logic        hold;
   logic        respond;
   logic        transfer_done;
   logic        write_done;
-  logic [2:0]  region;
   logic [31:0] read_value;
 
   // address decode
@@ -90,13 +70,13 @@ module hcl_apb_regs (
   assign snapshot_address = paddr == ADDRESS_SNAPSHOT;
   assign region_address = (paddr[11:8] == 4'h1) & (paddr[4:2] <= 3'd4) & (paddr[1:0] == 2'd0);
   assign link_address = (paddr[11:4] == 8'h20) & (paddr[3:2] != 2'd3) & (paddr[1:0] == 2'd0);
-  assign counter_address = region_address | link_address;
-  assign region = paddr[7:5];
+  assign counter_selected = region_address | link_address;
 
-  assign error = pwrite ? ~(control_address | snapshot_address) : ~(control_address | status_address | counter_address);
+  assign error = pwrite ? ~(control_address | snapshot_address) : ~(control_address | status_address | counter_selected);
 
-  // wait states while a handshake of the same kind is busy
-  assign hold = pwrite ? (control_address & control_active) | (snapshot_address & snapshot_busy) : counter_address & snapshot_busy;
+  // wait states while a handshake of the same kind is busy, so that a counter
+  // read loads prdata and pready only while no snapshot is in progress
+  assign hold = pwrite ? (control_address & control_active) | (snapshot_address & snapshot_busy) : counter_selected & snapshot_busy;
 
   assign transfer_done = psel & penable & pready;
   assign write_done = transfer_done & pwrite & ~error;
@@ -113,23 +93,16 @@ module hcl_apb_regs (
       read_value[3:0] = ctrl_tag;
     if (status_address)
       read_value = {16'd0, split_sync, 5'd0, snapshot_busy, control_busy, running_sync};
-    if (region_address) begin
-      case (paddr[4:2])
-        3'd0: read_value = hits[region];
-        3'd1: read_value = clusters[region];
-        3'd2: read_value = stalls[region];
-        3'd3: read_value = discards[region];
-        default: read_value = {16'd0, splits[region]};
-      endcase
-    end
-    if (link_address) begin
-      case (paddr[3:2])
-        2'd0: read_value = frames;
-        2'd1: read_value = records;
-        default: read_value = joins;
-      endcase
-    end
+    if (region_address)
+      read_value = region_read_data;
+    if (link_address)
+      read_value = link_read_data;
   end
+
+  // read chain select, to the counter blocks
+  assign counter_address = paddr[7:2];
+  assign region_select = region_address;
+  assign link_select = link_address;
 
   // response, set up one cycle ahead of the access phase
   always_ff @(posedge pclk or negedge presetn) begin
@@ -200,20 +173,6 @@ module hcl_apb_regs (
     .sync_out ({control_wanted_sync, control_acknowledge_sync})
   );
 
-  hcl_core_control u_core_control (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .request        (control_request),
-    .request_enable (control_enable),
-    .request_mask   (control_mask),
-    .request_tag    (control_tag),
-    .acknowledge    (control_acknowledge),
-    .wanted         (control_wanted),
-    .enable         (enable),
-    .region_mask    (region_mask),
-    .frame_tag      (frame_tag)
-  );
-
   // snapshot handshake
   assign snapshot_busy = snapshot_request | core_acknowledge_sync | link_acknowledge_sync;
 
@@ -232,37 +191,6 @@ module hcl_apb_regs (
     .clk      (pclk),
     .async_in ({core_acknowledge, link_acknowledge}),
     .sync_out ({core_acknowledge_sync, link_acknowledge_sync})
-  );
-
-  hcl_core_counters u_core_counters (
-    .clk                  (clk_core),
-    .rst_n                (core_rst_n),
-    .count_hit            (count_hit),
-    .count_cluster        (count_cluster),
-    .count_stall          (count_stall),
-    .count_discard        (count_discard),
-    .count_split          (count_split),
-    .snapshot_request     (snapshot_request),
-    .snapshot_acknowledge (core_acknowledge),
-    .hits                 (hits),
-    .clusters             (clusters),
-    .stalls               (stalls),
-    .discards             (discards),
-    .splits               (splits),
-    .split_seen           (split_seen)
-  );
-
-  hcl_link_counters u_link_counters (
-    .clk                  (clk_link),
-    .rst_n                (link_rst_n),
-    .count_frame          (count_frame),
-    .count_record         (count_record),
-    .count_join           (count_join),
-    .snapshot_request     (snapshot_request),
-    .snapshot_acknowledge (link_acknowledge),
-    .frames               (frames),
-    .records              (records),
-    .joins                (joins)
   );
 
   // core status, quasi-static

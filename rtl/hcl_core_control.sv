@@ -9,11 +9,15 @@ module hcl_core_control (
   output logic       wanted,
   output logic       enable,
   output logic [7:0] region_mask,
-  output logic [3:0] frame_tag
+  output logic [3:0] frame_tag,
+  input  logic       snapshot_request,
+  output logic       snapshot_acknowledge,
+  output logic       snapshot
 );
 
   logic request_sync;
   logic capture;
+  logic snapshot_request_sync;
 
   hcl_sync u_request_sync (
     .clk      (clk),
@@ -45,5 +49,21 @@ module hcl_core_control (
       wanted <= wanted & ~capture;
     end
   end
+
+  // snapshot handshake
+  hcl_sync u_snapshot_request_sync (
+    .clk      (clk),
+    .async_in (snapshot_request),
+    .sync_out (snapshot_request_sync)
+  );
+
+  // no reset here either: a core in reset acknowledges at once, and the copy
+  // pulse then meets snapshot registers that the reset holds at 0
+  always_ff @(posedge clk) begin
+    snapshot_acknowledge <= snapshot_request_sync;
+  end
+
+  // one pulse for all eight regions, so that they copy at the same edge
+  assign snapshot = snapshot_request_sync & ~snapshot_acknowledge;
 
 endmodule

@@ -6,13 +6,16 @@ module hcl_link_counters (
   input  logic        count_join,
   input  logic        snapshot_request,
   output logic        snapshot_acknowledge,
-  output logic [31:0] frames,
-  output logic [31:0] records,
-  output logic [31:0] joins
+  input  logic [1:0]  counter_address,
+  input  logic        link_select,
+  output logic [31:0] read_data
 );
 
-  logic request_sync;
-  logic snapshot;
+  logic        request_sync;
+  logic        snapshot;
+  logic [31:0] frames;
+  logic [31:0] records;
+  logic [31:0] joins;
 
   hcl_sync u_request_sync (
     .clk      (clk),
@@ -20,7 +23,7 @@ module hcl_link_counters (
     .sync_out (request_sync)
   );
 
-  // no reset, as on the core side
+  // no reset, as on the core side: a link in reset acknowledges at once
   always_ff @(posedge clk) begin
     snapshot_acknowledge <= request_sync;
   end
@@ -50,5 +53,17 @@ module hcl_link_counters (
     .snapshot       (snapshot),
     .snapshot_value (joins)
   );
+
+  // link word, straight to the apb side
+  always_comb begin
+    read_data = '0;
+    if (link_select) begin
+      case (counter_address)
+        2'd0: read_data = frames;
+        2'd1: read_data = records;
+        default: read_data = joins;
+      endcase
+    end
+  end
 
 endmodule

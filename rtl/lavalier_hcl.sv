@@ -124,6 +124,24 @@ module lavalier_hcl #(
   logic             count_record;
   logic             count_join;
 
+  logic             control_request;
+  logic             transfer_enable;
+  logic [7:0]       transfer_mask;
+  logic [3:0]       transfer_tag;
+  logic             control_acknowledge;
+  logic             control_wanted;
+  logic             snapshot_request;
+  logic             core_snapshot_acknowledge;
+  logic             link_snapshot_acknowledge;
+  logic             core_snapshot;
+  logic [7:0]       region_snapshot;
+  logic [7:0]       split_seen;
+  logic [5:0]       counter_address;
+  logic             region_select;
+  logic             link_select;
+  logic [8:0][31:0] region_read;
+  logic [31:0]      link_read_data;
+
   // clock roots
   hcl_occ u_occ_core (
     .clk            (clk_core),
@@ -179,8 +197,28 @@ module lavalier_hcl #(
   assign in_valid = {region7_valid, region6_valid, region5_valid, region4_valid, region3_valid, region2_valid, region1_valid, region0_valid};
   assign {region7_ready, region6_ready, region5_ready, region4_ready, region3_ready, region2_ready, region1_ready, region0_ready} = in_ready;
 
-  // builders
+  // builders and their counters
   for (genvar k = 0; k < 8; k++) begin : g_region
+    assign region_snapshot[k] = core_snapshot;
+
+    hcl_region_counters #(
+      .REGION (k)
+    ) u_counters (
+      .clk             (core_clk),
+      .rst_n           (core_reset_n),
+      .count_hit       (count_hit[k]),
+      .count_cluster   (count_cluster[k]),
+      .count_stall     (count_stall[k]),
+      .count_discard   (count_discard[k]),
+      .count_split     (count_split[k]),
+      .snapshot        (region_snapshot[k]),
+      .split_seen      (split_seen[k]),
+      .counter_address (counter_address),
+      .region_select   (region_select),
+      .read_in         (region_read[k+1]),
+      .read_out        (region_read[k])
+    );
+
     hcl_builder #(
       .REGION       (k),
       .OPEN_ENTRIES (OPEN_ENTRIES)
@@ -215,6 +253,12 @@ module lavalier_hcl #(
       .count_split       (count_split[k])
     );
   end
+
+  // read chain, from region 7 down to region 0 and the apb registers
+  assign region_read[8] = '0;
+
+  // every region copies its snapshot at the same core edge
+  a_snapshot_together: assert property (@(posedge core_clk) region_snapshot == 8'h00 || region_snapshot == 8'hFF);
 
   // the outer columns of regions 0 and 7 have no queue
   assign left_run_ready[0] = 1'b1;
@@ -299,6 +343,19 @@ module lavalier_hcl #(
     .count_join          (count_join)
   );
 
+  hcl_link_counters u_link_counters (
+    .clk                  (link_clk),
+    .rst_n                (link_reset_n),
+    .count_frame          (count_frame),
+    .count_record         (count_record),
+    .count_join           (count_join),
+    .snapshot_request     (snapshot_request),
+    .snapshot_acknowledge (link_snapshot_acknowledge),
+    .counter_address      (counter_address[1:0]),
+    .link_select          (link_select),
+    .read_data            (link_read_data)
+  );
+
   // control
   hcl_frame_control u_frame_control (
     .clk          (core_clk),
@@ -311,32 +368,49 @@ module lavalier_hcl #(
   );
 
   hcl_apb_regs u_apb (
-    .pclk          (apb_clk),
-    .presetn       (apb_reset_n),
-    .paddr         (paddr),
-    .psel          (psel),
-    .penable       (penable),
-    .pwrite        (pwrite),
-    .pwdata        (pwdata),
-    .prdata        (prdata),
-    .pready        (pready),
-    .pslverr       (pslverr),
-    .clk_core      (core_clk),
-    .core_rst_n    (core_reset_n),
-    .running       (running),
-    .count_hit     (count_hit),
-    .count_cluster (count_cluster),
-    .count_stall   (count_stall),
-    .count_discard (count_discard),
-    .count_split   (count_split),
-    .enable        (control_enable),
-    .region_mask   (control_mask),
-    .frame_tag     (control_tag),
-    .clk_link      (link_clk),
-    .link_rst_n    (link_reset_n),
-    .count_frame   (count_frame),
-    .count_record  (count_record),
-    .count_join    (count_join)
+    .pclk                (apb_clk),
+    .presetn             (apb_reset_n),
+    .paddr               (paddr),
+    .psel                (psel),
+    .penable             (penable),
+    .pwrite              (pwrite),
+    .pwdata              (pwdata),
+    .prdata              (prdata),
+    .pready              (pready),
+    .pslverr             (pslverr),
+    .control_request     (control_request),
+    .control_enable      (transfer_enable),
+    .control_mask        (transfer_mask),
+    .control_tag         (transfer_tag),
+    .control_acknowledge (control_acknowledge),
+    .control_wanted      (control_wanted),
+    .snapshot_request    (snapshot_request),
+    .core_acknowledge    (core_snapshot_acknowledge),
+    .link_acknowledge    (link_snapshot_acknowledge),
+    .running             (running),
+    .split_seen          (split_seen),
+    .counter_address     (counter_address),
+    .region_select       (region_select),
+    .link_select         (link_select),
+    .region_read_data    (region_read[0]),
+    .link_read_data      (link_read_data)
+  );
+
+  hcl_core_control u_core_control (
+    .clk                  (core_clk),
+    .rst_n                (core_reset_n),
+    .request              (control_request),
+    .request_enable       (transfer_enable),
+    .request_mask         (transfer_mask),
+    .request_tag          (transfer_tag),
+    .acknowledge          (control_acknowledge),
+    .wanted               (control_wanted),
+    .enable               (control_enable),
+    .region_mask          (control_mask),
+    .frame_tag            (control_tag),
+    .snapshot_request     (snapshot_request),
+    .snapshot_acknowledge (core_snapshot_acknowledge),
+    .snapshot             (core_snapshot)
   );
 
   // chains are stitched in the flow

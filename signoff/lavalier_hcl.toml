@@ -46,25 +46,25 @@ reason = "flip-flops become their scan twins after the floorplan, and the chains
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.control_request", "u_apb.snapshot_request", "u_apb.u_core_control.acknowledge", "u_apb.u_core_control.wanted",
-        "u_apb.u_core_counters.snapshot_acknowledge", "u_apb.u_core_counters.split_seen", "u_apb.u_link_counters.snapshot_acknowledge",
+from = ["u_apb.control_request", "u_apb.snapshot_request", "u_core_control.acknowledge", "u_core_control.wanted",
+        "u_core_control.snapshot_acknowledge", "g_region[*].u_counters.split_seen", "u_link_counters.snapshot_acknowledge",
         "u_frame_control.running", "u_framer.read_pointer_gray", "u_packer.write_pointer_gray"]
 reason = "request and acknowledge levels of the control and snapshot handshakes, status bits and the output buffer's Gray pointers, each through an hcl_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.control_mask", "u_apb.control_tag", "u_apb.control_enable"]
-to = ["u_apb.u_core_control.region_mask", "u_apb.u_core_control.frame_tag", "u_apb.u_core_control.enable"]
+to = ["u_core_control.region_mask", "u_core_control.frame_tag", "u_core_control.enable"]
 reason = "control values held in the APB domain while the synchronized request lets the core domain take them"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.u_core_counters.g_region[*].u_clusters.snapshot_value", "u_apb.u_core_counters.g_region[*].u_discards.snapshot_value",
-        "u_apb.u_core_counters.g_region[*].u_hits.snapshot_value", "u_apb.u_core_counters.g_region[*].u_splits.snapshot_value",
-        "u_apb.u_core_counters.g_region[*].u_stalls.snapshot_value", "u_apb.u_link_counters.u_frames.snapshot_value",
-        "u_apb.u_link_counters.u_joins.snapshot_value", "u_apb.u_link_counters.u_records.snapshot_value"]
+from = ["g_region[*].u_counters.u_clusters.snapshot_value", "g_region[*].u_counters.u_discards.snapshot_value",
+        "g_region[*].u_counters.u_hits.snapshot_value", "g_region[*].u_counters.u_splits.snapshot_value",
+        "g_region[*].u_counters.u_stalls.snapshot_value", "u_link_counters.u_frames.snapshot_value",
+        "u_link_counters.u_joins.snapshot_value", "u_link_counters.u_records.snapshot_value"]
 to = ["u_apb.prdata"]
-reason = "counter snapshots held in the fast domains while the synchronized acknowledge lets the APB domain read them"
+reason = "counter snapshots held in the fast domains and read along the read chain; prdata and pready take a counter word only while SNAPSHOT_BUSY, the snapshot request or either synchronized acknowledge, is low"
 
 [[crossing]]
 scheme = "reset"

@@ -19,6 +19,11 @@ module lavalier_hcl_tb;
   localparam logic [11:0] ADDRESS_LINK_FRAMES = 12'h200;
   localparam logic [11:0] ADDRESS_LINK_RECORDS = 12'h204;
   localparam logic [11:0] ADDRESS_LINK_JOINS = 12'h208;
+  localparam int HISTORY = 2048;
+  localparam int SNAPSHOT_BUSY_MIN = 6;
+  localparam int SNAPSHOT_BUSY_MAX = 8;
+  localparam int CONTROL_BUSY_MIN = 7;
+  localparam int CONTROL_BUSY_MAX = 9;
 
   string       test_name;
   int unsigned random_state;
@@ -26,10 +31,14 @@ module lavalier_hcl_tb;
   real         deadline_ns;
 
   // clocks
+  // A stopped fast clock stays low after a whole low phase and restarts with
+  // a whole high phase, so that no pulse is cut short.
   logic clk_core = 1'b0;
   logic clk_link = 1'b0;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
+  bit   core_stop = 1'b0;
+  bit   link_stop = 1'b0;
 
   initial begin
     real period;
@@ -42,6 +51,7 @@ module lavalier_hcl_tb;
       #(core_half);
       clk_core = 1'b0;
       #(core_half);
+      wait (!core_stop);
     end
   end
 
@@ -52,6 +62,7 @@ module lavalier_hcl_tb;
       #(LINK_HALF);
       clk_link = 1'b0;
       #(LINK_HALF);
+      wait (!link_stop);
     end
   end
 
@@ -316,6 +327,7 @@ module lavalier_hcl_tb;
   int   column_last_accept [REGIONS];
   int   running_ended [REGIONS];
   int   count_stalls [REGIONS];
+  int   core_history [REGIONS][3][HISTORY];
   logic [31:0] close_word;
   int   close_events;
 
@@ -518,6 +530,13 @@ module lavalier_hcl_tb;
       region_row[k] = offer[k] ? offer_word[k][14:6] : 9'd0;
       region_column[k] = offer[k] ? offer_word[k][5:0] : 6'd0;
     end
+
+    // running counts, for the snapshot instants
+    for (int k = 0; k < REGIONS; k++) begin
+      core_history[k][0][core_cycle % HISTORY] = count_hits[k];
+      core_history[k][1][core_cycle % HISTORY] = count_stalls[k];
+      core_history[k][2][core_cycle % HISTORY] = count_discards[k];
+    end
     end
   end
 
@@ -535,15 +554,37 @@ module lavalier_hcl_tb;
     end
   endtask
 
+  function automatic bit counter_register(input logic [11:0] address);
+    return (address[11:8] == 4'h1 && address[4:0] <= 5'h10 && address[1:0] == 2'd0)
+           || address == ADDRESS_LINK_FRAMES || address == ADDRESS_LINK_RECORDS || address == ADDRESS_LINK_JOINS;
+  endfunction
+
+  // a SNAPSHOT write opens a snapshot, and busy low in STATUS, a completed
+  // counter read or a pclk reset shows it closed
+  bit snapshot_open;
+
   // apb master, driven at the falling edge
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, output int waits);
     @(negedge pclk);
+    apb_setup(write, address, data);
+    apb_complete(address, read_data, error, waits);
+  endtask
+
+  task automatic apb_setup(input bit write, input logic [11:0] address, input logic [31:0] data);
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
     paddr = address;
     pwdata = data;
+  endtask
+
+  // access phase from the next falling edge; returns at the falling edge
+  // after the transfer, with psel low
+  task automatic apb_complete(input logic [11:0] address, output logic [31:0] read_data, output bit error,
+                              output int waits);
+    bit write;
+    write = pwrite;
     @(negedge pclk);
     penable = 1'b1;
     waits = 0;
@@ -560,6 +601,12 @@ module lavalier_hcl_tb;
     end
     read_data = prdata;
     error = pslverr;
+    if (write && address == ADDRESS_SNAPSHOT && !error) begin
+      snapshot_open = 1'b1;
+    end
+    if (!write && ((address == ADDRESS_STATUS && !read_data[2]) || (counter_register(address) && !error))) begin
+      snapshot_open = 1'b0;
+    end
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
@@ -576,15 +623,26 @@ module lavalier_hcl_tb;
     end
   endtask
 
+  // only a counter read during a snapshot may wait
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
     bit error;
     int waits;
+    bit may_wait;
+    may_wait = snapshot_open && counter_register(address);
     apb_access(1'b0, address, 32'd0, data, error, waits);
     if (error) begin
       fail($sformatf("read of %03h gave pslverr", address));
     end
-    if (waits != 0 && address < ADDRESS_REGIONS) begin
+    if (waits != 0 && !may_wait) begin
       fail($sformatf("read of %03h took %0d wait states", address, waits));
+    end
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value != expected) begin
+      fail($sformatf("%s: %03h reads %08h, expected %08h", what, address, value, expected));
     end
   endtask
 
@@ -1099,6 +1157,33 @@ module lavalier_hcl_tb;
   int link_committed_records;
   int link_committed_joins;
 
+  // records and frames as they are sent, whether a later link reset drops
+  // their frame or not
+  int link_cycle;
+  int link_sent [3];
+  int link_history [3][HISTORY];
+
+  always @(posedge clk_link) begin
+    link_cycle++;
+    if (link_in_reset) begin
+      link_sent[0] = 0;
+      link_sent[1] = 0;
+      link_sent[2] = 0;
+    end
+    if (reader_commit) begin
+      link_sent[0]++;
+    end
+    if (reader_record) begin
+      link_sent[1]++;
+      if (reader_data[63:62] == 2'b01) begin
+        link_sent[2]++;
+      end
+    end
+    for (int j = 0; j < 3; j++) begin
+      link_history[j][link_cycle % HISTORY] = link_sent[j];
+    end
+  end
+
   always @(posedge clk_link) begin
     if (link_in_reset) begin
       link_committed_frames = 0;
@@ -1287,6 +1372,7 @@ module lavalier_hcl_tb;
 
   task automatic apb_reset(input int cycles);
     presetn = 1'b0;
+    snapshot_open = 1'b0;
     #(cycles * 2.0 * APB_HALF);
     presetn = 1'b1;
   endtask
@@ -1305,6 +1391,7 @@ module lavalier_hcl_tb;
     rst_link_n = 1'b0;
     if (with_apb) begin
       presetn = 1'b0;
+      snapshot_open = 1'b0;
     end
     note_core_reset();
     #(length);
@@ -1331,6 +1418,7 @@ module lavalier_hcl_tb;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     presetn = 1'b0;
+    snapshot_open = 1'b0;
     note_core_reset();
     #205;
     reader_listen = 1'b1;
@@ -1843,6 +1931,361 @@ module lavalier_hcl_tb;
     drain_and_check_counters(e);
   endtask
 
+  // A SNAPSHOT write, then a counter read whose setup phase begins offset pclk
+  // cycles after the write's access phase. busy is the length of
+  // SNAPSHOT_BUSY in pclk cycles from the start of that access phase, or 0
+  // where the read found it low already.
+  task automatic snapshot_then_read(input int offset, input logic [11:0] address, output logic [31:0] value,
+                                    output int busy);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    @(negedge pclk);
+    apb_setup(1'b1, ADDRESS_SNAPSHOT, 32'd1);
+    apb_complete(ADDRESS_SNAPSHOT, unused, error, waits);
+    if (error || waits != 0) begin
+      fail($sformatf("SNAPSHOT write outside a snapshot: pslverr %0d, %0d wait states", error, waits));
+    end
+    repeat (offset) @(negedge pclk);
+    apb_setup(1'b0, address, 32'd0);
+    apb_complete(address, value, error, waits);
+    if (error) begin
+      fail($sformatf("read of %03h after a SNAPSHOT write gave pslverr", address));
+    end
+    if (waits == 0 && offset + 1 < SNAPSHOT_BUSY_MIN) begin
+      fail($sformatf("read of %03h %0d pclk cycles after a SNAPSHOT write took no wait state", address, offset));
+    end
+    busy = waits > 0 ? offset + waits + 1 : 0;
+    if (waits > 0 && (busy < SNAPSHOT_BUSY_MIN || busy > SNAPSHOT_BUSY_MAX)) begin
+      fail($sformatf("SNAPSHOT_BUSY high for %0d pclk cycles", busy));
+    end
+  endtask
+
+  // The first core cycle of the window whose running counts all equal the
+  // snapshot, or -1. Hits and discards are summed, because the frames of the
+  // pclk reset sweep leave the bench a choice of two masks.
+  function automatic int core_instant(input int from, input int to, input logic [31:0] values [REGIONS][3]);
+    for (int t = from; t <= to; t++) begin
+      bit match;
+      match = 1'b1;
+      for (int k = 0; k < REGIONS; k++) begin
+        match &= values[k][0] + values[k][2] == 32'(core_history[k][0][t % HISTORY] + core_history[k][2][t % HISTORY]);
+        match &= values[k][1] == 32'(core_history[k][1][t % HISTORY]);
+      end
+      if (match) begin
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int link_instant(input int from, input int to, input logic [31:0] values [3], input bit [2:0] used);
+    for (int t = from; t <= to; t++) begin
+      bit match;
+      match = 1'b1;
+      for (int j = 0; j < 3; j++) begin
+        match &= !used[j] || values[j] == 32'(link_history[j][t % HISTORY]);
+      end
+      if (match) begin
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int core_total(input int k, input int t);
+    return core_history[k][0][t % HISTORY] + core_history[k][1][t % HISTORY] + core_history[k][2][t % HISTORY];
+  endfunction
+
+  // Under traffic every region's hits, stalls and discards must equal the
+  // bench's counts at one single core edge of the handshake, and the link
+  // counters its counts at one link edge. A read of a counter of each domain
+  // in each pclk cycle after the write waits and returns the new value.
+  task automatic snapshot_instants();
+    for (int offset = 0; offset < 8; offset++) begin
+      int core_from;
+      int core_to;
+      int link_from;
+      int link_to;
+      int busy;
+      int core_at;
+      int link_at;
+      int changed;
+      logic [31:0] early;
+      logic [31:0] later;
+      logic [31:0] region_value [REGIONS][3];
+      logic [31:0] link_value [3];
+
+      core_from = core_cycle;
+      link_from = link_cycle;
+      snapshot_then_read(offset, ADDRESS_REGIONS + 12'(32 * offset), early, busy);
+      core_to = core_cycle;
+      link_to = link_cycle;
+      for (int k = 0; k < REGIONS; k++) begin
+        apb_read(ADDRESS_REGIONS + 12'(32 * k), region_value[k][0]);
+        apb_read(ADDRESS_REGIONS + 12'(32 * k) + 12'h8, region_value[k][1]);
+        apb_read(ADDRESS_REGIONS + 12'(32 * k) + 12'hC, region_value[k][2]);
+      end
+      for (int j = 0; j < 3; j++) begin
+        apb_read(ADDRESS_LINK_FRAMES + 12'(4 * j), link_value[j]);
+      end
+      if (early != region_value[offset][0]) begin
+        fail($sformatf("REGION_HITS %0d read %0d pclk cycles after a SNAPSHOT write gave %0d, the snapshot holds %0d",
+                       offset, offset, early, region_value[offset][0]));
+      end
+      core_at = core_instant(core_from, core_to, region_value);
+      if (core_at < 0) begin
+        fail($sformatf("the region snapshots of the SNAPSHOT write at core cycle %0d match no single core edge up to cycle %0d",
+                       core_from, core_to));
+      end
+      link_at = link_instant(link_from, link_to, link_value, 3'b111);
+      if (link_at < 0) begin
+        fail($sformatf("the link snapshots of the SNAPSHOT write at link cycle %0d match no single link edge", link_from));
+      end
+      changed = 0;
+      for (int k = 0; k < REGIONS; k++) begin
+        changed += core_total(k, core_from) != core_total(k, core_to);
+      end
+      if (changed < 6) begin
+        fail($sformatf("test timing: only %0d regions counted during the snapshot handshake", changed));
+      end
+
+      link_from = link_cycle;
+      snapshot_then_read(offset, ADDRESS_LINK_RECORDS, early, busy);
+      link_to = link_cycle;
+      apb_read(ADDRESS_LINK_RECORDS, later);
+      link_value[1] = later;
+      if (early != later) begin
+        fail($sformatf("LINK_RECORDS read %0d pclk cycles after a SNAPSHOT write gave %0d, the snapshot holds %0d",
+                       offset, early, later));
+      end
+      if (link_instant(link_from, link_to, link_value, 3'b010) < 0) begin
+        fail($sformatf("LINK_RECORDS %0d of the SNAPSHOT write at link cycle %0d matches no link edge", later, link_from));
+      end
+    end
+  endtask
+
+  // every counter read in a long core reset, and from the first pclk cycle
+  // after the pin rises
+  task automatic counters_in_core_reset();
+    logic [31:0] link_held [3];
+    for (int j = 0; j < 3; j++) begin
+      apb_read(ADDRESS_LINK_FRAMES + 12'(4 * j), link_held[j]);
+    end
+    rst_core_n = 1'b0;
+    note_core_reset();
+    while (!core_in_reset) begin
+      @(negedge clk_core);
+    end
+    @(negedge pclk);
+    for (int k = 0; k < REGIONS; k++) begin
+      for (int j = 0; j < 5; j++) begin
+        expect_read(ADDRESS_REGIONS + 12'(32 * k + 4 * j), 32'd0, "region counter in a core reset");
+      end
+    end
+    for (int j = 0; j < 3; j++) begin
+      expect_read(ADDRESS_LINK_FRAMES + 12'(4 * j), link_held[j], "link counter in a core reset");
+    end
+    @(posedge pclk);
+    #1;
+    rst_core_n = 1'b1;
+    strip_reset_notice();
+    expect_read(ADDRESS_REGIONS + 12'h0F0, 32'd0, "first access after a core reset");
+    for (int k = 0; k < REGIONS; k++) begin
+      for (int j = 0; j < 5; j++) begin
+        expect_read(ADDRESS_REGIONS + 12'(32 * k + 4 * j), 32'd0, "region counter after a core reset");
+      end
+    end
+  endtask
+
+  task automatic counters_in_link_reset();
+    logic [31:0] region_held [REGIONS][5];
+    for (int k = 0; k < REGIONS; k++) begin
+      for (int j = 0; j < 5; j++) begin
+        apb_read(ADDRESS_REGIONS + 12'(32 * k + 4 * j), region_held[k][j]);
+      end
+    end
+    rst_link_n = 1'b0;
+    while (!link_in_reset) begin
+      @(negedge clk_link);
+    end
+    @(negedge pclk);
+    for (int j = 0; j < 3; j++) begin
+      expect_read(ADDRESS_LINK_FRAMES + 12'(4 * j), 32'd0, "link counter in a link reset");
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      for (int j = 0; j < 5; j++) begin
+        expect_read(ADDRESS_REGIONS + 12'(32 * k + 4 * j), region_held[k][j], "region counter in a link reset");
+      end
+    end
+    @(posedge pclk);
+    #1;
+    rst_link_n = 1'b1;
+    expect_read(ADDRESS_LINK_JOINS, 32'd0, "first access after a link reset");
+    expect_read(ADDRESS_LINK_FRAMES, 32'd0, "link counter after a link reset");
+    expect_read(ADDRESS_LINK_RECORDS, 32'd0, "link counter after a link reset");
+  endtask
+
+  // a fast clock stopped outside reset, with the block quiet
+  task automatic stopped_clock(input bit core);
+    logic [11:0] address [6];
+    logic [31:0] held [6];
+    logic [31:0] value;
+    logic [31:0] status;
+    bit error;
+    int waits;
+    real stopped_at;
+    string name;
+    name = core ? "clk_core" : "clk_link";
+    address[0] = core ? ADDRESS_REGIONS + 12'h0E0 : ADDRESS_LINK_RECORDS;
+    address[1] = ADDRESS_REGIONS + 12'h004;
+    address[2] = ADDRESS_REGIONS + 12'h0EC;
+    address[3] = ADDRESS_LINK_FRAMES;
+    address[4] = ADDRESS_LINK_RECORDS;
+    address[5] = ADDRESS_LINK_JOINS;
+    apb_write(ADDRESS_SNAPSHOT, 32'd1);
+    wait_snapshot_idle();
+    foreach (address[i]) begin
+      apb_read(address[i], held[i]);
+    end
+
+    if (core) begin
+      core_stop = 1'b1;
+    end else begin
+      link_stop = 1'b1;
+    end
+    stopped_at = $realtime;
+    foreach (address[i]) begin
+      expect_read(address[i], held[i], {"counter read while ", name, " is stopped"});
+    end
+
+    // a snapshot stays pending until the clock runs again
+    apb_write(ADDRESS_SNAPSHOT, 32'd1);
+    for (int i = 0; i < 8; i++) begin
+      apb_read(ADDRESS_STATUS, status);
+      if (!status[2]) begin
+        fail({"SNAPSHOT_BUSY low while ", name, " is stopped"});
+      end
+    end
+    fork
+      apb_access(1'b0, address[0], 32'd0, value, error, waits);
+      begin
+        while ($realtime - stopped_at < 100 * 2.0 * APB_HALF) begin
+          @(negedge pclk);
+        end
+        core_stop = 1'b0;
+        link_stop = 1'b0;
+      end
+    join
+    if (error || waits < 40 || value != held[0]) begin
+      fail($sformatf("counter read while %s was stopped: pslverr %0d, %0d wait states, %08h, expected %08h", name,
+                     error, waits, value, held[0]));
+    end
+    wait_snapshot_idle();
+    foreach (address[i]) begin
+      expect_read(address[i], held[i], {"counter read after ", name, " ran again"});
+    end
+  endtask
+
+  // A reset pin falls so that its domain enters reset in each cycle of its
+  // clock from before a counter read's setup phase to after it. Every bit
+  // must read its old value or 0, and the read must not wait.
+  task automatic reset_sweep_read(input bit core, input int step, input logic [11:0] address, input logic [31:0] old);
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit reset_at_setup;
+    bit reset_at_load;
+    real period;
+    period = core ? 2.0 * core_half : 2.0 * LINK_HALF;
+    @(posedge pclk);
+    #1;
+
+    // the read's prdata edge comes 99 ns on, and the pin falls 7 periods
+    // ahead of it and then one period later at each step
+    fork
+      begin
+        @(negedge pclk);
+        apb_access(1'b0, address, 32'd0, value, error, waits);
+      end
+      begin
+        #(99.0 - 7.0 * period + step * period);
+        if (core) begin
+          rst_core_n = 1'b0;
+          note_core_reset();
+          #(16 * period);
+          rst_core_n = 1'b1;
+          strip_reset_notice();
+        end else begin
+          rst_link_n = 1'b0;
+          #(16 * period);
+          rst_link_n = 1'b1;
+        end
+      end
+      begin
+        #48.5;
+        reset_at_setup = core ? core_in_reset : link_in_reset;
+        #50;
+        reset_at_load = core ? core_in_reset : link_in_reset;
+      end
+    join
+    if (error || waits != 0 || (value & ~old) != 32'd0 || (reset_at_setup && value != 32'd0) || (!reset_at_load && value != old)) begin
+      fail($sformatf("%s reset at step %0d of a read of %03h: pslverr %0d, %0d wait states, %08h where %08h was held",
+                     core ? "core" : "link", step, address, error, waits, value, old));
+    end
+  endtask
+
+  // the block stops at the first strobe, and every frame after it is discarded
+  task automatic core_reset_sweep(input int e);
+    apb_write(ADDRESS_CTRL, 32'd0);
+    wait_control_idle();
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    wait_idle(IDLE_CYCLES + 8);
+    epoch_frames[e] = epoch_strobed(e);
+    for (int k = 0; k < REGIONS; k++) begin
+      junk_length[k] = 30;
+    end
+    for (int step = 0; step < 9; step++) begin
+      logic [31:0] old;
+      request_strobe(-1);
+      while (!all_done()) begin
+        @(negedge clk_core);
+      end
+      wait_core(4);
+      apb_write(ADDRESS_SNAPSHOT, 32'd1);
+      wait_snapshot_idle();
+      apb_read(ADDRESS_REGIONS + 12'h0EC, old);
+      if (old == 32'd0) begin
+        fail("test timing: region 7 discarded nothing before the core reset");
+      end
+      reset_sweep_read(1'b1, step, ADDRESS_REGIONS + 12'h0EC, old);
+      while (core_in_reset || restarts_seen < reset_epoch.size()) begin
+        @(negedge clk_core);
+      end
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      junk_length[k] = -1;
+    end
+  endtask
+
+  task automatic link_reset_sweep();
+    for (int step = 0; step < 10; step++) begin
+      logic [31:0] old;
+      while (link_in_reset || link_sent[1] < 8) begin
+        @(negedge clk_link);
+      end
+      apb_write(ADDRESS_SNAPSHOT, 32'd1);
+      wait_snapshot_idle();
+      apb_read(ADDRESS_LINK_RECORDS, old);
+      if (old == 32'd0) begin
+        fail("test timing: no record sent before the link reset");
+      end
+      reset_sweep_read(1'b0, step, ADDRESS_LINK_RECORDS, old);
+    end
+  endtask
+
   // register map, wait states, pclk reset in each cycle of a control handshake
   task automatic run_apb();
     int e;
@@ -1926,6 +2369,9 @@ module lavalier_hcl_tb;
     if (waits == 0 || error) begin
       fail("control write during a control handshake took no wait state");
     end
+    if (waits + 2 < CONTROL_BUSY_MIN || waits + 2 > CONTROL_BUSY_MAX) begin
+      fail($sformatf("CONTROL_BUSY high for %0d pclk cycles", waits + 2));
+    end
     apb_read(ADDRESS_STATUS, value);
     if (!value[1]) begin
       fail("CONTROL_BUSY low during a handshake");
@@ -1937,6 +2383,9 @@ module lavalier_hcl_tb;
     apb_access(1'b1, ADDRESS_SNAPSHOT, 32'd0, value, error, waits);
     if (waits == 0 || error) begin
       fail("SNAPSHOT write during a snapshot took no wait state");
+    end
+    if (waits + 2 < SNAPSHOT_BUSY_MIN || waits + 2 > SNAPSHOT_BUSY_MAX) begin
+      fail($sformatf("SNAPSHOT_BUSY high for %0d pclk cycles", waits + 2));
     end
     apb_read(ADDRESS_STATUS, value);
     if (!value[2]) begin
@@ -2098,6 +2547,42 @@ module lavalier_hcl_tb;
     if (value != base_link[1]) begin
       fail("a snapshot register changed between snapshots");
     end
+
+    // snapshots under traffic in the case's last ten frames, which offer a
+    // hit in every cycle, the last three kept for the restarts
+    if (next_file_frame + 10 > file_frames) begin
+      fail("test timing: too few frames left for the snapshots under traffic");
+    end
+    last_file_frame = file_frames - 4;
+    auto_file = 1'b1;
+    while (next_file_frame <= file_frames - 10) begin
+      @(negedge clk_core);
+    end
+    snapshot_instants();
+    auto_file = 1'b0;
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    wait_checked(e, next_file_frame - epoch_base[e]);
+    wait_link_quiet();
+
+    // counters in and after a long reset of each fast domain
+    counters_in_core_reset();
+    last_file_frame = file_frames - 3;
+    restart(e);
+    drain_and_check_counters(e);
+    counters_in_link_reset();
+
+    // stopped clocks
+    stopped_clock(1'b0);
+    stopped_clock(1'b1);
+
+    // a reset that enters in each cycle of a counter read, link first under traffic
+    last_file_frame = file_frames - 1;
+    auto_file = 1'b1;
+    link_reset_sweep();
+    drain_and_check_counters(e);
+    core_reset_sweep(e);
   endtask
 
   function automatic bit all_started(input int s);
@@ -2195,6 +2680,7 @@ module lavalier_hcl_tb;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     presetn = 1'b0;
+    snapshot_open = 1'b0;
     note_core_reset();
     #(4 * 2.0 * APB_HALF);
     reader_listen = 1'b1;
@@ -2245,7 +2731,17 @@ module lavalier_hcl_tb;
               break;
             end
           end
-          core_reset(16, 1'b0);
+          // a region counter read in the reset, and one as the first access after it
+          fork
+            core_reset(16, 1'b0);
+            begin
+              while (!core_in_reset) begin
+                @(negedge clk_core);
+              end
+              expect_read(ADDRESS_REGIONS + 12'h0C0, 32'd0, "region counter in a core reset");
+            end
+          join
+          expect_read(ADDRESS_REGIONS + 12'h004, 32'd0, "first access after a core reset");
           while (core_in_reset) begin
             @(negedge clk_core);
           end
@@ -2261,7 +2757,16 @@ module lavalier_hcl_tb;
             @(negedge clk_link);
           end
           repeat (random_below(20)) @(negedge clk_link);
-          link_reset(16, random_below(2) == 1);
+          fork
+            link_reset(16, random_below(2) == 1);
+            begin
+              while (!link_in_reset) begin
+                @(negedge clk_link);
+              end
+              expect_read(ADDRESS_LINK_RECORDS, 32'd0, "link counter in a link reset");
+            end
+          join
+          expect_read(ADDRESS_LINK_FRAMES, 32'd0, "first access after a link reset");
           while (link_in_reset) begin
             @(negedge clk_link);
           end
@@ -2350,6 +2855,14 @@ module lavalier_hcl_tb;
     strobe_together = 1'b0;
     next_file_frame = 0;
     close_events = 0;
+    snapshot_open = 1'b0;
+    link_cycle = 0;
+    for (int j = 0; j < 3; j++) begin
+      link_sent[j] = 0;
+      for (int i = 0; i < HISTORY; i++) begin
+        link_history[j][i] = 0;
+      end
+    end
     core_reset_cycles = 0;
     reset_seen = 1'b1;
     link_reset_cycles = 0;
@@ -2396,6 +2909,11 @@ module lavalier_hcl_tb;
       running_begun[k] = 0;
       running_ended[k] = 0;
       patterns_by_region[k] = 0;
+      for (int j = 0; j < 3; j++) begin
+        for (int i = 0; i < HISTORY; i++) begin
+          core_history[k][j][i] = 0;
+        end
+      end
       for (int f = 0; f < 2; f++) begin
         stitch_count[f][k] = 0;
         stitch_first[f][k] = -1;

@@ -42,14 +42,44 @@ module apb_regs_tb;
   logic [7:0]  region_mask;
   logic [3:0]  frame_tag;
 
+  logic        control_request;
+  logic        transfer_enable;
+  logic [7:0]  transfer_mask;
+  logic [3:0]  transfer_tag;
+  logic        control_acknowledge;
+  logic        control_wanted;
+  logic        snapshot_request;
+  logic        core_acknowledge;
+  logic        link_acknowledge;
+  logic        core_snapshot;
+  logic [7:0]  split_seen;
+  logic [5:0]  counter_address;
+  logic        region_select;
+  logic        link_select;
+  logic [8:0][31:0] region_read;
+  logic [31:0] link_read_data;
+
   real         core_half = 6.035;
   real         link_half = 4.965;
   int          failures = 0;
   int          checks = 0;
+  bit          core_stop = 1'b0;
+  bit          link_stop = 1'b0;
 
+  // a stopped clock stays low after a whole low phase
   always #25 pclk = ~pclk;
-  always #(core_half) clk_core = ~clk_core;
-  always #(link_half) clk_link = ~clk_link;
+
+  always begin
+    #(core_half) clk_core = 1'b1;
+    #(core_half) clk_core = 1'b0;
+    wait (!core_stop);
+  end
+
+  always begin
+    #(link_half) clk_link = 1'b1;
+    #(link_half) clk_link = 1'b0;
+    wait (!link_stop);
+  end
 
   hcl_reset_sync u_apb_reset (.clk(pclk), .reset_pin_n(presetn_pin), .test_mode(1'b0), .reset_n(presetn_synced));
 
@@ -59,7 +89,86 @@ module apb_regs_tb;
   hcl_reset_sync u_core_reset (.clk(clk_core), .reset_pin_n(core_reset_pin), .test_mode(1'b0), .reset_n(core_rst_n));
   hcl_reset_sync u_link_reset (.clk(clk_link), .reset_pin_n(link_reset_pin), .test_mode(1'b0), .reset_n(link_rst_n));
 
-  hcl_apb_regs dut (.*);
+  hcl_apb_regs dut (
+    .pclk                (pclk),
+    .presetn             (presetn),
+    .paddr               (paddr),
+    .psel                (psel),
+    .penable             (penable),
+    .pwrite              (pwrite),
+    .pwdata              (pwdata),
+    .prdata              (prdata),
+    .pready              (pready),
+    .pslverr             (pslverr),
+    .control_request     (control_request),
+    .control_enable      (transfer_enable),
+    .control_mask        (transfer_mask),
+    .control_tag         (transfer_tag),
+    .control_acknowledge (control_acknowledge),
+    .control_wanted      (control_wanted),
+    .snapshot_request    (snapshot_request),
+    .core_acknowledge    (core_acknowledge),
+    .link_acknowledge    (link_acknowledge),
+    .running             (running),
+    .split_seen          (split_seen),
+    .counter_address     (counter_address),
+    .region_select       (region_select),
+    .link_select         (link_select),
+    .region_read_data    (region_read[0]),
+    .link_read_data      (link_read_data)
+  );
+
+  hcl_core_control u_core_control (
+    .clk                  (clk_core),
+    .rst_n                (core_rst_n),
+    .request              (control_request),
+    .request_enable       (transfer_enable),
+    .request_mask         (transfer_mask),
+    .request_tag          (transfer_tag),
+    .acknowledge          (control_acknowledge),
+    .wanted               (control_wanted),
+    .enable               (enable),
+    .region_mask          (region_mask),
+    .frame_tag            (frame_tag),
+    .snapshot_request     (snapshot_request),
+    .snapshot_acknowledge (core_acknowledge),
+    .snapshot             (core_snapshot)
+  );
+
+  assign region_read[8] = '0;
+
+  for (genvar k = 0; k < 8; k++) begin : g_region
+    hcl_region_counters #(
+      .REGION (k)
+    ) u_counters (
+      .clk             (clk_core),
+      .rst_n           (core_rst_n),
+      .count_hit       (count_hit[k]),
+      .count_cluster   (count_cluster[k]),
+      .count_stall     (count_stall[k]),
+      .count_discard   (count_discard[k]),
+      .count_split     (count_split[k]),
+      .snapshot        (core_snapshot),
+      .split_seen      (split_seen[k]),
+      .counter_address (counter_address),
+      .region_select   (region_select),
+      .read_in         (region_read[k+1]),
+      .read_out        (region_read[k])
+    );
+  end
+
+  hcl_link_counters u_link_counters (
+    .clk                  (clk_link),
+    .rst_n                (link_rst_n),
+    .count_frame          (count_frame),
+    .count_record         (count_record),
+    .count_join           (count_join),
+    .snapshot_request     (snapshot_request),
+    .snapshot_acknowledge (link_acknowledge),
+    .counter_address      (counter_address[1:0]),
+    .link_select          (link_select),
+    .read_data            (link_read_data)
+  );
 
   task automatic check(input bit condition, input string what);
     checks++;
@@ -74,6 +183,12 @@ module apb_regs_tb;
                         output logic [31:0] read_data, output logic error, output int waits);
     @(posedge pclk);
     #1;
+    access_now(write, address, data, read_data, error, waits);
+  endtask
+
+  // setup phase in the pclk cycle under way
+  task automatic access_now(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error, output int waits);
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -305,6 +420,79 @@ module apb_regs_tb;
       default: return old_value ^ 13'h000F;
     endcase
   endfunction
+
+  // a read that must complete in its first access cycle
+  task automatic expect_at_once(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    logic error;
+    int waits;
+    access(1'b0, address, '0, value, error, waits);
+    check(error === 1'b0 && waits == 0 && value === expected,
+          $sformatf("%s: %h reads %h with pslverr %b after %0d wait states, expected %h", what, address, value,
+                    error, waits, expected));
+  endtask
+
+  // a SNAPSHOT write, then a read whose setup phase begins offset pclk
+  // cycles after the write's access phase
+  task automatic snapshot_then_read(input int offset, input logic [11:0] address, output logic [31:0] value,
+                                    output logic error, output int waits);
+    logic [31:0] unused;
+    int write_waits;
+    access(1'b1, SNAPSHOT, '0, unused, error, write_waits);
+    check(error === 1'b0 && write_waits == 0, "SNAPSHOT write outside a snapshot");
+    repeat (offset) @(posedge pclk);
+    if (offset > 0)
+      #1;
+    access_now(1'b0, address, '0, value, error, waits);
+  endtask
+
+  // SNAPSHOT_BUSY lasts 6 to 8 pclk cycles from the write's access phase
+  function automatic bit busy_in_range(input int offset, input int waits);
+    return waits > 0 ? offset + waits + 1 >= 6 && offset + waits + 1 <= 8 : offset + 1 >= 6;
+  endfunction
+
+  // A reset pin falls at a point of a counter read's setup phase, so that its
+  // domain enters reset in any cycle of its clock around the prdata edge.
+  // Every bit must read its old value or 0, with no wait.
+  task automatic reset_during_read(input bit core, input real lead, input logic [11:0] address,
+                                   input logic [31:0] old);
+    logic [31:0] value;
+    logic error;
+    int waits;
+    logic reset_at_setup;
+    logic reset_at_load;
+    @(posedge pclk);
+    #1;
+    fork
+      begin
+        @(posedge pclk);
+        #1;
+        access_now(1'b0, address, '0, value, error, waits);
+      end
+      begin
+        #(99.0 - lead);
+        if (core) begin
+          core_reset_pin = 1'b0;
+          #(16 * 2 * core_half);
+          core_reset_pin = 1'b1;
+        end else begin
+          link_reset_pin = 1'b0;
+          #(16 * 2 * link_half);
+          link_reset_pin = 1'b1;
+        end
+      end
+      begin
+        @(posedge pclk);
+        reset_at_setup = core ? !core_rst_n : !link_rst_n;
+        @(posedge pclk);
+        reset_at_load = core ? !core_rst_n : !link_rst_n;
+      end
+    join
+    check(error === 1'b0 && waits == 0 && (value & ~old) === '0 && !(reset_at_setup && value !== 0)
+          && !(!reset_at_load && value !== old),
+          $sformatf("%s reset pin falling %0.1f ns before a read's prdata edge: %h read, %h held, pslverr %b, %0d waits",
+                    core ? "core" : "link", lead, value, old, error, waits));
+  endtask
 
   logic [31:0] value;
   logic        error;
@@ -570,6 +758,174 @@ module apb_regs_tb;
       read(12'h208, value);
       check(value === 0 || value === expected_link[2], $sformatf("joins after an apb reset in a snapshot: %h", value));
       write(SNAPSHOT, 0, 1'b0);
+      wait_idle();
+      check_counters();
+    end
+
+    // a counter read in each pclk cycle after a SNAPSHOT write waits for it
+    // and returns the new value
+    for (int offset = 0; offset < 8; offset++) begin
+      run_events(40 + offset);
+      snapshot_then_read(offset, 12'h100 + 12'(32 * offset + 4 * (offset % 5)), value, error, waits);
+      check(error === 1'b0 && value === expected_core[offset][offset % 5],
+            $sformatf("region counter read %0d cycles after a SNAPSHOT write: %h, expected %h", offset, value,
+                      expected_core[offset][offset % 5]));
+      check(busy_in_range(offset, waits), $sformatf("region counter read %0d cycles after a SNAPSHOT write waited %0d cycles", offset, waits));
+      run_events(30);
+      snapshot_then_read(offset, 12'h200 + 12'(4 * (offset % 3)), value, error, waits);
+      check(error === 1'b0 && value === expected_link[offset % 3],
+            $sformatf("link counter read %0d cycles after a SNAPSHOT write: %h, expected %h", offset, value,
+                      expected_link[offset % 3]));
+      check(busy_in_range(offset, waits), $sformatf("link counter read %0d cycles after a SNAPSHOT write waited %0d cycles", offset, waits));
+    end
+    wait_idle();
+
+    // every counter read in a long core reset, then from the first pclk cycle
+    // after the pin rises
+    run_events(300);
+    write(SNAPSHOT, 0, 1'b0);
+    wait_idle();
+    check_counters();
+    fork
+      core_reset(600);
+      begin
+        wait (core_rst_n === 1'b0);
+        pclk_cycles(1);
+        for (int a = 12'h100; a < 12'h200; a += 4)
+          if ((a % 32) < 20)
+            expect_at_once(12'(a), 0, "region counter in a core reset");
+        for (int j = 0; j < 3; j++)
+          expect_at_once(12'h200 + 12'(4 * j), expected_link[j], "link counter in a core reset");
+        check(core_rst_n === 1'b0, "the reads did not finish inside the core reset");
+      end
+    join
+    expect_at_once(12'h1F0, 0, "first access after a core reset");
+    for (int a = 12'h100; a < 12'h200; a += 4)
+      if ((a % 32) < 20)
+        expect_at_once(12'(a), 0, "region counter after a core reset");
+    clear_core_expected();
+
+    // the same for the link
+    run_events(300);
+    write(SNAPSHOT, 0, 1'b0);
+    wait_idle();
+    check_counters();
+    fork
+      link_reset(700);
+      begin
+        wait (link_rst_n === 1'b0);
+        pclk_cycles(1);
+        for (int j = 0; j < 3; j++)
+          expect_at_once(12'h200 + 12'(4 * j), 0, "link counter in a link reset");
+        for (int k = 0; k < 8; k++)
+          for (int j = 0; j < 5; j++)
+            expect_at_once(12'h100 + 12'(32 * k + 4 * j), expected_core[k][j], "region counter in a link reset");
+        check(link_rst_n === 1'b0, "the reads did not finish inside the link reset");
+      end
+    join
+    expect_at_once(12'h208, 0, "first access after a link reset");
+    expect_at_once(12'h200, 0, "link counter after a link reset");
+    expect_at_once(12'h204, 0, "link counter after a link reset");
+    expected_link = '{0, 0, 0};
+
+    // a read in the first pclk cycle after a reset ends waits while a
+    // snapshot is in progress, and then returns the new snapshot
+    for (int lead = 0; lead < 4; lead++) begin
+      logic [31:0] later;
+      for (int domain = 0; domain < 2; domain++) begin
+        core_events_on = 1'b1;
+        link_events_on = 1'b1;
+        fork
+          if (domain == 0)
+            core_reset(40);
+          else
+            link_reset(48);
+          begin
+            #(480.0 - 150.0 - 50.0 * lead);
+            write(SNAPSHOT, 0, 1'b0);
+          end
+        join
+        access(1'b0, domain == 0 ? 12'h160 : 12'h204, '0, value, error, waits);
+        core_events_on = 1'b0;
+        link_events_on = 1'b0;
+        wait_idle();
+        read(domain == 0 ? 12'h160 : 12'h204, later);
+        check(error === 1'b0 && waits > 0 && value === later,
+              $sformatf("%s counter read after a reset during a snapshot: %h after %0d waits, the snapshot holds %h",
+                        domain == 0 ? "region" : "link", value, waits, later));
+      end
+    end
+    core_reset(16);
+    link_reset(16);
+    clear_core_expected();
+    expected_link = '{0, 0, 0};
+
+    // a core reset pin falling at each point around a counter read, in 2 ns steps
+    for (int step = 0; step < 50; step++) begin
+      logic [31:0] old;
+      run_events(150);
+      write(SNAPSHOT, 0, 1'b0);
+      wait_idle();
+      read(12'h16C, old);
+      check(old !== 0, "no discards before the core reset");
+      reset_during_read(1'b1, 90.0 - 2.0 * step, 12'h16C, old);
+      clear_core_expected();
+      wait_idle();
+    end
+
+    // and a link reset pin
+    for (int step = 0; step < 46; step++) begin
+      logic [31:0] old;
+      run_events(150);
+      write(SNAPSHOT, 0, 1'b0);
+      wait_idle();
+      read(12'h204, old);
+      check(old !== 0, "no records before the link reset");
+      reset_during_read(1'b0, 80.0 - 2.0 * step, 12'h204, old);
+      expected_link = '{0, 0, 0};
+      wait_idle();
+    end
+
+    // a stopped fast clock: held values at once, and a snapshot that waits
+    // for the clock to run again, with a counter read or a SNAPSHOT write
+    for (int round = 0; round < 4; round++) begin
+      real stopped_at;
+      bit core;
+      core = round >= 2;
+      run_events(200);
+      write(SNAPSHOT, 0, 1'b0);
+      wait_idle();
+      @(negedge clk_core);
+      if (core)
+        core_stop = 1'b1;
+      else
+        link_stop = 1'b1;
+      stopped_at = $realtime;
+      pclk_cycles(2);
+      expect_at_once(12'h100, expected_core[0][0], "region counter with a stopped clock");
+      expect_at_once(12'h1F0, expected_core[7][4], "region counter with a stopped clock");
+      expect_at_once(12'h204, expected_link[1], "link counter with a stopped clock");
+      write(SNAPSHOT, 0, 1'b0);
+      for (int i = 0; i < 6; i++) begin
+        access(1'b0, STATUS, '0, value, error, waits);
+        check(value[2] === 1'b1 && waits == 0, "SNAPSHOT_BUSY low while a fast clock is stopped");
+      end
+      fork
+        if (round % 2 == 0) begin
+          access(1'b0, core ? 12'h1E8 : 12'h208, '0, value, error, waits);
+          check(error === 1'b0 && waits > 40 && value === (core ? expected_core[7][2] : expected_link[2]),
+                $sformatf("counter read while a clock is stopped: %h after %0d waits", value, waits));
+        end else begin
+          access(1'b1, SNAPSHOT, '0, value, error, waits);
+          check(error === 1'b0 && waits > 40, $sformatf("SNAPSHOT write while a clock is stopped: %0d waits", waits));
+        end
+        begin
+          while ($realtime - stopped_at < 5000.0)
+            @(posedge pclk);
+          link_stop = 1'b0;
+          core_stop = 1'b0;
+        end
+      join
       wait_idle();
       check_counters();
     end

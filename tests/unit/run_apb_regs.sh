@@ -12,7 +12,7 @@ command -v vvp >/dev/null || { echo "FAIL: vvp not found"; exit 1; }
 
 iverilog -g2012 -o "$build/apb_regs.vvp" \
   tests/unit/apb_regs_tb.sv \
-  rtl/hcl_apb_regs.sv rtl/hcl_core_control.sv rtl/hcl_core_counters.sv \
+  rtl/hcl_apb_regs.sv rtl/hcl_core_control.sv rtl/hcl_region_counters.sv \
   rtl/hcl_link_counters.sv rtl/hcl_event_counter.sv rtl/hcl_sync.sv rtl/hcl_reset_sync.sv
 
 status=0
