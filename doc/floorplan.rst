@@ -12,33 +12,31 @@ below are in micrometres from the lower left corner of the die.
 Outline
 =======
 
-The core is sized for 45% utilization, counting standard cells and macros over
-the core, from the netlist as it will be after the scan swap. Each flip-flop
-is counted with the area of its scan twin.
+The outline was frozen with the RTL of commit d52c141: 45% of the core taken
+by standard cells and macros, counting each flip-flop with the area of its
+scan twin, in a strip 2.5 times as wide as tall. The changes after the freeze
+keep it (specification, RTL freeze).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Cells after the scan swap
-     - 1,014,240 um2 (82,586 cells at synthesis, 16,499 of them flip-flops)
+   * - Core
+     - 3,821.68 x 1,528.64 (8,308 sites of 0.46, 562 rows of 2.72)
+   * - Die
+     - 3,841.92 x 1,550.40, with 10.12 (22 sites) left and right and 10.88
+       (4 rows) below and above the core, 5,956,513 um2
+   * - Cells after the scan swap, RTL of commit 8e591cf
+     - 1,022,722 um2 (80,353 cells, 17,327 flip-flops, run full-6)
    * - Macros
      - 1,619,526 um2 (seven 479.78 x 397.5 queue SRAMs, one 683.1 x 416.54
        output buffer)
-   * - Core at 45%
-     - 5,852,813 um2
-   * - Core height
-     - sqrt(5,852,813 / 2.5) = 1,530.1, rounded up to 563 rows of 2.72: 1,531.36
-   * - Core width
-     - 2.5 x 1,531.36, rounded up to 8,323 sites of 0.46: 3,828.58
-   * - Die
-     - 3,848.82 x 1,553.12, with 10.12 (22 sites) left and right and 10.88
-       (4 rows) below and above the core
+   * - Utilization at the floorplan
+     - 45.2%
 
-The plan's 0.46 mm2 of cells has grown to 1.01 mm2, so the core is 13% wider
-and taller than the plan's 3,400 x 1,360. The outline is computed afresh from
-every netlist until RTL freeze.
+The region width is 3,821.68 / 8 = 477.71, and boundary k lies at
+x = 10.12 + 477.71 (k + 1).
 
 Bands
 =====
@@ -86,38 +84,38 @@ most of ``addr0`` lie on the bottom and left edges.
      - Reason
    * - ``g_boundary[0].u_queue/u_sram/u_macro``
      - MX
-     - 248.86, 638.30
-     - Row U, centred under boundary 0 (x 488.7), ``dout1`` down to the channel,
+     - 247.94, 638.30
+     - Row U, centred under boundary 0 (x 487.83), ``dout1`` down to the channel,
        ``din0`` up to the builders
    * - ``g_boundary[2]...``
      - MX
-     - 1,206.12, 638.30
-     - As above, under boundary 2 (x 1,445.8)
+     - 1,203.36, 638.30
+     - As above, under boundary 2 (x 1,443.25)
    * - ``g_boundary[4]...``
      - MX
-     - 2,162.92, 638.30
-     - As above, under boundary 4 (x 2,403.0)
+     - 2,158.78, 638.30
+     - As above, under boundary 4 (x 2,398.67)
    * - ``g_boundary[6]...``
      - MX
-     - 3,120.18, 638.30
-     - As above, under boundary 6 (x 3,360.1)
+     - 3,114.20, 638.30
+     - As above, under boundary 6 (x 3,354.09)
    * - ``g_boundary[1]...``
      - R0
-     - 483.46, 107.00
+     - 725.42, 107.00
      - Row L, centred under boundary 1, ``dout1`` up to the channel
    * - ``g_boundary[3]...``
      - R0
-     - 1,271.44, 107.00
-     - Row L
+     - 1,517.08, 107.00
+     - Row L, 163.96 left of its centre under boundary 3
    * - ``u_output_buffer/u_macro``
      - MX
-     - 2,059.42, 108.66
+     - 2,057.12, 108.66
      - Row L, centred between queues 3 and 5, port 0 up to the packer,
        port 1 down to the framer
    * - ``g_boundary[5]...``
      - R0
-     - 3,050.72, 107.00
-     - Row L
+     - 2,800.48, 107.00
+     - Row L, 163.96 right of its centre under boundary 5
 
 Row L follows the data flow. Queue SRAM k serves boundary k, so queue 1 is
 centred under boundary 1, and queues 3 and 5 are centred under boundaries 3
@@ -125,8 +123,9 @@ and 5 as far as the output buffer allows. Boundaries 3 and 5 lie two region
 widths apart, which leaves about 476 between queues centred under them, less
 than the output buffer's 683.1 with a channel of 60 on each side. Queues 3
 and 5 are therefore moved apart by the least that fits, each by
-(683.1 + 2 x 60 - 476) / 2, about 164, and the output buffer is centred
-between them. The floorplan script computes the move from the macro widths
+(683.1 + 2 x 60 - 476) / 2 and half a site, 163.96, and the output buffer
+is centred between them. Queue 3 snaps to the site grid to the left and
+queue 5 to the right, so neither channel falls under 60. The floorplan script computes the move from the macro widths
 and the core width, and ``scripts/check_floorplan.tcl`` holds queue 1 to its
 boundary, the pair 3 and 5 to the midpoint of their boundaries and both
 channels beside the output buffer to between 60 and 61. The region width is
@@ -136,8 +135,9 @@ region width.
 Every macro's top edge lies 0.8 above a multiple of 6.9, where its pins meet
 the routing tracks: 504.5 = 73 x 6.9 + 0.8 for the queue SRAMs of row L, 525.2
 = 76 x 6.9 + 0.8 for the output buffer and 1,035.8 = 150 x 6.9 + 0.8 for row U.
-The closest two macros are 113.1 apart, across the stitch channel, against
-the required 60.
+The closest two macros are the output buffer and queues 3 and 5, 60.26
+apart on both sides. The minimum of 60 between macros keeps a routing channel at the
+SRAMs' pin edges, which the global router needs there.
 
 Keep-outs
 =========
@@ -162,14 +162,14 @@ Pins
      - For each region k from 0 to 7: ``region<k>_row[0:8]``,
        ``region<k>_column[0:5]``, ``region<k>_frame_end``, ``region<k>_valid``,
        ``region<k>_ready``
-     - Spread evenly over the middle 80% of region k's 478.6, a pitch of about
+     - Spread evenly over the middle 80% of region k's 477.71, a pitch of about
        21
    * - Top, met2
      - ``frame_strobe``, ``clk_core``
      - 4.6 either side of the centre, between regions 3 and 4
    * - Bottom, met2
      - ``link_data[0:15]``, ``link_valid``, ``clk_link``, ``rst_link_n``
-     - Spread over 180 centred under the output buffer, x 2,311 to 2,491
+     - Spread over 180 centred under the output buffer, x 2,308.67 to 2,488.67
    * - Left, met3
      - From the top: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
@@ -189,9 +189,9 @@ are fixed, because the placer cannot serve a region of a few cells.
 
 Region guides hold each builder and its counters (every instance under
 ``g_region[k].``) to the columns under its pins and the top band, x from
-10.12 + 478.6 k over 478.6 and y from 1,050.8 to 1,542.2. The link counters
+10.12 + 477.71 k over 477.71 and y from 1,050.8 to 1,539.52. The link counters
 (``u_link_counters``) are held to the bottom band under the output buffer,
-x from 2,059.42 to 2,742.52 and y from 10.88 up to the buffer's halo at
+x from 2,057.12 to 2,740.22 and y from 10.88 up to the buffer's halo at
 93.66, and ``u_apb`` to the APB column. The guides are INCLUSIVE regions of the
 floorplan database.
 
@@ -284,7 +284,7 @@ at both of its vertical edges. The block's supply pins are the ends of the
 met5 straps on the left and right edges, so every strap is fed from both
 ends. Signals use met1 to met4, clocks met3 and met4.
 
-With the plan's 30 mW the block draws about 17 mA. A met5 strap of 3,849 at
+With the plan's 30 mW the block draws about 17 mA. A met5 strap of 3,842 at
 0.0121 ohm/um has 47 ohm, and each of the 56 straps of a net carries about
 0.3 mA, so the drop at its middle is 0.3 mA x 47 ohm / 8 = 1.8 mV, 0.1% of
 1.8 V. The met4 straps and met1 rails add a few millivolts more, well within

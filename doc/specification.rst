@@ -421,8 +421,11 @@ Changes after the freeze
 ------------------------
 
 The RTL changed after the freeze for four reasons from reviews of the
-landed tree and of run full-5. The outline above is still that of the
-frozen RTL; the new freeze and its outline follow from the synthesis below.
+landed tree and of run full-5, and is frozen again at commit 8e591cf. The
+outline stays as above. At 45% the new netlist would need a core of
+3,835.48 x 1,534.08 um and a die of 5,998,932 um2, more than the outline
+frozen with the first freeze (5,956,513 um2), which is the specification's
+limit, so the new netlist fills 45.2% of the frozen core.
 
 .. list-table::
    :header-rows: 1
@@ -463,17 +466,19 @@ frozen RTL; the new freeze and its outline follow from the synthesis below.
        snapshot protocol and the access timing stay as they were
        (:doc:`interface`).
 
-.. list-table:: Synthesis of the changed RTL (flow synth stage, ``OPEN_ENTRIES`` = 8)
+.. list-table:: Synthesis and floorplan of the RTL of commit 8e591cf (run full-6)
    :header-rows: 1
 
    * - Item
      - Value
    * - Cells at synthesis (the planned size)
-     - 80,309 (the sign-off command's count), 80,317 with the 8 SRAMs
+     - 80,448 with the 8 SRAMs, 80,353 after dead logic is removed
    * - Flip-flops
-     - 17,326
+     - 17,327
    * - Standard-cell area
-     - 920,684 um2 as mapped, 1,029,097 um2 with every flip-flop taken as
+     - 915,706 um2 as mapped, 1,022,722 um2 with every flip-flop taken as
        its scan twin
    * - Macro area
      - 1,619,526 um2, unchanged
+   * - Utilization of the frozen core
+     - 45.2%
