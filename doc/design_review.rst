@@ -317,3 +317,64 @@ named ``test=NAME`` are runs of the top-level testbench (see
        ``clk_link`` cycle, every bit reading its old value or 0 without a
        wait. ``test=resets``: a read in the minimum-length reset and as the
        first access after it. APB unit bench in 2 ns steps
+   * - R23
+     - Row L was spaced evenly, so queues 1, 3 and 5 sat 244, 412 and 409 um
+       from the boundaries that they serve, and global placement pulled
+       builders 1 to 6 sideways toward them.
+     - Serious
+     - Queue 1 centred under its boundary, queues 3 and 5 moved apart by the
+       least that leaves the output buffer 60 um each side (163.96 um each),
+       computed by the floorplan script from the macro widths
+       (:doc:`floorplan`, Macros).
+     - ``scripts/check_floorplan.tcl`` (queue 1 within 0.5 um of its
+       boundary, queues 3 and 5 about their boundaries' midpoint, channels
+       of 60 to 61 um); builders' drift at global placement in the run
+       record Builders in their columns
+   * - R24
+     - With row L centred, builders still left their columns at global
+       placement (builders 0 and 1 traded columns, builder 6 slid down the
+       right edge), because the global placer runs without the guides and
+       the queues and packer pull every builder toward the stitch channel.
+     - Serious
+     - Each guide's group mapped into its box after global placement and
+       held while the rest is placed again; legalization without the
+       guides, with members pushed out moved back between rounds
+       (:doc:`floorplan`, Clock roots and guides).
+     - ``scripts/check_floorplan.tcl`` after global placement (CI) and after
+       detailed placement (``make place``)
+   * - R25
+     - The floorplan document kept run full-4's outline and the evenly
+       spaced row L, so its coordinates disagreed with the frozen outline and
+       with the new row L.
+     - Minor
+     - Outline, macro table, boundaries, guides and pins recomputed from the
+       floorplan of run full-6.
+     - ``scripts/check_floorplan.tcl`` on the macros' placement
+   * - R26
+     - The 60 um channels beside the output buffer were computed exactly, so
+       snapping to the site grid left 59.8 um.
+     - Minor
+     - The move takes half a site more, queue 3 snaps left and queue 5
+       right; the channels are 60.26 um.
+     - ``scripts/check_floorplan.tcl`` (channels of 60 to 61 um, macros at
+       least 60 um apart)
+   * - R27
+     - Centring queue 1 puts the row U gap at boundary 1 over its top edge,
+       while its write pins lie on its bottom and left edges, so builders 1
+       and 2 reach them around the queue.
+     - Minor
+     - Kept: the read port faces the stitch channel, which the data flow
+       needs every cycle, and the write nets are one per cycle at most per
+       queue.
+     - Queue write nets' setup at ss after global routing (run full-6)
+   * - R28
+     - The core reset synchronizer had no stated place, so placed by its pin
+       at the left edge it would be a late ``clk_core`` sink far from its
+       tap.
+     - Serious
+     - The core and link reset synchronizers are placed by the floorplan
+       script beside the clock controllers; the wires from their pins are
+       asynchronous and bounded. The floorplan check fails on any
+       ``clk_core`` or ``clk_link`` register in the APB column.
+     - ``scripts/check_floorplan.tcl`` (745 such registers in run full-5's
+       placement fail it); ``scripts/clock_tree.sh``
