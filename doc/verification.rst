@@ -384,8 +384,9 @@ the same sources.
    * - Check
      - Result
    * - Testbench runs
-     - MERGED_BENCH, 6.3 s of simulation together; the same 12 pass in a
-       build with ``--assert``
+     - 12 of 12 pass, 7.7 s of simulation together. Before the counters
+       moved, the same runs also passed in a build with ``--assert``; that
+       build was not repeated on the merged RTL
    * - ``table``
      - The port stalls from 9 clusters open at once in one column (3 stall
        cycles, 3 more for each further cluster) and not below; two-column
@@ -394,11 +395,10 @@ the same sources.
      - 285.6 (2,346 clusters in 8,215 core cycles, frames 2 to 7); link
        records are 1.7% of 2,436 records
    * - Mutants
-     - 29 of 30 over all modules and 19 of 20 in control logic caught, one
-       more proved equivalent and 21 set aside by the command's rule for RAM
-       pins
+     - 29 of 30 over all modules (96.7%) and 19 of 20 in control logic (95%)
+       caught, 21 set aside by the command's rule for RAM pins
    * - Coverage
-     - Lines 890 of 890, branches 376 of 376
+     - 100% of lines and of branches
    * - APB unit bench (``tests/unit/run_apb_regs.sh``, Icarus)
      - 15,613 checks pass, none fails
    * - Four-state reset check (``scripts/reset_x_check.sh``)
