@@ -310,72 +310,188 @@ Clock trees
 ===========
 
 The insertion delay from the block pin through the controller to every
-register is held to 3.5 ns for clk_core and 3.0 ns for clk_link at
-ss_100C_1v60, and the skew to 0.6 ns and 0.5 ns in func and capture modes.
-The upper levels of the clk_core tree are built by ``flow/cts.tcl``, and the
-tool builds the rest.
+register and SRAM clock pin is held to 3.5 ns for clk_core and 3.0 ns for
+clk_link at ss_100C_1v60, late with the 5% derate and with routed wires, and
+the skew to 0.6 ns and 0.5 ns in func and capture modes. The clock pins must
+also meet the sign-off limit of 150 ps slew at tt_025C_1v80, and every pin of
+the trees the constraints' 0.75 ns at every corner. ``flow/cts.tcl`` builds
+all three trees itself, by location, and does not use the tool's tree
+builder.
 
-- Each root mux (``u_occ_core``, ``u_occ_link`` and ``u_pclk_mux``) is sized
-  up to ``mux2_8`` in the flow and drives its trunk or the first buffer of its
-  tree directly.
-- The clk_core mux drives a vertical trunk from the top centre down to the
-  mean height of the clk_core sinks. Two ``clkbuf_16`` there drive a
-  horizontal spine to the left and one to the right, and each spine feeds
-  four tap buffers (``clk_core_tap_0`` to ``clk_core_tap_7``), one in the
-  middle of each builder column. The trunk and spine are routed on met3 and
-  met4 at twice the width and spacing.
-- Every clk_core sink is moved to the tap of its column, and the tool builds a
-  tree below each tap, and below the clk_link and APB muxes. The first buffer
-  that the tool puts under each tap is removed, so the tap drives the next
-  level itself.
-- The SRAM clock pins are left out while the trees are built and are then
-  connected to the nearest leaf buffer of their own tree, so they are clocked
-  at the depth of the flip-flops.
-- The five flip-flops of each controller, which take the free functional
-  clock before the gate, hang on a ``clkbuf_4`` of their own
-  (``clk_core_controller_buffer``, ``clk_link_controller_buffer``) rather
-  than on the bare input net.
-- In shift, ``scan_clk`` reaches all three trees through the muxes' test
-  inputs, and the trees differ in depth: in run full-4 the APB registers took
-  the edge about 3.7 ns before the clk_core registers at ss_100C_1v60, which
-  broke hold between the two domains and the APB port budgets in shift. The
-  stage ``flow/test_balance.tcl`` runs with the shift mode's constraints
-  after the trees are built. It measures the mean ``scan_clk`` arrival of
-  each tree's registers and puts ``clkdlybuf4s50_2`` delay cells on the
-  ``scan_clk`` branch of each tree that is more than 0.3 ns early, until its
-  mean meets that of the latest tree. The functional clocks take the other
-  mux inputs and do not pass these cells.
+Structure
+---------
 
-.. list-table:: Stages of a late clk_core path at ss_100C_1v60 in run full-4
-               (wires estimated from the placement, early arrival)
+.. list-table:: Levels of the clk_core tree, from the root mux down
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Count (run cts-dev-8)
+     - Drives
+   * - Root mux
+     - ``mux2_8``
+     - 1
+     - The root inverter
+   * - Root
+     - ``clk_core_root``, ``clkinv_16`` beside the mux
+     - 1
+     - A vertical trunk to the mean height of the taps
+   * - Trunk
+     - ``clk_core_trunk_<k>``, ``clkinv_16`` at the end of the vertical trunk
+     - 8
+     - One group of taps each
+   * - Tap
+     - ``clk_core_tap_<k>``, ``clkinv_16``
+     - 29
+     - At most 6 branches
+   * - Branch
+     - ``clk_core_branch_<k>``, ``clkbuf_16``
+     - 172
+     - At most 8 leaves within 600 um
+   * - Leaf
+     - ``clk_core_leaf_<k>``, ``clkinv_8``
+     - 1,263
+     - At most 14 clock pins within 150 um
+
+The cells are listed as built, and the balance below makes some of them
+smaller.
+The sinks are grouped by location, not by name or column, so the tree follows
+the registers wherever placement puts them. A set of points is cut across the
+longer side of its bounding box, at the weight that leaves a whole number of
+groups on each side, until each group is within its count and its span (width
+plus height). An SRAM clock pin (6.9 fF) counts as four flip-flop clock pins
+and joins the leaf of its neighbours like any register. Each cell is placed at
+the centre of the group that it drives, and the whole tree is legalized once.
+The tree has four inverting levels, so every sink sees the rising edge.
+
+The mux drives only the root inverter beside it, because the mux2_8 is slow
+with a load: with the vertical trunk and the trunk cells on its output (run
+full-5) it took 0.54 ns, against 0.38 ns now (run cts-dev-8). The root, its trunk and the
+trunk nets are routed on met3 and met4 at twice the width and spacing.
+
+The clk_link tree has the same leaves and branches under an inverter beside
+its mux (``clk_link_root``), and the pclk tree is one level of ``clkbuf_16``
+leaves driven by its mux. The five flip-flops of each controller, which take
+the free functional clock before the gate, hang on a ``clkbuf_4`` of their
+own (``clk_core_controller_buffer``, ``clk_link_controller_buffer``).
+
+Balance
+-------
+
+Every sink passes the same levels, but a lightly loaded cell delivers its
+edge early. After legalization the stage times the trees with the placement's
+wire estimate and the mode pins at their functional values, and then, level
+by level from the taps down, makes each early cell smaller by as many sizes
+as its lead allows. The added delay of a size is predicted from the drive
+resistance per pF of each cell at ss (``clkinv_16`` 0.86, ``clkinv_8`` 1.37,
+``clkinv_4`` 2.48, ``clkinv_2`` 5.04, ``clkbuf_16`` 1.08, ``clkbuf_8`` 1.84,
+``clkbuf_4`` 3.19 ns/pF) times the load of its net, derated by 5%, with 20%
+more for the slower edge passed on and a lead of 20 ps kept. A leaf keeps an
+output slew at ss under 0.2 ns, which holds the clock pins under 150 ps at
+tt, and the other levels under 0.5 ns. In run cts-dev-8 the balance made 26
+taps, 19 branches and 250 leaves smaller and took the clk_core spread from
+0.759 to 0.499 ns.
+
+Budget
+------
+
+The budget is kept on the placement's wire estimate, which the flow uses up to
+routing. On the tree of run full-5, the sign-off parasitics put the clock
+arrivals 5.2% (median) to 6.3% (90th percentile) later than the estimate at
+ss, the spread 10% wider, and the clock-pin slews within 2%. The estimated
+budget is therefore 3.25 ns and 0.50 ns for clk_core, which become 3.45 ns
+and 0.55 ns routed, and 2.41 ns and 0.40 ns for clk_link, which become
+2.56 ns and 0.44 ns.
+
+.. list-table:: clk_core budget at ss_100C_1v60, latest sink, late with derate,
+               estimated wires
    :header-rows: 1
 
    * - Stage
-     - Delay (ns)
+     - Budget (ns)
      - Arrival (ns)
-   * - Pin and input wire
-     - 0.09
-     - 0.09
-   * - ``sdlclkp_4``
-     - 0.30
-     - 0.39
-   * - ``mux2_8`` and vertical trunk
-     - 0.49
-     - 0.88
-   * - Spine buffer and spine
-     - 0.65
-     - 1.54
-   * - Tap buffer
-     - 0.58
-     - 2.12
-   * - Four levels of the tool's tree, leaf included
-     - 1.73
-     - 3.84
+     - Allowed spread (ns)
+     - Run cts-dev-8 (ns)
+   * - Pin, input wire, ``sdlclkp_4`` and ``mux2_8``
+     - 0.76
+     - 0.76
+     - 0
+     - 0.76
+   * - Root inverter and vertical trunk
+     - 0.45
+     - 1.21
+     - 0
+     - 0.44
+   * - Trunk inverter and its net to the taps
+     - 0.70
+     - 1.91
+     - 0.15
+     - 0.69 (outputs 1.674 to 1.805)
+   * - Tap
+     - 0.55
+     - 2.46
+     - 0.15
+     - 0.55 (outputs 2.115 to 2.460)
+   * - Branch
+     - 0.55
+     - 3.01
+     - 0.10
+     - 0.60 (outputs 2.620 to 3.044)
+   * - Leaf
+     - 0.24
+     - 3.25
+     - 0.10
+     - 0.24 (sinks 2.772 to 3.270)
 
-The tree misses the insertion limit. With estimated wires the latest sinks
-see 4.05 ns and the median 3.58 ns, against 3.5 ns, and the spread of about
-1 ns misses the skew limit. The tool's trees below the taps are four or five
-levels deep, and the latest sinks, the core counters of ``u_apb``, lie at the
-left edge far from their tap's centre. The counters were then moved beside
-their builders and the framer, so that the left edge holds only ``pclk``
-registers (see :doc:`floorplan`).
+The allowed spreads add up to 0.50 ns, so every sink lies within 0.5 ns
+before the latest one on the estimate. In run cts-dev-8 the latest clk_core
+sink was at 3.270 ns, 0.02 ns over the budget because a branch on its path
+took 0.60 ns, and the spread was 0.499 ns.
+
+.. list-table:: clk_link budget at ss_100C_1v60, latest sink, estimated wires
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ns)
+     - Arrival (ns)
+     - Allowed spread (ns)
+     - Run cts-dev-8 (ns)
+   * - Pin, input wire, ``sdlclkp_4`` and ``mux2_8``
+     - 0.76
+     - 0.76
+     - 0
+     - 0.75
+   * - Root inverter and its net to the branches
+     - 0.65
+     - 1.41
+     - 0.10
+     - 0.60
+   * - Branch
+     - 0.75
+     - 2.16
+     - 0.20
+     - 0.72 (outputs 1.823 to 2.076)
+   * - Leaf
+     - 0.25
+     - 2.41
+     - 0.10
+     - 0.22 (sinks 1.919 to 2.296)
+
+The leaves are sized for the slew. The mean flip-flop clock pin is 1.93 fF
+(30.9 pF on the 15,989 clk_core pins of run full-5), so a leaf of 14 pins
+within 150 um carries about 27 fF of pins and 30 to 45 fF of wire. A
+``clkinv_8`` gives about 0.10 ns at tt with that load. Leaves of 20 pins
+(run cts-dev-6) reached 0.160 ns at tt, and leaves of 14 reach at most
+0.130 ns (run cts-dev-8), both on the estimate.
+
+Test mode
+---------
+
+In shift, ``scan_clk`` reaches all three trees through the muxes' test
+inputs, and the trees differ in depth. The stage ``flow/test_balance.tcl``
+runs with the shift mode's constraints after the trees are built. It
+measures the mean ``scan_clk`` arrival of each tree's registers, walking the
+trees through their buffers and inverters, and puts ``clkdlybuf4s50_2`` delay
+cells on the ``scan_clk`` branch of each tree that is more than 0.3 ns early,
+until its mean meets that of the latest tree. The functional clocks take the
+other mux inputs and do not pass these cells.

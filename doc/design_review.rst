@@ -68,9 +68,9 @@ that covers it. R1 to R7 and C1 to C5 are serious, R8 to R15 minor. Runs named
      - clk_core insertion delay of about 4.5 ns at ss from a plain tree,
        against a cap of 3.5 ns.
      - Serious
-     - clk_core root and controller at the top centre, designed trunk, stage
-       budget in :doc:`floorplan`.
-     - Own insertion and skew script on the routed layout (not written yet)
+     - clk_core root and controller at the top centre, own tree by location
+       with inverting upper levels, stage budget in :doc:`clocking`.
+     - ``scripts/clock_tree.sh`` on the routed layout
    * - R8
      - Row bands equal the macro heights, with no room for halos or the
        6.9 um grid.

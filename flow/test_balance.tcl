@@ -35,7 +35,19 @@ proc is_buffer {inst} {
   return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf4s|dlygate)} [[$inst getMaster] getName]]
 }
 
+# the output of a buffer or inverter of the trees, or NULL
+proc tree_output {inst} {
+  if {[regexp {^sky130_fd_sc_hd__(clk)?inv_} [[$inst getMaster] getName]]} {
+    return [$inst findITerm Y]
+  }
+  if {[is_buffer $inst]} {
+    return [$inst findITerm X]
+  }
+  return NULL
+}
+
 # the names of the clock pins below a root net, through the tree's buffers
+# and inverters
 proc tree_pins {net} {
   set pins {}
   set front [list $net]
@@ -45,9 +57,8 @@ proc tree_pins {net} {
       foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
-        set output_pin [$inst findITerm X]
-        if {[is_buffer $inst] && $output_pin ne "NULL"} {
-          # the tool's dummy loads drive nothing
+        set output_pin [tree_output $inst]
+        if {$output_pin ne "NULL"} {
           set output [$output_pin getNet]
           if {$output ne "NULL"} {
             lappend next $output

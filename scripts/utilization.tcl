@@ -15,8 +15,9 @@ proc area_of {master} {
   return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# cells that repair, port buffering and the tree add carry OpenROAD's names
-set added_names {^(wire|load_slew|max_cap|max_length|input|output|rebuffer|split|hold|clone|clkload|delaybuf)[0-9]+$|^(clkbuf_|clk_core_t)}
+# cells that repair and port buffering add carry OpenROAD's names, and the
+# cells of the clock trees the names that the clock-tree stage gives them
+set added_names {^(wire|load_slew|max_cap|max_length|input|output|rebuffer|split|hold|clone|clkload|delaybuf)[0-9]+$|^(clkbuf_|clk_(core|link|apb)_)}
 
 # areas by kind
 set total [dict create cells 0.0 added 0.0 taps 0.0 macros 0.0 fill 0.0 decap 0.0 twins 0.0]
