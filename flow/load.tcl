@@ -130,12 +130,12 @@ proc attach_guides {guides} {
 
 # Global placement runs without the guides, so each group's cloud of cells
 # is mapped into its guide box, keeping the cells' order in x and in y. The
-# span from the 2nd to the 98th percentile goes onto the box less an inset,
-# and the tails onto the 8 um beyond, so that no cell lands on the box's
-# edge where legalization could push it out. The inset is 35 um at the
-# sides, where the boundary queues' logic sits between two columns, 20 um at
-# the bottom, where the stitch channel's logic rises between the row U
-# queues, and 10 um at the top.
+# span from the 2nd to the 98th percentile goes into the box less an inset,
+# and the tails into the 8 um beyond, so that no cell lands on the box's edge
+# where legalization could push it out. The inset is 35 um at the sides,
+# where the boundary queues' logic sits between two columns, 20 um at the
+# bottom, where the stitch channel's logic rises between the row U queues,
+# and 10 um at the top.
 proc map_axis {value low high start span} {
   lassign $low minimum inner_low
   lassign $high inner_high maximum
@@ -174,10 +174,29 @@ proc map_into_guides {} {
     set x_high [list [lindex $xs $high] [lindex $xs end]]
     set y_low [list [lindex $ys 0] [lindex $ys $low]]
     set y_high [list [lindex $ys $high] [lindex $ys end]]
-    set x_start [expr {[$box xMin] + 35000}]
-    set y_start [expr {[$box yMin] + 20000}]
-    set x_span [expr {[$box xMax] - [$box xMin] - 70000}]
-    set y_span [expr {[$box yMax] - [$box yMin] - 30000}]
+    set room_x [expr {[$box xMin] + 35000}]
+    set room_y [expr {[$box yMin] + 20000}]
+    set room_width [expr {[$box xMax] - [$box xMin] - 70000}]
+    set room_height [expr {[$box yMax] - [$box yMin] - 30000}]
+    set cloud_width [expr {max(1, [lindex $x_high 0] - [lindex $x_low 1])}]
+    set cloud_height [expr {max(1, [lindex $y_high 0] - [lindex $y_low 1])}]
+
+    # The cloud keeps its scale where it fits, so that no net grows. An axis
+    # that must shrink lets the other grow by as much, which keeps the
+    # density that global placement gave.
+    set x_scale [expr {min(1.0, double($room_width) / $cloud_width)}]
+    set y_scale [expr {min(1.0, double($room_height) / $cloud_height)}]
+    if {$x_scale < 1.0 && $y_scale == 1.0} {
+      set y_scale [expr {min(double($room_height) / $cloud_height, 1.0 / $x_scale)}]
+    } elseif {$y_scale < 1.0 && $x_scale == 1.0} {
+      set x_scale [expr {min(double($room_width) / $cloud_width, 1.0 / $y_scale)}]
+    }
+    set x_span [expr {round($cloud_width * $x_scale)}]
+    set y_span [expr {round($cloud_height * $y_scale)}]
+    set x_middle [expr {([lindex $x_low 1] + [lindex $x_high 0]) / 2}]
+    set y_middle [expr {([lindex $y_low 1] + [lindex $y_high 0]) / 2}]
+    set x_start [expr {min(max($x_middle - $x_span / 2, $room_x), $room_x + $room_width - $x_span)}]
+    set y_start [expr {min(max($y_middle - $y_span / 2, $room_y), $room_y + $room_height - $y_span)}]
     foreach inst $members {
       lassign [$inst getLocation] x y
       set master [$inst getMaster]
@@ -188,7 +207,8 @@ proc map_into_guides {} {
       $inst setLocation $new_x $new_y
     }
     incr moved $count
-    puts [format "guides: %s, %d members mapped into the box" [$region getName] $count]
+    puts [format "guides: %s, %d members mapped into the box, scaled %.2f in x and %.2f in y" \
+      [$region getName] $count $x_scale $y_scale]
   }
   return $moved
 }
