@@ -56,7 +56,7 @@ optimize_mirroring
 
 # members that legalization pushed out of their guide go back inside, and
 # the detailed placer runs again, three rounds at most
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$::env(FLOW_MAP_GUIDES) && $round <= 3} {incr round} {
   set moved [pull_back_into_guides $guides]
   puts "detail_place: round $round, $moved members pulled back into their guides"
   if {!$moved} break

@@ -19,25 +19,28 @@ attach_guides $guides
 
 # groups into their guides
 # Each group is mapped into its box and held there while the rest of the
-# design is placed again around it.
-map_into_guides
-set held {}
-foreach region [[ord::get_db_block] getRegions] {
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
+# design is placed again around it. FLOW_MAP_GUIDES=0 leaves the groups where
+# global placement put them.
+if {$::env(FLOW_MAP_GUIDES)} {
+  map_into_guides
+  set held {}
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus FIRM
+          lappend held $inst
+        }
       }
     }
   }
+  set guides [detach_guides]
+  global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  attach_guides $guides
 }
-set guides [detach_guides]
-global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-attach_guides $guides
 
 estimate_parasitics -placement
 report_stage 3_1_global_place

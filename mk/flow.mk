@@ -3,6 +3,7 @@ FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 8
 FLOW_MODE ?= flow
 FLOW_TIMING_DRIVEN ?= 0
+FLOW_MAP_GUIDES ?= 1
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
 SRAM_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
@@ -19,7 +20,7 @@ floorplan_hash := $(call hash_of,$(addprefix $(FLOW_ROOT)/flow/,load.tcl rc.tcl 
 floorplan_stamp := $(call stamp_of,floorplan,$(floorplan_hash))
 pdn_stamp := $(call stamp_of,pdn,$(call hash_of,$(FLOW_ROOT)/flow/pdn.tcl) $(floorplan_stamp))
 scan_stamp := $(call stamp_of,scan,$(call hash_of,$(FLOW_ROOT)/flow/scan.tcl) $(pdn_stamp))
-global_place_stamp := $(call stamp_of,global_place,$(call hash_of,$(FLOW_ROOT)/flow/global_place.tcl) $(FLOW_TIMING_DRIVEN) $(scan_stamp))
+global_place_stamp := $(call stamp_of,global_place,$(call hash_of,$(FLOW_ROOT)/flow/global_place.tcl) $(FLOW_TIMING_DRIVEN) $(FLOW_MAP_GUIDES) $(scan_stamp))
 scan_stitch_stamp := $(call stamp_of,scan_stitch,$(call hash_of,$(FLOW_ROOT)/flow/scan_stitch.tcl) $(global_place_stamp))
 detail_place_stamp := $(call stamp_of,detail_place,$(call hash_of,$(FLOW_ROOT)/flow/detail_place.tcl) $(scan_stitch_stamp))
 cts_tree_stamp := $(call stamp_of,cts_tree,$(call hash_of,$(FLOW_ROOT)/flow/cts.tcl) $(detail_place_stamp))
@@ -34,7 +35,7 @@ eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl) $(ant
 final_stamp := $(call stamp_of,final,$(call hash_of,$(FLOW_ROOT)/flow/final.tcl) $(eco_stamp))
 
 FLOW_ENV = FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) HCL_MODE=$(FLOW_MODE) \
-  FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN)
+  FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) FLOW_MAP_GUIDES=$(FLOW_MAP_GUIDES)
 
 # run one openroad stage: name, script, and optionally the mode of its
 # constraints
