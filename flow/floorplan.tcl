@@ -213,6 +213,7 @@ set region_width [expr {$core_width / 8.0}]
 for {set k 0} {$k < 8} {incr k} {
   set x0 [expr {$core_x + $k * $region_width}]
   guide builder_$k "g_region\[$k\].u_builder/" $x0 $builder_bottom [expr {$x0 + $region_width}] $core_top
+  guide counters_$k "g_region\[$k\].u_counters." $x0 $builder_bottom [expr {$x0 + $region_width}] $core_top
 }
 set centre [expr {$core_x + $core_width / 2.0}]
 guide apb "u_apb." $core_x $core_y [expr {$core_x + $apb_width}] [expr {$builder_bottom - $halo}]
