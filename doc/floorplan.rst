@@ -187,9 +187,13 @@ under ``clk_core``, those of ``u_occ_link`` in the bottom row under
 ``clk_link``, and ``u_pclk_mux`` in the row at the height of ``pclk``. They
 are fixed, because the placer cannot serve a region of a few cells.
 
-Region guides hold each builder and its counters (every instance under
-``g_region[k].``) to the columns under its pins and the top band, x from
-10.12 + 477.71 k over 477.71 and y from 1,050.8 to 1,539.52. The link counters
+Region guides hold each builder (``g_region[k].u_builder``) and, in a guide
+of their own over the same box, its counters (``g_region[k].u_counters``) to
+the column under its pins and the top band, x from 10.12 + 477.71 k over
+477.71 and y from 1,050.8 to 1,539.52. The counters need their own guide,
+because the read chain pulls them toward the APB column: without it, global
+placement put 492 counter registers of region 0 there (run full-6's netlist,
+FLOW_MAP_GUIDES=0). The link counters
 (``u_link_counters``) are held to the bottom band under the output buffer,
 x from 2,057.12 to 2,740.22 and y from 10.88 up to the buffer's halo at
 93.66, and ``u_apb`` to the APB column. The guides are INCLUSIVE regions of the
@@ -200,12 +204,15 @@ the cells of every other group as fixed area, so the free area comes out
 negative (GPL-0302, a target density of -0.17). Global placement therefore
 runs without them, and each group is then mapped into its box, keeping the
 order of its cells in x and in y. The span from the 2nd to the 98th
-percentile goes onto the box less an inset, and the tails onto the 8 um
+percentile goes into the box less an inset, and the tails into the 8 um
 beyond it, so that no cell lands on the box's edge. The inset is 35 at the
 sides, where the boundary queues' logic sits between two columns, 20 at the
 bottom, where the stitch channel's logic rises between the row U queues, and
-10 at the top. The groups are then held while the rest of the design is
-placed again around them (``global_placement -incremental``).
+10 at the top. A group keeps its scale where it fits, so that no net grows,
+and an axis that must shrink lets the other grow by as much. The groups are
+then held while the rest of the design is placed again around them
+(``global_placement -incremental``). ``FLOW_MAP_GUIDES=0`` leaves the groups
+where global placement put them.
 
 The detailed placer runs without the guides as well. With them it packed
 some groups from a corner of their region (a mean move of 86 um and 47% more
