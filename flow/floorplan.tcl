@@ -219,6 +219,12 @@ set centre [expr {$core_x + $core_width / 2.0}]
 guide apb "u_apb." $core_x $core_y [expr {$core_x + $apb_width}] [expr {$builder_bottom - $halo}]
 lassign [macro_box $buffer] buffer_x0 buffer_y0 buffer_x1 buffer_y1
 guide link "u_link_counters." $buffer_x0 $core_y $buffer_x1 [expr {$buffer_y0 - $halo}]
+# The packer registers every offer, and its arbitration runs from those
+# registers to the buffer's write port in one cycle, so it is held to the
+# stitch channel over the output buffer, 900 um wide.
+set buffer_middle [expr {($buffer_x0 + $buffer_x1) / 2.0}]
+guide packer "u_packer/" [expr {$buffer_middle - 450.0}] [expr {$row_low_top + $halo}] \
+  [expr {$buffer_middle + 450.0}] [expr {$row_up_bottom - $halo}]
 
 # clock roots
 # The few cells of a clock controller or root mux are placed by hand in the
