@@ -86,3 +86,34 @@ The pull-back rounds do not converge: each round put fewer members back
 Builder 5 keeps 17 cells over its right edge. The flow's detailed-placement
 stage also repairs and legalizes again, so its own figures come from the
 next full run.
+
+The changed RTL
+===============
+
+Run full-6 (RTL of commit 8e591cf, counters beside their builders, records
+registered at both ends across the die) brought three more findings at
+global placement and stitching.
+
+- The first mapping spread every group over its whole box less the insets.
+  A trial of the flow with it on the RTL before the counters moved reached
+  clk_core -7.02 ns at detailed placement, on a builder path through a
+  chain of ``clkbuf_1`` repeaters with slews of 2 ns inside builder 1. The
+  mapping now keeps each group's scale where it fits. Whether the stretch
+  was the whole cause was not measured.
+- With the counters in their builders' groups (prefix ``g_region[k].``), the
+  copy pulse and the read chain pulled the counters away from the builders,
+  and each group's span grew to 2.6 to 8 times its box in x. With
+  ``FLOW_MAP_GUIDES=0`` the read chain pulled 492 counter registers of
+  region 0 into the APB column. The counters now have guides of their own
+  over their builders' columns.
+- With ``FLOW_MAP_GUIDES=0`` the stitch stage ended at clk_core -9.02 ns,
+  on the packer's arbitration: the packer's offer registers sat near the
+  builders, and the path from them through its multiplexers to
+  ``buffer_write_data`` ran through 40 ``clkbuf_1`` repeaters in one cycle.
+  The packer now has a guide in the stitch channel over the output buffer,
+  900 um wide.
+
+At global placement of full-6 the builders' clouds (2nd to 98th percentile)
+were 1.4 to 2.4 times their rooms in x and up to 1.8 times in y, and the
+packer's 1.7 times its room in x and 14 times in y, so every group was
+mapped onto its whole room.

@@ -18,31 +18,39 @@ review table in `doc/design_review.rst`, and the notes for chip integration in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit d52c141, with
-its outline in the specification (RTL freeze). Run full-5 took that RTL from
-an empty build folder to the GDS and the whole sign-off with `make` in a
-fresh clone (`make place` at commit 65a19ba, `make signoff` from commit
-08f08cf and, from the ECO stage on, 5b02384; each stage's stamp is named by
-the content of its inputs, so the stages that had run stood for the later
-commits). Detailed routing ended with 0 violations. The ECO repair stopped
-at stored wires that the router could not read back (DRT-1010), so the run
-finished with `FLOW_ECO_REPAIR=0`, which is now the default. The sign-off
-run in all three modes at the three corners gave SIGNOFF FAIL with 18 checks
-passed; runs/full5.rst has the run and runs/signoff.rst the sign-off lines.
-Every failed item is listed in signoff/pending. Later commits set the
-`scan_out` bound only once a register reaches the port (for the check before
-stitching; the final netlist gets the same constraints), make the ECO repair
-opt-in, and add antenna repair at global routing, which no full run has used
-yet.
+The design is **not signed off**. Run full-5 took the RTL of the first
+freeze (commit d52c141) from an empty build folder to the GDS and the whole
+sign-off with `make` in a fresh clone, and gave SIGNOFF FAIL with 18 checks
+passed (runs/full5.rst, runs/signoff.rst). The table below holds its figures
+where no later run has renewed them.
+
+After that run the RTL changed for four reasons, each from a review of the
+landed tree and of run full-5 (specification, Changes after the freeze): the
+counters and their snapshot registers moved beside their own domains' logic
+with a read chain to the APB column, frame control registers `ENABLE` and
+its status bit, records and control values are registered at both ends of
+the paths across the die, and `OPEN_ENTRIES` was reviewed at 6 and 7 and
+kept at 8, because below 8 the table is the limit (`test=dense`,
+`test=slow`, the new `test=table`). The RTL is frozen again at commit
+8e591cf in the outline of the first freeze (45.2% of its core). The flow
+changed too: extraction as the sign-off extracts (the routed clk_core slack
+of full-5 reads -0.701 ns in the flow against the sign-off's -0.687), a
+setup margin from that gap, gain buffering at stitching (13 instead of 69
+minutes on full-5's placement), hold repair in shift and capture, SRAM read
+pins buffered at the macro edge, reset synchronizers by their clock roots,
+clock trees built by location to a stage budget, synthesis that keeps every
+flip-flop (the `rtl` check then proves the synthesized netlist whole), and
+groups mapped into their guides after global placement. Run full-6 of the
+new RTL had reached RUN6_STAGE when this was written (RUN6_FIGURES).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload` in the sign-off of full-5 |
-| Bench runs, gate-level runs | all pass | 17 of 17 items; gatesim 22 of 22 | sign-off of full-5 |
-| Mutants | 26 of 30, 14 of 20 | pass | sign-off of full-5 |
-| Coverage | 90% of lines and branches | 100% (882 lines, 372 branches) | signoff `--only design,bench,coverage`, commit ecd1962; coverage passes in full-5 |
-| Cells | about 36,000 | 80,933 at synthesis with the 8 SRAMs (the command's count) | full-5, RTL d52c141 |
-| Utilization | 45% at the start | 44% at the floorplan, 50.9% final (cells, taps, macros over the core) | `scripts/utilization.sh` on the final database of full-5 |
+| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, `make mutants` at commit 8e591cf |
+| Bench runs, gate-level runs | all pass | 12 of 12 runs (18 of 18 items) at commit 8e591cf; gatesim 22 of 22 on full-5 | `make mutants` at 8e591cf; sign-off of full-5 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught | `make mutants` at commit 8e591cf |
+| Coverage | 90% of lines and branches | 100% of lines and branches | `make mutants` at commit 8e591cf |
+| Cells | about 36,000 | 80,448 at synthesis with the 8 SRAMs, 17,327 flip-flops; 80,933 (the command's count) for the first freeze | run full-6 at 8e591cf; full-5 |
+| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline (run full-6); 50.9% final in full-5 | floorplan stage of full-6; `scripts/utilization.sh` on full-5 |
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071, 2 lockup latches, no chain end on a synchronizer | `scripts/scan_chains.sh`, full-5 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-5 |
 | Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, 2 pulses per trigger at every probe; high times at ss 5.89 to 6.23 ns (clk_core) and 4.98 to 5.27 ns (clk_link), each within 0.05 ns of the free-running clock at its probe | `scripts/pulse_test.sh` on the final netlist of full-5 with SDF from the sign-off parasitics, runs/pulse_test.txt |
@@ -62,8 +70,8 @@ yet.
 | Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers not proved in full-5, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst); with each register kept its own flip-flop, all 16,604 of the synthesized netlist are proved | sign-off of full-5 and run synth-keep |
 | Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | same |
 | Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
-| Builders under their pins | each in its column | 0, 1, 4, 5, 6 outside after global placement; 2, 3 and 7 partly outside after detailed placement | `scripts/check_floorplan.sh`, full-5 |
-| Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh`, commit a951c06 |
+| Builders under their pins | each in its column | full-5: 0, 1, 4, 5, 6 outside at global placement; with the mapping into the guides on full-5's netlist, 7 of 8 fully inside after legalization and builder 5 at 99.8% | `scripts/check_floorplan.sh`, full-5 and runs/columns.rst |
+| Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
 The cell count stays far over the requirements' 36,000 at any legal
@@ -73,46 +81,40 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- Timing repair after routing: the ECO stage's sizing reached +0.001 ns on
-  estimated wires, but its detailed router stopped in its first round at
-  stored wires of 142 untouched nets (DRT-1010, a non-orthogonal wire), on
-  the routes of full-4 and full-5 alike. Reading the design from DEF gave
-  the router no guides (DRT-0626). The repair runs only with
-  `FLOW_ECO_REPAIR=1`; setup misses by 0.687 ns and slew and capacitance are
-  unrepaired after routing.
-- Antennas: the global-route stage now repairs with `-allow_congestion`.
-  On full-5's clock-tree database, in a build folder of its own, it took
-  1,935 violations to 100 at global routing in 3 minutes, and the detailed
-  router then reached 0 violations with 217 antenna nets left (1,034 in
-  full-5); no whole run with sign-off has used it yet.
-- The router reports 0 violations, but the sign-off finds 3,489 met3
-  minimum-area markers at via stacks with a short met4 jog, and a row of
-  m4 width and spacing markers along the bottom edge of the lower queue
-  SRAMs (y = 106.97 um).
-- Clock trees: clk_core misses its insertion delay (4.446 ns against 3.5)
-  and skew (0.946 ns against 0.6) at ss, clk_link its skew by 27 ps, and 42
-  link-counter clock pins at the left edge miss the command's 150 ps slew
-  at tt (runs/clock_tree.rst, runs/full5.rst).
-- Hold in shift misses by up to 0.127 ns after the test-mode balance; the
-  flow repairs hold only in its own mode, which has no `scan_clk`.
-- The frame control's start decision still sits at the left edge, beside
-  the APB synchronizer of `running`: moving its gates at stitching moved
-  one inverter. Registering the enable and the status bit inside the frame
-  control would keep the loop local; it is the candidate first RTL change
-  after the freeze.
-- The `rtl` check of full-5 does not prove 7,662 registers. Synthesis had
-  merged registers that load the same value, and the command then took a
-  few builder vectors for recoded state machines and reported differences
-  that ABC proves absent in builder 0. Synthesis now keeps each register
-  its own flip-flop, and the check proves the new synthesized netlist
-  whole. A layout from it has not been built yet (runs/rtl_check.rst).
-- `runs/signoff.csv` held the figures that full-4's sign-off recorded, so
-  the `record` check of full-5 failed on the moved figures. A run of
-  `signoff run --only slack,exceptions,routing,record --record` on full-5's
-  layout renewed those seven figures (same slack and routing results); the
-  other figures in the file are still full-4's.
-- Neither placer holds the builders in their region guides.
-- `make ci` takes about 30 minutes against the 20 that CI aims at.
+- Run full-6 of the RTL of commit 8e591cf has not reached routing or
+  sign-off; every routed and sign-off figure in the table is still run
+  full-5's, of the RTL of the first freeze.
+- Builders in their columns: the global placer cannot place with the
+  guides (GPL-0302), so each group is mapped into its box after global
+  placement (runs/columns.rst). On full-5's netlist 7 of 8 builders ended
+  fully inside after legalization, builder 5 at 99.8%. On the new netlist
+  the builders' clouds at global placement were up to twice their boxes in
+  each axis, and the detailed placer's displacement with them is not yet
+  measured; `FLOW_MAP_GUIDES=0` turns the mapping off.
+- ECO repair after routing: the extraction rewrote the routed database's
+  wires (dropping the router's minimum-area patches and leaving paths that
+  the router reads back as non-orthogonal, DRT-1010), and the stage saved
+  that database. A stage that extracts without saving is being built; the
+  repair stays opt-in (`FLOW_ECO_REPAIR=1`).
+- Antennas: repair at global routing with `-allow_congestion` left 217
+  nets on a trial database of full-5; no whole run with sign-off has used
+  it.
+- Minimum-area (m3.6) markers of full-5 come from the same database save
+  after extraction; m4 markers along the bottom edge of the lower queue
+  SRAMs are not explained yet.
+- Clock trees: the trees built by location gave clk_core's latest sink
+  3.270 ns and spread 0.499 ns on full-5's placement with estimated wires
+  (3.471 ns at global routing), under the 3.5 and 0.6 ns limits with little
+  margin; not yet routed or extracted (runs/clock_tree.rst).
+- Hold in shift and capture is now repaired under each mode's constraints
+  before routing; no routed run has checked it.
+- `OPEN_ENTRIES` stays at 8 because below 8 the table is the limit; 7 would
+  save about 4,450 cells if `test=dense` were rebuilt around 7 entries,
+  which was not done.
+- The cell count (80,448 at synthesis) stays far over the requirements'
+  36,000; the locked limits hold 72,000, twice that figure.
+- `make ci` ran about 23 minutes in its last CI run; it now runs the bench
+  and the flow side by side, not yet timed in CI.
 
 ## Tools
 
