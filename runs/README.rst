@@ -133,3 +133,16 @@ are estimated from the global routes.
      - 149 at global routing
      - 0 router violations; 3,517 KLayout markers at sign-off
      - 2,972,911 with macros and taps, 50.9% final
+   * - full-6
+     - RTL of commit 8e591cf (changes after the freeze), 80,448 cells at
+       synthesis; see :doc:`full6`
+     - Synthesis (8.8 min), floorplan with the frozen outline, global
+       placement with the groups mapped into their guides (all builders
+       inside, APB column clean, early sign-off passed); scan stitching
+       stopped unfinished after 55 min
+     - -38.7 / -30,985 (8,350) at global placement, before buffering
+     - -20.9 / -2,088 (276) at global placement, before buffering
+     - -
+     - -
+     - -
+     - 45.2% at the floorplan

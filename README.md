@@ -41,7 +41,10 @@ pins buffered at the macro edge, reset synchronizers by their clock roots,
 clock trees built by location to a stage budget, synthesis that keeps every
 flip-flop (the `rtl` check then proves the synthesized netlist whole), and
 groups mapped into their guides after global placement. Run full-6 of the
-new RTL had reached RUN6_STAGE when this was written (RUN6_FIGURES).
+new RTL passed the floorplan check at global placement, every builder fully
+in its column and no fast-domain register in the APB column, and `signoff
+run --early` on that database; its scan stitching had not ended after 55
+minutes when the run was stopped (runs/full6.rst).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
