@@ -142,7 +142,7 @@ the tool's tree builder, on a copy of run full-5's detailed placement
 figures in this section are at ss_100C_1v60, late with the 5% derate, with
 wires estimated from the placement and the mode pins at their functional
 values, from the pin through the controller to every register and SRAM clock
-pin. Clock-pin slews at tt_025C_1v80 come from a session with the tt Liberty
+pin. Clock-pin slews at tt_025C_1v80 come from an OpenROAD run with the tt Liberty
 and the nominal wire values. The budget that the runs worked towards is
 derived in Clocks, resets and modes, section Clock trees.
 

@@ -47,7 +47,7 @@ Scan stitching
 ==============
 
 The stitch stage started at 20:08 and had not ended 55 minutes later, in its
-gain-based repair, when the session closed the run; its figures and those of
+gain-based repair, when the run was stopped; its figures and those of
 every later stage are missing. On full-5's placement the same repair took
 13 minutes at 2 threads, and on full-6's netlist without the mapping
 (``FLOW_MAP_GUIDES=0``, 4 threads) the stage took 20 minutes and ended at
