@@ -144,7 +144,9 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 The ECO stage repairs timing only with `FLOW_ECO_REPAIR=1`, and the stage
 after detailed routing repairs antennas only with `FLOW_ANTENNA_REPAIR=1`;
 on this block the router stopped in both (DRT-1010 in the ECO stage,
-DRT-1231 after the antenna repair; Open items).
+DRT-1231 after the antenna repair; Open items). `FLOW_MAP_GUIDES=0` leaves
+the guided groups where global placement puts them (the default, 1, maps
+each into its guide box; doc/floorplan.rst).
 
 `build/` may be a link to a folder outside the checkout; every result is
 rebuilt from the committed files.
