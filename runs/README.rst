@@ -139,7 +139,7 @@ are estimated from the global routes.
      - Synthesis (8.8 min), floorplan with the frozen outline, global
        placement with the groups mapped into their guides (all builders
        inside, APB column clean, early sign-off passed); scan stitching
-       stopped unfinished after 55 min
+       stopped unfinished after 67 min
      - -38.7 / -30,985 (8,350) at global placement, before buffering
      - -20.9 / -2,088 (276) at global placement, before buffering
      - -

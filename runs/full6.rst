@@ -46,7 +46,7 @@ constrained with 26 of 26 items).
 Scan stitching
 ==============
 
-The stitch stage started at 20:08 and had not ended 55 minutes later, in its
+The stitch stage started at 20:08 and had not ended 67 minutes later, in its
 gain-based repair, when the run was stopped; its figures and those of
 every later stage are missing. On full-5's placement the same repair took
 13 minutes at 2 threads, and on full-6's netlist without the mapping

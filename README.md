@@ -43,7 +43,7 @@ flip-flop (the `rtl` check then proves the synthesized netlist whole), and
 groups mapped into their guides after global placement. Run full-6 of the
 new RTL passed the floorplan check at global placement, every builder fully
 in its column and no fast-domain register in the APB column, and `signoff
-run --early` on that database; its scan stitching had not ended after 55
+run --early` on that database; its scan stitching had not ended after 67
 minutes when the run was stopped (runs/full6.rst).
 
 | Target | Specification | Measured | Run, commit |
