@@ -1,25 +1,12 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
 load_stage 5_3_antenna
+source $::env(FLOW_ROOT)/flow/parasitics.tcl
 
-# extracted parasitics as the sign-off extracts them: the calibre rules at
-# their maximum for ss and minimum for ff, and its cut resistances
-proc extract {name} {
-  global flow_build
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-  foreach {corner rc} {ss max ff min} {
-    extract_parasitics -ext_model_file $rules.$rc.calibre
-    write_spef $flow_build/${name}_$corner.spef
-  }
-  foreach corner {ss ff} {
-    read_spef -corner $corner $flow_build/${name}_$corner.spef
-  }
+# parasitics from the extraction stage (flow/extract.tcl)
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_build/6_0_eco_${corner}.spef
 }
-extract 6_0_eco
-report_stage 6_0_eco
 
 # a round of repair only where the routed design misses setup or hold
 set setup [sta::worst_slack_cmd max]
@@ -41,13 +28,13 @@ proc net_signatures {} {
   return $found
 }
 
-# The repair runs only with FLOW_ECO_REPAIR=1. On the routed databases of
-# runs full-4 and full-5 the detailed router stopped in its first round at
-# stored wires of nets that the repair had not touched (DRT-1010, an
-# unsupported non-orthogonal wire, 142 nets in full-5), so by default the
-# stage extracts and reports, and the routed database goes on unchanged.
+# The repair runs with FLOW_ECO_REPAIR=1 (the default of mk/flow.mk), and
+# otherwise the routed database goes on unchanged.
+set antennas [check_antennas -report_file $flow_build/reports/eco_antenna_before.rpt]
+puts "eco: $antennas nets break an antenna rule"
 set repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR)}]
-if {$repair && ($setup < 0.0 || $hold < 0.0)} {
+set changed {}
+if {$repair} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set before [net_signatures]
   # The global routes loaded with the database no longer reach every pin
@@ -58,17 +45,29 @@ if {$repair && ($setup < 0.0 || $hold < 0.0)} {
   # repair only sizes gates and swaps pins, and the global router takes the
   # changed nets after it.
   estimate_parasitics -placement
-  read_spef -corner ss $flow_build/6_0_eco_ss.spef
-  read_spef -corner ff $flow_build/6_0_eco_ff.spef
-  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
-  repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  foreach corner {ss ff} {
+    read_spef -corner $corner $flow_build/6_0_eco_${corner}.spef
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[sta::worst_slack_cmd min] < 0.0} {
+    repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+  }
+  if {[sta::worst_slack_cmd max] < 0.0} {
+    repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  }
+  # diodes for the nets that break an antenna rule on their routed wires;
+  # the routes that follow are close to these
+  if {$antennas} {
+    repair_antennas -ratio_margin 10
+  }
   detailed_placement
   set block [ord::get_db_block]
-  set changed {}
   dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     lappend changed [$block findNet $name]
   }
+}
+if {[llength $changed]} {
   puts "eco: [llength $changed] nets to route again"
   # each changed net loses its wires and is touched once the incremental
   # router listens, so that it routes them
@@ -86,11 +85,25 @@ if {$repair && ($setup < 0.0 || $hold < 0.0)} {
     }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route \
-    -output_drc $flow_build/reports/eco_drc.rpt -verbose 1
+
+  # Every signal net loses its wires and is routed again on its guides. The
+  # router does not read back its own routes cleanly: on run full-5 it found
+  # 95 spacing violations in the clock trunks' wide wires and stopped at a
+  # pin of an untouched net (DRT-1231), with or without the repair
+  # (runs/routing_fixes.rst).
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $flow_build/reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $flow_build/reports/eco_antenna.rpt
-  extract 6_1_eco
 }
 
-report_stage 6_1_eco
+# The database is saved before the extraction, which would strip the
+# router's minimum-area patches from it.
 save_stage 6_1_eco
+if {[llength $changed]} {
+  extract_corners 6_1_eco
+}
+report_stage 6_1_eco

@@ -4,6 +4,7 @@ FLOW_THREADS ?= 8
 FLOW_MODE ?= flow
 FLOW_TIMING_DRIVEN ?= 0
 FLOW_MAP_GUIDES ?= 1
+FLOW_ECO_REPAIR ?= 1
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
 SRAM_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
@@ -31,11 +32,12 @@ hold_capture_stamp := $(call stamp_of,hold_capture,$(call hash_of,$(FLOW_ROOT)/f
 global_route_stamp := $(call stamp_of,global_route,$(call hash_of,$(FLOW_ROOT)/flow/global_route.tcl) $(hold_capture_stamp))
 detail_route_stamp := $(call stamp_of,detail_route,$(call hash_of,$(FLOW_ROOT)/flow/detail_route.tcl $(FLOW_ROOT)/flow/chain_end.tcl) $(global_route_stamp))
 antenna_stamp := $(call stamp_of,antenna,$(call hash_of,$(FLOW_ROOT)/flow/antenna.tcl) $(detail_route_stamp))
-eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl) $(antenna_stamp))
+extract_stamp := $(call stamp_of,extract,$(call hash_of,$(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/flow/parasitics.tcl) $(antenna_stamp))
+eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/parasitics.tcl) $(FLOW_ECO_REPAIR) $(extract_stamp))
 final_stamp := $(call stamp_of,final,$(call hash_of,$(FLOW_ROOT)/flow/final.tcl) $(eco_stamp))
 
 FLOW_ENV = FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) HCL_MODE=$(FLOW_MODE) \
-  FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) FLOW_MAP_GUIDES=$(FLOW_MAP_GUIDES)
+  FLOW_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) FLOW_MAP_GUIDES=$(FLOW_MAP_GUIDES) FLOW_ECO_REPAIR=$(FLOW_ECO_REPAIR)
 
 # run one openroad stage: name, script, and optionally the mode of its
 # constraints
@@ -127,7 +129,11 @@ $(detail_route_stamp): $(global_route_stamp)
 $(antenna_stamp): $(detail_route_stamp)
 	$(call run_stage,antenna,antenna.tcl)
 
-$(eco_stamp): $(antenna_stamp)
+# extraction saves no database: it rewrites the stored wires
+$(extract_stamp): $(antenna_stamp)
+	$(call run_stage,extract,extract.tcl)
+
+$(eco_stamp): $(extract_stamp)
 	$(call run_stage,eco,eco.tcl)
 
 # The layout is streamed from the final DEF with the kit's cell and sram
