@@ -226,6 +226,77 @@ set buffer_middle [expr {($buffer_x0 + $buffer_x1) / 2.0}]
 guide packer "u_packer/" [expr {$buffer_middle - 450.0}] [expr {$row_low_top + $halo}] \
   [expr {$buffer_middle + 450.0}] [expr {$row_up_bottom - $halo}]
 
+# cells that synthesis flattened out of a guided unit
+# Only the flip-flops of a flattened unit keep its path (the counters, the
+# link counters and the APB block); its gates are named _N_. Held into
+# their boxes without their gates, the counters' flip-flops of run full-6
+# ended with nets of 2 mm on average to gates that stayed where global
+# placement had put them. A net counts for a box when a member of a group in
+# that box lies on it, and a gate joins when at least half of its nets
+# count for one box and none for another; the rule is applied again until
+# no gate joins. Nets of more than 32 pins (clock, resets, scan enable) are
+# not counted.
+proc absorb_into_guides {} {
+  global block
+  set owner {}
+  set box_of {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set key "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    foreach group [$region getGroups] {
+      dict set box_of [$group getName] $key
+      foreach inst [$group getInsts] {
+        dict set owner [$inst getName] $group
+      }
+    }
+  }
+  set joined {}
+  for {set round 1} {$round <= 50} {incr round} {
+    set added {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $owner $name] || ![string match {_*_} $name]} continue
+      set nets 0
+      set keys {}
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 32} continue
+        incr nets
+        set found {}
+        foreach other $pins {
+          set neighbour [[$other getInst] getName]
+          if {$neighbour ne $name && [dict exists $owner $neighbour]} {
+            set group [dict get $owner $neighbour]
+            lappend found [dict get $box_of [$group getName]]
+            dict incr votes [$group getName]
+          }
+        }
+        if {[llength $found]} {
+          lappend keys {*}[lsort -unique $found]
+        }
+      }
+      if {![llength $keys] || [llength [lsort -unique $keys]] != 1 || 2 * [llength $keys] < $nets} continue
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      lappend added [list $inst $best]
+    }
+    if {![llength $added]} break
+    foreach entry $added {
+      lassign $entry inst name
+      set group [$block findGroup $name]
+      $group addInst $inst
+      dict set owner [$inst getName] $group
+      dict incr joined $name
+    }
+  }
+  dict for {name count} $joined {
+    puts "floorplan: guide $name takes $count gates of its flattened unit"
+  }
+}
+absorb_into_guides
+
 # clock roots
 # The few cells of a clock controller or root mux are placed by hand in the
 # row under their clock pin and kept there, because the placer does not serve

@@ -18,28 +18,16 @@ global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven {*}$
 attach_guides $guides
 
 # groups into their guides
-# Each group is mapped into its box and held there while the rest of the
-# design is placed again around it. FLOW_MAP_GUIDES=0 leaves the groups where
-# global placement put them.
+# Each group is mapped into its box and spread evenly over it
+# (map_into_guides, flow/load.tcl); FLOW_MAP_GUIDES=0 leaves the groups where
+# global placement put them. The rest of the design stays where the first
+# pass put it. A second pass of global placement around the held groups did
+# not converge on run full-6: with -incremental the placer found every cell
+# placed and skipped the pass (GPL-0156); a whole pass stalled at an overflow
+# of 0.82 at a target density of 0.60, and at 0.75 it diverged (overflow 1.2,
+# ten times the wire length) (runs/full6.rst).
 if {$::env(FLOW_MAP_GUIDES)} {
   map_into_guides
-  set held {}
-  foreach region [[ord::get_db_block] getRegions] {
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-          $inst setPlacementStatus FIRM
-          lappend held $inst
-        }
-      }
-    }
-  }
-  set guides [detach_guides]
-  global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1 -routability_driven
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  attach_guides $guides
 }
 
 estimate_parasitics -placement

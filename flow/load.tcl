@@ -151,6 +151,41 @@ proc map_axis {value low high start span} {
   return [expr {$start + round($part * $span)}]
 }
 
+# cells spread evenly over a box in the order that they had: the box is cut
+# across its longer side where the cells' area splits in the same ratio,
+# down to single cells, which sit at the centre of their part
+# (recursive bisection; items are {inst x y area})
+proc spread_in_box {items x0 y0 x1 y1} {
+  if {[llength $items] == 1} {
+    lassign [lindex $items 0] inst
+    set master [$inst getMaster]
+    $inst setLocation [expr {round(($x0 + $x1 - [$master getWidth]) / 2.0)}] \
+      [expr {round(($y0 + $y1 - [$master getHeight]) / 2.0)}]
+    return
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  set total 0.0
+  foreach item $sorted {
+    set total [expr {$total + [lindex $item 3]}]
+  }
+  set low 0.0
+  foreach item [lrange $sorted 0 [expr {$half - 1}]] {
+    set low [expr {$low + [lindex $item 3]}]
+  }
+  set part [expr {$total > 0.0 ? $low / $total : 0.5}]
+  if {$axis == 1} {
+    set cut [expr {$x0 + round($part * ($x1 - $x0))}]
+    spread_in_box [lrange $sorted 0 [expr {$half - 1}]] $x0 $y0 $cut $y1
+    spread_in_box [lrange $sorted $half end] $cut $y0 $x1 $y1
+  } else {
+    set cut [expr {$y0 + round($part * ($y1 - $y0))}]
+    spread_in_box [lrange $sorted 0 [expr {$half - 1}]] $x0 $y0 $x1 $cut
+    spread_in_box [lrange $sorted $half end] $x0 $cut $x1 $y1
+  }
+}
+
 proc map_into_guides {} {
   set block [ord::get_db_block]
   set moved 0
@@ -197,18 +232,31 @@ proc map_into_guides {} {
     set y_middle [expr {([lindex $y_low 1] + [lindex $y_high 0]) / 2}]
     set x_start [expr {min(max($x_middle - $x_span / 2, $room_x), $room_x + $room_width - $x_span)}]
     set y_start [expr {min(max($y_middle - $y_span / 2, $room_y), $room_y + $room_height - $y_span)}]
+    # The mapped cloud is filled evenly, at a density of 0.5 at most, where
+    # the box has room: an affine map alone keeps the first pass's crowding
+    # and squeezes it further along a shrunk axis, and the second pass of
+    # global placement could not bring its overflow under 1.9 with those
+    # cells held (run full-6).
+    set area 0.0
+    set items {}
     foreach inst $members {
       lassign [$inst getLocation] x y
       set master [$inst getMaster]
-      set new_x [map_axis $x $x_low $x_high $x_start $x_span]
-      set new_y [map_axis $y $y_low $y_high $y_start $y_span]
-      set new_x [expr {min($new_x, [$box xMax] - 2000 - [$master getWidth])}]
-      set new_y [expr {min($new_y, [$box yMax] - 2000 - [$master getHeight])}]
-      $inst setLocation $new_x $new_y
+      set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+      set area [expr {$area + $cell_area}]
+      lappend items [list $inst [map_axis $x $x_low $x_high $x_start $x_span] \
+        [map_axis $y $y_low $y_high $y_start $y_span] $cell_area]
     }
+    set grow [expr {sqrt(max(1.0, $area / 0.5 / (double($x_span) * $y_span)))}]
+    set width [expr {min($room_width, round($x_span * $grow))}]
+    set height [expr {min($room_height, round($y_span * $grow))}]
+    set x0 [expr {min(max($x_start + $x_span / 2 - $width / 2, $room_x), $room_x + $room_width - $width)}]
+    set y0 [expr {min(max($y_start + $y_span / 2 - $height / 2, $room_y), $room_y + $room_height - $height)}]
+    spread_in_box $items $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
     incr moved $count
-    puts [format "guides: %s, %d members mapped into the box, scaled %.2f in x and %.2f in y" \
-      [$region getName] $count $x_scale $y_scale]
+    puts [format "guides: %s, %d members mapped into the box, scaled %.2f in x and %.2f in y, spread over %.0f x %.0f um at %.2f" \
+      [$region getName] $count $x_scale $y_scale [expr {$width / 1000.0}] [expr {$height / 1000.0}] \
+      [expr {$area / (double($width) * $height)}]]
   }
   return $moved
 }

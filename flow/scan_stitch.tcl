@@ -305,8 +305,8 @@ repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
 # clk_core at -1.56 ns against -1.86 ns.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design -buffer_gain 4.0 -slew_margin 10 -cap_margin 10
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -buffer_gain 4.0 -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 report_stage 3_2_scan_stitch
 save_stage 3_2_scan_stitch

@@ -54,6 +54,77 @@ every later stage are missing. On full-5's placement the same repair took
 clk_core -9.02 ns on the packer (runs/columns.rst). Why the repair is slower
 on the mapped placement was not found.
 
+Why the stitch stage was slow
+=============================
+
+The log of global placement held the cause of the unfinished stitch::
+
+   [INFO GPL-0154] Identified 15874 placed instances
+   [INFO GPL-0156] Identified all instances as placed. Skipping incremental mode
+
+The second pass of global placement, which was to place the cells outside
+the groups around the mapped groups, had done nothing: ``-incremental``
+only places unplaced cells. Those 15,874 cells kept the places of the first
+pass, where the builders were spread over up to twice their columns, and
+the mapping also kept that pass's crowding, squeezed further along each
+shrunk axis (builder 0 by 0.44 in x).
+
+Three changes were tried at global placement, each from a reading of the
+placer's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - Second pass without ``-incremental``, target density 0.60
+     - overflow 2.70 at the start and 1.91 after 1,270 iterations, with the
+       penalty at 3.6e12; stopped
+   * - Groups spread evenly over their mapped box (recursive bisection in
+       ``map_into_guides``, density at most 0.5), second pass at 0.60
+     - overflow stalled at 0.82 after 900 iterations; stopped
+   * - As before, second pass at 0.75
+     - overflow 1.2 and the wire length ten times that at the start; stopped
+
+The likely reading, not confirmed in the placer's source, is that it counts
+the held cells in each bin's overflow, and with the builders filling their
+boxes at 0.45 to 0.48 before padding it found no way down. The flow
+now spreads each group evenly over its box and keeps the other cells where
+the first pass put them, with no second pass (``flow/global_place.tcl``).
+
+Long nets of the flattened units
+================================
+
+With the groups spread and no second pass, the stitch stage's repair was
+still slow: at 8 threads it went through 78,000 of 99,000 drivers in 6
+minutes and then about 1,000 in 2 to 3 minutes, with 33,414 buffers and
+25% more cell area at that point. A count of the nets longer than 400 um
+on the global placement (HPWL, nets of up to 200 pins, clocks left out)
+gave 8,545, and the largest share by driver was the counters: 2,352 nets
+with 2.1 mm each on average, for example::
+
+   4315.219 {g_region\[7\].u_counters.split_seen} 3 {g_region\[7\].u_counters.split_seen$_DFF_PN0_}
+
+Synthesis keeps the hierarchy only of units over 2,000 cells
+(``SYNTH_MINIMUM_KEEP_SIZE``), so the counters, the link counters and the
+APB block are flattened, and only their flip-flops keep the unit's path.
+The guides, which take their members by path, held 294 flip-flops of each
+region's counters and none of their gates, and the mapping carried the
+flip-flops into the columns away from their gates.
+
+``flow/floorplan.tcl`` now gives each guide the gates of its flattened
+unit: a net counts for a box when a member of a group in that box lies on
+it, and a gate joins when at least half of its nets count for one box and
+none for another, repeated until no gate joins::
+
+   floorplan: guide counters_0 takes 596 gates of its flattened unit
+   floorplan: guide link takes 457 gates of its flattened unit
+   floorplan: guide apb takes 126 gates of its flattened unit
+
+At the same point of the stitch stage's repair (79,000 drivers) the design
+then had 19,312 buffers and 15.2% more cell area, against 33,414 and
+25.1%.
+
 Not run
 =======
 
