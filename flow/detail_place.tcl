@@ -44,14 +44,18 @@ puts "detail_place: $read_buffers sram read pins buffered at the macro edge"
 # them, it packed some groups from a corner of their region (a mean move of
 # 86 um, 47% more wire) and crashed in its padding check.
 set guides [detach_guides]
-detailed_placement
+# With the packer held to the stitch channel, the placer found no site for
+# 20 cells there within its default reach of 500 sites and 100 rows
+# (DPL-0036, run full-6); the reach stays wide.
+set reach {-max_displacement {2000 400}}
+detailed_placement {*}$reach
 
 # electrical and setup repair against the ideal clocks
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 20 -skip_last_gasp
 
-detailed_placement
+detailed_placement {*}$reach
 optimize_mirroring
 
 # members that legalization pushed out of their guide go back inside, and
@@ -60,7 +64,7 @@ for {set round 1} {$::env(FLOW_MAP_GUIDES) && $round <= 3} {incr round} {
   set moved [pull_back_into_guides $guides]
   puts "detail_place: round $round, $moved members pulled back into their guides"
   if {!$moved} break
-  detailed_placement
+  detailed_placement {*}$reach
 }
 check_placement -verbose
 attach_guides $guides

@@ -125,6 +125,30 @@ At the same point of the stitch stage's repair (79,000 drivers) the design
 then had 19,312 buffers and 15.2% more cell area, against 33,414 and
 25.1%.
 
+The stitch channel
+==================
+
+The stitch stage then took 10 minutes at 8 threads (22,032 buffers, 17.2%
+more cell area, utilization 55%) and ended at clk_core -2.301 ns (112
+endpoints), clk_link +1.429 ns, pclk +8.470 ns. Detailed placement failed
+on 20 cells of the packer and the stitch engine (DPL-0036) within its
+default reach of 500 sites and 100 rows. With a reach of 2,000 by 400 um it
+placed every cell, but moved 3,223 cells by more than 100 um (up to 468
+um, 10.3 um on average, 20% more wire), and the first path read -24.2 ns,
+from a boundary queue through the stitch engine's adders, whose cells were
+scattered over 700 um.
+
+The moved cells came from the stitch channel above the output buffer. On
+the global placement a window of 1,000 by 50 um there (x 1,900 to 2,900 um,
+y 560 to 610 um) held about 50,600 um2 of cells: the packer's 30,600 um2,
+which the mapping had pressed into its guide at 0.74, on top of the stitch
+engine's and the boundary queues' cells, which the first pass had put in
+the channel. The first pass had spread the packer over 714 um in height,
+through the free space around the macros of row L. The packer's guide is
+therefore gone again; it had not been through detailed placement before.
+The channel's capacity for the stitch engine, the queues' logic and the
+packer together remains an open question of the floorplan.
+
 Not run
 =======
 
