@@ -149,6 +149,49 @@ therefore gone again; it had not been through detailed placement before.
 The channel's capacity for the stitch engine, the queues' logic and the
 packer together remains an open question of the floorplan.
 
+Placement without the packer's guide
+====================================
+
+From commit 18df7f2, ``make place`` at 8 threads from the floorplan on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Floorplan, grid, scan swap
+     - 0.5, 0.4, 0.4 min
+     - 45.2%; the guides take 596 to 624 gates per region's counters,
+       457 of the link counters and 126 of the APB block
+   * - Global placement
+     - 3.3 min
+     - every builder 100% in its column, APB column clean
+   * - Scan stitching and repair
+     - 11.6 min
+     - 54% utilization; clk_core -9.020 ns (149 endpoints), clk_link
+       +1.429, pclk +8.470
+   * - Detailed placement and repair
+     - 12.7 min
+     - mean displacement 8.3 um, largest 225 um, 17% more wire; before
+       repair -12.733 ns at the packer's ``buffer_write_data``; after it
+       clk_core -1.662 ns (258 endpoints, -93.8 ns in all), clk_link
+       +0.921, pclk +8.134, 55% utilization
+
+``scripts/check_floorplan.sh`` on the legal placement: builders 0, 1, 5, 6
+and 7 lie 100% inside their columns and builder 3 99.9%; builder 2 keeps
+99.6% and builder 4 97.0% inside. Without a guide the packer was drawn up
+to the builders: much of it lies at the foot of the builder columns
+between x 1,850 and 2,400 um, where the detailed placer pushed builder
+cells out.
+
+.. figure:: placed.png
+
+   The legal placement of full-6 (``3_3_detail_place``), drawn by
+   ``scripts/dump_instances.tcl`` and ``scripts/layout_png.py``: builders
+   blue, boundary queues green, stitch engine orange, packer red, framer
+   purple, APB block yellow, other cells grey, macros dark grey.
+
 Not run
 =======
 
