@@ -41,10 +41,18 @@ pins buffered at the macro edge, reset synchronizers by their clock roots,
 clock trees built by location to a stage budget, synthesis that keeps every
 flip-flop (the `rtl` check then proves the synthesized netlist whole), and
 groups mapped into their guides after global placement. Run full-6 of the
-new RTL passed the floorplan check at global placement, every builder fully
-in its column and no fast-domain register in the APB column, and `signoff
-run --early` on that database; its scan stitching had not ended after 67
-minutes when the run was stopped (runs/full6.rst).
+new RTL then showed why its stitch stage had run for over an hour: the
+guides took only the flip-flops of the flattened counters, link counters
+and APB block, whose gates stayed where global placement had put them
+(nets of 2 mm on average). The guides now take those gates, each group is
+spread evenly over its guide, and the packer has no guide, since pressed
+into the stitch channel it overfilled it. With these changes (commit
+18df7f2) full-6 reached a legal placement in 28 minutes from the
+floorplan: five builders 100% in their columns, builder 3 99.9%, builder 2
+99.6% and builder 4 97.0%, and clk_core at -1.662 ns against ideal clocks
+(runs/full6.rst). The extraction now has a stage of its own that saves no
+database, and the ECO stage repairs slew, hold, setup and antennas on the
+routed design and routes every signal net again (runs/routing_fixes.rst).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -84,40 +92,51 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- Run full-6 of the RTL of commit 8e591cf has not reached routing or
-  sign-off; every routed and sign-off figure in the table is still run
-  full-5's, of the RTL of the first freeze.
+- Run full-6 of the RTL of commit 8e591cf has reached a legal placement
+  (runs/full6.rst) but not yet routing or sign-off; every routed and
+  sign-off figure in the table is still run full-5's, of the RTL of the
+  first freeze.
 - Builders in their columns: the global placer cannot place with the
-  guides (GPL-0302), so each group is mapped into its box after global
-  placement (runs/columns.rst). On full-5's netlist 7 of 8 builders ended
-  fully inside after legalization, builder 5 at 99.8%. On the new netlist
-  the builders' clouds at global placement were up to twice their boxes in
-  each axis, and the detailed placer's displacement with them is not yet
-  measured; `FLOW_MAP_GUIDES=0` turns the mapping off.
-- ECO repair after routing: the extraction rewrote the routed database's
-  wires (dropping the router's minimum-area patches and leaving paths that
-  the router reads back as non-orthogonal, DRT-1010), and the stage saved
-  that database. A stage that extracts without saving is being built; the
-  repair stays opt-in (`FLOW_ECO_REPAIR=1`).
-- Antennas: repair at global routing with `-allow_congestion` left 217
-  nets on a trial database of full-5; no whole run with sign-off has used
+  guides (GPL-0302), so each group is spread over its guide after global
+  placement. After legalization in full-6, builders 0, 1, 5, 6 and 7 are
+  100% inside, builder 3 99.9%, builder 2 99.6% and builder 4 97.0%; the
+  packer, which has no guide, lies partly at the foot of columns 3 and 4.
+- The stitch channel above the output buffer is too thin for the stitch
+  engine, the queues' logic and the packer together: with the packer held
+  there, a 1,000 by 50 um window held 50,600 um2 of cells and legalization
+  scattered 3,223 cells. Without the guide the packer is drawn to the
+  builders, and the packer's paths read -12.7 ns before the placement
+  repair. A floorplan with a taller channel is not yet tried through
+  placement.
+- A second pass of global placement around the held groups did not
+  converge (skipped with `-incremental`, stalled or diverged without it);
+  the cells outside the groups stay where the first pass put them.
+- ECO after routing and the minimum-area markers: the extraction no longer
+  saves its database, and the ECO stage routes every signal net again. On
+  full-5's routed database this gave 0 router violations and no back-end
+  DRC marker on the whole die (against 3,515), with a single OpenRCX
+  extraction; the stage as committed, with the sign-off's extraction
+  rules and the antenna repair, ran on full-5 up to its detailed routing
+  only (5,607 nets to route again, 2,836 diodes). No whole run has used
   it.
-- Minimum-area (m3.6) markers of full-5 come from the same database save
-  after extraction; m4 markers along the bottom edge of the lower queue
-  SRAMs are not explained yet.
+- Antennas: repair at global routing with `-allow_congestion` left 217
+  nets on a trial database of full-5; the ECO stage now repairs the rest
+  on the routed wires; no whole run with sign-off has used either.
 - Clock trees: the trees built by location gave clk_core's latest sink
   3.270 ns and spread 0.499 ns on full-5's placement with estimated wires
   (3.471 ns at global routing), under the 3.5 and 0.6 ns limits with little
   margin; not yet routed or extracted (runs/clock_tree.rst).
 - Hold in shift and capture is now repaired under each mode's constraints
   before routing; no routed run has checked it.
+- npc.2: two markers in full-5 where an `and2_0` abuts a `clkbuf_1` and an
+  `o21ai_0`, with no `conb_1` near; not addressed.
 - `OPEN_ENTRIES` stays at 8 because below 8 the table is the limit; 7 would
   save about 4,450 cells if `test=dense` were rebuilt around 7 entries,
   which was not done.
 - The cell count (80,448 at synthesis) stays far over the requirements'
   36,000; the locked limits hold 72,000, twice that figure.
-- `make ci` ran about 23 minutes in its last CI run; it now runs the bench
-  and the flow side by side, not yet timed in CI.
+- `make ci` took 1,217 s in its last CI run, against the 20 minutes that
+  it aims at.
 
 ## Tools
 
@@ -141,10 +160,10 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 | `make handoff` | GDS, abstract LEF, Liberty at the three corners, the final netlist with and without fillers, SPEF, a stand-alone SDC for each mode and the pulse-test result into `build/handoff`, from the final database (`FLOW_BUILD`) and the sign-off's parasitics (`SIGNOFF_OUT`), then `make check-views`. About 25 minutes at 2 threads |
 | `make check-views` | The hand-off views against one another and against the sign-off's port figures (`doc/integration.rst`) |
 
-The ECO stage repairs timing only with `FLOW_ECO_REPAIR=1`, and the stage
-after detailed routing repairs antennas only with `FLOW_ANTENNA_REPAIR=1`;
-on this block the router stopped in both (DRT-1010 in the ECO stage,
-DRT-1231 after the antenna repair; Open items). `FLOW_MAP_GUIDES=0` leaves
+The ECO stage repairs slew, hold, setup and antennas and routes every
+signal net again unless `FLOW_ECO_REPAIR=0` is given (runs/routing_fixes.rst);
+the stage after detailed routing repairs antennas only with
+`FLOW_ANTENNA_REPAIR=1`, where the router stopped with DRT-1231 on full-4. `FLOW_MAP_GUIDES=0` leaves
 the guided groups where global placement puts them (the default, 1, maps
 each into its guide box; doc/floorplan.rst).
 
