@@ -192,6 +192,68 @@ cells out.
    blue, boundary queues green, stitch engine orange, packer red, framer
    purple, APB block yellow, other cells grey, macros dark grey.
 
+Clock trees and hold
+====================
+
+``make final`` at 10 threads with ``FLOW_ECO_REPAIR=0`` went on from the
+legal placement. The trees built by location (flow/cts.tcl), with
+estimated wires at ss::
+
+   cts: clk_core_root after balance, 16742 sinks at ss: earliest 2.525, median 2.975, 90th percentile 3.125, latest 3.197 ns, spread 0.673 ns
+   cts: clk_link_root after balance, 502 sinks at ss: earliest 1.805, median 2.104, 90th percentile 2.134, latest 2.140 ns, spread 0.335 ns
+
+clk_core's spread is over its 0.6 ns limit before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - clk_core setup, ns (endpoints)
+     - Hold, ns
+   * - Trees, test-mode balance
+     - 3.3, 3.6 min
+     - -2.374 (469)
+     - +0.037
+   * - Repair after the trees, setup margin 0.65 ns
+     - 13.7 min
+     - -1.139 (129), -40.4 in all
+     - +0.054
+   * - Hold in shift
+     - 2.9 min
+     - 
+     - scan_clk -0.153 (95 endpoints) before, +0.050 after
+   * - Hold in capture
+     - 3.0 min
+     - -1.139 (130)
+     - +0.054, nothing to repair
+
+The 129 failing clk_core endpoints after the repair, by the register
+groups at each end (``find_timing_paths``, one path per endpoint, on
+``4_1_cts`` with placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - From, to
+   * - 49
+     - the packer's ``pending`` to its ``frame_tag``, ``buffer_write_data``
+       and ``low_word``: the arbitration, spread by the placer, runs
+       through repeater chains of up to eight buffers
+   * - 33
+     - ``u_core_control.snapshot_acknowledge`` to the snapshot registers of
+       every region's counters: one register loads the snapshots of all
+       eight regions across the die in one cycle
+   * - 45
+     - inside the builders (``post_entry`` to the run slots, an entry's
+       width to its rows and bitmap, ``b_column`` to ``pick``)
+   * - 2
+     - others (the packer's ``room``, a queue's read pointer to a builder)
+
+The worst, -1.139 ns, runs from ``u_packer/pending[5]`` to
+``u_packer/buffer_write_data[14]`` through 14 repeaters.
+
 Not run
 =======
 
