@@ -66,6 +66,14 @@ for {set round 1} {$::env(FLOW_MAP_GUIDES) && $round <= 3} {incr round} {
   if {!$moved} break
   detailed_placement {*}$reach
 }
+# The pull-back rounds move cells of the repaired paths: on run full-6 the
+# repair reached -0.177 ns and the rounds left -1.662 ns. A second repair
+# follows them.
+if {$::env(FLOW_MAP_GUIDES)} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.0 -repair_tns 20 -skip_last_gasp
+  detailed_placement {*}$reach
+}
 check_placement -verbose
 attach_guides $guides
 

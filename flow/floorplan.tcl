@@ -107,8 +107,8 @@ proc size_of {inst} {
 
 # bands from the bottom: link logic, row L, stitch channel, row U, builders
 set halo 15.0
-set link_band 80.0
-set channel 80.0
+set link_band 60.0
+set channel 130.0
 set apb_width 165.0
 
 set row_low_bottom [expr {$core_y + $link_band + $halo}]
@@ -219,12 +219,12 @@ set centre [expr {$core_x + $core_width / 2.0}]
 guide apb "u_apb." $core_x $core_y [expr {$core_x + $apb_width}] [expr {$builder_bottom - $halo}]
 lassign [macro_box $buffer] buffer_x0 buffer_y0 buffer_x1 buffer_y1
 guide link "u_link_counters." $buffer_x0 $core_y $buffer_x1 [expr {$buffer_y0 - $halo}]
-# The packer has no guide. Held to the stitch channel over the output
-# buffer (900 um wide), it filled its part of the channel at 0.74 on top of
-# the stitch engine's and the queues' cells, which global placement had put
-# there: a window of 1,000 by 50 um above the output buffer held 50,600 um2
-# of cells, and the detailed placer moved 3,223 cells by more than 100 um
-# (run full-6, runs/full6.rst).
+# The packer registers every offer, and its arbitration runs from those
+# registers to the buffer's write port in one cycle, so it is held to the
+# stitch channel over the output buffer, 900 um wide.
+set buffer_middle [expr {($buffer_x0 + $buffer_x1) / 2.0}]
+guide packer "u_packer/" [expr {$buffer_middle - 450.0}] [expr {$row_low_top + $halo}] \
+  [expr {$buffer_middle + 450.0}] [expr {$row_up_bottom - $halo}]
 
 # cells that synthesis flattened out of a guided unit
 # Only the flip-flops of a flattened unit keep its path (the counters, the

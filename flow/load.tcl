@@ -189,13 +189,24 @@ proc spread_in_box {items x0 y0 x1 y1} {
 proc map_into_guides {} {
   set block [ord::get_db_block]
   set moved 0
+  # groups whose guides share one box (a builder and its counters) are
+  # mapped and spread together
+  set boxes {}
   foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
+    set key "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    dict lappend boxes $key $region
+  }
+  dict for {key regions} $boxes {
+    set box [lindex [[lindex $regions 0] getBoundaries] 0]
+    set names [join [lmap region $regions {$region getName}] " and "]
     set members {}
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        if {![$inst isFixed] && [$inst isPlaced]} {
-          lappend members $inst
+    foreach region $regions {
+      foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+          if {![$inst isFixed] && [$inst isPlaced]} {
+            lappend members $inst
+          }
         }
       }
     }
@@ -255,7 +266,7 @@ proc map_into_guides {} {
     spread_in_box $items $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
     incr moved $count
     puts [format "guides: %s, %d members mapped into the box, scaled %.2f in x and %.2f in y, spread over %.0f x %.0f um at %.2f" \
-      [$region getName] $count $x_scale $y_scale [expr {$width / 1000.0}] [expr {$height / 1000.0}] \
+      $names $count $x_scale $y_scale [expr {$width / 1000.0}] [expr {$height / 1000.0}] \
       [expr {$area / (double($width) * $height)}]]
   }
   return $moved
