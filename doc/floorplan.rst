@@ -46,25 +46,33 @@ Bands
 
    * - Band (y)
      - Contents
-   * - 10.88 to 95.88
+   * - 10.88 to 85.88
      - Framer, FIFO read side, link counters, ``u_occ_link`` and the link pins
-       (80 of logic and the 15 halo of row L)
-   * - 107.0 to 525.2
+       (60 of logic and the 15 halo of row L)
+   * - 86.3 to 504.5
      - Row L: queue SRAMs 1, 3 and 5 and the output buffer
-   * - 540.2 to 623.3
+   * - 519.5 to 649.5
      - Stitch channel: stitch engine, ``dout1`` capture registers, packer
-   * - 638.3 to 1,035.8
+   * - 665.9 to 1,063.4
      - Row U: queue SRAMs 0, 2, 4 and 6
-   * - 1,050.8 to 1,542.2
+   * - 1,078.4 to 1,539.52
      - Builders 0 to 7, each under its own pins with its counters,
        ``u_occ_core`` under ``clk_core``
-   * - x 10.12 to 175.12, y below 1,035.8
+   * - x 10.12 to 175.12, y below 1,063.4
      - APB registers (``u_apb``), ``u_apb_reset`` and ``u_pclk_mux`` beside
        their pins
 
-The band edges follow from the macros. The lowest macro bottom is 80 + 15 above
-the core, each row's top edges are snapped as below, row U starts 15 + 80 + 15
+The band edges follow from the macros. The lowest macro bottom is 60 + 15 above
+the core, each row's top edges are snapped as below, row U starts 15 + 130 + 15
 above the highest top of row L, and the builder band starts 15 above row U.
+
+The stitch channel was 80 and the link band 80 up to run full-6. There the
+packer, held over the output buffer, filled its part of the channel on top
+of the stitch engine and the queues' logic, and without its guide it was
+drawn up into the builder columns; with a channel of 130 and the packer
+held again, run full-7 reached -0.343 ns after detailed placement where
+full-6 had -1.662 ns (runs/full6.rst, runs/full7.rst). The builder band
+lost 28 of its height to the channel.
 
 Macros
 ======
@@ -84,37 +92,37 @@ most of ``addr0`` lie on the bottom and left edges.
      - Reason
    * - ``g_boundary[0].u_queue/u_sram/u_macro``
      - MX
-     - 247.94, 638.30
+     - 247.94, 665.90
      - Row U, centred under boundary 0 (x 487.83), ``dout1`` down to the channel,
        ``din0`` up to the builders
    * - ``g_boundary[2]...``
      - MX
-     - 1,203.36, 638.30
+     - 1,203.36, 665.90
      - As above, under boundary 2 (x 1,443.25)
    * - ``g_boundary[4]...``
      - MX
-     - 2,158.78, 638.30
+     - 2,158.78, 665.90
      - As above, under boundary 4 (x 2,398.67)
    * - ``g_boundary[6]...``
      - MX
-     - 3,114.20, 638.30
+     - 3,114.20, 665.90
      - As above, under boundary 6 (x 3,354.09)
    * - ``g_boundary[1]...``
      - R0
-     - 725.42, 107.00
+     - 725.42, 86.30
      - Row L, centred under boundary 1, ``dout1`` up to the channel
    * - ``g_boundary[3]...``
      - R0
-     - 1,517.08, 107.00
+     - 1,517.08, 86.30
      - Row L, 163.96 left of its centre under boundary 3
    * - ``u_output_buffer/u_macro``
      - MX
-     - 2,057.12, 108.66
+     - 2,057.12, 87.96
      - Row L, centred between queues 3 and 5, port 0 up to the packer,
        port 1 down to the framer
    * - ``g_boundary[5]...``
      - R0
-     - 2,800.48, 107.00
+     - 2,800.48, 86.30
      - Row L, 163.96 right of its centre under boundary 5
 
 Row L follows the data flow. Queue SRAM k serves boundary k, so queue 1 is
@@ -133,8 +141,8 @@ the core width over 8, and boundary k lies at x = 10.12 + (k + 1) times the
 region width.
 
 Every macro's top edge lies 0.8 above a multiple of 6.9, where its pins meet
-the routing tracks: 504.5 = 73 x 6.9 + 0.8 for the queue SRAMs of row L, 525.2
-= 76 x 6.9 + 0.8 for the output buffer and 1,035.8 = 150 x 6.9 + 0.8 for row U.
+the routing tracks: 483.8 = 70 x 6.9 + 0.8 for the queue SRAMs of row L, 504.5
+= 73 x 6.9 + 0.8 for the output buffer and 1,063.4 = 154 x 6.9 + 0.8 for row U.
 The closest two macros are the output buffer and queues 3 and 5, 60.26
 apart on both sides. The minimum of 60 between macros keeps a routing channel at the
 SRAMs' pin edges, which the global router needs there.
@@ -175,7 +183,7 @@ Pins
        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
        ``rst_core_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
        ``capture_domain``, ``scan_in``, ``scan_out``
-     - Spread evenly from y 20.9 to 1,035.8, a pitch of about 9.8
+     - Spread evenly from y 20.9 to 1,063.4, a pitch of about 10.0
 
 Pins sit on the routing tracks, 0.28 x 2.0 on met2 and 2.0 x 0.3 on met3.
 
@@ -190,35 +198,45 @@ are fixed, because the placer cannot serve a region of a few cells.
 Region guides hold each builder (``g_region[k].u_builder``) and, in a guide
 of their own over the same box, its counters (``g_region[k].u_counters``) to
 the column under its pins and the top band, x from 10.12 + 477.71 k over
-477.71 and y from 1,050.8 to 1,539.52. The counters need their own guide,
+477.71 and y from 1,078.4 to 1,539.52. The counters need their own guide,
 because the read chain pulls them toward the APB column: without it, global
 placement put 492 counter registers of region 0 there (run full-6's netlist,
 FLOW_MAP_GUIDES=0). The link counters
 (``u_link_counters``) are held to the bottom band under the output buffer,
 x from 2,057.12 to 2,740.22 and y from 10.88 up to the buffer's halo at
-93.66, and ``u_apb`` to the APB column. The guides are INCLUSIVE regions of the
-floorplan database.
+72.96, ``u_apb`` to the APB column, and the packer (``u_packer``) to the
+stitch channel, 900 wide over the output buffer's centre. The flattened
+units (the counters, the link counters and the APB block) keep their path
+only on their flip-flops, so each guide also takes the gates of its unit:
+a net counts for a box when a member of a group in that box lies on it,
+and a gate joins when at least half of its nets count for one box and
+none for another, repeated until no gate joins (about 600 gates for each
+region's counters, 457 for the link counters and 126 for the APB block).
+The guides are INCLUSIVE regions of the floorplan database.
 
 The global placer cannot place with the guides: inside each region it counts
 the cells of every other group as fixed area, so the free area comes out
 negative (GPL-0302, a target density of -0.17). Global placement therefore
-runs without them, and each group is then mapped into its box, keeping the
-order of its cells in x and in y. The span from the 2nd to the 98th
-percentile goes into the box less an inset, and the tails into the 8 um
-beyond it, so that no cell lands on the box's edge. The inset is 35 at the
-sides, where the boundary queues' logic sits between two columns, 20 at the
-bottom, where the stitch channel's logic rises between the row U queues, and
-10 at the top. A group keeps its scale where it fits, so that no net grows,
-and an axis that must shrink lets the other grow by as much. The groups are
-then held while the rest of the design is placed again around them
-(``global_placement -incremental``). ``FLOW_MAP_GUIDES=0`` leaves the groups
-where global placement put them.
+runs without them, and each group is then spread over its box, keeping the
+order of its cells in x and in y: the box less an inset is cut across its
+longer side where the cells' area splits in the same ratio, down to single
+cells (recursive bisection), at a density of 0.5 where the box has room.
+Groups whose guides share a box, a builder and its counters, are spread
+together. The inset is 35 at the sides, where the boundary queues' logic
+sits between two columns, 20 at the bottom, where the stitch channel's
+logic rises between the row U queues, and 10 at the top. The rest of the
+design stays where global placement put it: a second pass around the held
+groups was skipped by the placer with ``-incremental`` (GPL-0156) and did
+not converge without it (runs/full6.rst). ``FLOW_MAP_GUIDES=0`` leaves the
+groups where global placement put them.
 
 The detailed placer runs without the guides as well. With them it packed
 some groups from a corner of their region (a mean move of 86 um and 47% more
 wire) and crashed in its padding check. Members that legalization pushes out
 of their box are moved back just inside its edge, and the detailed placer
-runs again, three rounds at most.
+runs again, three rounds at most. Those rounds move cells of repaired
+paths (in full-6 the repair reached -0.177 ns and the rounds left -1.662
+ns), so a second setup repair and legalization follow them.
 
 Without the mapping, global placement pulled whole builders out of their
 columns. On the netlist of run full-5 with row L as above, builders 0 and 1

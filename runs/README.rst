@@ -136,13 +136,28 @@ are estimated from the global routes.
    * - full-6
      - RTL of commit 8e591cf (changes after the freeze), 80,448 cells at
        synthesis; see :doc:`full6`
-     - Synthesis (8.8 min), floorplan with the frozen outline, global
-       placement with the groups mapped into their guides (all builders
-       inside, APB column clean, early sign-off passed); scan stitching
-       stopped unfinished after 67 min
-     - -38.7 / -30,985 (8,350) at global placement, before buffering
-     - -20.9 / -2,088 (276) at global placement, before buffering
+     - Synthesis (8.8 min); from commit 18df7f2 at 8 threads: floorplan,
+       global placement with the groups spread over their guides (3.3
+       min), scan stitching and repair (11.6 min), detailed placement and
+       repair (12.7 min), trees, test-mode balance and repair (20.6 min),
+       hold in shift and capture (5.9 min); global routing stopped after
+       32 min
+     - -9.020 / -340.6 (149) stitched; -1.662 / -93.8 (258) placed;
+       -1.139 / -40.4 (129) after the tree
+     - +1.429 stitched; +0.921 placed; +0.713 after the tree
+     - +0.054 after the tree; scan_clk in shift -0.153 before and +0.050
+       after its repair
+     - -
+     - -
+     - 3,211,457 with macros and taps, 55% after the tree
+   * - full-7
+     - As full-6; flow of commit 2c27cfa (stitch channel 130 um); see
+       :doc:`full7`
+     - Floorplan, global placement (3.7 min), scan stitching (9.5 min) at
+       4 threads; detailed placement (7.2 min) and on at 12 threads
+     - -2.580 / -228.8 (212) stitched; -0.343 / -19.2 (127) placed
+     - +1.497 stitched; +1.297 placed
      - -
      - -
      - -
-     - 45.2% at the floorplan
+     - 3,199,782 with macros and taps, 55% placed

@@ -185,7 +185,7 @@ to the builders: much of it lies at the foot of the builder columns
 between x 1,850 and 2,400 um, where the detailed placer pushed builder
 cells out.
 
-.. figure:: placed.png
+.. figure:: placed_full6.png
 
    The legal placement of full-6 (``3_3_detail_place``), drawn by
    ``scripts/dump_instances.tcl`` and ``scripts/layout_png.py``: builders
@@ -254,10 +254,17 @@ groups at each end (``find_timing_paths``, one path per endpoint, on
 The worst, -1.139 ns, runs from ``u_packer/pending[5]`` to
 ``u_packer/buffer_write_data[14]`` through 14 repeaters.
 
+Stopped at global routing
+=========================
+
+Global routing of this database ran its ten extra rounds against overflow
+twice, disabling the non-default rule of ``clk_core_trunk_7_out`` in
+between, and was stopped after 32 minutes when run full-7's placement with
+a taller stitch channel had reached -0.343 ns (runs/full7.rst). Full-5's
+global routing had taken 7.9 minutes.
+
 Not run
 =======
 
-Detailed placement, the clock trees, hold repair in the test modes, global
-and detailed routing, extraction, the ECO stage, the GDS, the sign-off and
-the project's own layout checks did not run on this RTL.
-
+Detailed routing, extraction, the ECO stage, the GDS, the sign-off and the
+project's own layout checks did not run on this placement.

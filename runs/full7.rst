@@ -1,0 +1,63 @@
+=========================================
+Run full-7: the taller stitch channel
+=========================================
+
+Run full-7 takes the RTL of commit 8e591cf, as run full-6 did, through the
+flow of commit 2c27cfa: the stitch channel 130 um tall instead of 80 and
+the link band 60 instead of 80, the packer held again to the channel over
+the output buffer, each builder spread together with its counters over
+their shared box, and a second setup repair after the pull-back rounds of
+detailed placement (doc/floorplan.rst, runs/full6.rst). It ran in the build
+folder of a worktree at that commit, from the synthesis of full-6 (the
+same netlist), with ``make place`` at 4 threads and then ``make final`` at
+12 threads with ``FLOW_ECO_REPAIR=0``. ``make final`` ran detailed
+placement again, since its script had changed during the first run; it gave
+the same figures.
+
+Floorplan and placement
+=======================
+
+::
+
+   floorplan: row L top 504.50, row U 664.50 to 1063.40, builder band 1078.40 to 1539.52
+   guides: packer, 1818 members mapped into the box, scaled 0.46 in x and 0.14 in y, spread over 830 x 100 um at 0.37
+   guides: counters_5 and builder_5, 8682 members mapped into the box, scaled 0.13 in x and 1.72 in y, spread over 408 x 431 um at 0.59
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - clk_core setup, ns (endpoints, total)
+     - Other
+   * - Global placement
+     - 3.7 min (4 threads)
+     - -46.6 before buffering
+     - the floorplan check passes every item
+   * - Scan stitching and repair
+     - 9.5 min (4 threads)
+     - -2.580 (212)
+     - full-6 without the packer's guide: -9.020 (149)
+   * - Detailed placement and repair
+     - 7.2 min (12 threads)
+     - -0.343 (127, -19.2)
+     - mean displacement 6.5 um, largest 252 um; full-6: -1.662 (258,
+       -93.8); clk_link +1.297, pclk +9.505; 55% utilization
+
+``scripts/check_floorplan.sh`` on the legal placement (the first run of
+the stage, same database): builders 0 to 4 and 7 lie 100% inside their
+columns, builders 5 and 6 99.9%; 0 failed, with builders 5 and 6 as listed
+misses.
+
+.. figure:: placed.png
+
+   The legal placement of full-7 (``3_3_detail_place``), drawn by
+   ``scripts/dump_instances.tcl`` and ``scripts/layout_png.py``: builders
+   blue, boundary queues green, stitch engine orange, packer red, framer
+   purple, APB block yellow, other cells grey, macros dark grey.
+
+A first try with the taller channel but without the packer's guide and
+without the second repair (same worktree, 4 threads) ended detailed
+placement at -4.542 ns: the pull-back rounds had undone a repair that
+reached -0.340 ns.
+
