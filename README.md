@@ -44,15 +44,18 @@ groups mapped into their guides after global placement. Run full-6 of the
 new RTL then showed why its stitch stage had run for over an hour: the
 guides took only the flip-flops of the flattened counters, link counters
 and APB block, whose gates stayed where global placement had put them
-(nets of 2 mm on average). The guides now take those gates, each group is
-spread evenly over its guide, and the packer has no guide, since pressed
-into the stitch channel it overfilled it. With these changes (commit
-18df7f2) full-6 reached a legal placement in 28 minutes from the
-floorplan: five builders 100% in their columns, builder 3 99.9%, builder 2
-99.6% and builder 4 97.0%, and clk_core at -1.662 ns against ideal clocks
-(runs/full6.rst). The extraction now has a stage of its own that saves no
-database, and the ECO stage repairs slew, hold, setup and antennas on the
-routed design and routes every signal net again (runs/routing_fixes.rst).
+(nets of 2 mm on average). The guides now take those gates, and each group
+is spread evenly over its guide (runs/full6.rst). Full-6 also showed that
+the stitch channel of 80 um could not hold the packer with the stitch
+engine and the queues' logic. Run full-7 (flow of commit 2c27cfa) has a
+channel of 130 um, the packer held over the output buffer again and a
+second setup repair after the pull-back rounds of detailed placement: its
+legal placement reads clk_core -0.343 ns against ideal clocks (full-6:
+-1.662), with builders 0 to 4 and 7 100% in their columns and 5 and 6 at
+99.9% (runs/full7.rst). The extraction now has a stage of its own that
+saves no database, and the ECO stage repairs slew, hold, setup and
+antennas on the routed design and routes every signal net again
+(runs/routing_fixes.rst).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -61,7 +64,7 @@ routed design and routes every signal net again (runs/routing_fixes.rst).
 | Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught | `make mutants` at commit 8e591cf |
 | Coverage | 90% of lines and branches | 100% of lines and branches | `make mutants` at commit 8e591cf |
 | Cells | about 36,000 | 80,448 at synthesis with the 8 SRAMs, 17,327 flip-flops; 80,933 (the command's count) for the first freeze | run full-6 at 8e591cf; full-5 |
-| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline (run full-6); 50.9% final in full-5 | floorplan stage of full-6; `scripts/utilization.sh` on full-5 |
+| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 55% after detailed placement in full-7; 50.9% final in full-5 | floorplan and detailed placement of full-7 (commit 2c27cfa); `scripts/utilization.sh` on full-5 |
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071, 2 lockup latches, no chain end on a synchronizer | `scripts/scan_chains.sh`, full-5 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-5 |
 | Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, 2 pulses per trigger at every probe; high times at ss 5.89 to 6.23 ns (clk_core) and 4.98 to 5.27 ns (clk_link), each within 0.05 ns of the free-running clock at its probe | `scripts/pulse_test.sh` on the final netlist of full-5 with SDF from the sign-off parasitics, runs/pulse_test.txt |
@@ -81,7 +84,7 @@ routed design and routes every signal net again (runs/routing_fixes.rst).
 | Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers not proved in full-5, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst); with each register kept its own flip-flop, all 16,604 of the synthesized netlist are proved | sign-off of full-5 and run synth-keep |
 | Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | same |
 | Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
-| Builders under their pins | each in its column | full-5: 0, 1, 4, 5, 6 outside at global placement; with the mapping into the guides on full-5's netlist, 7 of 8 fully inside after legalization and builder 5 at 99.8% | `scripts/check_floorplan.sh`, full-5 and runs/columns.rst |
+| Builders under their pins | each in its column | full-7 after legalization: builders 0 to 4 and 7 100% inside their columns, 5 and 6 99.9% (listed misses); full-6 (packer without a guide): 97.0% to 100% | `scripts/check_floorplan.sh` on the legal placements of full-7 (commit 2c27cfa) and full-6 (commit 18df7f2), runs/full7.rst |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
@@ -92,22 +95,20 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- Run full-6 of the RTL of commit 8e591cf has reached a legal placement
-  (runs/full6.rst) but not yet routing or sign-off; every routed and
-  sign-off figure in the table is still run full-5's, of the RTL of the
-  first freeze.
+- Run full-7 of the RTL of commit 8e591cf has reached a legal placement
+  (runs/full7.rst); its routing and sign-off were not finished when these
+  figures were written. Every routed and sign-off figure in the table is
+  still run full-5's, of the RTL of the first freeze.
 - Builders in their columns: the global placer cannot place with the
   guides (GPL-0302), so each group is spread over its guide after global
-  placement. After legalization in full-6, builders 0, 1, 5, 6 and 7 are
-  100% inside, builder 3 99.9%, builder 2 99.6% and builder 4 97.0%; the
-  packer, which has no guide, lies partly at the foot of columns 3 and 4.
-- The stitch channel above the output buffer is too thin for the stitch
-  engine, the queues' logic and the packer together: with the packer held
-  there, a 1,000 by 50 um window held 50,600 um2 of cells and legalization
-  scattered 3,223 cells. Without the guide the packer is drawn to the
-  builders, and the packer's paths read -12.7 ns before the placement
-  repair. A floorplan with a taller channel is not yet tried through
-  placement.
+  placement. After legalization in full-7, builders 0 to 4 and 7 are 100%
+  inside and builders 5 and 6 99.9%.
+- Snapshot load: in full-6 after the clock trees, 33 of the 129 failing
+  clk_core endpoints were snapshot registers of the counters, loaded by
+  the single register `u_core_control.snapshot_acknowledge` across the die
+  in one cycle; a registered copy of the load in each region, equal in
+  latency for all eight, would keep the snapshot at one instant. It is an
+  RTL change and was not made.
 - A second pass of global placement around the held groups did not
   converge (skipped with `-incremental`, stalled or diverged without it);
   the cells outside the groups stay where the first pass put them.
