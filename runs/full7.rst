@@ -61,3 +61,40 @@ without the second repair (same worktree, 4 threads) ended detailed
 placement at -4.542 ns: the pull-back rounds had undone a repair that
 reached -0.340 ns.
 
+Clock trees and hold
+====================
+
+::
+
+   cts: clk_core_root after balance, 16742 sinks at ss: earliest 2.630, median 2.961, 90th percentile 3.241, latest 3.400 ns, spread 0.770 ns
+   cts: clk_link_root after balance, 502 sinks at ss: earliest 1.808, median 2.103, 90th percentile 2.128, latest 2.130 ns, spread 0.323 ns
+
+With estimated wires, clk_core's latest sink is 0.1 ns under its 3.5 ns
+limit and its spread is over the 0.6 ns limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (12 threads)
+     - clk_core setup, ns (endpoints, total)
+     - Hold, ns
+   * - Trees, test-mode balance
+     - 3.5, 3.5 min
+     - -1.368 (317, -122.4)
+     - -0.006 (2 endpoints)
+   * - Repair after the trees, setup margin 0.65 ns
+     - 9.3 min
+     - -0.762 (67, -23.5)
+     - +0.053
+   * - Hold in shift
+     - 1.9 min
+     - 
+     - scan_clk -0.190 (151 endpoints) before, +0.050 after
+   * - Hold in capture
+     - 
+     - -0.762 (67)
+     - +0.053, nothing to repair; scan_clk +0.070
+
+Full-6 stood at -1.139 ns (129 endpoints) after the same repair.
+
