@@ -32,7 +32,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Most of the overflow lies in the blocked cells at the srams' pins, which no
 # iteration removes and the detailed router reaches through the pins' own
 # access, so the global router stops after a few rounds and reports it.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $flow_build/reports/congestion.rpt -verbose
+# With 10 rounds, the router ran them at about a minute each and began them
+# again each time it took the non-default rule off one clock trunk: run
+# full-7 was still routing after 17 minutes, full-6 after 32.
+global_route -congestion_iterations 2 -allow_congestion -congestion_report_file $flow_build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_0_global_route
 
