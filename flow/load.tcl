@@ -220,10 +220,14 @@ proc map_into_guides {} {
     set x_high [list [lindex $xs $high] [lindex $xs end]]
     set y_low [list [lindex $ys 0] [lindex $ys $low]]
     set y_high [list [lindex $ys $high] [lindex $ys end]]
-    set room_x [expr {[$box xMin] + 35000}]
-    set room_y [expr {[$box yMin] + 20000}]
-    set room_width [expr {[$box xMax] - [$box xMin] - 70000}]
-    set room_height [expr {[$box yMax] - [$box yMin] - 30000}]
+    # The inset was 35 um at the sides, 20 at the bottom and 10 at the top
+    # up to run full-7, whose builders then filled their boxes at 0.56 to
+    # 0.59 and whose global routing overflowed in the builder band (235,643
+    # in all, runs/full7.rst).
+    set room_x [expr {[$box xMin] + 15000}]
+    set room_y [expr {[$box yMin] + 10000}]
+    set room_width [expr {[$box xMax] - [$box xMin] - 30000}]
+    set room_height [expr {[$box yMax] - [$box yMin] - 15000}]
     set cloud_width [expr {max(1, [lindex $x_high 0] - [lindex $x_low 1])}]
     set cloud_height [expr {max(1, [lindex $y_high 0] - [lindex $y_low 1])}]
 
