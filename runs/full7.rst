@@ -98,3 +98,41 @@ limit and its spread is over the 0.6 ns limit.
 
 Full-6 stood at -1.139 ns (129 endpoints) after the same repair.
 
+Global routing
+==============
+
+Global routing with ten rounds against overflow had run for 17 minutes,
+starting its rounds again each time it took the non-default rule off a
+clock trunk (``clk_core_trunk_0_out`` among them), when it was stopped.
+With two rounds (commit 3e9c897) it took 4.4 minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            625901        438629           70.08%            17 /  2 / 87377
+   met2            714289        507058           70.99%             2 / 14 / 71746
+   met3            761760        430646           56.53%            13 /  2 / 51784
+   met4            483055        236860           49.03%             2 /  8 / 24736
+   Total          2585005       1613193           62.41%            34 / 26 / 235643
+   [INFO GRT-0018] Total wirelength: 14757623 um
+   summary 5_0_global_route clk_core -3.611 -535.986 857 -0.093 -0.903 27
+
+Full-5 had an overflow of 149 and 7.1 m of routed wire. The congestion
+report's overflow, summed over tiles of 480 by 200 um (x across, y up
+from the bottom row of tiles; 16,961 of the 65,927 lie in tiles without
+capacity, at the SRAMs' pins)::
+
+   y      x 0-480  -960  -1440  -1920  -2400  -2880  -3360  -3840
+   1400      598   2904   1584   1732   2134    444   1509    453
+   1200      523   5806   3265   5277   3887   3744   1574    414
+   1000       50   2618   2900   3528   2452   1930    853    365
+    800      292   1030    815   1404   1224    722    452    312
+    600       71    262    401    663    807    523    205    118
+    400        0    266     94    628   1134    632      0      0
+    200        0    120     73    598    974    592      0      0
+      0        0     53     26     66    686    140      0      0
+
+The overflow lies in the builder band, columns 1 to 5 above all, where each
+builder and its counters fill the box less its insets at 0.56 to 0.59 and
+the stitch stage's buffers come on top. The run was stopped during the
+antenna repair of the global-route stage (3,433 violations, 6,573 diodes);
+it did not reach detailed routing.
+
