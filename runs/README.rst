@@ -154,10 +154,15 @@ are estimated from the global routes.
      - As full-6; flow of commit 2c27cfa (stitch channel 130 um); see
        :doc:`full7`
      - Floorplan, global placement (3.7 min), scan stitching (9.5 min) at
-       4 threads; detailed placement (7.2 min) and on at 12 threads
-     - -2.580 / -228.8 (212) stitched; -0.343 / -19.2 (127) placed
-     - +1.497 stitched; +1.297 placed
+       4 threads; detailed placement (7.2 min), trees, balance and repair
+       (16.3 min), hold in the test modes and global routing (4.4 min,
+       commit 3e9c897) at 12 threads; stopped in the antenna repair
+     - -2.580 / -228.8 (212) stitched; -0.343 / -19.2 (127) placed;
+       -0.762 / -23.5 (67) after the tree; -3.611 / -536.0 (857) at global
+       routing
+     - +1.497 stitched; +1.297 placed; +0.961 after the tree; +0.245 at
+       global routing
+     - +0.053 after the tree; -0.093 (27) at global routing
+     - 235,643
      - -
-     - -
-     - -
-     - 3,199,782 with macros and taps, 55% placed
+     - 3,234,897 with macros and taps, 55% at global routing
