@@ -121,7 +121,8 @@ each reaches 2.0 um into the block. The right edge has no pins.
        ``prdata[0]`` to ``[31]``, ``pready``, ``pslverr``, ``rst_core_n``,
        ``scan_clk``, ``scan_en``, ``test_mode``, ``capture_domain``,
        ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
-     - y = 1,031.2 down to 25.5, at a pitch of about 9.8 um
+     - y = 1,058.4 down to 26.2, at a pitch of about 10.0 um (the floorplan
+       of commit beafe35; 1,031.2 down to 25.5 in the views of run full-5)
 
 The LEF obstructs li1 and met1 to met5 over the whole outline. The chip
 routes no wire across the block and reaches each pin from outside its edge.
