@@ -136,3 +136,49 @@ the stitch stage's buffers come on top. The run was stopped during the
 antenna repair of the global-route stage (3,433 violations, 6,573 diodes);
 it did not reach detailed routing.
 
+What fills the builder band
+===========================
+
+The cells of the legal placement (``3_3_detail_place``) whose centres lie
+in the builder band (y over 1,078.4 um), by column, against the column's
+whole area of 477.71 by 461.12 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Cell area (um2)
+     - 139,081
+     - 164,278
+     - 162,985
+     - 167,205
+     - 164,426
+     - 158,932
+     - 155,580
+     - 148,624
+   * - Share of the column
+     - 0.63
+     - 0.75
+     - 0.74
+     - 0.76
+     - 0.75
+     - 0.72
+     - 0.71
+     - 0.68
+
+A builder with its counters is about 98,000 um2 of cells; the rest are the
+stitch stage's buffers (22,032 in all, 17% of the cell area), the clock
+trees' leaves, the placement repair's buffers and the taps. About 80% of
+the standard-cell area sits in the builder band, which is 30% of the core,
+while row L's band and the spaces between the row U SRAMs stay sparse
+(the picture above). At 0.63 to 0.76 the columns cannot be routed on met1
+to met4. Narrower insets (full-8) lower only the builders' own share.
+
