@@ -166,3 +166,16 @@ are estimated from the global routes.
      - 235,643
      - -
      - 3,234,897 with macros and taps, 55% at global routing
+   * - full-8
+     - As full-6; flow of commit beafe35 (guide insets 15, 10 and 5 um);
+       see :doc:`full8`
+     - Floorplan to global routing at 12 threads; stopped in the antenna
+       repair of the global-route stage
+     - -2.647 / -251.6 (215) stitched; -0.391 / -11.9 (72) placed; -0.322
+       / -7.2 (48) after the tree; -2.589 / -250.6 (457) at global routing
+     - +1.497 stitched; +0.270 placed; -5.909 / -59.9 (58) at global
+       routing
+     - +0.059 after the tree; -0.047 (13) at global routing
+     - 191,443
+     - -
+     - 1,585,579 of standard cells placed, 80% of it in the builder band

@@ -49,7 +49,7 @@ the stage, same database): builders 0 to 4 and 7 lie 100% inside their
 columns, builders 5 and 6 99.9%; 0 failed, with builders 5 and 6 as listed
 misses.
 
-.. figure:: placed.png
+.. figure:: placed_full7.png
 
    The legal placement of full-7 (``3_3_detail_place``), drawn by
    ``scripts/dump_instances.tcl`` and ``scripts/layout_png.py``: builders
