@@ -49,13 +49,17 @@ is spread evenly over its guide (runs/full6.rst). Full-6 also showed that
 the stitch channel of 80 um could not hold the packer with the stitch
 engine and the queues' logic. Run full-7 (flow of commit 2c27cfa) has a
 channel of 130 um, the packer held over the output buffer again and a
-second setup repair after the pull-back rounds of detailed placement: its
-legal placement reads clk_core -0.343 ns against ideal clocks (full-6:
--1.662), with builders 0 to 4 and 7 100% in their columns and 5 and 6 at
-99.9% (runs/full7.rst). The extraction now has a stage of its own that
-saves no database, and the ECO stage repairs slew, hold, setup and
-antennas on the routed design and routes every signal net again
-(runs/routing_fixes.rst).
+second setup repair after the pull-back rounds of detailed placement, and
+run full-8 (commit beafe35) narrows the guides' insets. Full-8 reads
+clk_core -0.391 ns after placement and -0.322 ns after the clock trees
+and their repair (full-6: -1.662 and -1.139), but its global routing
+overflows by 191,443 (full-7: 235,643; full-5: 149), with clk_core at
+-2.589 ns and clk_link at -5.909 ns. The builder band holds 80% of all
+standard-cell area, 0.64 to 0.76 of each column, and cannot be routed;
+neither run went on to detailed routing (runs/full7.rst, runs/full8.rst).
+The extraction now has a stage of its own that saves no database, and the
+ECO stage repairs slew, hold, setup and antennas on the routed design and
+routes every signal net again (runs/routing_fixes.rst).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -64,7 +68,7 @@ antennas on the routed design and routes every signal net again
 | Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught | `make mutants` at commit 8e591cf |
 | Coverage | 90% of lines and branches | 100% of lines and branches | `make mutants` at commit 8e591cf |
 | Cells | about 36,000 | 80,448 at synthesis with the 8 SRAMs, 17,327 flip-flops; 80,933 (the command's count) for the first freeze | run full-6 at 8e591cf; full-5 |
-| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 55% after detailed placement in full-7; 50.9% final in full-5 | floorplan and detailed placement of full-7 (commit 2c27cfa); `scripts/utilization.sh` on full-5 |
+| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 55% after detailed placement in full-7 and full-8, the builder band at 0.64 to 0.76; 50.9% final in full-5 | floorplan and detailed placement of full-8 (commit beafe35); `scripts/utilization.sh` on full-5 |
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071, 2 lockup latches, no chain end on a synchronizer | `scripts/scan_chains.sh`, full-5 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-5 |
 | Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, 2 pulses per trigger at every probe; high times at ss 5.89 to 6.23 ns (clk_core) and 4.98 to 5.27 ns (clk_link), each within 0.05 ns of the free-running clock at its probe | `scripts/pulse_test.sh` on the final netlist of full-5 with SDF from the sign-off parasitics, runs/pulse_test.txt |
@@ -84,7 +88,7 @@ antennas on the routed design and routes every signal net again
 | Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers not proved in full-5, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst); with each register kept its own flip-flop, all 16,604 of the synthesized netlist are proved | sign-off of full-5 and run synth-keep |
 | Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | same |
 | Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
-| Builders under their pins | each in its column | full-7 after legalization: builders 0 to 4 and 7 100% inside their columns, 5 and 6 99.9% (listed misses); full-6 (packer without a guide): 97.0% to 100% | `scripts/check_floorplan.sh` on the legal placements of full-7 (commit 2c27cfa) and full-6 (commit 18df7f2), runs/full7.rst |
+| Builders under their pins | each in its column | full-8 after legalization: builders 0 to 3 and 7 100% inside their columns, 4 and 5 99.9%, 6 99.4% (listed misses); 100% at global placement | `scripts/check_floorplan.sh` on the placements of full-8 (commit beafe35), runs/full8.rst |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
@@ -95,14 +99,24 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- Run full-7 of the RTL of commit 8e591cf has reached a legal placement
-  (runs/full7.rst); its routing and sign-off were not finished when these
-  figures were written. Every routed and sign-off figure in the table is
+- Routing of the new RTL: runs full-7 and full-8 of the RTL of commit
+  8e591cf overflow at global routing (235,643 and 191,443), and neither was
+  routed in detail. The builder band holds 80% of the standard-cell area
+  (builders about 107,000 um2 each after the repairs, the stitch stage's
+  buffers, the counters and the queues' logic), 0.64 to 0.76 of each
+  column. The builders need more of the die, for example the spaces
+  between the row U SRAMs under their columns, which are soft-blocked
+  today (runs/full8.rst). Every routed and sign-off figure in the table is
   still run full-5's, of the RTL of the first freeze.
+- The link band of 60 um (full-7 and full-8) overflows under the output
+  buffer at global routing, and clk_link falls to -5.909 ns there in
+  full-8; it was 80 um before.
 - Builders in their columns: the global placer cannot place with the
   guides (GPL-0302), so each group is spread over its guide after global
-  placement. After legalization in full-7, builders 0 to 4 and 7 are 100%
-  inside and builders 5 and 6 99.9%.
+  placement. After legalization in full-8, builders 0 to 3 and 7 are 100%
+  inside, 4 and 5 99.9% and 6 99.4%.
+- Clock trees with estimated wires in full-8: clk_core's latest sink 3.292
+  ns and spread 0.633 ns (limit 0.6), clk_link 2.159 and 0.351; not routed.
 - Snapshot load: in full-6 after the clock trees, 33 of the 129 failing
   clk_core endpoints were snapshot registers of the counters, loaded by
   the single register `u_core_control.snapshot_acknowledge` across the die
@@ -123,10 +137,6 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 - Antennas: repair at global routing with `-allow_congestion` left 217
   nets on a trial database of full-5; the ECO stage now repairs the rest
   on the routed wires; no whole run with sign-off has used either.
-- Clock trees: the trees built by location gave clk_core's latest sink
-  3.270 ns and spread 0.499 ns on full-5's placement with estimated wires
-  (3.471 ns at global routing), under the 3.5 and 0.6 ns limits with little
-  margin; not yet routed or extracted (runs/clock_tree.rst).
 - Hold in shift and capture is now repaired under each mode's constraints
   before routing; no routed run has checked it.
 - npc.2: two markers in full-5 where an `and2_0` abuts a `clkbuf_1` and an
