@@ -15,7 +15,9 @@ SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 hash_of = $(firstword $(shell cat $(1) | sha256sum))
 stamp_of = $(FLOW_BUILD)/stamps/$(1)-$(shell printf '%s' '$(2)' | sha256sum | cut -c1-16)
 
-synth_hash := $(call hash_of,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/canonicalize.tcl) $(FLOW_VERILOG)
+# the stamp names the sources by file name, so that a checkout elsewhere
+# finds its stages done
+synth_hash := $(call hash_of,$(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/canonicalize.tcl) $(notdir $(FLOW_VERILOG))
 synth_stamp := $(call stamp_of,synth,$(synth_hash))
 floorplan_hash := $(call hash_of,$(addprefix $(FLOW_ROOT)/flow/,load.tcl rc.tcl floorplan.tcl) $(FLOW_ROOT)/constraints/lavalier_hcl.sdc $(FLOW_ROOT)/constraints/lavalier_hcl_scan.sdc) $(FLOW_MODE) $(synth_stamp)
 floorplan_stamp := $(call stamp_of,floorplan,$(floorplan_hash))
