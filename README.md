@@ -146,8 +146,9 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   which was not done.
 - The cell count (80,448 at synthesis) stays far over the requirements'
   36,000; the locked limits hold 72,000, twice that figure.
-- `make ci` took 1,217 s in its last CI run, against the 20 minutes that
-  it aims at.
+- `make ci` took 1,217 s in its last CI run and 1,260 s in a clean clone
+  of commit 0f470d7 on this machine, against the 20 minutes that it aims
+  at; the flow's part (synthesis to the early sign-off) sets the time.
 
 ## Tools
 
