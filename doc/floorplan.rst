@@ -46,23 +46,25 @@ Bands
 
    * - Band (y)
      - Contents
-   * - 10.88 to 85.88
+   * - 10.88 to 105.88
      - Framer, FIFO read side, link counters, ``u_occ_link`` and the link pins
-       (60 of logic and the 15 halo of row L)
-   * - 86.3 to 504.5
+       (80 of logic and the 15 halo of row L)
+   * - 107.0 to 525.2
      - Row L: queue SRAMs 1, 3 and 5 and the output buffer
-   * - 519.5 to 649.5
+   * - 540.2 to 671.6
      - Stitch channel: stitch engine, ``dout1`` capture registers, packer
-   * - 665.9 to 1,063.4
-     - Row U: queue SRAMs 0, 2, 4 and 6
-   * - 1,078.4 to 1,539.52
-     - Builders 0 to 7, each under its own pins with its counters,
-       ``u_occ_core`` under ``clk_core``
-   * - x 10.12 to 175.12, y below 1,063.4
+   * - 686.6 to 1,084.1
+     - Row U: queue SRAMs 0, 2, 4 and 6; the upper half of the channels
+       between them belongs to the builders' columns, the lower half to the
+       queues' logic
+   * - 1,099.1 to 1,539.52
+     - Builder band: builders 0 to 7, each under its own pins with its
+       counters, ``u_occ_core`` under ``clk_core``
+   * - x 10.12 to 175.12, y below 1,084.1
      - APB registers (``u_apb``), ``u_apb_reset`` and ``u_pclk_mux`` beside
        their pins
 
-The band edges follow from the macros. The lowest macro bottom is 60 + 15 above
+The band edges follow from the macros. The lowest macro bottom is 80 + 15 above
 the core, each row's top edges are snapped as below, row U starts 15 + 130 + 15
 above the highest top of row L, and the builder band starts 15 above row U.
 
@@ -72,7 +74,10 @@ of the stitch engine and the queues' logic, and without its guide it was
 drawn up into the builder columns; with a channel of 130 and the packer
 held again, run full-7 reached -0.343 ns after detailed placement where
 full-6 had -1.662 ns (runs/full6.rst, runs/full7.rst). The builder band
-lost 28 of its height to the channel.
+lost 28 of its height to the channel. Full-7 and full-8 had a link band of
+60, and global routing overflowed under the output buffer there, with
+clk_link at -5.909 ns in full-8 (runs/full8.rst); it is 80 again since run
+full-9, which takes 20 more from the builder band.
 
 Macros
 ======
@@ -92,37 +97,37 @@ most of ``addr0`` lie on the bottom and left edges.
      - Reason
    * - ``g_boundary[0].u_queue/u_sram/u_macro``
      - MX
-     - 247.94, 665.90
+     - 247.94, 686.60
      - Row U, centred under boundary 0 (x 487.83), ``dout1`` down to the channel,
        ``din0`` up to the builders
    * - ``g_boundary[2]...``
      - MX
-     - 1,203.36, 665.90
+     - 1,203.36, 686.60
      - As above, under boundary 2 (x 1,443.25)
    * - ``g_boundary[4]...``
      - MX
-     - 2,158.78, 665.90
+     - 2,158.78, 686.60
      - As above, under boundary 4 (x 2,398.67)
    * - ``g_boundary[6]...``
      - MX
-     - 3,114.20, 665.90
+     - 3,114.20, 686.60
      - As above, under boundary 6 (x 3,354.09)
    * - ``g_boundary[1]...``
      - R0
-     - 725.42, 86.30
+     - 725.42, 107.00
      - Row L, centred under boundary 1, ``dout1`` up to the channel
    * - ``g_boundary[3]...``
      - R0
-     - 1,517.08, 86.30
+     - 1,517.08, 107.00
      - Row L, 163.96 left of its centre under boundary 3
    * - ``u_output_buffer/u_macro``
      - MX
-     - 2,057.12, 87.96
+     - 2,057.12, 108.66
      - Row L, centred between queues 3 and 5, port 0 up to the packer,
        port 1 down to the framer
    * - ``g_boundary[5]...``
      - R0
-     - 2,800.48, 86.30
+     - 2,800.48, 107.00
      - Row L, 163.96 right of its centre under boundary 5
 
 Row L follows the data flow. Queue SRAM k serves boundary k, so queue 1 is
@@ -141,8 +146,8 @@ the core width over 8, and boundary k lies at x = 10.12 + (k + 1) times the
 region width.
 
 Every macro's top edge lies 0.8 above a multiple of 6.9, where its pins meet
-the routing tracks: 483.8 = 70 x 6.9 + 0.8 for the queue SRAMs of row L, 504.5
-= 73 x 6.9 + 0.8 for the output buffer and 1,063.4 = 154 x 6.9 + 0.8 for row U.
+the routing tracks: 504.5 = 73 x 6.9 + 0.8 for the queue SRAMs of row L, 525.2
+= 76 x 6.9 + 0.8 for the output buffer and 1,084.1 = 157 x 6.9 + 0.8 for row U.
 The closest two macros are the output buffer and queues 3 and 5, 60.26
 apart on both sides. The minimum of 60 between macros keeps a routing channel at the
 SRAMs' pin edges, which the global router needs there.
@@ -151,11 +156,16 @@ Keep-outs
 =========
 
 Each macro has a halo of 15: the rows under the macro and 15 around it are
-cut, so no cell and no tap can be placed there. Soft blockages cover the six
-channels between neighbouring macros of one row, over the height of the
+cut, so no cell and no tap can be placed there. Soft blockages cover the
+three channels between neighbouring macros of row L, over the height of the
 shorter macro, so the placer keeps logic out of them and leaves them to the
-wires between the builder band and the stitch channel. Legalization and
-repair buffers may still use them.
+wires between the stitch channel and the link band. Legalization and
+repair buffers may still use them. Up to run full-8 the three channels of
+row U had them too; there the builder band held 80% of the cell area, 0.64
+to 0.76 of each column, and global routing overflowed by 191,443 in it
+(runs/full8.rst). Since run full-9 the channels of row U are open: their
+upper halves belong to the builders' columns and their lower halves to the
+queues' logic (Clock roots and guides).
 
 Pins
 ====
@@ -183,7 +193,7 @@ Pins
        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
        ``rst_core_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
        ``capture_domain``, ``scan_in``, ``scan_out``
-     - Spread evenly from y 20.9 to 1,063.4, a pitch of about 10.0
+     - Spread evenly from y 20.9 to 1,084.1, a pitch of about 10.2
 
 Pins sit on the routing tracks, 0.28 x 2.0 on met2 and 2.0 x 0.3 on met3.
 
@@ -195,40 +205,65 @@ under ``clk_core``, those of ``u_occ_link`` in the bottom row under
 ``clk_link``, and ``u_pclk_mux`` in the row at the height of ``pclk``. They
 are fixed, because the placer cannot serve a region of a few cells.
 
-Region guides hold each builder (``g_region[k].u_builder``) and, in a guide
-of their own over the same box, its counters (``g_region[k].u_counters``) to
-the column under its pins and the top band, x from 10.12 + 477.71 k over
-477.71 and y from 1,078.4 to 1,539.52. The counters need their own guide,
-because the read chain pulls them toward the APB column: without it, global
-placement put 492 counter registers of region 0 there (run full-6's netlist,
-FLOW_MAP_GUIDES=0). The link counters
-(``u_link_counters``) are held to the bottom band under the output buffer,
-x from 2,057.12 to 2,740.22 and y from 10.88 up to the buffer's halo at
-72.96, ``u_apb`` to the APB column, and the packer (``u_packer``) to the
-stitch channel, 900 wide over the output buffer's centre. The flattened
-units (the counters, the link counters and the APB block) keep their path
-only on their flip-flops, so each guide also takes the gates of its unit:
-a net counts for a box when a member of a group in that box lies on it,
-and a gate joins when at least half of its nets count for one box and
-none for another, repeated until no gate joins (about 600 gates for each
-region's counters, 457 for the link counters and 126 for the APB block).
-The guides are INCLUSIVE regions of the floorplan database.
+Region guides hold each builder (``g_region[k].u_builder``) with its
+counters (``g_region[k].u_counters``) to the column under its pins, x from
+10.12 + 477.71 k over 477.71 and y from 885.35, the middle of row U, to
+1,539.52: the builder band and the upper half of row U's channels under
+the column. Part of a row U queue and its halo lies inside each box. In
+run full-10 the guides reached down to 701.6, 15 above the bottom of row
+U; the queues' logic, the stitch engine and the packer then had only the
+stitch channel, and legalization moved the packer's cells by 73 um on
+average (runs/full10.rst). The
+counters must be guided, because the read chain pulls them toward the APB
+column: without a guide, global placement put 492 counter registers of
+region 0 there (run full-6's netlist, FLOW_MAP_GUIDES=0). The link
+counters (``u_link_counters``) are held to the bottom band under the output
+buffer, x from 2,057.12 to 2,740.22 and y from 10.88 up to the buffer's
+halo at 93.66, ``u_apb`` to the APB column below row U (y up to 686.6),
+and the packer (``u_packer``) to the stitch channel, 900 wide over the
+output buffer's centre. The flattened units (the counters, the link
+counters and the APB block) keep their path only on their flip-flops, so
+each guide also takes the gates of its unit: a net counts for a box when a
+member of a group in that box lies on it, and a gate joins when at least
+half of its nets count for one box and none for another, repeated until no
+gate joins (about 600 gates for each region's counters, 457 for the link
+counters and 126 for the APB block). The guides are INCLUSIVE regions of
+the floorplan database.
 
-The global placer cannot place with the guides: inside each region it counts
-the cells of every other group as fixed area, so the free area comes out
-negative (GPL-0302, a target density of -0.17). Global placement therefore
-runs without them, and each group is then spread over its box, keeping the
-order of its cells in x and in y: the box less an inset is cut across its
-longer side where the cells' area splits in the same ratio, down to single
-cells (recursive bisection), at a density of 0.5 where the box has room.
-Groups whose guides share a box, a builder and its counters, are spread
-together. The inset is 35 at the sides, where the boundary queues' logic
-sits between two columns, 20 at the bottom, where the stitch channel's
-logic rises between the row U queues, and 10 at the top. The rest of the
-design stays where global placement put it: a second pass around the held
-groups was skipped by the placer with ``-incremental`` (GPL-0156) and did
-not converge without it (runs/full6.rst). ``FLOW_MAP_GUIDES=0`` leaves the
-groups where global placement put them.
+Global placement keeps the builders' guides (since run full-10): the placer
+places each builder with its counters inside its column, around the queue
+SRAM in it, and keeps every other cell out of the columns. Legalization
+then finds the columns full for the buffers that the stitch stage adds:
+in run full-11 it moved the gain buffers by 44 um and the wire buffers by
+55 um on average and added 30% of wire, and the placer's improvement pass
+(``improve_placement``), which detailed placement now runs after the first
+legalization, took 20% off again (runs/full11.rst). The other three
+guides leave for global placement, because the placer gave each of them
+the fixed area that it had found in the first builder's column (137,577
+um2 of SRAM and halo), so that their free area came out negative
+(GPL-0302) and the placement diverged (GPL-0305). Those groups are then
+spread over their boxes, keeping the order of their cells in x and in y:
+the box less an inset is cut across its longer side where the cells' area
+splits in the same ratio, down to single cells (recursive bisection), at a
+density of 0.5 where the box has room. The inset is 15 at the sides, 10 at
+the bottom and 5 at the top. ``FLOW_MAP_GUIDES=0`` leaves them where global
+placement put them.
+
+Up to run full-9 every guide left for global placement and every group,
+the builders too, was spread over its box afterwards. Those placements had
+far more wire: of one netlist, full-9's global placement has 8.641 m of
+half-perimeter wire and full-10's, with the builders placed in their
+guides, 7.301 m (``scripts/hpwl.tcl`` on the two stage databases).
+In runs full-7 and full-8 the builders were spread at 0.5 over the
+builder band alone, which the repairs' buffers and the queues' logic then
+filled to 0.64 to 0.76 (runs/full8.rst); in full-9 the columns reached down
+between the row U queues, a box with macros inside was spread over its free
+area (the spreading cuts split the area less the macros and their halos),
+and the band's overflow went, but global routing still overflowed by
+165,530 in the channels between the row U queues and around the output
+buffer (runs/full9.rst). A second pass of global placement around groups
+held in their boxes was skipped by the placer with ``-incremental``
+(GPL-0156) and did not converge without it (runs/full6.rst).
 
 The detailed placer runs without the guides as well. With them it packed
 some groups from a corner of their region (a mean move of 86 um and 47% more

@@ -49,6 +49,13 @@ set guides [detach_guides]
 # (DPL-0036, run full-6); the reach stays wide.
 set reach {-max_displacement {2000 400}}
 detailed_placement {*}$reach
+# Legalization of the stitch stage's buffers in the builders' full columns
+# moved them by 44 to 55 um on average and added 30% of half-perimeter wire
+# in run full-11 (6.72 to 8.72 m by the placer's count); the placer's
+# improvement pass then took it to 6.96 m, and global routing of that
+# placement had 11.4 m of wire and an overflow of 99,793 against 13.6 m and
+# 229,835 without it (runs/full11.rst).
+improve_placement
 
 # electrical and setup repair against the ideal clocks
 estimate_parasitics -placement

@@ -107,7 +107,10 @@ proc size_of {inst} {
 
 # bands from the bottom: link logic, row L, stitch channel, row U, builders
 set halo 15.0
-set link_band 60.0
+# The link band was 60 in runs full-7 and full-8, and global routing
+# overflowed under the output buffer there (clk_link -5.909 ns, run full-8),
+# so it is 80 again.
+set link_band 80.0
 set channel 130.0
 set apb_width 165.0
 
@@ -149,6 +152,7 @@ foreach inst $lower centre [list [dict get $lower_centre 1] [dict get $lower_cen
 
 set row_up_bottom [expr {$row_low_top + 2 * $halo + $channel}]
 set row_up_top 0.0
+set row_up_low 1e9
 foreach boundary {0 2 4 6} {
   set inst [dict get $queues $boundary]
   lassign [size_of $inst] width height
@@ -156,6 +160,7 @@ foreach boundary {0 2 4 6} {
   set y [snap_top $row_up_bottom $height]
   place_sram $inst [snap_site [expr {$centre - $width / 2.0}]] $y MX
   set row_up_top [expr {max($row_up_top, $y + $height)}]
+  set row_up_low [expr {min($row_up_low, $y)}]
 }
 set builder_bottom [expr {$row_up_top + $halo}]
 set core_top [expr {$core_y + $core_height}]
@@ -169,15 +174,18 @@ if {$core_top - $builder_bottom < 200.0} {
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
-# soft blockages over the channels between the macros of a row, which carry
-# the wires from the builders to the stitch channel
+# soft blockages over the channels beside the output buffer in row L, which
+# carry the wires from the stitch channel to the link band
+# Row U's channels had them too up to run full-8, where the builder band
+# held 80% of the cell area at 0.64 to 0.76 of each column and global
+# routing overflowed there (runs/full8.rst); they now take the builders.
 proc macro_box {inst} {
   global dbu
   set box [$inst getBBox]
   return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-foreach row [list $lower [list [dict get $queues 0] [dict get $queues 2] [dict get $queues 4] [dict get $queues 6]]] {
+foreach row [list $lower] {
   foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
     lassign [macro_box $left] left_x0 left_y0 left_x1 left_y1
     lassign [macro_box $right] right_x0 right_y0 right_x1 right_y1
@@ -188,8 +196,8 @@ foreach row [list $lower [list [dict get $queues 0] [dict get $queues 2] [dict g
   }
 }
 
-# region guides, each for the instances under one path
-proc guide {name prefix x0 y0 x1 y1} {
+# region guides, each for the instances under the paths given
+proc guide {name prefixes x0 y0 x1 y1} {
   global block
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -198,9 +206,13 @@ proc guide {name prefix x0 y0 x1 y1} {
   set count 0
   foreach inst [$block getInsts] {
     set path [plain_name $inst]
-    if {[string first $prefix $path] == 0 && ![[$inst getMaster] isBlock]} {
-      $group addInst $inst
-      incr count
+    if {[[$inst getMaster] isBlock]} continue
+    foreach prefix $prefixes {
+      if {[string first $prefix $path] == 0} {
+        $group addInst $inst
+        incr count
+        break
+      }
     }
   }
   if {$count == 0} {
@@ -209,14 +221,28 @@ proc guide {name prefix x0 y0 x1 y1} {
   puts "floorplan: guide $name holds $count instances"
 }
 
+# Each builder's guide holds the builder and its counters, in its column
+# from the middle of row U to the top of the core: the builder band and the
+# upper half of the channels between the row U queues under the column,
+# with part of a queue and its halo inside the box. Global placement
+# honours these guides (flow/global_place.tcl) and keeps every other cell
+# out of them, and it needs them apart from one another: a builder and its
+# counters in two guides over one box counted each other as fixed area
+# (GPL-0302, run full-6), so they share one. With the guides down to 15
+# above the bottom of row U (run full-10), the queues' logic, the stitch
+# engine and the packer had only the stitch channel, and legalization moved
+# the packer's cells by 73 um on average and 470 of them by over 100 um
+# (runs/full10.rst); the lower half of row U's channels is theirs now.
 set region_width [expr {$core_width / 8.0}]
+set guide_bottom [expr {($row_up_low + $row_up_top) / 2.0}]
 for {set k 0} {$k < 8} {incr k} {
   set x0 [expr {$core_x + $k * $region_width}]
-  guide builder_$k "g_region\[$k\].u_builder/" $x0 $builder_bottom [expr {$x0 + $region_width}] $core_top
-  guide counters_$k "g_region\[$k\].u_counters." $x0 $builder_bottom [expr {$x0 + $region_width}] $core_top
+  guide builder_$k [list "g_region\[$k\].u_builder/" "g_region\[$k\].u_counters."] \
+    $x0 $guide_bottom [expr {$x0 + $region_width}] $core_top
 }
 set centre [expr {$core_x + $core_width / 2.0}]
-guide apb "u_apb." $core_x $core_y [expr {$core_x + $apb_width}] [expr {$builder_bottom - $halo}]
+# The APB guide ends below builder 0's column.
+guide apb "u_apb." $core_x $core_y [expr {$core_x + $apb_width}] $row_up_low
 lassign [macro_box $buffer] buffer_x0 buffer_y0 buffer_x1 buffer_y1
 guide link "u_link_counters." $buffer_x0 $core_y $buffer_x1 [expr {$buffer_y0 - $halo}]
 # The packer registers every offer, and its arbitration runs from those

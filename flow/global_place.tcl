@@ -3,10 +3,17 @@ load_stage 2_3_scan
 require_constrained
 
 # global placement
-# With the guides, the placer counts every other group's cells as fixed area
-# inside a region (GPL-0302, a negative target density), so it runs without
-# them.
-set guides [detach_guides]
+# The builders' guides stay: the placer keeps each builder with its counters
+# in its column and every other cell out of the columns. The other guides
+# leave, because the placer gave each of them the fixed area of the first
+# region (137,577 um2 of queue SRAM and halo in a builder's column) and
+# found a negative target density (GPL-0302) and then diverged (GPL-0305).
+# Up to run full-9 every guide left and the groups were mapped into their
+# boxes afterwards; the mapped builders had 8.64 m of half-perimeter wire
+# where the same netlist placed in the builders' guides has 6.88 m, and
+# full-9's global routing overflowed by 165,530.
+set mapped {apb link packer}
+set guides [detach_guides $mapped]
 
 # Each timing-driven pass repairs the whole design, which takes most of an
 # hour at this size, so the timing-driven mode is chosen by FLOW_TIMING_DRIVEN.
@@ -27,7 +34,7 @@ attach_guides $guides
 # of 0.82 at a target density of 0.60, and at 0.75 it diverged (overflow 1.2,
 # ten times the wire length) (runs/full6.rst).
 if {$::env(FLOW_MAP_GUIDES)} {
-  map_into_guides
+  map_into_guides $mapped
 }
 
 estimate_parasitics -placement

@@ -90,11 +90,13 @@ proc require_constrained {} {
 }
 
 # region guides as {name box members}, taken out of the database and put
-# back; members that repair has removed since are left out
-proc detach_guides {} {
+# back, all of them or those named; members that repair has removed since
+# are left out
+proc detach_guides {{names {}}} {
   set block [ord::get_db_block]
   set guides {}
   foreach region [$block getRegions] {
+    if {[llength $names] && [$region getName] ni $names} continue
     set box [lindex [$region getBoundaries] 0]
     set members {}
     foreach group [$region getGroups] {
@@ -151,16 +153,83 @@ proc map_axis {value low high start span} {
   return [expr {$start + round($part * $span)}]
 }
 
+# free area of a box less the blockages in it (boxes as {x0 y0 x1 y1},
+# blockages apart from one another)
+proc free_area {x0 y0 x1 y1 blockages} {
+  set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  foreach blockage $blockages {
+    lassign $blockage bx0 by0 bx1 by1
+    set w [expr {min($x1, $bx1) - max($x0, $bx0)}]
+    set h [expr {min($y1, $by1) - max($y0, $by0)}]
+    if {$w > 0 && $h > 0} {
+      set area [expr {$area - double($w) * $h}]
+    }
+  }
+  return $area
+}
+
+# the cut along one axis (1 for x, 2 for y) that leaves part of the box's
+# free area below it, by bisection to 0.1 um
+proc free_cut {axis part x0 y0 x1 y1 blockages} {
+  set total [free_area $x0 $y0 $x1 $y1 $blockages]
+  set target [expr {$part * $total}]
+  if {$axis == 1} {
+    set low $x0
+    set high $x1
+  } else {
+    set low $y0
+    set high $y1
+  }
+  while {$high - $low > 100} {
+    set middle [expr {($low + $high) / 2}]
+    if {$axis == 1} {
+      set below [free_area $x0 $y0 $middle $y1 $blockages]
+    } else {
+      set below [free_area $x0 $y0 $x1 $middle $blockages]
+    }
+    if {$below < $target} {
+      set low $middle
+    } else {
+      set high $middle
+    }
+  }
+  return [expr {($low + $high) / 2}]
+}
+
 # cells spread evenly over a box in the order that they had: the box is cut
-# across its longer side where the cells' area splits in the same ratio,
-# down to single cells, which sit at the centre of their part
+# across its longer side where the cells' area splits in the same ratio as
+# the box's free area, down to single cells, which sit at the centre of
+# their part, or just beside a blockage that the centre falls in
 # (recursive bisection; items are {inst x y area})
-proc spread_in_box {items x0 y0 x1 y1} {
+proc spread_in_box {items x0 y0 x1 y1 {blockages {}}} {
+  set inside {}
+  foreach blockage $blockages {
+    lassign $blockage bx0 by0 bx1 by1
+    if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+      lappend inside $blockage
+    }
+  }
   if {[llength $items] == 1} {
     lassign [lindex $items 0] inst
     set master [$inst getMaster]
-    $inst setLocation [expr {round(($x0 + $x1 - [$master getWidth]) / 2.0)}] \
-      [expr {round(($y0 + $y1 - [$master getHeight]) / 2.0)}]
+    set x [expr {round(($x0 + $x1) / 2.0)}]
+    set y [expr {round(($y0 + $y1) / 2.0)}]
+    foreach blockage $inside {
+      lassign $blockage bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        # out across the nearest edge of the blockage that the part reaches
+        set best {}
+        foreach {edge dist nx ny} [list \
+          left [expr {$x - $bx0}] $bx0 $y right [expr {$bx1 - $x}] $bx1 $y \
+          bottom [expr {$y - $by0}] $x $by0 top [expr {$by1 - $y}] $x $by1] {
+          if {$best eq "" || $dist < [lindex $best 0]} {
+            set best [list $dist $nx $ny]
+          }
+        }
+        lassign $best dist x y
+      }
+    }
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     return
   }
   set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
@@ -175,24 +244,42 @@ proc spread_in_box {items x0 y0 x1 y1} {
     set low [expr {$low + [lindex $item 3]}]
   }
   set part [expr {$total > 0.0 ? $low / $total : 0.5}]
-  if {$axis == 1} {
+  if {[llength $inside]} {
+    set cut [free_cut $axis $part $x0 $y0 $x1 $y1 $inside]
+  } elseif {$axis == 1} {
     set cut [expr {$x0 + round($part * ($x1 - $x0))}]
-    spread_in_box [lrange $sorted 0 [expr {$half - 1}]] $x0 $y0 $cut $y1
-    spread_in_box [lrange $sorted $half end] $cut $y0 $x1 $y1
   } else {
     set cut [expr {$y0 + round($part * ($y1 - $y0))}]
-    spread_in_box [lrange $sorted 0 [expr {$half - 1}]] $x0 $y0 $x1 $cut
-    spread_in_box [lrange $sorted $half end] $x0 $cut $x1 $y1
+  }
+  if {$axis == 1} {
+    spread_in_box [lrange $sorted 0 [expr {$half - 1}]] $x0 $y0 $cut $y1 $inside
+    spread_in_box [lrange $sorted $half end] $cut $y0 $x1 $y1 $inside
+  } else {
+    spread_in_box [lrange $sorted 0 [expr {$half - 1}]] $x0 $y0 $x1 $cut $inside
+    spread_in_box [lrange $sorted $half end] $x0 $cut $x1 $y1 $inside
   }
 }
 
-proc map_into_guides {} {
+# each macro with its halo of 15 um, as {x0 y0 x1 y1}
+proc macro_halos {} {
+  set halos {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend halos [list [expr {[$box xMin] - 15000}] [expr {[$box yMin] - 15000}] \
+      [expr {[$box xMax] + 15000}] [expr {[$box yMax] + 15000}]]
+  }
+  return $halos
+}
+
+proc map_into_guides {{names {}}} {
   set block [ord::get_db_block]
   set moved 0
-  # groups whose guides share one box (a builder and its counters) are
-  # mapped and spread together
+  # groups whose guides share one box are mapped and spread together; with
+  # names, only those guides are mapped
   set boxes {}
   foreach region [$block getRegions] {
+    if {[llength $names] && [$region getName] ni $names} continue
     set box [lindex [$region getBoundaries] 0]
     set key "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     dict lappend boxes $key $region
@@ -262,16 +349,36 @@ proc map_into_guides {} {
       lappend items [list $inst [map_axis $x $x_low $x_high $x_start $x_span] \
         [map_axis $y $y_low $y_high $y_start $y_span] $cell_area]
     }
-    set grow [expr {sqrt(max(1.0, $area / 0.5 / (double($x_span) * $y_span)))}]
-    set width [expr {min($room_width, round($x_span * $grow))}]
-    set height [expr {min($room_height, round($y_span * $grow))}]
-    set x0 [expr {min(max($x_start + $x_span / 2 - $width / 2, $room_x), $room_x + $room_width - $width)}]
-    set y0 [expr {min(max($y_start + $y_span / 2 - $height / 2, $room_y), $room_y + $room_height - $height)}]
-    spread_in_box $items $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
+    # A box with macros in it (a builder's column, which reaches down
+    # between the row U queues) is filled over all of its free room, so
+    # that the builder band keeps room for the cells that join it later:
+    # full-8's builders, spread at 0.5 over the band alone, left the band at
+    # 0.64 to 0.76 after the repairs (runs/full8.rst).
+    set blockages {}
+    foreach halo [macro_halos] {
+      lassign $halo bx0 by0 bx1 by1
+      if {$bx0 < $room_x + $room_width && $bx1 > $room_x && $by0 < $room_y + $room_height && $by1 > $room_y} {
+        lappend blockages $halo
+      }
+    }
+    if {[llength $blockages]} {
+      set width $room_width
+      set height $room_height
+      set x0 $room_x
+      set y0 $room_y
+    } else {
+      set grow [expr {sqrt(max(1.0, $area / 0.5 / (double($x_span) * $y_span)))}]
+      set width [expr {min($room_width, round($x_span * $grow))}]
+      set height [expr {min($room_height, round($y_span * $grow))}]
+      set x0 [expr {min(max($x_start + $x_span / 2 - $width / 2, $room_x), $room_x + $room_width - $width)}]
+      set y0 [expr {min(max($y_start + $y_span / 2 - $height / 2, $room_y), $room_y + $room_height - $height)}]
+    }
+    spread_in_box $items $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}] $blockages
     incr moved $count
-    puts [format "guides: %s, %d members mapped into the box, scaled %.2f in x and %.2f in y, spread over %.0f x %.0f um at %.2f" \
+    set free [free_area $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}] $blockages]
+    puts [format "guides: %s, %d members mapped into the box, scaled %.2f in x and %.2f in y, spread over %.0f x %.0f um (%.0f um2 free) at %.2f" \
       $names $count $x_scale $y_scale [expr {$width / 1000.0}] [expr {$height / 1000.0}] \
-      [expr {$area / (double($width) * $height)}]]
+      [expr {$free / 1e6}] [expr {$area / $free}]]
   }
   return $moved
 }

@@ -13,7 +13,10 @@ SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
 # each stage is named by a hash of its inputs and of the stage before it
 hash_of = $(firstword $(shell cat $(1) | sha256sum))
-stamp_of = $(FLOW_BUILD)/stamps/$(1)-$(shell printf '%s' '$(2)' | sha256sum | cut -c1-16)
+# The previous stage's stamp enters the hash without the build folder's
+# path, so that a build folder reached by another path (a link, or
+# FLOW_BUILD given) finds its stages done.
+stamp_of = $(FLOW_BUILD)/stamps/$(1)-$(shell printf '%s' '$(subst $(FLOW_BUILD)/,,$(2))' | sha256sum | cut -c1-16)
 
 # the stamp names the sources by file name, so that a checkout elsewhere
 # finds its stages done

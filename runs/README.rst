@@ -179,3 +179,39 @@ are estimated from the global routes.
      - 191,443
      - -
      - 1,585,579 of standard cells placed, 80% of it in the builder band
+   * - full-9
+     - As full-6; builders' columns down between the row U queues, spread
+       over their free area, link band 80 um; see :doc:`full9`
+     - Floorplan to global routing at 12 threads; detailed routing at 9
+       threads stopped in its first round (285,148 violations at 40%)
+     - -3.773 / -224.0 (165) stitched; -0.643 / -37.6 (169) placed;
+       -0.649 / -19.8 (51) after the tree; -3.341 / -268.9 (507) at global
+       routing, -2.876 / -312.6 (577) after its antenna repair
+     - +1.275 stitched; -0.171 (1) placed; +0.031 after the tree; -2.167 /
+       -21.3 (31) at global routing
+     - +0.069 (scan_clk in shift) after the tree
+     - 165,530
+     - -
+     - 55% after detailed placement; half-perimeter wire 8.641 m at global
+       placement
+   * - full-10
+     - As full-6; builders placed by the global placer in their guides
+       from 15 above the bottom of row U; see :doc:`full10`
+     - Floorplan to the stitch stage at 6 threads, stopped in detailed
+       placement at 14
+     - -2.474 / -116.5 (99) stitched
+     - +1.636 stitched
+     - -
+     - probe 235,155
+     - -
+     - half-perimeter wire 7.301 m at global placement
+   * - full-11
+     - As full-10, guides from the middle of row U; see :doc:`full11`
+     - Floorplan to the stitch stage at 7 threads, stopped in detailed
+       placement at 14
+     - -3.767 / -144.4 (82) stitched
+     - +1.550 stitched
+     - -
+     - probe 229,835; 99,793 with the improvement pass
+     - -
+     - half-perimeter wire 6.492 m at global placement

@@ -37,7 +37,7 @@ routing, and was stopped in the global-route stage's antenna repair.
 
 ``scripts/check_floorplan.sh`` passed every item on the global placement.
 
-.. figure:: placed.png
+.. figure:: placed_full8.png
 
    The legal placement of full-8 (``3_3_detail_place``), drawn by
    ``scripts/dump_instances.tcl`` and ``scripts/layout_png.py``: builders

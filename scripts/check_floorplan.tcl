@@ -200,7 +200,9 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-result [expr {$soft >= 6}] "$soft soft blockages over the channels between macros of a row"
+# Row U's channels take the builders since the floorplan of run full-9, so
+# only the two channels beside the output buffer in row L keep one.
+result [expr {$soft >= 2}] "$soft soft blockages over the channels beside the output buffer"
 
 # pins: sides, order, layers
 proc pin_place {name} {
@@ -437,10 +439,15 @@ result [expr {[llength $strays] == 0}] \
 # Global placement runs without the guides, so its result is held to the
 # centre of each builder only. A legal placement keeps every member in its
 # region.
-set builder_bottom 0.0
+# Each builder's guide reaches down between the row U queues to the middle
+# of the row (doc/floorplan.rst, Clock roots and guides).
+set row_low 1e9
+set row_high 0.0
 foreach boundary {0 2 4 6} {
-  set builder_bottom [expr {max($builder_bottom, [lindex [box_of [dict get $queues $boundary]] 3])}]
+  set row_low [expr {min($row_low, [lindex [box_of [dict get $queues $boundary]] 1])}]
+  set row_high [expr {max($row_high, [lindex [box_of [dict get $queues $boundary]] 3])}]
 }
+set builder_bottom [expr {($row_low + $row_high) / 2.0}]
 for {set k 0} {$k < 8} {incr k} {
   set low [expr {$core_x0 + $k * $region_width}]
   set high [expr {$low + $region_width}]

@@ -21,10 +21,11 @@ review table in `doc/design_review.rst`, and the notes for chip integration in
 The design is **not signed off**. Run full-5 took the RTL of the first
 freeze (commit d52c141) from an empty build folder to the GDS and the whole
 sign-off with `make` in a fresh clone, and gave SIGNOFF FAIL with 18 checks
-passed (runs/full5.rst, runs/signoff.rst). The table below holds its figures
-where no later run has renewed them.
+passed (runs/full5.rst, runs/signoff.rst). Every routed and sign-off figure
+in the table below is still full-5's. No run of the current RTL has been
+routed in detail, so there is no release and no hand-off of it.
 
-After that run the RTL changed for four reasons, each from a review of the
+After full-5 the RTL changed for four reasons, each from a review of the
 landed tree and of run full-5 (specification, Changes after the freeze): the
 counters and their snapshot registers moved beside their own domains' logic
 with a read chain to the APB column, frame control registers `ENABLE` and
@@ -33,33 +34,37 @@ the paths across the die, and `OPEN_ENTRIES` was reviewed at 6 and 7 and
 kept at 8, because below 8 the table is the limit (`test=dense`,
 `test=slow`, the new `test=table`). The RTL is frozen again at commit
 8e591cf in the outline of the first freeze (45.2% of its core). The flow
-changed too: extraction as the sign-off extracts (the routed clk_core slack
-of full-5 reads -0.701 ns in the flow against the sign-off's -0.687), a
-setup margin from that gap, gain buffering at stitching (13 instead of 69
-minutes on full-5's placement), hold repair in shift and capture, SRAM read
-pins buffered at the macro edge, reset synchronizers by their clock roots,
-clock trees built by location to a stage budget, synthesis that keeps every
-flip-flop (the `rtl` check then proves the synthesized netlist whole), and
-groups mapped into their guides after global placement. Run full-6 of the
-new RTL then showed why its stitch stage had run for over an hour: the
-guides took only the flip-flops of the flattened counters, link counters
-and APB block, whose gates stayed where global placement had put them
-(nets of 2 mm on average). The guides now take those gates, and each group
-is spread evenly over its guide (runs/full6.rst). Full-6 also showed that
-the stitch channel of 80 um could not hold the packer with the stitch
-engine and the queues' logic. Run full-7 (flow of commit 2c27cfa) has a
-channel of 130 um, the packer held over the output buffer again and a
-second setup repair after the pull-back rounds of detailed placement, and
-run full-8 (commit beafe35) narrows the guides' insets. Full-8 reads
-clk_core -0.391 ns after placement and -0.322 ns after the clock trees
-and their repair (full-6: -1.662 and -1.139), but its global routing
-overflows by 191,443 (full-7: 235,643; full-5: 149), with clk_core at
--2.589 ns and clk_link at -5.909 ns. The builder band holds 80% of all
-standard-cell area, 0.64 to 0.76 of each column, and cannot be routed;
-neither run went on to detailed routing (runs/full7.rst, runs/full8.rst).
-The extraction now has a stage of its own that saves no database, and the
-ECO stage repairs slew, hold, setup and antennas on the routed design and
-routes every signal net again (runs/routing_fixes.rst).
+changed too: extraction as the sign-off extracts, a setup margin from the
+flow-to-sign-off gap, gain buffering at stitching, hold repair in shift and
+capture, SRAM read pins buffered at the macro edge, reset synchronizers by
+their clock roots, clock trees built by location to a stage budget,
+synthesis that keeps every flip-flop (the `rtl` check then proves the
+synthesized netlist whole), and an ECO stage that repairs slew, hold, setup
+and antennas on the routed design and routes every signal net again
+(runs/routing_fixes.rst).
+
+The current RTL does not yet route in the frozen outline. Runs full-6 to
+full-12 have placed it, and none has given a global routing without
+overflow (full-6 was stopped in global routing, full-7 overflowed by
+235,643):
+
+| Run | Floorplan and placement | Placement wire | After the trees | Global routing |
+| --- | --- | --- | --- | --- |
+| full-8 | builders spread at 0.5 over the builder band after placement | 8.529 m | -0.322 ns | overflow 191,443, 14.5 m; the band holds 80% of the cell area |
+| full-9 | builders' columns down between the row U queues, spread over their free area; link band 80 um | 8.641 m | -0.649 ns; clk_core tree 3.171 ns, spread 0.572 | overflow 165,530, 14.8 m; the middle channels of row U and the output buffer's sides |
+| full-10 | builders placed by the global placer in their guides | 7.301 m | stopped in placement | probe: overflow 235,155, 14.1 m; the stitch channel holds all other logic |
+| full-11 | as full-10, guides from the middle of row U | 6.492 m | stopped in placement | probe: 229,835, 13.6 m; legalization adds 30% of wire |
+| full-12 | as full-11, with the placer's improvement pass after legalization | see runs/full12.rst | see runs/full12.rst | probe on full-11's placement with the same pass: 99,793, 11.4 m |
+
+The records are runs/full8.rst to runs/full12.rst; "placement wire" is the
+half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
+probe is global routing alone on a legal placement without clock trees.
+Full-5's placement, with builders outside their columns, had 149 overflows
+and 9.29 m of wire. The same netlist placed with no guide at all has 5.443
+m of half-perimeter wire against full-11's 6.492 m, so keeping the builders
+in their columns costs about 1 m; the rest of the gap comes after global
+placement, from legalizing the stitch stage's 10,000 gain buffers and the
+counters' gates in the full columns (runs/full11.rst).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -68,7 +73,7 @@ routes every signal net again (runs/routing_fixes.rst).
 | Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught | `make mutants` at commit 8e591cf |
 | Coverage | 90% of lines and branches | 100% of lines and branches | `make mutants` at commit 8e591cf |
 | Cells | about 36,000 | 80,448 at synthesis with the 8 SRAMs, 17,327 flip-flops; 80,933 (the command's count) for the first freeze | run full-6 at 8e591cf; full-5 |
-| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 55% after detailed placement in full-7 and full-8, the builder band at 0.64 to 0.76; 50.9% final in full-5 | floorplan and detailed placement of full-8 (commit beafe35); `scripts/utilization.sh` on full-5 |
+| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54% after detailed placement in full-12 (55% in full-9); 50.9% final in full-5 | floorplan and detailed placement of full-12, runs/full12.rst; `scripts/utilization.sh` on full-5 |
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071, 2 lockup latches, no chain end on a synchronizer | `scripts/scan_chains.sh`, full-5 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-5 |
 | Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, 2 pulses per trigger at every probe; high times at ss 5.89 to 6.23 ns (clk_core) and 4.98 to 5.27 ns (clk_link), each within 0.05 ns of the free-running clock at its probe | `scripts/pulse_test.sh` on the final netlist of full-5 with SDF from the sign-off parasitics, runs/pulse_test.txt |
@@ -88,7 +93,7 @@ routes every signal net again (runs/routing_fixes.rst).
 | Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers not proved in full-5, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst); with each register kept its own flip-flop, all 16,604 of the synthesized netlist are proved | sign-off of full-5 and run synth-keep |
 | Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | same |
 | Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
-| Builders under their pins | each in its column | full-8 after legalization: builders 0 to 3 and 7 100% inside their columns, 4 and 5 99.9%, 6 99.4% (listed misses); 100% at global placement | `scripts/check_floorplan.sh` on the placements of full-8 (commit beafe35), runs/full8.rst |
+| Builders under their pins | each in its column | full-12 after legalization: 97.5% (builder 1) to 99.6% (builders 0 and 2) inside their guides, all eight listed misses; 100% at global placement, where the placer holds each builder in its guide; full-9 kept 0, 1, 2, 6 and 7 at 100% | `scripts/check_floorplan.sh` on the placements of full-12 and full-9, runs/full12.rst, runs/full9.rst |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
@@ -99,33 +104,41 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- Routing of the new RTL: runs full-7 and full-8 of the RTL of commit
-  8e591cf overflow at global routing (235,643 and 191,443), and neither was
-  routed in detail. The builder band holds 80% of the standard-cell area
-  (builders about 107,000 um2 each after the repairs, the stitch stage's
-  buffers, the counters and the queues' logic), 0.64 to 0.76 of each
-  column. The builders need more of the die, for example the spaces
-  between the row U SRAMs under their columns, which are soft-blocked
-  today (runs/full8.rst). Every routed and sign-off figure in the table is
-  still run full-5's, of the RTL of the first freeze.
-- The link band of 60 um (full-7 and full-8) overflows under the output
-  buffer at global routing, and clk_link falls to -5.909 ns there in
-  full-8; it was 80 um before.
-- Builders in their columns: the global placer cannot place with the
-  guides (GPL-0302), so each group is spread over its guide after global
-  placement. After legalization in full-8, builders 0 to 3 and 7 are 100%
-  inside, 4 and 5 99.9% and 6 99.4%.
-- Clock trees with estimated wires in full-8: clk_core's latest sink 3.292
-  ns and spread 0.633 ns (limit 0.6), clk_link 2.159 and 0.351; not routed.
+- Routing of the current RTL (commit 8e591cf): no placement of it has
+  routed without overflow in the frozen outline (table above). Full-9
+  moved the overflow out of the builder band into the middle channels of
+  row U and around the output buffer; full-10 to full-12 place the
+  builders in their guides with less wire, but legalizing the stitch
+  stage's buffers and the counters' gates in the full columns adds 30% of
+  wire, which the improvement pass takes back only in part, and the
+  probes still overflow along the top edges of the row U queues, where
+  their write pins face the builders, and in the stitch channel. Next
+  steps from these runs: leave room in the columns for the stitch stage's
+  buffers (a lower target density inside the guides, or the gain
+  buffering before global placement), keep builder cells off the queues'
+  halos, and give the read chain's OR tree a place (below). Every routed
+  and sign-off figure is still run full-5's.
+- Read chain: with the builders' guides kept at global placement, the
+  gates that merge the regions' words sit outside the columns, and the
+  clk_core to pclk path from a region's snapshot to `u_apb.prdata`, bound
+  to 12 ns, reads -6.306 ns before detailed placement's repair in full-12
+  (-9.285 in full-10), through about 30 wire buffers between the regions
+  and the merging gates (runs/full12.rst).
+- Builders in their columns: with the guides kept at global placement
+  every builder lies 100% inside its column after global placement; after
+  legalization see runs/full12.rst and signoff/pending.
+- Clock trees with estimated wires in full-9: clk_core's latest sink 3.171
+  ns and spread 0.572 ns, clk_link 2.023 and 0.298; not routed.
 - Snapshot load: in full-6 after the clock trees, 33 of the 129 failing
   clk_core endpoints were snapshot registers of the counters, loaded by
   the single register `u_core_control.snapshot_acknowledge` across the die
   in one cycle; a registered copy of the load in each region, equal in
   latency for all eight, would keep the snapshot at one instant. It is an
   RTL change and was not made.
-- A second pass of global placement around the held groups did not
-  converge (skipped with `-incremental`, stalled or diverged without it);
-  the cells outside the groups stay where the first pass put them.
+- Setup after the trees in full-9: -0.649 ns, 51 endpoints, in the packer's
+  arbitration (32, from `u_packer/room` to `frame_tag`) and from the
+  boundary queues' head registers through the stitch engine to the queue
+  SRAMs' read address (15).
 - ECO after routing and the minimum-area markers: the extraction no longer
   saves its database, and the ECO stage routes every signal net again. On
   full-5's routed database this gave 0 router violations and no back-end
@@ -137,8 +150,9 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 - Antennas: repair at global routing with `-allow_congestion` left 217
   nets on a trial database of full-5; the ECO stage now repairs the rest
   on the routed wires; no whole run with sign-off has used either.
-- Hold in shift and capture is now repaired under each mode's constraints
-  before routing; no routed run has checked it.
+- Hold in shift and capture is repaired under each mode's constraints
+  before routing (full-9: scan_clk in shift from -0.133 to +0.069 ns); no
+  routed run has checked it.
 - npc.2: two markers in full-5 where an `and2_0` abuts a `clkbuf_1` and an
   `o21ai_0`, with no `conb_1` near; not addressed.
 - `OPEN_ENTRIES` stays at 8 because below 8 the table is the limit; 7 would
@@ -146,9 +160,10 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   which was not done.
 - The cell count (80,448 at synthesis) stays far over the requirements'
   36,000; the locked limits hold 72,000, twice that figure.
-- `make ci` took 1,217 s in its last CI run and 1,260 s in a clean clone
-  of commit 0f470d7 on this machine, against the 20 minutes that it aims
-  at; the flow's part (synthesis to the early sign-off) sets the time.
+- `make ci` took 1,246 s in its last CI run, against the 20 minutes that it
+  aims at; the flow's part (synthesis to the early sign-off) sets the time.
+- Release 1.0 and the hand-off views of the current RTL wait for a routed
+  database; `make handoff` and `make check-views` were last run on full-5.
 
 ## Tools
 
@@ -176,8 +191,9 @@ The ECO stage repairs slew, hold, setup and antennas and routes every
 signal net again unless `FLOW_ECO_REPAIR=0` is given (runs/routing_fixes.rst);
 the stage after detailed routing repairs antennas only with
 `FLOW_ANTENNA_REPAIR=1`, where the router stopped with DRT-1231 on full-4. `FLOW_MAP_GUIDES=0` leaves
-the guided groups where global placement puts them (the default, 1, maps
-each into its guide box; doc/floorplan.rst).
+the apb, link and packer groups where global placement puts them (the
+default, 1, maps each into its guide box); the builders are placed in their
+guides by the global placer itself (doc/floorplan.rst).
 
 `build/` may be a link to a folder outside the checkout; every result is
 rebuilt from the committed files.
