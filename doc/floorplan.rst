@@ -237,7 +237,12 @@ then finds the columns full for the buffers that the stitch stage adds:
 in run full-11 it moved the gain buffers by 44 um and the wire buffers by
 55 um on average and added 30% of wire, and the placer's improvement pass
 (``improve_placement``), which detailed placement now runs after the first
-legalization, took 20% off again (runs/full11.rst). The other three
+legalization, took 20% off again (runs/full11.rst). The placer counts
+137,577 um2 of fixed area in every builder's guide, where the queue SRAM
+and its halo take about 55,000 um2 of each, and raises its target density
+in the guides to what that leaves: 0.78 with a padding of one site a side
+(full-11 and full-12), 0.63 without it. Global placement therefore runs
+without padding since run full-13 (runs/full12.rst). The other three
 guides leave for global placement, because the placer gave each of them
 the fixed area that it had found in the first builder's column (137,577
 um2 of SRAM and halo), so that their free area came out negative

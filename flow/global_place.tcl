@@ -21,7 +21,13 @@ set timing_driven -timing_driven
 if {!$::env(FLOW_TIMING_DRIVEN)} {
   set timing_driven {}
 }
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -routability_driven {*}$timing_driven
+# Without cell padding: in run full-11 the placer counted 137,577 um2 of
+# fixed area in every builder's guide, where the queue SRAM and its halo take
+# about 55,000, and with a padding of one site a side it found a minimum
+# feasible density of 0.74 to 0.78 there (GPL-1004) and filled the columns
+# to it, so the buffers of the later stages had no room and legalization
+# moved them by about 50 um (runs/full11.rst, runs/full12.rst).
+global_placement -density 0.60 -routability_driven {*}$timing_driven
 attach_guides $guides
 
 # groups into their guides

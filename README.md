@@ -54,7 +54,7 @@ overflow (full-6 was stopped in global routing, full-7 overflowed by
 | full-9 | builders' columns down between the row U queues, spread over their free area; link band 80 um | 8.641 m | -0.649 ns; clk_core tree 3.171 ns, spread 0.572 | overflow 165,530, 14.8 m; the middle channels of row U and the output buffer's sides |
 | full-10 | builders placed by the global placer in their guides | 7.301 m | stopped in placement | probe: overflow 235,155, 14.1 m; the stitch channel holds all other logic |
 | full-11 | as full-10, guides from the middle of row U | 6.492 m | stopped in placement | probe: 229,835, 13.6 m; legalization adds 30% of wire |
-| full-12 | as full-11, with the placer's improvement pass after legalization | see runs/full12.rst | see runs/full12.rst | probe on full-11's placement with the same pass: 99,793, 11.4 m |
+| full-12 | as full-11, with the placer's improvement pass after legalization | 6.492 m (full-11's) | -4.912 ns after the trees' repair was legalized (-0.597 with its margin before) | overflow 229,017, 13.8 m, clk_core -14.997 ns; the probe on full-11's placement with the same pass had 99,793 |
 
 The records are runs/full8.rst to runs/full12.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
