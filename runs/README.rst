@@ -215,3 +215,27 @@ are estimated from the global routes.
      - probe 229,835; 99,793 with the improvement pass
      - -
      - half-perimeter wire 6.492 m at global placement
+   * - full-12
+     - As full-11, with the improvement pass after legalization; see
+       :doc:`full12`
+     - Detailed placement to global routing at 14 threads, from full-11's
+       stitch database; stopped after global routing
+     - -0.846 / -38.4 (94) placed; -2.362 / -170.4 (277) after the tree;
+       -4.912 / -677.3 (358) after its repair; -14.997 / -3,039.1 (696) at
+       global routing
+     - +0.844 placed; +0.171 after the tree's repair; -6.543 / -54.5 (38)
+       at global routing
+     - +0.051 after the tree; scan_clk +0.050 in shift
+     - 229,017
+     - -
+     - 54% after detailed placement; half-perimeter wire 7.616 m placed
+   * - full-13
+     - As full-12, global placement without cell padding; see
+       :doc:`full13`
+     - Global placement onwards at 14 threads; see the record
+     - -2.606 / -125.6 (76) stitched
+     - +1.410 stitched
+     - -
+     - probe 66,073
+     - -
+     - half-perimeter wire 6.496 m at global placement
