@@ -32,6 +32,14 @@ commit that records it.
    * - Pull-back rounds
      - 1,142, 655 and 579 members moved back into their guides (full-12:
        1,804, 1,199 and 1,041)
+   * - Detailed placement, end
+     - clk_core -1.215 ns (171, -73.7); clk_link -0.138 (2); pclk +9.325;
+       half-perimeter wire 7.132 m (full-12 7.616, full-9 9.212); 54% of
+       the core
+
+Builders in their guides after legalization: 0 and 2 99.8%, 1 99.6%, 3
+99.0%, 4 99.1%, 5 99.7%, 6 98.5%, 7 99.2% (full-12: 97.5 to 99.6%); each
+is a listed miss.
 
 Global-routing probe
 ====================
