@@ -232,10 +232,16 @@ are estimated from the global routes.
    * - full-13
      - As full-12, global placement without cell padding; see
        :doc:`full13`
-     - Global placement onwards at 14 threads; see the record
-     - -2.606 / -125.6 (76) stitched
-     - +1.410 stitched
+     - Global placement to global routing at 14 threads; stopped after
+       global routing
+     - -2.606 / -125.6 (76) stitched; -1.215 / -73.7 (171) placed; -3.996
+       / -597.5 (307) after the tree's repair; -15.394 / -2,488.3 (597) at
+       global routing
+     - +1.410 stitched; -0.138 (2) placed; +0.239 after the tree's
+       repair; -4.809 / -89.4 (46) at global routing
+     - +0.048 after the tree; scan_clk +0.050; -0.006 (1) at global
+       routing
+     - 146,452 (probe on the legal placement 66,073)
      - -
-     - probe 66,073
-     - -
-     - half-perimeter wire 6.496 m at global placement
+     - 54% after detailed placement; half-perimeter wire 6.496 m at
+       global placement, 7.132 m placed

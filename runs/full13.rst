@@ -66,3 +66,55 @@ What is left lies along the top edges of the row U queues (y 1,000 to
 1,200), most of it in tiles without capacity at the queues' pins, and in
 the stitch channel and beside the output buffer (x 1,920 to 2,880, y 400
 to 800), where the packer, the stitch engine and the queues' logic meet.
+
+After the trees
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_core setup, ns (endpoints, total)
+     - Other
+   * - Trees, test-mode balance
+     - -3.108 (325, -294.7)
+     - clk_core latest sink 3.262 ns, spread 0.720 ns; clk_link 2.139 and
+       0.344 ns (estimated wires)
+   * - Repair after the trees, legalized
+     - -3.996 (307, -597.5)
+     - clk_link +0.239; hold +0.048
+   * - Hold in shift and capture
+     - -3.996 (307)
+     - scan_clk +0.050
+   * - Global routing, two rounds
+     - -15.394 (597, -2,488.3)
+     - overflow 146,452 (met1 48,303, met2 46,223, met3 28,778, met4
+       23,148), 12.7 m of wire; clk_link -4.809 (46); hold -0.006 (1)
+   * - After the antenna repair at global routing
+     - -12.515 (668, -2,763.8)
+     - 3,092 antenna violations found, 2,714 after the first round;
+       clk_link -2.386
+
+The run was stopped after global routing. Of the congestion report's
+69,557 (44,170 in tiles without capacity), summed over tiles of 480 by
+200 um::
+
+   y      x 0-480  -960  -1440  -1920  -2400  -2880  -3360  -3840
+   1400        0      2      1      1      0      2      1      0
+   1200       94    284    250    325    258    193    170      4
+   1000     1416   1557   1577   1627   1993   2018   1107    700
+    800      369    496    500    832   3082   3956    869    308
+    600      107    134    198    511   3792   6152     22     69
+    400        0      1     38    747   4968   8853     89      0
+    200        0      0      0    144   5710  11502     73      0
+      0        0      0      0     20   2030    405      0      0
+
+Against the probe on the legal placement (66,073), the repairs and their
+legalizations after detailed placement's first step (the repair of the
+read chain, the pull-back rounds, the trees' repair) double the
+overflow, and the clock trees add their own wires; most of the increase
+lies around the output buffer (x 1,920 to 2,880, y 0 to 800), where the
+stitch channel's logic, the packer and the link band meet and the
+channels beside the buffer are 60 um. The repair after the trees reached
+its target with its margin and its legalization in the columns, still
+filled to 0.63 by the placer's count, left -3.996 ns, as in full-12.

@@ -55,7 +55,7 @@ overflow (full-6 was stopped in global routing, full-7 overflowed by
 | full-10 | builders placed by the global placer in their guides | 7.301 m | stopped in placement | probe: overflow 235,155, 14.1 m; the stitch channel holds all other logic |
 | full-11 | as full-10, guides from the middle of row U | 6.492 m | stopped in placement | probe: 229,835, 13.6 m; legalization adds 30% of wire |
 | full-12 | as full-11, with the placer's improvement pass after legalization | 6.492 m (full-11's) | -4.912 ns after the trees' repair was legalized (-0.597 with its margin before) | overflow 229,017, 13.8 m, clk_core -14.997 ns; the probe on full-11's placement with the same pass had 99,793 |
-| full-13 | as full-12, global placement without cell padding (the placer's density in the guides 0.63 instead of 0.78) | 6.496 m | see runs/full13.rst | probe on its legal placement with the improvement pass: 66,073, 10.7 m |
+| full-13 | as full-12, global placement without cell padding (the placer's density in the guides 0.63 instead of 0.78) | 6.496 m | -3.996 ns after the trees' repair was legalized | overflow 146,452, 12.7 m, clk_core -15.394 ns; probe on its legal placement: 66,073, 10.7 m |
 
 The records are runs/full8.rst to runs/full13.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
