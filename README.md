@@ -108,17 +108,19 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 - Routing of the current RTL (commit 8e591cf): no placement of it has
   routed without overflow in the frozen outline (table above). Full-9
   moved the overflow out of the builder band into the middle channels of
-  row U and around the output buffer; full-10 to full-12 place the
-  builders in their guides with less wire, but legalizing the stitch
-  stage's buffers and the counters' gates in the full columns adds 30% of
-  wire, which the improvement pass takes back only in part, and the
-  probes still overflow along the top edges of the row U queues, where
-  their write pins face the builders, and in the stitch channel. Next
-  steps from these runs: leave room in the columns for the stitch stage's
-  buffers (a lower target density inside the guides, or the gain
-  buffering before global placement), keep builder cells off the queues'
-  halos, and give the read chain's OR tree a place (below). Every routed
-  and sign-off figure is still run full-5's.
+  row U and around the output buffer. Full-10 to full-13 place the
+  builders in their guides with less wire, but the global placer counts
+  137,577 um2 of fixed area in every guide and fills the columns to 0.63
+  (0.78 with padding), so every buffer and upsized cell of the later
+  repairs is legalized far from its place: full-13's legal placement
+  probes at 66,073 overflow, and after the repairs and the trees its
+  global routing has 146,452 and clk_core -15.394 ns. Next steps from
+  these runs: room in the columns for the later repairs (larger guides
+  with the queues' logic inside them, or the placer's view of the fixed
+  area put right), the channels beside the output buffer (60 um) and the
+  stitch channel's middle, the queues' write-pin edges facing the
+  builders, and the read chain's OR tree (below). Every routed and
+  sign-off figure is still run full-5's.
 - Read chain: with the builders' guides kept at global placement, the
   gates that merge the regions' words sit outside the columns, and the
   clk_core to pclk path from a region's snapshot to `u_apb.prdata`, bound
