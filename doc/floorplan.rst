@@ -156,16 +156,16 @@ Keep-outs
 =========
 
 Each macro has a halo of 15: the rows under the macro and 15 around it are
-cut, so no cell and no tap can be placed there. Soft blockages cover the
-three channels between neighbouring macros of row L, over the height of the
-shorter macro, so the placer keeps logic out of them and leaves them to the
-wires between the stitch channel and the link band. Legalization and
-repair buffers may still use them. Up to run full-8 the three channels of
-row U had them too; there the builder band held 80% of the cell area, 0.64
-to 0.76 of each column, and global routing overflowed by 191,443 in it
-(runs/full8.rst). Since run full-9 the channels of row U are open: their
-upper halves belong to the builders' columns and their lower halves to the
-queues' logic (Clock roots and guides).
+cut, so no cell and no tap can be placed there. There are no placement
+blockages. Up to run full-8 soft blockages covered the channels between
+neighbouring macros of both rows, to keep logic out of them for the wires
+between the bands; the builder band then held 80% of the cell area, and
+global routing overflowed by 191,443 in it (runs/full8.rst), so the
+channels of row U were opened in run full-9. Row L kept its three up to run
+full-13. The global placer counts the area of every blockage on the die as
+fixed area inside each builder's guide (136,103 um2 for row L's three,
+137,577 in its report), and raised its target density in the guides to
+suit; without them it counts none (runs/full14.rst).
 
 Pins
 ====
@@ -237,12 +237,14 @@ then finds the columns full for the buffers that the stitch stage adds:
 in run full-11 it moved the gain buffers by 44 um and the wire buffers by
 55 um on average and added 30% of wire, and the placer's improvement pass
 (``improve_placement``), which detailed placement now runs after the first
-legalization, took 20% off again (runs/full11.rst). The placer counts
+legalization, took 20% off again (runs/full11.rst). The placer counted
 137,577 um2 of fixed area in every builder's guide, where the queue SRAM
-and its halo take about 55,000 um2 of each, and raises its target density
-in the guides to what that leaves: 0.78 with a padding of one site a side
-(full-11 and full-12), 0.63 without it. Global placement therefore runs
-without padding since run full-13 (runs/full12.rst). The other three
+and its halo take about 55,000 um2 of each: that figure is the area of the
+soft blockages of row L, which it counts in every guide wherever they lie.
+It then raised its target density in the guides to what was left: 0.78
+with a padding of one site a side (full-11 and full-12), 0.63 without it
+(full-13). Global placement runs without padding since run full-13, and
+the floorplan has no blockage since run full-14 (Keep-outs). The other three
 guides leave for global placement, because the placer gave each of them
 the fixed area that it had found in the first builder's column (137,577
 um2 of SRAM and halo), so that their free area came out negative

@@ -174,26 +174,20 @@ if {$core_top - $builder_bottom < 200.0} {
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
-# soft blockages over the channels beside the output buffer in row L, which
-# carry the wires from the stitch channel to the link band
-# Row U's channels had them too up to run full-8, where the builder band
-# held 80% of the cell area at 0.64 to 0.76 of each column and global
-# routing overflowed there (runs/full8.rst); they now take the builders.
+# no placement blockages
+# Up to run full-8 soft blockages covered the channels between the macros of
+# both rows, and up to full-13 those of row L. The global placer counts the
+# area of every blockage on the die as fixed area inside each builder's
+# guide: 136,103 um2 for row L's three in full-10 to full-13 (137,577 in
+# its report), 44,403 more for four strips over the row U queues in a
+# scratch trial, 0 without any. With them it raised its target density in
+# the guides to 0.63 (0.78 with padding), and the later repairs found no
+# room there (runs/full13.rst, runs/full14.rst).
 proc macro_box {inst} {
   global dbu
   set box [$inst getBBox]
   return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-foreach row [list $lower] {
-  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-    lassign [macro_box $left] left_x0 left_y0 left_x1 left_y1
-    lassign [macro_box $right] right_x0 right_y0 right_x1 right_y1
-    set blockage [odb::dbBlockage_create $block [um [expr {$left_x1 + $halo}]] \
-      [um [expr {max($left_y0, $right_y0)}]] [um [expr {$right_x0 - $halo}]] \
-      [um [expr {min($left_y1, $right_y1)}]]]
-    $blockage setSoft
-  }
 }
 
 # region guides, each for the instances under the paths given

@@ -245,3 +245,12 @@ are estimated from the global routes.
      - -
      - 54% after detailed placement; half-perimeter wire 6.496 m at
        global placement, 7.132 m placed
+   * - full-14
+     - As full-13, no placement blockage; see :doc:`full14`
+     - Floorplan onwards at 8 threads; see the record
+     - -2.898 / -126.3 (81) stitched
+     - +1.525 stitched
+     - -
+     - probe 56,677 (scratch trial)
+     - -
+     - half-perimeter wire 6.656 m at global placement (scratch trial)

@@ -200,9 +200,9 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-# Row U's channels take the builders since the floorplan of run full-9, so
-# only the two channels beside the output buffer in row L keep one.
-result [expr {$soft >= 2}] "$soft soft blockages over the channels beside the output buffer"
+# No channel keeps a soft blockage since run full-14: the global placer
+# counts every blockage on the die as fixed area in each builder's guide.
+result [expr {$soft == 0}] "$soft soft blockages"
 
 # pins: sides, order, layers
 proc pin_place {name} {

@@ -1,0 +1,96 @@
+=====================================
+Run full-14: no placement blockages
+=====================================
+
+Run full-14 repeats run full-13 (runs/full13.rst; RTL of commit 8e591cf)
+without the three soft blockages in row L's channels, the floorplan's last
+placement blockages.
+
+Why
+===
+
+The global placer's report for each builder's guide in full-10 to full-13
+read 137,577 um2 of fixed area (GPL-0017) in every guide, though the queue
+SRAM and its halo take about 101,000 um2 of a full-10 guide and 55,000 of
+a full-11 one. Two scratch trials on full-13's scan database, each a global
+placement of the stage, found where the figure comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blockages on the die
+     - Fixed area in builder 1's guide, um2
+     - Placer's target density there
+   * - Row L's three soft blockages (the flow of full-13)
+     - 137,577
+     - 0.63 (adjusted up from 0.60, GPL-0302)
+   * - The same and four strips of 20 um over the row U queues
+     - 181,980
+     - 0.81 to 0.85
+   * - None
+     - 0
+     - 0.60 (utilization 35.2%, no adjustment)
+
+Row L's three blockages cover 112,047, 12,028 and 12,028 um2, 136,103 in
+all, about the placer's figure; the four strips added 44,403. The placer
+counts every blockage on the die as fixed area inside each guide, wherever
+it lies, and raises its target density in the guides to what is left.
+
+Probe
+=====
+
+The scratch trial without blockages was carried on through the stitch
+stage (at 6 threads), a legalization with the improvement pass and global
+routing alone (the probes of runs/full11.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without blockages
+     - full-13
+   * - Half-perimeter wire at global placement (``scripts/hpwl.tcl``)
+     - 6.656 m
+     - 6.496 m
+   * - clk_core after stitching
+     - -2.898 ns (81, -126.3)
+     - -2.606 ns (76, -125.6)
+   * - First legalization, mean move
+     - 8.5 um
+     - 13.0 um
+   * - Half-perimeter wire added by it (placer's count)
+     - +12%
+     - +20%
+   * - After the improvement pass
+     - 6.48 m
+     - 6.67 m
+   * - Global-routing probe, wire
+     - 10.53 m
+     - 10.74 m
+   * - Global-routing probe, overflow
+     - 56,677 (met1 21,565, met2 13,082, met3 16,281, met4 5,749)
+     - 66,073
+
+Of the probe's report (42,896, 26,471 in tiles without capacity), summed
+over tiles of 480 by 200 um::
+
+   y      x 0-480  -960  -1440  -1920  -2400  -2880  -3360  -3840
+   1400       64     20    162     90    178     40     22      5
+   1200       50    212    470    634    539    186    209     41
+   1000      117    778   1208   1683   1391   1035    887    444
+    800      141    247    534    884   2229   2198    442    158
+    600       63     90    207   1191   5419   4782     41     25
+    400        0      0     45   1133   4412   4387      5      0
+    200        0      0      0     21   1620   1653      0      0
+      0        0      0      0     14    454     36      0      0
+
+The row U queues' top edges carry less than in full-13; most of what is
+left lies in the middle of the stitch channel and beside the output
+buffer (x 1,920 to 2,880, y 400 to 800), where the stitch engine, the
+packer, the queues' logic and the wires to the link band meet.
+
+The flow
+========
+
+Full-14 itself runs the flow of the commit that records it from the
+floorplan at 8 threads, in a build folder of its own.
