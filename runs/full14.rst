@@ -93,4 +93,27 @@ The flow
 ========
 
 Full-14 itself runs the flow of the commit that records it from the
-floorplan at 8 threads, in a build folder of its own.
+floorplan at 8 threads, in a build folder of its own. Its stages up to
+the stitch stage give the trial's figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - First legalization
+     - mean move 8.6 um; +13% of half-perimeter wire by the placer's
+       count; 6.48 m after the improvement pass
+   * - Pull-back rounds
+     - 863, 468 and 396 members moved back into their guides (full-13:
+       1,142, 655 and 579)
+   * - Detailed placement, end
+     - clk_core -1.058 ns (102, -54.6); clk_link +0.765; pclk +10.651;
+       half-perimeter wire 6.908 m (``scripts/hpwl.tcl``; full-13 7.132);
+       54% of the core
+   * - Trees, test-mode balance
+     - clk_core latest sink 3.324 ns, spread 0.705 ns (estimated wires)
+
+Builders in their guides after legalization: 0 and 3 99.4%, 1 and 2
+99.6%, 4 99.8%, 5 99.3%, 6 99.7%, 7 99.9% (full-13: 98.5 to 99.8%); each
+is a listed miss.

@@ -75,7 +75,7 @@ counters' gates in the full columns (runs/full11.rst).
 | Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught | `make mutants` at commit 8e591cf |
 | Coverage | 90% of lines and branches | 100% of lines and branches | `make mutants` at commit 8e591cf |
 | Cells | about 36,000 | 80,448 at synthesis with the 8 SRAMs, 17,327 flip-flops; 80,933 (the command's count) for the first freeze | run full-6 at 8e591cf; full-5 |
-| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54% after detailed placement in full-13 (55% in full-9); 50.9% final in full-5 | floorplan and detailed placement of full-13, runs/full13.rst; `scripts/utilization.sh` on full-5 |
+| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54% after detailed placement in full-14 (55% in full-9); 50.9% final in full-5 | floorplan and detailed placement of full-14, runs/full14.rst; `scripts/utilization.sh` on full-5 |
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071, 2 lockup latches, no chain end on a synchronizer | `scripts/scan_chains.sh`, full-5 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-5 |
 | Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, 2 pulses per trigger at every probe; high times at ss 5.89 to 6.23 ns (clk_core) and 4.98 to 5.27 ns (clk_link), each within 0.05 ns of the free-running clock at its probe | `scripts/pulse_test.sh` on the final netlist of full-5 with SDF from the sign-off parasitics, runs/pulse_test.txt |
@@ -95,7 +95,7 @@ counters' gates in the full columns (runs/full11.rst).
 | Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers not proved in full-5, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst); with each register kept its own flip-flop, all 16,604 of the synthesized netlist are proved | sign-off of full-5 and run synth-keep |
 | Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | same |
 | Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
-| Builders under their pins | each in its column | full-13 after legalization: 98.5% (builder 6) to 99.8% (builders 0 and 2) inside their guides, all eight listed misses; 100% at global placement, where the placer holds each builder in its guide; full-9 kept 0, 1, 2, 6 and 7 at 100% | `scripts/check_floorplan.sh` on the placements of full-13 and full-9, runs/full13.rst, runs/full9.rst |
+| Builders under their pins | each in its column | full-14 after legalization: 99.3% (builder 5) to 99.9% (builder 7) inside their guides, all eight listed misses; 100% at global placement, where the placer holds each builder in its guide; full-9 kept 0, 1, 2, 6 and 7 at 100% | `scripts/check_floorplan.sh` on the placements of full-14 and full-9, runs/full14.rst, runs/full9.rst |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
@@ -131,7 +131,7 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   and the merging gates (runs/full12.rst).
 - Builders in their columns: with the guides kept at global placement
   every builder lies 100% inside its column after global placement, and
-  98.5 to 99.8% after legalization in full-13 (runs/full13.rst,
+  99.3 to 99.9% after legalization in full-14 (runs/full14.rst,
   signoff/pending).
 - Clock trees with estimated wires in full-9: clk_core's latest sink 3.171
   ns and spread 0.572 ns, clk_link 2.023 and 0.298; not routed.
