@@ -247,10 +247,16 @@ are estimated from the global routes.
        global placement, 7.132 m placed
    * - full-14
      - As full-13, no placement blockage; see :doc:`full14`
-     - Floorplan onwards at 8 threads; see the record
-     - -2.898 / -126.3 (81) stitched
-     - +1.525 stitched
+     - Floorplan to global routing at 8 threads; stopped after global
+       routing
+     - -2.898 / -126.3 (81) stitched; -1.058 / -54.6 (102) placed; -5.532
+       / -526.2 (326) after the tree's repair; -14.142 / -3,382.6 (695) at
+       global routing
+     - +1.525 stitched; +0.765 placed; +0.157 after the tree's repair;
+       -5.268 / -12.1 (13) at global routing
+     - +0.053 after the tree; scan_clk +0.057; -0.115 (18) at global
+       routing
+     - 137,393 (probe on a scratch legal placement 56,677)
      - -
-     - probe 56,677 (scratch trial)
-     - -
-     - half-perimeter wire 6.656 m at global placement (scratch trial)
+     - 54% after detailed placement; half-perimeter wire 6.656 m at
+       global placement, 6.908 m placed

@@ -112,8 +112,39 @@ the stitch stage give the trial's figures above.
        half-perimeter wire 6.908 m (``scripts/hpwl.tcl``; full-13 7.132);
        54% of the core
    * - Trees, test-mode balance
-     - clk_core latest sink 3.324 ns, spread 0.705 ns (estimated wires)
+     - clk_core -3.613 ns (231, -262.1); latest sink 3.324 ns, spread
+       0.705 ns; clk_link 2.098 and 0.328 ns (estimated wires)
+   * - Repair after the trees, legalized
+     - clk_core -5.532 ns (326, -526.2); clk_link +0.157; hold +0.053
+   * - Global routing, two rounds
+     - overflow 137,393 (met1 45,831, met2 43,988, met3 26,766, met4
+       20,808), 12.3 m of wire; clk_core -14.142 ns (695, -3,382.6);
+       clk_link -5.268 (13); hold -0.115 (18)
 
 Builders in their guides after legalization: 0 and 3 99.4%, 1 and 2
 99.6%, 4 99.8%, 5 99.3%, 6 99.7%, 7 99.9% (full-13: 98.5 to 99.8%); each
 is a listed miss.
+
+The run was stopped after global routing, before its antenna repair. Of
+the congestion report's 85,550 (60,585 in tiles without capacity), summed
+over tiles of 480 by 200 um::
+
+   y      x 0-480  -960  -1440  -1920  -2400  -2880  -3360  -3840
+   1400        7      3     44     23     24      4      0      0
+   1200        1    166    366    565    499     59    102     17
+   1000      115    289    545    799   1720   1391    296    264
+    800      119    107    172    610   3806   6703    120    124
+    600      104     75    168    952   5486   8631     41     49
+    400        0      1     51   1163   7011  13261    291      0
+    200        0      0      0    225   7131  19438    263      0
+      0        0      0      0     35   1558    535     21      0
+
+The builder band and the row U queues' edges are nearly clear. What is
+left lies around the output buffer and over the stitch channel's middle
+(x 1,920 to 2,880, y 0 to 1,000), most of it in tiles without capacity
+beside the buffer and the queues 3 and 5: the 60 um channels beside the
+output buffer, which carry the wires between the stitch channel and the
+link band, and the packer's box over the buffer. That region is the next
+floorplan step. The repairs after placement, legalized in place, still
+lose setup: -1.058 ns at the end of detailed placement, -5.532 ns after the
+trees' repair, -14.142 ns with the global routes.

@@ -56,7 +56,7 @@ overflow (full-6 was stopped in global routing, full-7 overflowed by
 | full-11 | as full-10, guides from the middle of row U | 6.492 m | stopped in placement | probe: 229,835, 13.6 m; legalization adds 30% of wire |
 | full-12 | as full-11, with the placer's improvement pass after legalization | 6.492 m (full-11's) | -4.912 ns after the trees' repair was legalized (-0.597 with its margin before) | overflow 229,017, 13.8 m, clk_core -14.997 ns; the probe on full-11's placement with the same pass had 99,793 |
 | full-13 | as full-12, global placement without cell padding (the placer's density in the guides 0.63 instead of 0.78) | 6.496 m | -3.996 ns after the trees' repair was legalized | overflow 146,452, 12.7 m, clk_core -15.394 ns; probe on its legal placement: 66,073, 10.7 m |
-| full-14 | as full-13, no placement blockage (the placer counted row L's soft blockages as fixed area in every builder's guide) | 6.656 m (scratch trial of the stage) | see runs/full14.rst | probe on a scratch legal placement with the improvement pass: 56,677, 10.5 m |
+| full-14 | as full-13, no placement blockage (the placer counted row L's soft blockages as fixed area in every builder's guide) | 6.656 m | -5.532 ns after the trees' repair was legalized (-1.058 ns placed) | overflow 137,393, 12.3 m, clk_core -14.142 ns, nearly all around the output buffer; probe on a scratch legal placement: 56,677, 10.5 m |
 
 The records are runs/full8.rst to runs/full14.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
@@ -116,7 +116,9 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   upsized cell of the later repairs was legalized far from its place:
   full-13's legal placement probes at 66,073 overflow, and after the
   repairs and the trees its global routing has 146,452 and clk_core
-  -15.394 ns. Full-14 has no blockage (probe 56,677, runs/full14.rst).
+  -15.394 ns. Full-14 has no blockage: its global routing has 137,393,
+  nearly all of it around the output buffer, with the builder band and
+  the queues' edges clear (runs/full14.rst).
   Next steps from these runs: the middle of the stitch channel and the
   channels beside the output buffer (60 um), where the stitch engine, the
   packer, the queues' logic and the wires to the link band meet; the
