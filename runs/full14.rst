@@ -121,6 +121,14 @@ the stitch stage give the trial's figures above.
        20,808), 12.3 m of wire; clk_core -14.142 ns (695, -3,382.6);
        clk_link -5.268 (13); hold -0.115 (18)
 
+.. figure:: placed_full14.png
+
+   The legal placement of full-14 (``3_3_detail_place``, colours as in
+   runs/placed_full8.png): the builders fill their columns down to the
+   middle of row U, the queues' logic (green) the lower half of row U's
+   channels, and the stitch engine (orange) and the packer (red) the
+   stitch channel over the output buffer.
+
 Builders in their guides after legalization: 0 and 3 99.4%, 1 and 2
 99.6%, 4 99.8%, 5 99.3%, 6 99.7%, 7 99.9% (full-13: 98.5 to 99.8%); each
 is a listed miss.
