@@ -44,7 +44,7 @@ and antennas on the routed design and routes every signal net again
 (runs/routing_fixes.rst).
 
 The current RTL does not yet route in the frozen outline. Runs full-6 to
-full-12 have placed it, and none has given a global routing without
+full-14 have placed it, and none has given a global routing without
 overflow (full-6 was stopped in global routing, full-7 overflowed by
 235,643):
 
@@ -54,13 +54,15 @@ overflow (full-6 was stopped in global routing, full-7 overflowed by
 | full-9 | builders' columns down between the row U queues, spread over their free area; link band 80 um | 8.641 m | -0.649 ns; clk_core tree 3.171 ns, spread 0.572 | overflow 165,530, 14.8 m; the middle channels of row U and the output buffer's sides |
 | full-10 | builders placed by the global placer in their guides | 7.301 m | stopped in placement | probe: overflow 235,155, 14.1 m; the stitch channel holds all other logic |
 | full-11 | as full-10, guides from the middle of row U | 6.492 m | stopped in placement | probe: 229,835, 13.6 m; legalization adds 30% of wire |
-| full-12 | as full-11, with the placer's improvement pass after legalization | 6.492 m (full-11's) | -4.912 ns after the trees' repair was legalized (-0.597 with its margin before) | overflow 229,017, 13.8 m, clk_core -14.997 ns; the probe on full-11's placement with the same pass had 99,793 |
+| full-12 | as full-11, with the placer's improvement pass after legalization | 6.492 m (full-11's stages) | -4.912 ns after the trees' repair was legalized (-0.597 with its margin before) | overflow 229,017, 13.8 m, clk_core -14.997 ns; the probe on full-11's placement with the same pass had 99,793 |
 | full-13 | as full-12, global placement without cell padding (the placer's density in the guides 0.63 instead of 0.78) | 6.496 m | -3.996 ns after the trees' repair was legalized | overflow 146,452, 12.7 m, clk_core -15.394 ns; probe on its legal placement: 66,073, 10.7 m |
 | full-14 | as full-13, no placement blockage (the placer counted row L's soft blockages as fixed area in every builder's guide) | 6.656 m | -5.532 ns after the trees' repair was legalized (-1.058 ns placed) | overflow 137,393, 12.3 m, clk_core -14.142 ns, nearly all around the output buffer; probe on a scratch legal placement: 56,677, 10.5 m |
 
 The records are runs/full8.rst to runs/full14.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
 probe is global routing alone on a legal placement without clock trees.
+Each run was stopped after global routing or before it; the commit of a
+run is the one that adds its record.
 Full-5's placement, with builders outside their columns, had 149 overflows
 and 9.29 m of wire. The same netlist placed with no guide at all has 5.443
 m of half-perimeter wire against full-11's 6.492 m, so keeping the builders
