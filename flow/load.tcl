@@ -130,14 +130,12 @@ proc attach_guides {guides} {
   }
 }
 
-# Global placement runs without the guides, so each group's cloud of cells
-# is mapped into its guide box, keeping the cells' order in x and in y. The
-# span from the 2nd to the 98th percentile goes into the box less an inset,
-# and the tails into the 8 um beyond, so that no cell lands on the box's edge
-# where legalization could push it out. The inset is 35 um at the sides,
-# where the boundary queues' logic sits between two columns, 20 um at the
-# bottom, where the stitch channel's logic rises between the row U queues,
-# and 10 um at the top.
+# Global placement runs without the apb, link and packer guides, so each of
+# those groups' cloud of cells is mapped into its guide box, keeping the
+# cells' order in x and in y. The span from the 2nd to the 98th percentile
+# goes into the box less an inset (map_into_guides), and the tails into the
+# 8 um beyond, so that no cell lands on the box's edge where legalization
+# could push it out.
 proc map_axis {value low high start span} {
   lassign $low minimum inner_low
   lassign $high inner_high maximum
