@@ -81,20 +81,21 @@ module hcl_packer (
   // taken in the cycle in which it is decided, from the input registers
   logic        decide;
   logic [8:0]  take;
+  logic [8:0]  pick;
   logic        take_eof;
   logic        take_restart;
   logic [63:0] taken_data;
-  logic [2:0]  taken_pending;
   logic        taken_token;
   logic        record_take;
   logic [8:0]  token_take;
 
+  // The data are selected by the pick alone: they are used only with a take,
+  // and a take is the pick, so the end-of-frame and restart decisions stay
+  // off the path to the data registers.
   always_comb begin
     taken_data = '0;
-    taken_pending = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      taken_data = taken_data | (take[s] ? offer_data[s] : 64'd0);
-      taken_pending = taken_pending | (take[s] ? pending[s][2:0] : 3'd0);
+      taken_data = taken_data | (pick[s] ? offer_data[s] : 64'd0);
     end
   end
 
@@ -201,10 +202,27 @@ module hcl_packer (
   end
 
   // A token of a source with p tokens outstanding belongs to frame R + p,
-  // so its tag lands p entries past the oldest open frame.
+  // so its tag lands p entries past the oldest open frame. Each source's
+  // entry is decoded from the registers, beside the arbitration, so that a
+  // take only selects it: with the entry added after the take, the path from
+  // pending through the arbitration to the tag's enable was the packer's
+  // longest (runs/full14.rst).
+  logic [7:0] token_slot [SOURCES];
+  logic [7:0] tag_write;
+
+  always_comb begin
+    tag_write = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      token_slot[s] = 8'd1 << (retired_frames[2:0] + pending[s][2:0]);
+      tag_write = tag_write | (token_take[s] ? token_slot[s] : 8'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (taken_token) begin
-      frame_tag[retired_frames[2:0] + taken_pending] <= taken_data[61:58];
+    for (int i = 0; i < 8; i++) begin
+      if (tag_write[i]) begin
+        frame_tag[i] <= taken_data[61:58];
+      end
     end
   end
 
@@ -216,7 +234,6 @@ module hcl_packer (
   logic [8:0] request;
   logic [8:0] masked_request;
   logic [8:0] candidates;
-  logic [8:0] pick;
   logic [8:0] pick_mask;
   logic       eof_request;
 
