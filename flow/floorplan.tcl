@@ -239,14 +239,12 @@ set centre [expr {$core_x + $core_width / 2.0}]
 guide apb "u_apb." $core_x $core_y [expr {$core_x + $apb_width}] $row_up_low
 lassign [macro_box $buffer] buffer_x0 buffer_y0 buffer_x1 buffer_y1
 guide link "u_link_counters." $buffer_x0 $core_y $buffer_x1 [expr {$buffer_y0 - $halo}]
-# The packer has no guide since run full-15. Up to full-14 it was held to
-# the stitch channel over the output buffer, 900 um wide, because without a
-# guide global placement had drawn it up into the builder columns (run
-# full-6); the placer now keeps every cell out of the builders' guides, and
-# the packer's box, mapped after placement, held it with the stitch engine
-# and queue 4's logic at 74% of the box's area and up to 98% in 160 um
-# tiles, whose global routes overflowed over the output buffer
-# (runs/full15.rst).
+# The packer registers every offer, and its arbitration runs from those
+# registers to the buffer's write port in one cycle, so it is held to the
+# stitch channel over the output buffer, 900 um wide.
+set buffer_middle [expr {($buffer_x0 + $buffer_x1) / 2.0}]
+guide packer "u_packer/" [expr {$buffer_middle - 450.0}] [expr {$row_low_top + $halo}] \
+  [expr {$buffer_middle + 450.0}] [expr {$row_up_bottom - $halo}]
 
 # cells that synthesis flattened out of a guided unit
 # Only the flip-flops of a flattened unit keep its path (the counters, the

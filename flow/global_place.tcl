@@ -4,15 +4,15 @@ require_constrained
 
 # global placement
 # The builders' guides stay: the placer keeps each builder with its counters
-# in its column and every other cell out of the columns. The apb and link
-# guides leave, because with them the placer found a negative target
-# density in them (GPL-0302) and then diverged (GPL-0305). The packer has
-# no guide since run full-15 (flow/floorplan.tcl).
+# in its column and every other cell out of the columns. The other guides
+# leave, because the placer gave each of them the fixed area of the first
+# region (137,577 um2 of queue SRAM and halo in a builder's column) and
+# found a negative target density (GPL-0302) and then diverged (GPL-0305).
 # Up to run full-9 every guide left and the groups were mapped into their
 # boxes afterwards; the mapped builders had 8.64 m of half-perimeter wire
 # where the same netlist placed in the builders' guides has 6.88 m, and
 # full-9's global routing overflowed by 165,530.
-set mapped {apb link}
+set mapped {apb link packer}
 set guides [detach_guides $mapped]
 
 # Each timing-driven pass repairs the whole design, which takes most of an
