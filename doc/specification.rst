@@ -465,6 +465,20 @@ limit, so the new netlist fills 45.2% of the frozen core.
        that ``paddr`` selects to the APB column. The register map, the
        snapshot protocol and the access timing stay as they were
        (:doc:`interface`).
+   * - Packer: the frame-tag slot of each source decoded from the registers,
+       and the taken record selected by the pick (commit 30f697f, after the
+       second freeze)
+     - In run full-14 the packer's longest paths at ss_100C_1v60 ran from
+       ``pending`` through the arbitration to the enables of ``frame_tag``
+       (-1.06 ns after detailed placement with ideal clocks, 40 of 102
+       failing endpoints): the taken source's ``pending`` was selected after
+       the take, added to ``retired_frames`` and decoded. Each source's slot
+       is now decoded beside the arbitration, and a token's take only
+       selects it; the record's data are selected by the one-hot pick, which
+       equals the take whenever the data are used. Function, latency and
+       registers are unchanged; ``make mutants`` gives bench 18 of 18,
+       coverage 100% of lines (926) and branches (386), mutants 29 of 30
+       and 19 of 20, the same survivors.
 
 .. list-table:: Synthesis and floorplan of the RTL of commit 8e591cf (run full-6)
    :header-rows: 1

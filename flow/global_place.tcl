@@ -3,16 +3,20 @@ load_stage 2_3_scan
 require_constrained
 
 # global placement
-# The builders' guides stay: the placer keeps each builder with its counters
-# in its column and every other cell out of the columns. The other guides
-# leave, because the placer gave each of them the fixed area of the first
-# region (137,577 um2 of queue SRAM and halo in a builder's column) and
-# found a negative target density (GPL-0302) and then diverged (GPL-0305).
+# The builders' and the packer's guides stay: the placer keeps each builder
+# with its counters in its column, the packer in its box over the output
+# buffer, and every other cell out of the guides. The apb and link guides
+# leave, because with them the placer found a negative target density in
+# them (GPL-0302) and then diverged (GPL-0305). Up to run full-14 the packer
+# left as well and was mapped into its box afterwards, with the stitch
+# engine's and queue 4's cells that the placer had put there: the box held
+# 74% of its area in cells after legalization, up to 98% in 160 um tiles,
+# and global routing overflowed over the output buffer (runs/full15.rst).
 # Up to run full-9 every guide left and the groups were mapped into their
 # boxes afterwards; the mapped builders had 8.64 m of half-perimeter wire
 # where the same netlist placed in the builders' guides has 6.88 m, and
 # full-9's global routing overflowed by 165,530.
-set mapped {apb link packer}
+set mapped {apb link}
 set guides [detach_guides $mapped]
 
 # Each timing-driven pass repairs the whole design, which takes most of an

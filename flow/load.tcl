@@ -130,7 +130,7 @@ proc attach_guides {guides} {
   }
 }
 
-# Global placement runs without the apb, link and packer guides, so each of
+# Global placement runs without the apb and link guides, so each of
 # those groups' cloud of cells is mapped into its guide box, keeping the
 # cells' order in x and in y. The span from the 2nd to the 98th percentile
 # goes into the box less an inset (map_into_guides), and the tails into the
