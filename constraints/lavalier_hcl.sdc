@@ -182,3 +182,17 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $apb_clock] -to [get_
 set_false_path -hold -from [get_clocks $apb_clock] -to [get_clocks clk_link]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks $apb_clock]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks $apb_clock]
+
+# counter snapshots into the APB read data
+# A snapshot register changes only in the first round trip of a SNAPSHOT
+# handshake, and a counter read waits until SNAPSHOT_BUSY falls after the
+# second, so at least two pclk periods lie between a change and the edge at
+# which prdata takes it (interface, Snapshot handshake). The read chain from
+# the regions and the link band to the APB column is therefore bounded by
+# one pclk period, like the APB's own paths, in the modes in which the
+# snapshots and prdata have different clocks. With one fast period it read
+# -0.28 ns after detailed placement in run full-14, through about 30 wire
+# buffers (runs/full15.rst).
+if {$mode in {func flow capture}} {
+  set_max_delay 50.0 -ignore_clock_latency -from [get_cells *snapshot_value*] -to [get_cells u_apb.prdata*]
+}
