@@ -238,7 +238,13 @@ set centre [expr {$core_x + $core_width / 2.0}]
 # The APB guide ends below builder 0's column.
 guide apb "u_apb." $core_x $core_y [expr {$core_x + $apb_width}] $row_up_low
 lassign [macro_box $buffer] buffer_x0 buffer_y0 buffer_x1 buffer_y1
-guide link "u_link_counters." $buffer_x0 $core_y $buffer_x1 [expr {$buffer_y0 - $halo}]
+# The framer shares the link counters' box under the output buffer, beside
+# the buffer's read port and the link pins. Up to run full-15 it had no
+# guide, and the global placer put it in the row L channels at both upper
+# corners of the buffer, near the packer's pointers, with nets of 800 um
+# across the buffer that global routing could only take over the macro
+# (runs/full15.rst).
+guide link [list "u_link_counters." "u_framer/"] $buffer_x0 $core_y $buffer_x1 [expr {$buffer_y0 - $halo}]
 # The packer registers every offer, and its arbitration runs from those
 # registers to the buffer's write port in one cycle, so it is held to the
 # stitch channel over the output buffer, 900 um wide.
