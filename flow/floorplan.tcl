@@ -138,16 +138,8 @@ foreach inst $lower centre [list [dict get $lower_centre 1] [dict get $lower_cen
   rounding {round floor round ceil} {
   lassign [size_of $inst] width height
   set y [snap_top $row_low_bottom $height]
-  # Row L's queues keep dout1 on top, toward the stitch channel, which
-  # leaves port 0 (address on the left edge, data on the bottom) and the
-  # rest of port 1's address (right edge and bottom) below the channel.
-  # Queue 5 is mirrored, so that its port 0 faces the wide gap at the right
-  # end of row L rather than the 60 um channel beside the output buffer,
-  # which global routing overflowed in run full-15 (runs/full15.rst).
   if {$inst eq $buffer} {
     set orient MX
-  } elseif {$inst eq [dict get $queues 5]} {
-    set orient MY
   } else {
     set orient R0
   }
