@@ -130,6 +130,17 @@ most of ``addr0`` lie on the bottom and left edges.
      - 2,800.48, 107.00
      - Row L, 163.96 right of its centre under boundary 5
 
+A queue SRAM of row L keeps ``dout1`` on its top edge, toward the stitch
+channel, and so has port 0 below it: ``addr0``, ``csb0`` and ``web0`` on
+the left edge up to 171 um from the bottom, ``din0``, ``wmask0`` and
+``clk0`` on the bottom edge, and seven of port 1's eight address pins on
+the right edge and the bottom. Its writes therefore come down a side
+channel and along the link band. Run full-17 mirrored queue 5 (MY), so
+that its port 0 faced the 551 um gap at the right end of row L and not the
+60 um channel beside the output buffer: the tiles beside the buffer eased,
+but global routing overflowed more in all (27,951 against full-16's
+25,459), and queue 5 is R0 again (runs/full17.rst).
+
 Row L follows the data flow. Queue SRAM k serves boundary k, so queue 1 is
 centred under boundary 1, and queues 3 and 5 are centred under boundaries 3
 and 5 as far as the output buffer allows. Boundaries 3 and 5 lie two region
@@ -217,8 +228,8 @@ average (runs/full10.rst). The
 counters must be guided, because the read chain pulls them toward the APB
 column: without a guide, global placement put 492 counter registers of
 region 0 there (run full-6's netlist, FLOW_MAP_GUIDES=0). The link
-counters (``u_link_counters``) are held to the bottom band under the output
-buffer, x from 2,057.12 to 2,740.22 and y from 10.88 up to the buffer's
+counters (``u_link_counters``) and, since run full-16, the framer
+(``u_framer``) are held to the bottom band under the output buffer, x from 2,057.12 to 2,740.22 and y from 10.88 up to the buffer's
 halo at 93.66, ``u_apb`` to the APB column below row U (y up to 686.6),
 and the packer (``u_packer``) to the stitch channel, 900 wide over the
 output buffer's centre. The flattened units (the counters, the link
@@ -244,12 +255,21 @@ soft blockages of row L, which it counts in every guide wherever they lie.
 It then raised its target density in the guides to what was left: 0.78
 with a padding of one site a side (full-11 and full-12), 0.63 without it
 (full-13). Global placement runs without padding since run full-13, and
-the floorplan has no blockage since run full-14 (Keep-outs). The other three
-guides leave for global placement, because the placer gave each of them
-the fixed area that it had found in the first builder's column (137,577
-um2 of SRAM and halo), so that their free area came out negative
-(GPL-0302) and the placement diverged (GPL-0305). Those groups are then
-spread over their boxes, keeping the order of their cells in x and in y:
+the floorplan has no blockage since run full-14 (Keep-outs). The packer's
+guide stays for global placement since run full-15 as well: the placer
+holds the packer in its box and keeps every other cell out of it. Up to
+full-14 the packer left, and was mapped into its box afterwards together
+with the cells of the stitch engine and of queue 4's logic that the placer
+had put there; after legalization the box held cells on 74% of its area,
+up to 98% in 160 um tiles, and global routing overflowed over the output
+buffer. Without any packer guide the packer's input registers spread
+toward their sources and its arbitration crossed the die in one cycle
+(-10.21 ns after the stitch stage in a trial) (runs/full15.rst). The apb
+and link guides leave for global placement, because the placer gave each
+of them the fixed area that it had found in the first builder's column
+(137,577 um2, the soft blockages of that time), so that their free area
+came out negative (GPL-0302) and the placement diverged (GPL-0305). Those
+two groups are then spread over their boxes, keeping the order of their cells in x and in y:
 the box less an inset is cut across its longer side where the cells' area
 splits in the same ratio, down to single cells (recursive bisection), at a
 density of 0.5 where the box has room. The inset is 15 at the sides, 10 at
