@@ -260,3 +260,47 @@ are estimated from the global routes.
      - -
      - 54% after detailed placement; half-perimeter wire 6.656 m at
        global placement, 6.908 m placed
+   * - full-15
+     - RTL of commit 30f697f (packer change after the second freeze),
+       80,611 cells; the packer's guide kept by the global placer, the read
+       chain bounded by one pclk period; see :doc:`full15`
+     - Floorplan to global routing at 8 threads, three rounds of detailed
+       routing at 12 threads (171,177, 98,388, 90,428 violations), stopped
+     - -1.233 / -47.9 (92) stitched; -0.178 / -3.7 (47) placed; -0.580 /
+       -32.1 (119) with the trees; +0.029 after the tree's repair; -1.169 /
+       -50.8 (155) at global routing
+     - +1.489 stitched; +1.290 placed; +1.104 after the tree's repair;
+       +0.445 at global routing
+     - +0.076 after the tree; scan_clk +0.052 (shift), +0.061 (capture);
+       +0.009 at global routing
+     - 27,123 (probes on trial placements of full-14's netlist: 27,840 to
+       38,678)
+     - 90,428 router violations after three rounds
+     - 54% after detailed placement
+   * - full-16
+     - As full-15, the framer held under the output buffer with the link
+       counters; see :doc:`full16`
+     - Floorplan to global routing at 6 threads, then detailed routing
+       at 6 threads (165,610 and 103,009 violations in two rounds), stopped
+     - -1.233 / -47.9 (92) stitched; -0.115 / -1.2 (20) placed; -0.754 /
+       -33.0 (119) with the trees; -0.356 / -6.5 (39) after the tree's
+       repair; -1.176 / -66.3 (182) at global routing
+     - +1.361 stitched; +1.721 placed; +1.648 after the tree's repair;
+       +1.253 at global routing
+     - +0.050 after the tree; scan_clk +0.050 (shift), +0.053 (capture);
+       -0.113 (16) at global routing
+     - 25,459 (probe on its legal placement 31,182)
+     - 103,009 router violations after two rounds
+     - 54% after detailed placement
+   * - full-17
+     - As full-16, queue 5 mirrored (undone after the run); see
+       :doc:`full17`
+     - Floorplan to global routing at 8 threads, stopped
+     - -1.618 / (122) stitched; -0.190 (36) placed; -0.009 (1) after the
+       tree's repair; -0.433 (2) after the shift mode's hold repair;
+       -2.263 / -33.3 (119) at global routing
+     - +1.129 at global routing
+     - +0.053 after the tree; -0.161 (29) at global routing
+     - 27,951
+     - -
+     - -

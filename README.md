@@ -32,8 +32,15 @@ with a read chain to the APB column, frame control registers `ENABLE` and
 its status bit, records and control values are registered at both ends of
 the paths across the die, and `OPEN_ENTRIES` was reviewed at 6 and 7 and
 kept at 8, because below 8 the table is the limit (`test=dense`,
-`test=slow`, the new `test=table`). The RTL is frozen again at commit
-8e591cf in the outline of the first freeze (45.2% of its core). The flow
+`test=slow`, the new `test=table`). The RTL was frozen again at commit
+8e591cf in the outline of the first freeze (45.2% of its core). One change
+followed that freeze, at commit 30f697f: the packer decodes each source's
+frame-tag slot beside its arbitration and selects the taken record by the
+pick, which took its longest paths off the arbitration (specification,
+Changes after the freeze). The read chain from the counter snapshots to
+`prdata` is bounded by one `pclk` period since commit 777f788, because a
+snapshot changes only in the first round trip of its handshake and a
+counter read waits for the second (interface, Snapshot handshake). The flow
 changed too: extraction as the sign-off extracts, a setup margin from the
 flow-to-sign-off gap, gain buffering at stitching, hold repair in shift and
 capture, SRAM read pins buffered at the macro edge, reset synchronizers by
@@ -44,9 +51,11 @@ and antennas on the routed design and routes every signal net again
 (runs/routing_fixes.rst).
 
 The current RTL does not yet route in the frozen outline. Runs full-6 to
-full-14 have placed it, and none has given a global routing without
+full-17 have placed it, and none has given a global routing without
 overflow (full-6 was stopped in global routing, full-7 overflowed by
-235,643):
+235,643). The detailed router was started on full-15 and full-16 and
+stopped after three and two rounds, at 90,428 and 103,009 violations
+(full-15's third round took off only 8% of its second's):
 
 | Run | Floorplan and placement | Placement wire | After the trees | Global routing |
 | --- | --- | --- | --- | --- |
@@ -57,12 +66,15 @@ overflow (full-6 was stopped in global routing, full-7 overflowed by
 | full-12 | as full-11, with the placer's improvement pass after legalization | 6.492 m (full-11's stages) | -4.912 ns after the trees' repair was legalized (-0.597 with its margin before) | overflow 229,017, 13.8 m, clk_core -14.997 ns; the probe on full-11's placement with the same pass had 99,793 |
 | full-13 | as full-12, global placement without cell padding (the placer's density in the guides 0.63 instead of 0.78) | 6.496 m | -3.996 ns after the trees' repair was legalized | overflow 146,452, 12.7 m, clk_core -15.394 ns; probe on its legal placement: 66,073, 10.7 m |
 | full-14 | as full-13, no placement blockage (the placer counted row L's soft blockages as fixed area in every builder's guide) | 6.656 m | -5.532 ns after the trees' repair was legalized (-1.058 ns placed) | overflow 137,393, 12.3 m, clk_core -14.142 ns, nearly all around the output buffer; probe on a scratch legal placement: 56,677, 10.5 m |
+| full-15 | RTL 30f697f; the packer's guide kept by the global placer (its box had held the packer, the stitch engine and queue 4's logic at 74% of its area) | not measured | +0.029 ns after the trees' repair was legalized (-0.178 ns placed) | overflow 27,123, 11.28 m, clk_core -1.169 ns; detailed routing 171,177, 98,388 and 90,428 violations in three rounds, stopped |
+| full-16 | as full-15, the framer held under the output buffer with the link counters | not measured | -0.356 ns after the trees' repair (-0.115 ns placed) | overflow 25,459, 11.29 m, clk_core -1.176 ns; detailed routing 165,610 and 103,009 violations in two rounds, stopped |
+| full-17 | as full-16, queue 5 mirrored so that its write port faces the wide gap at the right end of row L | not measured | -0.009 ns after the trees' repair (-0.190 ns placed) | overflow 27,951, 11.35 m, clk_core -2.263 ns; the change was undone |
 
-The records are runs/full8.rst to runs/full14.rst; "placement wire" is the
+The records are runs/full8.rst to runs/full17.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
 probe is global routing alone on a legal placement without clock trees.
-Each run was stopped after global routing or before it; the commit of a
-run is the one that adds its record.
+Each run was stopped at or before global routing, or in the first rounds
+of detailed routing; the commit of a run is the one that adds its record.
 Full-5's placement, with builders outside their columns, had 149 overflows
 and 9.29 m of wire. The same netlist placed with no guide at all has 5.443
 m of half-perimeter wire against full-11's 6.492 m, so keeping the builders
@@ -72,11 +84,11 @@ counters' gates in the full columns (runs/full11.rst).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, `make mutants` at commit 8e591cf |
-| Bench runs, gate-level runs | all pass | 12 of 12 runs (18 of 18 items) at commit 8e591cf; gatesim 22 of 22 on full-5 | `make mutants` at 8e591cf; sign-off of full-5 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught | `make mutants` at commit 8e591cf |
-| Coverage | 90% of lines and branches | 100% of lines and branches | `make mutants` at commit 8e591cf |
-| Cells | about 36,000 | 80,448 at synthesis with the 8 SRAMs, 17,327 flip-flops; 80,933 (the command's count) for the first freeze | run full-6 at 8e591cf; full-5 |
+| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, `signoff run --only lock,design,bench,coverage,mutants` at commit 30f697f (the same at 8e591cf) |
+| Bench runs, gate-level runs | all pass | 18 of 18 items at commit 30f697f; gatesim 22 of 22 on full-5 | the same run at 30f697f; sign-off of full-5 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught, the two survivors of doc/verification.rst | the same run at commit 30f697f |
+| Coverage | 90% of lines and branches | 100% of lines (926) and branches (386) | the same run at commit 30f697f |
+| Cells | about 36,000 | 80,611 at synthesis with the 8 SRAMs (80,448 at 8e591cf); 80,933 (the command's count) for the first freeze | synthesis of full-15 at 30f697f; full-6; full-5 |
 | Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54% after detailed placement in full-14 (55% in full-9); 50.9% final in full-5 | floorplan and detailed placement of full-14, runs/full14.rst; `scripts/utilization.sh` on full-5 |
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071, 2 lockup latches, no chain end on a synchronizer | `scripts/scan_chains.sh`, full-5 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-5 |
@@ -108,34 +120,44 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Open items
 
-- Routing of the current RTL (commit 8e591cf): no placement of it has
-  routed without overflow in the frozen outline (table above). Full-9
-  moved the overflow out of the builder band into the middle channels of
-  row U and around the output buffer. Full-10 to full-13 place the
-  builders in their guides with less wire, but up to full-13 the global
-  placer counted row L's soft blockages as fixed area in every guide and
-  filled the columns to 0.63 (0.78 with padding), so every buffer and
-  upsized cell of the later repairs was legalized far from its place:
-  full-13's legal placement probes at 66,073 overflow, and after the
-  repairs and the trees its global routing has 146,452 and clk_core
-  -15.394 ns. Full-14 has no blockage: its global routing has 137,393,
-  nearly all of it around the output buffer, with the builder band and
-  the queues' edges clear (runs/full14.rst).
-  Next steps from these runs: the middle of the stitch channel and the
-  channels beside the output buffer (60 um), where the stitch engine, the
-  packer, the queues' logic and the wires to the link band meet; the
-  queues' write-pin edges facing the builders; the legalizations of the
-  repairs after placement; and the read chain's OR tree (below). Every routed and
-  sign-off figure is still run full-5's.
-- Read chain: with the builders' guides kept at global placement, the
-  gates that merge the regions' words sit outside the columns, and the
-  clk_core to pclk path from a region's snapshot to `u_apb.prdata`, bound
-  to 12 ns, reads -6.306 ns before detailed placement's repair in full-12
-  (-9.285 in full-10), through about 30 wire buffers between the regions
-  and the merging gates (runs/full12.rst).
+- Routing of the current RTL (commit 30f697f): no placement of it has
+  routed in the frozen outline (table above). Full-15 kept the packer's
+  guide in global placement, and the timing and overflow of the later
+  stages changed in kind: clk_core +0.029 ns after the trees' repair (full-14
+  -5.532), global routing 27,123 overflow and -1.169 ns (137,393 and
+  -14.142). Its detailed routing fell from 171,177 to 98,388 and 90,428
+  violations in three rounds, mostly met1 shorts, and was stopped; full-16,
+  with the framer under the output buffer, global-routes at 25,459,
+  and its detailed routing went the same way (165,610 and 103,009 in two
+  rounds). Where the overflow is left (runs/full16.rst): over the
+  output buffer, where the packer's wiring spills out of its box (900 by
+  131 um over the buffer, cells on 44% of its area), over queue 3's top
+  edge with the row L queues' write data, whose port 0 lies at the macro's
+  bottom, and at the top edges of row U's queues under the builder band.
+  About 60% of it lies in cells without capacity over the SRAMs, where the
+  detailed router cannot follow the guides. More rounds of the global
+  router did not settle it: after 30 rounds it took the non-default rule off
+  a clock trunk and began again (runs/full15.rst). Two trials of the
+  packer's box on full-16's scan database did not help: up into row U the
+  global placer diverged, and 1,400 um wide the stitch engine and queues'
+  logic, kept out of it, filled row U's channels (probe 38,637 against
+  31,182; runs/full16.rst). Next: room for the packer's wiring beside
+  routable channels rather than over the buffer, which the 131 um stitch
+  channel does not give (a taller channel at the cost of the builder band,
+  or the packer and buffer moved under a row U channel), and fewer wires
+  over the queues' edges. Every routed and sign-off figure is still run
+  full-5's.
+- Read chain: since commit 777f788 the path from a counter snapshot to
+  `u_apb.prdata` is bounded by one `pclk` period, like the APB's own paths
+  (constraints, interface); on full-14's legal placement it went from
+  -0.28 ns against one fast period to +37.7 ns. The `pclk` path from the
+  `paddr` port through the read chain, after the port's 20 ns budget, is
+  close: +0.356 and +0.739 ns at global routing in full-15 and full-16,
+  -1.229 ns (2 endpoints) in full-17 and -1.055 ns in a trial at density
+  0.40.
 - Builders in their columns: with the guides kept at global placement
   every builder lies 100% inside its column after global placement, and
-  99.3 to 99.9% after legalization in full-14 (runs/full14.rst,
+  99.3 to 99.8% after legalization in full-16 (runs/full16.rst,
   signoff/pending).
 - Clock trees with estimated wires in full-9: clk_core's latest sink 3.171
   ns and spread 0.572 ns, clk_link 2.023 and 0.298; not routed.
@@ -145,10 +167,14 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   in one cycle; a registered copy of the load in each region, equal in
   latency for all eight, would keep the snapshot at one instant. It is an
   RTL change and was not made.
-- Setup after the trees in full-9: -0.649 ns, 51 endpoints, in the packer's
-  arbitration (32, from `u_packer/room` to `frame_tag`) and from the
-  boundary queues' head registers through the stitch engine to the queue
-  SRAMs' read address (15).
+- Setup at global routing in full-16: clk_core -1.310 ns (192 endpoints)
+  after the antenna repair. The worst paths run from a boundary queue's
+  head registers through the stitch engine's decision to that queue SRAM's
+  read enable and address (`csb1`, `addr1`): about 11 ns of logic, and the
+  SRAM's clock pin lies 0.54 ns earlier on the tree than the head
+  registers (runs/full16.rst stage figures; the report is the flow's
+  `5_1_global_route.rpt`). The packer's arbitration no longer leads since
+  commit 30f697f.
 - ECO after routing and the minimum-area markers: the extraction no longer
   saves its database, and the ECO stage routes every signal net again. On
   full-5's routed database this gave 0 router violations and no back-end
