@@ -296,8 +296,8 @@ are estimated from the global routes.
      - As full-16, queue 5 mirrored (undone after the run); see
        :doc:`full17`
      - Floorplan to global routing at 8 threads, stopped
-     - -1.618 / (122) stitched; -0.190 (36) placed; -0.009 (1) after the
-       tree's repair; -0.433 (2) after the shift mode's hold repair;
+     - -1.618 / -58.3 (122) stitched; -0.190 / -3.4 (36) placed; -0.009 (1)
+       after the tree's repair; -0.433 (2) after the shift mode's hold repair;
        -2.263 / -33.3 (119) at global routing
      - +1.129 at global routing
      - +0.053 after the tree; -0.161 (29) at global routing
