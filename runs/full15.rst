@@ -192,3 +192,16 @@ A probe with 30 rounds of the global router on full-15's
 took the non-default rule off the clock trunk ``clk_core_trunk_5_out`` and
 began its rounds again (as in full-4, runs/routing.rst), and it was
 stopped without a report.
+
+Read chain
+==========
+
+Full-14's legal placement (``3_3_detail_place``) was timed again with the
+constraints of commit 777f788 (OpenROAD, placement parasitics, ss): 1,248
+snapshot registers and 32 ``prdata`` registers match the new bound, and
+the worst read-chain path, from a link counter's snapshot to
+``u_apb.prdata[1]``, went from -0.28 ns against one link period (10 ns,
+about 30 wire buffers between the link band and the APB column) to
++37.74 ns against one ``pclk`` period. The ``pclk`` path from the
+``paddr`` port through the read chain, after the port's 20 ns budget,
+read +10.97 ns there; in full-15 it reads +0.356 ns at global routing.
