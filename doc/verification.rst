@@ -376,7 +376,11 @@ Results
 The figures below come from ``signoff run`` with ``--only
 lock,design,bench,coverage,mutants`` on Verilator (``make mutants``), on the
 RTL with every change after the freeze, and from the project's own scripts on
-the same sources.
+the same sources. The packer change of commit 30f697f was run through the
+same command and gave the same figures: bench 18 of 18 items, the same
+``clusters_per_kcycle``, mutants 29 of 30 and 19 of 20 with the same two
+survivors, and 100% of 926 lines and 386 branches; the four-state reset
+check passes on it too.
 
 .. list-table::
    :header-rows: 1
