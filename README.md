@@ -134,8 +134,8 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   131 um over the buffer, cells on 44% of its area), over queue 3's top
   edge with the row L queues' write data, whose port 0 lies at the macro's
   bottom, and at the top edges of row U's queues under the builder band.
-  About 60% of it lies in cells without capacity over the SRAMs, where the
-  detailed router cannot follow the guides. More rounds of the global
+  About 60% of it lies in cells without capacity over the SRAMs, which
+  block all four signal layers, so those guides have no track under them. More rounds of the global
   router did not settle it: after 30 rounds it took the non-default rule off
   a clock trunk and began again (runs/full15.rst). Two trials of the
   packer's box on full-16's scan database did not help: up into row U the
@@ -159,8 +159,9 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   every builder lies 100% inside its column after global placement, and
   99.3 to 99.8% after legalization in full-16 (runs/full16.rst,
   signoff/pending).
-- Clock trees with estimated wires in full-9: clk_core's latest sink 3.171
-  ns and spread 0.572 ns, clk_link 2.023 and 0.298; not routed.
+- Clock trees with estimated wires in full-15: clk_core's latest sink
+  3.248 ns at ss and spread 0.612 ns after the balance, clk_link 2.264 and
+  0.278 ns (the flow's tree log); not routed.
 - Snapshot load: in full-6 after the clock trees, 33 of the 129 failing
   clk_core endpoints were snapshot registers of the counters, loaded by
   the single register `u_core_control.snapshot_acknowledge` across the die
