@@ -118,3 +118,32 @@ after two rounds, as in full-15::
 The second round's violations were 38,601 met1, 18,989 met2, 13,152 met3
 and 7,428 met4 shorts and 24,057 metal spacing (full-15: 171,177 and
 98,388 in its first two rounds).
+
+A taller stitch channel
+=======================
+
+One more trial ran the flow of commit 334d13b with a stitch channel of 190
+um instead of 130 (``set channel`` in flow/floorplan.tcl, in a worktree of
+its own, not committed) from the floorplan through detailed placement on
+full-15's synthesis, at 14 threads: row U moved up to 745.2 to 1,146.2 and
+the builder band shrank to 1,161.2 to 1,539.52 (378 um), and the packer's
+box grew to 190 um in height. Detailed placement ended at clk_core -0.052
+ns (2), and the global-routing probe on the legal placement gave 33,562
+overflow and 10.60 m (full-16's own probe: 31,182 and 10.63 m)::
+
+   y      x 0-480  -960  -1440  -1920  -2400  -2880  -3360  -3840
+   1400       30     26    243    171    165    108     36      0
+   1200      587    590    458   1721    873    421    670    476
+   1000      852   2516   1151   5194   2169   1270   2075    782
+    800      137    703    889   1489   1199    693    429    214
+    600       26     35    271    573   1359    123     27     34
+    400        0      3      9     48    204      2      7      0
+    200        0      0      0      0    125      0      0      0
+      0        0      0      0      0     65      0      0      0
+
+The output buffer's surroundings cleared (the tiles at y 200 to 600 from
+x 1,920 to 2,880 hold 1,688 against 5,703), and the overflow moved up into
+row U's top edges and the shorter builder band. The height between the two
+macro rows and the top of the core is shared between the stitch channel's
+wiring and the builders', and neither split of it tried so far leaves both
+routable.

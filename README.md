@@ -141,11 +141,13 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   packer's box on full-16's scan database did not help: up into row U the
   global placer diverged, and 1,400 um wide the stitch engine and queues'
   logic, kept out of it, filled row U's channels (probe 38,637 against
-  31,182; runs/full16.rst). Next: room for the packer's wiring beside
-  routable channels rather than over the buffer, which the 131 um stitch
-  channel does not give (a taller channel at the cost of the builder band,
-  or the packer and buffer moved under a row U channel), and fewer wires
-  over the queues' edges. Every routed and sign-off figure is still run
+  31,182; runs/full16.rst). A stitch channel of 190 um instead of 130
+  cleared the buffer's surroundings, but the shorter builder band then
+  overflowed at row U's top edges (probe 33,562; runs/full16.rst). Next:
+  room for the packer's wiring beside routable channels rather than over
+  the buffer without taking it from the builders (for example the packer
+  and buffer under a row U channel), and fewer wires over the queues'
+  edges. Every routed and sign-off figure is still run
   full-5's.
 - Read chain: since commit 777f788 the path from a counter snapshot to
   `u_apb.prdata` is bounded by one `pclk` period, like the APB's own paths
