@@ -141,8 +141,8 @@ overflow and 10.60 m (full-16's own probe: 31,182 and 10.63 m)::
     200        0      0      0      0    125      0      0      0
       0        0      0      0      0     65      0      0      0
 
-The output buffer's surroundings cleared (the tiles at y 200 to 600 from
-x 1,920 to 2,880 hold 1,688 against 5,703), and the overflow moved up into
+The output buffer's surroundings cleared (the tiles from y 200 to 800 and
+x 1,920 to 2,880 hold 1,813 against 6,624 in full-16's probe), and the overflow moved up into
 row U's top edges and the shorter builder band. The height between the two
 macro rows and the top of the core is shared between the stitch channel's
 wiring and the builders', and neither split of it tried so far leaves both
