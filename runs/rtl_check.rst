@@ -145,11 +145,26 @@ the sign-off line for line. On synth-keep its only failure was the row in
      - synth-keep
      - 16,604 of 16,604 proved, 59 of 59 outputs, 458 of 458 macro inputs
      - every item passes, 439 s
+   * - whole block
+     - full-16, ``5_1_global_route.odb``
+     - 17,267 of 17,267 proved, 59 of 59 outputs, 458 of 458 macro inputs
+     - every item passes, 463 s
 
-Not yet checked
-===============
+A layout netlist
+================
 
-No layout has been built from the new synthesis, so the check has not seen
-a final netlist with the fix. That waits for the next whole run, after
-which the pending row goes. The placement and timing of the 29 added
-flip-flops are not known either.
+The check was run on the global-routed database of run full-16 (RTL of
+commit 30f697f, synthesis that keeps every flip-flop), with
+``signoff run --only rtl -j 3`` on a copy of the configuration whose
+``odb`` entry names that database. Every item passed in 463 s, with the
+scan enable held at 0::
+
+   PASS  rtl          6 of 6 items passed, 463 s
+           note: compared only with scan_en = 0
+           note: nothing fails under the pending row lavalier_hcl:rtl:registers
+           in signoff 1.6d: remove the row if its fault is mended
+
+The pending row is removed. The check has not yet run on a detailed-routed
+or final netlist of this RTL. Those differ from the global-routed one by
+the scan-chain end swaps of the detailed-route stage and by the ECO stage's
+sizing, buffers and diodes.

@@ -106,7 +106,7 @@ counters' gates in the full columns (runs/full11.rst).
 | Slew, capacitance | Liberty's and 0.75 ns | 1,071 pins over slew at ss (worst in the boundary queues), 13 over capacitance | sign-off of full-5 |
 | Antenna | no violation | 1,034 nets | same |
 | DRC (KLayout deck), LVS | no marker, clean | 3,517 markers, 3,489 of them m3.6 minimum area; LVS clean | same |
-| Register equivalence with the RTL (`rtl` check) | pass | 7,662 of 16,986 registers not proved in full-5, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst); with each register kept its own flip-flop, all 16,604 of the synthesized netlist are proved | sign-off of full-5 and run synth-keep |
+| Register equivalence with the RTL (`rtl` check) | pass | 17,267 of 17,267 registers, 59 of 59 outputs and 458 of 458 macro inputs proved on the global-routed database of full-16, with each register kept its own flip-flop; in full-5, 7,662 of 16,986 were not proved, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst) | `signoff run --only rtl` on full-16 (RTL 30f697f) |
 | Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | same |
 | Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
 | Builders under their pins | each in its column | full-14 after legalization: 99.3% (builder 5) to 99.9% (builder 7) inside their guides, all eight listed misses; 100% at global placement, where the placer holds each builder in its guide; full-9 kept 0, 1, 2, 6 and 7 at 100% | `scripts/check_floorplan.sh` on the placements of full-14 and full-9, runs/full14.rst, runs/full9.rst |
