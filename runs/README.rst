@@ -281,7 +281,9 @@ are estimated from the global routes.
      - As full-15, the framer held under the output buffer with the link
        counters; see :doc:`full16`
      - Floorplan to global routing at 6 threads, then detailed routing
-       at 6 threads (165,610 and 103,009 violations in two rounds), stopped
+       at 6 threads (165,610 and 103,009 violations in two rounds), stopped;
+       again at 12 threads, four rounds (165,610, 103,009, 96,013, 85,242
+       at 30% of the fourth), stopped
      - -1.233 / -47.9 (92) stitched; -0.115 / -1.2 (20) placed; -0.754 /
        -33.0 (119) with the trees; -0.356 / -6.5 (39) after the tree's
        repair; -1.176 / -66.3 (182) at global routing
@@ -290,7 +292,7 @@ are estimated from the global routes.
      - +0.050 after the tree; scan_clk +0.050 (shift), +0.053 (capture);
        -0.113 (16) at global routing
      - 25,459 (probe on its legal placement 31,182)
-     - 103,009 router violations after two rounds
+     - 96,013 router violations after three rounds
      - 54% after detailed placement
    * - full-17
      - As full-16, queue 5 mirrored (undone after the run); see
@@ -304,3 +306,30 @@ are estimated from the global routes.
      - 27,951
      - -
      - -
+   * - full-18
+     - As full-16, the packer's guide in the row U gap between queues 2
+       and 4 (not committed); see :doc:`full18`
+     - Floorplan to global routing at 14 threads, stopped
+     - -1.579 / -37.2 (57) stitched; -0.128 / -1.5 (18) placed; -0.580 /
+       -11.7 (66) with the trees; +0.283 after the tree's repair; -1.042 /
+       -52.8 (182) at global routing
+     - +1.250 stitched; +1.662 placed; +1.620 after the tree's repair;
+       +1.126 at global routing; pclk -2.026 / -5.3 (5) at global routing
+     - +0.058 after the tree; scan_clk +0.346 (shift), +0.053 (capture);
+       +0.018 at global routing
+     - 26,340 (probe on its legal placement 31,360)
+     - -
+     - builder guides 55 to 60% after detailed placement
+   * - full-19
+     - As full-18, stitch channel 80 um (not committed); see :doc:`full19`
+     - Floorplan to global routing at 14 threads, stopped
+     - -1.586 / -43.6 (68) stitched; -0.158 / -2.2 (23) placed; -0.384 /
+       -10.0 (50) with the trees; +0.320 after the tree's repair; -0.675 /
+       -26.8 (113) at global routing
+     - +0.995 stitched; +1.421 placed; +1.267 after the tree's repair;
+       +0.853 at global routing; pclk -1.923 / -5.1 (5) at global routing
+     - +0.051 after the tree; scan_clk +0.051 (shift), +0.142 (capture);
+       +0.047 at global routing
+     - 23,697
+     - -
+     - builder guides up to 87% at their foot after detailed placement

@@ -119,6 +119,34 @@ The second round's violations were 38,601 met1, 18,989 met2, 13,152 met3
 and 7,428 met4 shorts and 24,057 metal spacing (full-15: 171,177 and
 98,388 in its first two rounds).
 
+The stage was started again from the same global-routed database at 12
+threads (commit 36df72d) and ran its first two rounds to the same counts,
+in about 24 and 19 minutes. The third round ended at 96,013 and the fourth
+had 85,242 at 30% of its pass, where it was stopped:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 165610.
+    [INFO DRT-0199]   Number of violations = 103009.
+    [INFO DRT-0199]   Number of violations = 96013.
+        Completing 30% with 85242 violations.
+
+In run full-5, whose global routing left 149 overflows, the fourth round
+took the count from 26,788 to 3,633. Here the rounds take off 7 to 11% each,
+so the router would need far more than its 64 rounds at this rate.
+
+More global-routing rounds
+==========================
+
+A probe loaded full-16's ``4_3_hold_capture``, took the non-default rule off
+the 10 clock nets that had one, and ran the global router of
+flow/global_route.tcl with 30 congestion rounds at 3 threads. Without the
+rules the router ran all 30 rounds without starting again (runs full-6 and
+full-7 began again each time a trunk lost its rule). It took 54 minutes and
+left 20,818 overflows (met1 6,903, met2 8,096, met3 3,980, met4 1,839) with
+13.46 m of wire, against 25,459 and 11.29 m after two rounds. The router
+detours round the crowded tiles and does not clear them.
+
 A taller stitch channel
 =======================
 

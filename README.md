@@ -51,11 +51,11 @@ and antennas on the routed design and routes every signal net again
 (runs/routing_fixes.rst).
 
 The current RTL does not yet route in the frozen outline. Runs full-6 to
-full-17 have placed it, and none has given a global routing without
+full-18 have placed it, and none has given a global routing without
 overflow (full-6 was stopped in global routing, full-7 overflowed by
 235,643). The detailed router was started on full-15 and full-16 and
-stopped after three and two rounds, at 90,428 and 103,009 violations
-(full-15's third round took off only 8% of its second's):
+stopped after three and four rounds, at 90,428 and about 85,000
+violations, each round taking off only 7 to 11% (runs/full16.rst):
 
 | Run | Floorplan and placement | Placement wire | After the trees | Global routing |
 | --- | --- | --- | --- | --- |
@@ -67,10 +67,11 @@ stopped after three and two rounds, at 90,428 and 103,009 violations
 | full-13 | as full-12, global placement without cell padding (the placer's density in the guides 0.63 instead of 0.78) | 6.496 m | -3.996 ns after the trees' repair was legalized | overflow 146,452, 12.7 m, clk_core -15.394 ns; probe on its legal placement: 66,073, 10.7 m |
 | full-14 | as full-13, no placement blockage (the placer counted row L's soft blockages as fixed area in every builder's guide) | 6.656 m | -5.532 ns after the trees' repair was legalized (-1.058 ns placed) | overflow 137,393, 12.3 m, clk_core -14.142 ns, nearly all around the output buffer; probe on a scratch legal placement: 56,677, 10.5 m |
 | full-15 | RTL 30f697f; the packer's guide kept by the global placer (its box had held the packer, the stitch engine and queue 4's logic at 74% of its area) | not measured | +0.029 ns after the trees' repair was legalized (-0.178 ns placed) | overflow 27,123, 11.28 m, clk_core -1.169 ns; detailed routing 171,177, 98,388 and 90,428 violations in three rounds, stopped |
-| full-16 | as full-15, the framer held under the output buffer with the link counters | not measured | -0.356 ns after the trees' repair (-0.115 ns placed) | overflow 25,459, 11.29 m, clk_core -1.176 ns; detailed routing 165,610 and 103,009 violations in two rounds, stopped |
+| full-16 | as full-15, the framer held under the output buffer with the link counters | not measured | -0.356 ns after the trees' repair (-0.115 ns placed) | overflow 25,459, 11.29 m, clk_core -1.176 ns; detailed routing 165,610, 103,009, 96,013 and 85,242 (at 30% of the fourth round) violations, stopped |
 | full-17 | as full-16, queue 5 mirrored so that its write port faces the wide gap at the right end of row L | not measured | -0.009 ns after the trees' repair (-0.190 ns placed) | overflow 27,951, 11.35 m, clk_core -2.263 ns; the change was undone |
+| full-18 | as full-16, the packer's guide in the row U gap between queues 2 and 4, beside the buffer's write port | not measured | +0.283 ns after the trees' repair (-0.128 ns placed) | overflow 26,340, clk_core -1.042 ns, pclk -2.026 ns; the buffer's surroundings cleared and builder 6's column overflowed; not committed |
 
-The records are runs/full8.rst to runs/full17.rst; "placement wire" is the
+The records are runs/full8.rst to runs/full18.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
 probe is global routing alone on a legal placement without clock trees.
 Each run was stopped at or before global routing, or in the first rounds
@@ -107,7 +108,7 @@ counters' gates in the full columns (runs/full11.rst).
 | Antenna | no violation | 1,034 nets | same |
 | DRC (KLayout deck), LVS | no marker, clean | 3,517 markers, 3,489 of them m3.6 minimum area; LVS clean | same |
 | Register equivalence with the RTL (`rtl` check) | pass | 17,267 of 17,267 registers, 59 of 59 outputs and 458 of 458 macro inputs proved on the global-routed database of full-16, with each register kept its own flip-flop; in full-5, 7,662 of 16,986 were not proved, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst) | `signoff run --only rtl` on full-16 (RTL 30f697f) |
-| Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | same |
+| Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | sign-off of full-5 |
 | Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
 | Builders under their pins | each in its column | full-14 after legalization: 99.3% (builder 5) to 99.9% (builder 7) inside their guides, all eight listed misses; 100% at global placement, where the placer holds each builder in its guide; full-9 kept 0, 1, 2, 6 and 7 at 100% | `scripts/check_floorplan.sh` on the placements of full-14 and full-9, runs/full14.rst, runs/full9.rst |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
