@@ -46,27 +46,30 @@ Bands
 
    * - Band (y)
      - Contents
-   * - 10.88 to 105.88
+   * - 10.88 to 93.66 under the output buffer
      - Framer, FIFO read side, link counters, ``u_occ_link`` and the link pins
-       (80 of logic and the 15 halo of row L)
-   * - 107.0 to 525.2
-     - Row L: queue SRAMs 1, 3 and 5 and the output buffer
-   * - 540.2 to 671.6
-     - Stitch channel: stitch engine, ``dout1`` capture registers, packer
-   * - 686.6 to 1,084.1
+       (80 of logic and the 15 halo of the buffer)
+   * - 72.5 to 525.2
+     - Row L: queue SRAMs 1, 3 and 5 from 72.5 to 470.0, the output buffer
+       from 108.66 to 525.2
+   * - 485.0 (over the queues) or 540.2 (over the buffer) to 623.3
+     - Stitch channel: stitch engine, ``dout1`` capture registers
+   * - 638.3 to 1,035.8
      - Row U: queue SRAMs 0, 2, 4 and 6; the upper half of the channels
        between them belongs to the builders' columns, the lower half to the
-       queues' logic
-   * - 1,099.1 to 1,539.52
+       queues' logic, and the lower half of the gap between queues 2 and 4
+       with the stitch channel under it to the packer
+   * - 1,050.8 to 1,539.52
      - Builder band: builders 0 to 7, each under its own pins with its
        counters, ``u_occ_core`` under ``clk_core``
-   * - x 10.12 to 175.12, y below 1,084.1
+   * - x 10.12 to 175.12, y below 1,035.8
      - APB registers (``u_apb``), ``u_apb_reset`` and ``u_pclk_mux`` beside
        their pins
 
-The band edges follow from the macros. The lowest macro bottom is 80 + 15 above
-the core, each row's top edges are snapped as below, row U starts 15 + 130 + 15
-above the highest top of row L, and the builder band starts 15 above row U.
+The band edges follow from the macros. The output buffer's bottom is 80 + 15
+above the core and the row L queues' bottom 40 + 15, each row's top edges are
+snapped as below, row U starts 15 + 80 + 15 above the highest top of row L,
+and the builder band starts 15 above row U.
 
 The stitch channel was 80 and the link band 80 up to run full-6. There the
 packer, held over the output buffer, filled its part of the channel on top
@@ -77,7 +80,16 @@ full-6 had -1.662 ns (runs/full6.rst, runs/full7.rst). The builder band
 lost 28 of its height to the channel. Full-7 and full-8 had a link band of
 60, and global routing overflowed under the output buffer there, with
 clk_link at -5.909 ns in full-8 (runs/full8.rst); it is 80 again since run
-full-9, which takes 20 more from the builder band.
+full-9, which takes 20 more from the builder band. Since run full-19 the
+packer sits in the row U gap between queues 2 and 4 (Clock roots and
+guides), and the channel is 80 again, which gives the builder band 50 um:
+global routing fell from 26,340 overflows in full-18 to 23,697, the tiles of
+the builders' guides from 18,374 to 10,374 (runs/full19.rst). The
+overflow then lay over queue 3, under the stitch engine in the narrower
+channel. Only the output buffer needs the link band under it, so since run
+full-21 the row L queues sit 40 lower, with 55 of routing under their
+write ports and a channel of 138 over them, and global routing fell to
+17,979 (runs/full21.rst).
 
 Macros
 ======
@@ -97,37 +109,37 @@ most of ``addr0`` lie on the bottom and left edges.
      - Reason
    * - ``g_boundary[0].u_queue/u_sram/u_macro``
      - MX
-     - 247.94, 686.60
+     - 247.94, 638.30
      - Row U, centred under boundary 0 (x 487.83), ``dout1`` down to the channel,
        ``din0`` up to the builders
    * - ``g_boundary[2]...``
      - MX
-     - 1,203.36, 686.60
+     - 1,203.36, 638.30
      - As above, under boundary 2 (x 1,443.25)
    * - ``g_boundary[4]...``
      - MX
-     - 2,158.78, 686.60
+     - 2,158.78, 638.30
      - As above, under boundary 4 (x 2,398.67)
    * - ``g_boundary[6]...``
      - MX
-     - 3,114.20, 686.60
+     - 3,114.20, 638.30
      - As above, under boundary 6 (x 3,354.09)
    * - ``g_boundary[1]...``
      - R0
-     - 725.42, 107.00
+     - 725.42, 72.50
      - Row L, centred under boundary 1, ``dout1`` up to the channel
    * - ``g_boundary[3]...``
      - R0
-     - 1,517.08, 107.00
+     - 1,517.08, 72.50
      - Row L, 163.96 left of its centre under boundary 3
    * - ``u_output_buffer/u_macro``
      - MX
      - 2,057.12, 108.66
-     - Row L, centred between queues 3 and 5, port 0 up to the packer,
+     - Row L, centred between queues 3 and 5, port 0 up toward the packer,
        port 1 down to the framer
    * - ``g_boundary[5]...``
      - R0
-     - 2,800.48, 107.00
+     - 2,800.48, 72.50
      - Row L, 163.96 right of its centre under boundary 5
 
 A queue SRAM of row L keeps ``dout1`` on its top edge, toward the stitch
@@ -135,7 +147,7 @@ channel, and so has port 0 below it: ``addr0``, ``csb0`` and ``web0`` on
 the left edge up to 171 um from the bottom, ``din0``, ``wmask0`` and
 ``clk0`` on the bottom edge, and seven of port 1's eight address pins on
 the right edge and the bottom. Its writes therefore come down a side
-channel and along the link band. Run full-17 mirrored queue 5 (MY), so
+channel and under the queue, 55 above the core's edge. Run full-17 mirrored queue 5 (MY), so
 that its port 0 faced the 551 um gap at the right end of row L and not the
 60 um channel beside the output buffer: the tiles beside the buffer eased,
 but global routing overflowed more in all (27,951 against full-16's
@@ -157,8 +169,8 @@ the core width over 8, and boundary k lies at x = 10.12 + (k + 1) times the
 region width.
 
 Every macro's top edge lies 0.8 above a multiple of 6.9, where its pins meet
-the routing tracks: 504.5 = 73 x 6.9 + 0.8 for the queue SRAMs of row L, 525.2
-= 76 x 6.9 + 0.8 for the output buffer and 1,084.1 = 157 x 6.9 + 0.8 for row U.
+the routing tracks: 470.0 = 68 x 6.9 + 0.8 for the queue SRAMs of row L, 525.2
+= 76 x 6.9 + 0.8 for the output buffer and 1,035.8 = 150 x 6.9 + 0.8 for row U.
 The closest two macros are the output buffer and queues 3 and 5, 60.26
 apart on both sides. The minimum of 60 between macros keeps a routing channel at the
 SRAMs' pin edges, which the global router needs there.
@@ -204,7 +216,7 @@ Pins
        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
        ``rst_core_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
        ``capture_domain``, ``scan_in``, ``scan_out``
-     - Spread evenly from y 20.9 to 1,084.1, a pitch of about 10.2
+     - Spread evenly from y 20.9 to 1,035.8, a pitch of about 9.8
 
 Pins sit on the routing tracks, 0.28 x 2.0 on met2 and 2.0 x 0.3 on met3.
 
@@ -218,7 +230,7 @@ are fixed, because the placer cannot serve a region of a few cells.
 
 Region guides hold each builder (``g_region[k].u_builder``) with its
 counters (``g_region[k].u_counters``) to the column under its pins, x from
-10.12 + 477.71 k over 477.71 and y from 885.35, the middle of row U, to
+10.12 + 477.71 k over 477.71 and y from 837.05, the middle of row U, to
 1,539.52: the builder band and the upper half of row U's channels under
 the column. Part of a row U queue and its halo lies inside each box. In
 run full-10 the guides reached down to 701.6, 15 above the bottom of row
@@ -230,9 +242,14 @@ column: without a guide, global placement put 492 counter registers of
 region 0 there (run full-6's netlist, FLOW_MAP_GUIDES=0). The link
 counters (``u_link_counters``) and, since run full-16, the framer
 (``u_framer``) are held to the bottom band under the output buffer, x from 2,057.12 to 2,740.22 and y from 10.88 up to the buffer's
-halo at 93.66, ``u_apb`` to the APB column below row U (y up to 686.6),
-and the packer (``u_packer``) to the stitch channel, 900 wide over the
-output buffer's centre. The flattened units (the counters, the link
+halo at 93.66, ``u_apb`` to the APB column below row U (y up to 638.3),
+and the packer (``u_packer``) to the lower half of the row U gap between
+queues 2 and 4 and the stitch channel under it, x from 1,698.14 to
+2,143.78 and y from 540.2 to 837.05, beside the output buffer's write port
+at its upper left corner. Up to run full-17 the packer's box was the
+stitch channel, 900 wide over the output buffer's centre, and its wiring
+overflowed global routing over the buffer (runs/full16.rst,
+runs/full18.rst). The flattened units (the counters, the link
 counters and the APB block) keep their path only on their flip-flops, so
 each guide also takes the gates of its unit: a net counts for a box when a
 member of a group in that box lies on it, and a gate joins when at least

@@ -111,10 +111,16 @@ set halo 15.0
 # overflowed under the output buffer there (clk_link -5.909 ns, run full-8),
 # so it is 80 again.
 set link_band 80.0
-set channel 130.0
+# The stitch channel was 130 from run full-7 to full-18. With the packer in
+# the row U gap it gives the builder band 50 um (runs/full19.rst).
+set channel 80.0
 set apb_width 165.0
 
 set row_low_bottom [expr {$core_y + $link_band + $halo}]
+# Only the output buffer needs the link band under it. The row L queues sit
+# half of it lower, which leaves their write ports 55 um of routing below
+# and the stitch channel over them 40 um taller (runs/full21.rst).
+set queue_low_bottom [expr {$core_y + $link_band / 2.0 + $halo}]
 set row_low_top 0.0
 set lower [list [dict get $queues 1] [dict get $queues 3] $buffer [dict get $queues 5]]
 
@@ -137,10 +143,11 @@ puts [format "floorplan: row L queues 3 and 5 moved apart by %.2f um each" $spre
 foreach inst $lower centre [list [dict get $lower_centre 1] [dict get $lower_centre 3] $buffer_centre [dict get $lower_centre 5]] \
   rounding {round floor round ceil} {
   lassign [size_of $inst] width height
-  set y [snap_top $row_low_bottom $height]
   if {$inst eq $buffer} {
+    set y [snap_top $row_low_bottom $height]
     set orient MX
   } else {
+    set y [snap_top $queue_low_bottom $height]
     set orient R0
   }
   set sites [expr {($centre - $width / 2.0 - $core_x) / $site_width}]
@@ -246,11 +253,17 @@ lassign [macro_box $buffer] buffer_x0 buffer_y0 buffer_x1 buffer_y1
 # (runs/full15.rst).
 guide link [list "u_link_counters." "u_framer/"] $buffer_x0 $core_y $buffer_x1 [expr {$buffer_y0 - $halo}]
 # The packer registers every offer, and its arbitration runs from those
-# registers to the buffer's write port in one cycle, so it is held to the
-# stitch channel over the output buffer, 900 um wide.
-set buffer_middle [expr {($buffer_x0 + $buffer_x1) / 2.0}]
-guide packer "u_packer/" [expr {$buffer_middle - 450.0}] [expr {$row_low_top + $halo}] \
-  [expr {$buffer_middle + 450.0}] [expr {$row_up_bottom - $halo}]
+# registers to the buffer's write port in one cycle. Its box is the row U
+# gap between queues 2 and 4, from the bottom of the stitch channel up to
+# the builders' guides, beside the write port at the buffer's upper left
+# corner, where the records of the eight builders and the stitch engine
+# meet. Up to run full-17 it was a strip of 900 by 131 um in the stitch
+# channel over the buffer, and its wiring overflowed global routing over the
+# buffer (runs/full16.rst).
+lassign [macro_box [dict get $queues 2]] - - gap_x0 -
+lassign [macro_box [dict get $queues 4]] gap_x1 - - -
+guide packer "u_packer/" [expr {$gap_x0 + $halo}] [expr {$row_low_top + $halo}] \
+  [expr {$gap_x1 - $halo}] $guide_bottom
 
 # cells that synthesis flattened out of a guided unit
 # Only the flip-flops of a flattened unit keep its path (the counters, the

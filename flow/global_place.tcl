@@ -4,7 +4,7 @@ require_constrained
 
 # global placement
 # The builders' and the packer's guides stay: the placer keeps each builder
-# with its counters in its column, the packer in its box over the output
+# with its counters in its column, the packer in its box by the output
 # buffer, and every other cell out of the guides. The apb and link guides
 # leave, because with them the placer found a negative target density in
 # them (GPL-0302) and then diverged (GPL-0305). Up to run full-14 the packer

@@ -308,7 +308,7 @@ are estimated from the global routes.
      - -
    * - full-18
      - As full-16, the packer's guide in the row U gap between queues 2
-       and 4 (not committed); see :doc:`full18`
+       and 4; see :doc:`full18`
      - Floorplan to global routing at 14 threads, stopped
      - -1.579 / -37.2 (57) stitched; -0.128 / -1.5 (18) placed; -0.580 /
        -11.7 (66) with the trees; +0.283 after the tree's repair; -1.042 /
@@ -321,7 +321,7 @@ are estimated from the global routes.
      - -
      - builder guides 55 to 60% after detailed placement
    * - full-19
-     - As full-18, stitch channel 80 um (not committed); see :doc:`full19`
+     - As full-18, stitch channel 80 um; see :doc:`full19`
      - Floorplan to global routing at 14 threads, stopped
      - -1.586 / -43.6 (68) stitched; -0.158 / -2.2 (23) placed; -0.384 /
        -10.0 (50) with the trees; +0.320 after the tree's repair; -0.675 /
@@ -333,3 +333,30 @@ are estimated from the global routes.
      - 23,697
      - -
      - builder guides up to 87% at their foot after detailed placement
+   * - full-20
+     - As full-19 with a core 8% larger each way, 6,938,473 um2 of die
+       (trial, not committed); see :doc:`full20`
+     - Floorplan to global routing at 7 threads, then detailed routing
+     - -3.466 / -195.5 (196) stitched; -0.099 / -0.6 (25) placed; -0.361 /
+       -7.4 (35) after the tree's repair; -1.001 / -76.2 (237) at global
+       routing
+     - +1.264 stitched; +1.414 placed; +1.398 after the tree's repair;
+       +0.859 at global routing; pclk -2.180 / -4.2 (4) at global routing
+     - +0.051 after the tree; scan_clk +0.050 (shift), +0.054 (capture);
+       +0.087 at global routing
+     - 9,932
+     - see :doc:`full20`
+     - 38.8% at the floorplan
+   * - full-21
+     - As full-19, the row L queues 40 um lower; see :doc:`full21`
+     - Floorplan to global routing at 6 threads, then detailed routing
+     - -1.644 / -40.3 (70) stitched; -0.116 / -0.8 (22) placed; -0.448 /
+       -9.0 (64) with the trees; +0.457 after the tree's repair; -0.949 /
+       -19.5 (83) at global routing
+     - +1.137 stitched; +1.565 placed; +1.460 after the tree's repair;
+       +0.824 at global routing; pclk -2.345 / -8.9 (6) at global routing
+     - +0.078 after the tree; scan_clk +0.051 (shift), +0.054 (capture);
+       +0.021 at global routing
+     - 17,979
+     - see :doc:`full21`
+     - 45.2% at the floorplan

@@ -8,7 +8,8 @@ between queues 2 and 4, from the bottom of the stitch channel up to the
 builders' guides (x 1,699.3 to 2,144.1, y 540.2 to 884.6, 445 by 344 um).
 It ran from the floorplan at 14 threads on full-15's synthesis (commit
 30f697f), with the flow of commit 0d311da and that change to
-flow/floorplan.tcl (not committed), up to global routing.
+flow/floorplan.tcl, up to global routing. The change is in the flow since
+the commit that records run full-21.
 
 Why
 ===
@@ -64,7 +65,7 @@ The tiles over the buffer cleared (x 1,920 to 2,400, y 200 to 600: 424
 against 4,266), but builder 6's column overflowed over the gap between
 queues 4 and 6 (x 2,880 to 3,360, y 800 to 1,200: 6,333 against 604), with
 the builder's own nets, queue write data and records. The total did not
-fall, and the change was not committed.
+fall, and the next runs kept the change (runs/full19.rst).
 
 Builder density
 ===============

@@ -8,7 +8,8 @@ instead of 130 (``set channel`` in flow/floorplan.tcl), so that row U and
 the builders' guides move 50 um down and the builder band is 489 um tall
 instead of 440. It ran from the floorplan at 14 threads on full-15's
 synthesis (commit 30f697f) with the flow of commit 0d311da and these two
-changes (not committed), up to global routing.
+changes, up to global routing. Both are in the flow since the commit that
+records run full-21.
 
 Why
 ===
@@ -93,3 +94,6 @@ With the guides held by the global placer, it has now failed in three of
 the ten floorplans tried since run full-15 (GPL-0307 with the packer's box
 over queue 4, GPL-0305 with the builders' guides down to the bottom of row
 U, and here).
+
+``runs/placed_full19.png`` is the legal placement, drawn with
+``scripts/dump_instances.tcl`` and ``scripts/layout_png.py``.

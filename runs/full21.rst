@@ -1,0 +1,87 @@
+===========================================
+Run full-21: the row L queues 40 um lower
+===========================================
+
+Run full-21 repeats run full-19 (runs/full19.rst) with the row L queue
+SRAMs (1, 3 and 5) 40 um lower than the output buffer: their bottom edge
+lies 40 + 15 above the core instead of 80 + 15, at y 72.5, and their top at
+470.0. Only the buffer keeps the link band under it, for the framer and the
+link counters. It ran from the floorplan at 6 threads on full-15's
+synthesis (commit 30f697f) with the flow of commit 0d311da and the changes
+of full-19, up to global routing; these changes are the flow of the commit
+that adds this record.
+
+Why
+===
+
+In full-19 the worst tiles lay over queue 3, in cells without capacity,
+with the nets of the stitch engine spread along the 80 um channel above it
+and queue 3's write data (runs/full19.rst). A row L queue has its write
+port on its bottom edge and its left edge near the bottom, and needs about
+45 wires there, which 55 um of routing carry. The channel over queues 1, 3
+and 5 grows from 98 to 138 um, while row U and the builder band stay where
+they were in full-19.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - full-21
+     - full-19
+     - full-16
+   * - Stitch
+     - clk_core -1.644 ns (70), pclk -2.074 ns (5)
+     - -1.586 ns (68), pclk -0.743 ns
+     - -1.233 ns (92), pclk +1.908 ns
+   * - Detailed placement
+     - -0.116 ns (22), pclk +0.177 ns
+     - -0.158 ns (23)
+     - -0.115 ns (20)
+   * - Repair after the trees
+     - +0.457 ns
+     - +0.320 ns
+     - -0.356 ns (39)
+   * - Global routing, two rounds
+     - overflow 17,979 (met1 5,301, met2 6,174, met3 3,957, met4 2,547),
+       10.96 m
+     - 23,697, 11.25 m
+     - 25,459, 11.29 m
+   * - After the antenna repair (2,488 violations, 7,036 diodes, 337 nets
+       left)
+     - clk_core -0.949 ns (83), clk_link +0.824 ns, pclk -2.345 ns (6)
+     - -0.675 ns (113), pclk -1.923 ns (5)
+     - -1.310 ns (192), pclk +0.739 ns
+
+Of the flow's congestion report, summed over tiles of 480 by 200 um::
+
+   y      x 0-480  -960  -1440  -1920  -2400  -2880  -3360  -3840
+   1400      0      0     24     19     16     13      2      0
+   1200      3     14    258    516    483    164     47      1
+   1000    311    281    570   1096    579    549    565    105
+    800    190    368    845    716    355    153    329    204
+    600     72     79    484   1543    841    182     96    120
+    400      0      5     47   1768   1342    384      5      0
+    200      0      0      0   1631    167      0      0      0
+      0      0      0      0    275     72      0      0      0
+
+The tiles over queue 3 and the buffer's left half (x 1,440 to 2,400, y 200
+to 600) fell from 7,282 to 4,908, and the builders' tiles (y 800 and up)
+from 10,374 to 8,776. Queue 3's tile is still the worst (x 1,440 to 1,920,
+y 200 to 600: 3,399), with the stitch engine's nets (1,441), queue write
+data (568) and the builders' run data (598). Detailed placement held 99.3
+to 99.9% of each builder's cells inside its guide, and the floorplan check
+passes on both placements (``scripts/check_floorplan.sh``).
+
+The ``pclk`` path from ``paddr`` through the read chain to ``u_apb.prdata``
+misses by 2.345 ns at global routing (full-16: +0.739 ns). After the port's
+20 ns budget it runs through about 60 wire buffers, ``clkbuf_1`` and
+``clkbuf_2`` of 0.2 to 0.4 ns each, that the electrical repair put on a
+long net (the flow's ``5_1_global_route`` report). The cause of the chain
+was not traced.
+
+``runs/placed_full21.png`` is the legal placement, drawn with
+``scripts/dump_instances.tcl`` and ``scripts/layout_png.py`` (builders blue,
+queues green, stitch engine orange, packer red, framer purple, APB yellow).

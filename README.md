@@ -51,7 +51,7 @@ and antennas on the routed design and routes every signal net again
 (runs/routing_fixes.rst).
 
 The current RTL does not yet route in the frozen outline. Runs full-6 to
-full-18 have placed it, and none has given a global routing without
+full-21 have placed it, and none has given a global routing without
 overflow (full-6 was stopped in global routing, full-7 overflowed by
 235,643). The detailed router was started on full-15 and full-16 and
 stopped after three and four rounds, at 90,428 and about 85,000
@@ -69,9 +69,12 @@ violations, each round taking off only 7 to 11% (runs/full16.rst):
 | full-15 | RTL 30f697f; the packer's guide kept by the global placer (its box had held the packer, the stitch engine and queue 4's logic at 74% of its area) | not measured | +0.029 ns after the trees' repair was legalized (-0.178 ns placed) | overflow 27,123, 11.28 m, clk_core -1.169 ns; detailed routing 171,177, 98,388 and 90,428 violations in three rounds, stopped |
 | full-16 | as full-15, the framer held under the output buffer with the link counters | not measured | -0.356 ns after the trees' repair (-0.115 ns placed) | overflow 25,459, 11.29 m, clk_core -1.176 ns; detailed routing 165,610, 103,009, 96,013 and 85,242 (at 30% of the fourth round) violations, stopped |
 | full-17 | as full-16, queue 5 mirrored so that its write port faces the wide gap at the right end of row L | not measured | -0.009 ns after the trees' repair (-0.190 ns placed) | overflow 27,951, 11.35 m, clk_core -2.263 ns; the change was undone |
-| full-18 | as full-16, the packer's guide in the row U gap between queues 2 and 4, beside the buffer's write port | not measured | +0.283 ns after the trees' repair (-0.128 ns placed) | overflow 26,340, clk_core -1.042 ns, pclk -2.026 ns; the buffer's surroundings cleared and builder 6's column overflowed; not committed |
+| full-18 | as full-16, the packer's guide in the row U gap between queues 2 and 4, beside the buffer's write port | not measured | +0.283 ns after the trees' repair (-0.128 ns placed) | overflow 26,340, clk_core -1.042 ns, pclk -2.026 ns; the buffer's surroundings cleared and builder 6's column overflowed |
+| full-19 | as full-18, stitch channel 80 um instead of 130, builder band 489 um tall | not measured | +0.320 ns after the trees' repair (-0.158 ns placed) | overflow 23,697, clk_core -0.675 ns, pclk -1.923 ns; the builders' tiles fell from 18,374 to 10,374 and the overflow moved over queue 3 |
+| full-20 | as full-19 in a core 8% larger each way (a measurement, the die is 16.5% over the specification's) | not measured | -0.361 ns after the trees' repair | overflow 9,932, clk_core -1.001 ns |
+| full-21 | as full-19, the row L queues 40 um lower, so the channel over them is 138 um | not measured | +0.457 ns after the trees' repair (-0.116 ns placed) | overflow 17,979, 10.96 m, clk_core -0.949 ns, pclk -2.345 ns; the flow since its commit |
 
-The records are runs/full8.rst to runs/full18.rst; "placement wire" is the
+The records are runs/full8.rst to runs/full21.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
 probe is global routing alone on a legal placement without clock trees.
 Each run was stopped at or before global routing, or in the first rounds
@@ -110,7 +113,7 @@ counters' gates in the full columns (runs/full11.rst).
 | Register equivalence with the RTL (`rtl` check) | pass | 17,267 of 17,267 registers, 59 of 59 outputs and 458 of 458 macro inputs proved on the global-routed database of full-16, with each register kept its own flip-flop; in full-5, 7,662 of 16,986 were not proved, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst) | `signoff run --only rtl` on full-16 (RTL 30f697f) |
 | Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | sign-off of full-5 |
 | Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
-| Builders under their pins | each in its column | full-14 after legalization: 99.3% (builder 5) to 99.9% (builder 7) inside their guides, all eight listed misses; 100% at global placement, where the placer holds each builder in its guide; full-9 kept 0, 1, 2, 6 and 7 at 100% | `scripts/check_floorplan.sh` on the placements of full-14 and full-9, runs/full14.rst, runs/full9.rst |
+| Builders under their pins | each in its column | full-21 after legalization: 99.3% (builders 1 and 2) to 99.9% (builders 6 and 7) inside their guides, all eight listed misses; 100% at global placement, where the placer holds each builder in its guide | `scripts/check_floorplan.sh` on the placements of full-21, runs/full21.rst |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
@@ -122,45 +125,41 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 ## Open items
 
 - Routing of the current RTL (commit 30f697f): no placement of it has
-  routed in the frozen outline (table above). Full-15 kept the packer's
-  guide in global placement, and the timing and overflow of the later
-  stages changed in kind: clk_core +0.029 ns after the trees' repair (full-14
-  -5.532), global routing 27,123 overflow and -1.169 ns (137,393 and
-  -14.142). Its detailed routing fell from 171,177 to 98,388 and 90,428
-  violations in three rounds, mostly met1 shorts, and was stopped; full-16,
-  with the framer under the output buffer, global-routes at 25,459,
-  and its detailed routing went the same way (165,610 and 103,009 in two
-  rounds). Where the overflow is left (runs/full16.rst): over the
-  output buffer, where the packer's wiring spills out of its box (900 by
-  131 um over the buffer, cells on 44% of its area), over queue 3's top
-  edge with the row L queues' write data, whose port 0 lies at the macro's
-  bottom, and at the top edges of row U's queues under the builder band.
-  About 60% of it lies in cells without capacity over the SRAMs, which
-  block all four signal layers, so those guides have no track under them. More rounds of the global
-  router did not settle it: after 30 rounds it took the non-default rule off
-  a clock trunk and began again (runs/full15.rst). Two trials of the
-  packer's box on full-16's scan database did not help: up into row U the
-  global placer diverged, and 1,400 um wide the stitch engine and queues'
-  logic, kept out of it, filled row U's channels (probe 38,637 against
-  31,182; runs/full16.rst). A stitch channel of 190 um instead of 130
-  cleared the buffer's surroundings, but the shorter builder band then
-  overflowed at row U's top edges (probe 33,562; runs/full16.rst). Next:
-  room for the packer's wiring beside routable channels rather than over
-  the buffer without taking it from the builders (for example the packer
-  and buffer under a row U channel), and fewer wires over the queues'
-  edges. Every routed and sign-off figure is still run
-  full-5's.
+  routed in the frozen outline (table above). The flow of full-21 holds the
+  packer in the row U gap between queues 2 and 4, beside the buffer's write
+  port, has an 80 um stitch channel, and puts the row L queues 40 um lower
+  than the buffer. Its global routing has 17,979 overflows against 25,459
+  for full-16, and clk_core -0.949 ns against -1.310 ns (runs/full18.rst
+  to runs/full21.rst). Full-16's detailed routing went to a fourth round
+  (165,610, 103,009, 96,013 and 85,242 at 30%), each round taking off 7 to
+  11%, and was stopped; 30 rounds of the global router with the clock nets'
+  non-default rules taken off gave 20,818 with 19% more wire
+  (runs/full16.rst). What limits it (runs/full18.rst): the builders'
+  guides hold cells on 55 to 60% of their free area after detailed
+  placement, up to 94% at their foot in the row U gaps, while the link band
+  and the ends of row L hold 2 to 5%. The stitch stage's repair adds about
+  47% to each builder's cell area (in builder 3's guide 103,099 um2 at
+  global placement, 152,000 after it: 18% by sizing, 16% in gain buffers).
+  Queue 3's tile stays the worst in every run, with the stitch engine's
+  nets and queue 3's write data. A core 8% larger each way (full-20, 16.5%
+  more die) still leaves 9,932 overflows, so no floorplan change tried so
+  far closes the gap alone. A stitch channel of 105 um and the builders'
+  guides down to the bottom of row U stopped in global placement (GPL-0307,
+  GPL-0305). Next: less repair area in the builders (the gain pass), the
+  stitch engine kept compact near the centre, and the `pclk` read chain,
+  which misses by 2.345 ns at global routing in full-21 behind about 60
+  small wire buffers. Every routed and sign-off figure is still run full-5's.
 - Read chain: since commit 777f788 the path from a counter snapshot to
   `u_apb.prdata` is bounded by one `pclk` period, like the APB's own paths
   (constraints, interface); on full-14's legal placement it went from
   -0.28 ns against one fast period to +37.7 ns. The `pclk` path from the
   `paddr` port through the read chain, after the port's 20 ns budget, is
   close: +0.356 and +0.739 ns at global routing in full-15 and full-16,
-  -1.229 ns (2 endpoints) in full-17 and -1.055 ns in a trial at density
-  0.40.
+  -1.229 ns (2 endpoints) in full-17, -1.055 ns in a trial at density
+  0.40, and -2.345 ns (6 endpoints) in full-21.
 - Builders in their columns: with the guides kept at global placement
   every builder lies 100% inside its column after global placement, and
-  99.3 to 99.8% after legalization in full-16 (runs/full16.rst,
+  99.3 to 99.9% after legalization in full-21 (runs/full21.rst,
   signoff/pending).
 - Clock trees with estimated wires in full-15: clk_core's latest sink
   3.248 ns at ss and spread 0.612 ns after the balance, clk_link 2.264 and
