@@ -199,10 +199,11 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   which was not done.
 - The cell count (80,448 at synthesis) stays far over the requirements'
   36,000; the locked limits hold 72,000, twice that figure.
-- `make ci` took 1,224 s in a clean clone of commit 331bbf3 here (`.ci/run`
-  with an empty HOME, no locked limits beside the clone, so the lock check
-  was N/A there), against the 20 minutes that it aims at; the flow's part
-  (synthesis to the early sign-off) sets the time.
+- `make ci` took 1,074 s in a clean clone of commit c6c959c here (`.ci/run`
+  with its own HOME, no locked limits beside the clone, so the lock check
+  was N/A there), with a detailed route at 6 threads running beside it,
+  against the 20 minutes that it aims at; the flow's part (synthesis to
+  the early sign-off) sets the time.
 - Release 1.0 and the hand-off views of the current RTL wait for a routed
   database; `make handoff` and `make check-views` were last run on full-5.
 
