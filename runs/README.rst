@@ -350,6 +350,7 @@ are estimated from the global routes.
    * - full-21
      - As full-19, the row L queues 40 um lower; see :doc:`full21`
      - Floorplan to global routing at 6 threads, then detailed routing
+       at 6 threads (149,445 and 82,586 violations in two rounds)
      - -1.644 / -40.3 (70) stitched; -0.116 / -0.8 (22) placed; -0.448 /
        -9.0 (64) with the trees; +0.457 after the tree's repair; -0.949 /
        -19.5 (83) at global routing
@@ -357,6 +358,6 @@ are estimated from the global routes.
        +0.824 at global routing; pclk -2.345 / -8.9 (6) at global routing
      - +0.078 after the tree; scan_clk +0.051 (shift), +0.054 (capture);
        +0.021 at global routing
-     - 17,979
-     - see :doc:`full21`
+     - 17,979 (probe on its legal placement 22,208)
+     - 82,586 router violations after two rounds
      - 45.2% at the floorplan

@@ -73,7 +73,10 @@ from 10,374 to 8,776. Queue 3's tile is still the worst (x 1,440 to 1,920,
 y 200 to 600: 3,399), with the stitch engine's nets (1,441), queue write
 data (568) and the builders' run data (598). Detailed placement held 99.3
 to 99.9% of each builder's cells inside its guide, and the floorplan check
-passes on both placements (``scripts/check_floorplan.sh``).
+passes on both placements (``scripts/check_floorplan.sh``). The
+global-routing probe on the legal placement (runs/full11.rst) gives 22,208
+overflows and 10.64 m, against 31,182 for full-16's and 31,360 for
+full-18's.
 
 The ``pclk`` path from ``paddr`` through the read chain to ``u_apb.prdata``
 misses by 2.345 ns at global routing (full-16: +0.739 ns). After the port's
@@ -85,3 +88,16 @@ was not traced.
 ``runs/placed_full21.png`` is the legal placement, drawn with
 ``scripts/dump_instances.tcl`` and ``scripts/layout_png.py`` (builders blue,
 queues green, stitch engine orange, packer red, framer purple, APB yellow).
+
+Detailed routing
+================
+
+The flow went on into detailed routing at 6 threads (about 32 minutes a
+round). The first two rounds ended at 149,445 and 82,586 violations,
+against full-16's 165,610 and 103,009. The second round's were 31,518 met1,
+13,275 met2, 9,970 met3 and 5,989 met4 shorts and 21,357 metal spacing:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 149445.
+    [INFO DRT-0199]   Number of violations = 82586.

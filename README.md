@@ -22,8 +22,10 @@ The design is **not signed off**. Run full-5 took the RTL of the first
 freeze (commit d52c141) from an empty build folder to the GDS and the whole
 sign-off with `make` in a fresh clone, and gave SIGNOFF FAIL with 18 checks
 passed (runs/full5.rst, runs/signoff.rst). Every routed and sign-off figure
-in the table below is still full-5's. No run of the current RTL has been
-routed in detail, so there is no release and no hand-off of it.
+in the table below is still full-5's, except the `rtl` check, which passes
+on a global-routed database of the current RTL (full-16). No run of the
+current RTL has been routed in detail to the end, so there is no release
+and no hand-off of it.
 
 After full-5 the RTL changed for four reasons, each from a review of the
 landed tree and of run full-5 (specification, Changes after the freeze): the
@@ -72,7 +74,7 @@ violations, each round taking off only 7 to 11% (runs/full16.rst):
 | full-18 | as full-16, the packer's guide in the row U gap between queues 2 and 4, beside the buffer's write port | not measured | +0.283 ns after the trees' repair (-0.128 ns placed) | overflow 26,340, clk_core -1.042 ns, pclk -2.026 ns; the buffer's surroundings cleared and builder 6's column overflowed |
 | full-19 | as full-18, stitch channel 80 um instead of 130, builder band 489 um tall | not measured | +0.320 ns after the trees' repair (-0.158 ns placed) | overflow 23,697, clk_core -0.675 ns, pclk -1.923 ns; the builders' tiles fell from 18,374 to 10,374 and the overflow moved over queue 3 |
 | full-20 | as full-19 in a core 8% larger each way (a measurement, the die is 16.5% over the specification's) | not measured | -0.361 ns after the trees' repair | overflow 9,932, clk_core -1.001 ns |
-| full-21 | as full-19, the row L queues 40 um lower, so the channel over them is 138 um | not measured | +0.457 ns after the trees' repair (-0.116 ns placed) | overflow 17,979, 10.96 m, clk_core -0.949 ns, pclk -2.345 ns; the flow since its commit |
+| full-21 | as full-19, the row L queues 40 um lower, so the channel over them is 138 um | not measured | +0.457 ns after the trees' repair (-0.116 ns placed) | overflow 17,979, 10.96 m, clk_core -0.949 ns, pclk -2.345 ns; detailed routing 149,445 and 82,586 violations in two rounds (full-16: 165,610 and 103,009); the flow since its commit |
 
 The records are runs/full8.rst to runs/full21.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
@@ -134,7 +136,8 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   (165,610, 103,009, 96,013 and 85,242 at 30%), each round taking off 7 to
   11%, and was stopped; 30 rounds of the global router with the clock nets'
   non-default rules taken off gave 20,818 with 19% more wire
-  (runs/full16.rst). What limits it (runs/full18.rst): the builders'
+  (runs/full16.rst). Full-21's detailed routing ran two rounds, to 149,445
+  and 82,586 violations (full-16: 165,610 and 103,009). What limits it (runs/full18.rst): the builders'
   guides hold cells on 55 to 60% of their free area after detailed
   placement, up to 94% at their foot in the row U gaps, while the link band
   and the ends of row L hold 2 to 5%. The stitch stage's repair adds about
@@ -148,7 +151,8 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   GPL-0305). Next: less repair area in the builders (the gain pass), the
   stitch engine kept compact near the centre, and the `pclk` read chain,
   which misses by 2.345 ns at global routing in full-21 behind about 60
-  small wire buffers. Every routed and sign-off figure is still run full-5's.
+  small wire buffers. Apart from the `rtl` check, every routed and sign-off
+  figure is still run full-5's.
 - Read chain: since commit 777f788 the path from a counter snapshot to
   `u_apb.prdata` is bounded by one `pclk` period, like the APB's own paths
   (constraints, interface); on full-14's legal placement it went from
