@@ -350,7 +350,8 @@ are estimated from the global routes.
    * - full-21
      - As full-19, the row L queues 40 um lower; see :doc:`full21`
      - Floorplan to global routing at 6 threads, then detailed routing
-       at 6 threads (149,445 and 82,586 violations in two rounds)
+       at 6 threads (149,445, 82,586 and 79,752 violations in three
+       rounds), stopped
      - -1.644 / -40.3 (70) stitched; -0.116 / -0.8 (22) placed; -0.448 /
        -9.0 (64) with the trees; +0.457 after the tree's repair; -0.949 /
        -19.5 (83) at global routing
@@ -359,5 +360,5 @@ are estimated from the global routes.
      - +0.078 after the tree; scan_clk +0.051 (shift), +0.054 (capture);
        +0.021 at global routing
      - 17,979 (probe on its legal placement 22,208)
-     - 82,586 router violations after two rounds
+     - 79,752 router violations after three rounds
      - 45.2% at the floorplan

@@ -93,11 +93,14 @@ Detailed routing
 ================
 
 The flow went on into detailed routing at 6 threads (about 32 minutes a
-round). The first two rounds ended at 149,445 and 82,586 violations,
-against full-16's 165,610 and 103,009. The second round's were 31,518 met1,
-13,275 met2, 9,970 met3 and 5,989 met4 shorts and 21,357 metal spacing:
+round). The first three rounds ended at 149,445, 82,586 and 79,752
+violations, against full-16's 165,610, 103,009 and 96,013, and the stage
+was stopped. The second round's were 31,518 met1, 13,275 met2, 9,970 met3
+and 5,989 met4 shorts and 21,357 metal spacing. The third took off only
+3.4%, so the router would not finish in its 64 rounds at this rate:
 
 ::
 
     [INFO DRT-0199]   Number of violations = 149445.
     [INFO DRT-0199]   Number of violations = 82586.
+    [INFO DRT-0199]   Number of violations = 79752.

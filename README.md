@@ -55,9 +55,11 @@ and antennas on the routed design and routes every signal net again
 The current RTL does not yet route in the frozen outline. Runs full-6 to
 full-21 have placed it, and none has given a global routing without
 overflow (full-6 was stopped in global routing, full-7 overflowed by
-235,643). The detailed router was started on full-15 and full-16 and
-stopped after three and four rounds, at 90,428 and about 85,000
-violations, each round taking off only 7 to 11% (runs/full16.rst):
+235,643). The detailed router was started on full-15, full-16 and
+full-21 and stopped after three, four and three rounds, at 90,428, about
+85,000 and 79,752 violations; after the second round each took off only 3
+to 11% (runs/full16.rst, runs/full21.rst). The flow
+now places as full-21 did, which has the least overflow so far:
 
 | Run | Floorplan and placement | Placement wire | After the trees | Global routing |
 | --- | --- | --- | --- | --- |
@@ -74,7 +76,7 @@ violations, each round taking off only 7 to 11% (runs/full16.rst):
 | full-18 | as full-16, the packer's guide in the row U gap between queues 2 and 4, beside the buffer's write port | not measured | +0.283 ns after the trees' repair (-0.128 ns placed) | overflow 26,340, clk_core -1.042 ns, pclk -2.026 ns; the buffer's surroundings cleared and builder 6's column overflowed |
 | full-19 | as full-18, stitch channel 80 um instead of 130, builder band 489 um tall | not measured | +0.320 ns after the trees' repair (-0.158 ns placed) | overflow 23,697, clk_core -0.675 ns, pclk -1.923 ns; the builders' tiles fell from 18,374 to 10,374 and the overflow moved over queue 3 |
 | full-20 | as full-19 in a core 8% larger each way (a measurement, the die is 16.5% over the specification's) | not measured | -0.361 ns after the trees' repair | overflow 9,932, clk_core -1.001 ns |
-| full-21 | as full-19, the row L queues 40 um lower, so the channel over them is 138 um | not measured | +0.457 ns after the trees' repair (-0.116 ns placed) | overflow 17,979, 10.96 m, clk_core -0.949 ns, pclk -2.345 ns; detailed routing 149,445 and 82,586 violations in two rounds (full-16: 165,610 and 103,009); the flow since its commit |
+| full-21 | as full-19, the row L queues 40 um lower, so the channel over them is 138 um | not measured | +0.457 ns after the trees' repair (-0.116 ns placed) | overflow 17,979, 10.96 m, clk_core -0.949 ns, pclk -2.345 ns; detailed routing 149,445, 82,586 and 79,752 violations in three rounds (full-16: 165,610, 103,009 and 96,013), stopped; the flow since its commit |
 
 The records are runs/full8.rst to runs/full21.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
@@ -136,8 +138,9 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   (165,610, 103,009, 96,013 and 85,242 at 30%), each round taking off 7 to
   11%, and was stopped; 30 rounds of the global router with the clock nets'
   non-default rules taken off gave 20,818 with 19% more wire
-  (runs/full16.rst). Full-21's detailed routing ran two rounds, to 149,445
-  and 82,586 violations (full-16: 165,610 and 103,009). What limits it (runs/full18.rst): the builders'
+  (runs/full16.rst). Full-21's detailed routing ran three rounds, to
+  149,445, 82,586 and 79,752 violations (full-16: 165,610, 103,009 and
+  96,013), and was stopped. What limits it (runs/full18.rst): the builders'
   guides hold cells on 55 to 60% of their free area after detailed
   placement, up to 94% at their foot in the row U gaps, while the link band
   and the ends of row L hold 2 to 5%. The stitch stage's repair adds about
