@@ -362,3 +362,15 @@ are estimated from the global routes.
      - 17,979 (probe on its legal placement 22,208)
      - 79,752 router violations after three rounds
      - 45.2% at the floorplan
+   * - full-22
+     - As full-21 without the builders' guides (a measurement); see
+       :doc:`full22`
+     - Global placement to detailed placement at 5 threads on full-21's
+       scan database, then a global-routing probe; stopped there
+     - -3.359 / -78.9 (112) stitched; -0.066 / -0.4 (10) placed
+     - +1.230 stitched; +1.554 placed
+     - -
+     - probe on its legal placement 12,595, 8,132 of it over the SRAMs
+     - -
+     - 45.2% at the floorplan; the floorplan check fails its APB-column
+       item (119 builder registers there)

@@ -82,8 +82,16 @@ The ``pclk`` path from ``paddr`` through the read chain to ``u_apb.prdata``
 misses by 2.345 ns at global routing (full-16: +0.739 ns). After the port's
 20 ns budget it runs through about 60 wire buffers, ``clkbuf_1`` and
 ``clkbuf_2`` of 0.2 to 0.4 ns each, that the electrical repair put on a
-long net (the flow's ``5_1_global_route`` report). The cause of the chain
-was not traced.
+long net (the flow's ``5_1_global_route`` report). The chain is there
+before routing: with placement parasitics on the database after the trees
+(``4_3_hold_capture``) the same path from ``paddr[2]`` to
+``u_apb.prdata[9]`` arrives at 49.248 ns and passes by 0.656 ns, each
+``clkbuf_2`` taking 0.17 to 0.22 ns at about 3 fF. Global routing adds
+3.4 ns, nearly all of it in the chain's stages (0.2 to 0.4 ns each). The
+repair sizes each stage for slew alone, and the setup repair after
+placement does not touch it, because the path still passes there. Why the
+electrical repair breaks this net into about 60 short stages was not
+traced.
 
 ``runs/placed_full21.png`` is the legal placement, drawn with
 ``scripts/dump_instances.tcl`` and ``scripts/layout_png.py`` (builders blue,

@@ -77,8 +77,9 @@ now places as full-21 did, which has the least overflow so far:
 | full-19 | as full-18, stitch channel 80 um instead of 130, builder band 489 um tall | not measured | +0.320 ns after the trees' repair (-0.158 ns placed) | overflow 23,697, clk_core -0.675 ns, pclk -1.923 ns; the builders' tiles fell from 18,374 to 10,374 and the overflow moved over queue 3 |
 | full-20 | as full-19 in a core 8% larger each way (a measurement, the die is 16.5% over the specification's) | not measured | -0.361 ns after the trees' repair | overflow 9,932, clk_core -1.001 ns |
 | full-21 | as full-19, the row L queues 40 um lower, so the channel over them is 138 um | not measured | +0.457 ns after the trees' repair (-0.116 ns placed) | overflow 17,979, 10.96 m, clk_core -0.949 ns, pclk -2.345 ns; detailed routing 149,445, 82,586 and 79,752 violations in three rounds (full-16: 165,610, 103,009 and 96,013), stopped; the flow since its commit |
+| full-22 | as full-21 without the builders' guides (a measurement: builders 0, 1, 5 and 7 leave their columns) | not measured | -0.066 ns placed | probe on the legal placement: 12,595 (full-21: 22,208), 9.34 m; outside the cells over the SRAMs 4,463 (full-21: 11,884) |
 
-The records are runs/full8.rst to runs/full21.rst; "placement wire" is the
+The records are runs/full8.rst to runs/full22.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
 probe is global routing alone on a legal placement without clock trees.
 Each run was stopped at or before global routing, or in the first rounds
