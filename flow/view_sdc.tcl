@@ -45,9 +45,18 @@ foreach corner $corners {
   }
 }
 
+# An exception between the block's own cells (the read chain's bound) holds
+# only where the netlist is read. On the block's timing model those cells
+# do not exist, so the line is kept behind a test for its first object.
 set channel [open $::env(HANDOFF_DIR)/lavalier_hcl_$mode.sdc w]
 foreach line [merge_ports $first] {
-  puts $channel $line
+  if {[regexp {\[(get_cells|get_pins) (\{[^\}]+\})\]} $line -> command pattern]} {
+    puts $channel "if {\[llength \[$command -quiet $pattern\]\]} {"
+    puts $channel "  $line"
+    puts $channel "}"
+  } else {
+    puts $channel $line
+  }
 }
 puts $channel ""
 puts $channel "# port budgets at the pins"
