@@ -105,10 +105,40 @@ round). The first three rounds ended at 149,445, 82,586 and 79,752
 violations, against full-16's 165,610, 103,009 and 96,013, and the stage
 was stopped. The second round's were 31,518 met1, 13,275 met2, 9,970 met3
 and 5,989 met4 shorts and 21,357 metal spacing. The third took off only
-3.4%, so the router would not finish in its 64 rounds at this rate:
+3.4%, and the stage was stopped there.
 
-::
+The small gain of the third round did not mean that the router had
+stalled. The flow then ran again from full-21's global-routed database, at 10 threads with the router's rounds capped at
+six (``make final FLOW_THREADS=10 FLOW_DRT_END_ITER=5 FLOW_ECO_REPAIR=0``,
+commit 280fc02), so that a routed database of the current RTL would reach
+the sign-off. The first three rounds repeated the same counts, and the
+fourth took off 46%::
 
     [INFO DRT-0199]   Number of violations = 149445.
     [INFO DRT-0199]   Number of violations = 82586.
     [INFO DRT-0199]   Number of violations = 79752.
+    [INFO DRT-0199]   Number of violations = 43419.
+    [INFO DRT-0199]   Number of violations = 32800.
+    [INFO DRT-0199]   Number of violations = 28794.
+
+The stage took 2 h 37 min (rounds of 21 to 23 minutes). The last round's
+violations, by layer::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Cut Spacing         12      0      3      0     14      0     14      0
+    Metal Spacing        0   1441      0    959      0   3121      0   1703
+    Short                0   8588      7   6074      7   4300     14   2527
+
+The sixth round still took off 12%, so the router had not stopped
+converging; whether it would reach 0 in its 64 rounds was not measured.
+The routed database has 8.52 m of wire and 522 nets over an antenna rule
+(the stage after routing counts them and does not repair them).
+
+To find whether routing can go on in steps, a second ``detailed_route``
+call with two rounds (``-droute_end_iter 1``, 4 threads, a scratch script
+outside the flow) ran on the saved ``5_2_detail_route`` database. It kept
+the stored wires and started from them, but its rounds took the design
+from 28,794 to 29,514 and then 29,540 violations, in 8 and 9 minutes (after
+22 minutes of pin access). The second call does not carry on the first
+one's progress, presumably because it starts its own schedule of rounds
+again, so routing to the end needs one call that runs all its rounds.

@@ -1,6 +1,119 @@
-==============================
-Sign-off of runs full-4 and 5
-==============================
+=====================================
+Sign-off of runs full-4, 5 and 21
+=====================================
+
+Run full-21
+===========
+
+``signoff run signoff/lavalier_hcl.toml -j 14`` on the final database and
+GDS of run full-21 (RTL of commit 30f697f, flow of commit 280fc02, see
+:doc:`full21`), started by ``make signoff FLOW_THREADS=10
+FLOW_DRT_END_ITER=5 FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14`` at 03:41 in the
+build folder of that run. Its detailed routing was capped at six rounds and
+left 28,794 router violations, and no repair ran after routing, so the
+routing, LVS and DRC figures describe an unfinished layout and the timing
+figures come from extraction of it. The command's own lines, with the
+pending text cut:
+
+.. code-block:: text
+
+    signoff 1.6d: lavalier_hcl (block, sky130hd); logs in /var/cache/b25/signoff/full
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  coverage     3 of 3 items passed, 93 s
+    PASS  bench        18 of 18 items passed, 94 s
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  equiv        6 of 6 items passed, 434 s
+    PASS  placement    4 of 4 items passed, 514 s
+    PASS  mutants      2 of 2 items passed, 533 s
+    OPEN  antenna      0 of 1 items passed, 598 s
+    PASS  gatesim      24 of 24 items passed, 790 s
+    PASS  power        6 of 6 items passed, 1503 s
+    PASS  grid         7 of 7 items passed, 1546 s
+    PASS  macros       11 of 11 items passed, 1772 s
+    PASS  parasitics   3 of 3 items passed, 1814 s
+    OPEN  electrical   16 of 28 items passed, 1874 s
+    FAIL  slack        57 of 66 items passed, 1906 s
+    PASS  crossings    12 of 12 items passed, 1923 s
+    PASS  corners      15 of 15 items passed, 1932 s
+    PASS  rtl          6 of 6 items passed, 2472 s
+    PASS  exceptions   3 of 3 items passed, 2720 s
+    FAIL  clocks       27 of 28 items passed, 2721 s
+    PASS  constrained  26 of 26 items passed, 2721 s
+    PASS  sdc          32 of 32 items passed, 2722 s
+    PASS  ir           2 of 2 items passed, 2760 s
+    FAIL  lvs          8 of 11 items passed, 3787 s
+    OPEN  routing      4 of 22 items passed, 3812 s
+    OPEN  drc          3 of 21 items passed, 6191 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       9 of 16 items passed, 0 s
+    SIGNOFF FAIL lavalier_hcl (not signed off): 22 passed; failed: lvs, slack, clocks, record; open: routing, antenna, drc, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The failing items:
+
+.. code-block:: text
+
+    fail slack setup/func/ss_100C_1v60: -0.95637 ns, paddr[2] to u_apb.prdata[9]$_DFFE_PN0P_/D; 33 of 46477 endpoints miss, by 9.177 ns in all
+    fail slack setup/capture/ss_100C_1v60: -1.2261 ns, paddr[2] to u_apb.prdata[9]$_DFFE_PN0P_/D; 35 of 46531 endpoints miss, by 10.28 ns in all
+    fail slack setup/shift/ss_100C_1v60: -1.6707 ns, paddr[2] to u_apb.prdata[9]$_DFFE_PN0P_/D; 6 of 46492 endpoints miss, by 5.512 ns in all
+    fail slack hold/func/ff_n40C_1v95: -0.02104 ns, g_region[5].u_builder/count_discard$_DFF_PN0_/Q to g_region[5].u_counters.u_discards.event_q$_DFF_PN0_/D; 3 of 46386 endpoints miss
+    fail slack hold/capture/ff_n40C_1v95: -0.02104 ns, the same paths; 3 of 46390 endpoints miss
+    fail slack hold/shift/ss_100C_1v60: -0.021717 ns, u_framer/read_pointer_gray[8]$_SDFFE_PP0P_/Q to u_packer/u_read_pointer_sync.stage1[8]$_DFF_P_/D; 1 of 46434 endpoints miss
+    fail slack hold/shift/tt_025C_1v80: -0.092492 ns, the same path; 4 of 46434 endpoints miss
+    fail slack hold/shift/ff_n40C_1v95: -0.12138 ns, the same path; 10 of 46434 endpoints miss
+    fail slack output_hold/shift/ff_n40C_1v95: -0.019676 ns, u_framer/link_valid$_DFF_PN0_/Q to link_valid; 2 of 67 endpoints miss
+    fail electrical slew/func/ss_100C_1v60: 3746 pins over; worst _07023_/S 2.065 ns (at most 0.75)
+    fail electrical capacitance/func/ss_100C_1v60: 2 pins over; worst g_region[7].u_builder/_10054_/Y 184.1 fF (at most 137.3), gain6624/X 238.7 fF (at most 198.7)
+    fail electrical slew/func/tt_025C_1v80: 181 pins over; slew/func/ff_n40C_1v95: 36 pins over (the same in shift and capture)
+    fail antenna nets: 522 nets break an antenna rule
+    fail clocks pending/slew/*: nothing fails under the pending row lavalier_hcl:clocks:slew/*: remove the row
+    fail lvs macro/sky130_sram_1kbyte_1rw1r_32x256_8: 35240 faults at the macro's edge: a wire touches its inner met1 at (1725.80, 186.49) ...
+    fail lvs macro/sky130_sram_2kbyte_1rw1r_32x512_8: 1230 faults at the macro's edge
+    fail lvs shorts: 204 shorts: VDD [_06048_/VPB (1828.27, 539.92)] with VSS [_06048_/VNB (1828.27, 539.92)] with net13323 [_06073_/D (1124.47, 651.44)], ...
+
+The routing check's 23,733 markers, by rule and layer (its
+``violations.txt``)::
+
+    Short           met1 6,676   met2 4,916   met3 3,280   met4 1,967
+    Metal Spacing   met1 1,379   met2   911   met3 2,991   met4 1,541
+    Cut Short       via 7, via2 7, via3 14
+    Cut Spacing     mcon 12, via 3, via2 14, via3 13
+    Min Hole        met1 1, met2 1
+
+What changed against full-5:
+
+- The ``clocks`` check's slew at tt passes: the link counters sit beside
+  the framer since the RTL of commit 8e591cf, so no clk_link leaf runs to
+  the left edge (full-5: 363 ps at 42 pins). Its pending row was removed.
+- The ``rtl`` check passes on the final netlist (6 of 6 items), where
+  full-5 had 7,662 registers unproved.
+- Setup now fails on the ``pclk`` read chain from ``paddr`` to
+  ``u_apb.prdata`` (runs/full21.rst); clk_core's worst is -0.608 ns, from
+  queue 2's head registers to its SRAM's read port (the command's
+  ``timing/func/ss_100C_1v60/setup.rpt``). Full-5's worst path, from
+  builder 6 across the die to the packer (-0.687 ns), is not among the
+  failing paths.
+- Hold misses are small (at most -0.121 ns in shift at ff, 10 endpoints);
+  no hold repair ran after routing.
+- Slew rose from 1,071 to 3,746 pins at ss, and antennas fell from 1,034
+  nets to 522. The routing, LVS and DRC figures come from the router's
+  unfinished shorts and spacing.
+- Power is 155.5 mW in the command's figures
+  (full-5: 173.5 mW), with the SRAMs at 2 mW each; the static IR drop is
+  0.03% on VDD and VSS (ideal supplies at the met5 pins).
+- The ``record`` check compared the figures with runs/signoff.csv, which
+  still held full-5's. The file now holds this run's figures.
+- The ``drc`` check's markers by rule: m1.2 5,183, m2.2 2,431, m3.2 1,038,
+  m1.7 1,013, m4.2 551, m2.7 290, m3.7 44, m1.1 20, m2.1 18, ct.2 13, m3.1
+  4 and m4.1 2, and six more rules in its report (via2.2, via3.2, npc.2,
+  m4.7, via.1a_b and via.2, 45 markers in the deck's database). The check
+  took 6,191 s of the run.
+
 
 Run full-5
 ==========

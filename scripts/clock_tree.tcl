@@ -88,7 +88,8 @@ proc walk {net part} {
         set inst [$pin instance]
         set cell [get_property $inst ref_name]
         set lib_cell [get_property $inst liberty_cell]
-        if {[dict exists $root_muxes [get_full_name $inst]]} {
+        # the antenna repair's diodes on the trees' nets time nothing
+        if {[dict exists $root_muxes [get_full_name $inst]] || [string match *__diode_* $cell]} {
           continue
         } elseif {[$lib_cell is_buffer] || [$lib_cell is_inverter]
                   || ([string match *dlclkp* $cell] && [get_name [$pin port]] eq "CLK")} {

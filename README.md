@@ -9,7 +9,7 @@ flat sky130hd block (level `lavalier_hcl`) with eight OpenRAM SRAM macros,
 clocked at 83.3 MHz (`clk_core`), 100 MHz (`clk_link`) and 20 MHz (`pclk`,
 `scan_clk`).
 
-![routed layout of run full-5, met1 to met4](runs/routed.png)
+![routed layout of run full-21, met1 to met4, with the router's violations still in it](runs/routed_full21.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/specification.rst`); ports and registers are in `doc/interface.rst`, the
@@ -18,14 +18,20 @@ review table in `doc/design_review.rst`, and the notes for chip integration in
 
 ## Status
 
-The design is **not signed off**. Run full-5 took the RTL of the first
-freeze (commit d52c141) from an empty build folder to the GDS and the whole
-sign-off with `make` in a fresh clone, and gave SIGNOFF FAIL with 18 checks
-passed (runs/full5.rst, runs/signoff.rst). Every routed and sign-off figure
-in the table below is still full-5's, except the `rtl` check, which passes
-on a global-routed database of the current RTL (full-16). No run of the
-current RTL has been routed in detail to the end, so there is no release
-and no hand-off of it.
+The design is **not signed off**. Run full-21 took the current RTL
+(commit 30f697f) through the flow of commit 280fc02 to the GDS, with the
+detailed router capped at six rounds (`make signoff FLOW_THREADS=10
+FLOW_DRT_END_ITER=5 FLOW_ECO_REPAIR=0`), so that a routed database of this
+RTL would reach the sign-off. The router stopped at 28,794 violations, and
+the sign-off gave SIGNOFF FAIL with 22 checks passed (runs/full21.rst,
+runs/signoff.rst). The run reused the build folder in which full-21 had
+been placed and globally routed, whose stages carry the content hashes of
+that commit's files; it was not started from a clean checkout. The
+hand-off views were built from it and pass the view check
+(runs/handoff.rst), and release 1.0 is made from them, not signed off
+(doc/release.rst). Every figure in the table below is full-21's unless it
+names another run. Run full-5 (RTL of the first freeze, commit d52c141)
+remains the only run that routed to 0 router violations (runs/full5.rst).
 
 After full-5 the RTL changed for four reasons, each from a review of the
 landed tree and of run full-5 (specification, Changes after the freeze): the
@@ -52,13 +58,17 @@ synthesized netlist whole), and an ECO stage that repairs slew, hold, setup
 and antennas on the routed design and routes every signal net again
 (runs/routing_fixes.rst).
 
-The current RTL does not yet route in the frozen outline. Runs full-6 to
-full-21 have placed it, and none has given a global routing without
-overflow (full-6 was stopped in global routing, full-7 overflowed by
-235,643). The detailed router was started on full-15, full-16 and
-full-21 and stopped after three, four and three rounds, at 90,428, about
-85,000 and 79,752 violations; after the second round each took off only 3
-to 11% (runs/full16.rst, runs/full21.rst). The flow
+The current RTL does not yet route clean in the frozen outline. Runs
+full-6 to full-22 have placed it, and none has given a global routing
+without overflow (full-6 was stopped in global routing, full-7 overflowed
+by 235,643). The detailed router was started on full-15, full-16 and
+full-21 and at first stopped after three or four rounds, at 90,428, about
+85,000 and 79,752 violations, where each round took off only 3 to 11%.
+Full-21's routing was then run again to six rounds, and its fourth round
+took off 46%: 149,445, 82,586, 79,752, 43,419, 32,800 and 28,794
+(runs/full21.rst). A second routing call on the routed database does not
+go on from there: it started at 29,514 and ended its next round at 29,540.
+The flow
 now places as full-21 did, which has the least overflow so far:
 
 | Run | Floorplan and placement | Placement wire | After the trees | Global routing |
@@ -94,30 +104,30 @@ counters' gates in the full columns (runs/full11.rst).
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, `signoff run --only lock,design,bench,coverage,mutants` at commit 30f697f (the same at 8e591cf) |
-| Bench runs, gate-level runs | all pass | 18 of 18 items at commit 30f697f; gatesim 22 of 22 on full-5 | the same run at 30f697f; sign-off of full-5 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught, the two survivors of doc/verification.rst | the same run at commit 30f697f |
-| Coverage | 90% of lines and branches | 100% of lines (926) and branches (386) | the same run at commit 30f697f |
-| Cells | about 36,000 | 80,611 at synthesis with the 8 SRAMs (80,448 at 8e591cf); 80,933 (the command's count) for the first freeze | synthesis of full-15 at 30f697f; full-6; full-5 |
-| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54% after detailed placement in full-14 (55% in full-9); 50.9% final in full-5 | floorplan and detailed placement of full-14, runs/full14.rst; `scripts/utilization.sh` on full-5 |
-| Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,070 and 2,071, 2 lockup latches, no chain end on a synchronizer | `scripts/scan_chains.sh`, full-5 |
-| Scan shift | every chain shifts | pass, 8 chains of 2,070 and 2,071, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-5 |
-| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 phases a domain, 2 pulses per trigger at every probe; high times at ss 5.89 to 6.23 ns (clk_core) and 4.98 to 5.27 ns (clk_link), each within 0.05 ns of the free-running clock at its probe | `scripts/pulse_test.sh` on the final netlist of full-5 with SDF from the sign-off parasitics, runs/pulse_test.txt |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-5, `make check-views` passes; the models carry no derate, so inputs show up to 0.49 ns more slack at ss than in the sign-off | `make handoff` on full-5, runs/handoff.rst |
-| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 4.446 ns (miss), clk_link 2.754 ns (pass), late with the 5% derate | `scripts/clock_tree.sh` on the final database of full-5 with the sign-off parasitics |
-| Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 0.946 ns and 0.527 ns (both miss); at tt 0.542 and 0.276; at ff 0.347 and 0.169 | same |
-| Clock-tree slew | 0.75 ns (the constraints' limit) | pass: worst 0.653 ns at ss (`clk_core_tap_0/A`), 0.426 at tt, 0.302 at ff | same |
-| Clock slew (the command's limit at tt) | 150 ps | 363 ps at 42 link-counter clock pins in `u_apb` | sign-off of full-5 |
-| Setup at ss_100C_1v60, routed | 0 or more in every mode | func and capture -0.687 ns, 45 endpoints (builder 6 to the packer across the die), no repair after routing | sign-off of full-5 |
-| Hold, routed | 0 or more | shift -0.125 ns (ss), -0.127 (tt), -0.114 (ff); capture -0.006 ns at ff on one APB input; func passes | same |
-| Port budgets, crossings, constraints, exceptions, SDC | pass | pass (scan_out bounded outside shift, trees balanced in shift) | same |
-| Global-route overflow | 0 | 149 | full-5 |
-| Router violations | 0 | 0 after 11 rounds (57.6 min at 12 threads) | full-5 |
-| Slew, capacitance | Liberty's and 0.75 ns | 1,071 pins over slew at ss (worst in the boundary queues), 13 over capacitance | sign-off of full-5 |
-| Antenna | no violation | 1,034 nets | same |
-| DRC (KLayout deck), LVS | no marker, clean | 3,517 markers, 3,489 of them m3.6 minimum area; LVS clean | same |
-| Register equivalence with the RTL (`rtl` check) | pass | 17,267 of 17,267 registers, 59 of 59 outputs and 458 of 458 macro inputs proved on the global-routed database of full-16, with each register kept its own flip-flop; in full-5, 7,662 of 16,986 were not proved, a fault of the command set off by registers that synthesis merged (runs/rtl_check.rst) | `signoff run --only rtl` on full-16 (RTL 30f697f) |
-| Power of the workload | about 30 mW in the plan | 173.4 mW (SRAMs at 2 mW each); IR drop passes | sign-off of full-5 |
-| Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | same |
+| Bench runs, gate-level runs | all pass | bench 18 of 18 items; gatesim 24 of 24 on the final netlist | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught, the two survivors of doc/verification.rst; the sign-off's `mutants` check passes | `signoff run --only lock,design,bench,coverage,mutants` at commit 30f697f; sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Coverage | 90% of lines and branches | 100% of lines (926) and branches (386); the sign-off's `coverage` check passes | the same run at commit 30f697f; sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Cells | about 36,000 | 80,611 at synthesis with the 8 SRAMs; 112,285 standard cells in the final database with 8,918 of repair and trees, and 53,695 taps | synthesis of full-15 at 30f697f (the netlist of full-21); `scripts/utilization.sh` on full-21 |
+| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54.9% final (standard cells 26.0% of the core, 112,285 cells with 8,918 of repair and trees, taps 1.2%, macros 27.7%) | floorplan of full-21; `scripts/utilization.sh` on the final database of full-21 |
+| Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,164 and 2,165 (17,317 scan flip-flops), 2 lockup latches in chain 7, no chain end on a synchronizer | `scripts/scan_chains.sh` on the final database of full-21 |
+| Scan shift | every chain shifts | pass, 8 chains of 2,164 and 2,165, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-21 |
+| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 probes, 2 pulses per trigger at every probe; free-running high times at ss 5.98 to 6.32 ns (clk_core) and 4.98 to 5.27 ns (clk_link) | `scripts/pulse_test.sh` on the final netlist of full-21 with SDF from the sign-off parasitics; the hand-off's pulse test passes too |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-21; `make check-views` passes (after the SDC fix of commit f877c8b; the first check failed on 1,280 missing cells in func and capture); the models carry no derate | `make handoff` on full-21, runs/handoff.rst |
+| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 3.830 ns (miss), clk_link 1.995 ns (pass), late with the 5% derate (full-5: 4.446 and 2.754) | `scripts/clock_tree.sh` on the final database of full-21 with the sign-off parasitics (commit of this record: the antenna diodes on the trees' nets are no longer counted as sinks) |
+| Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 1.018 ns (miss) and 0.337 ns (pass); at tt 0.589 and 0.196; at ff 0.394 and 0.143 | same |
+| Clock-tree slew | 0.75 ns (the constraints' limit) | 1.039 ns at ss at the pclk tree's leaf buffers `clk_apb_leaf_*/A` (23 pins over); 0.651 at tt and 0.464 at ff pass | same |
+| Clock slew (the command's limit at tt) | 150 ps | pass (full-5: 363 ps at 42 link-counter clock pins in `u_apb`) | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Setup at ss_100C_1v60, routed | 0 or more in every mode | func -0.956 ns (33 endpoints), capture -1.226 ns (35), shift -1.671 ns (6), all on the `pclk` read chain from `paddr` to `u_apb.prdata`; clk_core's worst -0.608 ns (queue 2's head to its SRAM's read port); no repair after routing | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Hold, routed | 0 or more | shift -0.022 ns (ss, 1 endpoint), -0.092 (tt, 4), -0.121 (ff, 10); func and capture -0.021 ns at ff (3); `link_valid` output hold in shift -0.020 ns at ff (2) | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Port budgets, crossings, constraints, exceptions, SDC | pass | pass | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Global-route overflow | 0 | 17,979 (full-5: 149) | the flow's global routing of full-21, runs/full21.rst |
+| Router violations | 0 | 28,794 after six rounds, the router capped (2 h 37 min at 10 threads); full-5: 0 after 11 rounds | full-21's detailed routing, runs/full21.rst |
+| Slew, capacitance | Liberty's and 0.75 ns | 3,746 pins over slew at ss (181 at tt, 36 at ff), 2 over capacitance at ss | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Antenna | no violation | 522 nets | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| DRC (KLayout deck), LVS | no marker, clean | about 10,680 markers in 18 rules (m1.2 5,183, m2.2 2,431, m3.2 1,038, m1.7 1,013, m4.2 551, ...); LVS 204 shorts and 36,470 faults at SRAM edges, from the router's unfinished shorts | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Register equivalence with the RTL (`rtl` check) | pass | pass, 6 of 6 items on the final netlist (full-16's global-routed database: 17,267 of 17,267 registers, 59 of 59 outputs, 458 of 458 macro inputs) | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst; `signoff run --only rtl` on full-16, runs/rtl_check.rst |
+| Power of the workload | about 30 mW in the plan | 155.5 mW (SRAMs at 2 mW each; full-5: 173.5 mW); static IR drop 0.03% on each rail | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
+| Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
 | Builders under their pins | each in its column | full-21 after legalization: 99.3% (builders 1 and 2) to 99.9% (builders 6 and 7) inside their guides, all eight listed misses; 100% at global placement, where the placer holds each builder in its guide | `scripts/check_floorplan.sh` on the placements of full-21, runs/full21.rst |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
@@ -127,36 +137,53 @@ The cell count stays far over the requirements' 36,000 at any legal
 entries. Function was neither padded nor cut to reach the figure. The locked
 limits give 72,000 as the planned size, twice the requirements' figure.
 
+## Pending rows
+
+Every row of signoff/pending, with its figure from run full-21 and its
+sign-off unless it names another run. The file gives each reason in full.
+
+| Row | Figure | Reason |
+| --- | --- | --- |
+| `check_floorplan.builder_0` to `builder_7` | 99.6, 99.3, 99.3, 99.8, 99.7, 99.7, 99.9 and 99.9% of each builder's cells inside its guide after detailed placement | legalization and the improvement pass move cells that the stitch stage's buffers crowd out of the columns |
+| `clock_tree.insertion_clk_core` | 3.830 ns at ss against 3.5 ns | the latest sink is `g_boundary[2].u_queue/buffer[0][177]`; the cause in full-21 was not traced |
+| `clock_tree.skew_clk_core` | 1.018 ns at ss against 0.6 ns (0.589 at tt, 0.394 at ff) | not traced in full-21 |
+| `clock_tree.slew` | 1.039 ns at ss at the pclk tree's leaf buffers, 23 pins over 0.75 ns | the mux2_8 of `u_pclk_mux` drives 11 leaf buffers across the APB column |
+| `lavalier_hcl:slack:setup/func/ss_100C_1v60` | -0.956 ns, 33 endpoints | the read chain from `paddr` to `u_apb.prdata` behind about 60 short repair stages; clk_core -0.608 ns at queue 2's SRAM read port; no repair after routing |
+| `lavalier_hcl:slack:setup/capture/ss_100C_1v60` | -1.226 ns, 35 endpoints | the same read chain |
+| `lavalier_hcl:slack:setup/shift/ss_100C_1v60` | -1.671 ns, 6 endpoints | the same read chain |
+| `lavalier_hcl:slack:hold/func/ff_n40C_1v95` | -0.021 ns, 3 endpoints | builder-to-counter event paths of region 5; no hold repair after routing |
+| `lavalier_hcl:slack:output_hold/shift/ff_n40C_1v95` | -0.020 ns, 2 endpoints | `link_valid` output; no hold repair after routing |
+| `lavalier_hcl:slack:hold/shift/*` | -0.022 ns (ss), -0.092 (tt), -0.121 (ff) | the framer's read pointer to the packer's synchronizer; no hold repair after routing |
+| `lavalier_hcl:slack:hold/capture/ff_n40C_1v95` | -0.021 ns, 3 endpoints | as in func |
+| `lavalier_hcl:electrical:*` | 3,746 pins over slew at ss (181 at tt, 36 at ff), 2 over capacitance | no repair after routing |
+| `lavalier_hcl:antenna:nets` | 522 nets | repair at global routing only; the ECO stage did not run |
+| `lavalier_hcl:routing:*` | 23,733 markers | detailed routing capped at six rounds, 28,794 router violations left |
+| `lavalier_hcl:drc:*` | about 10,680 markers in 18 rules | the router's unfinished shorts and spacing |
+| `lavalier_hcl:lvs:*` | 204 shorts, 36,470 faults at SRAM edges | the router's unfinished shorts |
+
 ## Open items
 
 - Routing of the current RTL (commit 30f697f): no placement of it has
-  routed in the frozen outline (table above). The flow of full-21 holds the
-  packer in the row U gap between queues 2 and 4, beside the buffer's write
-  port, has an 80 um stitch channel, and puts the row L queues 40 um lower
-  than the buffer. Its global routing has 17,979 overflows against 25,459
-  for full-16, and clk_core -0.949 ns against -1.310 ns (runs/full18.rst
-  to runs/full21.rst). Full-16's detailed routing went to a fourth round
-  (165,610, 103,009, 96,013 and 85,242 at 30%), each round taking off 7 to
-  11%, and was stopped; 30 rounds of the global router with the clock nets'
-  non-default rules taken off gave 20,818 with 19% more wire
-  (runs/full16.rst). Full-21's detailed routing ran three rounds, to
-  149,445, 82,586 and 79,752 violations (full-16: 165,610, 103,009 and
-  96,013), and was stopped. What limits it (runs/full18.rst): the builders'
-  guides hold cells on 55 to 60% of their free area after detailed
-  placement, up to 94% at their foot in the row U gaps, while the link band
-  and the ends of row L hold 2 to 5%. The stitch stage's repair adds about
-  47% to each builder's cell area (in builder 3's guide 103,099 um2 at
-  global placement, 152,000 after it: 18% by sizing, 16% in gain buffers).
-  Queue 3's tile stays the worst in every run, with the stitch engine's
-  nets and queue 3's write data. A core 8% larger each way (full-20, 16.5%
-  more die) still leaves 9,932 overflows, so no floorplan change tried so
-  far closes the gap alone. A stitch channel of 105 um and the builders'
-  guides down to the bottom of row U stopped in global placement (GPL-0307,
-  GPL-0305). Next: less repair area in the builders (the gain pass), the
-  stitch engine kept compact near the centre, and the `pclk` read chain,
-  which misses by 2.345 ns at global routing in full-21 behind about 60
-  small wire buffers. Apart from the `rtl` check, every routed and sign-off
-  figure is still run full-5's.
+  routed clean in the frozen outline (table above). Full-21's global
+  routing has 17,979 overflows (full-16: 25,459), and its detailed routing,
+  capped at six rounds, ended at 28,794 violations, still falling by 12% a
+  round (runs/full21.rst). Whether the router reaches 0 within its 64
+  rounds was not measured: at about 22 minutes a round it needs one
+  uninterrupted call of many hours, since a second call on the routed
+  database does not go on from the first one's progress. What limits it
+  (runs/full18.rst, runs/full22.rst): the builders' guides hold cells on 55
+  to 60% of their free area after detailed placement, up to 94% at their
+  foot in the row U gaps, while the link band and the ends of row L hold 2
+  to 5%. The stitch stage's repair adds about 47% to each builder's cell
+  area (18% by sizing, 16% in gain buffers). Queue 3's tile stays the
+  worst in every run. About half of the overflow lies in cells without
+  capacity over the SRAMs, where the global router left nets straight
+  across a macro. Without the builders' guides (full-22, a measurement)
+  the probe's overflow outside the SRAMs falls from 11,884 to 4,463 but
+  does not go, and a core 8% larger each way (full-20) still leaves 9,932,
+  so no floorplan change tried so far closes the gap alone. Next: less
+  repair area in the builders (the gain pass), the stitch engine kept
+  compact near the centre, and one detailed-routing call run to its end.
 - Read chain: since commit 777f788 the path from a counter snapshot to
   `u_apb.prdata` is bounded by one `pclk` period, like the APB's own paths
   (constraints, interface); on full-14's legal placement it went from
@@ -164,7 +191,12 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   `paddr` port through the read chain, after the port's 20 ns budget, is
   close: +0.356 and +0.739 ns at global routing in full-15 and full-16,
   -1.229 ns (2 endpoints) in full-17, -1.055 ns in a trial at density
-  0.40, and -2.345 ns (6 endpoints) in full-21.
+  0.40, -2.345 ns (6 endpoints) at global routing in full-21, and -0.956
+  ns in full-21's sign-off. The chain is there before routing: about 60
+  `clkbuf_1` and `clkbuf_2` stages of the electrical repair, which passed
+  by 0.656 ns after the trees and which the setup repair therefore left
+  alone (runs/full21.rst). Why the repair cuts that net into so many short
+  stages was not traced.
 - Builders in their columns: with the guides kept at global placement
   every builder lies 100% inside its column after global placement, and
   99.3 to 99.9% after legalization in full-21 (runs/full21.rst,
@@ -193,13 +225,16 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   extraction; the stage as committed, with the sign-off's extraction
   rules and the antenna repair, ran on full-5 up to its detailed routing
   only (5,607 nets to route again, 2,836 diodes). No whole run has used
-  it.
+  it, and full-21 ran without it (`FLOW_ECO_REPAIR=0`), since it routes
+  every signal net again.
 - Antennas: repair at global routing with `-allow_congestion` left 217
   nets on a trial database of full-5; the ECO stage now repairs the rest
-  on the routed wires; no whole run with sign-off has used either.
+  on the routed wires. In full-21 the repair at global routing ran, the
+  ECO stage did not, and the sign-off found 522 nets.
 - Hold in shift and capture is repaired under each mode's constraints
-  before routing (full-9: scan_clk in shift from -0.133 to +0.069 ns); no
-  routed run has checked it.
+  before routing (full-9: scan_clk in shift from -0.133 to +0.069 ns). In
+  full-21's sign-off shift misses by at most 0.121 ns (ff, 10 endpoints)
+  and func and capture by 0.021 ns, with no repair after routing.
 - npc.2: two markers in full-5 where an `and2_0` abuts a `clkbuf_1` and an
   `o21ai_0`, with no `conb_1` near; not addressed.
 - `OPEN_ENTRIES` stays at 8 because below 8 the table is the limit; 7 would
@@ -212,8 +247,10 @@ limits give 72,000 as the planned size, twice the requirements' figure.
   was N/A there), with a detailed route at 6 threads running beside it,
   against the 20 minutes that it aims at; the flow's part (synthesis to
   the early sign-off) sets the time.
-- Release 1.0 and the hand-off views of the current RTL wait for a routed
-  database; `make handoff` and `make check-views` were last run on full-5.
+- Release 1.0 went ahead from run full-21, the best routed database of
+  the current RTL, and is not signed off (doc/release.rst). Its sign-off
+  ran in the build folder of full-21, not from a clean checkout, and
+  `signoff run --release` was not run, since checks fail.
 
 ## Tools
 
