@@ -351,17 +351,21 @@ are estimated from the global routes.
      - As full-19, the row L queues 40 um lower; see :doc:`full21`
      - Floorplan to global routing at 6 threads, then detailed routing
        at 6 threads (149,445, 82,586 and 79,752 violations in three
-       rounds), stopped
+       rounds), stopped; again from global routing at 10 threads with six
+       rounds (28,794 left, 2 h 37 min), ECO stage without repair, GDS and
+       the whole sign-off (SIGNOFF FAIL, 22 checks passed, runs/signoff.rst)
      - -1.644 / -40.3 (70) stitched; -0.116 / -0.8 (22) placed; -0.448 /
        -9.0 (64) with the trees; +0.457 after the tree's repair; -0.949 /
-       -19.5 (83) at global routing
+       -19.5 (83) at global routing; -0.608 at the sign-off (ss, func)
      - +1.137 stitched; +1.565 placed; +1.460 after the tree's repair;
-       +0.824 at global routing; pclk -2.345 / -8.9 (6) at global routing
+       +0.824 at global routing; pclk -2.345 / -8.9 (6) at global routing,
+       -0.956 at the sign-off (func), -1.671 (shift)
      - +0.078 after the tree; scan_clk +0.051 (shift), +0.054 (capture);
-       +0.021 at global routing
+       +0.021 at global routing; -0.121 (shift, ff) at the sign-off
      - 17,979 (probe on its legal placement 22,208)
-     - 79,752 router violations after three rounds
-     - 45.2% at the floorplan
+     - 28,794 router violations after six rounds; the sign-off's routing
+       check 23,733 markers, DRC about 10,680, LVS 204 shorts
+     - 45.2% at the floorplan, 54.9% final
    * - full-22
      - As full-21 without the builders' guides (a measurement); see
        :doc:`full22`

@@ -115,6 +115,43 @@ What changed against full-5:
   took 6,191 s of the run.
 
 
+Worst paths and clock trees
+---------------------------
+
+The worst path of each mode, setup at ss and hold at ff and ss, from the
+command's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` (slack in ns)::
+
+    func     setup ss_100C_1v60   -0.956  paddr[2] -> u_apb.prdata[9]$_DFFE_PN0P_
+    func     hold  ff_n40C_1v95   -0.021  g_region[5].u_builder/count_discard$_DFF_PN0_ -> g_region[5].u_counters.u_discards.event_q$_DFF_PN0_
+    func     hold  ss_100C_1v60    0.194  g_region[5].u_builder/count_discard$_DFF_PN0_ -> g_region[5].u_counters.u_discards.event_q$_DFF_PN0_
+    shift    setup ss_100C_1v60   -1.671  paddr[2] -> u_apb.prdata[9]$_DFFE_PN0P_
+    shift    hold  ff_n40C_1v95   -0.121  u_framer/read_pointer_gray[8]$_SDFFE_PP0P_ -> u_packer/u_read_pointer_sync.stage1[8]$_DFF_P_
+    shift    hold  ss_100C_1v60   -0.022  u_framer/read_pointer_gray[8]$_SDFFE_PP0P_ -> u_packer/u_read_pointer_sync.stage1[8]$_DFF_P_
+    capture  setup ss_100C_1v60   -1.226  paddr[2] -> u_apb.prdata[9]$_DFFE_PN0P_
+    capture  hold  ff_n40C_1v95   -0.021  g_region[5].u_builder/count_discard$_DFF_PN0_ -> g_region[5].u_counters.u_discards.event_q$_DFF_PN0_
+    capture  hold  ss_100C_1v60    0.194  g_region[5].u_builder/count_discard$_DFF_PN0_ -> g_region[5].u_counters.u_discards.event_q$_DFF_PN0_
+
+Insertion delay and skew in func mode, late with the 5% derate, from
+``scripts/clock_tree.sh`` on the final database with the sign-off
+parasitics (``build/signoff/own/clock_tree/clock_tree.tsv``; capture gives
+the same figures for clk_core and clk_link)::
+
+    clock     corner         sinks   earliest  latest   skew
+    clk_core  ss_100C_1v60   16,742  2.811     3.830    1.018
+    clk_core  tt_025C_1v80   16,742  1.554     2.143    0.589
+    clk_core  ff_n40C_1v95   16,742  1.050     1.444    0.394
+    clk_link  ss_100C_1v60      502  1.658     1.995    0.337
+    clk_link  tt_025C_1v80      502  0.894     1.090    0.196
+    clk_link  ff_n40C_1v95      502  0.587     0.729    0.143
+    pclk      ss_100C_1v60       91  1.655     1.744    0.089
+
+The first run of that script counted the antenna diodes on the trees'
+nets as sinks and read clk_core's latest arrival as 9.695 ns at
+``ANTENNA_6981/DIODE`` and clk_link's as 6.992 ns at ``ANTENNA_6992/DIODE``.
+A diode times nothing, so the script now passes over them; why the timer
+gives those diode pins such late arrivals was not traced.
+
+
 Run full-5
 ==========
 
