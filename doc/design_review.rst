@@ -216,8 +216,9 @@ named ``test=NAME`` are runs of the top-level testbench (see
        core cycle later.
      - ``test=start`` (no start while a port is busy, ``STATUS.RUNNING``
        after start and stop), ``test=apb``, ``test=resets``; the ``crossings``
-       check with ``u_frame_control.running_status``; setup at the next
-       layout run
+       check with ``u_frame_control.running_status``; sign-off of run
+       full-21 (runs/signoff.rst), where no frame-control path is among
+       the worst failing paths of any mode
    * - F3
      - Builder 6's ``link_count`` to the packer's ``buffer_write_data`` in one
        core cycle across the die: -0.687 ns at ss_100C_1v60 in run full-5.
@@ -233,7 +234,9 @@ named ``test=NAME`` are runs of the top-level testbench (see
        (:doc:`output`, Latency budget and Paths across the die).
      - Every bench run, also built with Verilator's assertions on
        (``record_latency`` checked in every run); builder and boundary unit
-       benches; setup at the next layout run
+       benches; sign-off of run full-21, where no path into the packer is
+       among the worst failing paths (clk_core's worst, -0.608 ns, runs
+       from queue 2's head registers to its SRAM's read port)
    * - R16
      - In run full-5 the core counters, placed with ``u_apb`` at the left
        edge, were the latest ``clk_core`` sinks, with 4.446 ns of insertion
@@ -245,8 +248,11 @@ named ``test=NAME`` are runs of the top-level testbench (see
        (``u_link_counters``) and the core side of both handshakes in
        ``u_core_control``; a 32-bit read chain to ``u_apb``, which keeps only
        ``pclk`` logic.
-     - ``test=apb``, ``test=resets``, APB unit bench; the clock tree of a
-       run with the new RTL is not made yet
+     - ``test=apb``, ``test=resets``, APB unit bench; run full-21 routed
+       with the sign-off parasitics: clk_link 1.995 ns and 0.337 ns of skew
+       at ss (pass), the command's clock-pin slew passes, and clk_core
+       still misses with 3.830 ns and 1.018 ns, its latest sink now in
+       queue 2 (``scripts/clock_tree.sh``, runs/signoff.rst)
    * - R17
      - The move's first plan refused a counter read with ``pslverr`` while a
        snapshot was pending, so software reading a counter right after a
