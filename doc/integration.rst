@@ -9,14 +9,23 @@ the APB, reset and test pins on its left edge. It holds eight SRAM macros,
 routes its signals on met1 to met4 and carries its supply straps on met5. The
 chip provides four clocks and three resets.
 
-The block is not signed off. Figures marked full-5 come from run full-5 (RTL
-of commit d52c141, flow of commits 65a19ba, 08f08cf and 5b02384) and its
-sign-off. Figures marked views come from the hand-off views that were built
-from that run's final database (run record Hand-off views of run full-5).
-The release run will renew all of them. The RTL changed after its freeze
-(specification, Changes after the freeze): the counters moved beside their
-own domains' logic and register stages were added across the die, so the
-figures of run full-5 describe the frozen RTL.
+The block is not signed off. Run full-21 (RTL of commit 30f697f, flow of
+commit 280fc02) is the first run of the current RTL that reached a GDS, and
+it did so with its detailed router stopped after six rounds. Its layout
+still has 28,794 router violations (shorts and spacing) and 522 nets over
+an antenna rule. Its timing, power and IR figures come from the sign-off's
+extraction of that unfinished routing, and hold for that layout only.
+
+Figures marked full-21 come from run full-21 and its sign-off (``make
+signoff`` with the run's variables, started at 03:41 UTC on 2026-12-28), and
+figures marked views from the hand-off views built from the run's final
+database and the sign-off's parasitics (run record Hand-off views of runs
+full-21 and full-5, Run full-21). Figures marked full-5 come from run full-5
+(RTL of commit d52c141, flow of commits 65a19ba, 08f08cf and 5b02384) and
+its sign-off. They describe the frozen RTL before the changes after the
+freeze (specification, Changes after the freeze) and are kept only where
+full-21 has no figure. Release 1.0 (doc/release.rst) is built from run
+full-21.
 
 Views
 =====
@@ -24,7 +33,10 @@ Views
 ``make handoff`` builds the views into ``build/handoff`` from the final
 database of the flow (``FLOW_BUILD``) and the parasitics of its sign-off
 (``SIGNOFF_OUT``), and then runs ``make check-views``. The views are not kept
-in the repository.
+in the repository. On the views of full-21 the first check failed,
+because the func and capture SDCs named internal registers. Since commit
+f877c8b such a line is written behind a test for its cells, and the check
+passes (see Port budgets).
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +46,8 @@ in the repository.
      - Content
    * - GDS
      - ``lavalier_hcl.gds``
-     - The stream that the sign-off checked, with filler and tap cells in
-       every row gap. It holds no metal fill.
+     - The stream that the sign-off reads (views of full-21: the same
+       sha256 as ``build/flow/6_final.gds``). It holds no metal fill.
    * - LEF
      - ``lavalier_hcl.lef``
      - Outline, signal pins on their edges and layers, the supply pins, and
@@ -48,8 +60,8 @@ in the repository.
        VDD and VSS are pg pins.
    * - Netlist
      - ``lavalier_hcl.v``, ``lavalier_hcl_logic.v``
-     - The final netlist (536,092 instances, views), and the same netlist
-       without its 439,516 filler and tap cells
+     - The final netlist (519,916 instances, views of full-21), and the same
+       netlist without its 407,623 filler and tap cells (112,293 instances)
    * - SPEF
      - ``lavalier_hcl_<corner>.spef``
      - The sign-off's extraction at each corner, with max RC at ss, nominal
@@ -71,31 +83,35 @@ slow corner's values are used.
 Each timing model was written by an OpenROAD run with one corner loaded and
 without the input drivers of the constraints, so the chip's own driver of
 a pin is counted once. The models are nominal, because ``write_timing_model``
-leaves the derate out of every arc. A chip-level derate on the block's
-instance acts on its clock-to-output arcs as the 5% derate does in the
-sign-off. The setup and hold arcs of the inputs, however, hold the block's
-internal data and clock paths without any derate, and through the models
-the input budgets show up to 0.49 ns more slack at ss than in the sign-off
-(see Port budgets). Shift and capture have no model and are timed on the
+leaves the derate out of every arc (tried on the views of full-5, not again
+on those of full-21). A chip-level derate on the block's instance acts on
+its clock-to-output arcs as the 5% derate does in the sign-off. The setup
+and hold arcs of the inputs, however, hold the block's internal data and
+clock paths without any derate. Through the models of full-21 the region
+inputs show up to 0.42 ns more setup slack at ss than in the sign-off, and
+the APB inputs 1.64 ns more, on a path that misses in the sign-off (see
+Port budgets). Shift and capture have no model and are timed on the
 netlist with its SPEF and the SDC of the mode.
 
 ``scripts/check_views.sh`` (``make check-views``) reads every view in
 OpenROAD, OpenSTA or KLayout, and fails when one is missing or cannot be
 read. It compares the port bits and their directions in the two netlists,
 the LEF and the three models, the supply pins of the LEF and the models, and
-the ports that each SDC names. It also times each model with the func SDC of
-its corner against the sign-off's slack of the same ports. An output budget
-must come within 0.05 ns of the sign-off. An input budget must not fall more
-than 0.05 ns below it, and may exceed it by at most 0.05 ns plus 10% of the
-clock's latest insertion delay in the model, and for setup plus 5% of the
-period, which bounds the derate that the model's check arcs leave out.
+the ports that each SDC names, and it reads each SDC on the models. It also
+times each model with the func SDC of its corner against the sign-off's
+slack of the same ports. An output budget must come within 0.05 ns of the
+sign-off. An input budget must not fall more than 0.05 ns below it, and may
+exceed it by at most 0.05 ns plus 10% of the clock's latest insertion delay
+in the model, and for setup plus 5% of the period, which bounds the derate
+that the model's check arcs leave out.
 
 Pins
 ====
 
 Coordinates are pin centres in micrometres from the lower left corner of the
-block (views). A met2 pin is 0.28 um wide and a met3 pin 0.30 um high, and
-each reaches 2.0 um into the block. The right edge has no pins.
+block (LEF of the views of full-21). A met2 pin is 0.28 um wide and a met3
+pin 0.30 um high, and each reaches 2.0 um into the block. The right edge has
+no pins. The order of the pins is the same as for full-5.
 
 .. list-table::
    :header-rows: 1
@@ -108,21 +124,21 @@ each reaches 2.0 um into the block. The right edge has no pins.
        ``region<k>_row[0]`` to ``[8]``, ``region<k>_column[0]`` to ``[5]``,
        ``region<k>_frame_end``, ``region<k>_valid``, ``region<k>_ready``.
        ``frame_strobe`` and ``clk_core`` lie between regions 3 and 4.
-     - Region ``k``'s 17 pins span 361 um from x = 68.3 + 477.7 k (within
+     - Region ``k``'s 17 pins span 361.1 um from x = 68.3 + 477.7 k (within
        0.3 um). ``frame_strobe`` is at x = 1,916.6 and ``clk_core`` at
-       1,925.8.
+       1,925.3 (full-5: 1,925.8).
    * - Bottom, met2
      - From the left: ``link_data[0]`` to ``[15]``, ``link_valid``,
        ``clk_link``, ``rst_link_n``
-     - x = 2,311.7 to 2,481.9
+     - x = 2,313.6 to 2,483.8 (full-5: 2,311.7 to 2,481.9)
    * - Left, met3
      - From the top: ``pclk``, ``presetn``, ``psel``, ``penable``,
        ``pwrite``, ``paddr[0]`` to ``[11]``, ``pwdata[0]`` to ``[31]``,
        ``prdata[0]`` to ``[31]``, ``pready``, ``pslverr``, ``rst_core_n``,
        ``scan_clk``, ``scan_en``, ``test_mode``, ``capture_domain``,
        ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
-     - y = 1,058.4 down to 26.2, at a pitch of about 10.0 um (the floorplan
-       of commit beafe35; 1,031.2 down to 25.5 in the views of run full-5)
+     - y = 1,031.2 down to 25.5, at a pitch of 9.52 or 10.20 um (1,031.2
+       to 25.5 also in the views of full-5)
 
 The LEF obstructs li1 and met1 to met5 over the whole outline. The chip
 routes no wire across the block and reaches each pin from outside its edge.
@@ -135,7 +151,8 @@ The block has two supply pins, VDD and VSS, and the SRAMs' ``vccd1`` and
 straps, 1.6 um wide, that cross the whole width of the block at a pitch of
 27.2 um. The VSS straps are centred at y = 24.48 + 27.2 n and the VDD straps
 at y = 38.08 + 27.2 n, for n from 0 to 55. Every strap is pin over its full
-length. The met4 straps and met1 rails below them are internal.
+length (LEF of the views of full-21, 168 met5 shapes a net, as in full-5's).
+The met4 straps and met1 rails below them are internal.
 
 Met5 is the top metal of the kit and is obstructed over the block, so the
 chip's grid can meet the block only at the ends of its straps. It must
@@ -153,33 +170,37 @@ Power and IR drop
      - Value
      - Source
    * - Power of the sustained workload
-     - 173.4 mW at tt_025C_1v80 in func mode
-     - Sign-off of full-5, with the activity of the testbench's workload run
-       (144.4 us)
+     - 155.5 mW at tt_025C_1v80 in func mode (full-5: 173.4 mW)
+     - Sign-off of full-21, with the activity of the testbench's workload
+       run (144.4 us)
    * - By kind
-     - Internal 125.7 mW, switching 31.6 mW, leakage 0.08 mW
+     - Internal 105.5 mW, switching 33.9 mW, leakage 0.08 mW, from the
+       Liberty of the cells and SRAMs; the sign-off adds 2 mW a macro
+       (16.0 mW) on top
      - Same
    * - By group
-     - Clock 57.5 mW, registers 67.4 mW, logic 4.9 mW, SRAMs 43.6 mW
+     - Clock 36.1 mW, registers 70.0 mW, logic 5.9 mW, SRAMs 43.5 mW
      - Same
    * - Current of each rail
-     - 96 mA at 1.8 V
+     - 86 mA at 1.8 V
      - From the power
    * - Static IR drop inside the block
-     - VDD 0.587 mV (0.033%), VSS 0.585 mV, worst at the output buffer SRAM
-     - Sign-off of full-5
+     - VDD 0.585 mV (0.0325%), worst at the output buffer SRAM; VSS
+       0.603 mV (0.0335%), worst at the first buffer of the clk_core trunk
+       (``clk_core_trunk_1``)
+     - Sign-off of full-21
    * - Drop along the met5 straps
-     - About 10 mV (0.6%) at the middle of a strap
+     - About 9 mV (0.5%) at the middle of a strap
      - Estimate below
 
 The sign-off's analysis holds every met5 strap at its supply over the whole
 length, so its figure covers the met4 straps, the vias and the rails only.
-Divided among 56 straps, the 96 mA of a rail give 1.7 mA a strap. A strap of
-3,842 um at 0.0121 ohm/um (Floorplan and budgets, Power grid) has 47 ohm, and
-fed from both ends it drops 1.7 mA x 47 ohm / 8 = 10 mV at its middle. The
-block therefore takes 0.7% of the specification's 3% a rail, and the chip's
-grid must hold every strap end within 2.3% of the supply, which is 37 mV at
-1.60 V.
+Divided among 56 straps, the 86 mA of a rail give 1.54 mA a strap. A strap
+of 3,842 um at 0.0121 ohm/um (Floorplan and budgets, Power grid) has 47 ohm,
+and fed from both ends it drops 1.54 mA x 47 ohm / 8 = 9.0 mV at its
+middle. With the 0.6 mV inside, the block therefore takes 0.6% of the
+specification's 3% a rail, and the chip's grid must hold every strap end
+within 2.4% of the supply, which is 38 mV at 1.60 V.
 
 Clocks
 ======
@@ -189,7 +210,7 @@ controllers of clk_core and clk_link and the mux of pclk sit (Clocks, resets
 and modes, Clocks). The insertion delay from the block pin depends on the
 mode.
 
-.. list-table:: Insertion delay in ns, mean and latest (full-5)
+.. list-table:: Insertion delay in ns, mean and latest (full-21)
    :header-rows: 1
 
    * - Clock
@@ -200,48 +221,62 @@ mode.
      - ff_n40C_1v95
    * - clk_core
      - func, capture
-     - 15,974 registers, 15 SRAM clock pins
-     - 3.731, 4.446
-     - 2.052, 2.460
-     - 1.346, 1.605
+     - 16,727 registers, 15 SRAM clock pins
+     - 3.256, 3.830
+     - 1.813, 2.143
+     - 1.221, 1.444
    * - clk_link
      - func, capture
-     - 500 registers, 1 SRAM clock pin
-     - 2.449, 2.754
-     - 1.360, 1.528
-     - 0.893, 1.000
+     - 501 registers, 1 SRAM clock pin
+     - 1.828, 1.995
+     - 0.991, 1.090
+     - 0.663, 0.729
    * - pclk
      - func
      - 91 registers
-     - 1.306, 1.383
-     - 0.727, 0.770
-     - 0.488, 0.518
+     - 1.645, 1.744
+     - 0.901, 0.958
+     - 0.575, 0.612
    * - scan_clk
      - shift
-     - 16,565 registers, 16 SRAM clock pins
-     - 5.131, 5.929
-     - 2.878, 3.333
-     - 1.882, 2.171
+     - 17,319 registers and lockup latches, 16 SRAM clock pins
+     - 4.764, 5.440
+     - 2.699, 3.089
+     - 1.802, 2.065
    * - scan_clk
      - capture
      - The 91 APB registers
-     - 4.966, 5.227
-     - 2.768, 2.913
-     - 1.838, 1.935
+     - 4.342, 4.576
+     - 2.406, 2.538
+     - 1.572, 1.659
    * - clk_core, clk_link
      - every mode
      - The five flip-flops of each controller
-     - 0.332, 0.344 (latest)
-     - 0.185, 0.193
-     - 0.124, 0.128
+     - 0.328, 0.351 (latest)
+     - 0.183, 0.197
+     - 0.122, 0.131
 
-The mean is the sign-off's mean arrival at the registers, midway between
-early and late, from which the port budgets count. The latest is the late
-arrival with the 5% derate at the last sink, from the project's clock-tree
-check. The timing models give the nominal insertion delay of each clock pin
-as its earliest and latest sink (views):
+The mean is the sign-off's reference arrival of full-21, midway between
+early and late at the register nearest the mean, from which the port
+budgets count. The latest is the late arrival with the 5% derate at the
+last register, from the project's clock-tree check of full-21. That check
+leaves out the antenna diodes that the antenna repair put on the tree nets
+(11 on clk_core's and 6 on clk_link's), which time nothing; a run of it
+that counted them took a diode for the latest sink. Its skew among the
+registers of each tree is, at ss, tt and ff:
 
-.. list-table:: Insertion delay in the timing models, ns
+- clk_core 1.018, 0.589 and 0.394 ns
+- clk_link 0.337, 0.196 and 0.143 ns
+- pclk, and scan_clk in capture, 0.089, 0.056 and 0.041 ns
+- scan_clk in shift 1.546, 0.886 and 0.615 ns
+
+The SRAM clock pins do not widen any of these. The same check finds 23
+clock-tree pins over the 0.75 ns slew limit at ss, worst 1.039 ns at
+``clk_apb_leaf_0/A`` on the pclk tree, and none at tt and ff. The timing
+models give the nominal insertion delay of each clock pin as its earliest
+and latest sink (views of full-21):
+
+.. list-table:: Insertion delay in the timing models, ns (views of full-21)
    :header-rows: 1
 
    * - Clock
@@ -249,26 +284,27 @@ as its earliest and latest sink (views):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_core
-     - 0.234 to 4.153
-     - 0.131 to 2.300
-     - 0.089 to 1.501
+     - 0.238 to 3.899
+     - 0.134 to 2.208
+     - 0.090 to 1.455
    * - clk_link
-     - 0.240 to 2.591
-     - 0.135 to 1.465
-     - 0.091 to 0.947
+     - 0.238 to 2.097
+     - 0.134 to 1.160
+     - 0.091 to 0.736
    * - pclk
-     - 1.230 to 1.489
-     - 0.684 to 0.816
-     - 0.461 to 0.521
+     - 1.467 to 1.590
+     - 0.800 to 0.874
+     - 0.511 to 0.560
 
 The earliest sinks of clk_core and clk_link are the controllers' own
 flip-flops. For balancing, the chip's registers that exchange data with the
 block's ports should take their clock at the block pin's arrival plus the
 mean insertion above, which the port budgets assume. The specification caps
 the insertion delay at ss_100C_1v60 at 3.5 ns for clk_core and 3.0 ns for
-clk_link, and the skew at 0.6 ns and 0.5 ns. In full-5 clk_core misses both
-(4.446 ns to its latest register, 0.946 ns of skew at ss), and clk_link
-misses its skew by 27 ps.
+clk_link, and the skew at 0.6 ns and 0.5 ns. In full-21 clk_core misses
+both (3.830 ns to its latest register, 1.018 ns of skew at ss), and clk_link
+meets both (1.995 ns, 0.337 ns). In full-5 clk_core missed both (4.446 ns,
+0.946 ns) and clk_link missed its skew by 27 ps.
 
 Port budgets
 ============
@@ -277,8 +313,11 @@ Budgets count from the mean clock arrival at the block's registers
 (Interface, Ports), so at the pins they move with the corner. In the hand-off
 SDCs an input delay is the budget plus the clock arrival at a reference
 register nearest the mean, late for ``-max`` and early for ``-min``, and an
-output delay is the budget less that arrival. The reference arrivals of the
-views equal those of the sign-off of full-5 for every mode, corner and clock.
+output delay is the budget less that arrival. In the views of full-21 the
+reference register and its arrival, midway between early and late, are
+those of the sign-off of full-21 for every mode, corner and clock, to
+0.01 ps. The budgets below are those of the constraints. Their func values
+and the bounds agree with the SDCs of the views of full-21.
 
 .. list-table:: Budgets by mode, ns (max / min)
    :header-rows: 1
@@ -326,9 +365,16 @@ views equal those of the sign-off of full-5 for every mode, corner and clock.
      - as func
 
 A bound is a ``set_max_delay -ignore_clock_latency`` from the pin or to it,
-with no hold check. The values at the pins in func mode are these (views):
+with no hold check. The func and capture SDCs of full-21's views also hold
+the constraints' bound of 50 ns on the read chain from the 1,248 counter
+snapshot registers to the 32 ``u_apb.prdata`` registers, written as a list
+of those 1,280 registers by name. The line stands behind a test for its
+first register: on the timing model, which has no internal cells, the
+bound is left out, and on the netlist it applies.
 
-.. list-table:: Port delays at the pins in func mode, ns (max / min)
+The values at the pins in func mode are these (views of full-21):
+
+.. list-table:: Port delays at the pins in func mode, ns (max / min, views of full-21)
    :header-rows: 1
 
    * - Ports
@@ -338,36 +384,40 @@ with no hold check. The values at the pins in func mode are these (views):
      - ff_n40C_1v95
    * - Region inputs, ``frame_strobe``
      - clk_core
-     - 8.920 / 3.943
-     - 7.155 / 2.349
-     - 6.414 / 1.679
+     - 8.421 / 3.492
+     - 6.905 / 2.121
+     - 6.283 / 1.560
    * - ``region<k>_ready``
      - clk_core
-     - 1.480 / -3.543
-     - 3.245 / -1.950
-     - 3.986 / -1.279
+     - 1.979 / -3.092
+     - 3.495 / -1.721
+     - 4.117 / -1.160
    * - ``link_data``, ``link_valid``
      - clk_link
-     - 1.925 / -2.327
-     - 3.064 / -1.298
-     - 3.554 / -0.855
+     - 2.579 / -1.736
+     - 3.459 / -0.941
+     - 3.803 / -0.630
    * - APB inputs
      - pclk
-     - 21.371 / 1.239
-     - 20.763 / 0.690
-     - 20.513 / 0.464
+     - 21.727 / 1.562
+     - 20.947 / 0.856
+     - 20.604 / 0.546
    * - APB outputs, ``scan_out``
      - pclk
-     - 18.629 / -1.239
-     - 19.237 / -0.690
-     - 19.487 / -0.464
+     - 18.273 / -1.562
+     - 19.053 / -0.856
+     - 19.396 / -0.546
 
-The worst slack of each budget in func mode, in the sign-off of full-5 and
-through the timing models with the func SDC (views), is given below. The
-outputs agree within 20 ps. The inputs show more slack in the models, because
-their check arcs carry no derate.
+The worst slack of each budget in func mode, in the sign-off of full-21 and
+through the timing models with the func SDC (views of full-21, as the view
+check printed them), is given below. The outputs agree within 27 ps. The
+inputs show more slack in the models, because their check arcs carry no
+derate. The APB inputs' setup misses by 0.956 ns at ss in the sign-off, on
+the path from ``paddr[2]`` through the read chain to ``u_apb.prdata[9]``,
+and the model shows +0.688 ns for the same ports, so timing through the
+model does not show this miss.
 
-.. list-table:: Worst slack of each budget in func mode, ns (sign-off / model)
+.. list-table:: Worst slack of each budget in func mode, ns (sign-off of full-21 / model of its views)
    :header-rows: 1
 
    * - Budget
@@ -375,49 +425,51 @@ their check arcs carry no derate.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Region inputs, setup
-     - 1.225 / 1.716
-     - 3.869 / 4.119
-     - 4.980 / 5.125
+     - 0.705 / 1.126
+     - 3.653 / 3.848
+     - 4.797 / 4.921
    * - Region inputs, hold
-     - 0.513 / 0.722
-     - 0.386 / 0.498
-     - 0.362 / 0.434
+     - 0.679 / 0.866
+     - 0.484 / 0.586
+     - 0.410 / 0.480
    * - APB inputs, setup
-     - 20.553 / 20.974
-     - 24.672 / 24.891
-     - 26.315 / 26.453
+     - -0.956 / 0.688
+     - 12.885 / 13.726
+     - 18.764 / 19.270
    * - APB inputs, hold
-     - 0.541 / 0.636
-     - 0.232 / 0.284
-     - 0.129 / 0.164
+     - 0.511 / 0.574
+     - 0.228 / 0.270
+     - 0.127 / 0.155
    * - ``region<k>_ready``, setup
-     - 4.240 / 4.240
-     - 5.216 / 5.209
-     - 5.588 / 5.581
+     - 4.312 / 4.288
+     - 5.239 / 5.217
+     - 5.606 / 5.588
    * - ``region<k>_ready``, hold
-     - 1.124 / 1.134
-     - 0.536 / 0.547
-     - 0.318 / 0.328
+     - 1.202 / 1.227
+     - 0.575 / 0.583
+     - 0.346 / 0.355
    * - Link outputs, setup
-     - 3.478 / 3.480
-     - 4.334 / 4.328
-     - 4.649 / 4.642
+     - 3.616 / 3.590
+     - 4.371 / 4.348
+     - 4.678 / 4.658
    * - Link outputs, hold
-     - 1.080 / 1.088
-     - 0.521 / 0.530
-     - 0.311 / 0.320
+     - 0.982 / 1.003
+     - 0.476 / 0.494
+     - 0.281 / 0.297
    * - APB outputs, setup
-     - 27.490 / 27.471
-     - 28.236 / 28.221
-     - 28.516 / 28.508
+     - 27.495 / 27.490
+     - 28.246 / 28.235
+     - 28.519 / 28.503
    * - APB outputs, hold
-     - 0.869 / 0.885
-     - 0.415 / 0.427
-     - 0.245 / 0.255
+     - 0.984 / 1.011
+     - 0.475 / 0.494
+     - 0.283 / 0.300
 
-``scan_out`` is left out of the output rows. Its bound ignores the clock
-latency inside the block, which a model whose arcs include that latency
-cannot do.
+The sign-off figure of a budget is the worst among its ports that start or
+end an endpoint's worst path in the sign-off's figures (for the APB inputs
+3 of 47 ports in setup and 8 in hold). ``scan_out`` is left out of the output
+rows. Its bound ignores the clock latency inside the block, which a model
+whose arcs include that latency cannot do.
 
 Resets
 ======
@@ -464,10 +516,14 @@ Scan and capture
 ================
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. In
-full-5 they hold 2,070 or 2,071 flip-flops each, 16,563 in all. Chain 7 runs
-from clk_core registers through the clk_link and APB registers and holds the
-block's two lockup latches. The ten flip-flops of the two clock controllers
-are on no chain. The tester works to these rules:
+full-21 they hold 2,164 or 2,165 flip-flops each, 17,317 in all, and every
+scan flip-flop is on one chain (the project's scan-chain check of full-21;
+full-5: 2,070 or 2,071, 16,563 in all). Chain 7 runs from
+1,574 clk_core registers through the 500 clk_link and 91 APB registers and
+holds the block's two lockup latches. The ten flip-flops of the two clock
+controllers are on no chain. The project's shift simulation of the final
+netlist of full-21 (unit delay) compared 257 or 258 bits on each chain with
+no mismatch and no unknown bit. The tester works to these rules:
 
 - ``test_mode`` is high for the whole test, and ``capture_domain`` stays
   fixed during it (0 for clk_core, 1 for clk_link).
@@ -485,13 +541,16 @@ are on no chain. The tester works to these rules:
 - The pclk domain runs on ``scan_clk`` in test mode and is captured by a
   ``scan_clk`` pulse.
 
-The pulse test of the hand-off netlist (views, sha256 7d20a8078dccb615), with
-SDF from the sign-off parasitics, passed at ss and ff. At each of 10 phases
-of the ``scan_en`` fall in each domain, 20 triggers gave exactly two pulses
-at every probe of the selected controller and none at the other. The high
-times at ss were 5.894 to 6.225 ns for clk_core and 4.980 to 5.270 ns for
-clk_link, and at ff 5.981 to 6.060 ns and 5.006 to 5.077 ns, each within
-0.05 ns of the free-running clock at the same probe.
+The pulse test of the hand-off netlist of full-21 (views, sha256
+ce0d182366c09fad), with SDF from the final database and the sign-off's
+parasitics, passed at ss and ff. At each of 10 phases of the ``scan_en``
+fall in each domain, 20 triggers gave exactly two pulses at every probe of
+the selected controller and none at the other. The high times at ss were
+5.984 to 6.318 ns for clk_core and 4.980 to 5.266 ns for clk_link, and at
+ff 6.012 to 6.106 ns and 5.011 to 5.069 ns, each within 0.05 ns of the
+free-running clock at the same probe, as the test requires for a pass.
+The project's own pulse test at the end of the sign-off of full-21, on the
+same netlist (``build/flow/6_final.v``), gave the same table and passed.
 
 SRAM models
 ===========
@@ -501,13 +560,15 @@ buffer (sky130_sram_2kbyte_1rw1r_32x512_8) have a timing view at the typical
 corner only (TT_1p8V_25C). Every corner reads it, with a derate of 10% in
 place of 5%. The figures that rest on it are estimates:
 
-- Setup and hold of the paths that start or end at an SRAM. Among them are
-  the stitch engine's reads, whose paths from ``dout1`` are the worst setup
-  paths at tt and ff in full-5.
+- Setup and hold of the paths that start or end at an SRAM. In the
+  sign-off of full-21 the worst setup paths at tt and ff start at queue 0's
+  ``dout1`` and end at its ``head`` registers (+2.748 ns and +3.673 ns), and
+  at ss the paths from queue 2's ``head`` registers to its SRAM's ``addr1``
+  pins miss by up to 0.608 ns, the worst setup paths after the read chain.
 - The insertion delay and skew at the 16 SRAM clock pins.
-- The 43.6 mW that the power of the workload counts in the SRAMs, from their
-  typical view and the specification's 2 mW a macro, and the IR drop that
-  follows from it.
+- The 43.5 mW that the power of the workload counts in the SRAMs (full-21),
+  from their typical view and the specification's 2 mW a macro, and the IR
+  drop that follows from it.
 
 Every port budget starts or ends at a register, so no port figure above
 rests on the SRAM view.
@@ -515,19 +576,53 @@ rests on the SRAM view.
 Not checked
 ===========
 
-- The block is not signed off. The sign-off of full-5 gave SIGNOFF FAIL, and
-  its misses are listed in the README and ``signoff/pending``, among them
-  setup at ss in func and capture (-0.687 ns), hold in shift (-0.127 ns),
-  antenna, DRC, slew and capacitance, and the clock trees.
+- The block is not signed off. Run full-21's detailed router was stopped
+  after six rounds with 28,794 violations, and 522 nets break an antenna
+  rule. The sign-off of full-21 (03:41 to about 05:24 UTC, 6,191 s for its
+  longest check, drc) gave ``SIGNOFF FAIL lavalier_hcl (not signed off):
+  22 passed; failed: lvs, slack, clocks, record; open: routing, antenna,
+  drc, electrical``. Its misses are:
+
+  - antenna: 522 nets;
+  - electrical: 3,746 pins over the 0.75 ns slew limit at ss (181 at tt,
+    36 at ff), worst 2.065 ns at ``_07023_/S``, and 2 pins over their
+    capacitance limit at ss;
+  - slack: setup at ss -0.956 ns in func (33 endpoints), -1.226 ns in
+    capture and -1.671 ns in shift, each worst from ``paddr[2]`` to
+    ``u_apb.prdata[9]``; hold -0.021 ns at ff in func and capture (3
+    endpoints); hold in shift -0.022, -0.092 and -0.121 ns at ss, tt and ff
+    (the framer's ``read_pointer_gray`` to the packer's synchronizer), and
+    output hold in shift -0.020 ns at ff (``link_valid``);
+  - lvs: 204 shorts, and 35,240 and 1,230 faults at the edges of the queue
+    SRAMs and of the output buffer, where a wire touches the macro's inner
+    met1;
+  - routing: 18 of 22 items, among them metal spacing on met1 to met4
+    (1,379, 911, 2,991 and 1,541 markers by the command's checker);
+  - drc: 18 of 21 items, among them m1.2 (5,183), m2.2 (2,431), m1.7
+    (1,013), m3.2 (1,038) and m4.2 (551); density was not checked;
+  - clocks: only a pending row under which nothing fails any more (slew),
+    since removed;
+  - record: seven figures differed from those recorded in runs/signoff.csv,
+    which now holds full-21's.
+
+  The rtl, equiv, gatesim (24 of 24), crossings, constrained, power, ir and
+  parasitics checks passed.
+- Every timing, power and IR figure of full-21 comes from the extraction of
+  that unfinished routing, shorts included.
+- The view check of full-21 first failed on the func and capture SDCs,
+  which named 1,280 internal registers that the timing model does not
+  have. It passed after the SDCs were written again with the test for
+  their cells (commit f877c8b); the other views were not built again.
 - No timing of the block within the chip, flat or through the models, has
   been run. The views were compared with the block's own sign-off only.
-- The timing models cover func mode alone and carry no derate. The shift
-  and capture SDCs were read on the models but not timed through them.
+- The timing models cover func mode alone and carry no derate (tried on
+  full-5). The shift and capture SDCs were read on the models but not timed
+  through them.
 - The GDS was compared with the LEF by its top cell and outline only, not by
   its pin shapes.
 - The stream holds no metal fill, and density was not checked at chip level.
 - The drop along the met5 straps is an estimate and was not analysed.
-- The SPEF of each corner leaves 2,221 drivers unannotated, the same at every
-  corner. None of them drives a load (clock-tree load cells, unused adder
-  and SRAM outputs, tie cells and unread ``pwdata`` bits), and the sign-off
-  found every loaded net annotated.
+- The SPEF of each corner of full-21 leaves 952 drivers unannotated, the
+  same at every corner (full-5: 2,221). The sign-off found all 107,961
+  loaded nets annotated at every corner; which drivers the 952 are was not
+  looked at.
