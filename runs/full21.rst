@@ -89,9 +89,14 @@ before routing: with placement parasitics on the database after the trees
 ``clkbuf_2`` taking 0.17 to 0.22 ns at about 3 fF. Global routing adds
 3.4 ns, nearly all of it in the chain's stages (0.2 to 0.4 ns each). The
 repair sizes each stage for slew alone, and the setup repair after
-placement does not touch it, because the path still passes there. Why the
-electrical repair breaks this net into about 60 short stages was not
-traced.
+placement does not touch it, because the path still passes there. The stitch stage's electrical repair makes the
+chain: its buffers first appear in ``3_2_scan_stitch``, where ``wire17810``
+to ``wire17744`` stand about 31 um apart along the stitch channel from x
+3,149 to 1,088 um (y 497 to 588), ``clkbuf_1`` at the right and
+``clkbuf_2`` at the left. A stage of 31 um is far shorter than a slew of
+0.75 ns needs, so the repair seems to split the net by a maximum wire
+length derived from its smallest buffer; why the net crosses the channel
+from the right half of the die to the left was not traced.
 
 ``runs/placed_full21.png`` is the legal placement, drawn with
 ``scripts/dump_instances.tcl`` and ``scripts/layout_png.py`` (builders blue,

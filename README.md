@@ -195,8 +195,11 @@ sign-off unless it names another run. The file gives each reason in full.
   ns in full-21's sign-off. The chain is there before routing: about 60
   `clkbuf_1` and `clkbuf_2` stages of the electrical repair, which passed
   by 0.656 ns after the trees and which the setup repair therefore left
-  alone (runs/full21.rst). Why the repair cuts that net into so many short
-  stages was not traced.
+  alone (runs/full21.rst). The stitch stage's repair places them about 31
+  um apart over 2 mm of the stitch channel, so it seems to split the net
+  by a wire length suited to its smallest buffer; a fix (a longer
+  `-max_wire_length`, or no `clkbuf_1` and `clkbuf_2` for signal repair)
+  was not tried.
 - Builders in their columns: with the guides kept at global placement
   every builder lies 100% inside its column after global placement, and
   99.3 to 99.9% after legalization in full-21 (runs/full21.rst,
