@@ -245,11 +245,13 @@ sign-off unless it names another run. The file gives each reason in full.
   which was not done.
 - The cell count (80,448 at synthesis) stays far over the requirements'
   36,000; the locked limits hold 72,000, twice that figure.
-- `make ci` took 1,074 s in a clean clone of commit c6c959c here (`.ci/run`
+- `make ci` took 1,215 s in a clean clone of commit 749ecab here (`.ci/run`
   with its own HOME, no locked limits beside the clone, so the lock check
-  was N/A there), with a detailed route at 6 threads running beside it,
-  against the 20 minutes that it aims at; the flow's part (synthesis to
-  the early sign-off) sets the time.
+  was N/A there), 15 s over the 20 minutes that it aims at, with the
+  hand-off views being built beside it (1,074 s for commit c6c959c with a
+  detailed route beside it). The flow's part (synthesis to the early
+  sign-off) sets the time. Later commits change documents and records
+  only.
 - Release 1.0 went ahead from run full-21, the best routed database of
   the current RTL, and is not signed off (doc/release.rst). Its sign-off
   ran in the build folder of full-21, not from a clean checkout, and
