@@ -611,8 +611,9 @@ Not checked
   that unfinished routing, shorts included.
 - The view check of full-21 first failed on the func and capture SDCs,
   which named 1,280 internal registers that the timing model does not
-  have. It passed after the SDCs were written again with the test for
-  their cells (commit f877c8b); the other views were not built again.
+  have. With the test for their cells (commit f877c8b) the whole
+  ``make handoff`` passed, and every other view came out byte for byte
+  as before.
 - No timing of the block within the chip, flat or through the models, has
   been run. The views were compared with the block's own sign-off only.
 - The timing models cover func mode alone and carry no derate (tried on

@@ -22,7 +22,7 @@ Source
    * - Run
      - full-21, ``make signoff FLOW_THREADS=10 FLOW_DRT_END_ITER=5
        FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14``, then ``make handoff
-       FLOW_THREADS=3``
+       FLOW_THREADS=4`` at commit 8c34e62
    * - Verdict
      - SIGNOFF FAIL with 22 checks passed; failed lvs, slack, clocks and record, open routing, antenna, drc and electrical (runs/signoff.rst)
 
@@ -54,7 +54,8 @@ Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff``; none of them is
-kept in the repository. ``make check-views`` passes on them.
+kept in the repository. The make, with the view check at its end, passed
+in 1,364 s (4 threads).
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,7 @@ kept in the repository. ``make check-views`` passes on them.
    * - Pulse test
      - ``lavalier_hcl_pulse_test.txt``
      - 8,648
-     - c0b780265b5987b8
+     - ed0afec1ca0c937a
 
 The pulse test of the hand-off netlist passed at ss and ff. The views'
 figures for chip integration are in doc/integration.rst.

@@ -30,9 +30,8 @@ those of commit 280fc02. The make ran from 04:14 to 04:44 UTC, 30 minutes
 at 3 threads beside the sign-off. The nine OpenROAD runs, one for each mode
 and corner, took 2 to 4 minutes each and ended at 04:37. The pulse test
 ended at 04:41, and the check took 3 minutes. The make ended in a failure
-of the check. The SDC writer was then changed and the three SDCs written
-again, and the check passed (see Check and Fix below); the make as a
-whole was not run again.
+of the check. The SDC writer was then changed, and the make passed as a
+whole (see Check and Fix below).
 
 The GDS is a byte copy (the same sha256) of ``build/flow/6_final.gds``,
 which the sign-off's configuration names with the database
@@ -174,6 +173,11 @@ each mode, and ``make check-views`` then passed in 2 min 55 s::
    PASS  check_views (/work/main/build/handoff/work/check)
 
 The other views are those of the first make.
+
+``make handoff FLOW_THREADS=4`` then ran once more as a whole, at commit
+8c34e62, and passed in 1,364 s with the view check at its end. Every view
+came out byte for byte as before except the pulse-test result, whose
+header carries the time it was written.
 
 Pulse test
 ----------

@@ -112,7 +112,7 @@ counters' gates in the full columns (runs/full11.rst).
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,164 and 2,165 (17,317 scan flip-flops), 2 lockup latches in chain 7, no chain end on a synchronizer | `scripts/scan_chains.sh` on the final database of full-21 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,164 and 2,165, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-21 |
 | Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 probes, 2 pulses per trigger at every probe; free-running high times at ss 5.98 to 6.32 ns (clk_core) and 4.98 to 5.27 ns (clk_link) | `scripts/pulse_test.sh` on the final netlist of full-21 with SDF from the sign-off parasitics; the hand-off's pulse test passes too |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-21; `make check-views` passes (after the SDC fix of commit f877c8b; the first check failed on 1,280 missing cells in func and capture); the models carry no derate | `make handoff` on full-21, runs/handoff.rst |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-21; `make handoff` with its view check passes in 1,364 s at commit 8c34e62 (the first make at 280fc02 failed the check on 1,280 internal cells in the func and capture SDCs, fixed in f877c8b); the models carry no derate | `make handoff` on full-21, runs/handoff.rst |
 | Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 3.830 ns (miss), clk_link 1.995 ns (pass), late with the 5% derate (full-5: 4.446 and 2.754) | `scripts/clock_tree.sh` on the final database of full-21 with the sign-off parasitics (commit of this record: the antenna diodes on the trees' nets are no longer counted as sinks) |
 | Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 1.018 ns (miss) and 0.337 ns (pass); at tt 0.589 and 0.196; at ff 0.394 and 0.143 | same |
 | Clock-tree slew | 0.75 ns (the constraints' limit) | 1.039 ns at ss at the pclk tree's leaf buffers `clk_apb_leaf_*/A` (23 pins over); 0.651 at tt and 0.464 at ff pass | same |
