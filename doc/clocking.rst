@@ -495,6 +495,65 @@ took 0.60 ns, and the spread was 0.499 ns.
      - 0.10
      - 0.22 (sinks 1.919 to 2.296)
 
+The routed clk_core tree of run full-21
+---------------------------------------
+
+Run full-21 misses both clk_core figures at ss: the latest sink is at
+3.830 ns and the spread is 1.018 ns (``scripts/clock_tree.sh`` on its final
+database with the sign-off parasitics). The output arrivals of each level,
+read with OpenSTA from the same database, parasitics and func-mode
+constraints at ss_100C_1v60 (late, with derate), show where the spread
+arises:
+
+.. list-table:: clk_core levels of run full-21, routed, ss_100C_1v60
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Outputs (ns)
+     - Spread (ns)
+     - Budget (ns), estimated wires
+   * - Root inverter
+     - 1
+     - 1.125
+     - 0
+     - 1.21
+   * - Trunk inverters
+     - 8
+     - 1.775 to 1.884
+     - 0.109
+     - 1.91, spread 0.15
+   * - Taps
+     - 29
+     - 2.227 to 2.854
+     - 0.627
+     - 2.46, spread 0.15
+   * - Branches
+     - 173
+     - 2.722 to 3.556
+     - 0.834
+     - 3.01, spread 0.10
+   * - Leaves (sinks)
+     - 1,283
+     - 2.811 to 3.827
+     - 1.016
+     - 3.25, spread 0.10
+
+The trunks keep their budget; the taps do not. The balance made 23 of the
+29 taps ``clkinv_8`` and one ``clkinv_4`` on the placement's estimate, and
+the routed loads of the tap nets are 0.99 to 1.64 times the estimate
+(median 1.18; branches 1.07, trunks 1.15). The latest sink lies behind
+``clk_core_tap_20``, a ``clkinv_8`` whose net grew from 0.225 to 0.360 pF:
+its output slew went from 0.418 to 0.661 ns, its delay to 0.684 ns, and
+the ``clkbuf_16`` branch after it took 0.691 ns with that input slew. The
+trunk nets also grew (0.47 to 0.68 pF routed, slews up to 0.719 ns at ss).
+The cause of both misses is therefore the balance's sizing of the taps on
+estimated loads that routing exceeds by up to 64%, where the detours of
+the congested channels lengthen the tap nets. The fix for the next run is
+to leave the taps at ``clkinv_16`` (or to hold their slew in the balance
+under 0.5 ns divided by that factor) and to give the trunk inverters more
+drive; it has not been run.
+
 The leaves are sized for the slew. The mean flip-flop clock pin is 1.93 fF
 (30.9 pF on the 15,989 clk_core pins of run full-5), so a leaf of 14 pins
 within 150 um carries about 27 fF of pins and 30 to 45 fF of wire. A

@@ -378,3 +378,25 @@ are estimated from the global routes.
      - -
      - 45.2% at the floorplan; the floorplan check fails its APB-column
        item (119 builder registers there)
+   * - full-21 routing, 30 rounds
+     - full-21's database after the trees (a trial); see
+       :doc:`global_route_rounds`
+     - Global routing with 30 rounds and no non-default rules, 4 threads
+       (51 min)
+     - -5.86 (all clocks, func constraints) with the global routes
+     - -
+     - -
+     - 14,991 (full-21: 17,979), 12.96 m
+     - -
+     - -
+   * - full-21 routing, beyond six rounds
+     - full-21's global routing and routed database (trials); see
+       :doc:`routing_continue`
+     - Uncapped detailed routing at 10 threads, stopped in round 9;
+       single steps at 5 threads from the routed database
+     - -
+     - -
+     - -
+     - -
+     - 24,410 after round 8; 24,466 after four single steps
+     - -

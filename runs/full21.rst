@@ -95,8 +95,25 @@ to ``wire17744`` stand about 31 um apart along the stitch channel from x
 3,149 to 1,088 um (y 497 to 588), ``clkbuf_1`` at the right and
 ``clkbuf_2`` at the left. A stage of 31 um is far shorter than a slew of
 0.75 ns needs, so the repair seems to split the net by a maximum wire
-length derived from its smallest buffer; why the net crosses the channel
-from the right half of the die to the left was not traced.
+length derived from its smallest buffer.
+
+On the routed database with the sign-off parasitics (ss, func), the worst
+path, ``paddr[2]`` to ``u_apb.prdata[9]`` at -0.956 ns, runs from the port
+through the counter-address fan-out to the decode mux ``_06801_``
+(``mux2i_4``, x 2,412, y 1,452 um), through 9 ``buf_6`` wire buffers down to
+region 6's word gate ``_06804_`` (``a222oi_1``, x 2,981, y 645), then through
+71 ``clkbuf_1`` and ``clkbuf_2`` wire buffers, 27 um apart on average, along
+the stitch channel to ``_06805_`` (``a211o_4``, x 1,093, y 612), where the
+left regions' words join, and through ``_06818_`` (``nor4_4``) and 11 more
+wire buffers to ``_06820_`` (``o31ai_1``, x 116) at the APB column. The
+crossing from right to left is the read chain itself: the word that
+``paddr`` selects is merged region by region toward the APB column at the
+left edge. Its 71 small stages take 16.1 ns of the path's 29.1 ns after the
+port's budget, 8.5 ns/mm, where repeaters sized for the distance would take
+a fraction of that. The chain is the electrical repair's buffering of a
+weak gate's long net, not a property of the route; a repair of the stitch
+stage with a stated maximum wire length and stronger repeaters is the fix
+proposed, and it has not been run.
 
 ``runs/placed_full21.png`` is the legal placement, drawn with
 ``scripts/dump_instances.tcl`` and ``scripts/layout_png.py`` (builders blue,

@@ -167,10 +167,15 @@ sign-off unless it names another run. The file gives each reason in full.
   routed clean in the frozen outline (table above). Full-21's global
   routing has 17,979 overflows (full-16: 25,459), and its detailed routing,
   capped at six rounds, ended at 28,794 violations, still falling by 12% a
-  round (runs/full21.rst). Whether the router reaches 0 within its 64
-  rounds was not measured: at about 22 minutes a round it needs one
-  uninterrupted call of many hours, since a second call on the routed
-  database does not go on from the first one's progress. What limits it
+  round (runs/full21.rst). Run uncapped at 10 threads, the router went on
+  to 26,846, 25,361 and 24,410 in rounds 6 to 8 (6.8%, 5.5% and 3.7% a
+  round, 24 to 40 minutes each) and was stopped; continued by single steps
+  from full-21's routed database it reached 24,466 after four steps
+  (runs/routing_continue.rst). Single steps let routing go on across
+  sessions from a saved database, but at that rate the router does not
+  reach 0 on this placement. Thirty rounds of global routing instead of
+  two left 14,991 overflows (17,979), none fewer over the SRAMs, for 18%
+  more wire and about 5 ns of setup (runs/global_route_rounds.rst). What limits it
   (runs/full18.rst, runs/full22.rst): the builders' guides hold cells on 55
   to 60% of their free area after detailed placement, up to 94% at their
   foot in the row U gaps, while the link band and the ends of row L hold 2
@@ -195,18 +200,26 @@ sign-off unless it names another run. The file gives each reason in full.
   ns in full-21's sign-off. The chain is there before routing: about 60
   `clkbuf_1` and `clkbuf_2` stages of the electrical repair, which passed
   by 0.656 ns after the trees and which the setup repair therefore left
-  alone (runs/full21.rst). The stitch stage's repair places them about 31
-  um apart over 2 mm of the stitch channel, so it seems to split the net
-  by a wire length suited to its smallest buffer; a fix (a longer
-  `-max_wire_length`, or no `clkbuf_1` and `clkbuf_2` for signal repair)
-  was not tried.
+  alone (runs/full21.rst). On the routed database the worst path has 71
+  `clkbuf_1` and `clkbuf_2` stages, 27 um apart on average, over 1,888 um
+  of the stitch channel from region 6's word gate (`a222oi_1`) to the
+  gate that merges the left regions' words: 16.1 ns of the path's 29.1 ns
+  after the port's budget (OpenSTA with the sign-off parasitics, ss,
+  func; runs/full21.rst). A fix (a stated `-max_wire_length` with
+  stronger repeaters, or no `clkbuf_1` and `clkbuf_2` for signal repair)
+  was not run.
 - Builders in their columns: with the guides kept at global placement
   every builder lies 100% inside its column after global placement, and
   99.3 to 99.9% after legalization in full-21 (runs/full21.rst,
   signoff/pending).
-- Clock trees with estimated wires in full-15: clk_core's latest sink
-  3.248 ns at ss and spread 0.612 ns after the balance, clk_link 2.264 and
-  0.278 ns (the flow's tree log); not routed.
+- clk_core insertion (3.830 ns) and skew (1.018 ns) at ss in full-21:
+  the spread grows from 0.109 ns at the trunk outputs to 0.627 ns at the
+  taps, 23 of which the balance made `clkinv_8` on the placement's
+  estimate, while their routed loads are up to 1.64 times it; the latest
+  sink lies behind `clk_core_tap_20` (0.360 pF, 0.661 ns output slew).
+  Keeping the taps at `clkinv_16` and giving the trunks more drive is the
+  fix proposed; not run (doc/clocking.rst, The routed clk_core tree of
+  run full-21).
 - Snapshot load: in full-6 after the clock trees, 33 of the 129 failing
   clk_core endpoints were snapshot registers of the counters, loaded by
   the single register `u_core_control.snapshot_acknowledge` across the die
