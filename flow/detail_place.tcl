@@ -1,4 +1,5 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
+source $::env(FLOW_ROOT)/flow/unspan.tcl
 load_stage 3_2_scan_stitch
 
 # conb_1 beside some cells breaks npc.2
@@ -61,6 +62,7 @@ improve_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 20 -skip_last_gasp
+unspan_macros repair
 
 detailed_placement {*}$reach
 optimize_mirroring
@@ -79,6 +81,7 @@ for {set round 1} {$::env(FLOW_MAP_GUIDES) && $round <= 3} {incr round} {
 if {$::env(FLOW_MAP_GUIDES)} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.0 -repair_tns 20 -skip_last_gasp
+  unspan_macros second_repair
   detailed_placement {*}$reach
 }
 check_placement -verbose

@@ -20,12 +20,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # routing resources
-# The lower layers lose more of their tracks to pin access, so the global
-# router sees less of them and the detailed router has room to finish.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# The srams block met1 to met4, so overflow that the global router cannot
+# place in the channels lands over them, where the detailed router has no
+# tracks at all. With 0.45, 0.35, 0.10 and 0.10 the legal placement of run
+# full-23 overflowed 20,806 times (10,546 over the srams), and most of run
+# full-21's routing violations lay inside the macros. The cells' pins are on
+# li1, so met1 and met2 keep only a small share for pin access.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

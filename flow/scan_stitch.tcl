@@ -1,5 +1,9 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
+source $::env(FLOW_ROOT)/flow/unspan.tcl
 load_stage 3_1_global_place
+
+# cells off the SRAMs and their rows, before the chains follow the locations
+unspan_macros global_place
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -307,6 +311,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -buffer_gain 4.0 -slew_margin 10 -cap_margin 10 -verbose
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+# the repair's buffers off the SRAMs and their rows
+unspan_macros scan_stitch
 
 report_stage 3_2_scan_stitch
 save_stage 3_2_scan_stitch
