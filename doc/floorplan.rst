@@ -190,6 +190,23 @@ fixed area inside each builder's guide (136,103 um2 for row L's three,
 137,577 in its report), and raised its target density in the guides to
 suit; without them it counts none (runs/full14.rst).
 
+The SRAMs block met1 to met4, so a net with pins on both sides of a macro
+within its height must go round it through the channel above or below the
+row. After global placement of run full-21, 317 nets did so, most of them
+from the outer builders' record registers, drawn into the row U gaps, to
+the packer, and the repair's buffers added more. The global router sent
+many of them straight across the macros, where the detailed router has no
+track. Since run full-23 the stitch and placement stages move such cells
+up or down, keeping x, to the nearer long edge of the row, and every cell
+left over a macro the same way (``flow/unspan.tcl``). No net spans a macro
+after detailed placement (full-21: 389).
+
+The global router keeps back 45% of met1, 20% of met2 and 5% of met3 and
+met4 for the detailed router since run full-24. Met1 takes the mcon
+landing of every pin access, and with 20% the detailed router's met1
+shorts doubled (run full-23); with 35% of met2 and 10% of met3 and met4,
+as up to full-21, about half of the overflow lay over the SRAMs.
+
 Pins
 ====
 

@@ -22,12 +22,11 @@ foreach lib [[ord::get_db] getLibs] {
 # routing resources
 # The srams block met1 to met4, so overflow that the global router cannot
 # place in the channels lands over them, where the detailed router has no
-# tracks at all. With 0.45, 0.35, 0.10 and 0.10 the legal placement of run
-# full-23 overflowed 20,806 times (10,546 over the srams), and most of run
-# full-21's routing violations lay inside the macros. The cells' pins are on
-# li1, so met1 and met2 keep only a small share for pin access.
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.15
+# tracks at all. Met1 keeps its large share for the mcon landings of the
+# cells' li1 pins: at 0.20 the detailed router's met1 shorts doubled (run
+# full-23). Met3 and met4 carry no pins and keep little.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 set_routing_layers -signal met1-met4 -clock met3-met4

@@ -400,3 +400,31 @@ are estimated from the global routes.
      - -
      - 24,410 after round 8; 24,466 after four single steps
      - -
+   * - full-23
+     - full-21's netlist and global placement, cells moved off the SRAM
+       rows, global-routing shares 0.20, 0.15, 0.05 and 0.05; see
+       :doc:`full23`
+     - Stitch to global routing at 14 threads, then detailed routing,
+       stopped in its fourth round (151,114, 104,957 and 101,150)
+     - -1.644 / -41.0 (70) stitched; -0.094 / -0.6 (7) placed; -0.298 /
+       -8.0 (57) with the trees; -0.472 / -21.8 (121) at global routing,
+       -0.787 / -24.5 (127) after the antenna repair
+     - +1.648 placed; +1.082 at global routing; pclk -1.611 / -5.5 (5)
+     - +0.060 at global routing
+     - 2,718 (1,620 over the SRAMs), 10.41 m; with full-21's shares
+       15,544
+     - stopped at 74,913 in round 3 (full-21: 43,419)
+     - -
+   * - full-24
+     - As full-23 with met1's share back at 0.45 and met2 at 0.20; see
+       :doc:`full24`
+     - Global routing and detailed routing at 14 threads from full-23's
+       database after the trees
+     - -0.553 / -19.3 (100) at global routing, -0.654 / -22.5 (107)
+       after the antenna repair
+     - +1.088 at global routing; pclk -1.763 / -6.2 (5) after the antenna
+       repair
+     - +0.057 at global routing
+     - 9,140 (5,631 over the SRAMs), 10.79 m
+     - not ended at this commit
+     - -

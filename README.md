@@ -88,8 +88,10 @@ now places as full-21 did, which has the least overflow so far:
 | full-20 | as full-19 in a core 8% larger each way (a measurement, the die is 16.5% over the specification's) | not measured | -0.361 ns after the trees' repair | overflow 9,932, clk_core -1.001 ns |
 | full-21 | as full-19, the row L queues 40 um lower, so the channel over them is 138 um | not measured | +0.457 ns after the trees' repair (-0.116 ns placed) | overflow 17,979, 10.96 m, clk_core -0.949 ns, pclk -2.345 ns; detailed routing 149,445, 82,586 and 79,752 violations in three rounds (full-16: 165,610, 103,009 and 96,013), stopped; the flow since its commit |
 | full-22 | as full-21 without the builders' guides (a measurement: builders 0, 1, 5 and 7 leave their columns) | not measured | -0.066 ns placed | probe on the legal placement: 12,595 (full-21: 22,208), 9.34 m; outside the cells over the SRAMs 4,463 (full-21: 11,884) |
+| full-23 | full-21's global placement; cells moved off the SRAM rows at stitching and placement (no net spans a macro within its height, full-21: 389), global-routing shares 0.20, 0.15, 0.05 and 0.05 on met1 to met4 | 6.500 m after legalization (full-21: 6.529) | -0.298 ns with the trees (-0.094 ns placed) | overflow 2,718, 1,620 over the SRAMs (15,544 with full-21's shares), 10.41 m, clk_core -0.787 ns; detailed routing 151,114, 104,957 and 101,150 violations, twice full-21's met1 shorts, stopped in round 3 |
+| full-24 | as full-23, met1's share 0.45 again, met2 0.20 | (full-23's) | (full-23's) | overflow 9,140, 5,631 over the SRAMs, 10.79 m, clk_core -0.654 ns; detailed routing not ended at this commit |
 
-The records are runs/full8.rst to runs/full22.rst; "placement wire" is the
+The records are runs/full8.rst to runs/full24.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
 probe is global routing alone on a legal placement without clock trees.
 Each run was stopped at or before global routing, or in the first rounds
@@ -164,31 +166,34 @@ sign-off unless it names another run. The file gives each reason in full.
 ## Open items
 
 - Routing of the current RTL (commit 30f697f): no placement of it has
-  routed clean in the frozen outline (table above). Full-21's global
-  routing has 17,979 overflows (full-16: 25,459), and its detailed routing,
-  capped at six rounds, ended at 28,794 violations, still falling by 12% a
-  round (runs/full21.rst). Run uncapped at 10 threads, the router went on
-  to 26,846, 25,361 and 24,410 in rounds 6 to 8 (6.8%, 5.5% and 3.7% a
-  round, 24 to 40 minutes each) and was stopped; continued by single steps
-  from full-21's routed database it reached 24,466 after four steps
-  (runs/routing_continue.rst). Single steps let routing go on across
-  sessions from a saved database, but at that rate the router does not
-  reach 0 on this placement. Thirty rounds of global routing instead of
-  two left 14,991 overflows (17,979), none fewer over the SRAMs, for 18%
-  more wire and about 5 ns of setup (runs/global_route_rounds.rst). What limits it
-  (runs/full18.rst, runs/full22.rst): the builders' guides hold cells on 55
-  to 60% of their free area after detailed placement, up to 94% at their
-  foot in the row U gaps, while the link band and the ends of row L hold 2
-  to 5%. The stitch stage's repair adds about 47% to each builder's cell
-  area (18% by sizing, 16% in gain buffers). Queue 3's tile stays the
-  worst in every run. About half of the overflow lies in cells without
-  capacity over the SRAMs, where the global router left nets straight
-  across a macro. Without the builders' guides (full-22, a measurement)
-  the probe's overflow outside the SRAMs falls from 11,884 to 4,463 but
-  does not go, and a core 8% larger each way (full-20) still leaves 9,932,
-  so no floorplan change tried so far closes the gap alone. Next: less
-  repair area in the builders (the gain pass), the stitch engine kept
-  compact near the centre, and one detailed-routing call run to its end.
+  routed clean in the frozen outline (table above). Full-21's detailed
+  routing, capped at six rounds, ended at 28,794 violations; run on, it
+  reached 24,410 after round 8, and single steps from its routed database
+  24,466 (runs/full21.rst, runs/routing_continue.rst). Of the 17,305
+  markers in its last report, 9,081 lie inside an SRAM's outline and 1,582
+  within 15 um of one (`runs/violations_full21.png`): the global router
+  had sent nets across the macros, which block met1 to met4, and 9,423 of
+  its 17,979 overflows lay there. Two causes were found and fixed in run
+  full-23 (runs/full23.rst). Cells beside a macro on both sides within its
+  height (389 nets after full-21's placement) are now moved to the row's
+  nearer long edge, which alone took the flow's overflow from 17,979 to
+  15,544. The global router's shares for pin access (45, 35, 10 and 10% of
+  met1 to met4) left it short of tracks, so its overflow went over the
+  macros; with 20, 15, 5 and 5% it fell to 2,718, but the detailed
+  router's met1 shorts doubled, since met1 takes the mcon landing of every
+  pin access, and routing fell more slowly than full-21's (101,150 after
+  round 2, against 79,752). Run full-24 keeps 45% of met1 and 20, 5 and
+  5% of the others: overflow 9,140, 5,631 over the SRAMs; DETAILED
+  (runs/full24.rst). What limits it: the demand into the row U gap between
+  queues 2 and 4, where 1,286 nets leave the gap and 982 of them rise into
+  the builder band, against about 1,370 vertical tracks of met2 and met4
+  across the gap's top edge; about 500 of them are builders 3 and 4's own
+  nets from their feet in the gap, and about 300 the packer's inputs. The
+  builder band holds cells on 52% of its area after placement, while the
+  ends of row L are nearly empty (runs/full23.rst, runs/full22.rst). A
+  narrower path from the builders to the packer (an RTL change) or builders
+  that leave the row U gaps to the packer and the queues are the next
+  steps; neither was made.
 - Read chain: since commit 777f788 the path from a counter snapshot to
   `u_apb.prdata` is bounded by one `pclk` period, like the APB's own paths
   (constraints, interface); on full-14's legal placement it went from
@@ -205,9 +210,11 @@ sign-off unless it names another run. The file gives each reason in full.
   of the stitch channel from region 6's word gate (`a222oi_1`) to the
   gate that merges the left regions' words: 16.1 ns of the path's 29.1 ns
   after the port's budget (OpenSTA with the sign-off parasitics, ss,
-  func; runs/full21.rst). A fix (a stated `-max_wire_length` with
-  stronger repeaters, or no `clkbuf_1` and `clkbuf_2` for signal repair)
-  was not run.
+  func; runs/full21.rst). On full-23's stitch database, with the
+  67 stages removed, a plain repair rebuilt them at the same places, so
+  did `-max_wire_length 800`, and with `clkbuf_1`, `clkbuf_2` and `buf_1`
+  barred it built over 100 stages of `buf_2` and `buf_6` 19 to 34 um
+  apart; what sets the stage length is not found (runs/full23.rst).
 - Builders in their columns: with the guides kept at global placement
   every builder lies 100% inside its column after global placement, and
   99.3 to 99.9% after legalization in full-21 (runs/full21.rst,
