@@ -183,8 +183,8 @@ sign-off unless it names another run. The file gives each reason in full.
   router's met1 shorts doubled, since met1 takes the mcon landing of every
   pin access, and routing fell more slowly than full-21's (101,150 after
   round 2, against 79,752). Run full-24 keeps 45% of met1 and 20, 5 and
-  5% of the others: overflow 9,140, 5,631 over the SRAMs; DETAILED
-  (runs/full24.rst). What limits it: the demand into the row U gap between
+  5% of the others: overflow 9,140, 5,631 over the SRAMs; its detailed
+  routing had not ended at this commit (runs/full24.rst). What limits it: the demand into the row U gap between
   queues 2 and 4, where 1,286 nets leave the gap and 982 of them rise into
   the builder band, against about 1,370 vertical tracks of met2 and met4
   across the gap's top edge; about 500 of them are builders 3 and 4's own
