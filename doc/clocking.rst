@@ -388,8 +388,10 @@ full-5) it took 0.54 ns, against 0.38 ns now (run cts-dev-8). The root, its trun
 trunk nets are routed on met3 and met4 at twice the width and spacing.
 
 The clk_link tree has the same leaves and branches under an inverter beside
-its mux (``clk_link_root``), and the pclk tree is one level of ``clkbuf_16``
-leaves driven by its mux. The five flip-flops of each controller, which take
+its mux (``clk_link_root``). The pclk tree has ``clkbuf_16`` leaves of at
+most 14 flip-flops under ``clkbuf_16`` branches of at most four leaves,
+driven by its mux; until run full-25 the mux drove its 11 leaves directly,
+and in full-21 their inputs saw 1.039 ns of slew at ss. The five flip-flops of each controller, which take
 the free functional clock before the gate, hang on a ``clkbuf_4`` of their
 own (``clk_core_controller_buffer``, ``clk_link_controller_buffer``).
 
@@ -552,7 +554,9 @@ estimated loads that routing exceeds by up to 64%, where the detours of
 the congested channels lengthen the tap nets. The fix for the next run is
 to leave the taps at ``clkinv_16`` (or to hold their slew in the balance
 under 0.5 ns divided by that factor) and to give the trunk inverters more
-drive; it has not been run.
+drive. From run full-25 the balance holds a tap's output slew at ss
+under 0.3 ns on the estimate (0.5 ns at the factor of 1.64), which keeps
+most taps at ``clkinv_16``; the trunk inverters are unchanged.
 
 The leaves are sized for the slew. The mean flip-flop clock pin is 1.93 fF
 (30.9 pF on the 15,989 clk_core pins of run full-5), so a leaf of 14 pins

@@ -189,9 +189,14 @@ lassign [$mux_output getAvgXY] found x y
 join_inputs $link_top [clock_cell clkinv_16 clk_link_root [expr {$x + 5 * $dbu}] $y $link_root]
 
 # pclk
-# one level of leaves, driven by the mux
+# Leaves under branches of at most four, driven by the mux. With the mux
+# driving its 11 leaves across the APB column, their inputs saw 1.039 ns of
+# slew at ss in run full-21, over the constraints' 0.75 ns.
 set apb_root [root_net u_pclk_mux.]
-join_inputs [build_levels [take_sinks $apb_root] {{leaf clkbuf_16 14 150}} clk_apb] $apb_root
+join_inputs [build_levels [take_sinks $apb_root] {
+  {leaf clkbuf_16 14 150}
+  {branch clkbuf_16 4 600}
+} clk_apb] $apb_root
 
 # The clock controllers' own flip-flops sit before the gate, on the pin's net.
 # A buffer of their own stands between the pin and them, so that no register
@@ -292,7 +297,11 @@ proc report_insertion {name label} {
 # as its lead allows, less 20 ps. The extra delay of a size is its added
 # drive resistance times the load of its net, derated by 5% and with a fifth
 # more for the slower edge that it passes on. A leaf keeps an output slew at ss under 0.2 ns, for the tt limit
-# of 150 ps at the clock pins, and the other levels under 0.5 ns. A resized
+# of 150 ps at the clock pins, a clk_core tap under 0.3 ns and the other
+# levels under 0.5 ns. The routed tap nets of run full-21 carried up to 1.64
+# times the placement's estimate of load, so a tap sized to 0.5 ns on the
+# estimate reached 0.661 ns routed and delayed the latest sink; 0.3 ns
+# keeps 0.5 ns at that factor. A resized
 # cell loses the estimated wires of its nets, so each level is decided on the
 # estimate before it and estimated again after it.
 set smaller {
@@ -354,7 +363,7 @@ proc balance {root levels} {
 # sinks through the root muxes' selects. The balance holds them at the
 # functional values, so that it sees the clock edge alone.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-balance clk_core_root {clk_core_tap 0.5 clk_core_branch 0.5 clk_core_leaf 0.2}
+balance clk_core_root {clk_core_tap 0.3 clk_core_branch 0.5 clk_core_leaf 0.2}
 balance clk_link_root {clk_link_branch 0.5 clk_link_leaf 0.2}
 unset_case_analysis [get_ports {test_mode scan_en}]
 
