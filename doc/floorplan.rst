@@ -546,3 +546,14 @@ the copy pulse from ``u_core_control`` to the snapshot enables of the
 farthest region, about 3.3 ns, fits one ``clk_core`` cycle easily. Even with
 the counters at the far edges of their guides, these paths keep more than
 10 ns of margin on ``pclk`` and more than 4 ns on the crossing bounds.
+
+The estimate holds only if the chain's long wires are buffered by strong
+repeaters. Each region's word leaves an ``a222oi_1``, a gate that the
+library has in no stronger size, and the electrical repair at stitching
+split each of these nets into 35 to 67 stages of ``clkbuf_1`` and
+``clkbuf_2``, 33 um apart, as long as the weak gate could drive: 16.1 ns of
+the worst path's 29.1 ns in run full-21's sign-off. Since run full-26 the
+stitch stage puts a buffer beside each gate that has no stronger size and
+drives a net of more than 100 um (``flow/drive.tcl``, 15 nets), which the
+repair sizes up and buffers in one or two long stages (runs/full25.rst,
+runs/full26.rst).

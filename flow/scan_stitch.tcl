@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
 source $::env(FLOW_ROOT)/flow/unspan.tcl
+source $::env(FLOW_ROOT)/flow/drive.tcl
 load_stage 3_1_global_place
 
 # cells off the SRAMs and their rows, before the chains follow the locations
@@ -307,6 +308,7 @@ repair_tie_fanout -separation 5 [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
 # repair took 69 minutes (11,058 buffers, 7.8% of area); the gain pass and
 # the plain repair after it took 13 minutes (17,009 buffers, 14.1%), with
 # clk_core at -1.56 ns against -1.86 ns.
+buffer_weak_drivers 100
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -buffer_gain 4.0 -slew_margin 10 -cap_margin 10 -verbose

@@ -426,5 +426,32 @@ are estimated from the global routes.
        repair
      - +0.057 at global routing
      - 9,140 (5,631 over the SRAMs), 10.79 m
-     - not ended at this commit
+     - 133,658, 78,380, 75,262, 38,264 and 25,226 after rounds 0 to 4;
+       cut off in round 5 with its machine, no routed database
+     - -
+   * - full-25
+     - RTL 30f697f from synthesis in an empty build folder; the flow of
+       full-24 with the clk_core taps held under 0.3 ns and a pclk branch
+       level; see :doc:`full25`
+     - Synthesis to sign-off and hand-off at 12 threads, detailed routing
+       capped at six rounds
+     - -0.094 / -0.6 (7) placed; -0.444 / -17.9 (121) at global routing,
+       -0.516 / -15.4 (96) after the antenna repair
+     - +1.087 at global routing; pclk -1.811 / -6.5 (5) after the antenna
+       repair
+     - +0.052 at global routing
+     - 9,031 (5,418 over the SRAMs), 10.86 m
+     - see :doc:`full25`
+     - -
+   * - full-26
+     - As full-25 with a buffer beside each weak gate of a long net at
+       stitching; see :doc:`full26`
+     - Stitch to global routing at 3 threads from full-25's global
+       placement, stopped before detailed routing
+     - -0.163 / -1.8 (34) placed; -0.728 / -23.6 (107) at global
+       routing, -0.657 / -21.4 (100) after the antenna repair
+     - +0.988 at global routing; pclk +8.621 after the antenna repair
+     - +0.021 at global routing
+     - 9,231, 10.79 m
+     - -
      - -

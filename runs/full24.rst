@@ -45,4 +45,25 @@ summed over tiles of 480 by 200 um::
     200      0      0      0    408     29     58      0      0
       0      0      0      0     57     19     28      0      0
 
-Detailed routing had not ended at this commit.
+Detailed routing
+================
+
+The router's counts after each round, from the stage log
+(``logs/detail_route.log``, 14 threads), against full-21's::
+
+    round   full-24   minutes   full-21
+    0       133,658   18        149,445
+    1        78,380   21         82,586
+    2        75,262   19         79,752
+    3        38,264   33         43,419
+    4        25,226   24         32,800
+    5           -      -         28,794
+
+After round 4 the shorts were 9,333 on met1, 5,106 on met2, 2,357 on met3
+and 1,255 on met4, and met1 had 2,726 spacing violations. Full-24 was below
+full-21 after every round from the first, and after round 4 it was already
+below full-21's last figure. The run ended in round 5, when the machine
+that it ran on was shut down; its databases went with it, so round 5, the
+routed database and a sign-off of it do not exist. The flow of this record
+(global-routing shares 0.45, 0.20, 0.05 and 0.05, cells off the SRAM rows)
+is the flow from which run full-25 starts (runs/full25.rst).

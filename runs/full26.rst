@@ -1,0 +1,61 @@
+=================================================
+Run full-26: a strong driver beside each weak gate
+=================================================
+
+Run full-26 takes full-25's synthesis, floorplan and global placement
+(runs/full25.rst) through the stitch stage of the commit that adds this
+record, which puts a ``buf_4`` beside each gate that has no stronger size
+in the library and drives a net of more than 100 um, before the electrical
+repair (``flow/drive.tcl``). The cause is in runs/full25.rst, Read chain:
+the repair splits such a net into short stages of the smallest buffers, as
+if the weak gate drove each of them. It ran at 3 threads, beside full-25's
+detailed routing, from the stitch stage to the antenna repair after global
+routing, and was stopped at the start of detailed routing.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - full-26
+     - full-25
+   * - Stitch: buffers of the electrical repair
+     - 15 beside weak gates; 20,071 and 3 in the two repairs
+     - 20,574 and 7
+   * - Stitch
+     - clk_core -1.644 (70), pclk +9.640
+     - -1.644 (70), pclk -2.043 (4)
+   * - Detailed placement
+     - -0.163 (34), pclk +10.264
+     - -0.094 (7), pclk -0.106 (1)
+   * - Trees
+     - -0.369 (69), pclk +10.129
+     - -0.282 (63), pclk -0.224 (1)
+   * - Repair after the trees
+     - +0.264, pclk +10.128
+     - +0.040, pclk +0.661
+   * - Global routing
+     - -0.728 (107), pclk +8.277; overflow 9,231, 10.79 m
+     - -0.444 (121), pclk -1.972 (6); 9,031, 10.86 m
+   * - After the antenna repair
+     - -0.657 (100), pclk +8.621; 1,989 antenna violations found
+     - -0.516 (96), pclk -1.811 (5); 2,040
+
+The 15 buffered gates are ``a222oi_1``: the eight word gates of the read
+chain on nets of 1,761 to 2,294 um, four more top-level gates (102 to 373
+um) and three in builders 0, 1 and 5 (136 to 241 um). On the stitch database the
+chain of ``_06804_`` is now the gate, a ``clkbuf_1`` of the repair 2.1 um on,
+and the buffer, made ``clkbuf_16``, which drives the whole 2.2 mm net; that
+of ``_06574_`` has one ``buf_16`` 1,207 um on (the probe of
+runs/full25.rst). The ``pclk`` paths gain 10.4 ns at global routing and
+no longer lead. clk_core is 0.14 ns worse at global routing, with the
+placement changed by the 500 fewer buffers; the overflow is 2% higher.
+
+Not done
+========
+
+Detailed routing, the stages after it and a sign-off of full-26 were not
+run: at 3 threads its routing would not have ended in the working day, and
+full-25 held the other cores. The next whole run starts from this flow.
