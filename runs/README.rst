@@ -455,3 +455,15 @@ are estimated from the global routes.
      - 9,231, 10.79 m
      - -
      - -
+   * - full-27
+     - As full-26 with every gate at its largest size and the SRAM read
+       pins buffered (a trial, not kept); see :doc:`full26`
+     - Stitch to global routing at 3 threads, stopped before detailed
+       routing
+     - -0.300 / -4.6 (34) placed; -0.693 / -39.6 (124) at global
+       routing, -0.659 / -37.3 (111) after the antenna repair
+     - +0.957 at global routing; pclk +8.438 after the antenna repair
+     - +0.028 at global routing
+     - 9,393, 10.78 m
+     - -
+     - -

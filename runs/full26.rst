@@ -59,3 +59,22 @@ Not done
 Detailed routing, the stages after it and a sign-off of full-26 were not
 run: at 3 threads its routing would not have ended in the working day, and
 full-25 held the other cores. The next whole run starts from this flow.
+
+Trial full-27: every driver without a stronger size
+===================================================
+
+The remaining chains of full-26's stitch database (279 of five buffers or
+more, 2,219 buffers) follow ``mux2i_4`` (744 buffers), the 1 kbyte SRAMs'
+read pins (457), ``o21ai_4`` (240), ``nor4_4`` (165), ``a21oi_4`` (145) and
+other gates at their largest size. A trial, full-27, widened the rule to
+every gate at its largest size and to the SRAMs' output pins (a scratch
+copy of ``flow/drive.tcl``, not committed), from full-25's global placement
+at 3 threads: 205 nets were buffered, 153 of them SRAM read pins, and the
+repairs inserted 19,401 and 2 buffers (full-26: 20,071 and 3). Timing got
+worse at every stage: clk_core -0.300 ns (34) placed, -0.089 ns after the
+trees' repair and -0.659 ns (111, TNS -37.3 ns) after the antenna repair at
+global routing, against full-26's -0.163, +0.264 and -0.657 ns (TNS -21.4
+ns), with 9,393 overflows and 10.78 m. Where the loss arises was not
+traced; the SRAM read paths, which now pass a second buffer beside the
+macro-edge buffer of detailed placement, are the likely place. The widened
+rule was not kept, and full-27 was stopped before detailed routing.

@@ -89,7 +89,9 @@ now places as full-21 did, which has the least overflow so far:
 | full-21 | as full-19, the row L queues 40 um lower, so the channel over them is 138 um | not measured | +0.457 ns after the trees' repair (-0.116 ns placed) | overflow 17,979, 10.96 m, clk_core -0.949 ns, pclk -2.345 ns; detailed routing 149,445, 82,586 and 79,752 violations in three rounds (full-16: 165,610, 103,009 and 96,013), stopped; the flow since its commit |
 | full-22 | as full-21 without the builders' guides (a measurement: builders 0, 1, 5 and 7 leave their columns) | not measured | -0.066 ns placed | probe on the legal placement: 12,595 (full-21: 22,208), 9.34 m; outside the cells over the SRAMs 4,463 (full-21: 11,884) |
 | full-23 | full-21's global placement; cells moved off the SRAM rows at stitching and placement (no net spans a macro within its height, full-21: 389), global-routing shares 0.20, 0.15, 0.05 and 0.05 on met1 to met4 | 6.500 m after legalization (full-21: 6.529) | -0.298 ns with the trees (-0.094 ns placed) | overflow 2,718, 1,620 over the SRAMs (15,544 with full-21's shares), 10.41 m, clk_core -0.787 ns; detailed routing 151,114, 104,957 and 101,150 violations, twice full-21's met1 shorts, stopped in round 3 |
-| full-24 | as full-23, met1's share 0.45 again, met2 0.20 | (full-23's) | (full-23's) | overflow 9,140, 5,631 over the SRAMs, 10.79 m, clk_core -0.654 ns; detailed routing not ended at this commit |
+| full-24 | as full-23, met1's share 0.45 again, met2 0.20 | (full-23's) | (full-23's) | overflow 9,140, 5,631 over the SRAMs, 10.79 m, clk_core -0.654 ns; detailed routing 133,658, 78,380, 75,262, 38,264 and 25,226 violations after rounds 0 to 4 (full-21: 149,445 to 32,800), cut off in round 5 with its machine |
+| full-25 | RTL 30f697f from an empty build folder; the flow of full-24 with the clk_core taps held under 0.3 ns of slew and a pclk branch level | not measured | +0.040 ns after the trees' repair (-0.094 ns placed) | overflow 9,031, 5,418 over the SRAMs, 10.86 m, clk_core -0.516 ns, pclk -1.811 ns after the antenna repair; see runs/full25.rst for routing and sign-off |
+| full-26 | full-25's global placement; a buffer beside each gate without a stronger size that drives a net over 100 um (the read chain's word gates) | (not measured) | +0.264 ns after the trees' repair (-0.163 ns placed), pclk +10.128 ns | overflow 9,231, 10.79 m, clk_core -0.657 ns, pclk +8.621 ns after the antenna repair; stopped before detailed routing |
 
 The records are runs/full8.rst to runs/full24.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
