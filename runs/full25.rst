@@ -125,4 +125,34 @@ gate before the repair (``flow/drive.tcl``), was run as full-26
 Detailed routing
 ================
 
-Not ended at this commit.
+The router's counts after each round at 12 threads (``logs/detail_route.log``),
+against full-24's and full-21's::
+
+    round   full-25   minutes   full-24   full-21
+    0       133,341   19        133,658   149,445
+    1        80,184   18         78,380    82,586
+    2        74,243   17         75,262    79,752
+    3        36,413   23         38,264    43,419
+    4        24,802   18         25,226    32,800
+    5        20,608   20            -      28,794
+
+The stage took 2 h 03 min with pin access. The last round's violations, by
+layer::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Cut Spacing         22      0      1      0      5      0      5      0
+    Metal Spacing        0   1706      0   1159      0   1566      0    771
+    Min Hole             0      1      0      1      0      0      0      0
+    Short                0   7301      2   4665      1   2331      3   1068
+
+The routed database has 8.36 m of wire (met1 2.28, met2 3.06, met3 2.00,
+met4 1.02 m) and 505 nets over an antenna rule (the stage after routing
+counts them and, as in full-21, does not repair them). Of the 15,243
+markers of ``route_drc.rpt``, 5,532 lie inside an SRAM's outline and 1,728
+within 15 um of one (full-21: 9,081 and 1,582 of 17,305), nearly all of
+them over queues 2 and 4 and in the row U gap between them, where the
+packer sits (``runs/violations_full25.png``). The sixth round still took
+off 17%.
+
+``runs/routed_full25.png`` is the GDS, met1 to met4, drawn by
+``scripts/layout_picture.py``.
