@@ -1,6 +1,114 @@
-=====================================
-Sign-off of runs full-4, 5 and 21
-=====================================
+=========================================
+Sign-off of runs full-4, 5, 21 and 25
+=========================================
+
+Run full-25
+===========
+
+``signoff run signoff/lavalier_hcl.toml -j 14`` on the final database and
+GDS of run full-25 (RTL of commit 30f697f, flow of commit 873137c, see
+:doc:`full25`), started by ``make signoff FLOW_THREADS=12
+FLOW_DRT_END_ITER=5 FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14`` in an empty build
+folder, one make from synthesis to sign-off. Its
+detailed routing was capped at six rounds and left 20,608 router
+violations, and no repair ran after routing, so the routing, LVS and DRC
+figures describe an unfinished layout and the timing figures come from
+extraction of it. The command's own lines:
+
+.. code-block:: text
+
+    signoff 1.6d: lavalier_hcl (block, sky130hd); logs in /var/cache/b32/signoff/full
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  bench        18 of 18 items passed, 66 s
+    PASS  coverage     3 of 3 items passed, 73 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  equiv        6 of 6 items passed, 286 s
+    PASS  placement    4 of 4 items passed, 319 s
+    PASS  crossings    12 of 12 items passed, 331 s
+    OPEN  antenna      0 of 1 items passed, 368 s
+    PASS  mutants      2 of 2 items passed, 401 s
+    PASS  gatesim      24 of 24 items passed, 436 s
+    PASS  grid         7 of 7 items passed, 783 s
+    PASS  power        6 of 6 items passed, 866 s
+    PASS  macros       11 of 11 items passed, 1112 s
+    PASS  parasitics   3 of 3 items passed, 1304 s
+    OPEN  electrical   16 of 28 items passed, 1306 s
+    FAIL  slack        62 of 69 items passed, 1314 s
+    PASS  corners      15 of 15 items passed, 1316 s
+    PASS  ir           2 of 2 items passed, 1355 s
+    PASS  rtl          6 of 6 items passed, 1487 s
+    PASS  constrained  26 of 26 items passed, 1938 s
+    PASS  exceptions   3 of 3 items passed, 1939 s
+    PASS  clocks       27 of 27 items passed, 1939 s
+    PASS  sdc          32 of 32 items passed, 1939 s
+    OPEN  lvs          8 of 11 items passed, 2564 s
+    OPEN  routing      4 of 22 items passed, 2731 s
+    OPEN  drc          3 of 21 items passed, 4651 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       14 of 16 items passed, 0 s
+    SIGNOFF FAIL lavalier_hcl (not signed off): 23 passed; failed: slack, record; open:
+    routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The failing items, with the pending text cut:
+
+.. code-block:: text
+
+    fail slack pending/hold/func/ff_n40C_1v95: nothing fails under the pending row: remove the row
+    fail slack pending/output_hold/shift/ff_n40C_1v95: nothing fails under the pending row: remove the row
+    fail slack pending/hold/capture/ff_n40C_1v95: nothing fails under the pending row: remove the row
+    fail slack setup/func/ss_100C_1v60: -0.37755 ns, paddr[2] to u_apb.prdata[9]$_DFFE_PN0P_/D; 14 of 46507 endpoints miss, by 1.948 ns in all
+    fail slack setup/shift/ss_100C_1v60: -0.69568 ns, paddr[2] to u_apb.prdata[9]$_DFFE_PN0P_/D; 3 of 46478 endpoints miss, by 1.666 ns in all
+    fail slack hold/shift/ff_n40C_1v95: -0.01235 ns, scan_in[2] to g_region[1].u_builder/g_left.u_runs.run_data[1]$_DFF_P_/SCD; 1 of 46434 endpoints miss
+    fail slack setup/capture/ss_100C_1v60: -0.65808 ns, paddr[2] to u_apb.prdata[9]$_DFFE_PN0P_/D; 14 of 46545 endpoints miss, by 2.789 ns in all
+    fail electrical slew/func/ss_100C_1v60: 3159 pins over; worst ANTENNA_733/DIODE 2.412 ns (at most 0.75)
+    fail electrical capacitance/func/ss_100C_1v60: 4 pins over; worst g_region[2].u_builder/_10335_/Y 210.1 fF (at most 137.3)
+    fail electrical slew/func/tt_025C_1v80: 83 pins over; slew/func/ff_n40C_1v95: 18 pins over (the same in shift and capture)
+    fail antenna nets: 505 nets break an antenna rule
+    fail lvs macro/sky130_sram_1kbyte_1rw1r_32x256_8: 20666 faults at the macro's edge
+    fail lvs macro/sky130_sram_2kbyte_1rw1r_32x512_8: 487 faults at the macro's edge
+    fail lvs shorts: 306 shorts: VDD [_06048_/VPB (1827.81, 534.48)] with VSS [_06048_/VNB (1827.81, 534.48)] with net13274 ...
+    fail record excepted_endpoints: 16760, recorded as 16700 (within 0.02)
+    fail record setup_slack_ns: -0.69568, recorded as -1.6707 (within 0.24)
+
+The routing check's 19,818 markers, by rule and layer::
+
+    Short           met1 6,902   met2 4,647   met3 2,233   met4 1,044
+    Metal Spacing   met1 1,645   met2 1,127   met3 1,484   met4   695
+    Cut Short       via 2, via2 1, via3 3
+    Cut Spacing     mcon 22, via 1, via2 5, via3 5
+    Min Hole        met1 1, met2 1
+
+The ``drc`` check's 6,580 markers by rule: m1.2 2,762, m2.2 2,677, m3.2
+552, m4.2 248, m1.7 131, m2.7 72, m1.1 42, ct.2 24, m3.7 20, m2.1 12, m3.1
+12, via2.2 8, m4.7 7, via3.2 4, npc.2 3, m4.1 2, via.2 2 and via3.1_b 2.
+
+What changed against full-21:
+
+- Setup: the read chain still leads in every mode but misses by less
+  (func -0.378 ns against -0.956); clk_core's worst is -0.242 ns, queue 3's
+  read pointer to builder 3's run data (5 endpoints), against -0.608 ns
+  at queue 2's SRAM read port (the command's
+  ``timing/func/ss_100C_1v60/setup.rpt``).
+- Hold: only shift misses, by 0.012 ns at ff on one scan input; func and
+  capture pass (+0.028 ns at ff), and the three pending rows without a
+  miss under them failed the ``slack`` check. They were removed.
+- The ``clocks`` check passes, with the clock-pin slew at tt at 126.6 ps.
+- Routing markers fell from 23,733 to 19,818, DRC markers from about 10,680
+  to 6,580, LVS faults at SRAM edges from 36,470 to 21,153, while LVS
+  shorts rose from 204 to 306. Antennas 505 nets (522), slew at ss 3,159
+  pins (3,746).
+- Power 155.5 mW (SRAMs 43.5 mW), static IR drop 0.034%.
+- The ``record`` check compared the figures with runs/signoff.csv, which
+  held full-21's; the file now holds this run's figures from its
+  ``report.json``. The check was not run again on it, since it needs a
+  whole run.
+- The ``drc`` check ended 4,651 s into the run and set its length.
 
 Run full-21
 ===========

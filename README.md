@@ -9,7 +9,7 @@ flat sky130hd block (level `lavalier_hcl`) with eight OpenRAM SRAM macros,
 clocked at 83.3 MHz (`clk_core`), 100 MHz (`clk_link`) and 20 MHz (`pclk`,
 `scan_clk`).
 
-![routed layout of run full-21, met1 to met4, with the router's violations still in it](runs/routed_full21.png)
+![routed layout of run full-25, met1 to met4, with the router's violations still in it](runs/routed_full25.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/specification.rst`); ports and registers are in `doc/interface.rst`, the
@@ -18,20 +18,24 @@ review table in `doc/design_review.rst`, and the notes for chip integration in
 
 ## Status
 
-The design is **not signed off**. Run full-21 took the current RTL
-(commit 30f697f) through the flow of commit 280fc02 to the GDS, with the
-detailed router capped at six rounds (`make signoff FLOW_THREADS=10
-FLOW_DRT_END_ITER=5 FLOW_ECO_REPAIR=0`), so that a routed database of this
-RTL would reach the sign-off. The router stopped at 28,794 violations, and
-the sign-off gave SIGNOFF FAIL with 22 checks passed (runs/full21.rst,
-runs/signoff.rst). The run reused the build folder in which full-21 had
-been placed and globally routed, whose stages carry the content hashes of
-that commit's files; it was not started from a clean checkout. The
-hand-off views were built from it and pass the view check
-(runs/handoff.rst), and release 1.0 is made from them, not signed off
-(doc/release.rst). Every figure in the table below is full-21's unless it
-names another run. Run full-5 (RTL of the first freeze, commit d52c141)
-remains the only run that routed to 0 router violations (runs/full5.rst).
+The design is **not signed off**. Run full-25 took the current RTL
+(commit 30f697f) from an empty build folder through the flow of commit
+873137c to the GDS and the sign-off in one make, with the detailed router
+capped at six rounds (`make signoff FLOW_THREADS=12 FLOW_DRT_END_ITER=5
+FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14`), so that a routed database reaches the
+sign-off within a working day. The router stopped at 20,608 violations
+(full-21: 28,794), and the sign-off gave SIGNOFF FAIL with 23 checks passed:
+routing, antenna, DRC, LVS and electrical open under their pending rows,
+slack failed because three pending hold rows no longer had a miss under
+them (they have been removed since) and setup missed on the read chain, and
+record failed because runs/signoff.csv still held full-21's figures (it
+holds full-25's since) (runs/full25.rst, runs/signoff.rst). Every figure in
+the table below is full-25's unless it names another run. The flow has
+changed once since full-25: the stitch stage buffers the weak gates that
+drive the read chain (commit 5f69cb4), judged at global routing in run
+full-26 (pclk from -1.811 to +8.621 ns, runs/full26.rst) and not yet
+routed. Run full-5 (RTL of the first freeze, commit d52c141) remains the
+only run that routed to 0 router violations (runs/full5.rst).
 
 After full-5 the RTL changed for four reasons, each from a review of the
 landed tree and of run full-5 (specification, Changes after the freeze): the
@@ -108,31 +112,31 @@ counters' gates in the full columns (runs/full11.rst).
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, `signoff run --only lock,design,bench,coverage,mutants` at commit 30f697f (the same at 8e591cf) |
-| Bench runs, gate-level runs | all pass | bench 18 of 18 items; gatesim 24 of 24 on the final netlist | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught, the two survivors of doc/verification.rst; the sign-off's `mutants` check passes | `signoff run --only lock,design,bench,coverage,mutants` at commit 30f697f; sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Coverage | 90% of lines and branches | 100% of lines (926) and branches (386); the sign-off's `coverage` check passes | the same run at commit 30f697f; sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Cells | about 36,000 | 80,611 at synthesis with the 8 SRAMs; 112,285 standard cells in the final database with 8,918 of repair and trees, and 53,695 taps | synthesis of full-15 at 30f697f (the netlist of full-21); `scripts/utilization.sh` on full-21 |
-| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54.9% final (standard cells 26.0% of the core, 112,285 cells with 8,918 of repair and trees, taps 1.2%, macros 27.7%) | floorplan of full-21; `scripts/utilization.sh` on the final database of full-21 |
-| Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,164 and 2,165 (17,317 scan flip-flops), 2 lockup latches in chain 7, no chain end on a synchronizer | `scripts/scan_chains.sh` on the final database of full-21 |
-| Scan shift | every chain shifts | pass, 8 chains of 2,164 and 2,165, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-21 |
+| Bench runs, gate-level runs | all pass | bench 18 of 18 items; gatesim 24 of 24 on the final netlist | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught, the two survivors of doc/verification.rst; the sign-off's `mutants` check passes | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Coverage | 90% of lines and branches | 100% of lines and branches; the sign-off's `coverage` check passes | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Cells | about 36,000 | 80,603 at synthesis with the 8 SRAMs; 110,267 standard cells in the final database with 8,882 of repair and trees, and 53,695 taps | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst; `scripts/utilization.sh` on full-25 |
+| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54.8% final (standard cells 25.9% of the core, 110,267 cells with 8,882 of repair and trees, taps 1.2%, macros 27.7%) | floorplan of full-21; `scripts/utilization.sh` on the final database of full-25 |
+| Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,164 and 2,165, 2 lockup latches in chain 7, no chain end on a synchronizer | `scripts/scan_chains.sh` on the final database of full-25 |
+| Scan shift | every chain shifts | pass, 8 chains of 2,164 and 2,165, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-25 |
 | Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 probes, 2 pulses per trigger at every probe; free-running high times at ss 5.98 to 6.32 ns (clk_core) and 4.98 to 5.27 ns (clk_link) | `scripts/pulse_test.sh` on the final netlist of full-21 with SDF from the sign-off parasitics; the hand-off's pulse test passes too |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-21; `make handoff` with its view check passes in 1,364 s at commit 8c34e62 (the first make at 280fc02 failed the check on 1,280 internal cells in the func and capture SDCs, fixed in f877c8b); the models carry no derate | `make handoff` on full-21, runs/handoff.rst |
-| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 3.830 ns (miss), clk_link 1.995 ns (pass), late with the 5% derate (full-5: 4.446 and 2.754) | `scripts/clock_tree.sh` on the final database of full-21 with the sign-off parasitics (commit of this record: the antenna diodes on the trees' nets are no longer counted as sinks) |
-| Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 1.018 ns (miss) and 0.337 ns (pass); at tt 0.589 and 0.196; at ff 0.394 and 0.143 | same |
-| Clock-tree slew | 0.75 ns (the constraints' limit) | 1.039 ns at ss at the pclk tree's leaf buffers `clk_apb_leaf_*/A` (23 pins over); 0.651 at tt and 0.464 at ff pass | same |
-| Clock slew (the command's limit at tt) | 150 ps | pass (full-5: 363 ps at 42 link-counter clock pins in `u_apb`) | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Setup at ss_100C_1v60, routed | 0 or more in every mode | func -0.956 ns (33 endpoints), capture -1.226 ns (35), shift -1.671 ns (6), all on the `pclk` read chain from `paddr` to `u_apb.prdata`; clk_core's worst -0.608 ns (queue 2's head to its SRAM's read port); no repair after routing | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Hold, routed | 0 or more | shift -0.022 ns (ss, 1 endpoint), -0.092 (tt, 4), -0.121 (ff, 10); func and capture -0.021 ns at ff (3); `link_valid` output hold in shift -0.020 ns at ff (2) | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Port budgets, crossings, constraints, exceptions, SDC | pass | pass | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Global-route overflow | 0 | 17,979 (full-5: 149) | the flow's global routing of full-21, runs/full21.rst |
-| Router violations | 0 | 28,794 after six rounds, the router capped (2 h 37 min at 10 threads); full-5: 0 after 11 rounds | full-21's detailed routing, runs/full21.rst |
-| Slew, capacitance | Liberty's and 0.75 ns | 3,746 pins over slew at ss (181 at tt, 36 at ff), 2 over capacitance at ss | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Antenna | no violation | 522 nets | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| DRC (KLayout deck), LVS | no marker, clean | about 10,680 markers in 18 rules (m1.2 5,183, m2.2 2,431, m3.2 1,038, m1.7 1,013, m4.2 551, ...); LVS 204 shorts and 36,470 faults at SRAM edges, from the router's unfinished shorts | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Register equivalence with the RTL (`rtl` check) | pass | pass, 6 of 6 items on the final netlist (full-16's global-routed database: 17,267 of 17,267 registers, 59 of 59 outputs, 458 of 458 macro inputs) | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst; `signoff run --only rtl` on full-16, runs/rtl_check.rst |
-| Power of the workload | about 30 mW in the plan | 155.5 mW (SRAMs at 2 mW each; full-5: 173.5 mW); static IR drop 0.03% on each rail | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | sign-off of full-21 (RTL 30f697f, flow 280fc02), runs/signoff.rst |
-| Builders under their pins | each in its column | full-21 after legalization: 99.3% (builders 1 and 2) to 99.9% (builders 6 and 7) inside their guides, all eight listed misses; 100% at global placement, where the placer holds each builder in its guide | `scripts/check_floorplan.sh` on the placements of full-21, runs/full21.rst |
+| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 3.692 ns (miss), clk_link 2.164 ns (pass), late with the 5% derate (full-21: 3.830 and 1.995; full-5: 4.446 and 2.754) | `scripts/clock_tree.sh` on the final database of full-25 with the sign-off parasitics |
+| Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 0.935 ns (miss) and 0.337 ns (pass); at tt 0.566 and 0.198; at ff 0.373 and 0.136 (full-21 at ss: 1.018 and 0.337) | same |
+| Clock-tree slew | 0.75 ns (the constraints' limit) | 1.035 ns at ss at the clk_core taps' inputs (`clk_core_tap_28/A`, 19 pins over); 0.667 at tt and 0.505 at ff pass; the pclk leaves, over in full-21, pass | same |
+| Clock slew (the command's limit at tt) | 150 ps | pass, 126.6 ps (full-5: 363 ps at 42 link-counter clock pins in `u_apb`) | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Setup at ss_100C_1v60, routed | 0 or more in every mode | func -0.378 ns (14 endpoints), capture -0.658 ns (14), shift -0.696 ns (3), worst on the `pclk` read chain from `paddr` to `u_apb.prdata`; clk_core's worst -0.242 ns (queue 3's read pointer to builder 3's run data, 5 endpoints); no repair after routing (full-21: func -0.956, capture -1.226, shift -1.671) | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Hold, routed | 0 or more | shift -0.012 ns at ff (1 endpoint, `scan_in[2]` to a builder's scan input), +0.025 at tt, +0.114 at ss; func and capture pass (+0.028 ns at ff); output hold passes (full-21: shift -0.121 ns at ff) | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Port budgets, crossings, constraints, exceptions, SDC | pass | pass | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Global-route overflow | 0 | 9,031, 5,418 of them in gcells over the SRAMs (full-21: 17,979; full-5: 149) | the flow's global routing of full-25, runs/full25.rst |
+| Router violations | 0 | 20,608 after six rounds, the router capped (2 h 03 min at 12 threads); the command's routing check 19,818 markers; full-21: 28,794; full-5: 0 after 11 rounds | full-25's detailed routing, runs/full25.rst; sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Slew, capacitance | Liberty's and 0.75 ns | 3,159 pins over slew at ss (83 at tt, 18 at ff), worst at antenna diodes; 4 over capacitance at ss | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Antenna | no violation | 505 nets | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| DRC (KLayout deck), LVS | no marker, clean | 6,580 markers in 18 rules (m1.2 2,762, m2.2 2,677, m3.2 552, m4.2 248, ...); LVS 306 shorts and 21,153 faults at SRAM edges, from the router's unfinished shorts | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Register equivalence with the RTL (`rtl` check) | pass | pass, 6 of 6 items on the final netlist (full-16's global-routed database: 17,267 of 17,267 registers, 59 of 59 outputs, 458 of 458 macro inputs) | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst; `signoff run --only rtl` on full-16, runs/rtl_check.rst |
+| Power of the workload | about 30 mW in the plan | 155.5 mW (SRAMs 43.5 mW; full-5: 173.5 mW); static IR drop 0.034% | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Builders under their pins | each in its column | full-25 after legalization: 99.1% (builder 2) to 99.9% (builders 0 and 7) inside their guides, seven listed misses, builder 7 passes; 100% at global placement, where the placer holds each builder in its guide | `scripts/check_floorplan.sh` on the legal placement of full-25 |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
@@ -143,27 +147,27 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Pending rows
 
-Every row of signoff/pending, with its figure from run full-21 and its
+Every row of signoff/pending, with its figure from run full-25 and its
 sign-off unless it names another run. The file gives each reason in full.
 
 | Row | Figure | Reason |
 | --- | --- | --- |
-| `check_floorplan.builder_0` to `builder_7` | 99.6, 99.3, 99.3, 99.8, 99.7, 99.7, 99.9 and 99.9% of each builder's cells inside its guide after detailed placement | legalization and the improvement pass move cells that the stitch stage's buffers crowd out of the columns |
-| `clock_tree.insertion_clk_core` | 3.830 ns at ss against 3.5 ns | the latest sink is `g_boundary[2].u_queue/buffer[0][177]`; the cause in full-21 was not traced |
-| `clock_tree.skew_clk_core` | 1.018 ns at ss against 0.6 ns (0.589 at tt, 0.394 at ff) | not traced in full-21 |
-| `clock_tree.slew` | 1.039 ns at ss at the pclk tree's leaf buffers, 23 pins over 0.75 ns | the mux2_8 of `u_pclk_mux` drives 11 leaf buffers across the APB column |
-| `lavalier_hcl:slack:setup/func/ss_100C_1v60` | -0.956 ns, 33 endpoints | the read chain from `paddr` to `u_apb.prdata` behind about 60 short repair stages; clk_core -0.608 ns at queue 2's SRAM read port; no repair after routing |
-| `lavalier_hcl:slack:setup/capture/ss_100C_1v60` | -1.226 ns, 35 endpoints | the same read chain |
-| `lavalier_hcl:slack:setup/shift/ss_100C_1v60` | -1.671 ns, 6 endpoints | the same read chain |
-| `lavalier_hcl:slack:hold/func/ff_n40C_1v95` | -0.021 ns, 3 endpoints | builder-to-counter event paths of region 5; no hold repair after routing |
-| `lavalier_hcl:slack:output_hold/shift/ff_n40C_1v95` | -0.020 ns, 2 endpoints | `link_valid` output; no hold repair after routing |
-| `lavalier_hcl:slack:hold/shift/*` | -0.022 ns (ss), -0.092 (tt), -0.121 (ff) | the framer's read pointer to the packer's synchronizer; no hold repair after routing |
-| `lavalier_hcl:slack:hold/capture/ff_n40C_1v95` | -0.021 ns, 3 endpoints | as in func |
-| `lavalier_hcl:electrical:*` | 3,746 pins over slew at ss (181 at tt, 36 at ff), 2 over capacitance | no repair after routing |
-| `lavalier_hcl:antenna:nets` | 522 nets | repair at global routing only; the ECO stage did not run |
-| `lavalier_hcl:routing:*` | 23,733 markers | detailed routing capped at six rounds, 28,794 router violations left |
-| `lavalier_hcl:drc:*` | about 10,680 markers in 18 rules | the router's unfinished shorts and spacing |
-| `lavalier_hcl:lvs:*` | 204 shorts, 36,470 faults at SRAM edges | the router's unfinished shorts |
+| `check_floorplan.builder_0` to `builder_6` | 99.9, 99.5, 99.1, 99.7, 99.8, 99.6 and 99.8% of each builder's cells inside its guide after detailed placement (builder 7 passes) | legalization and the improvement pass move cells that the stitch stage's buffers crowd out of the columns |
+| `clock_tree.insertion_clk_core` | 3.692 ns at ss against 3.5 ns | the trunk nets reach the taps with up to 1.035 ns of slew; the trunk inverters were not strengthened |
+| `clock_tree.skew_clk_core` | 0.935 ns at ss against 0.6 ns (0.566 at tt, 0.373 at ff) | the spread arises at the taps, behind trunk nets whose routed loads exceed the estimate |
+| `clock_tree.slew` | 1.035 ns at ss at the clk_core taps' inputs, 19 pins over 0.75 ns | the trunk inverters drive routed trunk nets larger than estimated |
+| `lavalier_hcl:slack:setup/func/ss_100C_1v60` | -0.378 ns, 14 endpoints | the read chain from `paddr` to `u_apb.prdata` behind 35 to 67 short repair stages (buffered in the flow since commit 5f69cb4, not yet routed); clk_core -0.242 ns; no repair after routing |
+| `lavalier_hcl:slack:setup/capture/ss_100C_1v60` | -0.658 ns, 14 endpoints | the same read chain |
+| `lavalier_hcl:slack:setup/shift/ss_100C_1v60` | -0.696 ns, 3 endpoints | the same read chain |
+| `lavalier_hcl:slack:hold/shift/*` | -0.012 ns at ff (1 endpoint) | `scan_in[2]` to a builder's scan input; no hold repair after routing |
+| `lavalier_hcl:electrical:*` | 3,159 pins over slew at ss (83 at tt, 18 at ff), 4 over capacitance | no repair after routing |
+| `lavalier_hcl:antenna:nets` | 505 nets | repair at global routing only; the ECO stage did not run |
+| `lavalier_hcl:routing:*` | 19,818 markers | detailed routing capped at six rounds, 20,608 router violations left |
+| `lavalier_hcl:drc:*` | 6,580 markers in 18 rules | the router's unfinished shorts and spacing |
+| `lavalier_hcl:lvs:*` | 306 shorts, 21,153 faults at SRAM edges | the router's unfinished shorts |
+
+The hold rows of func and capture at ff and of the `link_valid` output in
+shift were removed after full-25's sign-off, which found nothing under them.
 
 ## Open items
 
@@ -185,8 +189,13 @@ sign-off unless it names another run. The file gives each reason in full.
   router's met1 shorts doubled, since met1 takes the mcon landing of every
   pin access, and routing fell more slowly than full-21's (101,150 after
   round 2, against 79,752). Run full-24 keeps 45% of met1 and 20, 5 and
-  5% of the others: overflow 9,140, 5,631 over the SRAMs; its detailed
-  routing had not ended at this commit (runs/full24.rst). What limits it: the demand into the row U gap between
+  5% of the others: overflow 9,140, 5,631 over the SRAMs, and 25,226
+  violations after round 4, below full-21 after every round; it was cut
+  off in round 5 with its machine (runs/full24.rst). Run full-25, the same
+  flow from an empty build folder, ended at 20,608 after six rounds, with
+  5,532 of the 15,243 markers of its last report inside an SRAM's outline,
+  nearly all over queues 2 and 4 and in the gap between them
+  (`runs/violations_full25.png`, runs/full25.rst). What limits it: the demand into the row U gap between
   queues 2 and 4, where 1,286 nets leave the gap and 982 of them rise into
   the builder band, against about 1,370 vertical tracks of met2 and met4
   across the gap's top edge; about 500 of them are builders 3 and 4's own
@@ -198,37 +207,34 @@ sign-off unless it names another run. The file gives each reason in full.
   steps; neither was made.
 - Read chain: since commit 777f788 the path from a counter snapshot to
   `u_apb.prdata` is bounded by one `pclk` period, like the APB's own paths
-  (constraints, interface); on full-14's legal placement it went from
-  -0.28 ns against one fast period to +37.7 ns. The `pclk` path from the
-  `paddr` port through the read chain, after the port's 20 ns budget, is
-  close: +0.356 and +0.739 ns at global routing in full-15 and full-16,
-  -1.229 ns (2 endpoints) in full-17, -1.055 ns in a trial at density
-  0.40, -2.345 ns (6 endpoints) at global routing in full-21, and -0.956
-  ns in full-21's sign-off. The chain is there before routing: about 60
-  `clkbuf_1` and `clkbuf_2` stages of the electrical repair, which passed
-  by 0.656 ns after the trees and which the setup repair therefore left
-  alone (runs/full21.rst). On the routed database the worst path has 71
-  `clkbuf_1` and `clkbuf_2` stages, 27 um apart on average, over 1,888 um
-  of the stitch channel from region 6's word gate (`a222oi_1`) to the
-  gate that merges the left regions' words: 16.1 ns of the path's 29.1 ns
-  after the port's budget (OpenSTA with the sign-off parasitics, ss,
-  func; runs/full21.rst). On full-23's stitch database, with the
-  67 stages removed, a plain repair rebuilt them at the same places, so
-  did `-max_wire_length 800`, and with `clkbuf_1`, `clkbuf_2` and `buf_1`
-  barred it built over 100 stages of `buf_2` and `buf_6` 19 to 34 um
-  apart; what sets the stage length is not found (runs/full23.rst).
+  (constraints, interface). The `pclk` path from the `paddr` port through
+  the chain missed at sign-off by 0.956 ns in full-21 and 0.378 ns in
+  full-25 (func, ss). The cause was found on full-25's stitch database:
+  each region's word leaves an `a222oi_1`, which the library has in no
+  stronger size, and the electrical repair split each of these 1.8 to 2.3
+  mm nets into 35 to 67 stages of `clkbuf_1` and `clkbuf_2` 33 um apart,
+  sized as if the weak gate drove every stage; with a `buf_8` beside the
+  gate the repair made it a `clkbuf_16` and needed one more buffer
+  (runs/full25.rst, Read chain). Since commit 5f69cb4 the stitch stage puts
+  a buffer beside each such gate of a net over 100 um (15 nets); in run
+  full-26 the `pclk` paths went from -1.811 to +8.621 ns at global routing,
+  with clk_core 0.14 ns worse and 2% more overflow (runs/full26.rst). No
+  run with it has been routed. Widening the rule to every gate at its
+  largest size and to the SRAM read pins (trial full-27) made clk_core
+  worse and was not kept.
 - Builders in their columns: with the guides kept at global placement
   every builder lies 100% inside its column after global placement, and
-  99.3 to 99.9% after legalization in full-21 (runs/full21.rst,
-  signoff/pending).
-- clk_core insertion (3.830 ns) and skew (1.018 ns) at ss in full-21:
-  the spread grows from 0.109 ns at the trunk outputs to 0.627 ns at the
-  taps, 23 of which the balance made `clkinv_8` on the placement's
-  estimate, while their routed loads are up to 1.64 times it; the latest
-  sink lies behind `clk_core_tap_20` (0.360 pF, 0.661 ns output slew).
-  Keeping the taps at `clkinv_16` and giving the trunks more drive is the
-  fix proposed; not run (doc/clocking.rst, The routed clk_core tree of
-  run full-21).
+  99.1 to 99.9% after legalization in full-25, where builder 7 passes
+  (signoff/pending).
+- clk_core insertion and skew at ss: 3.692 and 0.935 ns in full-25
+  (full-21: 3.830 and 1.018). In full-21 the spread grew at the taps, 23 of
+  which the balance had made `clkinv_8` on the placement's estimate while
+  their routed loads were up to 1.64 times it (doc/clocking.rst, The routed
+  clk_core tree of run full-21). Since commit 873137c the balance holds a
+  tap's estimated slew under 0.3 ns, and full-25 made 4 taps smaller. The
+  trunk nets now limit: the taps' inputs see up to 1.035 ns of slew at ss.
+  Stronger trunk drive (more trunk inverters, or two in parallel) is the
+  next step; not run.
 - Snapshot load: in full-6 after the clock trees, 33 of the 129 failing
   clk_core endpoints were snapshot registers of the counters, loaded by
   the single register `u_core_control.snapshot_acknowledge` across the die
@@ -255,25 +261,27 @@ sign-off unless it names another run. The file gives each reason in full.
 - Antennas: repair at global routing with `-allow_congestion` left 217
   nets on a trial database of full-5; the ECO stage now repairs the rest
   on the routed wires. In full-21 the repair at global routing ran, the
-  ECO stage did not, and the sign-off found 522 nets.
+  ECO stage did not, and the sign-off found 522 nets (full-25: 505).
 - Hold in shift and capture is repaired under each mode's constraints
   before routing (full-9: scan_clk in shift from -0.133 to +0.069 ns). In
-  full-21's sign-off shift misses by at most 0.121 ns (ff, 10 endpoints)
-  and func and capture by 0.021 ns, with no repair after routing.
-- npc.2: two markers in full-5 where an `and2_0` abuts a `clkbuf_1` and an
+  full-25's sign-off only shift misses, by 0.012 ns (ff, 1 endpoint), with
+  no repair after routing (full-21: 0.121 ns in shift, 0.021 ns in func
+  and capture).
+- npc.2: three markers in full-25's DRC; two in full-5 where an `and2_0` abuts a `clkbuf_1` and an
   `o21ai_0`, with no `conb_1` near; not addressed.
 - `OPEN_ENTRIES` stays at 8 because below 8 the table is the limit; 7 would
   save about 4,450 cells if `test=dense` were rebuilt around 7 entries,
   which was not done.
-- The cell count (80,448 at synthesis) stays far over the requirements'
+- The cell count (80,603 at synthesis in full-25) stays far over the requirements'
   36,000; the locked limits hold 72,000, twice that figure.
 - `make ci` took 1,215 s in a clean clone of commit 749ecab here (`.ci/run`
   with its own HOME, no locked limits beside the clone, so the lock check
   was N/A there), 15 s over the 20 minutes that it aims at, with the
   hand-off views being built beside it (1,074 s for commit c6c959c with a
   detailed route beside it). The flow's part (synthesis to the early
-  sign-off) sets the time. Later commits change documents and records
-  only.
+  sign-off) sets the time. It was not measured again for the later
+  commits, which change the flow after global placement, documents and
+  records; CI stops at global placement.
 - Release 1.0 went ahead from run full-21, the best routed database of
   the current RTL, and is not signed off (doc/release.rst). Its sign-off
   ran in the build folder of full-21, not from a clean checkout, and
