@@ -119,7 +119,7 @@ counters' gates in the full columns (runs/full11.rst).
 | Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54.8% final (standard cells 25.9% of the core, 110,267 cells with 8,882 of repair and trees, taps 1.2%, macros 27.7%) | floorplan of full-21; `scripts/utilization.sh` on the final database of full-25 |
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,164 and 2,165, 2 lockup latches in chain 7, no chain end on a synchronizer | `scripts/scan_chains.sh` on the final database of full-25 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,164 and 2,165, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-25 |
-| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 probes, 2 pulses per trigger at every probe; free-running high times at ss 5.98 to 6.32 ns (clk_core) and 4.98 to 5.27 ns (clk_link) | `scripts/pulse_test.sh` on the final netlist of full-21 with SDF from the sign-off parasitics; the hand-off's pulse test passes too |
+| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 probes, 2 pulses per trigger at every probe; free-running high times at ss 5.98 to 6.34 ns (clk_core) and 4.98 to 5.26 ns (clk_link) | `scripts/pulse_test.sh` on the final netlist of full-25 with SDF from the sign-off parasitics |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-21; `make handoff` with its view check passes in 1,364 s at commit 8c34e62 (the first make at 280fc02 failed the check on 1,280 internal cells in the func and capture SDCs, fixed in f877c8b); the models carry no derate | `make handoff` on full-21, runs/handoff.rst |
 | Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 3.692 ns (miss), clk_link 2.164 ns (pass), late with the 5% derate (full-21: 3.830 and 1.995; full-5: 4.446 and 2.754) | `scripts/clock_tree.sh` on the final database of full-25 with the sign-off parasitics |
 | Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 0.935 ns (miss) and 0.337 ns (pass); at tt 0.566 and 0.198; at ff 0.373 and 0.136 (full-21 at ss: 1.018 and 0.337) | same |
