@@ -24,8 +24,16 @@ full-21 and full-5, Run full-21). Figures marked full-5 come from run full-5
 (RTL of commit d52c141, flow of commits 65a19ba, 08f08cf and 5b02384) and
 its sign-off. They describe the frozen RTL before the changes after the
 freeze (specification, Changes after the freeze) and are kept only where
-full-21 has no figure. Release 1.0 (doc/release.rst) is built from run
-full-21.
+full-21 has no figure.
+
+Release 1.0 (doc/release.rst) is now built from run full-25 (the same RTL,
+flow of commit 873137c, 20,608 router violations and 505 antenna nets left),
+whose views pass the same view check. The figures of this document were
+not measured again on full-25's views; they remain full-21's. Where
+full-25 differs in a figure that the README lists (clock insertion and
+skew, setup and hold, slew, antennas, routing, DRC and LVS), the README's
+figure, from full-25's sign-off, is the one that belongs to the released
+views.
 
 Views
 =====

@@ -3,8 +3,10 @@ Release 1.0
 ===========
 
 Release 1.0 of Lavalier-HCL is **not signed off**. It is built from run
-full-21, the best routed database of the current RTL, and the views carry
-that run's unfinished routing.
+full-25, the best routed database of the current RTL, and the views carry
+that run's unfinished routing. Until run full-25 it was built from run
+full-21 (views at commit 8c34e62, sign-off FAIL with 22 checks passed);
+those views were not kept and are replaced by the ones below.
 
 Source
 ======
@@ -14,48 +16,53 @@ Source
 
    * - RTL
      - commit 30f697f
-   * - Flow
-     - commit 280fc02
-   * - Hand-off scripts
-     - commit f877c8b (the stand-alone SDC keeps the read chain's bound
-       behind a test for its cells)
+   * - Flow, hand-off scripts and release commit
+     - commit 873137c
    * - Run
-     - full-21, ``make signoff FLOW_THREADS=10 FLOW_DRT_END_ITER=5
+     - full-25, ``make signoff FLOW_THREADS=12 FLOW_DRT_END_ITER=5
        FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14``, then ``make handoff
-       FLOW_THREADS=4`` at commit 8c34e62
+       FLOW_THREADS=4``, in an empty build folder of a checkout of commit
+       873137c
    * - Verdict
-     - SIGNOFF FAIL with 22 checks passed; failed lvs, slack, clocks and record, open routing, antenna, drc and electrical (runs/signoff.rst)
+     - SIGNOFF FAIL with 23 checks passed; failed slack and record, open
+       routing, antenna, drc, lvs and electrical (runs/signoff.rst)
 
-The run used the build folder in which full-21 had been placed and
-globally routed. Its stages are named by the content hashes of the files
-of commit 280fc02, so a clean checkout of that commit builds the same
-stages, but the release run itself was not started from a clean checkout.
+The run started from an empty build folder and ran synthesis, the flow,
+the sign-off, the project's own checks and the hand-off views in one
+command line, from 20:13 UTC on 2026-12-28 to 01:12 UTC on 2026-12-29.
 Detailed routing was capped at six rounds and no repair ran after routing.
-``signoff run --release`` was not run, because checks fail.
+Commits made while it ran changed the stitch stage (commit 5f69cb4, run
+full-26), records and documents; they did not reach its stages, so a make
+at a later commit rebuilds from the stitch stage on. ``signoff run
+--release`` was not run, because checks fail.
 
 Why it is not signed off
 ========================
 
-The detailed router stopped at its cap with 28,794 violations, still
-falling by 12% a round (runs/full21.rst). The layout therefore holds shorts
-and spacing errors, which the routing, LVS and DRC checks report, and its
-timing comes from extraction of unfinished wiring. Setup misses by up to
-1.671 ns on the ``pclk`` read chain from ``paddr`` to ``u_apb.prdata``,
-hold by up to 0.121 ns in shift, 3,746 pins exceed the slew limit at the
-slow corner, and 522 nets break an antenna rule. clk_core's tree misses
-its insertion delay (3.830 ns against 3.5) and skew (1.018 ns against 0.6)
-at ss. The ``clocks`` check failed only because its pending row for the
-clock-pin slew no longer had a miss under it, and the ``record`` check
-because runs/signoff.csv still held run full-5's figures; both rows have
-been brought up to date since. Every open item is a row
-of signoff/pending, listed with its figure in the README.
+The detailed router stopped at its cap with 20,608 violations, still
+falling by 17% a round (runs/full25.rst). The layout therefore holds shorts
+and spacing errors, which the routing (19,818 markers), LVS (306 shorts)
+and DRC (6,580 markers) checks report, and its timing comes from
+extraction of unfinished wiring. Setup misses by up to 0.696 ns on the
+``pclk`` read chain from ``paddr`` to ``u_apb.prdata`` (clk_core by 0.242
+ns), hold by 0.012 ns in shift at ff, 3,159 pins exceed the slew limit at
+the slow corner, and 505 nets break an antenna rule. clk_core's tree misses
+its insertion delay (3.692 ns against 3.5) and skew (0.935 ns against 0.6)
+at ss. The ``slack`` check also failed on three pending hold rows that no
+longer had a miss under them, and the ``record`` check because
+runs/signoff.csv held full-21's figures; both have been brought up to date
+since. Every open item is a row of signoff/pending, listed with its figure
+in the README.
 
 Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff``; none of them is
 kept in the repository. The make, with the view check at its end, passed
-in 1,364 s (4 threads).
+in about 24 minutes (4 threads, 00:48 to 01:12 UTC). Each Liberty view is
+written in an OpenROAD session of its own corner, so the fast view has the
+fast delays (``link_valid`` from the clock: 1.00 ns at ff against 2.88 ns
+at ss at the smallest load).
 
 .. list-table::
    :header-rows: 1
@@ -66,60 +73,61 @@ in 1,364 s (4 threads).
      - sha256 (first 16 digits)
    * - GDS
      - ``lavalier_hcl.gds``
-     - 224,057,794
-     - 572e82d11654ce62
+     - 225,751,284
+     - 440c7c21ee6e1697
    * - LEF
      - ``lavalier_hcl.lef``
      - 56,316
      - b9d975149ea64229
    * - Liberty, ss
      - ``lavalier_hcl_ss_100C_1v60.lib``
-     - 173,829
-     - b3a490dea76eae35
+     - 173,803
+     - 73c292cc66265fb2
    * - Liberty, tt
      - ``lavalier_hcl_tt_025C_1v80.lib``
-     - 173,866
-     - d3191aac9fb5d40a
+     - 173,846
+     - f103b7a4852171ed
    * - Liberty, ff
      - ``lavalier_hcl_ff_n40C_1v95.lib``
-     - 173,904
-     - 397b7b67d55c1588
+     - 173,881
+     - 15c2b49122ff1e79
    * - Netlist
      - ``lavalier_hcl.v``
-     - 42,872,648
-     - ce0d182366c09fad
+     - 42,753,463
+     - 9fe0cc6838a8094f
    * - Netlist without physical-only cells
      - ``lavalier_hcl_logic.v``
-     - 23,737,993
-     - ad7d8622df3832ac
+     - 23,573,525
+     - 31a47e5a7957b14f
    * - SPEF, ss
      - ``lavalier_hcl_ss_100C_1v60.spef``
-     - 182,770,258
-     - 73343937fffa81fb
+     - 185,179,506
+     - 4527685a55277879
    * - SPEF, tt
      - ``lavalier_hcl_tt_025C_1v80.spef``
-     - 179,793,174
-     - 5c6599239b748b1b
+     - 181,986,904
+     - 827b1a96ede3fcb6
    * - SPEF, ff
      - ``lavalier_hcl_ff_n40C_1v95.spef``
-     - 177,412,405
-     - 80da0e5cdc1ac163
+     - 179,466,344
+     - bfd94aadf6a2b77b
    * - SDC, func
      - ``lavalier_hcl_func.sdc``
      - 131,325
-     - dac56469e7c140e7
+     - 0fc5b852e36ac9fd
    * - SDC, shift
      - ``lavalier_hcl_shift.sdc``
      - 32,978
-     - 72a35f0d70005d10
+     - 3dcdcec836dddcda
    * - SDC, capture
      - ``lavalier_hcl_capture.sdc``
      - 132,570
-     - f997a78ee6f04393
+     - 9c451c199608fff9
    * - Pulse test
      - ``lavalier_hcl_pulse_test.txt``
      - 8,648
-     - ed0afec1ca0c937a
+     - 1151615372b7f634
 
 The pulse test of the hand-off netlist passed at ss and ff. The views'
-figures for chip integration are in doc/integration.rst.
+figures for chip integration in doc/integration.rst are those of run
+full-21's views; they were not measured again on full-25's.

@@ -1,9 +1,35 @@
-=========================================
-Hand-off views of runs full-21 and full-5
-=========================================
+==================================================
+Hand-off views of runs full-25, full-21 and full-5
+==================================================
 
-The views of run full-21 come first, those of run full-5 after them.
-Neither run is signed off.
+The views of run full-25 come first, then those of run full-21 and of run
+full-5. None of the runs is signed off.
+
+Run full-25
+===========
+
+Run full-25 (RTL of commit 30f697f, flow of commit 873137c, see
+runs/full25.rst) ran from an empty build folder to the GDS, the sign-off,
+the project's own checks and the views in one command line::
+
+   make signoff FLOW_THREADS=12 FLOW_DRT_END_ITER=5 FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14
+   make handoff FLOW_THREADS=4
+
+The make of the views ran from 00:48 to 01:12 UTC on 2026-12-29, after
+the sign-off, with the view scripts of commit 873137c (unchanged since),
+and passed with its view check (``PASS check_views``): the same ports in
+LEF, Liberty, both netlists and each SDC, every view loaded, the GDS
+outline as in the LEF, the pulse test passed on the hand-off netlist
+(sha256 9fe0cc6838a8094f), and the block timed from its own models within
+the check's tolerance of the sign-off's port figures at every corner, for
+example at ff the clk_core inputs' hold slack 0.560 ns in the model
+against 0.503 in the sign-off and the pclk outputs' hold 0.305 against
+0.288. Each of the nine view runs loads one corner, so the models keep
+their own corner's delays: ``link_valid`` leaves 1.00 ns after the clock
+in the ff model and 2.88 ns in the ss model, at the smallest load. Sizes
+and checksums are in doc/release.rst. The layout still has 20,608 router
+violations and 505 nets over an antenna rule, and every timing figure
+comes from the sign-off's extraction of that unfinished routing.
 
 Run full-21
 ===========
