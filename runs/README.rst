@@ -441,7 +441,8 @@ are estimated from the global routes.
        repair
      - +0.052 at global routing
      - 9,031 (5,418 over the SRAMs), 10.86 m
-     - see :doc:`full25`
+     - 20,608 router violations after six rounds; sign-off 19,818
+       routing and 6,580 DRC markers
      - -
    * - full-26
      - As full-25 with a buffer beside each weak gate of a long net at

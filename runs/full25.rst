@@ -156,3 +156,19 @@ off 17%.
 
 ``runs/routed_full25.png`` is the GDS, met1 to met4, drawn by
 ``scripts/layout_picture.py``.
+
+Sign-off and views
+==================
+
+The sign-off gave SIGNOFF FAIL with 23 checks passed (runs/signoff.rst):
+setup at ss -0.378 ns in func, -0.658 in capture and -0.696 in shift, all
+led by the read chain; clk_core's worst -0.242 ns; hold only in shift,
+-0.012 ns at ff; 19,818 routing markers, 6,580 DRC markers, 306 LVS
+shorts, 505 antenna nets and 3,159 pins over the slew limit at ss. The
+project's own checks: scan chains and scan shift pass, the pulse test
+passes at ss and ff, and the clock-tree check misses clk_core's insertion
+(3.692 ns against 3.5), skew (0.935 ns against 0.6) and slew at the taps'
+inputs (1.035 ns, 19 pins) at ss, against full-21's 3.830 ns, 1.018 ns and
+1.039 ns at the pclk leaves, which now pass. ``make handoff`` and its
+view check pass (runs/handoff.rst), and release 1.0 is built from this run
+(doc/release.rst).
