@@ -63,7 +63,7 @@ and antennas on the routed design and routes every signal net again
 (runs/routing_fixes.rst).
 
 The current RTL does not yet route clean in the frozen outline. Runs
-full-6 to full-22 have placed it, and none has given a global routing
+full-6 to full-27 have placed it, and none has given a global routing
 without overflow (full-6 was stopped in global routing, full-7 overflowed
 by 235,643). The detailed router was started on full-15, full-16 and
 full-21 and at first stopped after three or four rounds, at 90,428, about
@@ -72,8 +72,8 @@ Full-21's routing was then run again to six rounds, and its fourth round
 took off 46%: 149,445, 82,586, 79,752, 43,419, 32,800 and 28,794
 (runs/full21.rst). A second routing call on the routed database does not
 go on from there: it started at 29,514 and ended its next round at 29,540.
-The flow
-now places as full-21 did, which has the least overflow so far:
+Since full-23 cells are moved off the SRAM rows, and full-25 routed to
+20,608 violations in six rounds, the fewest so far:
 
 | Run | Floorplan and placement | Placement wire | After the trees | Global routing |
 | --- | --- | --- | --- | --- |
@@ -256,8 +256,8 @@ shift were removed after full-25's sign-off, which found nothing under them.
   extraction; the stage as committed, with the sign-off's extraction
   rules and the antenna repair, ran on full-5 up to its detailed routing
   only (5,607 nets to route again, 2,836 diodes). No whole run has used
-  it, and full-21 ran without it (`FLOW_ECO_REPAIR=0`), since it routes
-  every signal net again.
+  it; full-21 and full-25 ran without it (`FLOW_ECO_REPAIR=0`), since it
+  routes every signal net again.
 - Antennas: repair at global routing with `-allow_congestion` left 217
   nets on a trial database of full-5; the ECO stage now repairs the rest
   on the routed wires. In full-21 the repair at global routing ran, the
