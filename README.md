@@ -274,14 +274,12 @@ shift were removed after full-25's sign-off, which found nothing under them.
   which was not done.
 - The cell count (80,603 at synthesis in full-25) stays far over the requirements'
   36,000; the locked limits hold 72,000, twice that figure.
-- `make ci` took 1,215 s in a clean clone of commit 749ecab here (`.ci/run`
-  with its own HOME, no locked limits beside the clone, so the lock check
-  was N/A there), 15 s over the 20 minutes that it aims at, with the
-  hand-off views being built beside it (1,074 s for commit c6c959c with a
-  detailed route beside it). The flow's part (synthesis to the early
-  sign-off) sets the time. It was not measured again for the later
-  commits, which change the flow after global placement, documents and
-  records; CI stops at global placement.
+- `make ci` took 987 s in a clean clone of commit 0ae3d68 here (`.ci/run`
+  with an empty HOME on this 15-core machine, nothing else running; no
+  locked limits beside the clone, so the lock check was N/A there), under
+  the 20 minutes that it aims at; earlier 1,215 s at commit 749ecab with
+  the hand-off views being built beside it. It was not timed on the CI
+  host.
 - Release 1.0 is built from run full-25, the best routed database of the
   current RTL, and is not signed off (doc/release.rst). The run started
   from an empty build folder at commit 873137c; `signoff run --release` was
