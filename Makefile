@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 12
 include mk/model.mk
 include mk/flow.mk
 
-.PHONY: bench mutants early reset-check unit ci signoff own-checks handoff check-views
+.PHONY: bench mutants early reset-check unit ci signoff own-checks handoff check-views integration-figures
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -86,3 +86,8 @@ handoff:
 
 check-views:
 	scripts/check_views.sh $(HANDOFF) $(SIGNOFF_OUT) $(HANDOFF_WORK)/check
+
+# the figures of doc/integration.rst, from the views, the sign-off and the
+# own checks of one run
+integration-figures:
+	$(PYTHON_EXE) scripts/integration_figures.py $(HANDOFF) $(SIGNOFF_OUT) $(OWN_OUT)

@@ -9,31 +9,24 @@ the APB, reset and test pins on its left edge. It holds eight SRAM macros,
 routes its signals on met1 to met4 and carries its supply straps on met5. The
 chip provides four clocks and three resets.
 
-The block is not signed off. Run full-21 (RTL of commit 30f697f, flow of
-commit 280fc02) is the first run of the current RTL that reached a GDS, and
-it did so with its detailed router stopped after six rounds. Its layout
-still has 28,794 router violations (shorts and spacing) and 522 nets over
-an antenna rule. Its timing, power and IR figures come from the sign-off's
-extraction of that unfinished routing, and hold for that layout only.
+The block is not signed off. Release 1.0 is built from run full-25 (RTL
+of commit 30f697f, flow of commit 873137c), which reached a GDS with its
+detailed router capped at six rounds. Its layout still has 20,608 router
+violations (shorts and spacing) and 505 nets over an antenna rule. Its
+timing, power and IR figures come from the sign-off's extraction of that
+unfinished routing, and hold for that layout only.
 
-Figures marked full-21 come from run full-21 and its sign-off (``make
-signoff`` with the run's variables, started at 03:41 UTC on 2026-12-28), and
-figures marked views from the hand-off views built from the run's final
-database and the sign-off's parasitics (run record Hand-off views of runs
-full-21 and full-5, Run full-21). Figures marked full-5 come from run full-5
-(RTL of commit d52c141, flow of commits 65a19ba, 08f08cf and 5b02384) and
-its sign-off. They describe the frozen RTL before the changes after the
-freeze (specification, Changes after the freeze) and are kept only where
-full-21 has no figure.
-
-Release 1.0 (doc/release.rst) is now built from run full-25 (the same RTL,
-flow of commit 873137c, 20,608 router violations and 505 antenna nets left),
-whose views pass the same view check. The figures of this document were
-not measured again on full-25's views; they remain full-21's. Where
-full-25 differs in a figure that the README lists (clock insertion and
-skew, setup and hold, slew, antennas, routing, DRC and LVS), the README's
-figure, from full-25's sign-off, is the one that belongs to the released
-views.
+Figures marked full-25 come from run full-25, its sign-off and the
+project's own checks (``make signoff FLOW_THREADS=12 FLOW_DRT_END_ITER=5
+FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14``, 20:13 UTC on 2026-12-28 to 00:48 UTC
+on 2026-12-29), and figures marked views from the hand-off views built
+from the run's final database and the sign-off's parasitics (``make
+handoff FLOW_THREADS=4``, 00:48 to 01:12 UTC; run record Hand-off views of
+runs full-25, full-21 and full-5, Run full-25). Every such figure was
+read by ``scripts/integration_figures.py`` from those folders; its output
+for full-25 is kept in runs/integration_full25.txt. Figures marked full-21
+(the same RTL, flow of commit 280fc02) or full-5 (RTL of commit d52c141)
+are kept only where full-25 has no figure of its own, and say so.
 
 Views
 =====
@@ -41,10 +34,10 @@ Views
 ``make handoff`` builds the views into ``build/handoff`` from the final
 database of the flow (``FLOW_BUILD``) and the parasitics of its sign-off
 (``SIGNOFF_OUT``), and then runs ``make check-views``. The views are not kept
-in the repository. On the views of full-21 the first check failed,
-because the func and capture SDCs named internal registers. Since commit
-f877c8b such a line is written behind a test for its cells, and the check
-passes (see Port budgets).
+in the repository. On the views of full-25 the check passes. (On those of
+full-21 it first failed, because the func and capture SDCs named internal
+registers; since commit f877c8b such a line is written behind a test for
+its cells, see Port budgets.)
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +47,7 @@ passes (see Port budgets).
      - Content
    * - GDS
      - ``lavalier_hcl.gds``
-     - The stream that the sign-off reads (views of full-21: the same
+     - The stream that the sign-off reads (views of full-25: the same
        sha256 as ``build/flow/6_final.gds``). It holds no metal fill.
    * - LEF
      - ``lavalier_hcl.lef``
@@ -68,8 +61,9 @@ passes (see Port budgets).
        VDD and VSS are pg pins.
    * - Netlist
      - ``lavalier_hcl.v``, ``lavalier_hcl_logic.v``
-     - The final netlist (519,916 instances, views of full-21), and the same
-       netlist without its 407,623 filler and tap cells (112,293 instances)
+     - The final netlist (518,909 instances, views of full-25), and the same
+       netlist without its 408,634 filler, decap and tap cells (110,275
+       instances)
    * - SPEF
      - ``lavalier_hcl_<corner>.spef``
      - The sign-off's extraction at each corner, with max RC at ss, nominal
@@ -92,13 +86,13 @@ Each timing model was written by an OpenROAD run with one corner loaded and
 without the input drivers of the constraints, so the chip's own driver of
 a pin is counted once. The models are nominal, because ``write_timing_model``
 leaves the derate out of every arc (tried on the views of full-5, not again
-on those of full-21). A chip-level derate on the block's instance acts on
+on those of full-21 or full-25). A chip-level derate on the block's instance acts on
 its clock-to-output arcs as the 5% derate does in the sign-off. The setup
 and hold arcs of the inputs, however, hold the block's internal data and
-clock paths without any derate. Through the models of full-21 the region
-inputs show up to 0.42 ns more setup slack at ss than in the sign-off, and
-the APB inputs 1.64 ns more, on a path that misses in the sign-off (see
-Port budgets). Shift and capture have no model and are timed on the
+clock paths without any derate. Through the models of full-25 the region
+inputs show 0.41 ns more setup slack at ss than the sign-off, and the APB
+inputs 1.48 ns more, on a path that misses in the sign-off (see Port
+budgets). Shift and capture have no model and are timed on the
 netlist with its SPEF and the SDC of the mode.
 
 ``scripts/check_views.sh`` (``make check-views``) reads every view in
@@ -117,9 +111,9 @@ Pins
 ====
 
 Coordinates are pin centres in micrometres from the lower left corner of the
-block (LEF of the views of full-21). A met2 pin is 0.28 um wide and a met3
+block (LEF of the views of full-25). A met2 pin is 0.28 um wide and a met3
 pin 0.30 um high, and each reaches 2.0 um into the block. The right edge has
-no pins. The order of the pins is the same as for full-5.
+no pins. The order of the pins is the same as for full-5 and full-21.
 
 .. list-table::
    :header-rows: 1
@@ -132,21 +126,21 @@ no pins. The order of the pins is the same as for full-5.
        ``region<k>_row[0]`` to ``[8]``, ``region<k>_column[0]`` to ``[5]``,
        ``region<k>_frame_end``, ``region<k>_valid``, ``region<k>_ready``.
        ``frame_strobe`` and ``clk_core`` lie between regions 3 and 4.
-     - Region ``k``'s 17 pins span 361.1 um from x = 68.3 + 477.7 k (within
-       0.3 um). ``frame_strobe`` is at x = 1,916.6 and ``clk_core`` at
-       1,925.3 (full-5: 1,925.8).
+     - Region ``k``'s 18 pins span 361.1 um from x = 68.3 + 477.7 k (within
+       0.2 um). ``frame_strobe`` is at x = 1,916.5 and ``clk_core`` at
+       1,925.2 (full-5: 1,925.8).
    * - Bottom, met2
      - From the left: ``link_data[0]`` to ``[15]``, ``link_valid``,
        ``clk_link``, ``rst_link_n``
-     - x = 2,313.6 to 2,483.8 (full-5: 2,311.7 to 2,481.9)
+     - x = 2,313.4 to 2,483.6 (full-5: 2,311.7 to 2,481.9)
    * - Left, met3
      - From the top: ``pclk``, ``presetn``, ``psel``, ``penable``,
        ``pwrite``, ``paddr[0]`` to ``[11]``, ``pwdata[0]`` to ``[31]``,
        ``prdata[0]`` to ``[31]``, ``pready``, ``pslverr``, ``rst_core_n``,
        ``scan_clk``, ``scan_en``, ``test_mode``, ``capture_domain``,
        ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
-     - y = 1,031.2 down to 25.5, at a pitch of 9.52 or 10.20 um (1,031.2
-       to 25.5 also in the views of full-5)
+     - y = 1,031.1 down to 25.4, at a pitch of 9.52 or 10.20 um (1,031.2
+       to 25.5 in the views of full-5 and full-21)
 
 The LEF obstructs li1 and met1 to met5 over the whole outline. The chip
 routes no wire across the block and reaches each pin from outside its edge.
@@ -159,7 +153,8 @@ The block has two supply pins, VDD and VSS, and the SRAMs' ``vccd1`` and
 straps, 1.6 um wide, that cross the whole width of the block at a pitch of
 27.2 um. The VSS straps are centred at y = 24.48 + 27.2 n and the VDD straps
 at y = 38.08 + 27.2 n, for n from 0 to 55. Every strap is pin over its full
-length (LEF of the views of full-21, 168 met5 shapes a net, as in full-5's).
+length (LEF of the views of full-25, 168 met5 shapes a net, as in full-5's
+and full-21's).
 The met4 straps and met1 rails below them are internal.
 
 Met5 is the top metal of the kit and is obstructed over the block, so the
@@ -178,25 +173,26 @@ Power and IR drop
      - Value
      - Source
    * - Power of the sustained workload
-     - 155.5 mW at tt_025C_1v80 in func mode (full-5: 173.4 mW)
-     - Sign-off of full-21, with the activity of the testbench's workload
+     - 155.5 mW at tt_025C_1v80 in func mode (full-21: 155.5 mW, full-5:
+       173.4 mW)
+     - Sign-off of full-25, with the activity of the testbench's workload
        run (144.4 us)
    * - By kind
-     - Internal 105.5 mW, switching 33.9 mW, leakage 0.08 mW, from the
+     - Internal 105.6 mW, switching 33.8 mW, leakage 0.08 mW, from the
        Liberty of the cells and SRAMs; the sign-off adds 2 mW a macro
        (16.0 mW) on top
      - Same
    * - By group
-     - Clock 36.1 mW, registers 70.0 mW, logic 5.9 mW, SRAMs 43.5 mW
+     - Clock 36.2 mW, registers 70.0 mW, logic 5.8 mW, SRAMs 43.5 mW
      - Same
    * - Current of each rail
      - 86 mA at 1.8 V
      - From the power
    * - Static IR drop inside the block
-     - VDD 0.585 mV (0.0325%), worst at the output buffer SRAM; VSS
-       0.603 mV (0.0335%), worst at the first buffer of the clk_core trunk
-       (``clk_core_trunk_1``)
-     - Sign-off of full-21
+     - VDD 0.586 mV (0.033%), worst at the output buffer SRAM; VSS
+       0.611 mV (0.034%), worst at the first buffer of the clk_core trunk
+       (``clk_core_trunk_1``), as in full-21
+     - Sign-off of full-25
    * - Drop along the met5 straps
      - About 9 mV (0.5%) at the middle of a strap
      - Estimate below
@@ -218,7 +214,7 @@ controllers of clk_core and clk_link and the mux of pclk sit (Clocks, resets
 and modes, Clocks). The insertion delay from the block pin depends on the
 mode.
 
-.. list-table:: Insertion delay in ns, mean and latest (full-21)
+.. list-table:: Insertion delay in ns, mean and latest (full-25)
    :header-rows: 1
 
    * - Clock
@@ -230,61 +226,62 @@ mode.
    * - clk_core
      - func, capture
      - 16,727 registers, 15 SRAM clock pins
-     - 3.256, 3.830
-     - 1.813, 2.143
-     - 1.221, 1.444
+     - 3.085, 3.692
+     - 1.732, 2.092
+     - 1.172, 1.403
    * - clk_link
      - func, capture
      - 501 registers, 1 SRAM clock pin
-     - 1.828, 1.995
-     - 0.991, 1.090
-     - 0.663, 0.729
+     - 1.966, 2.164
+     - 1.071, 1.186
+     - 0.710, 0.782
    * - pclk
      - func
      - 91 registers
-     - 1.645, 1.744
-     - 0.901, 0.958
-     - 0.575, 0.612
+     - 1.821, 1.937
+     - 0.994, 1.058
+     - 0.633, 0.675
    * - scan_clk
      - shift
      - 17,319 registers and lockup latches, 16 SRAM clock pins
-     - 4.764, 5.440
-     - 2.699, 3.089
-     - 1.802, 2.065
+     - 4.657, 5.361
+     - 2.668, 3.086
+     - 1.783, 2.053
    * - scan_clk
      - capture
      - The 91 APB registers
-     - 4.342, 4.576
-     - 2.406, 2.538
-     - 1.572, 1.659
+     - 4.627, 4.883
+     - 2.558, 2.700
+     - 1.664, 1.757
    * - clk_core, clk_link
      - every mode
      - The five flip-flops of each controller
-     - 0.328, 0.351 (latest)
-     - 0.183, 0.197
-     - 0.122, 0.131
+     - 0.331, 0.348 (latest)
+     - 0.185, 0.195
+     - 0.123, 0.130
 
-The mean is the sign-off's reference arrival of full-21, midway between
+The mean is the sign-off's reference arrival of full-25, midway between
 early and late at the register nearest the mean, from which the port
 budgets count. The latest is the late arrival with the 5% derate at the
-last register, from the project's clock-tree check of full-21. That check
-leaves out the antenna diodes that the antenna repair put on the tree nets
-(11 on clk_core's and 6 on clk_link's), which time nothing; a run of it
-that counted them took a diode for the latest sink. Its skew among the
-registers of each tree is, at ss, tt and ff:
+last register, from the project's clock-tree check of full-25. That check
+leaves out the antenna diodes that the antenna repair put on the tree nets,
+which time nothing (in full-21 there were 11 on clk_core's and 6 on
+clk_link's; they were not counted in full-25); a run of it that counted
+them took a diode for the latest sink. Its skew among the registers of
+each tree is, at ss, tt and ff:
 
-- clk_core 1.018, 0.589 and 0.394 ns
-- clk_link 0.337, 0.196 and 0.143 ns
-- pclk, and scan_clk in capture, 0.089, 0.056 and 0.041 ns
-- scan_clk in shift 1.546, 0.886 and 0.615 ns
+- clk_core 0.935, 0.566 and 0.373 ns
+- clk_link 0.337, 0.198 and 0.136 ns
+- pclk, and scan_clk in capture, 0.173, 0.102 and 0.071 ns
+- scan_clk in shift 1.347, 0.823 and 0.564 ns
 
-The SRAM clock pins do not widen any of these. The same check finds 23
-clock-tree pins over the 0.75 ns slew limit at ss, worst 1.039 ns at
-``clk_apb_leaf_0/A`` on the pclk tree, and none at tt and ff. The timing
-models give the nominal insertion delay of each clock pin as its earliest
-and latest sink (views of full-21):
+The SRAM clock pins do not widen any of these. The same check finds 19
+clock-tree pins over the 0.75 ns slew limit at ss, worst 1.035 ns at
+``clk_core_tap_28/A``, all at the inputs of the clk_core taps, and none at
+tt and ff. The timing models give the nominal insertion delay of each clock
+pin as its earliest and latest sink (views of full-25):
 
-.. list-table:: Insertion delay in the timing models, ns (views of full-21)
+.. list-table:: Insertion delay in the timing models, ns (views of full-25)
    :header-rows: 1
 
    * - Clock
@@ -292,27 +289,28 @@ and latest sink (views of full-21):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_core
-     - 0.238 to 3.899
-     - 0.134 to 2.208
-     - 0.090 to 1.455
+     - 0.239 to 3.828
+     - 0.134 to 2.183
+     - 0.090 to 1.444
    * - clk_link
-     - 0.238 to 2.097
-     - 0.134 to 1.160
-     - 0.091 to 0.736
+     - 0.238 to 2.233
+     - 0.134 to 1.224
+     - 0.090 to 0.773
    * - pclk
-     - 1.467 to 1.590
-     - 0.800 to 0.874
-     - 0.511 to 0.560
+     - 1.602 to 1.767
+     - 0.869 to 0.967
+     - 0.549 to 0.625
 
 The earliest sinks of clk_core and clk_link are the controllers' own
 flip-flops. For balancing, the chip's registers that exchange data with the
 block's ports should take their clock at the block pin's arrival plus the
 mean insertion above, which the port budgets assume. The specification caps
 the insertion delay at ss_100C_1v60 at 3.5 ns for clk_core and 3.0 ns for
-clk_link, and the skew at 0.6 ns and 0.5 ns. In full-21 clk_core misses
-both (3.830 ns to its latest register, 1.018 ns of skew at ss), and clk_link
-meets both (1.995 ns, 0.337 ns). In full-5 clk_core missed both (4.446 ns,
-0.946 ns) and clk_link missed its skew by 27 ps.
+clk_link, and the skew at 0.6 ns and 0.5 ns. In full-25 clk_core misses
+both (3.692 ns to its latest register, 0.935 ns of skew at ss), and clk_link
+meets both (2.164 ns, 0.337 ns). In full-21 clk_core missed both (3.830 ns,
+1.018 ns), and in full-5 as well (4.446 ns, 0.946 ns), where clk_link
+missed its skew by 27 ps.
 
 Port budgets
 ============
@@ -321,11 +319,13 @@ Budgets count from the mean clock arrival at the block's registers
 (Interface, Ports), so at the pins they move with the corner. In the hand-off
 SDCs an input delay is the budget plus the clock arrival at a reference
 register nearest the mean, late for ``-max`` and early for ``-min``, and an
-output delay is the budget less that arrival. In the views of full-21 the
-reference register and its arrival, midway between early and late, are
-those of the sign-off of full-21 for every mode, corner and clock, to
-0.01 ps. The budgets below are those of the constraints. Their func values
-and the bounds agree with the SDCs of the views of full-21.
+output delay is the budget less that arrival. In the views of full-25 the
+reference register's arrival, midway between early and late, lies within
+3.6 ps of the sign-off's mean arrival for every mode, corner and clock
+(the largest gap is pclk's at ss, 1.818 against 1.821 ns; in full-21 the
+two agreed to 0.01 ps). The budgets below are those of the constraints.
+Their func values and the bounds agree with the SDCs of the views of
+full-25.
 
 .. list-table:: Budgets by mode, ns (max / min)
    :header-rows: 1
@@ -373,16 +373,16 @@ and the bounds agree with the SDCs of the views of full-21.
      - as func
 
 A bound is a ``set_max_delay -ignore_clock_latency`` from the pin or to it,
-with no hold check. The func and capture SDCs of full-21's views also hold
+with no hold check. The func and capture SDCs of full-25's views also hold
 the constraints' bound of 50 ns on the read chain from the 1,248 counter
 snapshot registers to the 32 ``u_apb.prdata`` registers, written as a list
 of those 1,280 registers by name. The line stands behind a test for its
 first register: on the timing model, which has no internal cells, the
 bound is left out, and on the netlist it applies.
 
-The values at the pins in func mode are these (views of full-21):
+The values at the pins in func mode are these (views of full-25):
 
-.. list-table:: Port delays at the pins in func mode, ns (max / min, views of full-21)
+.. list-table:: Port delays at the pins in func mode, ns (max / min, views of full-25)
    :header-rows: 1
 
    * - Ports
@@ -392,40 +392,40 @@ The values at the pins in func mode are these (views of full-21):
      - ff_n40C_1v95
    * - Region inputs, ``frame_strobe``
      - clk_core
-     - 8.421 / 3.492
-     - 6.905 / 2.121
-     - 6.283 / 1.560
+     - 8.241 / 3.329
+     - 6.820 / 2.045
+     - 6.232 / 1.513
    * - ``region<k>_ready``
      - clk_core
-     - 1.979 / -3.092
-     - 3.495 / -1.721
-     - 4.117 / -1.160
+     - 2.159 / -2.929
+     - 3.580 / -1.645
+     - 4.168 / -1.113
    * - ``link_data``, ``link_valid``
      - clk_link
-     - 2.579 / -1.736
-     - 3.459 / -0.941
-     - 3.803 / -0.630
+     - 2.434 / -1.867
+     - 3.374 / -1.018
+     - 3.753 / -0.675
    * - APB inputs
      - pclk
-     - 21.727 / 1.562
-     - 20.947 / 0.856
-     - 20.604 / 0.546
+     - 21.909 / 1.727
+     - 21.041 / 0.942
+     - 20.664 / 0.601
    * - APB outputs, ``scan_out``
      - pclk
-     - 18.273 / -1.562
-     - 19.053 / -0.856
-     - 19.396 / -0.546
+     - 18.091 / -1.727
+     - 18.959 / -0.942
+     - 19.336 / -0.601
 
-The worst slack of each budget in func mode, in the sign-off of full-21 and
-through the timing models with the func SDC (views of full-21, as the view
-check printed them), is given below. The outputs agree within 27 ps. The
+The worst slack of each budget in func mode, in the sign-off of full-25 and
+through the timing models with the func SDC (views of full-25, as the view
+check printed them), is given below. The outputs agree within 31 ps. The
 inputs show more slack in the models, because their check arcs carry no
-derate. The APB inputs' setup misses by 0.956 ns at ss in the sign-off, on
+derate. The APB inputs' setup misses by 0.378 ns at ss in the sign-off, on
 the path from ``paddr[2]`` through the read chain to ``u_apb.prdata[9]``,
-and the model shows +0.688 ns for the same ports, so timing through the
+and the model shows +1.098 ns for the same ports, so timing through the
 model does not show this miss.
 
-.. list-table:: Worst slack of each budget in func mode, ns (sign-off of full-21 / model of its views)
+.. list-table:: Worst slack of each budget in func mode, ns (sign-off of full-25 / model of its views)
    :header-rows: 1
 
    * - Budget
@@ -433,49 +433,49 @@ model does not show this miss.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Region inputs, setup
-     - 0.705 / 1.126
-     - 3.653 / 3.848
-     - 4.797 / 4.921
+     - 0.647 / 1.060
+     - 3.640 / 3.857
+     - 4.827 / 4.962
    * - Region inputs, hold
-     - 0.679 / 0.866
-     - 0.484 / 0.586
-     - 0.410 / 0.480
+     - 0.901 / 1.114
+     - 0.578 / 0.695
+     - 0.503 / 0.560
    * - APB inputs, setup
-     - -0.956 / 0.688
-     - 12.885 / 13.726
-     - 18.764 / 19.270
+     - -0.378 / 1.098
+     - 13.165 / 13.966
+     - 18.835 / 19.347
    * - APB inputs, hold
-     - 0.511 / 0.574
-     - 0.228 / 0.270
-     - 0.127 / 0.155
+     - 0.927 / 1.043
+     - 0.457 / 0.521
+     - 0.275 / 0.312
    * - ``region<k>_ready``, setup
-     - 4.312 / 4.288
-     - 5.239 / 5.217
-     - 5.606 / 5.588
+     - 4.340 / 4.341
+     - 5.213 / 5.207
+     - 5.581 / 5.574
    * - ``region<k>_ready``, hold
-     - 1.202 / 1.227
-     - 0.575 / 0.583
-     - 0.346 / 0.355
+     - 0.993 / 1.020
+     - 0.468 / 0.477
+     - 0.283 / 0.292
    * - Link outputs, setup
-     - 3.616 / 3.590
-     - 4.371 / 4.348
-     - 4.678 / 4.658
+     - 3.603 / 3.572
+     - 4.369 / 4.343
+     - 4.675 / 4.653
    * - Link outputs, hold
-     - 0.982 / 1.003
-     - 0.476 / 0.494
-     - 0.281 / 0.297
+     - 0.955 / 0.977
+     - 0.457 / 0.476
+     - 0.271 / 0.287
    * - APB outputs, setup
-     - 27.495 / 27.490
-     - 28.246 / 28.235
-     - 28.519 / 28.503
+     - 27.429 / 27.408
+     - 28.192 / 28.167
+     - 28.485 / 28.463
    * - APB outputs, hold
-     - 0.984 / 1.011
-     - 0.475 / 0.494
-     - 0.283 / 0.300
+     - 0.997 / 1.022
+     - 0.484 / 0.502
+     - 0.288 / 0.305
 
 The sign-off figure of a budget is the worst among its ports that start or
 end an endpoint's worst path in the sign-off's figures (for the APB inputs
-3 of 47 ports in setup and 8 in hold). ``scan_out`` is left out of the output
+of full-25, 3 of 47 ports in setup and 2 in hold). ``scan_out`` is left out of the output
 rows. Its bound ignores the clock latency inside the block, which a model
 whose arcs include that latency cannot do.
 
@@ -524,13 +524,13 @@ Scan and capture
 ================
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. In
-full-21 they hold 2,164 or 2,165 flip-flops each, 17,317 in all, and every
-scan flip-flop is on one chain (the project's scan-chain check of full-21;
-full-5: 2,070 or 2,071, 16,563 in all). Chain 7 runs from
+full-25 they hold 2,164 or 2,165 flip-flops each, 17,317 in all, and every
+scan flip-flop is on one chain (the project's scan-chain check of full-25,
+as in full-21; full-5: 2,070 or 2,071, 16,563 in all). Chain 7 runs from
 1,574 clk_core registers through the 500 clk_link and 91 APB registers and
 holds the block's two lockup latches. The ten flip-flops of the two clock
 controllers are on no chain. The project's shift simulation of the final
-netlist of full-21 (unit delay) compared 257 or 258 bits on each chain with
+netlist of full-25 (unit delay) compared 257 or 258 bits on each chain with
 no mismatch and no unknown bit. The tester works to these rules:
 
 - ``test_mode`` is high for the whole test, and ``capture_domain`` stays
@@ -549,16 +549,17 @@ no mismatch and no unknown bit. The tester works to these rules:
 - The pclk domain runs on ``scan_clk`` in test mode and is captured by a
   ``scan_clk`` pulse.
 
-The pulse test of the hand-off netlist of full-21 (views, sha256
-ce0d182366c09fad), with SDF from the final database and the sign-off's
+The pulse test of the hand-off netlist of full-25 (views, sha256
+9fe0cc6838a8094f), with SDF from the final database and the sign-off's
 parasitics, passed at ss and ff. At each of 10 phases of the ``scan_en``
 fall in each domain, 20 triggers gave exactly two pulses at every probe of
 the selected controller and none at the other. The high times at ss were
-5.984 to 6.318 ns for clk_core and 4.980 to 5.266 ns for clk_link, and at
-ff 6.012 to 6.106 ns and 5.011 to 5.069 ns, each within 0.05 ns of the
+5.983 to 6.339 ns for clk_core and 4.981 to 5.260 ns for clk_link, and at
+ff 6.012 to 6.118 ns and 5.011 to 5.069 ns, each within 0.05 ns of the
 free-running clock at the same probe, as the test requires for a pass.
-The project's own pulse test at the end of the sign-off of full-21, on the
-same netlist (``build/flow/6_final.v``), gave the same table and passed.
+The project's own pulse test at the end of the sign-off of full-25, on the
+same netlist (``build/flow/6_final.v``, the same sha256), gave the same
+high times and passed.
 
 SRAM models
 ===========
@@ -569,12 +570,14 @@ corner only (TT_1p8V_25C). Every corner reads it, with a derate of 10% in
 place of 5%. The figures that rest on it are estimates:
 
 - Setup and hold of the paths that start or end at an SRAM. In the
-  sign-off of full-21 the worst setup paths at tt and ff start at queue 0's
-  ``dout1`` and end at its ``head`` registers (+2.748 ns and +3.673 ns), and
-  at ss the paths from queue 2's ``head`` registers to its SRAM's ``addr1``
-  pins miss by up to 0.608 ns, the worst setup paths after the read chain.
+  sign-off of full-25 the worst setup paths at tt and ff start at queue 6's
+  ``dout1`` and end at its ``head`` registers (+2.412 ns and +3.445 ns). At
+  ss the worst clk_core path no longer touches an SRAM (queue 3's read
+  pointer to builder 3's run data, -0.242 ns); in full-21 the paths from
+  queue 2's ``head`` registers to its SRAM's ``addr1`` pins led clk_core,
+  missing by up to 0.608 ns.
 - The insertion delay and skew at the 16 SRAM clock pins.
-- The 43.5 mW that the power of the workload counts in the SRAMs (full-21),
+- The 43.5 mW that the power of the workload counts in the SRAMs (full-25),
   from their typical view and the specification's 2 mW a macro, and the IR
   drop that follows from it.
 
@@ -584,44 +587,44 @@ rests on the SRAM view.
 Not checked
 ===========
 
-- The block is not signed off. Run full-21's detailed router was stopped
-  after six rounds with 28,794 violations, and 522 nets break an antenna
-  rule. The sign-off of full-21 (03:41 to about 05:24 UTC, 6,191 s for its
-  longest check, drc) gave ``SIGNOFF FAIL lavalier_hcl (not signed off):
-  22 passed; failed: lvs, slack, clocks, record; open: routing, antenna,
-  drc, electrical``. Its misses are:
+- The block is not signed off. Run full-25's detailed router was stopped
+  after six rounds with 20,608 violations, and 505 nets break an antenna
+  rule. The sign-off of full-25 (23:14 UTC on 2026-12-28 to 00:48 UTC,
+  4,651 s for its longest check, drc) gave ``SIGNOFF FAIL lavalier_hcl (not
+  signed off): 23 passed; failed: slack, record; open: routing, antenna,
+  drc, lvs, electrical``. Its misses are:
 
-  - antenna: 522 nets;
-  - electrical: 3,746 pins over the 0.75 ns slew limit at ss (181 at tt,
-    36 at ff), worst 2.065 ns at ``_07023_/S``, and 2 pins over their
-    capacitance limit at ss;
-  - slack: setup at ss -0.956 ns in func (33 endpoints), -1.226 ns in
-    capture and -1.671 ns in shift, each worst from ``paddr[2]`` to
-    ``u_apb.prdata[9]``; hold -0.021 ns at ff in func and capture (3
-    endpoints); hold in shift -0.022, -0.092 and -0.121 ns at ss, tt and ff
-    (the framer's ``read_pointer_gray`` to the packer's synchronizer), and
-    output hold in shift -0.020 ns at ff (``link_valid``);
-  - lvs: 204 shorts, and 35,240 and 1,230 faults at the edges of the queue
+  - antenna: 505 nets;
+  - electrical: 3,159 pins over the 0.75 ns slew limit at ss (83 at tt,
+    18 at ff), worst 2.412 ns at an antenna diode (``ANTENNA_733/DIODE``),
+    and 4 pins over their capacitance limit at ss (worst 210.1 fF against
+    137.3 fF);
+  - slack: setup at ss -0.378 ns in func (14 endpoints), -0.658 ns in
+    capture (14) and -0.696 ns in shift (3), each worst from ``paddr[2]``
+    through the read chain to ``u_apb.prdata[9]``; clk_core's worst is
+    -0.242 ns. Hold misses only in shift, -0.012 ns at ff on one endpoint
+    (``scan_in[2]`` to a builder's scan input). The check also failed on
+    three pending hold rows with no miss left under them, since removed;
+  - lvs: 306 shorts, and 20,666 and 487 faults at the edges of the queue
     SRAMs and of the output buffer, where a wire touches the macro's inner
     met1;
-  - routing: 18 of 22 items, among them metal spacing on met1 to met4
-    (1,379, 911, 2,991 and 1,541 markers by the command's checker);
-  - drc: 18 of 21 items, among them m1.2 (5,183), m2.2 (2,431), m1.7
-    (1,013), m3.2 (1,038) and m4.2 (551); density was not checked;
-  - clocks: only a pending row under which nothing fails any more (slew),
-    since removed;
-  - record: seven figures differed from those recorded in runs/signoff.csv,
-    which now holds full-21's.
+  - routing: 18 of 22 items, 19,818 markers, among them shorts on met1 to
+    met4 (6,902, 4,647, 2,233 and 1,044) and metal spacing (1,645, 1,127,
+    1,484 and 695);
+  - drc: 18 of 21 items, 6,580 markers, among them m1.2 (2,762), m2.2
+    (2,677), m3.2 (552), m4.2 (248) and m1.7 (131); density was not
+    checked;
+  - record: two figures differed from those recorded in runs/signoff.csv,
+    which then held full-21's and now holds full-25's.
 
-  The rtl, equiv, gatesim (24 of 24), crossings, constrained, power, ir and
-  parasitics checks passed.
-- Every timing, power and IR figure of full-21 comes from the extraction of
+  The rtl, equiv, gatesim (24 of 24), crossings, constrained, clocks,
+  power, ir and parasitics checks passed.
+- Every timing, power and IR figure of full-25 comes from the extraction of
   that unfinished routing, shorts included.
 - The view check of full-21 first failed on the func and capture SDCs,
   which named 1,280 internal registers that the timing model does not
   have. With the test for their cells (commit f877c8b) the whole
-  ``make handoff`` passed, and every other view came out byte for byte
-  as before.
+  ``make handoff`` passed; on full-25's views it passed at the first run.
 - No timing of the block within the chip, flat or through the models, has
   been run. The views were compared with the block's own sign-off only.
 - The timing models cover func mode alone and carry no derate (tried on
@@ -631,7 +634,7 @@ Not checked
   its pin shapes.
 - The stream holds no metal fill, and density was not checked at chip level.
 - The drop along the met5 straps is an estimate and was not analysed.
-- The SPEF of each corner of full-21 leaves 952 drivers unannotated, the
-  same at every corner (full-5: 2,221). The sign-off found all 107,961
-  loaded nets annotated at every corner; which drivers the 952 are was not
-  looked at.
+- The SPEF of each corner of full-25 leaves 952 drivers unannotated, the
+  same at every corner and as in full-21 (full-5: 2,221). The sign-off
+  found all 107,885 loaded nets annotated at every corner; which drivers
+  the 952 are was not looked at.

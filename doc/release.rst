@@ -128,6 +128,7 @@ at ss at the smallest load).
      - 8,648
      - 1151615372b7f634
 
-The pulse test of the hand-off netlist passed at ss and ff. The views'
-figures for chip integration in doc/integration.rst are those of run
-full-21's views; they were not measured again on full-25's.
+The pulse test of the hand-off netlist passed at ss and ff. The figures
+for chip integration in doc/integration.rst are those of these views, of
+full-25's sign-off and of its own checks, as ``scripts/integration_figures.py``
+read them (runs/integration_full25.txt).

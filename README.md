@@ -120,7 +120,7 @@ counters' gates in the full columns (runs/full11.rst).
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,164 and 2,165, 2 lockup latches in chain 7, no chain end on a synchronizer | `scripts/scan_chains.sh` on the final database of full-25 |
 | Scan shift | every chain shifts | pass, 8 chains of 2,164 and 2,165, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-25 |
 | Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 probes, 2 pulses per trigger at every probe; free-running high times at ss 5.98 to 6.34 ns (clk_core) and 4.98 to 5.26 ns (clk_link) | `scripts/pulse_test.sh` on the final netlist of full-25 with SDF from the sign-off parasitics |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-25; `make handoff` with its view check passes in about 24 minutes at 4 threads (commit 873137c); the models carry no derate; doc/integration.rst keeps full-21's view figures | `make handoff` on full-25, runs/handoff.rst, doc/release.rst |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-25; `make handoff` with its view check passes in about 24 minutes at 4 threads (commit 873137c); the models carry no derate; doc/integration.rst gives full-25's view figures, read by `scripts/integration_figures.py` | `make handoff` on full-25, runs/handoff.rst, doc/release.rst |
 | Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 3.692 ns (miss), clk_link 2.164 ns (pass), late with the 5% derate (full-21: 3.830 and 1.995; full-5: 4.446 and 2.754) | `scripts/clock_tree.sh` on the final database of full-25 with the sign-off parasitics |
 | Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 0.935 ns (miss) and 0.337 ns (pass); at tt 0.566 and 0.198; at ff 0.373 and 0.136 (full-21 at ss: 1.018 and 0.337) | same |
 | Clock-tree slew | 0.75 ns (the constraints' limit) | 1.035 ns at ss at the clk_core taps' inputs (`clk_core_tap_28/A`, 19 pins over); 0.667 at tt and 0.505 at ff pass; the pclk leaves, over in full-21, pass | same |
@@ -283,8 +283,9 @@ shift were removed after full-25's sign-off, which found nothing under them.
 - Release 1.0 is built from run full-25, the best routed database of the
   current RTL, and is not signed off (doc/release.rst). The run started
   from an empty build folder at commit 873137c; `signoff run --release` was
-  not run, since checks fail. doc/integration.rst still gives full-21's
-  view figures, not measured again on full-25's views.
+  not run, since checks fail. doc/integration.rst gives the figures of
+  full-25's views, sign-off and own checks, as `scripts/integration_figures.py`
+  read them (runs/integration_full25.txt).
 
 ## Tools
 
@@ -307,6 +308,7 @@ shift were removed after full-25's sign-off, which found nothing under them.
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run` and the project's own checks (`make own-checks`); hours, outside CI |
 | `make handoff` | GDS, abstract LEF, Liberty at the three corners, the final netlist with and without fillers, SPEF, a stand-alone SDC for each mode and the pulse-test result into `build/handoff`, from the final database (`FLOW_BUILD`) and the sign-off's parasitics (`SIGNOFF_OUT`), then `make check-views`. About 25 minutes at 2 threads |
 | `make check-views` | The hand-off views against one another and against the sign-off's port figures (`doc/integration.rst`) |
+| `make integration-figures` | Prints the figures of `doc/integration.rst` from the views, the sign-off and the own checks of the run in `build/` (`scripts/integration_figures.py`; stops with an error when a file or line that it reads is missing) |
 
 The ECO stage repairs slew, hold, setup and antennas and routes every
 signal net again unless `FLOW_ECO_REPAIR=0` is given (runs/routing_fixes.rst);
