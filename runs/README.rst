@@ -468,3 +468,15 @@ are estimated from the global routes.
      - 9,393, 10.78 m
      - -
      - -
+   * - full-28
+     - As full-26 with the clk_core trunk inverters halfway to their taps
+       under two roots (a trial, not kept); see :doc:`full28`
+     - Tree to global routing at 3 threads from full-26's detailed
+       placement, stopped before detailed routing
+     - -0.489 / -16.7 (64) after the tree; -0.651 / -35.0 (110) after the
+       antenna repair
+     - +0.989 at global routing; pclk +8.441 after the antenna repair
+     - -0.025 (9) at global routing
+     - 8,746, 10.79 m
+     - -
+     - -
