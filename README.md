@@ -63,7 +63,7 @@ and antennas on the routed design and routes every signal net again
 (runs/routing_fixes.rst).
 
 The current RTL does not yet route clean in the frozen outline. Runs
-full-6 to full-27 have placed it, and none has given a global routing
+full-6 to full-28 have placed it, and none has given a global routing
 without overflow (full-6 was stopped in global routing, full-7 overflowed
 by 235,643). The detailed router was started on full-15, full-16 and
 full-21 and at first stopped after three or four rounds, at 90,428, about
@@ -96,8 +96,9 @@ Since full-23 cells are moved off the SRAM rows, and full-25 routed to
 | full-24 | as full-23, met1's share 0.45 again, met2 0.20 | (full-23's) | (full-23's) | overflow 9,140, 5,631 over the SRAMs, 10.79 m, clk_core -0.654 ns; detailed routing 133,658, 78,380, 75,262, 38,264 and 25,226 violations after rounds 0 to 4 (full-21: 149,445 to 32,800), cut off in round 5 with its machine |
 | full-25 | RTL 30f697f from an empty build folder; the flow of full-24 with the clk_core taps held under 0.3 ns of slew and a pclk branch level | not measured | +0.040 ns after the trees' repair (-0.094 ns placed) | overflow 9,031, 5,418 over the SRAMs, 10.86 m, clk_core -0.516 ns, pclk -1.811 ns after the antenna repair; see runs/full25.rst for routing and sign-off |
 | full-26 | full-25's global placement; a buffer beside each gate without a stronger size that drives a net over 100 um (the read chain's word gates) | (not measured) | +0.264 ns after the trees' repair (-0.163 ns placed), pclk +10.128 ns | overflow 9,231, 10.79 m, clk_core -0.657 ns, pclk +8.621 ns after the antenna repair; stopped before detailed routing |
+| full-28 | full-26's detailed placement; the clk_core trunk inverters halfway to their taps under two roots (a trial, not kept) | (full-26's) | +0.144 ns after the trees' repair | overflow 8,746, 10.79 m, clk_core -0.651 ns (TNS -35.0 against -21.4), hold -0.025 ns; at global routing no tap input over the slew limit, but the latest clk_core sink 0.17 ns later (runs/full28.rst) |
 
-The records are runs/full8.rst to runs/full24.rst; "placement wire" is the
+The records are runs/full8.rst to runs/full28.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
 probe is global routing alone on a legal placement without clock trees.
 Each run was stopped at or before global routing, or in the first rounds
