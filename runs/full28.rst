@@ -128,3 +128,36 @@ full-26's, so the stage reports and ``.time`` files of full-26's tree,
 hold and global-route stages in that build folder were overwritten by
 full-28's. Full-26's figures in runs/full26.rst come from its stage logs
 and were taken before.
+
+Two probes on full-26's hold-stage database
+===========================================
+
+The same probe was run twice more on full-26's database, each with one
+setting changed before global routing (``runs/clock_tree_gr_probe.tcl``
+with one line added; nothing of it is in the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Sinks under the leaves (ns)
+     - Tap inputs over 0.75 ns
+   * - full-26 as routed (clock nets on met3 and met4)
+     - 2.753 to 3.641, spread 0.888
+     - 12, worst 0.885 ns
+   * - Root and trunk nets at three times the width instead of two
+     - 2.750 to 3.628, spread 0.878
+     - 12, worst 0.873 ns
+   * - Clock nets allowed on met3 to met5
+     - 2.712 to 3.302, spread 0.590
+     - 0, worst 0.668 ns
+
+Wider trunk wires change almost nothing, so the resistance of the trunk
+wires on met3 and met4 is not what delays the far taps. Letting the global
+router use met5 for the clock nets brings the latest sink under 3.5 ns and
+the spread under 0.6 ns on this estimate. The requirements keep signals on
+met1 to met4, with met4 and met5 for the grid (Requirements, Layers), and
+the locked limits name met4 as the top routing layer, so met5 is not open
+to the clock trees and this was not pursued. Why the estimate improves
+over the whole tree, and not only on the few trunk segments that the
+router put on met5, was not looked into.
