@@ -155,9 +155,9 @@ with one line added; nothing of it is in the flow):
 Wider trunk wires change almost nothing, so the resistance of the trunk
 wires on met3 and met4 is not what delays the far taps. Letting the global
 router use met5 for the clock nets brings the latest sink under 3.5 ns and
-the spread under 0.6 ns on this estimate. The requirements keep signals on
-met1 to met4, with met4 and met5 for the grid (Requirements, Layers), and
-the locked limits name met4 as the top routing layer, so met5 is not open
-to the clock trees and this was not pursued. Why the estimate improves
+the spread under 0.6 ns on this estimate. The specification keeps signals
+on met1 to met4 and gives met5 to the grid (Floorplan and budgets, Power
+grid), and the sign-off's limits name met4 as the top routing layer, so
+met5 is not open to the clock trees and this was not pursued. Why the estimate improves
 over the whole tree, and not only on the few trunk segments that the
 router put on met5, was not looked into.
