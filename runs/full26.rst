@@ -53,12 +53,47 @@ runs/full25.rst). The ``pclk`` paths gain 10.4 ns at global routing and
 no longer lead. clk_core is 0.14 ns worse at global routing, with the
 placement changed by the 500 fewer buffers; the overflow is 2% higher.
 
-Not done
-========
+Detailed routing and after
+==========================
 
-Detailed routing, the stages after it and a sign-off of full-26 were not
-run: at 3 threads its routing would not have ended in the working day, and
-full-25 held the other cores. The next whole run starts from this flow.
+Full-26 was stopped at the start of detailed routing at first, because
+full-25 held the other cores. It was later taken on from its global-routed
+database in the same build folder, with the flow of commit 5f69cb4
+(unchanged up to commit 1f93f5e, from whose checkout it ran)::
+
+   make signoff FLOW_THREADS=12 FLOW_DRT_END_ITER=5 FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14
+
+The make found every stage up to global routing done and ran detailed
+routing, the antenna stage, the extraction, the ECO stage without repair,
+the final stage and the sign-off, from 01:53 UTC on 2026-12-29. Trial
+full-28's probes ran beside the routing at 3 threads. The router's counts
+after each round at 12 threads, against full-25's::
+
+    round   full-26   minutes   full-25
+    0       137,949   18        133,341
+    1        82,494   20         80,184
+    2        78,111   16         74,243
+    3        41,173   27         36,413
+    4        29,671   24         24,802
+    5        24,839   21         20,608
+
+The stage took 2 h 16 min with pin access (full-25: 2 h 03 min). The last
+round's violations, by layer::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Cut Spacing         25      0      6      0      3      0      1      0
+    Metal Spacing        0   2164      0   1214      0   2167      0   1143
+    Min Hole             0      3      0      0      0      0      0      0
+    NS Metal             0      2      0      0      0      0      0      0
+    Short                0   8622     10   5229      1   2957      8   1284
+
+The routed database has 8.31 m of wire (met1 2.27, met2 3.05, met3 1.99,
+met4 1.00 m) and 445 nets over an antenna rule (full-25: 505). The ECO
+stage's timing on the extraction (no repair) reads clk_core -0.367 ns (31
+endpoints, TNS -3.97 ns), pclk +8.458 ns and clk_link +1.437 ns, against
+full-25's -0.242 ns (11), -0.377 ns and +1.511 ns. The worst clk_core path
+is still queue 3's read pointer to builder 3's run data. ``runs/routed_full26.png``
+is the GDS, met1 to met4, drawn by ``scripts/layout_picture.py``.
 
 Trial full-27: every driver without a stronger size
 ===================================================
