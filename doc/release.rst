@@ -36,6 +36,13 @@ full-26), records and documents; they did not reach its stages, so a make
 at a later commit rebuilds from the stitch stage on. ``signoff run
 --release`` was not run, because checks fail.
 
+Run full-26 took that later flow through detailed routing and the
+sign-off afterwards (SIGNOFF FAIL with 22 checks passed, runs/signoff.rst,
+Run full-26). Its read chain passes, but it misses hold in every mode,
+its routing left more markers (22,655 against 19,818) and its clk_core
+tree is slower (4.061 ns of insertion, 1.281 ns of skew), so the release
+was not rebuilt from it.
+
 Why it is not signed off
 ========================
 

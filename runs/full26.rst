@@ -95,6 +95,16 @@ full-25's -0.242 ns (11), -0.377 ns and +1.511 ns. The worst clk_core path
 is still queue 3's read pointer to builder 3's run data. ``runs/routed_full26.png``
 is the GDS, met1 to met4, drawn by ``scripts/layout_picture.py``.
 
+The sign-off (04:19 to 05:43 UTC) gave SIGNOFF FAIL with 22 checks
+passed (runs/signoff.rst, Run full-26). Setup misses only in func and
+capture, by 0.367 ns on queue 3's read pointer to builder 3's run data;
+the read chain and shift pass. Hold misses in every mode (shift by 0.155
+ns at ff on 50 endpoints, func and capture by 0.016 ns), the routing check
+counts 22,655 markers, DRC 8,500, and the project's clock-tree check reads
+clk_core at 4.061 ns of insertion and 1.281 ns of skew at ss, with 1.372
+ns of slew at the far taps' inputs. Release 1.0 therefore stays on
+full-25.
+
 Trial full-27: every driver without a stronger size
 ===================================================
 

@@ -1,6 +1,85 @@
-=========================================
-Sign-off of runs full-4, 5, 21 and 25
-=========================================
+===============================================
+Sign-off of runs full-4, 5, 21, 25 and 26
+===============================================
+
+Run full-26
+===========
+
+``signoff run signoff/lavalier_hcl.toml -j 14`` on the final database and
+GDS of run full-26 (RTL of commit 30f697f, flow of commit 5f69cb4, see
+:doc:`full26`), started by ``make signoff FLOW_THREADS=12
+FLOW_DRT_END_ITER=5 FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14`` in a worktree of
+commit 1f93f5e outside the project's checkout, from 04:19 to 05:43 UTC on
+2026-12-29. Detailed routing was capped at six rounds and left 24,839
+router violations, and no repair ran after routing. The command's verdict::
+
+    SIGNOFF FAIL lavalier_hcl (not signed off): 22 passed; failed: slack, record;
+    open: routing, antenna, drc, lvs, electrical; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+The ``lock`` check did not run: the worktree had no locked limits beside
+it to compare (``there is no ../shared/lock, so nothing was compared``),
+so this run does not show that the limits are unchanged. The pending rows
+that it read were those of full-25. Against full-25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-26
+     - full-25
+   * - Setup at ss, func / capture / shift (ns)
+     - -0.367 (31 endpoints) / -0.367 (31) / passes; the worst path in func
+       and capture runs from queue 3's read pointer to builder 3's run data
+     - -0.378 (14) / -0.658 (14) / -0.696 (3), led by the read chain
+   * - Hold (ns)
+     - func and capture -0.016 at ff (5 endpoints); shift -0.107 at ss,
+       -0.141 at tt, -0.155 at ff (50 endpoints, among them
+       ``u_apb.control_request`` to the core's request synchronizer and
+       ``region0_frame_end`` to builder 0); output hold in shift -0.020 at
+       ff (13 of 67 ports)
+     - shift -0.012 at ff (1 endpoint); func and capture pass
+   * - Routing markers
+     - 22,655 (shorts 7,769 / 4,780 / 2,532 / 1,178 on met1 to met4,
+       5,318 shorts in all)
+     - 19,818
+   * - DRC markers
+     - 8,500 in 21 rules (m1.2 3,884, m2.2 2,809, m3.2 730, m1.7 428, m4.2
+       356, ...)
+     - 6,580 in 18 rules
+   * - LVS
+     - 299 shorts; 20,966 and 1,029 faults at the queue and output-buffer
+       SRAM edges
+     - 306 shorts; 20,666 and 487 faults
+   * - Antenna
+     - 445 nets
+     - 505 nets
+   * - Slew at ss / tt / ff
+     - 2,917 / 106 / 5 pins over (worst 1.748 ns at antenna diodes); no pin
+       over capacitance
+     - 3,159 / 83 / 18 pins over; 4 pins over capacitance at ss
+   * - Power, IR drop
+     - 155.3 mW (SRAMs 43.5 mW), 0.033%
+     - 155.5 mW, 0.034%
+   * - Own clock-tree check, clk_core at ss
+     - insertion 4.061 ns, skew 1.281 ns, slew 1.372 ns at
+       ``clk_core_tap_27/A`` (23 pins over; at tt 0.959 ns, over too)
+     - 3.692 ns, 0.935 ns, 1.035 ns (19 pins)
+   * - Own checks: scan chains, scan shift, pulse test
+     - pass (pulse high times at ss 5.982 to 6.356 ns for clk_core)
+     - pass
+
+The ``slack`` check failed on the pending setup row for shift, under which
+nothing fails any more, and on the hold misses, which have no pending row;
+``record`` failed because runs/signoff.csv holds full-25's figures. The
+read chain, full-26's change, no longer misses in any mode. Its routing,
+hold and clock tree are worse than full-25's. The clk_core tree is the
+largest gap: the global-route probe of the tree (runs/full28.rst) read
+3.641 ns and 0.888 ns for full-26 before detailed routing, close to what
+full-25 reached routed, but full-26's routed tree reached 4.061 ns and
+1.281 ns; why its trunk nets routed so much slower was not traced. For
+these reasons release 1.0 stays on full-25, and runs/signoff.csv and the
+pending rows keep full-25's figures.
 
 Run full-25
 ===========

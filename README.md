@@ -32,9 +32,15 @@ record failed because runs/signoff.csv still held full-21's figures (it
 holds full-25's since) (runs/full25.rst, runs/signoff.rst). Every figure in
 the table below is full-25's unless it names another run. The flow has
 changed once since full-25: the stitch stage buffers the weak gates that
-drive the read chain (commit 5f69cb4), judged at global routing in run
-full-26 (pclk from -1.811 to +8.621 ns, runs/full26.rst) and not yet
-routed. Run full-5 (RTL of the first freeze, commit d52c141) remains the
+drive the read chain (commit 5f69cb4). Run full-26 routed that flow from
+full-25's global placement in the same six capped rounds and went through
+the sign-off (SIGNOFF FAIL, 22 passed): the read chain and shift setup now
+pass and setup misses by 0.367 ns in func and capture, but hold misses in
+every mode (shift -0.155 ns at ff), routing left 22,655 markers and the
+clk_core tree reached 4.061 ns of insertion and 1.281 ns of skew
+(runs/signoff.rst, Run full-26). Because of these, the release and the
+table below stay on full-25, although a make at the current commit runs
+full-26's flow. Run full-5 (RTL of the first freeze, commit d52c141) remains the
 only run that routed to 0 router violations (runs/full5.rst).
 
 After full-5 the RTL changed for four reasons, each from a review of the
@@ -95,7 +101,7 @@ Since full-23 cells are moved off the SRAM rows, and full-25 routed to
 | full-23 | full-21's global placement; cells moved off the SRAM rows at stitching and placement (no net spans a macro within its height, full-21: 389), global-routing shares 0.20, 0.15, 0.05 and 0.05 on met1 to met4 | 6.500 m after legalization (full-21: 6.529) | -0.298 ns with the trees (-0.094 ns placed) | overflow 2,718, 1,620 over the SRAMs (15,544 with full-21's shares), 10.41 m, clk_core -0.787 ns; detailed routing 151,114, 104,957 and 101,150 violations, twice full-21's met1 shorts, stopped in round 3 |
 | full-24 | as full-23, met1's share 0.45 again, met2 0.20 | (full-23's) | (full-23's) | overflow 9,140, 5,631 over the SRAMs, 10.79 m, clk_core -0.654 ns; detailed routing 133,658, 78,380, 75,262, 38,264 and 25,226 violations after rounds 0 to 4 (full-21: 149,445 to 32,800), cut off in round 5 with its machine |
 | full-25 | RTL 30f697f from an empty build folder; the flow of full-24 with the clk_core taps held under 0.3 ns of slew and a pclk branch level | not measured | +0.040 ns after the trees' repair (-0.094 ns placed) | overflow 9,031, 5,418 over the SRAMs, 10.86 m, clk_core -0.516 ns, pclk -1.811 ns after the antenna repair; see runs/full25.rst for routing and sign-off |
-| full-26 | full-25's global placement; a buffer beside each gate without a stronger size that drives a net over 100 um (the read chain's word gates) | (not measured) | +0.264 ns after the trees' repair (-0.163 ns placed), pclk +10.128 ns | overflow 9,231, 10.79 m, clk_core -0.657 ns, pclk +8.621 ns after the antenna repair; stopped before detailed routing |
+| full-26 | full-25's global placement; a buffer beside each gate without a stronger size that drives a net over 100 um (the read chain's word gates) | (not measured) | +0.264 ns after the trees' repair (-0.163 ns placed), pclk +10.128 ns | overflow 9,231, 10.79 m, clk_core -0.657 ns, pclk +8.621 ns after the antenna repair; later routed in six capped rounds to 24,839 violations and signed off (SIGNOFF FAIL, 22 passed; runs/full26.rst) |
 | full-28 | full-26's detailed placement; the clk_core trunk inverters halfway to their taps under two roots (a trial, not kept) | (full-26's) | +0.144 ns after the trees' repair | overflow 8,746, 10.79 m, clk_core -0.651 ns (TNS -35.0 against -21.4), hold -0.025 ns; at global routing no tap input over the slew limit, but the latest clk_core sink 0.17 ns later (runs/full28.rst) |
 
 The records are runs/full8.rst to runs/full28.rst; "placement wire" is the
@@ -219,8 +225,9 @@ shift were removed after full-25's sign-off, which found nothing under them.
   (runs/full25.rst, Read chain). Since commit 5f69cb4 the stitch stage puts
   a buffer beside each such gate of a net over 100 um (15 nets); in run
   full-26 the `pclk` paths went from -1.811 to +8.621 ns at global routing,
-  with clk_core 0.14 ns worse and 2% more overflow (runs/full26.rst). No
-  run with it has been routed. Widening the rule to every gate at its
+  with clk_core 0.14 ns worse and 2% more overflow (runs/full26.rst).
+  Routed and signed off, full-26's read chain passes in every mode
+  (runs/signoff.rst, Run full-26). Widening the rule to every gate at its
   largest size and to the SRAM read pins (trial full-27) made clk_core
   worse and was not kept.
 - Builders in their columns: with the guides kept at global placement
@@ -234,8 +241,15 @@ shift were removed after full-25's sign-off, which found nothing under them.
   clk_core tree of run full-21). Since commit 873137c the balance holds a
   tap's estimated slew under 0.3 ns, and full-25 made 4 taps smaller. The
   trunk nets now limit: the taps' inputs see up to 1.035 ns of slew at ss.
-  Stronger trunk drive (more trunk inverters, or two in parallel) is the
-  next step; not run.
+  Trial full-28 moved the trunk inverters halfway to their taps under two
+  roots: at global routing no tap input was over the limit, but the latest
+  sink came 0.17 ns later and setup TNS grew, so it was not kept; trunk
+  wires three times as wide changed nothing on the same estimate
+  (runs/full28.rst). Full-26's routed tree was much worse than its
+  global-route estimate (4.061 ns and 1.281 ns against 3.641 and 0.888);
+  the cause was not traced. These are the third and fourth attempts on
+  this item; what remains is a repeater stage along the trunk wires, or
+  delay on the near taps for the skew.
 - Snapshot load: in full-6 after the clock trees, 33 of the 129 failing
   clk_core endpoints were snapshot registers of the counters, loaded by
   the single register `u_core_control.snapshot_acknowledge` across the die
@@ -267,7 +281,8 @@ shift were removed after full-25's sign-off, which found nothing under them.
   before routing (full-9: scan_clk in shift from -0.133 to +0.069 ns). In
   full-25's sign-off only shift misses, by 0.012 ns (ff, 1 endpoint), with
   no repair after routing (full-21: 0.121 ns in shift, 0.021 ns in func
-  and capture).
+  and capture; full-26: 0.155 ns in shift, 0.016 ns in func and capture,
+  and output hold in shift by 0.020 ns).
 - npc.2: three markers in full-25's DRC; two in full-5 where an `and2_0` abuts a `clkbuf_1` and an
   `o21ai_0`, with no `conb_1` near; not addressed.
 - `OPEN_ENTRIES` stays at 8 because below 8 the table is the limit; 7 would
@@ -286,7 +301,9 @@ shift were removed after full-25's sign-off, which found nothing under them.
   from an empty build folder at commit 873137c; `signoff run --release` was
   not run, since checks fail. doc/integration.rst gives the figures of
   full-25's views, sign-off and own checks, as `scripts/integration_figures.py`
-  read them (runs/integration_full25.txt).
+  read them (runs/integration_full25.txt). Full-26, the flow of the
+  current commit, was routed and signed off after the release and was not
+  taken for it (routing, hold and clock tree worse; runs/signoff.rst).
 
 ## Tools
 
