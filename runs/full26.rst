@@ -105,6 +105,28 @@ clk_core at 4.061 ns of insertion and 1.281 ns of skew at ss, with 1.372
 ns of slew at the far taps' inputs. Release 1.0 therefore stays on
 full-25.
 
+Why the routed tree is slower
+=============================
+
+The global-route probe of runs/full28.rst read full-26's tree at 3.641 ns
+and 0.888 ns before detailed routing, while the routed tree reached 4.061
+ns and 1.281 ns. With the sign-off's ss parasitics on the final databases
+(the probe of runs/full28.rst's Cause, run on both), the trunk inverters'
+output slews are no worse than full-25's (0.42 to 0.73 ns against 0.45 to
+0.83 ns), and the wire capacitance of the trunk nets is alike (0.25 to
+0.57 pF against 0.27 to 0.65 pF), but the far taps' inputs see up to
+1.372 ns against 1.035 ns. ``runs/net_layers_probe.py`` on both final
+databases shows where: ``clk_core_trunk_7_out`` runs 249 um on met1 and
+259 um on met2 at the minimum width of 0.14 um in full-26, against 21 and
+54 um in full-25, beside 1,648 um on met3 and 881 um on met4 at the trunk
+rule's 0.6 um (full-25: 2,172 and 1,153 um). The clock nets are globally
+routed on met3 and met4 only, so the detailed router put those pieces on
+met1 and met2 itself, in its rounds of repair in the congested band; half a
+millimetre of minimum-width met1 and met2 adds several hundred ohms ahead
+of the far taps. Which pieces, and whether the router's layer range for
+the trunk nets can be held to met3 and met4, was not looked into; routing
+the trunk nets before the signal nets is the step that follows.
+
 Trial full-27: every driver without a stronger size
 ===================================================
 

@@ -246,8 +246,11 @@ shift were removed after full-25's sign-off, which found nothing under them.
   sink came 0.17 ns later and setup TNS grew, so it was not kept; trunk
   wires three times as wide changed nothing on the same estimate
   (runs/full28.rst). Full-26's routed tree was much worse than its
-  global-route estimate (4.061 ns and 1.281 ns against 3.641 and 0.888);
-  the cause was not traced. These are the third and fourth attempts on
+  global-route estimate (4.061 ns and 1.281 ns against 3.641 and 0.888):
+  the detailed router put about 500 um of the far trunk net
+  `clk_core_trunk_7_out` on minimum-width met1 and met2 (full-25: 75 um),
+  although the trunk nets are globally routed on met3 and met4 under a
+  rule of twice the width (runs/full26.rst, Why the routed tree is slower). These are the third and fourth attempts on
   this item; what remains is a repeater stage along the trunk wires, or
   delay on the near taps for the skew.
 - Snapshot load: in full-6 after the clock trees, 33 of the 129 failing
