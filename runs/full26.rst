@@ -111,7 +111,7 @@ Why the routed tree is slower
 The global-route probe of runs/full28.rst read full-26's tree at 3.641 ns
 and 0.888 ns before detailed routing, while the routed tree reached 4.061
 ns and 1.281 ns. With the sign-off's ss parasitics on the final databases
-(the probe of runs/full28.rst's Cause, run on both), the trunk inverters'
+(``runs/trunk_slew_probe.tcl`` on both), the trunk inverters'
 output slews are no worse than full-25's (0.42 to 0.73 ns against 0.45 to
 0.83 ns), and the wire capacitance of the trunk nets is alike (0.25 to
 0.57 pF against 0.27 to 0.65 pF), but the far taps' inputs see up to

@@ -8,7 +8,8 @@ Cause
 In full-25's sign-off the clk_core tree misses its insertion delay (3.692
 ns against 3.5), its skew (0.935 ns against 0.6) and the slew limit at 19
 tap inputs (1.035 ns against 0.75). A probe on full-25's final database
-with the sign-off's ss parasitics read the slew at each trunk and tap pin.
+with the sign-off's ss parasitics (``runs/trunk_slew_probe.tcl``) read the
+slew at each trunk and tap pin.
 The eight trunk inverters (``clkinv_16``) all stand at the middle of the
 die, at the foot of the vertical trunk, and each drives one group of three
 or four taps. The groups of trunks 0, 6 and 7 lie 1.3 to 1.7 mm away, at
