@@ -29,10 +29,7 @@ foreach name [list clk_core_root {*}[lmap k {0 1 2 3 4 5 6 7} {set x clk_core_tr
     set a [get_property [get_pins $pin] arrival_max_rise]
     lappend loads [format "%s(%s) @%.0f,%.0f slew %.3f" [[$it getInst] getName] [string map {sky130_fd_sc_hd__ ""} [[[$it getInst] getMaster] getName]] [expr {$x/double($dbu)}] [expr {$y/double($dbu)}] $s]
   }
-  set len 0
-  set wire [$out getWire]
-  if {$wire ne "NULL"} { catch {set len [expr {[$wire getLength]/double($dbu)}]} }
-  puts [format "%s %s at %.0f,%.0f net %s wire %.0f um, %d loads, in slew %.3f out slew %.3f" $name [[$inst getMaster] getName] [expr {$dx/double($dbu)}] [expr {$dy/double($dbu)}] [$out getName] $len [llength $loads] [get_property [get_pins $name/A] slew_max] [get_property [get_pins $name/Y] slew_max]]
+  puts [format "%s %s at %.0f,%.0f net %s, %d loads, in slew %.3f out slew %.3f" $name [[$inst getMaster] getName] [expr {$dx/double($dbu)}] [expr {$dy/double($dbu)}] [$out getName] [llength $loads] [get_property [get_pins $name/A] slew_max] [get_property [get_pins $name/Y] slew_max]]
   foreach l $loads { puts "   $l" }
 }
 foreach k {0 1 2 3 4 5 6 7} {
