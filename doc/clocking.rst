@@ -558,6 +558,18 @@ drive. From run full-25 the balance holds a tap's output slew at ss
 under 0.3 ns on the estimate (0.5 ns at the factor of 1.64), which keeps
 most taps at ``clkinv_16``; the trunk inverters are unchanged.
 
+In full-25 the misses moved to the trunk nets: the three trunk inverters
+whose taps lie 1.3 to 1.7 mm away, at either end of the die, delivered up
+to 1.035 ns of slew at their taps' inputs at ss, and the latest sinks lie
+behind them (runs/full28.rst). A trial that placed the trunk inverters
+halfway to their taps under two roots (full-28) removed every tap input
+over the limit on the global routes' estimate, but the root nets then
+carried the long wires and the latest sink came 0.17 ns later, so the
+trunk is unchanged. In run full-26 the detailed router laid about 500 um
+of the far trunk net ``clk_core_trunk_7_out`` on minimum-width met1 and
+met2, against its global route on met3 and met4, and the latest sink
+reached 4.061 ns against 3.641 ns on the estimate (runs/full26.rst).
+
 The leaves are sized for the slew. The mean flip-flop clock pin is 1.93 fF
 (30.9 pF on the 15,989 clk_core pins of run full-5), so a leaf of 14 pins
 within 150 um carries about 27 fF of pins and 30 to 45 fF of wire. A
