@@ -296,7 +296,9 @@ shift were removed after full-25's sign-off, which found nothing under them.
 - `make ci` took 987 s in a clean clone of commit 0ae3d68 here (`.ci/run`
   with an empty HOME on this 15-core machine, nothing else running; no
   locked limits beside the clone, so the lock check was N/A there), under
-  the 20 minutes that it aims at; earlier 1,215 s at commit 749ecab with
+  the 20 minutes that it aims at, and 1,155 s (rc 0) in a clean clone of
+  commit 9700e25 with two probes of 2 threads each beside it for its first
+  minutes; earlier 1,215 s at commit 749ecab with
   the hand-off views being built beside it. It was not timed on the CI
   host.
 - Release 1.0 is built from run full-25, the best routed database of the
