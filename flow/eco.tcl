@@ -1,104 +1,107 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
+source $::env(FLOW_ROOT)/flow/eco_common.tcl
 set ::clock_tree_built 1
-load_stage 5_3_antenna
+load_stage 6_1_eco_capture
 source $::env(FLOW_ROOT)/flow/parasitics.tcl
 
-# parasitics from the extraction stage (flow/extract.tcl)
-foreach corner {ss ff} {
-  read_spef -corner $corner $flow_build/6_0_eco_${corner}.spef
+# The routing of the ECO: only the nets that the repair sessions changed
+# (flow/eco_repair.tcl) lose their wires and are routed again, on guides
+# from the incremental global router; every other wire stays as the
+# detailed router left it.
+set block [ord::get_db_block]
+set changed [changed_nets $flow_build/eco_signatures.txt]
+puts "eco: [llength $changed] nets to route again"
+
+# FLOW_ECO_DRT_END_ITER caps the router's rounds in each ECO routing
+# (default 1, two rounds): the routed database still holds the violations
+# of the capped detailed routing, and each round over them takes about 20
+# minutes at 12 threads.
+set rounds 1
+if {[info exists ::env(FLOW_ECO_DRT_END_ITER)]} {
+  set rounds $::env(FLOW_ECO_DRT_END_ITER)
 }
 
-# a round of repair only where the routed design misses setup or hold
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts "eco: worst setup [sta::time_sta_ui $setup] ns, worst hold [sta::time_sta_ui $hold] ns"
-# the pins, places and cell masters of every signal net, to find what the
-# repair touched: a resized cell has its pins elsewhere (DRT-1010 otherwise)
-proc net_signatures {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient][[$inst getMaster] getName]"
+# Destroys a net's wires and touches it for the incremental global router.
+proc reroute_net {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
     }
-    dict set found [$net getName] [lsort $pins]
   }
-  return $found
 }
 
-# The repair runs with FLOW_ECO_REPAIR=1 (the default of mk/flow.mk), and
-# otherwise the routed database goes on unchanged.
-set antennas [check_antennas -report_file $flow_build/reports/eco_antenna_before.rpt]
-puts "eco: $antennas nets break an antenna rule"
-set repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR)}]
-set changed {}
-if {$repair} {
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  set before [net_signatures]
-  # The global routes loaded with the database no longer reach every pin
-  # after detailed routing, and setup repair stopped at them when it tried
-  # to buffer a net (RSZ-0074), with and without incremental global routing.
-  # The repair therefore estimates the wires that it changes from the
-  # placement, while the extracted parasitics stay on every other net; setup
-  # repair only sizes gates and swaps pins, and the global router takes the
-  # changed nets after it.
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $flow_build/6_0_eco_${corner}.spef
-  }
-  repair_design -slew_margin 10 -cap_margin 10
-  if {[sta::worst_slack_cmd min] < 0.0} {
-    repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
-  }
-  if {[sta::worst_slack_cmd max] < 0.0} {
-    repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning
-  }
-  # diodes for the nets that break an antenna rule on their routed wires;
-  # the routes that follow are close to these
-  if {$antennas} {
-    repair_antennas -ratio_margin 10
-  }
-  detailed_placement
+# A detailed routing of the changed nets. The router can stop at a pin
+# without an access point on a net that was not touched (DRT-1231, seen on
+# full-5's routed database); that net then loses its wires too and the
+# router starts again, at most five times.
+proc eco_route {report} {
+  global rounds
   set block [ord::get_db_block]
-  dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    lappend changed [$block findNet $name]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {
+      detailed_route -droute_end_iter $rounds -output_drc $report \
+        -save_guide_updates -verbose 1
+    } message]} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    set pin [string map {\\ ""} $pin]
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $pin of DRT-1231"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    set net [$iterm getNet]
+    puts "eco: DRT-1231 at $pin, net [$net getName] routed again (attempt $attempt)"
+    global_route -start_incremental
+    reroute_net $net
+    global_route -end_incremental -allow_congestion
   }
+  error "eco: detailed routing stopped at DRT-1231 five times"
 }
+
 if {[llength $changed]} {
-  puts "eco: [llength $changed] nets to route again"
-  # each changed net loses its wires and is touched once the incremental
-  # router listens, so that it routes them
   global_route -start_incremental
   foreach net $changed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
+    reroute_net $net
   }
   global_route -end_incremental -allow_congestion
+  eco_route $flow_build/reports/eco_drc.rpt
 
-  # Every signal net loses its wires and is routed again on its guides. The
-  # router does not read back its own routes cleanly: on run full-5 it found
-  # 95 spacing violations in the clock trunks' wide wires and stopped at a
-  # pin of an untouched net (DRT-1231), with or without the repair
-  # (runs/routing_fixes.rst).
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  # Rerouted nets can break an antenna rule again: one more round of
+  # diodes and routing (FLOW_ECO_ANTENNA_ROUNDS, default 1).
+  set antenna_rounds 1
+  if {[info exists ::env(FLOW_ECO_ANTENNA_ROUNDS)]} {
+    set antenna_rounds $::env(FLOW_ECO_ANTENNA_ROUNDS)
   }
-  detailed_route -output_drc $flow_build/reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $flow_build/reports/eco_antenna.rpt
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set antennas [check_antennas -report_file $flow_build/reports/eco_antenna_$round.rpt]
+    puts "eco: $antennas nets break an antenna rule after ECO routing $round"
+    if {!$antennas} break
+    set cells_before [cell_masters]
+    write_signatures $flow_build/eco_signatures_antenna_$round.txt
+    repair_antennas -ratio_margin 10
+    legalize_changed $cells_before
+    set diode_nets [changed_nets $flow_build/eco_signatures_antenna_$round.txt]
+    puts "eco: [llength $diode_nets] nets with new diodes to route again"
+    global_route -start_incremental
+    foreach net $diode_nets {
+      reroute_net $net
+    }
+    global_route -end_incremental -allow_congestion
+    eco_route $flow_build/reports/eco_drc_antenna_$round.rpt
+  }
 }
+set antennas [check_antennas -report_file $flow_build/reports/eco_antenna.rpt]
+puts "eco: $antennas nets break an antenna rule"
 
 # The database is saved before the extraction, which would strip the
 # router's minimum-area patches from it.

@@ -38,7 +38,11 @@ global_route_stamp := $(call stamp_of,global_route,$(call hash_of,$(FLOW_ROOT)/f
 detail_route_stamp := $(call stamp_of,detail_route,$(call hash_of,$(FLOW_ROOT)/flow/detail_route.tcl $(FLOW_ROOT)/flow/chain_end.tcl) $(global_route_stamp))
 antenna_stamp := $(call stamp_of,antenna,$(call hash_of,$(FLOW_ROOT)/flow/antenna.tcl) $(detail_route_stamp))
 extract_stamp := $(call stamp_of,extract,$(call hash_of,$(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/flow/parasitics.tcl) $(antenna_stamp))
-eco_stamp := $(call stamp_of,eco,$(call hash_of,$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/parasitics.tcl) $(FLOW_ECO_REPAIR) $(extract_stamp))
+eco_hash := $(call hash_of,$(addprefix $(FLOW_ROOT)/flow/,eco_repair.tcl eco_common.tcl parasitics.tcl)) $(FLOW_ECO_REPAIR)
+eco_flow_stamp := $(call stamp_of,eco_flow,$(eco_hash) $(extract_stamp))
+eco_shift_stamp := $(call stamp_of,eco_shift,$(eco_hash) $(eco_flow_stamp))
+eco_capture_stamp := $(call stamp_of,eco_capture,$(eco_hash) $(eco_shift_stamp))
+eco_stamp := $(call stamp_of,eco,$(call hash_of,$(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_common.tcl parasitics.tcl)) $(eco_capture_stamp))
 final_stamp := $(call stamp_of,final,$(call hash_of,$(FLOW_ROOT)/flow/final.tcl) $(eco_stamp))
 
 FLOW_ENV = FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) HCL_MODE=$(FLOW_MODE) \
@@ -138,7 +142,18 @@ $(antenna_stamp): $(detail_route_stamp)
 $(extract_stamp): $(antenna_stamp)
 	$(call run_stage,extract,extract.tcl)
 
-$(eco_stamp): $(extract_stamp)
+# ECO repair on the routed design, one mode a session, then the routing of
+# the changed nets
+$(eco_flow_stamp): $(extract_stamp)
+	$(call run_stage,eco_flow,eco_repair.tcl,flow)
+
+$(eco_shift_stamp): $(eco_flow_stamp)
+	$(call run_stage,eco_shift,eco_repair.tcl,shift)
+
+$(eco_capture_stamp): $(eco_shift_stamp)
+	$(call run_stage,eco_capture,eco_repair.tcl,capture)
+
+$(eco_stamp): $(eco_capture_stamp)
 	$(call run_stage,eco,eco.tcl)
 
 # The layout is streamed from the final DEF with the kit's cell and sram
