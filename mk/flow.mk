@@ -59,13 +59,14 @@ define run_stage
 	touch $@
 endef
 
-.PHONY: synth floorplan place cts route final flow-ci check-floorplan
+.PHONY: synth floorplan place cts global-route route final flow-ci check-floorplan
 
 synth: $(synth_stamp)
 floorplan: $(scan_stamp)
 place: $(detail_place_stamp)
 	$(FLOW_ENV) $(FLOW_ROOT)/scripts/check_floorplan.sh $(FLOW_BUILD)/db/3_3_detail_place.odb legal
 cts: $(hold_capture_stamp)
+global-route: $(global_route_stamp)
 route: $(detail_route_stamp)
 final: $(final_stamp)
 flow-ci: check-floorplan

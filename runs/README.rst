@@ -480,3 +480,15 @@ are estimated from the global routes.
      - 8,746, 10.79 m
      - -
      - -
+   * - full-30
+     - As full-26 with the guides of builders 3 and 4 ended at the builder
+       band, out of the row U gap (a trial, not kept); see :doc:`full30`
+     - Floorplan to global routing at 6 threads from full-25's synthesis,
+       stopped in the antenna repair of global routing
+     - -0.132 / -0.8 (13) placed; +0.040 after the trees' repair; -0.566 /
+       -28.4 (119) at global routing
+     - +1.153 at global routing
+     - -0.026 (8) at global routing
+     - 9,323, 10.84 m
+     - -
+     - -

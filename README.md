@@ -103,6 +103,7 @@ Since full-23 cells are moved off the SRAM rows, and full-25 routed to
 | full-25 | RTL 30f697f from an empty build folder; the flow of full-24 with the clk_core taps held under 0.3 ns of slew and a pclk branch level | not measured | +0.040 ns after the trees' repair (-0.094 ns placed) | overflow 9,031, 5,418 over the SRAMs, 10.86 m, clk_core -0.516 ns, pclk -1.811 ns after the antenna repair; see runs/full25.rst for routing and sign-off |
 | full-26 | full-25's global placement; a buffer beside each gate without a stronger size that drives a net over 100 um (the read chain's word gates) | (not measured) | +0.264 ns after the trees' repair (-0.163 ns placed), pclk +10.128 ns | overflow 9,231, 10.79 m, clk_core -0.657 ns, pclk +8.621 ns after the antenna repair; later routed in six capped rounds to 24,839 violations and signed off (SIGNOFF FAIL, 22 passed; runs/full26.rst) |
 | full-28 | full-26's detailed placement; the clk_core trunk inverters halfway to their taps under two roots (a trial, not kept) | (full-26's) | +0.144 ns after the trees' repair | overflow 8,746, 10.79 m, clk_core -0.651 ns (TNS -35.0 against -21.4), hold -0.025 ns; at global routing no tap input over the slew limit, but the latest clk_core sink 0.17 ns later (runs/full28.rst) |
+| full-30 | full-25's synthesis; the guides of builders 3 and 4 end at the builder band, out of the row U gap (a trial, not kept) | (not measured) | +0.040 ns after the trees' repair (-0.132 ns placed) | overflow 9,323 (full-26: 9,231), 10.84 m, clk_core -0.566 ns; the gap cleared but the band over columns 3 and 4 doubled its overflow and the overflow over queue 2 stayed near 2,300 (runs/full30.rst) |
 
 The records are runs/full8.rst to runs/full28.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
