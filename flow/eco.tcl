@@ -76,9 +76,12 @@ if {[llength $changed]} {
   global_route -end_incremental -allow_congestion
   eco_route $flow_build/reports/eco_drc.rpt
 
-  # Rerouted nets can break an antenna rule again: one more round of
-  # diodes and routing (FLOW_ECO_ANTENNA_ROUNDS, default 1).
-  set antenna_rounds 1
+  # Rerouted nets can break an antenna rule again: FLOW_ECO_ANTENNA_ROUNDS
+  # more rounds of diodes and routing (default 0). In full-29's first
+  # routing one such round took the 67 nets to 12, but its second routing
+  # call started again at 48,267 violations and ended its two rounds at
+  # 41,932, against 20,662 after the first (runs/full29.rst).
+  set antenna_rounds 0
   if {[info exists ::env(FLOW_ECO_ANTENNA_ROUNDS)]} {
     set antenna_rounds $::env(FLOW_ECO_ANTENNA_ROUNDS)
   }

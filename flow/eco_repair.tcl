@@ -40,18 +40,24 @@ set cells_before [cell_masters]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {$mode eq "flow"} {
+  # diodes for the nets that break an antenna rule on their routed wires,
+  # before the electrical repair, which then sees their load: with the
+  # diodes after it, a net of builder 2 kept 2.03 ns of slew at ss under
+  # its six new diodes in full-29's first routing (runs/full29.rst)
+  set antennas [check_antennas -report_file $flow_build/reports/eco_antenna_before.rpt]
+  puts "eco_repair: $antennas nets break an antenna rule"
+  if {$antennas} {
+    repair_antennas -ratio_margin 10
+    # the diodes' nets on the placement's estimate, every other on the
+    # extracted parasitics (EST-0104 otherwise)
+    eco_parasitics $flow_build/eco_signatures.txt
+  }
   repair_design -slew_margin 10 -cap_margin 10
   if {[sta::worst_slack_cmd max] < 0.0} {
     repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning
   }
   if {[sta::worst_slack_cmd min] < 0.03} {
     repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
-  }
-  # diodes for the nets that break an antenna rule on their routed wires
-  set antennas [check_antennas -report_file $flow_build/reports/eco_antenna_before.rpt]
-  puts "eco_repair: $antennas nets break an antenna rule"
-  if {$antennas} {
-    repair_antennas -ratio_margin 10
   }
 } else {
   if {[sta::worst_slack_cmd min] < 0.03} {
