@@ -82,6 +82,7 @@ module hcl_builder #(
   logic       at_boundary;
   logic       last_frame_end;
   logic [5:0] quiet;
+  logic       port_quiet;
 
   logic       masked_now;
   logic [3:0] frame_count_now;
@@ -163,13 +164,14 @@ module hcl_builder #(
       end
       if (in_valid) begin
         quiet <= 6'd0;
-      end else if (!quiet[5]) begin
+      end else if (!port_quiet) begin
         quiet <= quiet + 6'd1;
       end
     end
   end
 
-  assign port_idle = last_frame_end & quiet[5];
+  // a strip may leave valid low for 32 cycles while it owes a frame
+  assign port_quiet = quiet == 6'd33;
 
   // skid buffer, head a_ feeds the compare
   logic       a_valid;
@@ -216,9 +218,11 @@ module hcl_builder #(
     end else begin
       a_valid <= a_valid_next;
       t_valid <= t_valid_next;
-      in_ready <= ~running | (~t_valid_next & ~lead_block);
+      in_ready <= ~t_valid_next & ~lead_block;
     end
   end
+
+  assign port_idle = last_frame_end & port_quiet;
 
   // what every entry and ghost compares with is kept ready in the head:
   // the neighbouring row blocks and column, row mod 8 and column mod 4 decoded
@@ -793,19 +797,21 @@ module hcl_builder #(
   end
 
   // boundary runs: column 0 to queue k-1, column 63 to queue k; each side
-  // reserves the words that a hit or frame end can leave, run and marker
+  // reserves the words that a hit or frame end can leave, run and marker,
+  // and counts the word that its queue takes in this cycle as gone
   if (HAS_LEFT) begin : g_left
     logic       b_column_zero;
     logic       col0_passed;
     logic       leaving_zero;
     logic [1:0] count;
+    logic [1:0] kept;
     logic [1:0] reserved;
     logic [1:0] room;
     logic       post_column_zero;
     logic       post_flush;
     logic       flush;
 
-    assign room = 2'd2 - count - reserved;
+    assign room = 2'd2 - kept - reserved;
     assign leaving_zero = ~col0_passed & ~b_column_zero;
     assign left_hit_ok = b_column_zero ? (room != 2'd0) : (~leaving_zero | (room == 2'd2));
     assign left_end_ok = col0_passed | (room == 2'd2);
@@ -852,7 +858,8 @@ module hcl_builder #(
       .run_valid     (left_run_valid),
       .run_ready     (left_run_ready),
       .run_data      (left_run_data),
-      .occupancy     (count)
+      .occupancy     (count),
+      .kept          (kept)
     );
 
     a_left_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(count) + 3'(reserved) <= 3'd2);
@@ -866,12 +873,13 @@ module hcl_builder #(
   if (HAS_RIGHT) begin : g_right
     logic       b_column_last;
     logic [1:0] count;
+    logic [1:0] kept;
     logic [1:0] reserved;
     logic [1:0] room;
     logic       post_column_last;
     logic       post_flush;
 
-    assign room = 2'd2 - count - reserved;
+    assign room = 2'd2 - kept - reserved;
     assign right_hit_ok = ~b_column_last | (room != 2'd0);
     assign right_end_ok = room == 2'd2;
 
@@ -910,7 +918,8 @@ module hcl_builder #(
       .run_valid     (right_run_valid),
       .run_ready     (right_run_ready),
       .run_data      (right_run_data),
-      .occupancy     (count)
+      .occupancy     (count),
+      .kept          (kept)
     );
 
     a_right_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(count) + 3'(reserved) <= 3'd2);

@@ -12,7 +12,8 @@ module hcl_builder_runs (
   output logic        run_valid,
   input  logic        run_ready,
   output logic [31:0] run_data,
-  output logic [1:0]  occupancy
+  output logic [1:0]  occupancy,
+  output logic [1:0]  kept
 );
 
   // run being cut
@@ -83,7 +84,6 @@ module hcl_builder_runs (
   logic [1:0][31:0] slot;
   logic [1:0]       count;
   logic             pop;
-  logic [1:0]       kept;
 
   assign pop = run_valid & run_ready;
   assign kept = count - 2'(pop);

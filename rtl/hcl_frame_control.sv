@@ -26,8 +26,25 @@ module hcl_frame_control (
     end
   end
 
+  // a strobe makes every port owe a frame, so the 33 quiet cycles that make
+  // a port idle must also follow the last strobe
+  logic [5:0] strobe_gap;
+  logic       strobe_quiet;
+
+  assign strobe_quiet = strobe_gap == 6'd33;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_gap <= 6'd0;
+    end else if (frame_strobe) begin
+      strobe_gap <= 6'd0;
+    end else if (!strobe_quiet) begin
+      strobe_gap <= strobe_gap + 6'd1;
+    end
+  end
+
   // start or stop at a strobe that finds every port idle
-  assign toggle = frame_strobe & (&port_idle) & (enable_seen != running);
+  assign toggle = frame_strobe & strobe_quiet & (&port_idle) & (enable_seen != running);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
