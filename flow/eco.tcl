@@ -69,11 +69,33 @@ proc eco_route {report} {
 }
 
 if {[llength $changed]} {
-  global_route -start_incremental
+  # A global router started from a database knows none of its nets, and an
+  # incremental route leaves the nets that the repair made without a guide,
+  # so the detailed router leaves them open. The whole design is routed
+  # globally with the resources of flow/global_route.tcl, and the changed
+  # nets then lose their wires.
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.20
+  set_global_routing_layer_adjustment met3 0.05
+  set_global_routing_layer_adjustment met4 0.05
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  global_route -congestion_iterations 2 -allow_congestion
   foreach net $changed {
-    reroute_net $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  global_route -end_incremental -allow_congestion
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    error "eco: $unguided nets without wires have no global route"
+  }
   eco_route $flow_build/reports/eco_drc.rpt
 
   # Rerouted nets can break an antenna rule again: FLOW_ECO_ANTENNA_ROUNDS
