@@ -56,9 +56,11 @@ earliest cycle of the frame's first transfer. ``frame_tag_base``,
 and in the packer, across the die, and each is registered in the builder
 first, so the builder uses their values of one cycle earlier. Frame control
 registers ``ENABLE`` in the same way, so at a start the builders see the
-control values that came with the enable. ``in_ready`` is formed from
-``running`` a cycle earlier, so while the block is stopped the port is ready
-in every cycle. A transfer accepted while ``running`` is 0 is discarded. A
+control values that came with the enable. ``in_ready`` does not depend on
+``running``, so the first transfer of a run meets the same skid buffer and
+lead limit as any other, and a stopped port stalls while its tail is full or
+the lead limit holds. A transfer accepted while ``running`` is 0 is
+discarded. A
 hit of a masked frame is discarded too, while its frame end passes on and
 completes the frame. Frame ends are never counted as discards.
 ``region_mask`` is sampled at the start pulse and when a frame end is
@@ -75,7 +77,10 @@ lags ``R`` by one cycle, which only holds the port a cycle longer, and
 ``count - R'`` stays below 16.
 
 ``port_idle`` is high when the last transfer accepted since the core reset was
-a frame end and ``in_valid`` has been low for 32 consecutive cycles since.
+a frame end and ``in_valid`` has been low for 33 consecutive cycles since.
+Frame control adds the condition that no strobe came in the 33 cycles before
+the strobe at which it starts or stops the block, because a strobe makes the
+port owe a frame while its count of low cycles goes on.
 It is low after a reset until a frame end has been accepted.
 
 Open-cluster table
@@ -232,7 +237,10 @@ has no left side and builder 7 no right side, and their outputs are tied low.
 Each side keeps the run being cut and a queue of two words. The loop reserves
 room before a hit moves on: one word for a hit in the boundary column, two for
 the first hit past column 0 and for a frame end (the last run and the
-marker). ``run_data`` holds still while ``run_valid`` is high and
+marker). The word that the queue takes in the same cycle counts as gone, so
+a boundary column with runs in it keeps one hit per cycle. This adds the
+queue's ``run_ready`` to the loop's stall logic, beside the registered
+inputs. ``run_data`` holds still while ``run_valid`` is high and
 ``run_ready`` low.
 
 Frame end
@@ -242,9 +250,33 @@ A frame end in the loop first waits for room on both sides, then closes every
 entry, expires every ghost and flushes both sides' runs and markers. It then
 stays in the loop until every entry has drained, no link is in the post stage
 or the link buffer, and the output register is free. The frame-done token
-then enters the output register and the frame end leaves. A frame end costs
-about four cycles per entry that was open plus three, since the output
-register passes one record every four cycles.
+then enters the output register and the frame end leaves. The table gives
+the cycles for which a frame end holds the next frame's transfers, measured
+in simulation of the builder with single-hit entries.
+
+.. list-table:: Frame end cost
+   :header-rows: 1
+
+   * - Entries open
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Cycles held
+     - 1
+     - 7
+     - 19
+     - 23
+     - 26
+     - 29
+     - 32
+     - 35
+     - 38
 
 Record output
 =============

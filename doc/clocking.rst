@@ -105,9 +105,7 @@ acknowledges have returned. A counter read holds off its response while it is
 high, so ``snapshot_busy`` low is the load enable of ``prdata`` and
 ``pready`` for a counter word. A read that meets a snapshot therefore waits
 until both domains have made their copy and dropped their acknowledges (see
-:doc:`interface`). Between a copy and the first read that may take it, the
-acknowledge passes at least two ``pclk`` edges, so the word has settled long
-before.
+:doc:`interface`).
 
 Two kinds of path end at the ``prdata`` register.
 
@@ -115,13 +113,16 @@ Two kinds of path end at the ``prdata`` register.
   counter block's select and the chain. This is a ``pclk`` path with the
   APB port's input delay of 20 ns, timed against the 50 ns period like every
   other APB path.
-- From a snapshot register through the chain. This is a crossing, bounded by
-  the constraints' limits from clk_core to pclk (12.0 ns) and from clk_link
-  to pclk (10.0 ns) with ``set_max_delay -ignore_clock_latency`` and no hold
-  check. In the test modes the same limits apply to ``scan_clk``.
+- From a snapshot register through the chain. A snapshot register changes
+  only in the first round trip of its handshake, and a counter read waits
+  for the second, so at least two ``pclk`` periods lie between a change and
+  the edge at which ``prdata`` takes it. The constraints therefore bound
+  these paths by one ``pclk`` period, 50 ns, with ``set_max_delay
+  -ignore_clock_latency`` and no hold check, in the func, capture and flow
+  modes, in which the snapshot registers and ``prdata`` have different
+  clocks.
 
-The read chain adds no exception to the constraints. Its route and timing
-budget are in :doc:`floorplan`.
+The route of the read chain and its timing budget are in :doc:`floorplan`.
 
 Resets
 ======
@@ -174,7 +175,7 @@ Each reset alone
 ----------------
 
 A core reset stops the block. Every port's ``ready`` is low from the second
-``clk_core`` edge after the pin falls until the second edge after it rises.
+``clk_core`` edge after the pin falls until the third edge after it rises.
 After the reset every port accepts and discards transfers, and the block
 starts again at the first ``frame_strobe`` at which every port is idle and
 ``ENABLE`` is set. The core copies of the control registers are 0 until the
@@ -200,9 +201,10 @@ see it, while it is still applied.
   domain's reset has crossed a two-flip-flop synchronizer, which takes at
   most 3 cycles of the receiving clock after that domain has entered reset.
   At 16 cycles of each clock, each pointer's clear condition holds for at
-  least 12 cycles. A core or link reset alone has the same minimum, so that
-  a reset applied without knowledge of the other domain is always long
-  enough.
+  least 12 cycles. A core or link reset alone has the same minimum. A core
+  reset and a link reset must either overlap for 16 cycles of each clock or
+  lie at least 60 ns (5 clk_core cycles) apart at the pins. Closer resets
+  can clear one domain's pointer and keep the other's.
 - An APB reset drops the control and snapshot requests. Before the APB side
   can start a new handshake, the core and link sides must have dropped their
   acknowledges (within 3 cycles of their own clock) and the APB side's
@@ -224,9 +226,9 @@ running, for at least 16 clk_core cycles, 16 clk_link cycles and 4 pclk
 cycles (200 ns at the rates above). Until then the reset synchronizers, the
 FIFO pointers and the handshake acknowledges hold no defined value. The
 pointers are defined only once the core and link domains have been in reset
-together. The resets may then be released in any order. A core reset and a
-link reset that overlap later must either overlap for the minimum joint
-length or not at all.
+together. The resets may then be released in any order. Later core and link
+resets must meet the rule for their overlap or distance in Minimum lengths
+above.
 
 Modes
 =====
@@ -323,6 +325,9 @@ Tester rules
   ``scan_en`` until 8 cycles of the slower functional clock later.
 - In test mode the reset pins drive the domain resets directly, so they change
   only while ``scan_clk`` is low and no capture is in progress.
+- Functional use after test mode needs the power-up reset in func mode,
+  because a reset applied in test mode without clock pulses clears only the
+  registers with an asynchronous reset.
 
 Clock trees
 ===========

@@ -539,13 +539,13 @@ buffered wires at 0.65 ns per millimetre, which puts the width of the die at
 
 The path from a snapshot register of region 7 through the chain, 7.0 ns with
 the derate, and that from the link counters, 2.7 mm from the ``prdata``
-registers, 4.1 ns, lie well within the crossing bounds of 12.0 ns and
-10.0 ns. The request, transfer and acknowledge wires between ``u_apb`` and
+registers, 4.1 ns, lie well within the 50 ns bound that the constraints set
+on these paths (:doc:`clocking`, Snapshot crossing). The request, transfer and acknowledge wires between ``u_apb`` and
 ``u_core_control``, about 2.2 mm, take about 1.5 ns of the 12.0 ns bound, and
 the copy pulse from ``u_core_control`` to the snapshot enables of the
 farthest region, about 3.3 ns, fits one ``clk_core`` cycle easily. Even with
 the counters at the far edges of their guides, these paths keep more than
-10 ns of margin on ``pclk`` and more than 4 ns on the crossing bounds.
+10 ns of margin on ``pclk`` and on the snapshot paths' bound.
 
 The estimate holds only if the chain's long wires are buffered by strong
 repeaters. Each region's word leaves an ``a222oi_1``, a gate that the

@@ -498,7 +498,7 @@ resets and modes, Resets).
      - clk_core
      - 16 clk_core cycles
      - Every ``ready`` is low from the second clk_core edge after the pin
-       falls until the second edge after it rises. The block stops and
+       falls until the third edge after it rises. The block stops and
        starts again at the first ``frame_strobe`` at which every port is
        idle and ``ENABLE`` is set. Records already written to the output
        buffer are sent.
@@ -515,10 +515,11 @@ resets and modes, Resets).
 
 At power-up all three pins must be low together, with every clock running,
 for all three minimum lengths (200 ns at the rates of this block). They may
-then be released in any order. A core reset and a link reset that overlap
-later must overlap for 16 cycles of each clock or not at all. In test mode
-each pin drives its domain's reset directly, and it may change only while
-``scan_clk`` is low and no capture is in progress.
+then be released in any order. A core reset and a link reset must either
+overlap for 16 cycles of each clock or lie at least 60 ns (5 clk_core cycles)
+apart at the pins. In test mode each pin drives its domain's reset directly,
+and it may change only while ``scan_clk`` is low and no capture is in
+progress.
 
 Scan and capture
 ================
@@ -548,6 +549,7 @@ no mismatch and no unknown bit. The tester works to these rules:
   ``scan_en`` for 8 cycles of the slower functional clock.
 - The pclk domain runs on ``scan_clk`` in test mode and is captured by a
   ``scan_clk`` pulse.
+- Functional use after test mode needs the power-up reset in func mode.
 
 The pulse test of the hand-off netlist of full-25 (views, sha256
 9fe0cc6838a8094f), with SDF from the final database and the sign-off's

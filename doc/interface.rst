@@ -179,15 +179,20 @@ A transfer takes place in a cycle in which ``region<k>_valid`` and
 ``region<k>_ready`` are both high at the rising edge of ``clk_core``. The strip
 holds the transfer's fields stable while valid is high and ready is low.
 ``ready`` is driven from a register. While the core domain is in reset every
-``ready`` is low. While the block is stopped, ``ready`` is high and transfers
-are discarded. A transfer with ``frame_end`` set carries no hit, and its
+``ready`` is low. Out of reset, ``ready`` is low in a cycle in which the
+region's builder has no room for a transfer or the frame lead limit holds the
+next frame (see :doc:`specification`), whether the block runs or not. While
+the block is stopped, transfers are discarded, and ``ready`` is high except
+while the builder still holds transfers of the last run or the lead limit
+holds the next frame. A transfer with ``frame_end`` set carries no hit, and its
 ``row`` and ``column`` are ignored.
 
 Within a frame the strip delivers hits in increasing column order and, within
 a column, in increasing row order, each pixel at most once. A region
 delivers the first transfer of a frame in the cycle after that frame's
-``frame_strobe`` at the earliest, and never leaves ``valid`` low for more than 32 consecutive cycles while it
-owes transfers of a strobed frame.
+``frame_strobe`` at the earliest. While it owes transfers of a strobed frame
+it never leaves ``valid`` low for more than 32 consecutive cycles, counted
+from the cycle after the strobe or after its last transfer.
 
 Link port
 =========
@@ -243,7 +248,7 @@ condition below holds, in which case ``pready`` stays low until it clears.
    * - 0x00C
      - STATUS
      - RO
-     - 0
+     - current status
      - [0] RUNNING, [1] CONTROL_BUSY, [2] SNAPSHOT_BUSY, [15:8] SPLIT
    * - 0x010
      - SNAPSHOT

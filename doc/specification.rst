@@ -144,16 +144,25 @@ Start and stop
 ``frame_strobe`` marks the start of a frame's readout for every region. The
 strip may leave ``valid`` low for at most ``IDLE_CYCLES`` = 32 consecutive
 core cycles while it still owes transfers of a strobed frame, before its first
-transfer or within the readout. It delivers a frame's first transfer in the
-cycle after that frame's strobe at the earliest. A region port is idle when
-its last accepted transfer since the end of the core reset was a frame end and
-``valid`` has been low for at least 32 consecutive cycles since. A port that has accepted no
-transfer since the core reset is not idle, because the reset may have come in
-the middle of a frame.
+transfer or within the readout, counted from the cycle after the strobe or
+after its last transfer. It delivers a frame's first transfer in the cycle
+after that frame's strobe at the earliest. A region port is idle at a strobe
+in cycle ``s`` when its last accepted transfer since the end of the core
+reset was a frame end, ``valid`` was low in each of the 33 cycles ``s - 33``
+to ``s - 1``, and no strobe came in those cycles. A strobe makes every port
+owe a frame, so the 33 cycles must follow the last strobe, and they are one
+more than the strip's longest gap. A port that has accepted no transfer since
+the core reset is not idle, because the reset may have come in the middle of
+a frame.
 
 The block is stopped after a core reset and while ``CTRL.ENABLE`` is 0. While
 stopped, every unmasked and masked port accepts and discards its transfers and
-counts them in its ``DISCARDS`` counter. With ``ENABLE`` set, the block starts
+counts them in its ``DISCARDS`` counter. A port's ``ready`` follows its
+builder's skid buffer and the frame lead limit whether the block runs or not,
+so in the first cycle of a run a port takes nothing that the skid buffer has
+no room for or that the lead limit holds, and while stopped it stalls only
+until the last run's transfers have left its skid buffer and the lead limit
+lets the next frame in. With ``ENABLE`` set, the block starts
 at the first ``frame_strobe`` at which every port is idle. From that strobe
 on, the ``n``-th frame that region ``k`` delivers (``n`` from 0) carries the
 tag ``(FRAME_TAG + n) mod 16``, where ``FRAME_TAG`` is the register value at
@@ -350,7 +359,8 @@ words each, a trailer word and a CRC word.
      - Contents
    * - Header
      - 15:13 = 111, 12:8 = 0, 7:0
-     - Link frame sequence number, counting from 0 after a link reset
+     - Link frame sequence number, counting from 0 after a link reset,
+       modulo 256
    * - Record words
      - 15:0
      - Four words a record
@@ -479,6 +489,15 @@ limit, so the new netlist fills 45.2% of the frozen core.
        registers are unchanged; ``make mutants`` gives bench 18 of 18,
        coverage 100% of lines (926) and branches (386), mutants 29 of 30
        and 19 of 20, the same survivors.
+   * - Region ports: ``ready`` from the skid buffer and the lead limit
+       alone, 33 quiet cycles after the last strobe for a start or stop, and
+       the boundary run queues' take counted as room (commit ed234bd)
+     - ``ready`` was high in the first cycle of every run, so a start could
+       overfill a skid buffer or pass the lead limit. The low cycles before
+       a strobe counted toward the idle rule, so the block could start or
+       stop while every port owed the strobed frame. A boundary column lost
+       a cycle at the first hit of every new run. The rules as built are in
+       Start and stop above, :doc:`interface` and :doc:`builder`.
 
 .. list-table:: Synthesis and floorplan of the RTL of commit 8e591cf (run full-6)
    :header-rows: 1

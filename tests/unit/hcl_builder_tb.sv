@@ -325,12 +325,7 @@ module hcl_builder_tb;
           input_frame.split = 1'b1;
         end
       end
-      if (port_idle !== (model_last_end && model_quiet >= 32)) begin
-        fail($sformatf("port_idle %0b, expected %0b", port_idle, model_last_end && model_quiet >= 32));
-      end
-      if (!model_running && !in_ready && cycle > reset_cycle + 1) begin
-        fail("ready low while stopped");
-      end
+      check_port_idle();
       drive_outputs();
     end
   end
@@ -437,8 +432,24 @@ module hcl_builder_tb;
     model_boundary = boundary_now;
     if (was_valid) begin
       model_quiet = 0;
-    end else if (model_quiet < 32) begin
+    end else if (model_quiet < 33) begin
       model_quiet++;
+    end
+  endtask
+
+  // idle after 33 quiet cycles that follow a frame end; ready may be low
+  // while stopped only until the frames before have left and the lead limit
+  // lets the next one start
+  task automatic check_port_idle();
+    bit quiet_end;
+    bit lead_open;
+    quiet_end = model_last_end && model_quiet >= 33;
+    lead_open = ((model_count - retired_seen) & 15) < 8;
+    if (port_idle !== quiet_end) begin
+      fail($sformatf("port_idle %0b, expected %0b", port_idle, quiet_end));
+    end
+    if (!model_running && !in_ready && lead_open && by_serial.size() == 0 && cycle > reset_cycle + 1) begin
+      fail("ready low while stopped, empty and within the lead limit");
     end
   endtask
 
