@@ -480,6 +480,19 @@ are estimated from the global routes.
      - 8,746, 10.79 m
      - -
      - -
+   * - full-29
+     - full-25's routed database through the ECO stage of commit 2507c68;
+       see :doc:`full29`
+     - ECO repair in three modes, six rounds of routing, final stage and
+       sign-off at 12 threads
+     - -0.124 (1 endpoint) after the ECO's extraction; sign-off func
+       -0.287 on the pclk read chain, clk_core -0.124
+     - -
+     - +0.106 after the ECO's extraction; sign-off shift -0.025 at ss
+     - (full-25's)
+     - 13,911 router violations after six rounds; sign-off 519 open nets,
+       175 LVS shorts
+     - -
    * - full-30
      - As full-26 with the guides of builders 3 and 4 ended at the builder
        band, out of the row U gap (a trial, not kept); see :doc:`full30`

@@ -274,3 +274,20 @@ die. NS_Metal, which the deck does not report, is judged from the m1.1
 markers at its three sites. The GDS of the ECO stage without repair was
 checked in the 13 windows only. No whole run has used the new stages yet,
 and the pending rows of full-5 stand until one does.
+
+Since commit 114eef9
+====================
+
+Routing every signal net again costs as much as the detailed routing
+itself, so no whole run used the stage. It now routes only the nets that
+the repair changed, after an incremental global route, and starts the
+router again with that net's wires destroyed if it stops at DRT-1231
+(at most five times). On full-25's routed database (run full-29,
+runs/full29.rst) the router did not stop at DRT-1231; it routed 2,581
+changed nets in six rounds and ended at 13,911 violations, against the
+20,608 that full-25's capped detailed routing had left.
+The incremental global route, however, routed none of the 510 nets that
+the repair had made, and full-29's sign-off found 519 open nets. Since
+commit 72cf008 the stage routes the whole design globally before the
+changed nets lose their wires, and stops if a net is left with neither wire
+nor guide (runs/full29.rst, Open nets).

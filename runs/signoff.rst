@@ -18,7 +18,7 @@ router violations, and no repair ran after routing. The command's verdict::
     rebuilt, levels, faults
 
 The ``lock`` check did not run: the worktree had no locked limits beside
-it to compare (``there is no ../shared/lock, so nothing was compared``),
+it to compare,
 so this run does not show that the limits are unchanged. The pending rows
 that it read were those of full-25. Against full-25:
 
