@@ -251,8 +251,10 @@ entry, expires every ghost and flushes both sides' runs and markers. It then
 stays in the loop until every entry has drained, no link is in the post stage
 or the link buffer, and the output register is free. The frame-done token
 then enters the output register and the frame end leaves. The table gives
-the cycles for which a frame end holds the next frame's transfers, measured
-in simulation of the builder with single-hit entries.
+the cycles in which a frame end stalls the next frame's transfers, measured
+by ``tests/unit/run_frame_end.sh`` with single-hit entries, both run queues
+ready and ``record_ready`` as the packer gives it to a builder that it alone
+serves, so that one record leaves every four cycles.
 
 .. list-table:: Frame end cost
    :header-rows: 1
@@ -269,14 +271,14 @@ in simulation of the builder with single-hit entries.
      - 8
    * - Cycles held
      - 1
-     - 7
-     - 19
-     - 23
-     - 26
+     - 5
+     - 9
+     - 13
+     - 17
+     - 21
+     - 25
      - 29
-     - 32
-     - 35
-     - 38
+     - 33
 
 Record output
 =============
