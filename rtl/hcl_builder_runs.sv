@@ -12,8 +12,8 @@ module hcl_builder_runs (
   output logic        run_valid,
   input  logic        run_ready,
   output logic [31:0] run_data,
-  output logic [1:0]  occupancy,
-  output logic [1:0]  kept
+  output logic [1:0]  kept,
+  output logic [1:0]  pushing
 );
 
   // run being cut
@@ -110,7 +110,7 @@ module hcl_builder_runs (
 
   assign run_valid = count != 2'd0;
   assign run_data = slot[0];
-  assign occupancy = count;
+  assign pushing = push_count;
 
   // checks are armed by the first reset, because the state is random before it
   logic reset_seen;
