@@ -57,29 +57,47 @@ of each clock, so no result depends on the order of events at a rising edge.
 Region ports
    A strip model per region delivers the case's frames in scan order with
    the idle cycles that the case gives, or a frame of random hits that the
-   block must discard. It holds a transfer while ``ready`` is low, starts a
-   frame only after that frame's strobe, and never leaves ``valid`` low for
-   more than 32 cycles while it owes a strobed frame. A strobe is issued when
-   the fastest region asks for its next frame, so regions drift apart as
-   their frames differ in length. The model logs the cycle of every first
-   transfer and frame end. When a region accepts the first transfer of its
-   ``n``-th frame since the core reset, ``n`` must be below 8 plus the
-   number of frames that every region has ended, which bounds ``R`` from
-   above.
+   block must discard. It holds a transfer while ``ready`` is low, whether
+   the block runs or not, and starts a frame only after that frame's strobe.
+   A run fails if the model leaves ``valid`` low for more than 32 cycles
+   while it owes a strobed frame, counted from the cycle after the strobe or
+   after its last transfer. A strobe is issued when the fastest region asks
+   for its next frame, so regions drift apart as their frames differ in
+   length. The model logs the cycle of every first offer, first transfer and
+   frame end, and the stall cycles of every frame. When a region accepts the
+   first transfer of its ``n``-th frame since the core reset, ``n`` must be
+   below 8 plus the number of frames that every region has ended, which
+   bounds ``R`` from above.
+
+Lead limit
+   The packer writes a record only while fewer than 256 records wait in the
+   buffer, so the link shows how far the writes can have come. Whenever a
+   region that has begun ``n`` frames since the core reset, ``n`` at least
+   8, accepts the first transfer of another frame, discarded or not, the
+   testbench notes how many records the link has sent. The end-of-frame
+   record of frame ``n - 8`` must then be among the next 258 records, two
+   more than the buffer holds, for the record on the link and the crossing
+   of the read pointer. In the second restart of the ``frames`` run a port
+   that passes the limit still leaves every frame exact, so this check is
+   the only one that sees it there.
 
 Start and epochs
-   After a core reset, the testbench has every port end a discarded frame,
-   waits until every port has been idle for 40 cycles, and issues the start
-   strobe. From there on the ``n``-th frame must carry tag
+   A port is idle at a strobe when its last transfer was a frame end and
+   ``valid`` was low in each of the 33 cycles before the strobe, with no
+   strobe among them. The testbench marks every strobe at which every port
+   is idle, and each start and stop strobe that it issues must be one. After
+   a core reset, the testbench has every port end a discarded frame, waits
+   until every port has been idle for 40 cycles with no strobe in them, and
+   issues the start strobe. From there on the ``n``-th frame must carry tag
    ``(FRAME_TAG + n) mod 16``. A core reset ends the epoch. The frames of a
    dead epoch whose end-of-frame records were already in the buffer must
-   still arrive whole. Every core reset must be followed by a restart
-   record before any record of a later epoch, and the records that no
-   end-of-frame record has claimed when it arrives are discarded, after a
-   check that each is a whole record of a frame that the reset cut. A joint
-   core and link reset empties the buffer, so the restart records of earlier
-   resets that it still held are not expected. The tag of the next epoch is
-   chosen to differ from every unretired tag.
+   still arrive whole. Every core reset must be followed by a restart record
+   before any record of a later epoch, and the records that no end-of-frame
+   record has claimed when it arrives are discarded, after a check that each
+   is a whole record of a frame that the reset cut. A joint core and link
+   reset empties the buffer, so the restart records of earlier resets that
+   it still held are not expected. The tag of the next epoch is chosen to
+   differ from every unretired tag.
 
 Link reader
    Every word is parsed. The header sequence number counts from 0 after each
@@ -170,19 +188,34 @@ Runs
      - ``ENABLE`` set while regions are in different frames; strobes while
        a port is busy and 20 cycles after a frame end; region 6 slow in frame
        0; core reset with region 3 in mid-frame; stop by ``ENABLE`` and
-       restart with a new ``FRAME_TAG``
+       restart with a new ``FRAME_TAG``. Then, for first gaps of 4, 8, 16,
+       24, 30, 31 and 32 cycles, every port ends a frame, strobe S1 comes 33
+       cycles minus the gap later, and S2 in the cycle of S1's first
+       transfer, once with the block stopped and ``ENABLE`` set and once
+       running with ``ENABLE`` cleared
      - No start until every port is idle, ``STATUS.RUNNING``, tags and joins
        of every epoch, no region begins frame 8 before frame 0 is retired and
-       the others reach frame 7, counters after the restarts
-     - R3, case 1, frame lead limit
+       the others reach frame 7, counters after the restarts; no start or
+       stop at S2, a start and a stop at the next idle strobe, exact frames
+     - R3, case 1, frame lead limit, idle rule
    * - ``frames``
      - Link reset held until frame 0 (over 256 records) fills the buffer,
        15 empty frames and a frame with frame 0's tag; a frame of 160
        clusters; sparse frames 400 cycles apart; 15 empty frames and a frame
-       with the tag of the last sparse one
+       with the tag of the last sparse one. Then a stop and a restart with a
+       new ``FRAME_TAG`` twice: after eight frames of 24 single hits per
+       region strobed 50 cycles apart and a frame of one hit per region,
+       while every builder still holds that hit and its frame end; and after
+       a frame with hits on alternate rows of all 14 boundary columns (7,161
+       records) and seven empty frames strobed 3 cycles apart, while that
+       frame is not retired
      - No region begins frame 8 while frame 0 is not retired, exact frames
-       16 and 36, link frames closed by count and by idle time, counters
-     - R4, case 2, case 5
+       16 and 36, link frames closed by count and by idle time, counters; in
+       the restarts exact frames and tags, every port holding its first stop
+       frame for at least 66 cycles, the large frame not retired at the
+       second stop, and the lead limit against the link
+     - R4, case 2, case 5, ``ready`` from the skid buffer and the lead limit
+       in the first cycle of a run and while stopped
    * - ``slow``
      - Region 2 delivers 3,072 hits in frame 0, the others 12 clusters and
        two joins per boundary; boundary 5 is empty in frame 0 and has three
@@ -196,11 +229,18 @@ Runs
      - 200 runs in region 3's column 0 while region 2, at one hit every four
        cycles, holds its column 63; 140 runs in region 6's column 0 with
        region 5 slow; in both, column 63 touches runs beyond those that fit
-       the side before it stalls; two joins on each of boundaries 0, 1 and 4
+       the side before it stalls; two joins on each of boundaries 0, 1 and 4.
+       Then eight frames 400 cycles apart, each with six runs of eight rows,
+       18 rows apart, in column 63 of every region, in column 0, in column
+       30, or in column 63 of the even regions and column 0 of the odd ones,
+       with a transfer offered in every cycle; then 14 frames that leave one
+       or two runs of 2 to 8 rows in column 0 for another column in the next
+       cycle, followed by two runs of eight rows in column 5
      - Regions 3 and 6 stall for at least 100 cycles and recover without
        loss, the joins of boundaries 0, 1 and 4 arrive before region 2
-       reaches its column 63, ``REGION_STALLS`` exact
-     - R12, queue model's full side
+       reaches its column 63, ``REGION_STALLS`` exact; no stall cycle in the
+       22 frames of runs
+     - R12, queue model's full side, throughput in boundary columns
    * - ``fifo_reset``
      - Core reset 0 to 9 cycles after a cluster closes; link reset 0 to 11
        link cycles after it; core reset 0 to 7 cycles after a record's last

@@ -646,7 +646,111 @@ def table():
     return case, "none"
 
 
-CASES = [workload, dense, shapes, start, frames, slow, full, fifo_reset, apb, resets, table]
+def single_hits(case, frame, region, count):
+    for _ in range(count):
+        frame.place(case.rng, [(0, 0)], (WIDTH * region + 1, WIDTH * region + WIDTH - 1), (2, ROWS - 2))
+
+
+def small_frame(case):
+    frame = case.frame()
+    for region in range(REGIONS):
+        fill_small(case, frame, region, 4)
+    for boundary in range(REGIONS - 1):
+        boundary_pair(case, frame, boundary, 1)
+    return frame
+
+
+def skid():
+    case = Case("skid", 12)
+    # frames 0 to 7 hold more records than the link carries meanwhile
+    for _ in range(8):
+        frame = case.frame()
+        for region in range(REGIONS):
+            single_hits(case, frame, region, 24)
+    # frame 8: one hit per region, left with its frame end in the skid buffer
+    frame = case.frame()
+    for region in range(REGIONS):
+        frame.add([(WIDTH * region + 30, 100 + 8 * region)])
+    # frames 9 to 11: the next run
+    for _ in range(3):
+        small_frame(case)
+    return case, "none"
+
+
+def lead():
+    case = Case("lead", 13)
+    # frame 0: every boundary column, even rows on the left and odd rows on
+    # the right, so every hit is a record and each touches two across
+    frame = case.frame()
+    for boundary in range(REGIONS - 1):
+        edge = WIDTH * (boundary + 1)
+        frame.add([(edge - 1, row) for row in range(0, ROWS, 2)])
+        frame.add([(edge, row) for row in range(1, ROWS, 2)], join=True)
+    for _ in range(7):
+        case.frame()
+    # frames 8 to 10: the next run, with region 7 empty in frame 8, so that
+    # its frame-done token is not held behind its own records
+    frame = case.frame()
+    for region in range(REGIONS - 1):
+        fill_small(case, frame, region, 4)
+    for _ in range(2):
+        small_frame(case)
+    return case, "none"
+
+
+IDLE_GAPS = [4, 8, 16, 24, 30, 31, 32]
+
+
+def first_gap(gap):
+    return lambda rng, region, count: [gap] + [0] * (count - 1)
+
+
+def idle():
+    # for each gap the first frame of a run, then two frames whose strobes
+    # come while the ports owe the first of them, which begins after the gap
+    case = Case("idle", 14)
+    for gap in IDLE_GAPS:
+        small_frame(case)
+        small_frame(case).gaps = first_gap(gap)
+        small_frame(case)
+    return case, "none"
+
+
+def columns():
+    # six runs of eight rows, 18 rows apart, in one column of every region:
+    # column 63, column 0, a middle column, and column 63 of the even
+    # regions with column 0 of the odd ones, so that the runs touch across
+    # boundaries 0, 2, 4 and 6
+    case = Case("columns", 15)
+    layouts = [[63] * 8, [0] * 8, [30] * 8, [63, 0] * 4]
+    for index in range(8):
+        frame = case.frame()
+        base = 4 + 3 * index
+        for region in range(REGIONS):
+            column = WIDTH * region + layouts[index % 4][region]
+            for run in range(6):
+                first = base + 18 * run
+                frame.add([(column, first + i) for i in range(8)], join=True)
+    # runs of 2 to 8 rows in column 0 left for another column in the next
+    # cycle, where two runs of eight rows follow, so that a lost cycle
+    # reaches the port: one run and column 5, then two runs, a hit in
+    # column 1 that joins the second, and column 5
+    for length in range(2, 9):
+        for runs in (1, 2):
+            frame = case.frame()
+            for region in range(REGIONS):
+                column = WIDTH * region
+                for run in range(runs):
+                    frame.add([(column, 10 + 20 * run + i) for i in range(length)], join=True)
+                if runs == 2:
+                    frame.add([(column + 1, 30 + length - 1)], join=True)
+                for first in (60, 69):
+                    frame.add([(column + 5, first + i) for i in range(8)], join=True)
+    return case, "none"
+
+
+CASES = [workload, dense, shapes, start, frames, slow, full, fifo_reset, apb, resets, table, skid, lead, idle,
+         columns]
 
 
 def main(arguments):

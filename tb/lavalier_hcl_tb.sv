@@ -7,6 +7,8 @@ module lavalier_hcl_tb;
   localparam int MAX_STROBES = 2048;
   localparam int MAX_EPOCHS = 64;
   localparam int IDLE_CYCLES = 32;
+  localparam int IDLE_WINDOW = 33;
+  localparam int BUFFER_RECORDS = 256;
   localparam real LINK_HALF = 5.0;
   localparam real APB_HALF = 25.0;
 
@@ -315,10 +317,19 @@ module lavalier_hcl_tb;
   bit   accepted_since_reset [REGIONS];
   bit   last_was_end [REGIONS];
   int   low_cycles [REGIONS];
+  int   first_offer [REGIONS][MAX_STROBES];
   int   first_accept [REGIONS][MAX_STROBES];
   int   end_accept [REGIONS][MAX_STROBES];
   int   accepted_in_frame [REGIONS];
   bit   strobe_dead [MAX_STROBES];
+  bit   strobe_idle [MAX_STROBES];
+  int   strobe_low [MAX_STROBES];
+  int   planned_cycle;
+  int   planned_after_end;
+  int   planned_source;
+  int   junk_first_gap;
+  int   owed_low [REGIONS];
+  int   frame_stalls [REGIONS][MAX_STROBES];
   logic [7:0] strobe_mask [MAX_STROBES];
   logic [7:0] bench_mask;
   int   count_hits [REGIONS];
@@ -332,8 +343,10 @@ module lavalier_hcl_tb;
   logic [31:0] close_word;
   int   close_events;
 
+  // a frame end last, then low valid and no strobe for the given cycles
   function automatic bit region_idle(input int k, input int low);
-    return accepted_since_reset[k] && last_was_end[k] && !offer[k] && !in_frame[k] && low_cycles[k] >= low;
+    return accepted_since_reset[k] && last_was_end[k] && !offer[k] && !in_frame[k] && low_cycles[k] >= low
+           && (strobes == 0 || core_cycle - strobe_cycle[strobes - 1] >= low);
   endfunction
 
   function automatic bit all_idle(input int low);
@@ -345,11 +358,76 @@ module lavalier_hcl_tb;
     return 1'b1;
   endfunction
 
+  // Frame lead limit against the link. The packer writes a record only while
+  // fewer than 256 wait in the buffer, so when a region begins frame n, the
+  // end-of-frame record of frame n - 8 lies within the first 256 records after
+  // those that the link had sent by then. The record that is on the link and
+  // the crossing of the read pointer give 2 records of slack.
+  int   records_seen;
+  int   retired_index [int];
+  int   lead_key [$];
+  int   lead_bound [$];
+  string lead_text [$];
+  int   lead_waits;
+
+  function automatic int frame_key(input int generation, input int frame);
+    return generation * 65536 + frame;
+  endfunction
+
+  function automatic void lead_check(input int k, input int frame);
+    int key;
+    key = frame_key(reset_epoch.size(), frame);
+    if (!retired_index.exists(key)) begin
+      lead_key.push_back(key);
+      lead_bound.push_back(records_seen + BUFFER_RECORDS + 2);
+      lead_text.push_back($sformatf("region %0d took the first transfer of a frame in core cycle %0d with %0d frames begun since the core reset",
+                                    k, core_cycle, frame + 8));
+    end
+  endfunction
+
+  function automatic void note_retired(input int key, input int index);
+    retired_index[key] = index;
+    for (int i = lead_key.size() - 1; i >= 0; i--) begin
+      if (lead_key[i] == key) begin
+        if (index >= lead_bound[i]) begin
+          fail($sformatf("%s while frame %0d was not retired: its end-of-frame record is link record %0d, and at most %0d records can have been written by then",
+                         lead_text[i], key % 65536, index, lead_bound[i]));
+        end
+        lead_key.delete(i);
+        lead_bound.delete(i);
+        lead_text.delete(i);
+        lead_waits++;
+      end
+    end
+  endfunction
+
   function automatic bit region_wants_frame(input int k);
     return !in_frame[k] && frames_started[k] == strobes;
   endfunction
 
+  // A port is idle at a strobe when its last transfer was a frame end and
+  // valid was low in each of the 33 cycles before, with no strobe among them.
+  // Called in the strobe's own cycle, when low_cycles counts up to the cycle before.
+  function automatic bit strobe_finds_idle();
+    if (strobes > 0 && core_cycle - strobe_cycle[strobes - 1] <= IDLE_WINDOW) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      if (!accepted_since_reset[k] || !last_was_end[k] || low_cycles[k] < IDLE_WINDOW) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic issue_strobe(input int source);
+    strobe_idle[strobes] = strobe_finds_idle();
+    strobe_low[strobes] = low_cycles[0];
+    for (int k = 1; k < REGIONS; k++) begin
+      if (low_cycles[k] < strobe_low[strobes]) begin
+        strobe_low[strobes] = low_cycles[k];
+      end
+    end
     strobe_source[strobes] = source;
     strobe_cycle[strobes] = core_cycle;
     strobe_dead[strobes] = 1'b0;
@@ -390,6 +468,9 @@ module lavalier_hcl_tb;
       first_accept[k][strobe] = core_cycle;
     end
     accepted_in_frame[k]++;
+    if (accepted_in_frame[k] == 1 && running_begun[k] >= 8) begin
+      lead_check(k, running_begun[k] - 8);
+    end
     if (hit && offer_word[k][5:0] == 6'd63 && column_last_accept[k] < 0) begin
       column_last_accept[k] = core_cycle;
     end
@@ -468,6 +549,7 @@ module lavalier_hcl_tb;
         accept_transfer(k);
       end else if (offer[k] && !reset_seen) begin
         count_stalls[k]++;
+        frame_stalls[k][frames_started[k] - 1]++;
         if (!offer_word[k][31] && offer_word[k][5:0] >= 6'd20) begin
           hit_stalls[k][frames_started[k] - 1]++;
         end
@@ -488,7 +570,13 @@ module lavalier_hcl_tb;
         wanted |= region_wants_frame(k);
       end
     end
-    if (strobes == 0 || core_cycle - strobe_cycle[strobes - 1] >= strobe_spacing) begin
+    if (planned_after_end >= 0 && all_done() && core_cycle == last_frame_end() + planned_after_end) begin
+      issue_strobe(planned_source);
+      planned_after_end = -1;
+    end else if (planned_cycle == core_cycle) begin
+      issue_strobe(planned_source);
+      planned_cycle = -1;
+    end else if (strobes == 0 || core_cycle - strobe_cycle[strobes - 1] >= strobe_spacing) begin
       if (strobe_request != -2) begin
         issue_strobe(strobe_request);
         strobe_request = -2;
@@ -514,6 +602,9 @@ module lavalier_hcl_tb;
           junk_column[k] = -1;
         end
         load_next_word(k);
+        if (frame_source[k] < 0 && junk_first_gap >= 0) begin
+          gap_left[k] = junk_first_gap;
+        end
       end
       if (has_pending[k] && !offer[k]) begin
         if (gap_left[k] > 0) begin
@@ -522,12 +613,25 @@ module lavalier_hcl_tb;
           offer[k] = 1'b1;
           offer_word[k] = pending_word[k];
           has_pending[k] = 1'b0;
+          if (accepted_in_frame[k] == 0 && first_offer[k][frames_started[k] - 1] < 0) begin
+            first_offer[k][frames_started[k] - 1] = core_cycle;
+          end
         end
       end
       if (offer[k]) begin
         low_cycles[k] = 0;
       end else begin
         low_cycles[k]++;
+      end
+
+      // the strip owes a frame from the cycle after its strobe or its last transfer
+      if (in_frame[k] && !offer[k]) begin
+        owed_low[k]++;
+        if (owed_low[k] > IDLE_CYCLES) begin
+          fail($sformatf("region %0d left valid low for %0d cycles while it owed a strobed frame", k, owed_low[k]));
+        end
+      end else begin
+        owed_low[k] = 0;
       end
       region_valid[k] = offer[k];
       region_frame_end[k] = offer[k] ? offer_word[k][31] : 1'b0;
@@ -723,8 +827,11 @@ module lavalier_hcl_tb;
   int          epoch_frames [MAX_EPOCHS];
   int          epoch_next [MAX_EPOCHS];
   bit          epoch_dead [MAX_EPOCHS];
+  int          epoch_generation [MAX_EPOCHS];
+  int          epoch_serial [MAX_EPOCHS];
   logic [63:0] staged [$];
   int          staged_cycle [$];
+  int          staged_index [$];
   bit          first_of_frame;
   bit          dedup_armed;
   logic [63:0] dedup_record;
@@ -757,6 +864,13 @@ module lavalier_hcl_tb;
     epoch_frames[epoch_count] = -1;
     epoch_next[epoch_count] = 0;
     epoch_dead[epoch_count] = 1'b0;
+
+    // frames since the core reset, which the lead limit counts
+    epoch_generation[epoch_count] = reset_epoch.size();
+    epoch_serial[epoch_count] = 0;
+    if (epoch_count > 0 && epoch_generation[epoch_count - 1] == epoch_generation[epoch_count]) begin
+      epoch_serial[epoch_count] = epoch_serial[epoch_count - 1] + epoch_limit(epoch_count - 1);
+    end
     epoch_count++;
     return epoch_count - 1;
   endfunction
@@ -1073,7 +1187,7 @@ module lavalier_hcl_tb;
   endfunction
 
   // the end-of-frame record names the next frame of the oldest open epoch
-  function automatic void end_of_frame(input logic [63:0] record, input int arrival);
+  function automatic void end_of_frame(input logic [63:0] record, input int arrival, input int index);
     int tag;
     tag = int'(record[61:58]);
     if (record[57:0] != 58'd0) begin
@@ -1101,6 +1215,7 @@ module lavalier_hcl_tb;
         return;
       end
       check_frame(e, n, arrival);
+      note_retired(frame_key(epoch_generation[e], epoch_serial[e] + n), index);
       epoch_next[e]++;
       return;
     end
@@ -1135,7 +1250,7 @@ module lavalier_hcl_tb;
     end
   endfunction
 
-  function automatic void deliver(input logic [63:0] record, input int arrival);
+  function automatic void deliver(input logic [63:0] record, input int arrival, input int index);
     if (trace) begin
       $display("record %016h kind %0d tag %0d %0d,%0d at cycle %0d", record, record[63:62], record[61:58],
                record[57:49], record[48:40], arrival);
@@ -1150,7 +1265,7 @@ module lavalier_hcl_tb;
         if (record[57]) begin
           restart_record(record);
         end else begin
-          end_of_frame(record, arrival);
+          end_of_frame(record, arrival, index);
         end
       end
       default: fail($sformatf("record %s of the reserved kind", describe(record)));
@@ -1200,6 +1315,8 @@ module lavalier_hcl_tb;
       end else begin
         staged.push_back(reader_data);
         staged_cycle.push_back(core_cycle);
+        staged_index.push_back(records_seen);
+        records_seen++;
       end
       dedup_armed = 1'b0;
       first_of_frame = 1'b0;
@@ -1211,16 +1328,17 @@ module lavalier_hcl_tb;
         if (staged[i][63:62] == 2'b01) begin
           link_committed_joins++;
         end
-        deliver(staged[i], staged_cycle[i]);
+        deliver(staged[i], staged_cycle[i], staged_index[i]);
       end
       staged.delete();
       staged_cycle.delete();
+      staged_index.delete();
       first_of_frame = 1'b1;
     end
     if (reader_drop) begin
       // records that the reset cut off leave again in the next frame
       foreach (staged[i]) begin
-        deliver(staged[i], staged_cycle[i]);
+        deliver(staged[i], staged_cycle[i], staged_index[i]);
       end
       if (staged.size() > 0) begin
         dedup_armed = 1'b1;
@@ -1228,6 +1346,7 @@ module lavalier_hcl_tb;
       end
       staged.delete();
       staged_cycle.delete();
+      staged_index.delete();
       first_of_frame = 1'b1;
     end
   end
@@ -1296,11 +1415,27 @@ module lavalier_hcl_tb;
       end
       request_strobe(-1);
     end
-    wait_idle(IDLE_CYCLES + 8);
+    wait_idle(IDLE_WINDOW + 7);
     e = open_epoch(tag, first_frame, strobes);
     request_strobe(first_frame);
+    if (!strobe_idle[epoch_strobe[e]]) begin
+      fail("test timing: the start strobe found a port busy");
+    end
     next_file_frame = first_frame + 1;
     auto_file = 1'b1;
+  endtask
+
+  // with ENABLE cleared, a strobe that finds every port idle stops the block
+  task automatic stop_epoch(input int e);
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    wait_idle(IDLE_WINDOW + 7);
+    epoch_frames[e] = epoch_strobed(e);
+    request_strobe(-1);
+    if (!strobe_idle[strobes - 1]) begin
+      fail("test timing: the stop strobe found a port busy");
+    end
   endtask
 
   function automatic bit all_done();
@@ -1702,7 +1837,7 @@ module lavalier_hcl_tb;
     while (!all_done()) begin
       @(negedge clk_core);
     end
-    if (all_idle(IDLE_CYCLES - 4)) begin
+    if (all_idle(IDLE_WINDOW - 5)) begin
       fail("test timing: every port idle at the end of the discarded frames");
     end
     for (int k = 0; k < REGIONS; k++) begin
@@ -1719,7 +1854,7 @@ module lavalier_hcl_tb;
       @(negedge clk_core);
     end
     for (int k = 0; k < REGIONS; k++) begin
-      if (k != 2 && !region_idle(k, IDLE_CYCLES + 4)) begin
+      if (k != 2 && !region_idle(k, IDLE_WINDOW + 3)) begin
         fail("test timing: a port was still busy");
       end
     end
@@ -1777,7 +1912,7 @@ module lavalier_hcl_tb;
     core_reset(16, 1'b1);
     request_strobe(-1);
     for (int k = 0; k < REGIONS; k++) begin
-      while (k != 3 && !region_idle(k, IDLE_CYCLES + 8)) begin
+      while (k != 3 && !region_idle(k, IDLE_WINDOW + 7)) begin
         @(negedge clk_core);
       end
     end
@@ -1797,12 +1932,7 @@ module lavalier_hcl_tb;
     // clearing ENABLE stops the block at an idle strobe
     apb_write(ADDRESS_CTRL, 32'd0);
     wait_control_idle();
-    while (!all_done()) begin
-      @(negedge clk_core);
-    end
-    wait_idle(IDLE_CYCLES + 8);
-    epoch_frames[e] = epoch_strobed(e);
-    request_strobe(-1);
+    stop_epoch(e);
     wait_core(24);
     apb_read(ADDRESS_STATUS, status);
     if (status[0]) begin
@@ -1819,6 +1949,8 @@ module lavalier_hcl_tb;
     start_epoch(2, 17, e);
     wait_checked(e, 4);
     drain_and_check_counters(e);
+    stop_block(e);
+    owed_frame_sweep();
   endtask
 
   // output buffer full under a held link reset, link frames by count and idle time
@@ -1857,6 +1989,9 @@ module lavalier_hcl_tb;
       fail($sformatf("link frames: %0d closed by count, %0d on idle time", frames_full, frames_idle));
     end
     check_counters();
+    stop_block(e);
+    restart_with_full_skid();
+    restart_at_lead_limit();
   endtask
 
   // one slow region: the other boundaries' joins leave before it finishes
@@ -1920,6 +2055,8 @@ module lavalier_hcl_tb;
     end
     wait_link_quiet();
     check_counters();
+    stop_block(e);
+    boundary_column_runs();
   endtask
 
   task automatic restart(inout int e);
@@ -2302,17 +2439,16 @@ module lavalier_hcl_tb;
   task automatic core_reset_sweep(input int e);
     apb_write(ADDRESS_CTRL, 32'd0);
     wait_control_idle();
-    while (!all_done()) begin
-      @(negedge clk_core);
-    end
-    wait_idle(IDLE_CYCLES + 8);
-    epoch_frames[e] = epoch_strobed(e);
     for (int k = 0; k < REGIONS; k++) begin
       junk_length[k] = 30;
     end
     for (int step = 0; step < 9; step++) begin
       logic [31:0] old;
-      request_strobe(-1);
+      if (step == 0) begin
+        stop_epoch(e);
+      end else begin
+        request_strobe(-1);
+      end
       while (!all_done()) begin
         @(negedge clk_core);
       end
@@ -2907,6 +3043,310 @@ module lavalier_hcl_tb;
   endtask
 
 
+  // the cycle in which the last port ended the last strobed frame
+  function automatic int last_frame_end();
+    int last;
+    last = 0;
+    for (int k = 0; k < REGIONS; k++) begin
+      if (end_accept[k][strobes - 1] > last) begin
+        last = end_accept[k][strobes - 1];
+      end
+    end
+    return last;
+  endfunction
+
+  task automatic strobe_in_cycle(input int source, input int cycle);
+    if (cycle <= core_cycle + 1) begin
+      fail($sformatf("test timing: strobe planned for cycle %0d in cycle %0d", cycle, core_cycle));
+    end
+    planned_source = source;
+    planned_cycle = cycle;
+    while (planned_cycle >= 0) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic strobe_after_end(input int source, input int cycles);
+    if (all_done() && core_cycle >= last_frame_end() + cycles) begin
+      fail($sformatf("test timing: strobe planned %0d cycles after the last frame end in cycle %0d", cycles,
+                     core_cycle));
+    end
+    planned_source = source;
+    planned_after_end = cycles;
+    while (planned_after_end >= 0) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Every port ends the last strobed frame by cycle e. Strobe S1 comes in
+  // cycle e + 33 - gap, the strip leaves valid low for gap cycles and offers
+  // the first transfer of S1 in the cycle of strobe S2. By then each port has
+  // been low for 34 cycles since its frame end, but it owes S1, and S1 lies
+  // within the 33 cycles before S2, so neither strobe finds a port idle.
+  task automatic owed_strobes(input int first_source, input int second_source, input int gap);
+    int first;
+    if (first_source < 0) begin
+      junk_first_gap = gap;
+    end
+    strobe_after_end(first_source, IDLE_WINDOW - gap);
+    first = strobes - 1;
+    strobe_in_cycle(second_source, strobe_cycle[first] + gap + 1);
+    junk_first_gap = -1;
+    wait_core(2);
+    for (int k = 0; k < REGIONS; k++) begin
+      if (first_offer[k][first] != strobe_cycle[first + 1]) begin
+        fail($sformatf("test timing: region %0d offered the owed frame in cycle %0d, strobe S2 came in cycle %0d", k,
+                       first_offer[k][first], strobe_cycle[first + 1]));
+      end
+    end
+    if (strobe_idle[first] || strobe_idle[first + 1] || strobe_low[first + 1] <= IDLE_CYCLES) begin
+      fail($sformatf("test timing: strobes of an owed frame after a gap of %0d, ports low for %0d cycles at S2", gap,
+                     strobe_low[first + 1]));
+    end
+  endtask
+
+  // Start and stop at strobes that come while every port owes a frame. For
+  // each gap the block is stopped with ENABLE set at S1 and S2, starts at a
+  // later idle strobe, and is then running with ENABLE cleared at the next S1
+  // and S2 and stops at a later idle strobe. The block is stopped before and
+  // after.
+  task automatic owed_frame_sweep();
+    int gaps [7];
+    int e;
+    int tag;
+    int frame;
+    logic [31:0] status;
+    deadline_ns = $realtime + 200000;
+    gaps = '{4, 8, 16, 24, 30, 31, 32};
+    load_case("idle");
+    tag = 12;
+    configure(8'd0, 4'(tag), 1'b0);
+    for (int k = 0; k < REGIONS; k++) begin
+      junk_length[k] = 3;
+    end
+    request_strobe(-1);
+    frame = 0;
+    foreach (gaps[i]) begin
+      int settled;
+      fork
+        begin
+          apb_write(ADDRESS_CTRL, 32'd1);
+          wait_control_idle();
+          settled = core_cycle;
+        end
+        owed_strobes(-1, -1, gaps[i]);
+      join
+      if (settled >= strobe_cycle[strobes - 1]) begin
+        fail("test timing: ENABLE reached the core after strobe S2");
+      end
+      wait_core(24);
+      apb_read(ADDRESS_STATUS, status);
+      if (status[0]) begin
+        fail($sformatf("started at strobe S2 while every port owed S1, first gap %0d cycles", gaps[i]));
+      end
+      last_file_frame = frame;
+      start_epoch(tag, frame, e);
+
+      fork
+        begin
+          tag = (tag + 3) % 16;
+          apb_write(ADDRESS_CTRL, 32'd0);
+          wait_control_idle();
+          settled = core_cycle;
+          apb_write(ADDRESS_TAG, 32'(tag));
+          wait_control_idle();
+        end
+        owed_strobes(frame + 1, frame + 2, gaps[i]);
+      join
+      if (settled >= strobe_cycle[strobes - 1]) begin
+        fail("test timing: ENABLE reached the core after strobe S2");
+      end
+      wait_core(24);
+      apb_read(ADDRESS_STATUS, status);
+      if (!status[0]) begin
+        fail($sformatf("stopped at strobe S2 while every port owed S1, first gap %0d cycles", gaps[i]));
+      end
+      next_file_frame = frame + 3;
+      stop_epoch(e);
+      frame += 3;
+    end
+    wait_checked(e, 3);
+    while (!all_done()) begin
+      @(negedge clk_core);
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      junk_length[k] = -1;
+    end
+    wait_link_quiet();
+    check_counters();
+  endtask
+
+  task automatic stop_block(input int e);
+    apb_write(ADDRESS_CTRL, 32'd0);
+    wait_control_idle();
+    stop_epoch(e);
+  endtask
+
+  // the cycles for which each port held its stop frame's first transfer
+  function automatic string stop_waits(input int stop, output int shortest);
+    string line;
+    line = "";
+    shortest = -1;
+    for (int k = 0; k < REGIONS; k++) begin
+      int waited;
+      waited = first_accept[k][stop] - 1 - first_offer[k][stop];
+      line = {line, $sformatf(" %0d", waited)};
+      if (shortest < 0 || waited < shortest) begin
+        shortest = waited;
+      end
+    end
+    return line;
+  endfunction
+
+  // A restart while every builder still holds the last hit and frame end of
+  // the last run in its skid buffer. Frames 0 to 7 hold more records than
+  // the link carries meanwhile, so the builders wait on the packer when the
+  // ports take frame 8. The block is stopped before and after.
+  task automatic restart_with_full_skid();
+    int e;
+    int first;
+    int stop;
+    int shortest;
+    string line;
+    deadline_ns = $realtime + 200000;
+    load_case("skid");
+    configure(8'd0, 4'd3, 1'b1);
+    strobe_spacing = 50;
+    last_file_frame = 8;
+    start_epoch(3, 0, e);
+    first = epoch_strobe[e];
+    apb_write(ADDRESS_TAG, 32'd12);
+    apb_write(ADDRESS_CTRL, 32'd0);
+    wait_control_idle();
+
+    while (!all_ended(first + 8)) begin
+      @(negedge clk_core);
+    end
+    for (int n = first + 1; n <= first + 8; n++) begin
+      if (strobe_idle[n]) begin
+        fail($sformatf("test timing: strobe %0d found every port idle", n));
+      end
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      junk_length[k] = 0;
+    end
+    stop_epoch(e);
+    stop = strobes - 1;
+    apb_write(ADDRESS_CTRL, 32'd1);
+    wait_control_idle();
+    last_file_frame = file_frames - 1;
+    start_epoch(12, 9, e);
+    wait_checked(e, file_frames - 9);
+
+    // Each port held its stop frame until its skid buffer had room. Had it
+    // taken it at once, the start would have come about 40 cycles after it.
+    line = stop_waits(stop, shortest);
+    $display("%s: at the restart with a full skid buffer each port held its stop frame for%s cycles", test_name, line);
+    if (shortest < 2 * IDLE_WINDOW) begin
+      fail("test timing: a skid buffer had room soon after the stop");
+    end
+    strobe_spacing = 2;
+    drain_and_check_counters(e);
+    stop_block(e);
+  endtask
+
+  // A restart while frame 0 is not retired and every region has begun frame
+  // 7. Frame 0 has about 7,000 records, and seven empty frames follow. The
+  // block is stopped before and after.
+  task automatic restart_at_lead_limit();
+    int e;
+    int key;
+    int first;
+    int stop;
+    int seen;
+    int index;
+    int shortest;
+    string line;
+    deadline_ns = $realtime + 600000;
+    load_case("lead");
+    configure(8'd0, 4'd8, 1'b1);
+    strobe_together = 1'b1;
+    strobe_spacing = 3;
+    last_file_frame = 7;
+    start_epoch(8, 0, e);
+    first = epoch_strobe[e];
+    key = frame_key(epoch_generation[e], epoch_serial[e]);
+    apb_write(ADDRESS_TAG, 32'd0);
+    apb_write(ADDRESS_CTRL, 32'd0);
+    wait_control_idle();
+
+    while (!all_ended(first + 7)) begin
+      @(negedge clk_core);
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      junk_length[k] = 0;
+    end
+    stop_epoch(e);
+    stop = strobes - 1;
+    seen = records_seen;
+    apb_write(ADDRESS_CTRL, 32'd1);
+    wait_control_idle();
+    strobe_together = 1'b0;
+    strobe_spacing = 2;
+    last_file_frame = file_frames - 1;
+    start_epoch(0, 8, e);
+    wait_checked(e, file_frames - 8);
+
+    // frame 0 could not have retired by the stop
+    index = retired_index[key];
+    line = stop_waits(stop, shortest);
+    $display("%s: at the restart at the lead limit the large frame's end-of-frame record is link record %0d, %0d had been sent at the stop, and each port held its stop frame for%s cycles",
+             test_name, index, seen, line);
+    if (index < seen + BUFFER_RECORDS + 2) begin
+      fail("test timing: the large frame may have retired before the stop");
+    end
+    if (lead_waits == 0) begin
+      fail("the lead limit was never checked against an end-of-frame record still to come");
+    end
+    for (int k = 0; k < REGIONS; k++) begin
+      junk_length[k] = -1;
+    end
+    drain_and_check_counters(e);
+    stop_block(e);
+  endtask
+
+  // vertical runs with a transfer offered in every cycle, from a stopped block
+  task automatic boundary_column_runs();
+    int e;
+    int first;
+    int stalls;
+    string line;
+    deadline_ns = $realtime + 200000;
+    load_case("columns");
+    configure(8'd0, 4'd11, 1'b1);
+    strobe_spacing = 400;
+    last_file_frame = file_frames - 1;
+    start_epoch(11, 0, e);
+    first = epoch_strobe[e];
+    wait_checked(e, file_frames);
+    stalls = 0;
+    line = {test_name, ": stall cycles of the column runs by frame and region:"};
+    for (int f = 0; f < file_frames; f++) begin
+      line = {line, " "};
+      for (int k = 0; k < REGIONS; k++) begin
+        line = {line, $sformatf("%0s%0d", k == 0 ? "" : ",", frame_stalls[k][first + f])};
+        stalls += frame_stalls[k][first + f];
+      end
+    end
+    $display("%s", line);
+    if (stalls != 0) begin
+      fail($sformatf("%0d stall cycles while the port was offered a transfer in every cycle", stalls));
+    end
+    strobe_spacing = 2;
+    drain_and_check_counters(e);
+  endtask
+
+
   // every variable of the bench is set here, because gate-level runs fill
   // uninitialised ones at random
   function automatic void bench_clear();
@@ -2939,6 +3379,17 @@ module lavalier_hcl_tb;
     pending_cycle.delete();
     staged.delete();
     staged_cycle.delete();
+    staged_index.delete();
+    records_seen = 0;
+    retired_index.delete();
+    lead_key.delete();
+    lead_bound.delete();
+    lead_text.delete();
+    lead_waits = 0;
+    planned_cycle = -1;
+    planned_after_end = -1;
+    planned_source = -1;
+    junk_first_gap = -1;
     frames_checked = 0;
     records_received = 0;
     orphans = 0;
@@ -2965,6 +3416,7 @@ module lavalier_hcl_tb;
       accepted_since_reset[k] = 1'b0;
       last_was_end[k] = 1'b0;
       low_cycles[k] = 0;
+      owed_low[k] = 0;
       accepted_in_frame[k] = 0;
       count_hits[k] = 0;
       count_discards[k] = 0;
@@ -2989,15 +3441,19 @@ module lavalier_hcl_tb;
       region_row[k] = 9'd0;
       region_column[k] = 6'd0;
       for (int n = 0; n < MAX_STROBES; n++) begin
+        first_offer[k][n] = -1;
         first_accept[k][n] = -1;
         end_accept[k][n] = -1;
         hit_stalls[k][n] = 0;
+        frame_stalls[k][n] = 0;
       end
     end
     for (int n = 0; n < MAX_STROBES; n++) begin
       strobe_source[n] = -1;
       strobe_cycle[n] = 0;
       strobe_dead[n] = 1'b0;
+      strobe_idle[n] = 1'b0;
+      strobe_low[n] = 0;
       strobe_mask[n] = 8'd0;
     end
     for (int n = 0; n < MAX_FRAMES; n++) begin
@@ -3017,6 +3473,8 @@ module lavalier_hcl_tb;
       epoch_frames[e] = 0;
       epoch_next[e] = 0;
       epoch_dead[e] = 1'b0;
+      epoch_generation[e] = 0;
+      epoch_serial[e] = 0;
     end
   endfunction
 
