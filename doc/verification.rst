@@ -388,10 +388,10 @@ Not covered
 - The latency of at most 7 core cycles from a cluster's close to its buffer
   write cannot be seen at the ports, and is asserted inside the RTL
   (``a_close_latency`` in each builder, ``record_latency`` in the packer).
-  The sign-off command builds the bench without Verilator's ``--assert``.
-  For the changes after the RTL freeze the assertions were checked in a
-  second build of the same bench with ``--assert`` added, over every run of
-  ``design.json``: all pass, and ``record_latency`` is checked in every run.
+  The sign-off command builds the bench without Verilator's ``--assert``,
+  but the installed Verilator 5.046 still evaluates the RTL's assertions in
+  that build: on the RTL before the region-port changes the ``frames`` run
+  stopped on ``a_skid_room`` and ``token_within_lead``.
 - The testbench cannot see which record a reset cuts in the packer or in the
   output buffer, so the reset sweeps step through cycles around an event
   that the ports show (a closing hit, a record's last link word) rather than
@@ -415,12 +415,9 @@ Results
 
 The figures below come from ``signoff run`` with ``--only
 lock,design,bench,coverage,mutants`` on Verilator (``make mutants``), on the
-RTL with every change after the freeze, and from the project's own scripts on
-the same sources. The packer change of commit 30f697f was run through the
-same command and gave the same figures: bench 18 of 18 items, the same
-``clusters_per_kcycle``, mutants 29 of 30 and 19 of 20 with the same two
-survivors, and 100% of 926 lines and 386 branches; the four-state reset
-check passes on it too.
+RTL of commit 42c3b79 with the bench of commit 3b990dc, and from the
+project's own scripts. The four-state reset check was last run at commit
+8e591cf and the APB unit bench before the counters moved.
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +425,7 @@ check passes on it too.
    * - Check
      - Result
    * - Testbench runs
-     - 12 of 12 pass, 7.7 s of simulation together. Before the counters
-       moved, the same runs also passed in a build with ``--assert``; that
-       build was not repeated on the merged RTL
+     - 12 of 12 pass (18 of 18 bench items), 5.2 s of simulation together
    * - ``table``
      - The port stalls from 9 clusters open at once in one column (3 stall
        cycles, 3 more for each further cluster) and not below; two-column
@@ -442,7 +437,7 @@ check passes on it too.
      - 29 of 30 over all modules (96.7%) and 19 of 20 in control logic (95%)
        caught, 21 set aside by the command's rule for RAM pins
    * - Coverage
-     - 100% of lines and of branches
+     - 100% of 919 lines and of 384 branches
    * - APB unit bench (``tests/unit/run_apb_regs.sh``, Icarus)
      - 15,613 checks pass, none fails
    * - Four-state reset check (``scripts/reset_x_check.sh``)
