@@ -132,7 +132,8 @@ named ``test=NAME`` are runs of the top-level testbench (see
        stays one frame out of step for good.
      - Serious
      - A port that has accepted no transfer since the reset is never idle;
-       idle also needs 32 cycles of low valid, the strip's longest gap.
+       idle also needs 33 cycles of low valid with no strobe among them,
+       one more than the strip's longest gap.
      - ``test=start``
    * - C2
      - With the link held in reset and the stitch engine stalled, 15 empty

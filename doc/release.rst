@@ -3,8 +3,10 @@ Release 1.0
 ===========
 
 Release 1.0 of Lavalier-HCL is **not signed off**. It is built from run
-full-25, the best routed database of the current RTL, and the views carry
-that run's unfinished routing. Until run full-25 it was built from run
+full-25, the best routed database of the RTL of commit 30f697f, and the
+views carry that run's unfinished routing. That RTL has the three
+region-port defects listed under Known defects below, which the RTL of
+commit 42c3b79 mends; no release has been built from it. Until run full-25 it was built from run
 full-21 (views at commit 8c34e62, sign-off FAIL with 22 checks passed);
 those views were not kept and are replaced by the ones below.
 
@@ -60,6 +62,22 @@ longer had a miss under them, and the ``record`` check because
 runs/signoff.csv held full-21's figures; both have been brought up to date
 since. Every open item is a row of signoff/pending, listed with its figure
 in the README.
+
+Known defects
+=============
+
+The RTL of release 1.0 has three defects of the region ports, mended in
+commit 42c3b79 (specification, Changes after the freeze) and tested by the
+``start``, ``frames`` and ``full`` bench runs:
+
+- ``ready`` is high in the first cycle of every run, so a start can take a
+  transfer past a full skid buffer or past the frame lead limit, and a
+  transfer or a tag slot is lost.
+- A port counts its quiet cycles from before a strobe, so the block can
+  start or stop while every port still owes the strobed frame, which then
+  leaves cut.
+- A boundary column loses a cycle at the first hit of every new run after
+  the first, and at the exit from column 0 after a run of two or more hits.
 
 Views
 =====

@@ -1,0 +1,39 @@
+=======================================================
+Run full-31: RTL ed234bd, stopped in detailed routing
+=======================================================
+
+Run full-31 took the RTL of commit ed234bd (the first of the region-port
+changes) from an empty build folder through the flow of commit 72cf008 at
+12 threads (``make final FLOW_THREADS=12 FLOW_DRT_END_ITER=5
+FLOW_ECO_REPAIR=0``). It was stopped in the third round of detailed routing
+when the bench found that the boundary sides still lost a cycle at the exit
+from column 0 (commit 42c3b79), and run full-32 took the RTL with that
+change from synthesis again.
+
+Stage timing at ss with the flow's estimates (``reports/*.rpt``), clk_core
+WNS / TNS in ns with the failing endpoints::
+
+    stage                  clk_core                   hold (ff)
+    detailed placement     -0.144 / -8.36 (120)       +0.130
+    clock trees, repaired  -0.011 / -0.02 (2)         +0.058
+    global routing         -1.376 / -106.9 (705)      -0.074 (10)
+    after antenna repair   -1.353 / -101.3 (583)      -0.065 (11)
+
+The worst clk_core paths at global routing ran from queue 4's head
+registers to its SRAM's read pins (-1.35 ns), the stitch loop, and from
+``test_mode`` to the packer's write pointers (-0.99 ns).
+
+Global routing overflowed by 17,678 (met1 7,310, met2 5,652, met3 3,337,
+met4 1,379) with 11.23 m of wire, against 9,031 and 10.86 m in full-25 and
+9,231 in full-26, whose flow before routing was the same. By the boxes of
+``runs/congestion_boxes.py`` the overflow rose everywhere, not in one
+place: builder band 5,052 (full-28: 2,193), over queue 2 3,420 (2,446),
+over queue 4 2,848 (1,501), stitch channel 2,134 (1,201), row L and the
+link band 3,557 (1,027). The netlist differs from full-25's by a few gates
+in each builder, so the rise comes from the placement that a new synthesis
+gives; its cause was not traced further.
+
+Detailed routing ended round 0 at 174,105 and round 1 at 111,529
+violations (14.5 and 14 minutes; full-25: 133,341 and 80,184) before the
+run was stopped. The builders lay 99.8 to 99.9% inside their guides after
+detailed placement (``scripts/check_floorplan.sh``), builders 3 and 7 pass.
