@@ -796,35 +796,46 @@ module hcl_builder #(
     end
   end
 
-  // boundary runs: column 0 to queue k-1, column 63 to queue k; a hit or
-  // frame end moves on while its side has room for the run and marker that
-  // it can leave, after the words pushed now and less the word taken now
+  // boundary runs: column 0 to queue k-1, column 63 to queue k; each side
+  // reserves the words that a hit or frame end can leave, run and marker,
+  // and counts the word that its queue takes in this cycle as gone; a hit
+  // reserves a word before the post stage knows whether it starts a run,
+  // so the queue holds three words and a run of hits never waits for it
   if (HAS_LEFT) begin : g_left
     logic       b_column_zero;
     logic       col0_passed;
     logic       leaving_zero;
+    logic [1:0] count;
     logic [1:0] kept;
-    logic [1:0] pushing;
+    logic [1:0] reserved;
     logic [1:0] room;
     logic       post_column_zero;
     logic       post_flush;
     logic       flush;
 
-    assign room = 2'd2 - kept - pushing;
+    assign room = 2'd3 - kept - reserved;
     assign leaving_zero = ~col0_passed & ~b_column_zero;
-    assign left_hit_ok = b_column_zero ? (room != 2'd0) : (~leaving_zero | (room == 2'd2));
-    assign left_end_ok = col0_passed | (room == 2'd2);
+    assign left_hit_ok = b_column_zero ? (room != 2'd0) : (~leaving_zero | (room >= 2'd2));
+    assign left_end_ok = col0_passed | (room >= 2'd2);
     assign flush = (hit_go & leaving_zero) | (end_close & ~col0_passed);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         col0_passed <= 1'b0;
+        reserved <= 2'd0;
         post_flush <= 1'b0;
       end else begin
         if (end_done) begin
           col0_passed <= 1'b0;
         end else if (hit_go && leaving_zero) begin
           col0_passed <= 1'b1;
+        end
+        if (flush) begin
+          reserved <= 2'd2;
+        end else if (hit_go && b_column_zero) begin
+          reserved <= 2'd1;
+        end else begin
+          reserved <= 2'd0;
         end
         post_flush <= flush;
       end
@@ -849,10 +860,11 @@ module hcl_builder #(
       .run_valid     (left_run_valid),
       .run_ready     (left_run_ready),
       .run_data      (left_run_data),
-      .kept          (kept),
-      .pushing       (pushing)
+      .occupancy     (count),
+      .kept          (kept)
     );
 
+    a_left_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(count) + 3'(reserved) <= 3'd3);
   end else begin : g_no_left
     assign left_hit_ok = 1'b1;
     assign left_end_ok = 1'b1;
@@ -862,20 +874,29 @@ module hcl_builder #(
 
   if (HAS_RIGHT) begin : g_right
     logic       b_column_last;
+    logic [1:0] count;
     logic [1:0] kept;
-    logic [1:0] pushing;
+    logic [1:0] reserved;
     logic [1:0] room;
     logic       post_column_last;
     logic       post_flush;
 
-    assign room = 2'd2 - kept - pushing;
+    assign room = 2'd3 - kept - reserved;
     assign right_hit_ok = ~b_column_last | (room != 2'd0);
-    assign right_end_ok = room == 2'd2;
+    assign right_end_ok = (room >= 2'd2);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        reserved <= 2'd0;
         post_flush <= 1'b0;
       end else begin
+        if (end_close) begin
+          reserved <= 2'd2;
+        end else if (hit_go && b_column_last) begin
+          reserved <= 2'd1;
+        end else begin
+          reserved <= 2'd0;
+        end
         post_flush <= end_close;
       end
     end
@@ -899,10 +920,11 @@ module hcl_builder #(
       .run_valid     (right_run_valid),
       .run_ready     (right_run_ready),
       .run_data      (right_run_data),
-      .kept          (kept),
-      .pushing       (pushing)
+      .occupancy     (count),
+      .kept          (kept)
     );
 
+    a_right_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(count) + 3'(reserved) <= 3'd3);
   end else begin : g_no_right
     assign right_hit_ok = 1'b1;
     assign right_end_ok = 1'b1;

@@ -12,8 +12,8 @@ module hcl_builder_runs (
   output logic        run_valid,
   input  logic        run_ready,
   output logic [31:0] run_data,
-  output logic [1:0]  kept,
-  output logic [1:0]  pushing
+  output logic [1:0]  occupancy,
+  output logic [1:0]  kept
 );
 
   // run being cut
@@ -80,8 +80,8 @@ module hcl_builder_runs (
     end
   end
 
-  // two-entry queue, head in slot 0
-  logic [1:0][31:0] slot;
+  // three-word queue, head in slot 0
+  logic [2:0][31:0] slot;
   logic [1:0]       count;
   logic             pop;
 
@@ -91,12 +91,13 @@ module hcl_builder_runs (
   always_ff @(posedge clk) begin
     if (pop) begin
       slot[0] <= slot[1];
+      slot[1] <= slot[2];
     end
     if (push_count != 2'd0) begin
-      slot[kept[0]] <= push_first;
+      slot[kept] <= push_first;
     end
     if (push_count == 2'd2) begin
-      slot[1] <= marker_word;
+      slot[kept + 2'd1] <= marker_word;
     end
   end
 
@@ -110,7 +111,7 @@ module hcl_builder_runs (
 
   assign run_valid = count != 2'd0;
   assign run_data = slot[0];
-  assign pushing = push_count;
+  assign occupancy = count;
 
   // checks are armed by the first reset, because the state is random before it
   logic reset_seen;
@@ -125,6 +126,6 @@ module hcl_builder_runs (
     end
   end
 
-  a_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(kept) + 3'(push_count) <= 3'd2);
+  a_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(kept) + 3'(push_count) <= 3'd3);
 
 endmodule
