@@ -234,13 +234,17 @@ leaves the loop, or at frame end if there is none. The right side sends its
 marker at frame end. Markers are sent for empty and masked frames. Builder 0
 has no left side and builder 7 no right side, and their outputs are tied low.
 
-Each side keeps the run being cut and a queue of two words. The loop reserves
-room before a hit moves on: one word for a hit in the boundary column, two for
-the first hit past column 0 and for a frame end (the last run and the
-marker). The word that the queue takes in the same cycle counts as gone, so
-a boundary column with runs in it keeps one hit per cycle. This adds the
-queue's ``run_ready`` to the loop's stall logic, beside the registered
-inputs. ``run_data`` holds still while ``run_valid`` is high and
+Each side keeps the run being cut and a queue of three words. The loop
+reserves room before a hit moves on: one word for a hit in the boundary
+column, two for the first hit past column 0 and for a frame end (the last
+run and the marker). The word that the queue takes in the same cycle counts
+as gone. A hit's word is reserved before the post stage knows whether the
+hit starts a new run, so with two words a run of boundary hits, or a flush
+right after a hit in column 0, would wait a cycle; with three, a boundary
+column keeps one hit per cycle while the boundary queue takes a word in
+every cycle. The queue's ``run_ready`` joins the loop's stall logic beside
+the registered inputs. Counting the post stage's actual push instead would
+put the run's row and anchor compare in front of the loop. ``run_data`` holds still while ``run_valid`` is high and
 ``run_ready`` low.
 
 Frame end

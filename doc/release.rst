@@ -6,7 +6,7 @@ Release 1.0 of Lavalier-HCL is **not signed off**. It is built from run
 full-25, the best routed database of the RTL of commit 30f697f, and the
 views carry that run's unfinished routing. That RTL has the three
 region-port defects listed under Known defects below, which the RTL of
-commit 42c3b79 mends; no release has been built from it. Until run full-25 it was built from run
+commit 7ca88ac mends; no release has been built from it. Until run full-25 it was built from run
 full-21 (views at commit 8c34e62, sign-off FAIL with 22 checks passed);
 those views were not kept and are replaced by the ones below.
 
@@ -67,7 +67,7 @@ Known defects
 =============
 
 The RTL of release 1.0 has three defects of the region ports, mended in
-commit 42c3b79 (specification, Changes after the freeze) and tested by the
+commit 7ca88ac (specification, Changes after the freeze) and tested by the
 ``start``, ``frames`` and ``full`` bench runs:
 
 - ``ready`` is high in the first cycle of every run, so a start can take a

@@ -491,12 +491,14 @@ limit, so the new netlist fills 45.2% of the frozen core.
        and 19 of 20, the same survivors.
    * - Region ports: ``ready`` from the skid buffer and the lead limit
        alone, 33 quiet cycles after the last strobe for a start or stop, and
-       the boundary run queues' take counted as room (commit ed234bd)
+       boundary run queues of three words whose take counts as room
+       (commits ed234bd and 7ca88ac)
      - ``ready`` was high in the first cycle of every run, so a start could
        overfill a skid buffer or pass the lead limit. The low cycles before
        a strobe counted toward the idle rule, so the block could start or
        stop while every port owed the strobed frame. A boundary column lost
-       a cycle at the first hit of every new run. The rules as built are in
+       a cycle at the first hit of every new run and at the exit from
+       column 0 after a run of two or more hits. The rules as built are in
        Start and stop above, :doc:`interface` and :doc:`builder`.
 
 .. list-table:: Synthesis and floorplan of the RTL of commit 8e591cf (run full-6)
