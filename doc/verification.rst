@@ -229,7 +229,8 @@ Runs
      - 200 runs in region 3's column 0 while region 2, at one hit every four
        cycles, holds its column 63; 140 runs in region 6's column 0 with
        region 5 slow; in both, column 63 touches runs beyond those that fit
-       the side before it stalls; two joins on each of boundaries 0, 1 and 4.
+       the side before it stalls; two joins on each of boundaries 0, 1 and 4;
+       in frame 4, 200 runs in region 7's column 0 with region 6 slow.
        Then eight frames 400 cycles apart, each with six runs of eight rows,
        18 rows apart, in column 63 of every region, in column 0, in column
        30, or in column 63 of the even regions and column 0 of the odd ones,
@@ -238,7 +239,9 @@ Runs
        cycle, followed by two runs of eight rows in column 5
      - Regions 3 and 6 stall for at least 100 cycles and recover without
        loss, the joins of boundaries 0, 1 and 4 arrive before region 2
-       reaches its column 63, ``REGION_STALLS`` exact; no stall cycle in the
+       reaches its column 63, ``REGION_STALLS`` exact; regions 3 and 7 take
+       at least 135 one-hit runs (128 SRAM slots, 4 in the write buffer and
+       3 in the run queue) before their longest stall; no stall cycle in the
        22 frames of runs
      - R12, queue model's full side, throughput in boundary columns
    * - ``fifo_reset``

@@ -517,6 +517,10 @@ def slow_region_two(rng, region, count):
     return [3 if region == 2 else 0 for _ in range(count)]
 
 
+def slow_region_six(rng, region, count):
+    return [3 if region == 6 else 0 for _ in range(count)]
+
+
 def full():
     case = Case("full", 7)
     frame = case.frame()
@@ -550,6 +554,16 @@ def full():
             fill_small(case, frame, region, 4)
         for boundary in range(REGIONS - 1):
             boundary_pair(case, frame, boundary, 1)
+    # the same on boundary 6 with region 6 slow
+    frame = case.frame()
+    frame.gaps = slow_region_six
+    frame.add([(7 * WIDTH, row) for row in range(0, 400, 2)])
+    for column in range(2, 63):
+        for block in range(2):
+            row = 300 + 100 * block + (column % 9) * 8
+            frame.add([(6 * WIDTH + column, row + i) for i in range(6)])
+    for row in range(1, 400, 40):
+        frame.add([(7 * WIDTH - 1, row)], join=True)
     return case, "none"
 
 

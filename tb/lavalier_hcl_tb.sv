@@ -7,6 +7,7 @@ module lavalier_hcl_tb;
   localparam int MAX_STROBES = 2048;
   localparam int MAX_EPOCHS = 64;
   localparam int IDLE_CYCLES = 32;
+  localparam int SIDE_WORDS = 128 + 4 + 3;
   localparam int IDLE_WINDOW = 33;
   localparam int BUFFER_RECORDS = 256;
   localparam real LINK_HALF = 5.0;
@@ -338,6 +339,10 @@ module lavalier_hcl_tb;
   int   column_last_accept [REGIONS];
   int   running_ended [REGIONS];
   int   count_stalls [REGIONS];
+  int   long_stall_at [REGIONS][MAX_STROBES];   // transfers of the frame before its longest stall
+  int   long_stall [REGIONS][MAX_STROBES];
+  int   stall_length [REGIONS];
+  int   stall_start [REGIONS];
   int   hit_stalls [REGIONS][MAX_STROBES];   // of hits in local columns 20 to 63
   int   core_history [REGIONS][3][HISTORY];
   logic [31:0] close_word;
@@ -547,7 +552,16 @@ module lavalier_hcl_tb;
     for (int k = 0; k < REGIONS; k++) begin
       if (offer[k] && ready_seen[k]) begin
         accept_transfer(k);
+        stall_length[k] = 0;
       end else if (offer[k] && !reset_seen) begin
+        if (stall_length[k] == 0) begin
+          stall_start[k] = accepted_in_frame[k];
+        end
+        stall_length[k]++;
+        if (stall_length[k] > long_stall[k][frames_started[k] - 1]) begin
+          long_stall[k][frames_started[k] - 1] = stall_length[k];
+          long_stall_at[k][frames_started[k] - 1] = stall_start[k];
+        end
         count_stalls[k]++;
         frame_stalls[k][frames_started[k] - 1]++;
         if (!offer_word[k][31] && offer_word[k][5:0] >= 6'd20) begin
@@ -654,6 +668,7 @@ module lavalier_hcl_tb;
       count_hits[k] = 0;
       count_discards[k] = 0;
       count_stalls[k] = 0;
+      stall_length[k] = 0;
       running_begun[k] = 0;
       running_ended[k] = 0;
     end
@@ -2053,6 +2068,16 @@ module lavalier_hcl_tb;
         fail($sformatf("boundary %0d joins waited for region 2's column 63", b));
       end
     end
+    // a side holds 128 words in the sram, 4 in its write buffer and 3 in
+    // the builder's run queue, so a port with one-hit runs in column 0 takes
+    // that many before the side holds it
+    $display("full: transfers before the longest stall: region 3 %0d in frame 0 (%0d cycles), region 7 %0d in frame %0d (%0d cycles)",
+             long_stall_at[3][epoch_strobe[e]], long_stall[3][epoch_strobe[e]],
+             long_stall_at[7][epoch_strobe[e] + file_frames - 1], file_frames - 1,
+             long_stall[7][epoch_strobe[e] + file_frames - 1]);
+    if (long_stall_at[3][epoch_strobe[e]] < SIDE_WORDS || long_stall_at[7][epoch_strobe[e] + file_frames - 1] < SIDE_WORDS) begin
+      fail($sformatf("a port stalled before its side held %0d runs", SIDE_WORDS));
+    end
     wait_link_quiet();
     check_counters();
     stop_block(e);
@@ -3421,6 +3446,7 @@ module lavalier_hcl_tb;
       count_hits[k] = 0;
       count_discards[k] = 0;
       count_stalls[k] = 0;
+      stall_length[k] = 0;
       running_begun[k] = 0;
       running_ended[k] = 0;
       patterns_by_region[k] = 0;
@@ -3446,6 +3472,8 @@ module lavalier_hcl_tb;
         end_accept[k][n] = -1;
         hit_stalls[k][n] = 0;
         frame_stalls[k][n] = 0;
+        long_stall_at[k][n] = -1;
+        long_stall[k][n] = 0;
       end
     end
     for (int n = 0; n < MAX_STROBES; n++) begin
