@@ -418,7 +418,7 @@ Results
 
 The figures below come from ``signoff run`` with ``--only
 lock,design,bench,coverage,mutants`` on Verilator (``make mutants``), on the
-RTL of commit 42c3b79 with the bench of commit 3b990dc, and from the
+RTL of commit 7ca88ac with the bench of commit b13a605, and from the
 project's own scripts. The four-state reset check was last run at commit
 8e591cf and the APB unit bench before the counters moved.
 
@@ -428,7 +428,7 @@ project's own scripts. The four-state reset check was last run at commit
    * - Check
      - Result
    * - Testbench runs
-     - 12 of 12 pass (18 of 18 bench items), 5.2 s of simulation together
+     - 12 of 12 pass (18 of 18 bench items), 8.6 s of simulation together
    * - ``table``
      - The port stalls from 9 clusters open at once in one column (3 stall
        cycles, 3 more for each further cluster) and not below; two-column
@@ -440,7 +440,7 @@ project's own scripts. The four-state reset check was last run at commit
      - 29 of 30 over all modules (96.7%) and 19 of 20 in control logic (95%)
        caught, 21 set aside by the command's rule for RAM pins
    * - Coverage
-     - 100% of 919 lines and of 384 branches
+     - 100% of 934 lines and of 390 branches
    * - APB unit bench (``tests/unit/run_apb_regs.sh``, Icarus)
      - 15,613 checks pass, none fails
    * - Four-state reset check (``scripts/reset_x_check.sh``)

@@ -1,0 +1,50 @@
+=================================================================
+Run full-33: the region-port RTL of commit 7ca88ac, to sign-off
+=================================================================
+
+Run full-33 takes the RTL of commit 7ca88ac (region ports: ``ready`` from
+the skid buffer and the lead limit alone, the idle rule of 33 cycles after
+the last strobe, and boundary run queues of three words) from an empty
+build folder through the flow of commit 72cf008 to the GDS, in a worktree
+of commit 7ca88ac at 12 threads::
+
+    make final FLOW_THREADS=12 FLOW_DRT_END_ITER=3 FLOW_ECO_REPAIR=0
+
+Detailed routing is capped at four rounds and the ECO stage does not
+repair, so that the sign-off could run in the same working day; the flow's
+default (``FLOW_ECO_REPAIR=1``) was not run on this RTL. The sign-off ran
+afterwards in the project's checkout with its build folder pointing at the
+run (runs/signoff.rst, Run full-33).
+
+Stages
+======
+
+Timing at ss with the flow's estimates (``reports/*.rpt``), clk_core WNS /
+TNS in ns with the failing endpoints, against run full-31 (RTL ed234bd, the
+same flow)::
+
+    stage                     full-33                  full-31
+    synthesis, cell area      943,104 um2              917,192 um2
+    after stitching           -2.630 / -4,507 (4,979)  -2.413 / -5,071 (5,259)
+    detailed placement        -0.082 / -2.77 (117)     -0.144 / -8.36 (120)
+    clock trees, repaired     -0.122 / -0.37 (7)       -0.011 / -0.02 (2)
+    global routing            -1.649 / -248.7 (1,443)  -1.376 / -106.9 (705)
+    after antenna repair      -1.394 / -134.1 (685)    -1.353 / -101.3 (583)
+    hold at ff, antenna       -0.029 (5)               -0.065 (11)
+
+The three-word run queues add about 26,000 um2 of cells (14 sides of 32
+flip-flops with their write select). The worst clk_core paths at global
+routing run from queues 3 and 2's head registers to their SRAMs' read pins
+(-1.39 and -1.10 ns), the stitch loop, as in full-31.
+
+Global routing overflowed by 20,250 (met1 8,173, met2 7,020, met3 3,130,
+met4 1,927) with 11.45 m of wire (full-31: 17,678 and 11.23 m; full-25:
+9,031 and 10.86 m). By the boxes of ``runs/congestion_boxes.py``: row U
+gap 1,208, builder band 3,533, over queue 2 4,570, over queue 4 2,811,
+stitch channel 2,521, row L and the link band 5,145. As in full-31 the
+overflow is higher everywhere than in full-25, whose netlist came from
+another synthesis; the cause was not traced.
+
+Stage times: synthesis 5 min 31 s, stitching 6 min 43 s, detailed
+placement 6 min 22 s, clock trees and their repair 8 min, hold repair 3 min,
+global routing 3 min 56 s.

@@ -64,9 +64,9 @@ flow-to-sign-off gap, gain buffering at stitching, hold repair in shift and
 capture, SRAM read pins buffered at the macro edge, reset synchronizers by
 their clock roots, clock trees built by location to a stage budget,
 synthesis that keeps every flip-flop (the `rtl` check then proves the
-synthesized netlist whole), and an ECO stage that repairs slew, hold, setup
-and antennas on the routed design and routes every signal net again
-(runs/routing_fixes.rst).
+synthesized netlist whole), and an ECO stage that repairs antennas, slew,
+setup and hold on the routed design, one mode a session, and routes the
+nets that it changed (runs/routing_fixes.rst, runs/full29.rst).
 
 The current RTL does not yet route clean in the frozen outline. Runs
 full-6 to full-28 have placed it, and none has given a global routing
@@ -119,10 +119,10 @@ counters' gates in the full columns (runs/full11.rst).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, `signoff run --only lock,design,bench,coverage,mutants` at commit 30f697f (the same at 8e591cf) |
+| Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, `make mutants` (`signoff run --only lock,design,bench,coverage,mutants`) at commit 7ca88ac with the bench of b13a605 (the same at 30f697f) |
 | Bench runs, gate-level runs | all pass | bench 18 of 18 items; gatesim 24 of 24 on the final netlist | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught, the two survivors of doc/verification.rst; the sign-off's `mutants` check passes | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Coverage | 90% of lines and branches | 100% of lines and branches; the sign-off's `coverage` check passes | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught, the two survivors of doc/verification.rst | `make mutants` at commit 7ca88ac with the bench of b13a605 |
+| Coverage | 90% of lines and branches | 100% of 934 lines and 390 branches | `make mutants` at commit 7ca88ac with the bench of b13a605 |
 | Cells | about 36,000 | 80,603 at synthesis with the 8 SRAMs; 110,267 standard cells in the final database with 8,882 of repair and trees, and 53,695 taps | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst; `scripts/utilization.sh` on full-25 |
 | Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54.8% final (standard cells 25.9% of the core, 110,267 cells with 8,882 of repair and trees, taps 1.2%, macros 27.7%) | floorplan of full-21; `scripts/utilization.sh` on the final database of full-25 |
 | Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,164 and 2,165, 2 lockup latches in chain 7, no chain end on a synchronizer | `scripts/scan_chains.sh` on the final database of full-25 |
@@ -334,8 +334,14 @@ shift were removed after full-25's sign-off, which found nothing under them.
 | `make check-views` | The hand-off views against one another and against the sign-off's port figures (`doc/integration.rst`) |
 | `make integration-figures` | Prints the figures of `doc/integration.rst` from the views, the sign-off and the own checks of the run in `build/` (`scripts/integration_figures.py`; stops with an error when a file or line that it reads is missing) |
 
-The ECO stage repairs slew, hold, setup and antennas and routes every
-signal net again unless `FLOW_ECO_REPAIR=0` is given (runs/routing_fixes.rst);
+The ECO stage repairs antennas, slew, setup (by sizing) and hold under
+the flow's constraints, then hold under the shift and capture constraints,
+each in an openroad session of its own, and routes the nets that it
+changed in `FLOW_ECO_DRT_END_ITER` + 1 rounds (default 2; full-29 ran 6),
+unless `FLOW_ECO_REPAIR=0` is given (runs/full29.rst, runs/routing_fixes.rst);
+`FLOW_ECO_ANTENNA_ROUNDS` adds rounds of diodes and routing after it
+(default 0, since one such round doubled the router's violations in
+full-29's first routing);
 the stage after detailed routing repairs antennas only with
 `FLOW_ANTENNA_REPAIR=1`, where the router stopped with DRT-1231 on full-4. `FLOW_MAP_GUIDES=0` leaves
 the apb, link and packer groups where global placement puts them (the
