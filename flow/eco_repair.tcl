@@ -26,7 +26,7 @@ set repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR
 if {!$repair} {
   puts "eco_repair: FLOW_ECO_REPAIR is not 1, the database goes on unchanged"
   save_stage $name
-  return
+  exit
 }
 
 # The repair estimates the wires that it changes from the placement, while
