@@ -48,3 +48,51 @@ another synthesis; the cause was not traced.
 Stage times: synthesis 5 min 31 s, stitching 6 min 43 s, detailed
 placement 6 min 22 s, clock trees and their repair 8 min, hold repair 3 min,
 global routing 3 min 56 s.
+
+Detailed routing
+================
+
+The router's counts after each of its four rounds at 12 threads
+(``logs/detail_route.log``), with full-25's first four rounds::
+
+    round   full-33   minutes   full-25
+    0       189,773     13.5    133,341
+    1       117,089     14      80,184
+    2       111,262     13.5    74,243
+    3        70,556     29      36,413
+
+The stage took 1 h 15 min with pin access. The last round's violations, by
+layer::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Cut Spacing         94      0     19      0     25      0     20      0
+    Metal Spacing        0   7032      0   3962      0   4013      0   2057
+    Min Hole             0     10      0      2      0      0      0      0
+    NS Metal             0      3      0      1      0      0      0      0
+    Short                0  26896     48  15763     20   6935     44   3612
+
+The routed database has 8.84 m of wire (met1 2.47, met2 3.20, met3 2.06,
+met4 1.11 m; full-25: 8.36 m). The antenna stage only counts after
+detailed routing: 547 nets and 670 pins break a rule.
+
+After the extraction (``reports/6_0_eco.rpt``) clk_core reads -0.587 ns of
+setup (TNS -29.5, 202 endpoints), led by queue 3's head registers to its
+SRAM's read pins and queue 6's SRAM to its head registers, and -0.083 ns of
+hold at ff (38 endpoints); clk_link +1.417 and pclk +1.306 ns.
+
+The ECO sessions ran without repair (``FLOW_ECO_REPAIR=0``). At the first
+try the ``eco_flow`` session saved its database and then stopped the make,
+because ``flow/eco_repair.tcl`` ended with ``return`` outside a procedure;
+it now ends with ``exit`` (commit f3d29ad), and the make went on from that
+stage. The final stage and the GDS took under a minute each.
+
+The builders lie 99.5 to 100% inside their guides after legalization
+(``scripts/check_floorplan.sh ... legal``): builders 0, 6 and 7 pass, 1 to
+5 miss (99.7, 99.5, 99.7, 99.7 and 99.7%). The same check fails its item
+that no clk_core or clk_link register lies in the APB column: one does,
+``g_boundary[0].u_queue/buffer[0][55]``. The check on the global placement,
+which CI runs, passes.
+
+.. image:: routed_full33.png
+
+The picture is the GDS, met1 to met4, drawn by ``scripts/layout_picture.py``.
