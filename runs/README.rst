@@ -505,3 +505,36 @@ are estimated from the global routes.
      - 9,323, 10.84 m
      - -
      - -
+   * - full-31
+     - RTL ed234bd from synthesis in an empty build folder, the flow of
+       commit 72cf008; see :doc:`full31`
+     - Synthesis to round 2 of detailed routing at 12 threads, stopped
+     - -0.144 / -8.4 (120) placed; -0.011 / -0.0 (2) after the trees'
+       repair; -1.353 / -101.3 (583) after the antenna repair
+     - +1.113 at global routing
+     - -0.065 (11) after the antenna repair
+     - 17,678, 11.23 m
+     - 174,105 and 111,529 after rounds 0 and 1
+     - -
+   * - full-32
+     - RTL 42c3b79, same flow; see :doc:`full31`
+     - Synthesis to detailed placement, stopped
+     - -4.740 / -8,519 (5,939) after stitching
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - full-33
+     - RTL 7ca88ac from synthesis in an empty build folder, same flow,
+       detailed routing capped at four rounds; see :doc:`full33`
+     - Synthesis to sign-off at 12 threads
+     - -0.082 / -2.8 (117) placed; -0.122 / -0.4 (7) after the trees'
+       repair; -1.394 / -134.1 (685) after the antenna repair; -0.587 /
+       -29.5 (202) after extraction
+     - +1.417 after extraction
+     - -0.083 (38) after extraction
+     - 20,250, 11.45 m
+     - 70,556 router violations after four rounds; sign-off 43,598
+       routing and 22,709 DRC markers
+     - 943,104 at synthesis

@@ -96,3 +96,34 @@ which CI runs, passes.
 .. image:: routed_full33.png
 
 The picture is the GDS, met1 to met4, drawn by ``scripts/layout_picture.py``.
+
+Sign-off and own checks
+=======================
+
+The sign-off and the pending rows it led to are in runs/signoff.rst, Run
+full-33. The project's own checks (``make own-checks`` with the sign-off's
+parasitics) gave:
+
+- ``scripts/clock_tree.sh``: FAIL. clk_core insertion 3.982 ns at ss
+  (limit 3.5), skew 1.187 ns at ss and 0.703 ns at tt (limit 0.6), 0.468
+  ns at ff; 31 clock-tree pins over the 0.75 ns slew limit at ss, worst
+  1.335 ns at ``clk_core_tap_1/A``, and 7 at tt. clk_link 2.007 ns and
+  0.277 ns pass.
+- ``scripts/scan_chains.sh``: PASS, 8 chains of 2,221 and 2,222, 2 lockup
+  latches in chain 7.
+- ``scripts/scan_shift_sim.sh``: PASS, 0 mismatches.
+- ``scripts/pulse_test.sh``: PASS at ss and ff; free-running high times at
+  ss of 5.979 to 6.361 ns (clk_core) and 4.980 to 5.265 ns (clk_link).
+- ``scripts/utilization.sh``: 114,585 standard cells (9,236 of repair and
+  trees), 55.6% of the core with taps and macros.
+
+Outcome
+=======
+
+Full-33 is the layout of the RTL with the region-port changes, but it is
+worse than full-25 in routing (70,556 router violations after four rounds,
+against 20,608 after six), setup (-0.587 against -0.378 ns, now on the
+stitch loop), hold (misses at every corner in shift) and the clk_core tree
+(3.982 ns, 1.187 ns). With the same flow, the new netlist's global
+routing overflowed by twice full-25's, and the rest follows from that and
+from the capped routing. Release 1.0 stays on full-25.

@@ -1,6 +1,89 @@
-===============================================
-Sign-off of runs full-4, 5, 21, 25 and 26
-===============================================
+==================================================
+Sign-off of runs full-4, 5, 21, 25, 26, 29 and 33
+==================================================
+
+Run full-33
+===========
+
+``signoff run signoff/lavalier_hcl.toml -j 14`` on the final database and
+GDS of run full-33 (RTL of commit 7ca88ac, see :doc:`full33`), in the
+project's checkout with its build folder pointing at the run and the
+locked limits compared, from 04:55 to 05:40 UTC on 2026-12-30. Detailed
+routing was capped at four rounds and left 70,556 router violations, and
+no repair ran after routing. The pending rows were still those of
+full-25 and full-29, so the verdict was::
+
+    SIGNOFF FAIL lavalier_hcl (not signed off): 22 passed; failed: slack, clocks, record;
+    open: routing, antenna, drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Slack failed on misses that no row named, clocks on builder 7's port skew
+at ss, and record because runs/signoff.csv held full-25's figures. The
+pending rows were then written from this run, each slack row keyed to the
+mode and corner that miss, and two runs checked them before the repeat
+below: ``--only lock,slack,electrical,antenna`` (slack, electrical and
+antenna open) and ``--only lock,clocks`` (clocks open). Against full-25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-33
+     - full-25
+   * - Setup at ss, func / capture / shift (ns)
+     - -0.587 (202 endpoints) / -0.587 (202) / +0.251; queue 3's head
+       registers to its SRAM's read enable
+     - -0.378 (14) / -0.658 (14) / -0.696 (3), the read chain
+   * - Hold (ns)
+     - shift -0.260 at ss, -0.226 at tt, -0.183 at ff (60 endpoints),
+       ``scan_in[2]`` to builder 0's first scan register; func and
+       capture -0.078 at tt and -0.083 at ff (38), the packer's scan-data
+       inputs; output hold in shift -0.070 at ff (31 of 67 ports)
+     - shift -0.012 at ff
+   * - Port skew of clk_core at ss (ns)
+     - 0.543 against 0.5, builder 7's port registers
+     - passes
+   * - Slew pins over the limit at ss / tt / ff
+     - 3,235 / 152 / 30; 3 over capacitance
+     - 3,159 / 83 / 18; 4
+   * - Antenna nets
+     - 547
+     - 505
+   * - Routing check
+     - 43,598 markers, 17,031 shorts
+     - 19,818 markers
+   * - DRC
+     - 22,709 markers in 21 rules
+     - 6,580 in 18 rules
+   * - LVS
+     - 1,130 shorts, no open, 46,078 and 11,012 faults at SRAM edges
+     - 306 shorts, 20,666 and 487 faults
+   * - Power (test=workload, tt)
+     - 158.1 mW
+     - 155.5 mW
+   * - Cells at synthesis
+     - 84,258
+     - 80,603
+
+Bench 18 of 18, gatesim 24 of 24, coverage, mutants, equivalence, the
+``rtl`` check, crossings, structure, grid, power, IR drop (0.033%),
+placement, macros, parasitics, corners, constraints, exceptions and SDC
+passed.
+
+FINAL_RUN
+
+Run full-29
+===========
+
+``signoff run signoff/lavalier_hcl.toml -j 14`` on full-25's routed
+database after the ECO stage of commit 2507c68 (runs/full29.rst), from
+09:24 to 10:44 UTC on 2026-12-29, with the locked limits compared: SIGNOFF
+FAIL with 22 checks passed; failed parasitics, slack and record; open
+routing, antenna, drc, lvs and electrical. Setup -0.287 ns in func and
+-0.567 ns in capture on the read chain, shift setup passing, hold only in
+shift at ss (-0.025 ns), 1,157 slew pins at ss, 102 antenna nets, 175 LVS
+shorts and 519 open nets, which the ECO stage's global route had left
+without guides. The run's full figures and what was not kept are in its
+record.
 
 Run full-26
 ===========

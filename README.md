@@ -9,7 +9,7 @@ flat sky130hd block (level `lavalier_hcl`) with eight OpenRAM SRAM macros,
 clocked at 83.3 MHz (`clk_core`), 100 MHz (`clk_link`) and 20 MHz (`pclk`,
 `scan_clk`).
 
-![routed layout of run full-25, met1 to met4, with the router's violations still in it](runs/routed_full25.png)
+![routed layout of run full-33, met1 to met4, with the router's violations still in it](runs/routed_full33.png)
 
 The specification is in `doc/` (reStructuredText, starting at
 `doc/specification.rst`); ports and registers are in `doc/interface.rst`, the
@@ -18,30 +18,32 @@ review table in `doc/design_review.rst`, and the notes for chip integration in
 
 ## Status
 
-The design is **not signed off**. Run full-25 took the current RTL
-(commit 30f697f) from an empty build folder through the flow of commit
-873137c to the GDS and the sign-off in one make, with the detailed router
-capped at six rounds (`make signoff FLOW_THREADS=12 FLOW_DRT_END_ITER=5
-FLOW_ECO_REPAIR=0 SIGNOFF_JOBS=14`), so that a routed database reaches the
-sign-off within a working day. The router stopped at 20,608 violations
-(full-21: 28,794), and the sign-off gave SIGNOFF FAIL with 23 checks passed:
-routing, antenna, DRC, LVS and electrical open under their pending rows,
-slack failed because three pending hold rows no longer had a miss under
-them (they have been removed since) and setup missed on the read chain, and
-record failed because runs/signoff.csv still held full-21's figures (it
-holds full-25's since) (runs/full25.rst, runs/signoff.rst). Every figure in
-the table below is full-25's unless it names another run. The flow has
-changed once since full-25: the stitch stage buffers the weak gates that
-drive the read chain (commit 5f69cb4). Run full-26 routed that flow from
-full-25's global placement in the same six capped rounds and went through
-the sign-off (SIGNOFF FAIL, 22 passed): the read chain and shift setup now
-pass and setup misses by 0.367 ns in func and capture, but hold misses in
-every mode (shift -0.155 ns at ff), routing left 22,655 markers and the
-clk_core tree reached 4.061 ns of insertion and 1.281 ns of skew
-(runs/signoff.rst, Run full-26). Because of these, the release and the
-table below stay on full-25, although a make at the current commit runs
-full-26's flow. Run full-5 (RTL of the first freeze, commit d52c141) remains the
-only run that routed to 0 router violations (runs/full5.rst).
+The design is **not signed off**. The RTL of commit 7ca88ac mends three
+defects of the region ports: `ready` now follows the skid buffer and the
+frame lead limit in every cycle, also the first of a run and while
+stopped; a port is idle only after 33 quiet cycles with no strobe among
+them; and the boundary run queues hold three words and count their take as
+room, so that boundary columns keep one hit per cycle (specification,
+Changes after the freeze; doc/release.rst, Known defects). Each defect has
+a bench test that fails on the RTL before it (doc/verification.rst).
+Run full-33 took this RTL from an empty build folder through the flow of
+commit 72cf008 to the GDS, with the detailed router capped at four rounds
+and no ECO repair (`make final FLOW_THREADS=12 FLOW_DRT_END_ITER=3
+FLOW_ECO_REPAIR=0`), and then through the sign-off (runs/full33.rst,
+runs/signoff.rst). SIGNOFF_SUMMARY Every figure in the table below is
+full-33's unless it names another run. Release 1.0 stays on run full-25
+(RTL 30f697f), which has the three port defects.
+
+The ECO stage, the flow's default after routing, was run once, on
+full-25's routed database (run full-29, runs/full29.rst): it took setup
+from -0.378 to -0.287 ns in func, passed shift setup, cut the slew pins at
+ss from 3,159 to 1,157 and the antenna nets from 505 to 102, but left 519
+nets open, because its incremental global route gave the nets that the
+repair had made no guide. Commit 72cf008 routes the whole design globally
+before the detailed router; that fix has been run only up to the first
+round of detailed routing. Run full-5 (RTL of the first freeze, commit
+d52c141) remains the only run that routed to 0 router violations
+(runs/full5.rst).
 
 After full-5 the RTL changed for four reasons, each from a review of the
 landed tree and of run full-5 (specification, Changes after the freeze): the
@@ -51,10 +53,11 @@ its status bit, records and control values are registered at both ends of
 the paths across the die, and `OPEN_ENTRIES` was reviewed at 6 and 7 and
 kept at 8, because below 8 the table is the limit (`test=dense`,
 `test=slow`, the new `test=table`). The RTL was frozen again at commit
-8e591cf in the outline of the first freeze (45.2% of its core). One change
-followed that freeze, at commit 30f697f: the packer decodes each source's
+8e591cf in the outline of the first freeze (45.2% of its core). Two changes
+followed that freeze: at commit 30f697f the packer decodes each source's
 frame-tag slot beside its arbitration and selects the taken record by the
-pick, which took its longest paths off the arbitration (specification,
+pick, which took its longest paths off the arbitration, and at commits
+ed234bd and 7ca88ac the region ports changed as above (specification,
 Changes after the freeze). The read chain from the counter snapshots to
 `prdata` is bounded by one `pclk` period since commit 777f788, because a
 snapshot changes only in the first round trip of its handshake and a
@@ -68,8 +71,8 @@ synthesized netlist whole), and an ECO stage that repairs antennas, slew,
 setup and hold on the routed design, one mode a session, and routes the
 nets that it changed (runs/routing_fixes.rst, runs/full29.rst).
 
-The current RTL does not yet route clean in the frozen outline. Runs
-full-6 to full-28 have placed it, and none has given a global routing
+The RTL does not yet route clean in the frozen outline. Runs full-6 to
+full-33 have placed it, and none has given a global routing
 without overflow (full-6 was stopped in global routing, full-7 overflowed
 by 235,643). The detailed router was started on full-15, full-16 and
 full-21 and at first stopped after three or four rounds, at 90,428, about
@@ -104,8 +107,11 @@ Since full-23 cells are moved off the SRAM rows, and full-25 routed to
 | full-26 | full-25's global placement; a buffer beside each gate without a stronger size that drives a net over 100 um (the read chain's word gates) | (not measured) | +0.264 ns after the trees' repair (-0.163 ns placed), pclk +10.128 ns | overflow 9,231, 10.79 m, clk_core -0.657 ns, pclk +8.621 ns after the antenna repair; later routed in six capped rounds to 24,839 violations and signed off (SIGNOFF FAIL, 22 passed; runs/full26.rst) |
 | full-28 | full-26's detailed placement; the clk_core trunk inverters halfway to their taps under two roots (a trial, not kept) | (full-26's) | +0.144 ns after the trees' repair | overflow 8,746, 10.79 m, clk_core -0.651 ns (TNS -35.0 against -21.4), hold -0.025 ns; at global routing no tap input over the slew limit, but the latest clk_core sink 0.17 ns later (runs/full28.rst) |
 | full-30 | full-25's synthesis; the guides of builders 3 and 4 end at the builder band, out of the row U gap (a trial, not kept) | (not measured) | +0.040 ns after the trees' repair (-0.132 ns placed) | overflow 9,323 (full-26: 9,231), 10.84 m, clk_core -0.566 ns; the gap cleared but the band over columns 3 and 4 doubled its overflow and the overflow over queue 2 stayed near 2,300 (runs/full30.rst) |
+| full-31 | RTL ed234bd from an empty build folder; the flow of full-26 (commit 72cf008) | not measured | -0.011 ns after the trees' repair (-0.144 ns placed) | overflow 17,678, 11.23 m, clk_core -1.353 ns after the antenna repair; stopped in round 2 of detailed routing (174,105 and 111,529 after rounds 0 and 1) when the RTL changed again (runs/full31.rst) |
+| full-32 | RTL 42c3b79 (room from the run queue's push), same flow | not measured | stopped in detailed placement: the builder loop at -4.74 ns after stitching (runs/full31.rst) | - |
+| full-33 | RTL 7ca88ac (three-word run queues), same flow, detailed routing capped at four rounds | not measured | -0.122 ns after the trees' repair (-0.082 ns placed) | overflow 20,250, 11.45 m, clk_core -1.394 ns after the antenna repair; detailed routing 189,773, 117,089, 111,262 and 70,556 violations in four capped rounds, then the sign-off (runs/full33.rst) |
 
-The records are runs/full8.rst to runs/full28.rst; "placement wire" is the
+The records are runs/full8.rst to runs/full33.rst; "placement wire" is the
 half-perimeter wire of the global placement by `scripts/hpwl.tcl`, and a
 probe is global routing alone on a legal placement without clock trees.
 Each run was stopped at or before global routing, or in the first rounds
@@ -120,31 +126,31 @@ counters' gates in the full columns (runs/full11.rst).
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Sustained clusters per 1,000 core cycles | 250 or more | 285.6, link records 1.7% of records | bench `test=workload`, `make mutants` (`signoff run --only lock,design,bench,coverage,mutants`) at commit 7ca88ac with the bench of b13a605 (the same at 30f697f) |
-| Bench runs, gate-level runs | all pass | bench 18 of 18 items; gatesim 24 of 24 on the final netlist | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
+| Bench runs, gate-level runs | all pass | bench 18 of 18 items; gatesim 24 of 24 on the final netlist | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught, the two survivors of doc/verification.rst | `make mutants` at commit 7ca88ac with the bench of b13a605 |
 | Coverage | 90% of lines and branches | 100% of 934 lines and 390 branches | `make mutants` at commit 7ca88ac with the bench of b13a605 |
-| Cells | about 36,000 | 80,603 at synthesis with the 8 SRAMs; 110,267 standard cells in the final database with 8,882 of repair and trees, and 53,695 taps | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst; `scripts/utilization.sh` on full-25 |
-| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline; 54.8% final (standard cells 25.9% of the core, 110,267 cells with 8,882 of repair and trees, taps 1.2%, macros 27.7%) | floorplan of full-21; `scripts/utilization.sh` on the final database of full-25 |
-| Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,164 and 2,165, 2 lockup latches in chain 7, no chain end on a synchronizer | `scripts/scan_chains.sh` on the final database of full-25 |
-| Scan shift | every chain shifts | pass, 8 chains of 2,164 and 2,165, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-25 |
-| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 probes, 2 pulses per trigger at every probe; free-running high times at ss 5.98 to 6.34 ns (clk_core) and 4.98 to 5.26 ns (clk_link) | `scripts/pulse_test.sh` on the final netlist of full-25 with SDF from the sign-off parasitics |
+| Cells | about 36,000 | 84,258 at synthesis with the 8 SRAMs (77,935 logic cells without buffers and ties); 114,585 standard cells in the final database with 9,236 of repair and trees, and 53,695 taps | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst; `scripts/utilization.sh` on the final database of full-33 |
+| Utilization | 45% at the start | 45.2% at the floorplan of the frozen outline (RTL 8e591cf); 55.6% final (standard cells 26.7% of the core, taps 1.2%, macros 27.7%) | floorplan of full-21; `scripts/utilization.sh` on the final database of full-33 |
+| Scan chains | 8, within 10%, lockups at clock changes | pass: 8 chains of 2,221 and 2,222, 2 lockup latches in chain 7, no chain end on a synchronizer | `scripts/scan_chains.sh` on the final database of full-33 |
+| Scan shift | every chain shifts | pass, 8 chains of 2,221 and 2,222, 0 mismatches | `scripts/scan_shift_sim.sh` on the final netlist of full-33 |
+| Pulse test | two full-width pulses per trigger, no runt | pass at ss and ff, 10 probes, 2 pulses per trigger at every probe; free-running high times at ss 5.98 to 6.36 ns (clk_core) and 4.98 to 5.27 ns (clk_link) | `scripts/pulse_test.sh` on the final netlist of full-33 with SDF from the sign-off parasitics |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, an SDC for each mode and the pulse test, agreeing with one another | built from the final database of full-25; `make handoff` with its view check passes in about 24 minutes at 4 threads (commit 873137c); the models carry no derate; doc/integration.rst gives full-25's view figures, read by `scripts/integration_figures.py` | `make handoff` on full-25, runs/handoff.rst, doc/release.rst |
-| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 3.692 ns (miss), clk_link 2.164 ns (pass), late with the 5% derate (full-21: 3.830 and 1.995; full-5: 4.446 and 2.754) | `scripts/clock_tree.sh` on the final database of full-25 with the sign-off parasitics |
-| Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 0.935 ns (miss) and 0.337 ns (pass); at tt 0.566 and 0.198; at ff 0.373 and 0.136 (full-21 at ss: 1.018 and 0.337) | same |
-| Clock-tree slew | 0.75 ns (the constraints' limit) | 1.035 ns at ss at the clk_core taps' inputs (`clk_core_tap_28/A`, 19 pins over); 0.667 at tt and 0.505 at ff pass; the pclk leaves, over in full-21, pass | same |
-| Clock slew (the command's limit at tt) | 150 ps | pass, 126.6 ps (full-5: 363 ps at 42 link-counter clock pins in `u_apb`) | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Setup at ss_100C_1v60, routed | 0 or more in every mode | func -0.378 ns (14 endpoints), capture -0.658 ns (14), shift -0.696 ns (3), worst on the `pclk` read chain from `paddr` to `u_apb.prdata`; clk_core's worst -0.242 ns (queue 3's read pointer to builder 3's run data, 5 endpoints); no repair after routing (full-21: func -0.956, capture -1.226, shift -1.671) | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Hold, routed | 0 or more | shift -0.012 ns at ff (1 endpoint, `scan_in[2]` to a builder's scan input), +0.025 at tt, +0.114 at ss; func and capture pass (+0.028 ns at ff); output hold passes (full-21: shift -0.121 ns at ff) | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Port budgets, crossings, constraints, exceptions, SDC | pass | pass | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Global-route overflow | 0 | 9,031, 5,418 of them in gcells over the SRAMs (full-21: 17,979; full-5: 149) | the flow's global routing of full-25, runs/full25.rst |
-| Router violations | 0 | 20,608 after six rounds, the router capped (2 h 03 min at 12 threads); the command's routing check 19,818 markers; full-21: 28,794; full-5: 0 after 11 rounds | full-25's detailed routing, runs/full25.rst; sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Slew, capacitance | Liberty's and 0.75 ns | 3,159 pins over slew at ss (83 at tt, 18 at ff), worst at antenna diodes; 4 over capacitance at ss | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Antenna | no violation | 505 nets | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| DRC (KLayout deck), LVS | no marker, clean | 6,580 markers in 18 rules (m1.2 2,762, m2.2 2,677, m3.2 552, m4.2 248, ...); LVS 306 shorts and 21,153 faults at SRAM edges, from the router's unfinished shorts | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Register equivalence with the RTL (`rtl` check) | pass | pass, 6 of 6 items on the final netlist (full-16's global-routed database: 17,267 of 17,267 registers, 59 of 59 outputs, 458 of 458 macro inputs) | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst; `signoff run --only rtl` on full-16, runs/rtl_check.rst |
-| Power of the workload | about 30 mW in the plan | 155.5 mW (SRAMs 43.5 mW; full-5: 173.5 mW); static IR drop 0.034% | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | sign-off of full-25 (RTL 30f697f, flow 873137c), runs/signoff.rst |
-| Builders under their pins | each in its column | full-25 after legalization: 99.1% (builder 2) to 99.9% (builders 0 and 7) inside their guides, seven listed misses, builder 7 passes; 100% at global placement, where the placer holds each builder in its guide | `scripts/check_floorplan.sh` on the legal placement of full-25 |
+| Insertion delay at ss_100C_1v60 | clk_core 3.5 ns, clk_link 3.0 ns | clk_core 3.982 ns (miss), clk_link 2.007 ns (pass), late with the 5% derate (full-25: 3.692 and 2.164) | `scripts/clock_tree.sh` on the final database of full-33 with the sign-off parasitics |
+| Skew in func and capture | clk_core 0.6 ns, clk_link 0.5 ns | at ss 1.187 ns (miss) and 0.277 ns (pass); at tt 0.703 (miss) and 0.158; at ff 0.468 and 0.115 (full-25 at ss: 0.935 and 0.337); the command's port skew of clk_core at ss 0.543 ns against 0.5 (builder 7's port registers) | same; sign-off of full-33 |
+| Clock-tree slew | 0.75 ns (the constraints' limit) | 1.335 ns at ss at the clk_core taps' inputs (`clk_core_tap_1/A`, 31 pins over); 0.916 ns at tt (7 over); 0.689 at ff passes | same |
+| Clock slew (the command's limit at tt) | 150 ps | pass, 123.2 ps | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Setup at ss_100C_1v60, routed | 0 or more in every mode | func and capture -0.587 ns (202 endpoints, -29.46 ns in all), queue 3's head registers to its SRAM's read enable, the stitch loop; shift +0.251 ns; no repair after routing (full-25: func -0.378, capture -0.658, shift -0.696; full-29 with the ECO stage: func -0.287) | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Hold, routed | 0 or more | shift -0.260 ns at ss, -0.226 at tt, -0.183 at ff (`scan_in[2]` to builder 0's first scan register; 60 endpoints at ff); func and capture -0.078 at tt and -0.083 at ff (38 endpoints, the packer's scan-data inputs), +0.089 at ss; output hold in shift -0.070 ns at ff (31 of 67 ports, `prdata`); no repair after routing | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Port budgets, crossings, constraints, exceptions, SDC | pass | pass | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Global-route overflow | 0 | 20,250 (full-25: 9,031; full-5: 149) | the flow's global routing of full-33, runs/full33.rst |
+| Router violations | 0 | 70,556 after four rounds, the router capped (1 h 15 min at 12 threads); the command's routing check 43,598 markers and 17,031 shorts; full-25: 20,608 after six rounds; full-5: 0 after 11 rounds | full-33's detailed routing, runs/full33.rst; sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Slew, capacitance | Liberty's and 0.75 ns | 3,235 pins over slew at ss (152 at tt, 30 at ff), worst 2.404 ns; 3 over capacitance at ss; no repair after routing (full-29 with the ECO stage: 1,157 at ss) | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Antenna | no violation | 547 nets (full-29 with the ECO stage's diodes: 102) | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| DRC (KLayout deck), LVS | no marker, clean | 22,709 markers in 21 rules (m1.2 11,523, m2.2 4,999, m1.7 2,864, m3.2 1,551, ...); LVS 1,130 shorts, no open, 46,078 and 11,012 faults at SRAM edges, from the router's unfinished routing | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Register equivalence with the RTL (`rtl` check) | pass | pass, 6 of 6 items on the final netlist | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Power of the workload | about 30 mW in the plan | 158.1 mW (SRAMs 43.5 mW, clock 37.3 mW); static IR drop 0.033% | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Equivalence, structure, grid, placement, power, IR drop, corners, macros, parasitics | pass | pass | sign-off of full-33 (RTL 7ca88ac), runs/signoff.rst |
+| Builders under their pins | each in its column | full-33 after legalization: 99.5% (builder 2) to 100% (builder 7) inside their guides, builders 1 to 5 listed misses, 0, 6 and 7 pass; 100% at global placement; one clk_core register (`g_boundary[0].u_queue/buffer[0][55]`) lies in the APB column after legalization, which fails that check's item | `scripts/check_floorplan.sh` on the global and legal placements of full-33 |
 | Four-state reset check | no X on control outputs | pass, 844 core cycles | `scripts/reset_x_check.sh` at commit 8e591cf |
 | Queue protocol model | no error | pass: 12.4 M states (169 s) and 5.2 M states (231 s) | `make model` |
 
@@ -155,32 +161,35 @@ limits give 72,000 as the planned size, twice the requirements' figure.
 
 ## Pending rows
 
-Every row of signoff/pending, with its figure from run full-25 and its
-sign-off unless it names another run. The file gives each reason in full.
+Every row of signoff/pending, with its figure from run full-33 and its
+sign-off. The file gives each reason in full. The slack rows are keyed to
+the mode and corner that miss, so a miss anywhere else fails the sign-off.
 
 | Row | Figure | Reason |
 | --- | --- | --- |
-| `check_floorplan.builder_0` to `builder_6` | 99.9, 99.5, 99.1, 99.7, 99.8, 99.6 and 99.8% of each builder's cells inside its guide after detailed placement (builder 7 passes) | legalization and the improvement pass move cells that the stitch stage's buffers crowd out of the columns |
-| `clock_tree.insertion_clk_core` | 3.692 ns at ss against 3.5 ns | the trunk nets reach the taps with up to 1.035 ns of slew; the trunk inverters were not strengthened |
-| `clock_tree.skew_clk_core` | 0.935 ns at ss against 0.6 ns (0.566 at tt, 0.373 at ff) | the spread arises at the taps, behind trunk nets whose routed loads exceed the estimate |
-| `clock_tree.slew` | 1.035 ns at ss at the clk_core taps' inputs, 19 pins over 0.75 ns | the trunk inverters drive routed trunk nets larger than estimated |
-| `lavalier_hcl:slack:setup/func/ss_100C_1v60` | -0.378 ns, 14 endpoints | the read chain from `paddr` to `u_apb.prdata` behind 35 to 67 short repair stages (buffered in the flow since commit 5f69cb4, not yet routed); clk_core -0.242 ns; no repair after routing |
-| `lavalier_hcl:slack:setup/capture/ss_100C_1v60` | -0.658 ns, 14 endpoints | the same read chain |
-| `lavalier_hcl:slack:setup/shift/ss_100C_1v60` | -0.696 ns, 3 endpoints | the same read chain |
-| `lavalier_hcl:slack:hold/shift/*` | -0.012 ns at ff (1 endpoint) | `scan_in[2]` to a builder's scan input; no hold repair after routing |
-| `lavalier_hcl:electrical:*` | 3,159 pins over slew at ss (83 at tt, 18 at ff), 4 over capacitance | no repair after routing |
-| `lavalier_hcl:antenna:nets` | 505 nets | repair at global routing only; the ECO stage did not run |
-| `lavalier_hcl:routing:*` | 19,818 markers | detailed routing capped at six rounds, 20,608 router violations left |
-| `lavalier_hcl:drc:*` | 6,580 markers in 18 rules | the router's unfinished shorts and spacing |
-| `lavalier_hcl:lvs:*` | 306 shorts, 21,153 faults at SRAM edges | the router's unfinished shorts |
-
-The hold rows of func and capture at ff and of the `link_valid` output in
-shift were removed after full-25's sign-off, which found nothing under them.
+| `check_floorplan.builder_1` to `builder_5` | 99.7, 99.5, 99.7, 99.7 and 99.7% of each builder's cells inside its guide after detailed placement (builders 0, 6 and 7 pass) | legalization and the improvement pass move cells that the stitch stage's buffers crowd out of the columns |
+| `clock_tree.insertion_clk_core` | 3.982 ns at ss against 3.5 ns | the trunk nets reach the taps with up to 1.335 ns of slew; the trunk inverters were not strengthened |
+| `clock_tree.skew_clk_core` | 1.187 ns at ss and 0.703 ns at tt against 0.6 ns (0.468 at ff) | the spread arises at the taps, behind trunk nets whose routed loads exceed the estimate |
+| `clock_tree.slew` | 1.335 ns at ss at the clk_core taps' inputs, 31 pins over 0.75 ns (7 at tt) | the trunk inverters drive routed trunk nets larger than estimated |
+| `lavalier_hcl:clocks:port_skew/func/ss_100C_1v60/clk_core`, `.../capture/...` | 0.543 ns against 0.5 ns, builder 7's port registers | builder 7 lies at the far end of the clk_core trunk |
+| `lavalier_hcl:slack:setup/func/ss_100C_1v60`, `setup/capture/ss_100C_1v60` | -0.587 ns, 202 endpoints | the stitch loop from queue 3's head registers to its SRAM's read pins; global routing overflowed by 20,250; no repair after routing |
+| `lavalier_hcl:slack:hold/func/tt_025C_1v80`, `ff_n40C_1v95`, and the same in capture | -0.078 ns (5 endpoints) and -0.083 ns (38) | the packer's scan-data inputs next to their chain neighbours; no hold repair after routing |
+| `lavalier_hcl:slack:hold/shift/ss_100C_1v60`, `tt_025C_1v80`, `ff_n40C_1v95` | -0.260, -0.226 and -0.183 ns (1, 24 and 60 endpoints) | `scan_in[2]` to builder 0's first scan register; no hold repair after routing |
+| `lavalier_hcl:slack:output_hold/shift/tt_025C_1v80`, `ff_n40C_1v95` | -0.012 ns (3 of 67 ports) and -0.070 ns (31) | `u_apb.prdata` to the `prdata` pins; no repair after routing |
+| `lavalier_hcl:electrical:*` | 3,235 pins over slew at ss (152 at tt, 30 at ff), 3 over capacitance | no repair after routing |
+| `lavalier_hcl:antenna:nets` | 547 nets | repair at global routing only; the ECO stage did not repair |
+| `lavalier_hcl:routing:*` | 43,598 markers, 17,031 shorts | detailed routing capped at four rounds, 70,556 router violations left |
+| `lavalier_hcl:drc:*` | 22,709 markers in 21 rules | the router's unfinished shorts and spacing |
+| `lavalier_hcl:lvs:*` | 1,130 shorts, 46,078 and 11,012 faults at SRAM edges | the router's unfinished shorts |
 
 ## Open items
 
-- Routing of the current RTL (commit 30f697f): no placement of it has
-  routed clean in the frozen outline (table above). Full-21's detailed
+- Routing: no placement of the RTL since the first freeze has routed
+  clean in the frozen outline (table above). The RTL of commit 7ca88ac
+  overflowed by 20,250 at global routing in full-33, against 9,031 for
+  full-25's netlist of RTL 30f697f, with the same flow; the netlists
+  differ by a few hundred cells in the builders, and why the overflow rose
+  everywhere (runs/full33.rst) was not traced. Full-21's detailed
   routing, capped at six rounds, ended at 28,794 violations; run on, it
   reached 24,410 after round 8, and single steps from its routed database
   24,466 (runs/full21.rst, runs/routing_continue.rst). Of the 17,305
@@ -233,10 +242,15 @@ shift were removed after full-25's sign-off, which found nothing under them.
   worse and was not kept.
 - Builders in their columns: with the guides kept at global placement
   every builder lies 100% inside its column after global placement, and
-  99.1 to 99.9% after legalization in full-25, where builder 7 passes
-  (signoff/pending).
-- clk_core insertion and skew at ss: 3.692 and 0.935 ns in full-25
-  (full-21: 3.830 and 1.018). In full-21 the spread grew at the taps, 23 of
+  99.5 to 100% after legalization in full-33, where builders 0, 6 and 7
+  pass (signoff/pending). The legal placement of full-33 also has one
+  clk_core register of queue 0 (`g_boundary[0].u_queue/buffer[0][55]`)
+  in the APB column, which fails that item of `scripts/check_floorplan.sh`
+  (the global placement passes, and `make final` does not run the check on
+  the legal placement); it has no pending row and is not addressed.
+- clk_core insertion and skew at ss: 3.982 and 1.187 ns in full-33, 0.703
+  ns of skew at tt, and the command's port skew at ss 0.543 ns at builder
+  7's ports (full-25: 3.692 and 0.935; full-21: 3.830 and 1.018). In full-21 the spread grew at the taps, 23 of
   which the balance had made `clkinv_8` on the placement's estimate while
   their routed loads were up to 1.64 times it (doc/clocking.rst, The routed
   clk_core tree of run full-21). Since commit 873137c the balance holds a
@@ -268,48 +282,51 @@ shift were removed after full-25's sign-off, which found nothing under them.
   registers (runs/full16.rst stage figures; the report is the flow's
   `5_1_global_route.rpt`). The packer's arbitration no longer leads since
   commit 30f697f.
-- ECO after routing and the minimum-area markers: the extraction no longer
-  saves its database, and the ECO stage routes every signal net again. On
-  full-5's routed database this gave 0 router violations and no back-end
-  DRC marker on the whole die (against 3,515), with a single OpenRCX
-  extraction; the stage as committed, with the sign-off's extraction
-  rules and the antenna repair, ran on full-5 up to its detailed routing
-  only (5,607 nets to route again, 2,836 diodes). No whole run has used
-  it; full-21 and full-25 ran without it (`FLOW_ECO_REPAIR=0`), since it
-  routes every signal net again.
-- Antennas: repair at global routing with `-allow_congestion` left 217
-  nets on a trial database of full-5; the ECO stage now repairs the rest
-  on the routed wires. In full-21 the repair at global routing ran, the
-  ECO stage did not, and the sign-off found 522 nets (full-25: 505).
-- Hold in shift and capture is repaired under each mode's constraints
-  before routing (full-9: scan_clk in shift from -0.133 to +0.069 ns). In
-  full-25's sign-off only shift misses, by 0.012 ns (ff, 1 endpoint), with
-  no repair after routing (full-21: 0.121 ns in shift, 0.021 ns in func
-  and capture; full-26: 0.155 ns in shift, 0.016 ns in func and capture,
-  and output hold in shift by 0.020 ns).
-- npc.2: three markers in full-25's DRC; two in full-5 where an `and2_0` abuts a `clkbuf_1` and an
+- ECO after routing: the stage repairs antennas, slew, setup (by sizing)
+  and hold in each mode's session and routes the nets that it changed. Run
+  full-29, on full-25's routed database, took setup from -0.378 to -0.287
+  ns in func and capture from -0.658 to -0.567 ns, passed shift setup, cut
+  the slew pins at ss from 3,159 to 1,157 and the antenna nets from 505 to
+  102, and left the router at 13,911 violations; but its incremental global
+  route gave the 510 nets that the repair had made no guide, and the
+  sign-off found 519 open nets (runs/full29.rst). Commit 72cf008 routes the
+  whole design globally first; that fix ran only to the first round of
+  detailed routing on full-29's database. Full-33 ran without the repair
+  (`FLOW_ECO_REPAIR=0`) to reach the sign-off in a working day. The setup
+  repair works under the flow's constraints only, so it does not reach the
+  read chain's capture-mode paths.
+- Antennas: the repair at global routing leaves several hundred nets
+  (full-33: 547 at sign-off, full-25: 505); the ECO stage's diodes took
+  full-25's to 102 in full-29, and one more round of diodes and routing
+  doubled the router's violations (runs/full29.rst).
+- Hold: shift and capture are repaired under each mode's constraints
+  before routing only. Full-33 misses hold in shift at every corner (-0.260
+  ns at ss, `scan_in[2]` to builder 0's first scan register), in func and
+  capture at tt and ff (-0.083 ns, the packer's scan-data inputs) and at
+  the `prdata` outputs in shift (-0.070 ns at ff). The ECO stage's hold
+  repair took full-25's shift misses from -0.165 to +0.037 ns on its
+  estimate, and one input path then missed by 0.025 ns after routing
+  (full-29).
+- npc.2: five markers in full-33's DRC, three in full-25's; two in full-5 where an `and2_0` abuts a `clkbuf_1` and an
   `o21ai_0`, with no `conb_1` near; not addressed.
 - `OPEN_ENTRIES` stays at 8 because below 8 the table is the limit; 7 would
   save about 4,450 cells if `test=dense` were rebuilt around 7 entries,
   which was not done.
-- The cell count (80,603 at synthesis in full-25) stays far over the requirements'
+- The cell count (84,258 at synthesis in full-33) stays far over the requirements'
   36,000; the locked limits hold 72,000, twice that figure.
-- `make ci` took 987 s in a clean clone of commit 0ae3d68 here (`.ci/run`
-  with an empty HOME on this 15-core machine, nothing else running; no
-  locked limits beside the clone, so the lock check was N/A there), under
-  the 20 minutes that it aims at, and 1,155 s (rc 0) in a clean clone of
-  commit 9700e25 with two probes of 2 threads each beside it for its first
-  minutes; earlier 1,215 s at commit 749ecab with
-  the hand-off views being built beside it. It was not timed on the CI
-  host.
-- Release 1.0 is built from run full-25, the best routed database of the
-  current RTL, and is not signed off (doc/release.rst). The run started
-  from an empty build folder at commit 873137c; `signoff run --release` was
-  not run, since checks fail. doc/integration.rst gives the figures of
-  full-25's views, sign-off and own checks, as `scripts/integration_figures.py`
-  read them (runs/integration_full25.txt). Full-26, the flow of the
-  current commit, was routed and signed off after the release and was not
-  taken for it (routing, hold and clock tree worse; runs/signoff.rst).
+- `make ci` took 987 s in a clean clone of commit 0ae3d68 and 1,155 s in
+  one of commit 9700e25 here; CI took 1,375 s for the last landing. It was
+  not run in a clean clone at the current commit. Its parts were run
+  separately on the current sources: `make mutants` (bench, coverage and
+  mutants, 513 to 610 s at 3 jobs beside a layout run) and, on full-33's
+  global placement, `signoff run --early` (lock, placement, exceptions,
+  sdc and constrained pass) and the floorplan check (passes).
+- Release 1.0 is built from run full-25 (RTL 30f697f) and is not signed
+  off (doc/release.rst). Its RTL has the three region-port defects that
+  commit 7ca88ac mends; no release has been built from full-33, and
+  doc/integration.rst still gives full-25's view figures
+  (runs/integration_full25.txt). `signoff run --release` was not run,
+  since checks fail.
 
 ## Tools
 
