@@ -69,8 +69,6 @@ Bench 18 of 18, gatesim 24 of 24, coverage, mutants, equivalence, the
 placement, macros, parasitics, corners, constraints, exceptions and SDC
 passed.
 
-FINAL_RUN
-
 Run full-29
 ===========
 
