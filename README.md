@@ -319,13 +319,10 @@ the mode and corner that miss, so a miss anywhere else fails the sign-off.
   which was not done.
 - The cell count (84,258 at synthesis in full-33) stays far over the requirements'
   36,000; the locked limits hold 72,000, twice that figure.
-- `make ci` took 987 s in a clean clone of commit 0ae3d68 and 1,155 s in
-  one of commit 9700e25 here; CI took 1,375 s for the last landing. It was
-  not run in a clean clone at the current commit. Its parts were run
-  separately on the current sources: `make mutants` (bench, coverage and
-  mutants, 513 to 610 s at 3 jobs beside a layout run) and, on full-33's
-  global placement, `signoff run --early` (lock, placement, exceptions,
-  sdc and constrained pass) and the floorplan check (passes).
+- `make ci`: `.ci/run` with an empty HOME passed (rc 0) in 789 s in a
+  clean clone of commit 3cd08d1 here, beside a sign-off at 14 jobs; the
+  clone had no locked limits beside it, so its lock check was N/A. CI took
+  1,375 s for the last landing. It was not timed on the CI host.
 - Release 1.0 is built from run full-25 (RTL 30f697f) and is not signed
   off (doc/release.rst). Its RTL has the three region-port defects that
   commit 7ca88ac mends; no release has been built from full-33, and
