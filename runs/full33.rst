@@ -101,7 +101,8 @@ Sign-off and own checks
 =======================
 
 The sign-off and the pending rows it led to are in runs/signoff.rst, Run
-full-33. The project's own checks (``make own-checks`` with the sign-off's
+full-33: SIGNOFF OPEN with 22 checks passed, once the rows were written
+from its first pass. The project's own checks (``make own-checks`` with the sign-off's
 parasitics) gave:
 
 - ``scripts/clock_tree.sh``: FAIL. clk_core insertion 3.982 ns at ss

@@ -69,6 +69,16 @@ Bench 18 of 18, gatesim 24 of 24, coverage, mutants, equivalence, the
 placement, macros, parasitics, corners, constraints, exceptions and SDC
 passed.
 
+The whole sign-off was then repeated on the same database with the new
+rows and ``--record``, from 05:40 to 06:27 UTC, with the locked limits
+compared. Every figure came out as above, and runs/signoff.csv now holds
+its 14 main figures, written by the command::
+
+    SIGNOFF OPEN lavalier_hcl (not signed off): 22 passed; open: routing, antenna, drc, lvs,
+    slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check that fails is on the pending list, and nothing is signed off.
+
 Run full-29
 ===========
 

@@ -30,11 +30,13 @@ Run full-33 took this RTL from an empty build folder through the flow of
 commit 72cf008 to the GDS, with the detailed router capped at four rounds
 and no ECO repair (`make final FLOW_THREADS=12 FLOW_DRT_END_ITER=3
 FLOW_ECO_REPAIR=0`), and then through the sign-off (runs/full33.rst,
-runs/signoff.rst). The sign-off gave SIGNOFF FAIL with 22 checks passed:
-slack and clocks failed on misses that no pending row named yet (they now
-have rows keyed to their mode and corner), record on full-25's figures, and
-routing, antenna, DRC, LVS and electrical are open; setup misses by 0.587
-ns on the stitch loop, hold misses in every mode, and the detailed router
+runs/signoff.rst). With the pending rows written from it, each slack row
+keyed to the mode and corner that miss, the sign-off gives SIGNOFF OPEN
+with 22 checks passed and routing, antenna, DRC, LVS, slack, clocks and
+electrical open (the repeat with `--record`, 05:40 to 06:27 UTC on
+2026-12-30; the first pass had failed slack, clocks and record on the old
+rows). Setup misses by 0.587 ns on the stitch loop, hold misses in every
+mode, the clk_core tree misses insertion and skew, and the detailed router
 left 70,556 violations. Every figure in the table below is
 full-33's unless it names another run. Release 1.0 stays on run full-25
 (RTL 30f697f), which has the three port defects.
